@@ -1,0 +1,76 @@
+// ============================================================================
+// top_invalidation.sv : invalidation capture, broadcast and completion
+// ============================================================================
+
+module top_invalidation
+  import edasich_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 core_ready,
+
+  // east edge pins
+  input  logic                 inval_valid,
+  output logic                 inval_ready,
+  input  logic [INVAL_W-1:0]   inval_data,
+
+  // broadcast to the context partition and the slices
+  output logic                 start,
+  output invalidation_t        descriptor,
+  input  logic [4:0]           done
+);
+
+  logic          ready_q;
+  logic          start_q;
+  logic          busy_q;
+  logic [4:0]    done_seen_q;
+  logic          accept;
+  logic          all_done;
+  invalidation_t pin_descriptor;
+
+  assign inval_ready = ready_q && core_rst_n;
+  assign accept      = inval_valid && inval_ready;
+  assign all_done    = &(done_seen_q | done);
+
+  always_comb begin
+    pin_descriptor          = inval_data;
+    pin_descriptor.reserved = '0;
+  end
+
+  // held descriptor, stable until every unit is done
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      descriptor <= pin_descriptor;
+    end
+  end
+
+  // start pulse and completion gathering
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ready_q     <= 1'b0;
+      start_q     <= 1'b0;
+      busy_q      <= 1'b0;
+      done_seen_q <= '0;
+    end else begin
+      start_q <= accept;
+      if (accept) begin
+        ready_q     <= 1'b0;
+        busy_q      <= 1'b1;
+        done_seen_q <= '0;
+      end else if (busy_q) begin
+        if (all_done) begin
+          ready_q     <= 1'b1;
+          busy_q      <= 1'b0;
+          done_seen_q <= '0;
+        end else begin
+          done_seen_q <= done_seen_q | done;
+        end
+      end else begin
+        ready_q <= core_ready;
+      end
+    end
+  end
+
+  assign start = start_q && core_rst_n;
+
+endmodule

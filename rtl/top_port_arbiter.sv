@@ -1,0 +1,217 @@
+// ============================================================================
+// top_port_arbiter.sv : replay queues, lane arbiters and slot reservations
+// ============================================================================
+
+module top_port_arbiter
+  import edasich_pkg::*;
+(
+  input  logic                       core_clk,
+  input  logic                       core_rst_n,
+
+  // port input queue heads
+  input  logic [PORTS-1:0]           port_valid,
+  input  request_t [PORTS-1:0]       port_head,
+  output logic [PORTS-1:0]           port_pop,
+
+  // replays from the context partition
+  input  logic                       replay_valid,
+  input  replay_t                    replay_data,
+  output logic [PORTS-1:0]           replay_credit,
+
+  // request lanes into the context partition
+  output logic [PORTS-1:0]           lane_valid,
+  output lane_request_t [PORTS-1:0]  lane_data,
+  input  logic [PORTS-1:0]           lane_credit,
+
+  // replay-slot reservations returned by the context partition
+  input  logic [2:0]                 slot_release
+);
+
+  localparam int REPLAY_DEPTH = 2;
+  localparam int LANE_DEPTH   = 4;
+  localparam int REPLAY_W     = REQ_W + 1 + ENTRY_W;
+
+  typedef struct packed {
+    request_t           req;
+    logic               copy_valid;
+    logic [ENTRY_W-1:0] entry;
+  } parked_request_t;
+
+  // ---------------------------------------------------------------------------
+  // Replay queues
+  // ---------------------------------------------------------------------------
+  logic [PORTS-1:0]                   replay_present;
+  parked_request_t [PORTS-1:0]        replay_head;
+  logic [PORTS-1:0]                   replay_grant;
+  parked_request_t                    replay_incoming;
+
+  assign replay_incoming.req        = replay_data.req;
+  assign replay_incoming.copy_valid = replay_data.copy_valid;
+  assign replay_incoming.entry      = replay_data.entry;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_replay
+    logic                    replay_push;
+    logic [REPLAY_DEPTH-1:0] filled;
+
+    assign replay_push          = replay_valid && (replay_data.port == 2'(port));
+    assign replay_present[port] = filled[0];
+
+    top_shift_queue #(
+      .WIDTH  (REPLAY_W),
+      .DEPTH  (REPLAY_DEPTH),
+      .WRITES (1)
+    ) u_replay_queue (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .write_valid (replay_push),
+      .write_data  (replay_incoming),
+      .pop         (replay_grant[port]),
+      .filled      (filled),
+      .head_data   (replay_head[port])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane credits
+  // ---------------------------------------------------------------------------
+  logic [PORTS-1:0][2:0] lane_count;
+  logic [PORTS-1:0]      lane_open;
+  logic [PORTS-1:0]      lane_grant;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      lane_open[port] = (lane_count[port] != 3'd0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        lane_count[port] <= 3'(LANE_DEPTH);
+      end
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        lane_count[port] <= lane_count[port] + 3'(lane_credit[port]) - 3'(lane_grant[port]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grants
+  // ---------------------------------------------------------------------------
+  // Replays go first and need no reservation. New requests share the free
+  // reservations in rotating order, so no port starves while slots are short.
+  logic [PORTS-1:0]      candidate;
+  logic [PORTS-1:0]      new_grant;
+  logic [1:0]            first_port;
+  logic [4:1]            slots_for;
+  logic [2:0]            new_count;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      replay_grant[port] = replay_present[port] && lane_open[port];
+      candidate[port]    = port_valid[port] && !replay_present[port] && lane_open[port];
+    end
+  end
+
+  always_comb begin
+    logic [2:0] ahead;
+    logic [1:0] port;
+
+    new_grant = '0;
+    ahead     = 3'd0;
+    for (int step = 0; step < PORTS; step++) begin
+      port = first_port + 2'(step);
+      if (candidate[port]) begin
+        new_grant[port] = slots_for[ahead + 3'd1];
+        ahead           = ahead + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    new_count = 3'd0;
+    for (int port = 0; port < PORTS; port++) begin
+      new_count = new_count + 3'(new_grant[port]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      first_port <= 2'd0;
+    end else if (candidate != new_grant) begin
+      first_port <= first_port + 2'd1;
+    end
+  end
+
+  assign lane_grant = replay_grant | new_grant;
+  assign port_pop   = new_grant;
+
+  // ---------------------------------------------------------------------------
+  // Reservation counter
+  // ---------------------------------------------------------------------------
+  // slots_for[k] is a flop holding (free_slots >= k), so the grant logic does
+  // not wait for the counter compare. The next value is picked from five
+  // precomputed differences once the grant count is known.
+  logic [SLOT_CNT_W-1:0]      free_slots;
+  logic [SLOT_CNT_W-1:0]      slots_base;
+  logic [SLOT_CNT_W-1:0]      slots_after [5];
+  logic [8:1]                 base_covers;
+  logic [4:1]                 slots_for_next;
+
+  assign slots_base = free_slots + SLOT_CNT_W'(slot_release);
+
+  always_comb begin
+    for (int count = 0; count <= 4; count++) begin
+      slots_after[count] = slots_base - SLOT_CNT_W'(count);
+    end
+    for (int level = 1; level <= 8; level++) begin
+      base_covers[level] = (slots_base >= SLOT_CNT_W'(level));
+    end
+    for (int level = 1; level <= 4; level++) begin
+      slots_for_next[level] = base_covers[4'(new_count) + 4'(level)];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      free_slots <= SLOT_CNT_W'(REPLAY_SLOTS);
+      slots_for  <= '1;
+    end else begin
+      free_slots <= slots_after[new_count];
+      slots_for  <= slots_for_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (free_slots <= SLOT_CNT_W'(REPLAY_SLOTS));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+  for (genvar port = 0; port < PORTS; port++) begin : g_lane
+    assign lane_valid[port] = lane_grant[port] && core_rst_n;
+    assign lane_data[port]  = replay_present[port]
+                              ? {replay_head[port].req, 1'b1, replay_head[port].copy_valid, replay_head[port].entry}
+                              : {port_head[port], 1'b0, 1'b0, ENTRY_W'(0)};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Replay credits
+  // ---------------------------------------------------------------------------
+  logic [PORTS-1:0] replay_credit_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      replay_credit_q <= '0;
+    end else begin
+      replay_credit_q <= replay_grant;
+    end
+  end
+
+  assign replay_credit = replay_credit_q & {PORTS{core_rst_n}};
+
+endmodule
