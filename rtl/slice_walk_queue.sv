@@ -1,0 +1,388 @@
+// ============================================================================
+// slice_walk_queue.sv : merging walk queue, walker channel and waiting lists
+// ============================================================================
+
+module slice_walk_queue
+  import edasich_pkg::*;
+  import slice_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [EPOCH_W-1:0] epoch,
+
+  // lookups that missed (no marker, status OK)
+  input  logic               miss_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slice_request_t     miss_request,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               miss_merged,
+
+  // invalidation: no later merge or fill for any entry
+  input  logic               mark_no_fill,
+
+  // page walker
+  output logic               walk_req_valid,
+  output walk_request_t      walk_req_data,
+  input  logic               walk_req_credit,
+  input  logic               walk_rsp_valid,
+  input  walk_response_t     walk_rsp_data,
+
+  // fill offered to the pipeline
+  output logic               fill_valid,
+  output walk_key_t          fill_key,
+  output translation_t       fill_translation,
+  input  logic               fill_taken,
+
+  // waiting request offered to the pipeline
+  output logic               drain_valid,
+  output logic [1:0]         drain_port,
+  output walk_key_t          drain_key,
+  output waiter_t            drain_waiter,
+  output logic               drain_present,
+  output translation_t       drain_translation,
+  input  logic               drain_taken,
+  output logic               entry_freed
+);
+
+  typedef enum logic [1:0] {
+    ENTRY_IDLE,
+    ENTRY_WAIT,
+    ENTRY_FILL,
+    ENTRY_DRAIN
+  } entry_state_t;
+
+  localparam logic [1:0] WALK_CREDITS = 2'd2;
+
+  // entry control
+  entry_state_t             state     [WALK_ENTRIES];
+  logic [WALK_ENTRIES-1:0]  sent;
+  logic [WALK_ENTRIES-1:0]  no_fill;
+  logic [PLACE_IDX_W-1:0]   head      [WALK_ENTRIES];
+  logic [PLACE_IDX_W-1:0]   tail      [WALK_ENTRIES];
+  logic [1:0]               head_port [WALK_ENTRIES];
+
+  // entry contents, written at allocation and at the response
+  walk_key_t                key       [WALK_ENTRIES];
+  logic [ROOT_W-1:0]        root      [WALK_ENTRIES];
+  logic [ACCESS_W-1:0]      access    [WALK_ENTRIES];
+  logic                     present   [WALK_ENTRIES];
+  translation_t             result    [WALK_ENTRIES];
+  logic [WALK_ENTRIES-1:0]  allocate_clock;
+  logic [WALK_ENTRIES-1:0]  respond_clock;
+
+  // entry selection
+  logic [WALK_ENTRIES-1:0]  idle;
+  logic [WALK_ENTRIES-1:0]  unsent;
+  logic [WALK_ENTRIES-1:0]  filling;
+  logic [WALK_ENTRIES-1:0]  draining;
+  logic [ENTRY_IDX_W-1:0]   free_entry;
+  logic [ENTRY_IDX_W-1:0]   send_entry;
+  logic [ENTRY_IDX_W-1:0]   fill_entry;
+  logic [ENTRY_IDX_W-1:0]   drain_entry;
+
+  // miss
+  walk_key_t                miss_key;
+  waiter_t                  miss_waiter;
+  logic [WALK_ENTRIES-1:0]  match;
+  logic [ENTRY_IDX_W-1:0]   match_entry;
+  logic [ENTRY_IDX_W-1:0]   target;
+  logic                     popping_last;
+  logic                     restart_list;
+
+  // per-entry events
+  logic [WALK_ENTRIES-1:0]  allocate;
+  logic [WALK_ENTRIES-1:0]  append;
+  logic [WALK_ENTRIES-1:0]  respond;
+  logic [WALK_ENTRIES-1:0]  pop;
+  logic [WALK_ENTRIES-1:0]  freed;
+
+  // waiting places
+  logic [PLACE_IDX_W-1:0]   new_place;
+  logic [PLACE_IDX_W-1:0]   drain_next;
+  logic [1:0]               drain_next_port;
+
+  // walker channel
+  logic [1:0]               walk_credits;
+  logic                     walk_credit_q;
+  logic                     send;
+  logic                     response_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  walk_response_t           response;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENTRY_IDX_W-1:0]   response_slot;
+  logic                     response_accept;
+  logic                     response_present;
+
+  // --------------------------------------------------------------------------
+  // Entry selection, lowest index first
+  // --------------------------------------------------------------------------
+  function automatic logic [ENTRY_IDX_W-1:0] lowest(input logic [WALK_ENTRIES-1:0] request);
+    lowest = '0;
+    for (int entry = WALK_ENTRIES - 1; entry >= 0; entry--) begin
+      if (request[entry]) begin
+        lowest = ENTRY_IDX_W'(entry);
+      end
+    end
+  endfunction
+
+  always_comb begin
+    for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+      idle[entry]     = (state[entry] == ENTRY_IDLE);
+      unsent[entry]   = (state[entry] == ENTRY_WAIT) & !sent[entry];
+      filling[entry]  = (state[entry] == ENTRY_FILL);
+      draining[entry] = (state[entry] == ENTRY_DRAIN);
+    end
+  end
+
+  assign free_entry  = lowest(idle);
+  assign send_entry  = lowest(unsent);
+  assign fill_entry  = lowest(filling);
+  assign drain_entry = lowest(draining);
+
+  // --------------------------------------------------------------------------
+  // Miss: merge by domain, view and page, else take the reserved entry
+  // --------------------------------------------------------------------------
+  assign miss_key    = '{domain: miss_request.domain, view: miss_request.req.view, page: miss_request.req.page};
+  assign miss_waiter = '{port:   miss_request.port,
+                         rid:    miss_request.req.rid,
+                         pasid:  miss_request.req.pasid,
+                         access: miss_request.req.access,
+                         tag:    miss_request.req.tag,
+                         fpd:    miss_request.fpd};
+
+  always_comb begin
+    for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+      match[entry] = !idle[entry] & !no_fill[entry] & (key[entry] == miss_key);
+    end
+  end
+
+  assign match_entry = lowest(match);
+  assign miss_merged = miss_valid & (|match);
+  assign target      = (|match) ? match_entry : free_entry;
+
+  // A request merging onto an entry whose last waiter leaves in this cycle
+  // starts that list afresh, and the entry stays busy.
+  assign popping_last = drain_taken & (head[drain_entry] == tail[drain_entry]);
+  assign restart_list = miss_merged & popping_last & (target == drain_entry);
+
+  // --------------------------------------------------------------------------
+  // Walk response
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= walk_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_rsp_valid) begin
+      response <= walk_rsp_data;
+    end
+  end
+
+  // id: slice field, slot, epoch
+  assign response_slot    = response.id[EPOCH_W +: ENTRY_IDX_W];
+  assign response_accept  = response_valid
+                          & (response.id[EPOCH_W-1:0] == epoch)
+                          & (state[response_slot] == ENTRY_WAIT)
+                          & sent[response_slot];
+  assign response_present = (response.status == WALK_OK);
+
+  // --------------------------------------------------------------------------
+  // Per-entry events
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+      allocate[entry] = miss_valid & !(|match) & (free_entry == ENTRY_IDX_W'(entry));
+      append[entry]   = miss_valid & (target == ENTRY_IDX_W'(entry));
+      respond[entry]  = response_accept & (response_slot == ENTRY_IDX_W'(entry));
+      pop[entry]      = drain_taken & (drain_entry == ENTRY_IDX_W'(entry));
+      freed[entry]    = pop[entry] & popping_last & !append[entry];
+    end
+  end
+
+  assign entry_freed = |freed;
+
+  // --------------------------------------------------------------------------
+  // Entry control
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+        state[entry] <= ENTRY_IDLE;
+      end
+      sent    <= '0;
+      no_fill <= '0;
+    end else begin
+      for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+        if (allocate[entry]) begin
+          state[entry] <= ENTRY_WAIT;
+        end
+        if (respond[entry]) begin
+          state[entry] <= (response_present & !no_fill[entry] & !mark_no_fill) ? ENTRY_FILL : ENTRY_DRAIN;
+        end
+        if ((mark_no_fill & filling[entry]) | (fill_taken & (fill_entry == ENTRY_IDX_W'(entry)))) begin
+          state[entry] <= ENTRY_DRAIN;
+        end
+        if (freed[entry]) begin
+          state[entry] <= ENTRY_IDLE;
+        end
+
+        if (allocate[entry]) begin
+          sent[entry] <= 1'b0;
+        end else if (send & (send_entry == ENTRY_IDX_W'(entry))) begin
+          sent[entry] <= 1'b1;
+        end
+
+        // an entry allocated as the marking happens is marked too
+        no_fill[entry] <= mark_no_fill | (no_fill[entry] & !allocate[entry]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Waiting lists
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+      if (append[entry] & (allocate[entry] | restart_list)) begin
+        head[entry]      <= new_place;
+        tail[entry]      <= new_place;
+        head_port[entry] <= miss_waiter.port;
+      end else begin
+        if (append[entry]) begin
+          tail[entry] <= new_place;
+        end
+        if (pop[entry]) begin
+          head[entry]      <= drain_next;
+          head_port[entry] <= drain_next_port;
+        end
+      end
+    end
+  end
+
+  slice_wait_pool u_pool (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .free_place     (new_place),
+    .append         (miss_valid),
+    .append_waiter  (miss_waiter),
+    .link           (miss_merged & !restart_list),
+    .link_place     (tail[target]),
+    .retire         (drain_taken),
+    .retire_place   (head[drain_entry]),
+    .read_place     (head[drain_entry]),
+    .read_waiter    (drain_waiter),
+    .read_next      (drain_next),
+    .read_next_port (drain_next_port)
+  );
+
+  // --------------------------------------------------------------------------
+  // Entry contents, clock gated per entry
+  // --------------------------------------------------------------------------
+  for (genvar entry = 0; entry < WALK_ENTRIES; entry++) begin : g_entry
+    clock_gate u_allocate_gate (
+      .clk         (clk),
+      .enable      (allocate[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (allocate_clock[entry])
+    );
+
+    walk_key_t           entry_key;
+    logic [ROOT_W-1:0]   entry_root;
+    logic [ACCESS_W-1:0] entry_access;
+
+    always_ff @(posedge allocate_clock[entry]) begin
+      entry_key    <= miss_key;
+      entry_root   <= miss_request.root;
+      entry_access <= miss_request.req.access;
+    end
+
+    assign key[entry]    = entry_key;
+    assign root[entry]   = entry_root;
+    assign access[entry] = entry_access;
+
+    clock_gate u_respond_gate (
+      .clk         (clk),
+      .enable      (respond[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (respond_clock[entry])
+    );
+
+    logic                entry_present;
+    translation_t        entry_result;
+
+    always_ff @(posedge respond_clock[entry]) begin
+      entry_present <= response_present;
+      entry_result  <= '{ppn: response.ppn, perm: response.perm, attr: response.attr};
+    end
+
+    assign present[entry] = entry_present;
+    assign result[entry]  = entry_result;
+  end
+
+  // --------------------------------------------------------------------------
+  // Offers to the pipeline
+  // --------------------------------------------------------------------------
+  assign fill_valid        = |filling;
+  assign fill_key          = key[fill_entry];
+  assign fill_translation  = result[fill_entry];
+
+  assign drain_valid       = |draining;
+  assign drain_port        = head_port[drain_entry];
+  assign drain_key         = key[drain_entry];
+  assign drain_present     = present[drain_entry];
+  assign drain_translation = result[drain_entry];
+
+  // --------------------------------------------------------------------------
+  // Walk request
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_credit_q <= 1'b0;
+    end else begin
+      walk_credit_q <= walk_req_credit;
+    end
+  end
+
+  assign send = (|unsent) & (walk_credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_credits   <= WALK_CREDITS;
+      walk_req_valid <= 1'b0;
+    end else begin
+      walk_credits   <= walk_credits - 2'(send) + 2'(walk_credit_q);
+      walk_req_valid <= send;
+    end
+  end
+
+  // the top writes its slice number into the id
+  always_ff @(posedge clk) begin
+    if (send) begin
+      walk_req_data        <= '0;
+      walk_req_data.id     <= {2'b00, send_entry, epoch};
+      walk_req_data.domain <= key[send_entry].domain;
+      walk_req_data.view   <= key[send_entry].view;
+      walk_req_data.root   <= root[send_entry];
+      walk_req_data.page   <= key[send_entry].page;
+      walk_req_data.access <= access[send_entry];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(miss_valid && !(|match) && !(|idle)));
+      assert (walk_credits <= WALK_CREDITS);
+      assert ((match & (match - 1'b1)) == '0);
+    end
+  end
+
+endmodule
