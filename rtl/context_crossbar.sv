@@ -1,0 +1,149 @@
+// ============================================================================
+// context_crossbar.sv : lane crossbar into the PASID-and-view bank queues
+// ============================================================================
+
+module context_crossbar
+  import edasich_pkg::*;
+  import context_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [1:0]                    turn,
+
+  // places reserved before the device-context read
+  input  logic [LANES-1:0]              request,
+  input  logic [LANES-1:0][1:0]         request_bank,
+  output logic [LANES-1:0]              grant,
+  output logic [LANES-1:0][1:0]         grant_slot,
+
+  // device-context results written into their places
+  input  logic [LANES-1:0]              result_valid,
+  input  logic [LANES-1:0][1:0]         result_bank,
+  input  logic [LANES-1:0][1:0]         result_slot,
+  input  device_result_t [LANES-1:0]    result,
+
+  // queue heads
+  output logic [BANKS-1:0]              head_valid,
+  output device_result_t [BANKS-1:0]    head,
+  input  logic [BANKS-1:0]              pop,
+
+  output logic                          empty
+);
+
+  device_result_t [BANKS-1:0][BANK_QUEUE_SIZE-1:0] slots;
+  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]           slot_valid;
+  logic [BANKS-1:0][1:0]                           head_pointer;
+  logic [BANKS-1:0][1:0]                           alloc_pointer;
+  logic [BANKS-1:0][2:0]                           used;
+  logic [BANKS-1:0][2:0]                           granted;
+  logic [LANES-1:0][1:0]                           rank;
+  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]           write;
+  device_result_t [BANKS-1:0][BANK_QUEUE_SIZE-1:0] write_data;
+
+  // --------------------------------------------------------------------------
+  // Reservation
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [LANES-1:0] same;
+      logic [2:0]       free;
+      for (int j = 0; j < LANES; j++) begin
+        same[j] = request[j] && request_bank[j] == request_bank[k];
+      end
+      free          = 3'(BANK_QUEUE_SIZE) - used[request_bank[k]];
+      rank[k]       = lane_rank(same, 2'(k), turn);
+      grant[k]      = request[k] && 3'(rank[k]) < free;
+      grant_slot[k] = alloc_pointer[request_bank[k]] + rank[k];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      granted[b] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (grant[k] && request_bank[k] == 2'(b)) begin
+          granted[b] = granted[b] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pointer <= '0;
+      head_pointer  <= '0;
+      used          <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        alloc_pointer[b] <= alloc_pointer[b] + granted[b][1:0];
+        head_pointer[b]  <= head_pointer[b] + 2'(pop[b]);
+        used[b]          <= used[b] + granted[b] - 3'(pop[b]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue writes, up to four a cycle
+  // --------------------------------------------------------------------------
+  always_comb begin
+    write      = '0;
+    write_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (result_valid[k] && result_bank[k] == 2'(b) && result_slot[k] == 2'(s)) begin
+            write[b][s]      = 1'b1;
+            write_data[b][s] = result[k];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
+        if (write[b][s]) begin
+          slots[b][s] <= write_data[b][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
+          if (write[b][s]) begin
+            slot_valid[b][s] <= 1'b1;
+          end else if (pop[b] && head_pointer[b] == 2'(s)) begin
+            slot_valid[b][s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Heads
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      head_valid[b] = slot_valid[b][head_pointer[b]];
+      head[b]       = slots[b][head_pointer[b]];
+    end
+  end
+
+  assign empty = (used == '0);
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(pop[b]) || (head_valid[b]));
+    assert property (@(posedge clk) disable iff (!rst_n) used[b] <= 3'(BANK_QUEUE_SIZE));
+  end
+
+endmodule

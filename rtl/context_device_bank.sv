@@ -1,0 +1,125 @@
+// ============================================================================
+// context_device_bank.sv : device-context cache bank of one lane
+// ============================================================================
+
+module context_device_bank
+  import edasich_pkg::*;
+  import context_pkg::*;
+#(
+  parameter int DEPTH = 20
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // lookup from the lane
+  input  logic                  read,
+  input  lane_item_t            candidate,
+  input  logic                  issue,
+  input  logic [1:0]            issue_bank,
+  input  logic [1:0]            issue_slot,
+
+  // writes, which take the SRAM slot ahead of lookups
+  input  logic                  fill,
+  input  logic [7:0]            fill_row,
+  input  device_row_t           fill_data,
+  input  logic                  clear,
+  input  logic [7:0]            clear_row,
+
+  // kept copies of the miss table
+  input  device_copy_t [DEPTH-1:0] copies,
+
+  // into the PASID-and-view bank queues
+  output logic                  result_valid,
+  output logic [1:0]            result_bank,
+  output logic [1:0]            result_slot,
+  output device_result_t        result
+);
+
+  logic                         stage_valid;
+  lane_item_t                   stage_item;
+  logic                         sram_enable;
+  logic                         sram_write;
+  logic [7:0]                   sram_address;
+  device_row_t                  sram_write_data;
+  // the low bits of a row are written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  device_row_t                  row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                         hit;
+  logic                         use_copy;
+  device_copy_t                 copy;
+
+  // --------------------------------------------------------------------------
+  // SRAM port
+  // --------------------------------------------------------------------------
+  assign sram_enable     = fill || clear || read;
+  assign sram_write      = fill || clear;
+  assign sram_write_data = fill ? fill_data : '0;
+
+  always_comb begin
+    if (fill) begin
+      sram_address = fill_row;
+    end else if (clear) begin
+      sram_address = clear_row;
+    end else begin
+      sram_address = context_index(candidate.req.rid);
+    end
+  end
+
+  sram_256x64 u_sram (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (row)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      stage_item  <= candidate;
+      result_bank <= issue_bank;
+      result_slot <= issue_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tag compare and kept copy
+  // --------------------------------------------------------------------------
+  always_comb begin
+    copy = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (stage_item.entry == ENTRY_W'(i)) begin
+        copy = copies[i];
+      end
+    end
+  end
+
+  assign hit      = row.valid && row.rid == stage_item.req.rid;
+  assign use_copy = !hit && stage_item.replay && stage_item.copy_valid;
+
+  assign result_valid    = stage_valid;
+  assign result.item     = stage_item;
+  assign result.resolved = hit || use_copy;
+  assign result.present  = hit || (use_copy && copy.present);
+  assign result.fpd      = hit ? row.fpd : copy.fpd;
+  assign result.dir      = hit ? row.dir : copy.dir;
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill && clear));
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue) || (read && !fill && !clear));
+
+endmodule

@@ -1,0 +1,251 @@
+// ============================================================================
+// context_output.sv : output lanes, slice credits and markers
+// ============================================================================
+
+module context_output
+  import edasich_pkg::*;
+  import context_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [1:0]                     turn,
+
+  // from the PASID-and-view banks
+  input  logic [LANES-1:0]               issue,
+  output logic [LANES-1:0]               out_space,
+  input  logic [LANES-1:0]               result_valid,
+  input  output_item_t [LANES-1:0]       result,
+
+  // to the slice queues at the top
+  output logic [LANES-1:0]               out_valid,
+  output context_output_t [LANES-1:0]    out_data,
+  input  logic [SLICES-1:0]              slice_credit,
+  output logic [2:0]                     slot_release,
+
+  // misses into the park queue
+  output logic [LANES-1:0]               park_request,
+  output miss_item_t [LANES-1:0]         park_item,
+  input  logic [LANES-1:0]               park_grant,
+
+  // replays that left, reported to the miss table a cycle later
+  output logic [LANES-1:0]               left_valid,
+  output logic [LANES-1:0]               left_copy,
+  output logic [LANES-1:0][ENTRY_W-1:0]  left_entry,
+
+  // invalidation markers
+  input  logic                           marker_request,
+  input  logic [1:0]                     marker_lane,
+  output logic                           marker_sent,
+
+  output logic                           empty
+);
+
+  logic [SLICES-1:0]                     credit_in;
+  logic [SLICES-1:0][CREDIT_W-1:0]       credits;
+  logic [SLICES-1:0][CREDIT_W-1:0]       available;
+  logic [SLICES-1:0][CREDIT_W-1:0]       taken;
+  logic [LANES-1:0][1:0]                 reserved;
+  logic [LANES-1:0]                      queue_push;
+  logic [LANES-1:0]                      queue_pop;
+  output_item_t [LANES-1:0]              queue_head;
+  logic [LANES-1:0]                      queue_empty;
+  logic [LANES-1:0]                      queue_full;
+  logic [LANES-1:0][1:0]                 queue_count;
+  logic [LANES-1:0]                      candidate_valid;
+  output_item_t [LANES-1:0]              candidate;
+  logic [LANES-1:0]                      slice_request;
+  logic [LANES-1:0]                      slice_grant;
+  logic [LANES-1:0]                      dispatch;
+  logic                                  marker_ready;
+  logic [2:0]                            sent;
+
+  // --------------------------------------------------------------------------
+  // Lane queues
+  // --------------------------------------------------------------------------
+  for (genvar b = 0; b < LANES; b++) begin : g_lane
+    fifo #(
+      .WIDTH ($bits(output_item_t)),
+      .DEPTH (OUT_QUEUE_SIZE)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (queue_push[b]),
+      .push_data (result[b]),
+      .pop       (queue_pop[b]),
+      .head_data (queue_head[b]),
+      .empty     (queue_empty[b]),
+      .full      (queue_full[b]),
+      .count     (queue_count[b])
+    );
+
+    assign candidate_valid[b] = result_valid[b] || !queue_empty[b];
+    assign candidate[b]       = queue_empty[b] ? result[b] : queue_head[b];
+    assign slice_request[b]   = candidate_valid[b] && !candidate[b].miss;
+    assign park_request[b]    = candidate_valid[b] && candidate[b].miss;
+    assign dispatch[b]        = slice_grant[b] || park_grant[b];
+    assign queue_pop[b]       = dispatch[b] && !queue_empty[b];
+    assign queue_push[b]      = result_valid[b] && !(dispatch[b] && queue_empty[b]);
+    assign out_space[b]       = reserved[b] < 2'(OUT_QUEUE_SIZE);
+
+    assign park_item[b].kind = candidate[b].kind;
+    assign park_item[b].item = candidate[b].item;
+    assign park_item[b].fpd  = candidate[b].fpd;
+    assign park_item[b].dir  = candidate[b].root[DIR_W-1:0];
+  end
+
+  // Places are counted from the PASID-and-view read to the dispatch, so the
+  // queue never overflows and nothing behind the SRAM has to stall.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      for (int b = 0; b < LANES; b++) begin
+        reserved[b] <= reserved[b] + 2'(issue[b]) - 2'(dispatch[b]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slice credits
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= slice_credit;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      available[s] = credits[s] + CREDIT_W'(credit_in[s]);
+    end
+  end
+
+  always_comb begin
+    slice_grant = '0;
+    for (int b = 0; b < LANES; b++) begin
+      logic [LANES-1:0] same;
+      logic [1:0]       rank;
+      for (int j = 0; j < LANES; j++) begin
+        same[j] = slice_request[j] && candidate[j].slice == candidate[b].slice;
+      end
+      rank           = lane_rank(same, 2'(b), turn);
+      slice_grant[b] = slice_request[b] && CREDIT_W'(rank) < available[candidate[b].slice];
+    end
+  end
+
+  // Markers go out only when the lanes are empty, and each takes one credit
+  // of every slice because the top copies it into all four slice queues.
+  assign marker_ready = marker_request && available[0] != '0 && available[1] != '0
+                     && available[2] != '0 && available[3] != '0;
+  assign marker_sent  = marker_ready;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      taken[s] = CREDIT_W'(marker_ready);
+      for (int b = 0; b < LANES; b++) begin
+        if (slice_grant[b] && candidate[b].slice == 2'(s)) begin
+          taken[s] = taken[s] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLICES; s++) begin
+        credits[s] <= CREDIT_W'(4);
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        credits[s] <= available[s] - taken[s];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+    end else begin
+      for (int b = 0; b < LANES; b++) begin
+        out_valid[b] <= slice_grant[b] || (marker_ready && marker_lane == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < LANES; b++) begin
+      if (slice_grant[b]) begin
+        out_data[b].slice       <= candidate[b].slice;
+        out_data[b].body.marker <= 1'b0;
+        out_data[b].body.port   <= candidate[b].item.port;
+        out_data[b].body.req    <= candidate[b].item.req;
+        out_data[b].body.status <= candidate[b].status;
+        out_data[b].body.fpd    <= candidate[b].fpd;
+        out_data[b].body.domain <= candidate[b].domain;
+        out_data[b].body.root   <= candidate[b].root;
+      end else if (marker_ready && marker_lane == 2'(b)) begin
+        out_data[b]             <= '0;
+        out_data[b].body.marker <= 1'b1;
+        out_data[b].body.port   <= 2'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    sent = '0;
+    for (int b = 0; b < LANES; b++) begin
+      sent = sent + 3'(slice_grant[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_release <= '0;
+    end else begin
+      slot_release <= sent;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replays that left
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_valid <= '0;
+    end else begin
+      for (int b = 0; b < LANES; b++) begin
+        left_valid[b] <= slice_grant[b] && candidate[b].item.replay;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < LANES; b++) begin
+      if (slice_grant[b]) begin
+        left_copy[b]  <= candidate[b].item.copy_valid;
+        left_entry[b] <= candidate[b].item.entry;
+      end
+    end
+  end
+
+  assign empty = (reserved == '0);
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n) !(marker_request) || (!(|candidate_valid)));
+  for (genvar b = 0; b < LANES; b++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(queue_push[b]) || (!queue_full[b] || queue_pop[b]));
+    assert property (@(posedge clk) disable iff (!rst_n) queue_count[b] <= reserved[b]);
+    assert property (@(posedge clk) disable iff (!rst_n) !(slice_grant[b] && park_grant[b]));
+  end
+  for (genvar s = 0; s < SLICES; s++) begin : g_credit
+    assert property (@(posedge clk) disable iff (!rst_n) available[s] <= CREDIT_W'(4));
+  end
+
+endmodule

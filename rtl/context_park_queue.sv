@@ -1,0 +1,75 @@
+// ============================================================================
+// context_park_queue.sv : four-entry queue of misses for the miss table
+// ============================================================================
+
+module context_park_queue
+  import edasich_pkg::*;
+  import context_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [1:0]                 turn,
+
+  input  logic [LANES-1:0]           request,
+  input  miss_item_t [LANES-1:0]     item,
+  output logic [LANES-1:0]           grant,
+
+  output logic                       head_valid,
+  output miss_item_t                 head,
+  input  logic                       pop,
+
+  output logic                       empty
+);
+
+  miss_item_t [PARK_QUEUE_SIZE-1:0]  entries;
+  logic [1:0]                        head_pointer;
+  logic [1:0]                        tail_pointer;
+  logic [2:0]                        count;
+  logic [2:0]                        free;
+  logic [LANES-1:0][1:0]             rank;
+  logic [2:0]                        pushed;
+
+  // --------------------------------------------------------------------------
+  // Places for up to four misses a cycle
+  // --------------------------------------------------------------------------
+  assign free = 3'(PARK_QUEUE_SIZE) - count;
+
+  always_comb begin
+    pushed = '0;
+    for (int k = 0; k < LANES; k++) begin
+      rank[k]  = lane_rank(request, 2'(k), turn);
+      grant[k] = request[k] && 3'(rank[k]) < free;
+      pushed   = pushed + 3'(grant[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (grant[k]) begin
+        entries[tail_pointer + rank[k]] <= item[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_pointer <= '0;
+      tail_pointer <= '0;
+      count        <= '0;
+    end else begin
+      head_pointer <= head_pointer + 2'(pop);
+      tail_pointer <= tail_pointer + pushed[1:0];
+      count        <= count + pushed - 3'(pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Head to the miss table
+  // --------------------------------------------------------------------------
+  assign head_valid = (count != '0);
+  assign head       = entries[head_pointer];
+  assign empty      = (count == '0);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop) || (head_valid));
+
+endmodule

@@ -1,0 +1,184 @@
+// ============================================================================
+// context_pasid_bank.sv : PASID-and-view cache bank and outcome
+// ============================================================================
+
+module context_pasid_bank
+  import edasich_pkg::*;
+  import context_pkg::*;
+#(
+  parameter int DEPTH = 20
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // bank queue head
+  input  logic                     head_valid,
+  input  device_result_t           head,
+  output logic                     pop,
+
+  // place reserved in the output lane
+  input  logic                     out_space,
+
+  // writes, which take the SRAM slot ahead of lookups
+  input  logic                     fill,
+  input  logic [7:0]               fill_row,
+  input  pasid_row_t               fill_data,
+  input  logic                     clear,
+  input  logic [7:0]               clear_row,
+
+  // kept copies of the miss table
+  input  logic [DEPTH-1:0]         pasid_kind,
+  input  pasid_copy_t [DEPTH-1:0]  copies,
+
+  // to the output lane
+  output logic                     result_valid,
+  output output_item_t             result
+);
+
+  logic                            sram_enable;
+  logic                            sram_write;
+  logic [7:0]                      sram_address;
+  pasid_row_t                      sram_write_data;
+  // unused row and hash bits: zero padding, the bank number, upper sets
+  /* verilator lint_off UNUSEDSIGNAL */
+  pasid_row_t                      row;
+  logic [9:0]                      head_hash;
+  logic [9:0]                      fault_hash;
+  logic [9:0]                      slice_hash;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                            stage_valid;
+  device_result_t                  stage;
+  logic                            hit;
+  logic                            copy_kind;
+  pasid_copy_t                     copy;
+  logic                            use_copy;
+  logic                            resolved;
+  logic                            present;
+  logic [DOMAIN_W-1:0]             domain;
+  logic [ROOT_W-1:0]               root;
+  output_item_t                    outcome;
+
+  // --------------------------------------------------------------------------
+  // SRAM port
+  // --------------------------------------------------------------------------
+  assign head_hash       = pasid_hash(head.item.req.rid, head.item.req.pasid, head.item.req.view);
+  assign pop             = head_valid && out_space && !fill && !clear;
+  assign sram_enable     = fill || clear || pop;
+  assign sram_write      = fill || clear;
+  assign sram_write_data = fill ? fill_data : '0;
+
+  always_comb begin
+    if (fill) begin
+      sram_address = fill_row;
+    end else if (clear) begin
+      sram_address = clear_row;
+    end else begin
+      sram_address = head_hash[9:2];
+    end
+  end
+
+  sram_256x128 u_sram (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (row)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      stage <= head;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Compare and view select
+  // --------------------------------------------------------------------------
+  always_comb begin
+    copy      = '0;
+    copy_kind = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (stage.item.entry == ENTRY_W'(i)) begin
+        copy      = copies[i];
+        copy_kind = pasid_kind[i];
+      end
+    end
+  end
+
+  assign hit      = row.valid
+                 && row.rid   == stage.item.req.rid
+                 && row.pasid == stage.item.req.pasid
+                 && row.view  == stage.item.req.view;
+  assign use_copy = !hit && stage.item.replay && stage.item.copy_valid && copy_kind;
+  assign resolved = hit || use_copy;
+  assign present  = hit || (use_copy && copy.present);
+  assign domain   = hit ? row.domain : copy.domain;
+  assign root     = hit ? row.root : copy.root;
+
+  // --------------------------------------------------------------------------
+  // Outcome
+  // --------------------------------------------------------------------------
+  assign fault_hash = iotlb_hash(stage.item.req.page, '0, stage.item.req.view);
+  assign slice_hash = iotlb_hash(stage.item.req.page, domain, stage.item.req.view);
+
+  always_comb begin
+    outcome      = '0;
+    outcome.item = stage.item;
+    if (!stage.resolved) begin
+      outcome.miss = 1'b1;
+      outcome.kind = FETCH_KIND_CONTEXT;
+    end else if (!stage.present) begin
+      outcome.status = STATUS_CONTEXT;
+      outcome.slice  = fault_hash[1:0];
+    end else if (!resolved) begin
+      outcome.miss            = 1'b1;
+      outcome.kind            = FETCH_KIND_PASID;
+      outcome.fpd             = stage.fpd;
+      outcome.root[DIR_W-1:0] = stage.dir;
+    end else if (!present) begin
+      outcome.status = STATUS_PASID;
+      outcome.slice  = fault_hash[1:0];
+    end else begin
+      outcome.status = STATUS_OK;
+      outcome.fpd    = stage.fpd;
+      outcome.domain = domain;
+      outcome.root   = root;
+      outcome.slice  = slice_hash[1:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Result register
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      result <= outcome;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill && clear));
+
+endmodule

@@ -1,0 +1,146 @@
+// ============================================================================
+// context_pkg.sv : internal formats of the context partition
+// ============================================================================
+
+package context_pkg;
+
+  import edasich_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+  localparam int LANES           = 4;
+  localparam int BANK_QUEUE_SIZE = 4;
+  localparam int OUT_QUEUE_SIZE  = 3;
+  localparam int PARK_QUEUE_SIZE = 4;
+  localparam int SLOT_W          = 6;
+  localparam int COUNT_W         = 7;
+  localparam int CREDIT_W        = 3;
+
+  // replays without a miss-table entry carry this index
+  localparam logic [ENTRY_W-1:0] NO_ENTRY = '1;
+
+  // --------------------------------------------------------------------------
+  // Pipeline items
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [1:0]          port;
+    request_t            req;
+    logic                replay;
+    logic                copy_valid;
+    logic [ENTRY_W-1:0]  entry;
+  } lane_item_t;
+
+  // after the device-context lookup, held in the PASID-and-view bank queues
+  typedef struct packed {
+    lane_item_t          item;
+    logic                resolved;
+    logic                present;
+    logic                fpd;
+    logic [DIR_W-1:0]    dir;
+  } device_result_t;
+
+  // after the PASID-and-view lookup; a miss carries dir in root[DIR_W-1:0]
+  typedef struct packed {
+    logic                miss;
+    logic                kind;
+    logic [1:0]          slice;
+    logic [STATUS_W-1:0] status;
+    lane_item_t          item;
+    logic                fpd;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+  } output_item_t;
+
+  // park queue and miss-table pipeline
+  typedef struct packed {
+    logic                kind;
+    lane_item_t          item;
+    logic                fpd;
+    logic [DIR_W-1:0]    dir;
+  } miss_item_t;
+
+  // replay-buffer row (the upper bits of the 128-bit row are not written)
+  typedef struct packed {
+    logic [1:0]          port;
+    request_t            req;
+    logic [ENTRY_W-1:0]  entry;
+  } parked_t;
+
+  localparam int PARKED_W = $bits(parked_t);
+
+  // --------------------------------------------------------------------------
+  // Miss-table entries
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    ENTRY_FREE     = 3'd0,
+    ENTRY_RESERVED = 3'd1,
+    ENTRY_WAITING  = 3'd2,
+    ENTRY_REPLAY   = 3'd3,
+    ENTRY_DRAIN    = 3'd4
+  } entry_state_t;
+
+  typedef struct packed {
+    logic                kind;
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [VIEW_W-1:0]   view;
+  } entry_key_t;
+
+  typedef struct packed {
+    logic                present;
+    logic                fpd;
+    logic [DIR_W-1:0]    dir;
+  } device_copy_t;
+
+  typedef struct packed {
+    logic                present;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+  } pasid_copy_t;
+
+  // --------------------------------------------------------------------------
+  // Cache rows
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic                valid;
+    logic [RID_W-1:0]    rid;
+    logic                fpd;
+    logic [DIR_W-1:0]    dir;
+    logic [33:0]         zero;
+  } device_row_t;
+
+  typedef struct packed {
+    logic                valid;
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [VIEW_W-1:0]   view;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [31:0]         zero;
+  } pasid_row_t;
+
+  // --------------------------------------------------------------------------
+  // Rotating priority
+  // --------------------------------------------------------------------------
+
+  // Place of a lane among the lanes that want the same resource this cycle,
+  // with lane turn first.
+  function automatic logic [1:0] lane_rank(input logic [LANES-1:0] same,
+                                           input logic [1:0]       lane,
+                                           input logic [1:0]       turn);
+    logic [1:0] rank;
+    logic [1:0] own_order;
+    logic [1:0] other_order;
+    rank      = '0;
+    own_order = lane - turn;
+    for (int j = 0; j < LANES; j++) begin
+      other_order = 2'(j) - turn;
+      if (same[j] && other_order < own_order) begin
+        rank = rank + 1'b1;
+      end
+    end
+    return rank;
+  endfunction
+
+endpackage
