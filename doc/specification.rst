@@ -1,0 +1,916 @@
+.. ============================================================================
+.. specification.rst : design specification, floorplan and clocking
+.. ============================================================================
+
+##############################
+Edasich-IOMMU specification
+##############################
+
+Edasich-IOMMU is the alternate-view IOMMU translation front end of a server
+root complex, built in ASAP7 at 1.0 GHz. Four device ports each offer one
+96-bit translation request per cycle. The context partition resolves the
+device context and the PASID-and-view entry of a request, which give the domain
+and second-stage root of the selected view, and one of four IOTLB slices
+translates the IOVA page. Hits return as 80-bit completions on the port that
+issued the request. Context misses go to an external table fetch agent,
+translation misses to an external page walker, and faults leave as page-request
+descriptors. Four copies ship on each processor die.
+
+What is seen at the ports and registers is specified in the interface
+document. This document gives the structure, timing, floorplan and clocking
+that produce it.
+
+==============================
+1. Levels
+==============================
+
+The design has three levels. Their names are used by the RTL, the constraints,
+the flow and the sign-off configuration, as listed below.
+
+===================== ======================= ========== ============= ==========================================
+Level                 Module                  Instances  Planned cells SRAMs
+===================== ======================= ========== ============= ==========================================
+Top                   ``edasich_iommu``       1          12,000        none
+Context partition     ``context_partition``   1          20,000        4 x 256x64, 4 x 256x128, 2 x 64x64
+IOTLB slice           ``iotlb_slice``         4          22,000 each   4 x 256x128
+Total                                                    120,000       26
+===================== ======================= ========== ============= ==========================================
+
+The context partition is ``u_context`` and the slices are ``u_slice0`` to
+``u_slice3``. The SRAMs are the kit's ``fakeram_256x64``, ``fakeram_256x128``
+and ``fakeregfile_64x64``, each used through its wrapper (``sram_256x64``,
+``sram_256x128``, ``regfile_64x64``). The kit's simulation models OR the write
+data into the row and the register file's model has the wrong ports, so the
+project keeps its own models in ``models/``. The SRAM liberty files are
+abstract and typical-only, so every timing figure below that rests on them is
+an estimate.
+
+The top's planned size is an estimate. Its queues hold about 6,800 flops with
+multi-write selects, which is likely to take it to 15,000 to 20,000 cells, and
+its figure is corrected from the trial synthesis.
+
+==============================
+2. Clocks, resets and modes
+==============================
+
+2.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed below.
+
+============== ============== =========== ==============================================
+Name           Port           Period      Use
+============== ============== =========== ==============================================
+``core_clk``   ``core_clk``   1.0 ns      Every partition and the top except the registers
+``fabric_clk`` ``fabric_clk`` 2.0 ns      AHB-Lite registers, asynchronous to ``core_clk``
+mode ``func``                             Both clocks at speed, ``scan_en`` held at 0
+mode ``shift``                5.0 ns      Both clock ports, ``scan_en`` held at 1
+============== ============== =========== ==============================================
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) with OCV for setup and
+at the slow and fast corners for hold. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps.
+
+2.2 Resets
+----------
+
+Each domain has its own reset. ``core_rst_n`` and ``fabric_rst_n`` are
+asserted asynchronously and released through ``reset_sync`` (two stages) in
+their own domain. Each partition takes the top's synchronized core reset on its
+``core_rst_n`` pin and synchronizes it again with its own ``reset_sync``, so a
+partition leaves reset two cycles after the top. The assertion passes both
+synchronizers without waiting for a clock edge.
+
+Functional flops use the synchronized reset synchronously, because no ASAP7
+scan flop has an asynchronous reset. Only the ``reset_sync`` flops have an
+asynchronous reset, and they are kept off the scan chains. Every valid, ready
+and credit that leaves a domain or a level, and every request and acknowledge
+of a clock-domain crossing, is ANDed with the synchronized reset of its
+domain. This reset is asserted asynchronously, so no transfer completes in the
+cycle in which a reset arrives. Clock gates are forced open while their
+domain's reset is active, so that every gated flop sees a reset edge.
+
+The registers reach the core through two four-phase request and acknowledge
+crossings with their data held stable (``CTRL`` to the core, overflow events to
+the registers), and the core readiness level reaches the registers through a
+two-stage synchronizer. After a core reset the core side asks for ``CTRL`` with
+a level that the fabric side synchronizes, and it is ready only after one
+``CTRL`` transfer has completed. After a fabric reset the fabric side owes one
+transfer and sends its reset value.
+
+The behaviour of each reset at the ports is given in the interface document
+(section 6).
+
+2.3 Minimum reset lengths
+-------------------------
+
+A reset must be long enough that every flop of its domain sees one reset edge
+and that every crossing has returned to idle, with the other domain's
+synchronizers holding the idle level, before the reset is released. The
+steps are counted below with the worst-case sampling of a two-stage
+synchronizer, which is three edges of its own clock (one edge that may just
+miss the change, then two stages).
+
+The core reset is derived in ``core_clk`` cycles (1 ns) as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Step
+     - Cycles
+   * - Assertion reaches every core flop through both reset synchronizers
+     - 0
+   * - Clock gates open in the low phase, and gated flops see one reset edge
+     - 2
+   * - The fabric synchronizers capture the core's request and acknowledge
+       outputs, forced low at assertion (3 ``fabric_clk`` edges)
+     - 6
+   * - The fabric side drops its own request or acknowledge (1 ``fabric_clk``
+       cycle)
+     - 2
+   * - The core synchronizers capture the idle level (3 ``core_clk`` edges)
+     - 3
+   * - Needed, with the crossing steps in series and the clock gate step in
+       parallel
+     - 11
+   * - Specified minimum
+     - 16
+
+The specified 16 cycles leave 5 cycles of margin. The same length bounds the
+epoch (section 2.4).
+
+The fabric reset is derived in ``fabric_clk`` cycles (2 ns) as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Step
+     - Cycles
+   * - Assertion reaches every fabric flop through the reset synchronizer
+     - 0
+   * - Clock gates open, and gated flops see one reset edge
+     - 2
+   * - The core synchronizers capture the fabric's request and acknowledge
+       outputs, forced low at assertion (3 ``core_clk`` edges)
+     - 1.5
+   * - The core side drops its acknowledge or request (1 ``core_clk`` cycle)
+     - 0.5
+   * - The fabric synchronizers capture the idle level (3 ``fabric_clk`` edges)
+     - 3
+   * - Needed, with the crossing steps in series and the clock gate step in
+       parallel
+     - 5
+   * - Specified minimum
+     - 8
+
+The specified 8 cycles leave 3 cycles of margin. Both figures assume that each
+crossing reacts in the first cycle after its synchronizer output changes. The
+partitions' second reset synchronizer adds latency to the release only, not to
+the assertion, so it does not lengthen either reset.
+
+2.4 Epoch
+---------
+
+Fetch IDs and walk IDs carry a 7-bit epoch. The epoch is a counter without
+reset in the context partition and in each slice. It advances once at each
+core reset, detected as a cycle in which the partition's synchronized reset is
+active and was inactive in the previous cycle. The detecting flop has no
+reset either. A fetch or walk response whose epoch differs from the current
+one is accepted and dropped.
+
+The epoch could return to the value of a live ID only after 128 core resets.
+Each reset holds the synchronized reset active for at least 16 cycles and
+needs at least one inactive cycle before the next detection, so 128 resets
+take at least 128 x 17 = 2,176 cycles. The fetch agent and the page walker
+must answer within 2,048 cycles, so the epoch never wraps onto a live ID.
+
+2.5 Readiness
+-------------
+
+After a core reset every SRAM is swept for 256 cycles, and each partition
+raises its ``ready`` output when its sweep has ended. The top is ready when it
+sees every partition ready and the core copy of ``CTRL`` has been loaded once
+since the reset. Until then no device or invalidation port is ready. The
+release takes 2 cycles at the top and 2 more in the partitions, the sweep 256,
+and the ready output, the top's input flop, the ready register and the port
+ready flop 4 more, so the ports are ready about 264 cycles after the release.
+The ``CTRL`` transfer (about 12 ``fabric_clk`` cycles) runs during the sweep.
+The interface requires readiness within 300 cycles, which leaves 36 cycles
+of margin.
+
+==============================
+3. Hit pipeline
+==============================
+
+A hit passes the 13 registers below. Latency is counted from the cycle in
+which a request is accepted at its port (cycle 0) to the first cycle in which
+its completion is valid at the port, which is cycle 13. Without contention
+every queue is bypassed, and the queue register itself is the stage.
+
+====== ========= =============================================================================
+Edge   Level     Register
+====== ========= =============================================================================
+0      top       Port input queue (3 entries, ready is a flop)
+1      context   Lane input register, a flop at the pin. The top's port arbiter is
+                 combinational before it.
+2      context   Device-context SRAM read, indexed from the lane input register or the
+                 lane skid queue
+3      context   Device-context tag compare and crossbar into the PASID-and-view bank queue,
+                 in one cycle
+4      context   PASID-and-view SRAM read, from the bank queue head or bypassed
+5      context   PASID-and-view compare and view select
+6      context   Output lane register. The slice request is formed, or the miss goes to the
+                 park queue.
+7      top       Slice queue, written through the crossbar from the context output lanes
+8      slice     Slice input register, a flop at the pin
+9      slice     Tag and data SRAM read, indexed from the input register or the skid queue
+10     slice     Tag compare and way select, in the cycle after the SRAM clock edge
+11     slice     Completion output register
+12     top       Port completion queue, whose head drives ``devK_cpl_*``
+====== ========= =============================================================================
+
+The pipeline has 13 registers because the requirement allows 13 cycles. A
+version with a separate register after the device-context compare and another
+for the bank queue after the crossbar needed 14 registers and so 14 cycles.
+The device-context compare (valid and a 16-bit requester ID) and the crossbar
+select are therefore done in one cycle and written straight into the bank
+queue. The cycle holds the SRAM clock-to-output time (218 ps in the abstract
+model), a 17-bit compare, a four-way select and the queue write, which is
+estimated at about 500 ps against the 970 ps left after uncertainty. Tag
+compare and way select in the slice likewise stay in the SRAM read cycle.
+
+Both halves of the hit path cross the top. Edges 6 to 7 and 11 to 12 launch in
+a partition and land in a top queue, and edges 7 to 8 launch at the top and
+land in a slice. Each of these paths has exactly one cycle and no spare stage,
+so they are held to the port budgets of section 11.
+
+==============================
+4. Partition channels
+==============================
+
+4.1 Credit flow control
+-----------------------
+
+Every partition input and output is a flop next to its pin. Every channel
+between the top and a partition is valid and data from a sender flop, with a
+credit pulse from a receiver flop. The sender keeps a counter that starts at
+the receiver's depth D, sends only while the counter is non-zero, and adds one
+for each credit pulse. The receiver's input flop is transient. In the cycle
+after capture the item either moves on or enters a queue of D entries, and
+the receiver pulses one credit for each item that leaves that queue or
+bypasses it. Credits never exceed D, every counter resets to D and every
+queue to empty.
+
+The credit round trip is 4 cycles: the sender's flop (edge 0), the receiver's
+input flop (edge 1), the credit flop as the item moves on (edge 2), and the
+sender's counter (edge 3), after which the credit can be spent at edge 4. A
+channel that must carry one item every cycle therefore needs D = 4, and D = 2
+carries at most one item every other cycle. The channels and their depths are
+listed below.
+
+======================== ============================== ============ ==================================================
+Channel                  Sender to receiver             D            Reason for the depth
+======================== ============================== ============ ==================================================
+Lane k                   top arbiter k, context skid k  4            One request per cycle per port
+Output lane to slice s   context, top slice queue s     4 per slice  Four lanes share one counter per slice
+Slice input s            top slice queue s, slice s     4            One request per cycle per slice
+Replay                   context, top replay queue p    2 per port   One replay per cycle in total
+Completion               slice s, top completion queue  2 per (s, p) Four slices feed one port that drains one per cycle
+Walk request             slice s, top walk queue s      2            Walks are rare, one per miss
+Fetch request            context, top fetch queue       2            Fetches are rare, one per miss
+Walk response            top to slice by ID             none         Always accepted
+Fetch response           top to context                 none         Always accepted
+Page request             slice to top queue             none         Dropped at the top when full
+======================== ============================== ============ ==================================================
+
+Replays to a single port run at one every other cycle, because their channel
+has D = 2. A long list of requests parked on one context therefore replays at
+half rate. This lengthens the life of a miss-table entry by one cycle for each
+parked request beyond the first two, and it is accepted because the miss
+interval of section 13 is measured on unmerged misses. A completion queue
+holds 8 entries, two per slice, so it can never overflow.
+
+4.2 Replay-slot reservations
+----------------------------
+
+The top holds a counter of free replay slots, 64 at reset. A new request
+leaves its port queue only when it can take one reservation, and the counter
+must cover every grant of the cycle (up to four). A replay needs no new
+reservation. The context reports on ``slot_release`` (0 to 4) how many
+non-marker items left through its output lanes in the cycle, and each returns
+one reservation. The requests inside the context (lanes, pipelines, park
+queue, replay buffer and replays waiting at the top) therefore never exceed
+64, and every miss finds a replay-buffer slot.
+
+A reservation is held from the arbiter (edge 1) until the output lane
+(edge 6) and the counter update, about 8 cycles, so a full-rate hit stream
+holds about 4 x 8 = 32 reservations. The merge budget is the remainder, about
+32 parked requests at full rate. A burst of misses merging onto outstanding
+fetches stops admission on every port once the parked requests reach it, and
+admission resumes as the fetches return. The ``merge`` run reports the
+throughput under this load.
+
+==============================
+5. Context partition
+==============================
+
+5.1 Caches
+----------
+
+The two caches hold present entries only. Their rows are laid out as follows,
+from the most significant bit down, with the unused low bits at zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - Cache
+     - SRAM
+     - Bank and row
+     - Row and hit rule
+   * - Device context
+     - 256x64, one per lane
+     - bank = lane, row ``context_index(rid)``
+     - {valid, rid[15:0], fpd, dir[11:0]}, hit when valid and rid equal
+   * - PASID and view
+     - 256x128, one per bank
+     - bank ``pasid_hash[1:0]``, row ``pasid_hash[9:2]``
+     - {valid, rid, pasid, view, domain[15:0], root[39:0]}, hit when valid and
+       the whole key equal
+
+A request enters the device-context SRAM only when it holds a reserved place in
+the PASID-and-view bank queue of its target bank (4 entries, up to 4 writes
+per cycle). A request enters the PASID-and-view SRAM only with a place in its
+output lane queue (at least 3 entries). No stage after an SRAM read ever
+stalls. Fills, sweep steps and invalidation writes take one SRAM slot in the
+bank they write, and the lane or bank queue waits for one cycle.
+
+5.2 Lookup outcome
+------------------
+
+Each request has one of the outcomes below at edge 6. A replay with
+``copy_valid`` set uses the kept copy of its miss-table entry for a lookup
+that missed in the cache.
+
+======================================================= =====================================================
+Lookup                                                  Outcome
+======================================================= =====================================================
+Device context unresolved (miss, no copy)               Miss of kind CONTEXT, key rid
+Device context resolved, not present (from a copy)      Complete with ``STATUS_CONTEXT``
+Device context present, PASID-and-view unresolved       Miss of kind PASID, key (rid, pasid, view), the
+                                                        entry records the fpd and dir that the request saw
+PASID-and-view resolved, not present (from a copy)      Complete with ``STATUS_PASID``
+Both present                                            Slice request with status OK, fpd, domain and root,
+                                                        to slice ``iotlb_hash(page, domain, view)[1:0]``
+======================================================= =====================================================
+
+A completion with a fault status leaves as a slice request with that status to
+slice ``iotlb_hash(page, 0, view)[1:0]``, and the slice passes it straight to
+its completion output.
+
+5.3 Miss table
+--------------
+
+Up to four misses per cycle enter the four-entry park queue, and an output
+lane holds its miss while the park queue is full. The miss table takes one
+miss per cycle from the park queue. It is a CAM of ``MISS_TABLE_DEPTH``
+entries (default 20, accepted 17 to 24, section 13). CONTEXT entries are keyed
+by requester ID alone and PASID entries by requester ID, PASID and view. A
+stale entry never matches. A miss is handled as follows:
+
+* A match merges the request onto the entry's parked list.
+* With no match and a free entry, the entry is allocated, a fetch is sent with
+  kind, ID (entry number and epoch), requester ID, PASID, view and directory,
+  and the request is parked on the entry.
+* With no match and the table full, the request is parked on the no-entry
+  list, in arrival order.
+
+Every parked request is written into the replay buffer, which has 64 slots of
+128 bits made of two ``fakeregfile_64x64`` with one write and one read per
+cycle. A slot holds the request and its port. The lists are linked through a
+next pointer per slot, held in flops.
+
+5.4 Fetch response and replay
+-----------------------------
+
+A fetch response is always accepted. It is dropped when its epoch is old or
+its entry is not waiting for a fetch. For a stale entry the response is
+neither cached nor kept, the parked requests replay without a copy
+(``copy_valid`` = 0), and the entry frees after they have left the replay
+buffer. Otherwise a present entry is written into its cache (a CONTEXT fill
+into the device-context bank of the lane of the entry's first request, a PASID
+fill into its bank), and in every case the response is kept in the entry with
+its present bit. A PASID entry also keeps the device-context fields that its
+miss saw. The parked requests then replay one per cycle, with ``copy_valid``
+set and the entry number, through the replay channel to the arbiter of their
+own port. The entry frees when every replay of it has passed edge 6.
+
+A replay that no longer finds its line in the cache takes the entry's copy,
+so a replay never misses again on data that its own fetch brought, and fills
+never wait for one another. No cache line is held for a replay, which is what
+keeps ``fetch_rsp_ready`` high.
+
+5.5 Conversion and the full table
+---------------------------------
+
+A replay from a CONTEXT entry that then misses in the PASID-and-view cache is
+looked up in the CAM like any miss. If a live PASID entry matches, it merges
+there. Otherwise, if it is the entry's last outstanding replay, the entry is
+converted in place into a PASID entry for that request's key, keeping the
+device-context fields, and its fetch is sent. A replay that is not the last
+one takes the normal miss path. The CAM lookup comes first so that a key is
+never held by two live entries.
+
+When an entry frees and the no-entry list is not empty, the list is replayed in
+order and the freed entry is reserved for its oldest request. No other miss may
+allocate that entry until the request's own miss arrives. Requests that again
+find the table full are parked again without an entry. Conversion in place
+and the reserved entry together keep a request from refetching its device
+context forever while the table is full.
+
+5.6 Invalidation
+----------------
+
+An invalidation starts with a one-cycle ``inval_valid`` pulse, and
+``inval_data`` stays stable until ``inval_done``. The context partition applies
+it in four steps:
+
+1. It stops issuing new device-context and PASID-and-view lookups, and lets the
+   requests already past the SRAM reads reach the output lanes.
+2. GLOBAL (and kinds 5 to 7) sweeps all eight SRAMs (256 cycles) and marks
+   every miss-table entry stale. CONTEXT clears row ``context_index(rid)`` in
+   all four device-context banks and marks stale every entry of that requester
+   ID, of both kinds. PASID clears the key's row in its bank and marks stale the
+   PASID entries of that key. DOMAIN and PAGE change nothing in the context
+   caches.
+3. It sends one marker on each of the four output lanes. Each marker needs a
+   credit from all four slices, and the top copies it into all four slice
+   queues. Markers are not counted in ``slot_release``.
+4. It pulses ``inval_done`` and resumes.
+
+A stale entry is out of CAM matching, its fill is neither cached nor
+forwarded, and its parked requests fetch again through a fresh entry. A stale
+entry keeps its ID until its response arrives.
+
+5.7 Reset sweep
+---------------
+
+After the partition's reset is released, the eight cache SRAMs are written to
+zero row by row (256 cycles), and ``ready`` rises when the sweep has ended.
+The replay buffer needs no sweep, because its lists live in flops.
+
+==============================
+6. IOTLB slice
+==============================
+
+6.1 SRAMs and formats
+---------------------
+
+Each slice holds 1,024 entries, four ways by 256 sets, of 4 KiB translations.
+Tag RAM 0 and data RAM 0 hold ways 0 and 1 in the south band, and tag RAM 1
+and data RAM 1 hold ways 2 and 3 in the north band. Way w of a row occupies
+bits ``64*(w%2)+63`` down to ``64*(w%2)``. The set is
+``iotlb_hash(page, domain, view)[9:2]``. The way formats are listed below.
+
+=========== ===================================================== ==============================
+Way         Fields, from bit 63 down                              Used bits
+=========== ===================================================== ==============================
+Tag         {valid, view[2:0], domain[15:0], page[47:10], 6'b0}   58, compared whole
+Data        {ppn[47:0], perm[2:0], attr[2:0], 10'b0}              54
+=========== ===================================================== ==============================
+
+The tag holds domain and view as well as the page, so that two domains or
+views whose pages fold onto one set never hit each other's entries, and a
+domain invalidation can find its entries.
+
+6.2 Admission and pipeline
+--------------------------
+
+A request leaves the skid queue for the pipeline only when it holds a reserved
+walk entry, a reserved waiting-list place and a completion credit for its
+port. A hit returns all three (the credit is spent on the completion), and a
+merge returns the walk entry. Fills, sweep steps and waiting-list drains enter
+ahead of requests, and markers need no reservation. A miss therefore always
+finds a walk entry and a waiting place, and the pipeline never stalls after
+the SRAM read.
+
+Note that with all 8 walk entries or all 16 waiting places in use, the slice
+admits no request, hits included, until a walk returns. The workload runs
+report how often this happens.
+
+The pipeline is edge 8 (input register), edge 9 (read of all four RAMs at the
+set), edge 10 (compare and way select) and edge 11 (completion output
+register). A hit completes with {rid, tag, status, perm, attr, ppn}. A read
+needs R, a write W, an execute X and an atomic R and W. A failed check gives
+``STATUS_PERMISSION`` with perm, attr and ppn still returned, and, when fpd is
+0, a page-request descriptor in the same cycle. A request that arrives with a
+fault status completes with that status, with no lookup and no descriptor.
+
+6.3 Misses and walks
+--------------------
+
+A miss searches the walk queue (8 entries) by domain, view and page among the
+entries that are not marked no-fill. A match appends the request to that
+entry's waiting list (16 places shared by all entries). Otherwise the reserved
+entry is allocated, a walk request is sent with its ID (slot and epoch, the top
+adds the slice number), domain, view, root, page and access, and the request is
+appended.
+
+A walk response is always accepted, and it is dropped when its epoch is old or
+its slot is not waiting. An OK response to an entry that is not no-fill is
+written as a fill: a read-modify-write of the set's tag and data rows in one
+pipeline slot, with the next slot to the same set stalled until the write is
+done. The fill writes the way that already holds the tag if there is one,
+else the lowest invalid way, else the way named by the slice's 2-bit
+round-robin counter, so a tag is never held twice in a set. A not-present
+response writes nothing.
+
+In every case the waiting requests then complete one per cycle, each with a
+completion credit, with the walk's result: OK or PERMISSION after each
+request's own permission check, or ``STATUS_PAGE`` for a page that is not
+present. Each request completing with ``STATUS_PAGE`` or ``STATUS_PERMISSION``
+whose fpd is 0 also sends one page-request descriptor. The entry frees after
+its last waiting request has completed.
+
+6.4 Invalidation
+----------------
+
+On ``inval_valid`` the slice latches the descriptor and counts the markers
+popped from its input. After the fourth marker every walk entry is marked
+no-fill, so it neither merges nor fills. Then GLOBAL (and kinds 5 to 7) clears
+all 256 sets, DOMAIN reads and rewrites every set with the ways of that domain
+cleared, and PAGE rewrites set ``iotlb_hash(page, domain, view)[9:2]`` with the
+matching way cleared. CONTEXT and PASID do nothing more. The slice then pulses
+``inval_done``. Requests keep flowing between the sweep steps.
+
+The markers order the invalidation against the requests. Every request that
+left the context before the markers is ahead of them in every slice queue, and
+every walk it could have started is marked no-fill. A request that holds an
+old root can therefore never refill the IOTLB after the invalidation, and no
+later request merges onto such a walk.
+
+6.5 Reset sweep
+---------------
+
+After the slice's reset is released, all 256 rows of the four RAMs are
+written to zero (256 cycles), and ``ready`` rises.
+
+==============================
+7. Top
+==============================
+
+The top holds the port queues and arbiters, the crossbars to and from the
+slices, the walker and fetch paths, the invalidation control, the page-request
+queue and the registers. Its units are listed below.
+
+========================= =====================================================================
+Unit                      Behaviour
+========================= =====================================================================
+Port input queue k        3 entries. ``devK_req_ready`` is a flop, high when the queue will
+                          have room next cycle, the core copy of ``PORT_EN[k]`` is set, the
+                          core is ready and the core reset is not active.
+Port arbiter k            Takes the head of replay queue k first, otherwise the head of port
+                          queue k if a reservation is free. Both need a lane credit. Fixed
+                          priority to replays keeps them from starving.
+Slice queue s             4 entries, up to 4 writes per cycle (one per output lane), first in
+                          first out. A marker on lane k is written into all four queues. Pops
+                          into slice s while the top holds an input credit for it, and each
+                          pop pulses ``slice_credit[s]`` to the context.
+Completion queue p        8 entries, up to 4 writes per cycle (one per slice). The head drives
+                          ``devK_cpl_*`` from a flop for one cycle. Each entry remembers its
+                          slice, and the pop pulses ``cpl_credit[p]`` into that slice.
+Walk path                 A 2-entry walk queue per slice and a round-robin arbiter into the
+                          ``walk_req`` output register, which writes the slice number into
+                          ``id[11:10]``. ``walk_rsp`` passes an input flop and goes to the
+                          slice named by ``id[11:10]``.
+Fetch path                A 2-entry fetch queue into the ``fetch_req`` output register.
+                          ``fetch_rsp`` passes an input flop to the context.
+Invalidation control      On a transfer it latches ``inval_data`` and pulses ``inval_valid``
+                          to the context and every slice. ``inval_ready`` stays low until all
+                          five ``inval_done`` pulses have been seen and rises in the next cycle.
+Page-request queue        8 entries, up to 4 writes per cycle in slice order. A descriptor that
+                          finds no room is dropped and sets ``PR_OVERFLOW``. With ``PR_EN``
+                          at 0 descriptors are discarded without setting it.
+Registers                 AHB-Lite slave on ``fabric_clk`` with the crossings of section 2.2.
+========================= =====================================================================
+
+The fetch and walk response ports are ready whenever the core is ready and out
+of reset. Responses are never held, so a fill can never block the fetch port.
+
+==============================
+8. Test
+==============================
+
+Each partition has four scan chains, and the top has four in ``core_clk`` and
+one in ``fabric_clk``, 25 chains in all. Every chain reaches the top's scan pins
+unchanged, and no chain mixes clocks. The chain numbering is given in the
+interface document (section 8). Clock gates are ICG cells whose test enable is
+``scan_en``, and the ``reset_sync`` flops are not scanned.
+
+In the RTL the partition scan ports are connected to their top-level bits and
+every ``scan_out`` is tied low. The chains are stitched by the scan step of
+the flow, and a shift simulation through every chain runs on the netlist.
+
+==============================
+9. Floorplan
+==============================
+
+9.1 Top
+-------
+
+The top is a 2:1 rectangle of about 520 x 260 um, long side east-west, fixed
+at RTL freeze from the trial synthesis. The five partitions stand in one row
+across the middle, each about 200 um tall, from west to east ``u_slice0``,
+``u_slice1``, ``u_context``, ``u_slice2``, ``u_slice3``, with plain channels
+of at most 12 um between them. The row takes 4 x 86 + 118 + 4 x 12 = 510 um,
+which leaves 5 um at the west and east edges. A strip of about 30 um runs
+along the north and the south edges, so 30 + 200 + 30 = 260 um.
+
+Requests flow from the south edge up through the context partition, along the
+north strip to the slices, and down through the slices to the completion
+queues on the south edge. The two strips hold the top's logic as follows.
+
+=============== ========================================================================
+Strip           Contents
+=============== ========================================================================
+North           Slice queues, the crossbar to the slices, the walk queues and walker
+                arbiter, and the fetch queue, all above the context partition, so that
+                each slice's single request lane runs out from the centre. The
+                invalidation input register and control sit at the east end, and the
+                broadcast runs west along the strip.
+South           Port queues and arbiters under the context partition, completion queues
+                beside their ports, core reset synchronizer and core control at the
+                centre. Registers and crossings at the west end, page-request queue at
+                the east end. Page-request descriptors from the slices run along it.
+=============== ========================================================================
+
+Over the context partition the top has no horizontal layer below M8, so every
+east-west top signal passes the context partition through one of the strips.
+
+9.2 Pins
+--------
+
+The top-level pins are placed by edge as follows.
+
+====== ======================================================================= =======
+Edge   Pins                                                                    Count
+====== ======================================================================= =======
+South  ``dev0`` to ``dev3`` request and completion pins, west to east, each
+       port's pins together, under the context partition. ``core_clk`` and
+       ``core_rst_n`` at the centre, and each partition's scan pins under it.   769
+North  ``fetch_req_*``, ``fetch_rsp_*``, ``walk_req_*``, ``walk_rsp_*`` above
+       the context partition                                                    456
+East   ``inval_*`` level with the north strip, ``pagereq_*`` level with the
+       south strip                                                              260
+West   AHB-Lite, ``fabric_clk`` and ``fabric_rst_n``, level with the south
+       strip                                                                    115
+====== ======================================================================= =======
+
+The 716 device pins fit under the 118 um context partition at a 0.144 um
+pitch (every third M5 track), in 103 um.
+
+9.3 IOTLB slice
+---------------
+
+Each slice is about 86 x 200 um. Its SRAMs form two bands, ways 0 and 1 in the
+south and ways 2 and 3 in the north. In each band the tag SRAM (16.72 x 84 um)
+is flush with the west edge with its pins facing east, and the data SRAM is
+flush with the east edge with its pins facing west, so the compare and way
+select sit in the 86 - 2 x 16.72 = 52.6 um channel between them. The two bands
+take 168 um of the 200 um height. The input, walker and invalidation pins are
+on the north edge, and the completion and page-request pins and the clock pin
+on the south edge.
+
+9.4 Context partition
+---------------------
+
+The context partition is about 118 x 200 um. The four device-context SRAMs
+(``fakeram_256x64``, 16.72 x 42 um) form the south band and the four
+PASID-and-view SRAMs (``fakeram_256x128``, 16.72 x 84 um) the north band,
+each band as two pins-facing pairs. The crossbar, the miss table and the two
+replay-buffer register files (``fakeregfile_64x64``, 8.36 x 28 um) sit in the
+middle band, which is 200 - 42 - 84 = 74 um tall. Request lanes and replays
+enter and leave on the south edge, and slice requests, fetches and the
+invalidation broadcast on the north edge.
+
+9.5 Utilization
+---------------
+
+Utilization is taken as standard-cell area over the partition area left after
+the SRAMs. The average placed ASAP7 cell is assumed to be 0.15 um². This
+assumes that about one cell in five is a scan flop of about 0.36 um² (1.35 x
+0.27 um) and that the other cells average about 0.1 um². The planned cell
+counts then give the figures below.
+
+=================================== =============== ===============
+Figure                              Slice           Context
+=================================== =============== ===============
+Outline                             86 x 200 um     118 x 200 um
+Outline area                        17,200 um²      23,600 um²
+SRAM area                           5,618 um²       8,895 um²
+Area for cells                      11,582 um²      14,705 um²
+Planned cells                       22,000          20,000
+Cell area at 0.15 um²               3,300 um²       3,000 um²
+Utilization in the outline          28%             20%
+Target                              52%             50%
+Average cell that meets the target  0.27 um²        0.37 um²
+Width that meets the target         60 um           75 um
+=================================== =============== ===============
+
+The SRAM area is 4 x 16.72 x 84 um for a slice, and 4 x 16.72 x 84 + 4 x 16.72
+x 42 + 2 x 8.36 x 28 um for the context partition. The width that meets the
+target is (SRAM area + cell area / target) / 200 um.
+
+At the assumed cell size both outlines are larger than the targets need. The
+outlines are fixed at RTL freeze from the trial synthesis by the formula
+above, so the slices can be expected to narrow to about 60 um. The context
+partition cannot narrow below about 90 um, because each band holds four
+SRAMs (67 um) and two pin channels. If the partitions narrow, the top outline,
+which must stay 2:1, and the strip wiring of section 9.6 are derived again.
+
+9.6 Strip wiring
+----------------
+
+The wires that cross each strip at the context partition's west and east edges
+are counted below. Only the used bits of each format are counted, because
+reserved bits are constant and are not routed. The walk response and the
+invalidation are single buses that branch to their slices after the cut.
+
+=============================================== ============ ============ ============ ============
+Signal group                                    North, west  North, east  South, west  South, east
+=============================================== ============ ============ ============ ============
+Slice input lanes, 2 x (1 + 159 + 1)            322          322
+Walk requests, 2 x (1 + 119 + 1)                242          242
+Walk response bus, 66 + 2 valids                68           68
+Invalidation bus 107, done pulses               109          110
+Completions, 2 x (1 + 82 + 4 credits)                                     174          174
+Descriptors of slices 0 and 1, 2 x (1 + 117)                                              236          236
+Register crossings, ``PR_EN``, overflow                                   11           2
+Slice resets, ready, ``scan_en``                                          5            5
+Total                                           741          742          426          417
+=============================================== ============ ============ ============ ============
+
+A 30 um strip offers 30 / 0.048 = 625 horizontal M4 tracks and 30 / 0.064 =
+468 horizontal M6 tracks, 1,093 in all, at the pitches of the technology LEF.
+The north strip cut uses 742 / 1,093 = 68% of them, or 90% of the 820 tracks
+left after the 25% capacity reduction of global routing. The south strip cut
+uses 39%. The north strip is therefore the tightest routing resource of the
+top, and the top's global route must show it without overflow.
+
+9.7 Routing layers
+------------------
+
+Each level routes on the layers below, and M8 and M9 carry only power.
+
+=================== ============== ============================================================
+Level               Signal layers  Power
+=================== ============== ============================================================
+IOTLB slice         M1 to M5       M1 and M2 rails, M5 and M6 straps, power pins on M6
+Context partition   M1 to M6       As the slice, with M7 straps and power pins on M7
+Top                 M1 to M7       M8 and M9 mesh over the die, M7 straps over the slices to
+                                   their M6 pins, stock grid in the top's own cell areas
+=================== ============== ============================================================
+
+Partition signal pins are on M5 on their north and south edges. Over a slice
+the top can still route east-west on M6 between the slice's straps.
+
+==============================
+10. Clock distribution
+==============================
+
+``core_clk`` enters at the south centre. The top's tree runs along the south
+strip with a branch to the north strip, and it drives each partition's clock
+pin at the centre of the partition's south edge. Each partition has its own
+tree with a latency published at the slow and fast corners. The top delivers
+each partition's clock early by that latency, so that every flop and SRAM clock
+pin lands near 450 ps at the slow corner. The SRAM clock pins hang on the
+register tree and have no macro tree of their own.
+
+The planned latencies are listed below. The fast-corner figures assume trees
+about 1.9 times faster and are published from the clock-tree run.
+
+============ ================= =================== ================= ===================
+Tree         Slow, partition   Slow, top delivery  Fast, partition   Fast, top delivery
+============ ================= =================== ================= ===================
+Slice        200 ps            250 ps              about 105 ps      about 130 ps
+Context      280 ps            170 ps              about 147 ps      about 90 ps
+Top flops                      450 ps                                about 237 ps
+============ ================= =================== ================= ===================
+
+The limits are 600 ps of insertion delay to any flop or SRAM clock pin and
+100 ps of skew across the whole core domain, partitions included. In flat
+timing with extracted parasitics every instance must land within 25 ps of its
+published latency at both corners, and cross-partition hold must be clean at
+both corners. ``fabric_clk`` enters on the west edge and drives only the
+register area at the west end of the south strip.
+
+==============================
+11. Port budgets
+==============================
+
+Port delays are counted from the mean clock arrival at the port registers of
+their interface, and the constraints use that reference. The latency of the
+port flops at each corner is published in the integration notes as a
+requirement on the neighbouring clocks. The device-port, north, east and
+AHB-Lite budgets are listed below.
+
+=================== ================ =============== ================
+Interface           Period           Outside         Inside
+=================== ================ =============== ================
+Device ports        1,000 ps         650 ps          350 ps
+North (fetch, walk) 1,000 ps         450 ps (45%)    550 ps
+East (inval, page)  1,000 ps         500 ps (50%)    500 ps
+AHB-Lite            2,000 ps         1,000 ps (50%)  1,000 ps
+=================== ================ =============== ================
+
+Each partition-to-partition path is budgeted as 150 ps in the launching
+partition, 530 ps across the top and 150 ps in the capturing partition. The
+remaining 170 ps of the 1,000 ps period is made up as follows.
+
+=================================================== ===========
+Item                                                ps
+=================================================== ===========
+Setup uncertainty                                   30
+Clock OCV, 5% of about 400 ps unshared on each side 40
+Latency tolerance, 25 ps at each end                50
+Margin                                              50
+Total                                               170
+=================================================== ===========
+
+These budgets are published for each partition with its clock latency. Hold
+across partitions is met by the partition output flop, the wire across the top
+and the input flop, and hold buffers are kept under 10% of cell area.
+
+==============================
+12. Power
+==============================
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top takes 2.0% from the bumps to the partition pins, and
+each partition takes 1.0% from its pins to its cells, which is 6.3 mV at
+0.63 V.
+
+The power estimate below uses the SRAM figures of the requirement and rough
+figures for the logic at 0.7 V and 1.0 GHz. It is an estimate, to be measured
+on the routed design with the workload activity.
+
+=========================== ============================================== ==========
+Part                        Basis                                          mW
+=========================== ============================================== ==========
+Slice SRAMs                 16 x 256x128 at 4.5 mW                         72
+Context SRAMs               4 x 4.5 + 4 x 3.0 (256x64) + 2 x 1.5 (64x64)   33
+Clock                       about 24,000 flops at about 2 fF each           24
+Logic                       120,000 cells, 1.5 fF, activity 0.1             9
+Leakage                     up to 32% SLVT cells                            3
+Total                                                                      about 140
+=========================== ============================================== ==========
+
+A slice then draws about 24 mW and the context partition about 40 mW. At
+0.63 V this is about 38 mA and 63 mA, so the grid from a partition's pins to
+its cells must stay under about 0.17 ohm and 0.10 ohm of effective
+resistance.
+
+==============================
+13. Sizing and throughput
+==============================
+
+13.1 Miss-table depth
+---------------------
+
+A miss-table entry lives about 333 cycles: the 320-cycle table fetch, about 5
+cycles through the boundary registers and queues on the way out and back, and
+about 8 cycles for its replays to pass edge 6. By Little's law one miss per 20
+cycles needs 333 / 20 = 16.7, so at least 17 entries. Sixteen entries give
+one miss per 20.8 cycles and miss the requirement. The sustained rate scales
+with the depth, and the default of 20 gives one miss per 16.7 cycles. The
+depth is set from the trial synthesis between 17 and 24, at the value that
+brings the context partition nearest its planned 20,000 cells. A request whose
+device context and PASID entry both miss uses its entry for two fetches,
+because the entry is converted in place, and counts as two misses.
+
+13.2 Throughput
+---------------
+
+At least 3.0 lookups per cycle are required on an all-hit workload whose keys
+are hashed evenly over the banks and slices, against a peak of 4. The
+PASID-and-view banks and the slices are each reached through a crossbar that
+ends in a 4-entry queue written up to four times per cycle, so requests are
+queued at the bank or slice they need and not at their lane. Queueing at the
+lanes alone would be limited by head-of-line blocking to about 0.66 per port,
+or 2.6 per cycle. The figure is to be measured by the ``workload`` run.
+
+==============================
+14. Protocol models
+==============================
+
+The miss, merge, fetch, fill, replay and invalidation rules of the context
+partition are model-checked in Murphi before the miss-table RTL is written.
+One model covers the messages, and any message that a state does not expect is
+an error. The other covers the context pipeline cycle by cycle, with its
+tables and only the stalls and bypasses stated in section 5. Both check
+ownership, data, order and deadlock at the smallest size at which requests
+collide, and ``make model`` runs them outside CI. Their findings, the
+decisions they forced and what each model leaves out are recorded here when
+the models have run.
