@@ -1,0 +1,225 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering runs
+.. ============================================================================
+
+##############################
+Edasich-IOMMU design review
+##############################
+
+The architecture was reviewed twice, each time by reviewers who had no part in
+it and who worked concrete cases through it by reading alone. Every finding
+below came with a failing case, and the specification was corrected for each.
+
+Each finding is covered by a testbench run or a flow run named in the last
+column. The testbench runs are ``workload``, ``latency``, ``context_miss``,
+``merge``, ``iotlb``, ``invalidate``, ``core_reset``, ``fabric_reset``,
+``registers``, ``cold_start`` and ``random``. A run that does not exist yet is
+marked "to be built".
+
+==============================
+1. First review
+==============================
+
+The twelve findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The IOTLB tag held only page bits 47 to 10. Page 0x5 of domain 1 and
+       page 0x6 of domain 2 fold onto one set with equal tags, so domain 2 hits
+       the translation of domain 1, and a domain invalidation cannot find its
+       entries.
+     - high
+     - The tag holds valid, view, domain and page bits 47 to 10 (58 bits), all
+       compared (specification 6.1).
+     - ``iotlb``: two domains and two views aliased on one set, with a domain
+       invalidation among aliased neighbours (to be built)
+   * - 2
+     - A tag or data row holds two ways and the SRAMs have no write mask. A
+       fill of way 0 reads the row, a domain sweep then clears way 1, and the
+       fill's write brings way 1 back.
+     - high
+     - Every row write is a read-modify-write in one pipeline slot, and the
+       next slot to the same set stalls (specification 6.3).
+     - ``iotlb`` and ``invalidate``: a fill and a sweep step on one set in
+       every relative cycle (to be built)
+   * - 3
+     - A fill of a line held for replays waited with ``fetch_rsp_ready`` low.
+       A replay that missed the device-context cache needed a fetch queued
+       behind that fill, so the fetch port, the miss table and all four
+       device ports stopped.
+     - high
+     - Fetch responses are always accepted. The miss-table entry keeps the
+       fetched entry until its replays have passed, and a replay that misses
+       uses that copy. No line is held (specification 5.4).
+     - ``context_miss`` and ``random``: contexts aliased on one device-context
+       row under misses (to be built)
+   * - 4
+     - An invalidation marked a fetch in flight stale but left it in CAM
+       matching. A request accepted after the invalidation merged onto it and
+       received the old context, and replays of an uncached stale fill could
+       merge back onto it forever.
+     - high
+     - Matching entries, and every entry of a requester whose device context
+       is invalidated, leave CAM matching. A stale fill is neither cached nor
+       forwarded, and its requests fetch again through a fresh entry
+       (specification 5.6).
+     - ``invalidate``: an invalidation in each phase of a fetch, then a new
+       request to the same context (to be built)
+   * - 5
+     - With synchronous reset, a ready flop still at 1 completes a device
+       transfer in the cycle the reset arrives, and the request is lost. After
+       the reset, a fetch or walk response from before it matches a reused ID
+       and installs another requester's context.
+     - high
+     - Every valid and ready leaving a domain is gated by the asynchronously
+       asserted reset. Fetch and walk IDs carry an epoch, and old responses
+       are accepted and dropped (specification 2.2 and 2.4).
+     - ``core_reset``: a reset in every phase of traffic with late fetch and
+       walk responses, and the four-state simulation after reset (to be built)
+   * - 6
+     - Admission to the replay buffer compared counts that reached the top a
+       cycle late, and four misses per cycle met a buffer with one write per
+       cycle. In a cold start 28 requests could be admitted against 20 free
+       slots, and a miss without a slot has nowhere to go.
+     - high
+     - A counter of replay-slot reservations at the top, taken at admission
+       and returned as requests leave the context, and a four-entry park queue
+       before the replay buffer (specification 4.2 and 5.3).
+     - ``cold_start``: full rate on four ports after reset and after a global
+       invalidation, with the reservation count checked against 64 (to be
+       built)
+   * - 7
+     - Sixteen miss-table entries cannot sustain one miss per 20 cycles. An
+       entry lives about 333 cycles, so sixteen give one miss per 20.8 cycles.
+       Keying device-context misses by view also split one context over
+       several entries.
+     - medium
+     - At least 17 entries, set between 17 and 24 by area, and device-context
+       entries keyed by requester ID alone (specification 13.1).
+     - ``context_miss``: miss interval at the chosen depth (to be built)
+   * - 8
+     - With up to 40 reservations held in the context pipeline, about 24 of
+       the 64 replay slots remain, so a burst of merges onto outstanding
+       fetches stops admission on every port.
+     - medium
+     - None. The stall is bounded by the fetch time, and the specification
+       states the merge budget (specification 4.2).
+     - ``merge``: throughput under a merge-heavy miss load (to be built)
+   * - 9
+     - The top has no horizontal layer below M8 over the context partition, so
+       every east-west top signal passes through a strip. A 20 um north strip
+       gave about 690 tracks against about 1,100 wires.
+     - high
+     - A 30 um north strip, with the slice queues, crossbar and walker arbiter
+       above the context partition so that one lane per slice runs out from
+       the centre, and descriptors routed through the south strip
+       (specification 9.6).
+     - Global route of the top without overflow (to be built)
+   * - 10
+     - A split of 200, 540 and 200 ps left 60 ps for 30 ps of uncertainty,
+       about 40 ps of clock OCV and 50 ps of latency tolerance. A latency
+       published only at the slow corner cannot be held to 25 ps at the fast
+       corner, where trees run about 1.9 times faster.
+     - medium
+     - A split of 150, 530 and 150 ps with 170 ps for uncertainty, OCV,
+       tolerance and margin, and latencies published at both corners
+       (specification 10 and 11).
+     - Flat timing at both corners with extracted parasitics, and the latency
+       check against the published figures (to be built)
+   * - 11
+     - IOTLB misses were not merged. A device streaming into a new page takes
+       all 8 walk entries for one page and stalls its slice, then every port,
+       for a whole walk, and the fills write the page into several ways.
+     - medium
+     - Walk entries merge by domain, view and page, each with a list of
+       waiting requests, and a fill reuses the way that already holds its tag
+       (specification 6.3).
+     - ``iotlb``: page crossings streamed on four ports, with a check that no
+       set holds a tag twice (to be built)
+   * - 12
+     - The top's queues, about 6,800 flops with multi-write selects, take it
+       to about 15,000 to 20,000 cells against the 12,000 estimated.
+     - medium
+     - The page-request queue is cut to 8 entries, and the top's size is
+       corrected from the trial synthesis, neither padded nor cut
+       (specification 1).
+     - Trial synthesis cell count per level (to be built)
+
+==============================
+2. Second review
+==============================
+
+The six cases of the second review are listed below. Each held for the
+architecture as it stood then and is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 13
+     - A request that read an old root before an invalidation starts its walk
+       afterwards, and the walk's fill puts the old translation back into the
+       IOTLB after the invalidation has finished.
+     - high
+     - Markers on every output lane order the invalidation against the
+       requests. Walks started before the markers are marked no-fill, and no
+       later request merges onto them (specification 5.6 and 6.4).
+     - ``invalidate``: a domain invalidation while a walk from the same domain
+       is outstanding, then a new request to the page (to be built)
+   * - 14
+     - A miss that finds the walk queue full waits in the pipeline, fills
+       queue behind it, and the slice deadlocks.
+     - high
+     - Admission takes a walk entry, a waiting place and a completion credit
+       before the SRAM read, and fills enter ahead of requests (specification
+       6.2).
+     - ``iotlb`` and ``random``: more distinct missing pages than walk entries
+       on one slice (to be built)
+   * - 15
+     - Two core resets within one fetch bring a one-bit epoch back to its old
+       value, so an old response looks current.
+     - high
+     - A 7-bit epoch and a response bound of 2,048 cycles, shorter than 128
+       resets at the minimum length (specification 2.4).
+     - ``core_reset``: resets at the minimum length back to back, with
+       responses held to the bound (to be built)
+   * - 16
+     - The port budgets had no clock reference, so a port delay could be met
+       against one clock arrival and missed against another.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers,
+       the constraints use that reference, and the port flops' latency at
+       each corner is published as a requirement on the neighbouring clocks
+       (specification 11).
+     - Port-budget and skew check at the port registers in sign-off (to be
+       built)
+   * - 17
+     - The hit pipeline took 14 cycles against the 13 required.
+     - high
+     - The device-context compare and the crossbar write into the
+       PASID-and-view bank queue share one cycle, which gives 13 registers
+       (specification 3).
+     - ``latency`` (to be built)
+   * - 18
+     - With the miss table full, a request replayed without an entry misses
+       its device context again, finds the table full again, and can refetch
+       forever.
+     - high
+     - A CONTEXT entry is converted in place into the PASID entry of its last
+       replay, and a freed entry is reserved for the oldest request parked
+       without one (specification 5.5).
+     - ``context_miss`` and ``merge``: more distinct contexts than entries
+       (to be built)
