@@ -87,8 +87,9 @@ asynchronous reset, and they are kept off the scan chains. Every valid, ready
 and credit that leaves a domain or a level, and every request and acknowledge
 of a clock-domain crossing, is ANDed with the synchronized reset of its
 domain. This reset is asserted asynchronously, so no transfer completes in the
-cycle in which a reset arrives. Clock gates are forced open while their
-domain's reset is active, so that every gated flop sees a reset edge.
+cycle in which a reset arrives. Clock gates drive only storage that needs no
+reset value. A gated flop that needs one must have its gate forced open while
+the reset is active.
 
 The registers reach the core through two four-phase request and acknowledge
 crossings with their data held stable (``CTRL`` to the core, overflow events to
@@ -121,7 +122,7 @@ The core reset is derived in ``core_clk`` cycles (1 ns) as follows.
      - Cycles
    * - Assertion reaches every core flop through both reset synchronizers
      - 0
-   * - Clock gates open in the low phase, and gated flops see one reset edge
+   * - A gate forced open in the low phase passes one reset edge to its flops
      - 2
    * - The fabric synchronizers capture the core's request and acknowledge
        outputs, forced low at assertion (3 ``fabric_clk`` edges)
@@ -150,7 +151,7 @@ The fabric reset is derived in ``fabric_clk`` cycles (2 ns) as follows.
      - Cycles
    * - Assertion reaches every fabric flop through the reset synchronizer
      - 0
-   * - Clock gates open, and gated flops see one reset edge
+   * - A gate forced open in the low phase passes one reset edge to its flops
      - 2
    * - The core synchronizers capture the fabric's request and acknowledge
        outputs, forced low at assertion (3 ``core_clk`` edges)
