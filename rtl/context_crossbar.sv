@@ -30,15 +30,16 @@ module context_crossbar
   output logic                          empty
 );
 
-  device_result_t [BANKS-1:0][BANK_QUEUE_SIZE-1:0] slots;
-  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]           slot_valid;
-  logic [BANKS-1:0][1:0]                           head_pointer;
-  logic [BANKS-1:0][1:0]                           alloc_pointer;
-  logic [BANKS-1:0][2:0]                           used;
-  logic [BANKS-1:0][2:0]                           granted;
-  logic [LANES-1:0][1:0]                           rank;
-  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]           write;
-  device_result_t [BANKS-1:0][BANK_QUEUE_SIZE-1:0] write_data;
+  device_result_t                slots      [BANKS][BANK_QUEUE_SIZE];
+  logic [BANK_QUEUE_SIZE-1:0]    slot_valid [BANKS];
+  logic [1:0]                    head_pointer  [BANKS];
+  logic [1:0]                    alloc_pointer [BANKS];
+  logic [2:0]                    used       [BANKS];
+  logic [2:0]                    granted    [BANKS];
+  logic [1:0]                    rank       [LANES];
+  logic [BANK_QUEUE_SIZE-1:0]    write      [BANKS];
+  device_result_t                write_data [BANKS][BANK_QUEUE_SIZE];
+  logic [BANKS-1:0]              idle;
 
   // --------------------------------------------------------------------------
   // Reservation
@@ -68,28 +69,30 @@ module context_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alloc_pointer <= '0;
-      head_pointer  <= '0;
-      used          <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        alloc_pointer[b] <= alloc_pointer[b] + granted[b][1:0];
+  for (genvar b = 0; b < BANKS; b++) begin : g_pointer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        alloc_pointer[b] <= '0;
+        head_pointer[b]  <= '0;
+        used[b]          <= '0;
+      end else begin
+        alloc_pointer[b] <= alloc_pointer[b] + 2'(granted[b]);
         head_pointer[b]  <= head_pointer[b] + 2'(pop[b]);
         used[b]          <= used[b] + granted[b] - 3'(pop[b]);
       end
     end
+
+    assign idle[b] = (used[b] == '0);
   end
 
   // --------------------------------------------------------------------------
   // Queue writes, up to four a cycle
   // --------------------------------------------------------------------------
-  always_comb begin
-    write      = '0;
-    write_data = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    for (genvar s = 0; s < BANK_QUEUE_SIZE; s++) begin : g_slot
+      always_comb begin
+        write[b][s]      = 1'b0;
+        write_data[b][s] = result[0];
         for (int k = 0; k < LANES; k++) begin
           if (result_valid[k] && result_bank[k] == 2'(b) && result_slot[k] == 2'(s)) begin
             write[b][s]      = 1'b1;
@@ -97,46 +100,32 @@ module context_crossbar
           end
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
+      always_ff @(posedge clk) begin
         if (write[b][s]) begin
           slots[b][s] <= write_data[b][s];
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
-          if (write[b][s]) begin
-            slot_valid[b][s] <= 1'b1;
-          end else if (pop[b] && head_pointer[b] == 2'(s)) begin
-            slot_valid[b][s] <= 1'b0;
-          end
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          slot_valid[b][s] <= 1'b0;
+        end else if (write[b][s]) begin
+          slot_valid[b][s] <= 1'b1;
+        end else if (pop[b] && head_pointer[b] == 2'(s)) begin
+          slot_valid[b][s] <= 1'b0;
         end
       end
     end
+
+    // ------------------------------------------------------------------------
+    // Head
+    // ------------------------------------------------------------------------
+    assign head_valid[b] = slot_valid[b][head_pointer[b]];
+    assign head[b]       = slots[b][head_pointer[b]];
   end
 
-  // --------------------------------------------------------------------------
-  // Heads
-  // --------------------------------------------------------------------------
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      head_valid[b] = slot_valid[b][head_pointer[b]];
-      head[b]       = slots[b][head_pointer[b]];
-    end
-  end
-
-  assign empty = (used == '0);
+  assign empty = (idle == '1);
 
   // --------------------------------------------------------------------------
   // Invariants

@@ -177,21 +177,29 @@ module context_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < LANES; b++) begin
+  for (genvar b = 0; b < LANES; b++) begin : g_out
+    context_output_t request;
+    context_output_t marker;
+
+    always_comb begin
+      request             = '0;
+      request.slice       = candidate[b].slice;
+      request.body.port   = candidate[b].item.port;
+      request.body.req    = candidate[b].item.req;
+      request.body.status = candidate[b].status;
+      request.body.fpd    = candidate[b].fpd;
+      request.body.domain = candidate[b].domain;
+      request.body.root   = candidate[b].root;
+      marker              = '0;
+      marker.body.marker  = 1'b1;
+      marker.body.port    = 2'(b);
+    end
+
+    always_ff @(posedge clk) begin
       if (slice_grant[b]) begin
-        out_data[b].slice       <= candidate[b].slice;
-        out_data[b].body.marker <= 1'b0;
-        out_data[b].body.port   <= candidate[b].item.port;
-        out_data[b].body.req    <= candidate[b].item.req;
-        out_data[b].body.status <= candidate[b].status;
-        out_data[b].body.fpd    <= candidate[b].fpd;
-        out_data[b].body.domain <= candidate[b].domain;
-        out_data[b].body.root   <= candidate[b].root;
+        out_data[b] <= request;
       end else if (marker_ready && marker_lane == 2'(b)) begin
-        out_data[b]             <= '0;
-        out_data[b].body.marker <= 1'b1;
-        out_data[b].body.port   <= 2'(b);
+        out_data[b] <= marker;
       end
     end
   end

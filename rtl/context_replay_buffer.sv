@@ -1,0 +1,292 @@
+// ============================================================================
+// context_replay_buffer.sv : parked requests in linked lists of 64 slots
+// ============================================================================
+
+module context_replay_buffer
+  import edasich_pkg::*;
+  import context_pkg::*;
+#(
+  parameter int DEPTH = 20
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // one parked request a cycle
+  input  logic                 append,
+  input  logic [1:0]           append_list,
+  input  logic [ENTRY_W-1:0]   append_entry,
+  input  parked_t              append_data,
+  output logic [SLOT_W-1:0]    append_slot,
+
+  // lists handed to the replay list
+  input  logic                 release_entry,
+  input  logic [ENTRY_W-1:0]   release_index,
+  input  logic                 release_no_entry,
+  output logic                 no_entry_empty,
+  output logic [SLOT_W-1:0]    no_entry_head,
+
+  // replay list head, read one a cycle
+  output logic                 replay_empty,
+  input  logic                 read,
+  output logic [SLOT_W-1:0]    read_slot,
+  output parked_t              read_data
+);
+
+  localparam logic [1:0] LIST_NEW      = 2'd0;
+  localparam logic [1:0] LIST_ENTRY    = 2'd1;
+  localparam logic [1:0] LIST_NO_ENTRY = 2'd2;
+  localparam logic [1:0] LIST_REPLAY   = 2'd3;
+
+  localparam int ROWS = REPLAY_SLOTS;
+
+  logic [SLOT_W-1:0]           next_slot [ROWS];
+  logic [SLOT_W-1:0]           list_head [DEPTH];
+  logic [SLOT_W-1:0]           list_tail [DEPTH];
+
+  logic [SLOT_W-1:0]           free_head;
+  logic [SLOT_W:0]             free_count;
+  logic [SLOT_W-1:0]           replay_head;
+  logic [SLOT_W-1:0]           replay_tail;
+  logic [SLOT_W-1:0]           no_entry_tail;
+
+  logic [SLOT_W-1:0]           slot;
+  logic                        to_entry;
+  logic                        to_no_entry;
+  logic                        to_replay;
+  logic [SLOT_W-1:0]           entry_tail;
+  logic [SLOT_W-1:0]           release_head;
+  logic [SLOT_W-1:0]           release_tail;
+  logic [SLOT_W-1:0]           segment_head;
+  logic [SLOT_W-1:0]           segment_tail;
+  logic                        segment;
+  logic                        last;
+  logic                        base_empty;
+
+  logic                        link_write;
+  logic [SLOT_W-1:0]           link_address;
+  logic [SLOT_W-1:0]           link_data;
+  logic                        append_write;
+  logic [SLOT_W-1:0]           append_address;
+  logic                        free_write;
+  logic [SLOT_W-1:0]           free_data;
+
+  logic [127:0]                row_write;
+  // the pad above the parked request is written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0]                row_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // --------------------------------------------------------------------------
+  // Storage, one write and one read a cycle
+  // --------------------------------------------------------------------------
+  assign slot        = free_head;
+  assign append_slot = free_head;
+  assign row_write   = 128'(append_data);
+
+  regfile_64x64 u_low (
+    .clk           (clk),
+    .write         (append),
+    .write_address (slot),
+    .write_data    (row_write[63:0]),
+    .read          (read),
+    .read_address  (replay_head),
+    .read_data     (row_read[63:0])
+  );
+
+  regfile_64x64 u_high (
+    .clk           (clk),
+    .write         (append),
+    .write_address (slot),
+    .write_data    (row_write[127:64]),
+    .read          (read),
+    .read_address  (replay_head),
+    .read_data     (row_read[127:64])
+  );
+
+  assign read_data = row_read[PARKED_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_slot <= replay_head;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Segments joining the replay list
+  // --------------------------------------------------------------------------
+  assign to_entry    = append && append_list == LIST_ENTRY;
+  assign to_no_entry = append && append_list == LIST_NO_ENTRY;
+  assign to_replay   = append && append_list == LIST_REPLAY;
+
+  always_comb begin
+    entry_tail   = '0;
+    release_head = '0;
+    release_tail = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (append_entry == ENTRY_W'(e)) begin
+        entry_tail = list_tail[e];
+      end
+      if (release_index == ENTRY_W'(e)) begin
+        release_head = list_head[e];
+        release_tail = list_tail[e];
+      end
+    end
+  end
+
+  // A request merged in the cycle its list is released goes with the list.
+  always_comb begin
+    segment      = release_entry || release_no_entry;
+    segment_head = release_entry ? release_head : no_entry_head;
+    segment_tail = release_entry ? release_tail : no_entry_tail;
+    if (release_entry && to_entry && append_entry == release_index) begin
+      segment_tail = slot;
+    end
+  end
+
+  assign last       = (replay_head == replay_tail);
+  assign base_empty = replay_empty || (read && last);
+
+  // --------------------------------------------------------------------------
+  // Replay list
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_empty <= 1'b1;
+    end else begin
+      replay_empty <= base_empty && !segment && !to_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read && !last) begin
+      replay_head <= next_slot[replay_head];
+    end else if (base_empty && segment) begin
+      replay_head <= segment_head;
+    end else if (base_empty && to_replay) begin
+      replay_head <= slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_replay) begin
+      replay_tail <= slot;
+    end else if (segment) begin
+      replay_tail <= segment_tail;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // No-entry list
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      no_entry_empty <= 1'b1;
+    end else if (to_no_entry) begin
+      no_entry_empty <= 1'b0;
+    end else if (release_no_entry) begin
+      no_entry_empty <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_no_entry && (no_entry_empty || release_no_entry)) begin
+      no_entry_head <= slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_no_entry) begin
+      no_entry_tail <= slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry lists
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (append && append_list == LIST_NEW && append_entry == ENTRY_W'(e)) begin
+        list_head[e] <= slot;
+      end
+      if (append && (append_list == LIST_NEW || append_list == LIST_ENTRY)
+          && append_entry == ENTRY_W'(e)) begin
+        list_tail[e] <= slot;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next pointers, three write ports
+  // --------------------------------------------------------------------------
+
+  // link of a released list behind the replay tail
+  assign link_write   = segment && !base_empty;
+  assign link_address = replay_tail;
+  assign link_data    = segment_head;
+
+  // link of the appended slot behind the tail of its list
+  always_comb begin
+    append_write   = 1'b0;
+    append_address = entry_tail;
+    if (to_entry) begin
+      append_write   = 1'b1;
+      append_address = entry_tail;
+    end else if (to_no_entry) begin
+      append_write   = !no_entry_empty && !release_no_entry;
+      append_address = no_entry_tail;
+    end else if (to_replay) begin
+      append_write   = segment || !base_empty;
+      append_address = segment ? segment_tail : replay_tail;
+    end
+  end
+
+  // The free list is a stack. A slot freed in the cycle another is taken
+  // goes on top of the remainder.
+  assign free_write = read;
+  assign free_data  = append ? next_slot[free_head] : free_head;
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_next
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_slot[i] <= SLOT_W'(i + 1);
+      end else if (free_write && replay_head == SLOT_W'(i)) begin
+        next_slot[i] <= free_data;
+      end else if (link_write && link_address == SLOT_W'(i)) begin
+        next_slot[i] <= link_data;
+      end else if (append_write && append_address == SLOT_W'(i)) begin
+        next_slot[i] <= slot;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free list
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_head  <= '0;
+      free_count <= (SLOT_W + 1)'(ROWS);
+    end else begin
+      if (read) begin
+        free_head <= replay_head;
+      end else if (append) begin
+        free_head <= next_slot[free_head];
+      end
+      free_count <= free_count + (SLOT_W + 1)'(read) - (SLOT_W + 1)'(append);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n) !append || free_count != '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !read || !replay_empty);
+  assert property (@(posedge clk) disable iff (!rst_n) !(release_entry && release_no_entry));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(free_write && link_write && replay_head == link_address));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(free_write && append_write && replay_head == append_address));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(link_write && append_write && link_address == append_address));
+
+endmodule
