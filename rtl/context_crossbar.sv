@@ -30,20 +30,30 @@ module context_crossbar
   output logic                          empty
 );
 
-  device_result_t                slots      [BANKS][BANK_QUEUE_SIZE];
-  logic [BANK_QUEUE_SIZE-1:0]    slot_valid [BANKS];
-  logic [1:0]                    head_pointer  [BANKS];
-  logic [1:0]                    alloc_pointer [BANKS];
-  logic [2:0]                    used       [BANKS];
-  logic [2:0]                    granted    [BANKS];
-  logic [1:0]                    rank       [LANES];
-  logic [BANK_QUEUE_SIZE-1:0]    write      [BANKS];
-  device_result_t                write_data [BANKS][BANK_QUEUE_SIZE];
-  logic [BANKS-1:0]              idle;
+  device_result_t                            slots      [BANKS][BANK_QUEUE_SIZE];
+  device_result_t                            write_data [BANKS][BANK_QUEUE_SIZE];
+  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]     slot_valid;
+  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]     write;
+  logic [BANKS-1:0][1:0]                     head_pointer;
+  logic [BANKS-1:0][1:0]                     alloc_pointer;
+  logic [BANKS-1:0][2:0]                     used;
+  logic [BANKS-1:0][2:0]                     granted;
+  logic [BANKS-1:0][2:0]                     granted_last;
+  logic [BANKS-1:0][2:0]                     occupied;
+  logic [BANKS-1:0][1:0]                     tail;
+  logic [LANES-1:0][1:0]                     rank;
 
   // --------------------------------------------------------------------------
   // Reservation
   // --------------------------------------------------------------------------
+
+  // Grants are counted into the pointers a cycle late, which keeps the adders
+  // off the path from the lane registers through the grant.
+  for (genvar b = 0; b < BANKS; b++) begin : g_occupied
+    assign occupied[b] = used[b] + granted_last[b];
+    assign tail[b]     = alloc_pointer[b] + 2'(granted_last[b]);
+  end
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [LANES-1:0] same;
@@ -51,10 +61,10 @@ module context_crossbar
       for (int j = 0; j < LANES; j++) begin
         same[j] = request[j] && request_bank[j] == request_bank[k];
       end
-      free          = 3'(BANK_QUEUE_SIZE) - used[request_bank[k]];
+      free          = 3'(BANK_QUEUE_SIZE) - occupied[request_bank[k]];
       rank[k]       = lane_rank(same, 2'(k), turn);
       grant[k]      = request[k] && 3'(rank[k]) < free;
-      grant_slot[k] = alloc_pointer[request_bank[k]] + rank[k];
+      grant_slot[k] = tail[request_bank[k]] + rank[k];
     end
   end
 
@@ -72,17 +82,17 @@ module context_crossbar
   for (genvar b = 0; b < BANKS; b++) begin : g_pointer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        granted_last[b]  <= '0;
         alloc_pointer[b] <= '0;
         head_pointer[b]  <= '0;
         used[b]          <= '0;
       end else begin
-        alloc_pointer[b] <= alloc_pointer[b] + 2'(granted[b]);
+        granted_last[b]  <= granted[b];
+        alloc_pointer[b] <= tail[b];
         head_pointer[b]  <= head_pointer[b] + 2'(pop[b]);
-        used[b]          <= used[b] + granted[b] - 3'(pop[b]);
+        used[b]          <= occupied[b] - 3'(pop[b]);
       end
     end
-
-    assign idle[b] = (used[b] == '0);
   end
 
   // --------------------------------------------------------------------------
@@ -125,14 +135,14 @@ module context_crossbar
     assign head[b]       = slots[b][head_pointer[b]];
   end
 
-  assign empty = (idle == '1);
+  assign empty = (occupied == '0);
 
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) !(pop[b]) || (head_valid[b]));
-    assert property (@(posedge clk) disable iff (!rst_n) used[b] <= 3'(BANK_QUEUE_SIZE));
+    assert property (@(posedge clk) disable iff (!rst_n) occupied[b] <= 3'(BANK_QUEUE_SIZE));
   end
 
 endmodule

@@ -97,15 +97,7 @@ module context_device_bank
   // --------------------------------------------------------------------------
   // Tag compare and kept copy
   // --------------------------------------------------------------------------
-  always_comb begin
-    copy = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (stage_item.entry == ENTRY_W'(i)) begin
-        copy = copies[i];
-      end
-    end
-  end
-
+  assign copy     = copies[stage_item.entry];
   assign hit      = row.valid && row.rid == stage_item.req.rid;
   assign use_copy = !hit && stage_item.replay && stage_item.copy_valid;
 

@@ -17,6 +17,7 @@ module context_fetch
   input  logic [DEPTH-1:0][2:0]             entry_state,
   input  logic [DEPTH-1:0]                  entry_stale,
   input  entry_key_t [DEPTH-1:0]            entry_key,
+  input  logic [DEPTH-1:0]                  entry_kind,
   input  logic [DEPTH-1:0][1:0]             entry_port,
   input  logic [DEPTH-1:0][DIR_W-1:0]       entry_dir,
   output logic                              sent,
@@ -56,6 +57,7 @@ module context_fetch
   logic                                     credit_in;
   logic [1:0]                               credits;
   logic [1:0]                               available;
+  logic [31:0]                              pick_one;
   logic [ENTRY_W-1:0]                       pick;
   entry_key_t                               pick_key;
   logic [DIR_W-1:0]                         pick_dir;
@@ -111,18 +113,10 @@ module context_fetch
   end
 
   // lowest pending entry first
-  always_comb begin
-    pick     = '0;
-    pick_key = '0;
-    pick_dir = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (fetch_pending[e]) begin
-        pick     = ENTRY_W'(e);
-        pick_key = entry_key[e];
-        pick_dir = entry_dir[e];
-      end
-    end
-  end
+  assign pick_one = lowest_one(32'(fetch_pending));
+  assign pick     = one_hot_index(pick_one);
+  assign pick_key = entry_key[pick];
+  assign pick_dir = entry_dir[pick];
 
   assign sent_entry = pick;
 
@@ -185,16 +179,10 @@ module context_fetch
   // A response is taken only by an entry whose fetch has gone out, in this
   // epoch and of the same kind. A repeat of the response just taken is
   // dropped, since that entry has not left the waiting state yet.
-  always_comb begin
-    waiting = 1'b0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (input_entry == ENTRY_W'(e)) begin
-        waiting = entry_state[e] == ENTRY_WAITING
-               && !fetch_pending[e]
-               && entry_key[e].kind == input_kind;
-      end
-    end
-  end
+  assign waiting = input_entry < ENTRY_W'(DEPTH)
+                && entry_state[input_entry] == ENTRY_WAITING
+                && !fetch_pending[input_entry]
+                && entry_kind[input_entry] == input_kind;
 
   assign accept = input_valid
                && input_epoch == epoch
@@ -223,18 +211,9 @@ module context_fetch
   // --------------------------------------------------------------------------
   // Fill register
   // --------------------------------------------------------------------------
-  always_comb begin
-    response_key   = '0;
-    response_port  = '0;
-    response_stale = 1'b0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (response_entry == ENTRY_W'(e)) begin
-        response_key   = entry_key[e];
-        response_port  = entry_port[e];
-        response_stale = entry_stale[e];
-      end
-    end
-  end
+  assign response_key   = entry_key[response_entry];
+  assign response_port  = entry_port[response_entry];
+  assign response_stale = entry_stale[response_entry];
 
   assign response_hash = pasid_hash(response_key.rid, response_key.pasid, response_key.view);
 
@@ -274,14 +253,7 @@ module context_fetch
 
   // An invalidation that marks the entry stale while its fill waits for the
   // SRAM drops the write. The slot stays taken, so busy needs no entry lookup.
-  always_comb begin
-    fill_stale = 1'b0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (fill_entry == ENTRY_W'(e)) begin
-        fill_stale = entry_stale[e];
-      end
-    end
-  end
+  assign fill_stale = entry_stale[fill_entry];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

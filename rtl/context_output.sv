@@ -44,6 +44,7 @@ module context_output
   logic [SLICES-1:0][CREDIT_W-1:0]       credits;
   logic [SLICES-1:0][CREDIT_W-1:0]       available;
   logic [SLICES-1:0][CREDIT_W-1:0]       taken;
+  logic [SLICES-1:0][CREDIT_W-1:0]       taken_last;
   logic [LANES-1:0][1:0]                 reserved;
   logic [LANES-1:0]                      queue_push;
   logic [LANES-1:0]                      queue_pop;
@@ -78,13 +79,13 @@ module context_output
       .count     (queue_count[b])
     );
 
-    assign candidate_valid[b] = result_valid[b] || !queue_empty[b];
-    assign candidate[b]       = queue_empty[b] ? result[b] : queue_head[b];
+    assign candidate_valid[b] = !queue_empty[b];
+    assign candidate[b]       = queue_head[b];
     assign slice_request[b]   = candidate_valid[b] && !candidate[b].miss;
     assign park_request[b]    = candidate_valid[b] && candidate[b].miss;
     assign dispatch[b]        = slice_grant[b] || park_grant[b];
-    assign queue_pop[b]       = dispatch[b] && !queue_empty[b];
-    assign queue_push[b]      = result_valid[b] && !(dispatch[b] && queue_empty[b]);
+    assign queue_pop[b]       = dispatch[b];
+    assign queue_push[b]      = result_valid[b];
     assign out_space[b]       = reserved[b] < 2'(OUT_QUEUE_SIZE);
 
     assign park_item[b].kind = candidate[b].kind;
@@ -93,8 +94,9 @@ module context_output
     assign park_item[b].dir  = candidate[b].root[DIR_W-1:0];
   end
 
-  // Places are counted from the PASID-and-view read to the dispatch, so the
-  // queue never overflows and nothing behind the SRAM has to stall.
+  // The lane queue register is the compare stage. Places are counted from the
+  // PASID-and-view read to the dispatch, so the queue never overflows and
+  // nothing behind the SRAM has to stall.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
@@ -116,9 +118,11 @@ module context_output
     end
   end
 
+  // Credits taken are subtracted a cycle late, which keeps the count off the
+  // path through the grants.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      available[s] = credits[s] + CREDIT_W'(credit_in[s]);
+      available[s] = credits[s] + CREDIT_W'(credit_in[s]) - taken_last[s];
     end
   end
 
@@ -141,25 +145,28 @@ module context_output
                      && available[2] != '0 && available[3] != '0;
   assign marker_sent  = marker_ready;
 
+  // The lanes that get a credit are as many as ask, up to the credits there
+  // are, so the count does not wait for the grants.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      taken[s] = CREDIT_W'(marker_ready);
+      logic [CREDIT_W-1:0] asked;
+      asked = '0;
       for (int b = 0; b < LANES; b++) begin
-        if (slice_grant[b] && candidate[b].slice == 2'(s)) begin
-          taken[s] = taken[s] + 1'b1;
-        end
+        asked = asked + CREDIT_W'(slice_request[b] && candidate[b].slice == 2'(s));
       end
+      taken[s] = (asked < available[s]) ? asked : available[s];
+      taken[s] = taken[s] + CREDIT_W'(marker_ready);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < SLICES; s++) begin
-        credits[s] <= CREDIT_W'(4);
-      end
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        credits[s] <= available[s] - taken[s];
+  for (genvar s = 0; s < SLICES; s++) begin : g_credit_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[s]    <= CREDIT_W'(4);
+        taken_last[s] <= '0;
+      end else begin
+        credits[s]    <= available[s];
+        taken_last[s] <= taken[s];
       end
     end
   end
@@ -248,7 +255,7 @@ module context_output
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n) !(marker_request) || (!(|candidate_valid)));
   for (genvar b = 0; b < LANES; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(queue_push[b]) || (!queue_full[b] || queue_pop[b]));
+    assert property (@(posedge clk) disable iff (!rst_n) !queue_push[b] || !queue_full[b] || queue_pop[b]);
     assert property (@(posedge clk) disable iff (!rst_n) queue_count[b] <= reserved[b]);
     assert property (@(posedge clk) disable iff (!rst_n) !(slice_grant[b] && park_grant[b]));
   end

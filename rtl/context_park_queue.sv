@@ -24,15 +24,22 @@ module context_park_queue
   miss_item_t [PARK_QUEUE_SIZE-1:0]  entries;
   logic [1:0]                        head_pointer;
   logic [1:0]                        tail_pointer;
+  logic [1:0]                        tail;
   logic [2:0]                        count;
+  logic [2:0]                        occupied;
   logic [2:0]                        free;
   logic [LANES-1:0][1:0]             rank;
   logic [2:0]                        pushed;
+  logic [2:0]                        pushed_last;
 
   // --------------------------------------------------------------------------
   // Places for up to four misses a cycle
   // --------------------------------------------------------------------------
-  assign free = 3'(PARK_QUEUE_SIZE) - count;
+
+  // pushes are counted a cycle late to keep the adders off the grant path
+  assign occupied = count + pushed_last;
+  assign tail     = tail_pointer + pushed_last[1:0];
+  assign free     = 3'(PARK_QUEUE_SIZE) - occupied;
 
   always_comb begin
     pushed = '0;
@@ -46,7 +53,7 @@ module context_park_queue
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       if (grant[k]) begin
-        entries[tail_pointer + rank[k]] <= item[k];
+        entries[tail + rank[k]] <= item[k];
       end
     end
   end
@@ -56,19 +63,21 @@ module context_park_queue
       head_pointer <= '0;
       tail_pointer <= '0;
       count        <= '0;
+      pushed_last  <= '0;
     end else begin
       head_pointer <= head_pointer + 2'(pop);
-      tail_pointer <= tail_pointer + pushed[1:0];
-      count        <= count + pushed - 3'(pop);
+      tail_pointer <= tail;
+      count        <= occupied - 3'(pop);
+      pushed_last  <= pushed;
     end
   end
 
   // --------------------------------------------------------------------------
   // Head to the miss table
   // --------------------------------------------------------------------------
-  assign head_valid = (count != '0);
+  assign head_valid = (occupied != '0);
   assign head       = entries[head_pointer];
-  assign empty      = (count == '0);
+  assign empty      = (occupied == '0);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(pop) || (head_valid));
 

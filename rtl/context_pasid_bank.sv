@@ -30,7 +30,7 @@ module context_pasid_bank
   input  logic [DEPTH-1:0]         pasid_kind,
   input  pasid_copy_t [DEPTH-1:0]  copies,
 
-  // to the output lane
+  // to the output lane queue
   output logic                     result_valid,
   output output_item_t             result
 );
@@ -106,16 +106,8 @@ module context_pasid_bank
   // --------------------------------------------------------------------------
   // Compare and view select
   // --------------------------------------------------------------------------
-  always_comb begin
-    copy      = '0;
-    copy_kind = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (stage.item.entry == ENTRY_W'(i)) begin
-        copy      = copies[i];
-        copy_kind = pasid_kind[i];
-      end
-    end
-  end
+  assign copy      = copies[stage.item.entry];
+  assign copy_kind = pasid_kind[stage.item.entry];
 
   assign hit      = row.valid
                  && row.rid   == stage.item.req.rid
@@ -159,22 +151,8 @@ module context_pasid_bank
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Result register
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= stage_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      result <= outcome;
-    end
-  end
+  assign result_valid = stage_valid;
+  assign result       = outcome;
 
   // --------------------------------------------------------------------------
   // Invariants

@@ -121,6 +121,30 @@ package context_pkg;
   } pasid_row_t;
 
   // --------------------------------------------------------------------------
+  // Priority encoding
+  // --------------------------------------------------------------------------
+
+  // Lowest set bit as a one-hot vector. The prefix OR takes five levels
+  // instead of a chain of 32.
+  function automatic logic [31:0] lowest_one(input logic [31:0] vector);
+    logic [31:0] below;
+    below = vector << 1;
+    for (int step = 1; step < 32; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [4:0] one_hot_index(input logic [31:0] one_hot);
+    logic [4:0] index;
+    index = '0;
+    for (int i = 0; i < 32; i++) begin
+      index = index | ({5{one_hot[i]}} & 5'(i));
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Rotating priority
   // --------------------------------------------------------------------------
 

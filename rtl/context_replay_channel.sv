@@ -40,6 +40,7 @@ module context_replay_channel
   logic [PORTS-1:0][1:0]                   available;
   logic [2:0]                              state;
   logic                                    has_entry;
+  logic [31:0]                             holder_match;
   logic                                    holder;
   logic [ENTRY_W-1:0]                      holder_entry;
   logic                                    with_copy;
@@ -91,23 +92,19 @@ module context_replay_channel
   // --------------------------------------------------------------------------
   // Copy and reservation of the item
   // --------------------------------------------------------------------------
+  // at most one reserved entry waits for a given slot
   always_comb begin
-    state        = ENTRY_FREE;
-    holder       = 1'b0;
-    holder_entry = NO_ENTRY;
+    holder_match = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (read_data.entry == ENTRY_W'(e)) begin
-        state = entry_state[e];
-      end
-      if (holder_waiting[e] && holder_slot[e] == read_slot) begin
-        holder       = 1'b1;
-        holder_entry = ENTRY_W'(e);
-      end
+      holder_match[e] = holder_waiting[e] && holder_slot[e] == read_slot;
     end
   end
 
-  assign has_entry = (read_data.entry != NO_ENTRY);
-  assign with_copy = has_entry && state == ENTRY_REPLAY;
+  assign holder       = (holder_match != '0);
+  assign holder_entry = holder ? one_hot_index(holder_match) : NO_ENTRY;
+  assign state        = entry_state[read_data.entry];
+  assign has_entry    = (read_data.entry != NO_ENTRY);
+  assign with_copy    = has_entry && state == ENTRY_REPLAY;
 
   assign outgoing.port       = read_data.port;
   assign outgoing.req        = read_data.req;
