@@ -20,64 +20,116 @@ module top_completion_queue
   output logic [CPL_W-1:0]              dev_cpl_data
 );
 
-  localparam int DEPTH = 8;
-
-  typedef struct packed {
-    logic [1:0]  slice;
-    completion_t cpl;
-  } queued_completion_t;
+  localparam int BANK_DEPTH = 2;
 
   // ---------------------------------------------------------------------------
-  // Crossbar
+  // Slice banks
   // ---------------------------------------------------------------------------
-  logic [SLICES-1:0]                             write_valid;
-  logic [SLICES-1:0][$bits(queued_completion_t)-1:0] write_data;
+  // Completions on a port may return in any order, so the eight places are
+  // kept as one two-entry bank per slice, each written by its own slice
+  // only. A completion whose bank is empty can go straight to the pin
+  // register, which keeps the hit latency at 13 cycles.
+  logic [SLICES-1:0]             arriving;
+  logic [SLICES-1:0]             bank_push;
+  logic [SLICES-1:0]             bank_pop;
+  logic [SLICES-1:0]             bank_present;
+  completion_t [SLICES-1:0]      bank_head;
+  logic [SLICES-1:0]             offer_valid;
+  completion_t [SLICES-1:0]      offer;
 
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      write_valid[slice] = cpl_valid[slice] && (cpl_data[slice].port == PORT);
-      write_data[slice]  = {2'(slice), cpl_data[slice].cpl};
-    end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_bank
+    logic [BANK_DEPTH-1:0] filled;
+
+    assign arriving[slice] = cpl_valid[slice] && (cpl_data[slice].port == PORT);
+
+    top_shift_queue #(
+      .WIDTH  ($bits(completion_t)),
+      .DEPTH  (BANK_DEPTH),
+      .WRITES (1)
+    ) u_bank (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .write_valid (bank_push[slice]),
+      .write_data  (cpl_data[slice].cpl),
+      .pop         (bank_pop[slice]),
+      .filled      (filled),
+      .head_data   (bank_head[slice])
+    );
+
+    assign bank_present[slice] = filled[0];
+    assign offer_valid[slice]  = filled[0] || arriving[slice];
+    assign offer[slice]        = filled[0] ? bank_head[slice] : cpl_data[slice].cpl;
   end
 
   // ---------------------------------------------------------------------------
-  // Queue
+  // Round-robin pick
   // ---------------------------------------------------------------------------
-  // Entry 0 drives the pins and leaves after one cycle, so the queue pops
-  // whenever it holds anything. The per-(slice, port) credits keep at most
-  // eight completions here, entry 0 included.
-  logic [DEPTH-1:0]   filled;
-  queued_completion_t head;
+  logic [1:0]        next_slice;
+  logic [1:0]        picked;
+  logic              any_offer;
+  logic [SLICES-1:0] taken;
 
-  top_shift_queue #(
-    .WIDTH  ($bits(queued_completion_t)),
-    .DEPTH  (DEPTH),
-    .WRITES (SLICES)
-  ) u_queue (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .write_valid (write_valid),
-    .write_data  (write_data),
-    .pop         (filled[0]),
-    .filled      (filled),
-    .head_data   (head)
-  );
+  always_comb begin
+    logic [1:0] slice;
 
-  assign dev_cpl_valid = filled[0] && core_rst_n;
-  assign dev_cpl_data  = head.cpl;
+    picked    = next_slice;
+    any_offer = 1'b0;
+    for (int step = SLICES - 1; step >= 0; step--) begin
+      slice = next_slice + 2'(step);
+      if (offer_valid[slice]) begin
+        picked    = slice;
+        any_offer = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    taken         = '0;
+    taken[picked] = any_offer;
+  end
+
+  assign bank_pop  = taken & bank_present;
+  assign bank_push = arriving & ~(taken & ~bank_present);
+
+  // ---------------------------------------------------------------------------
+  // Pin register
+  // ---------------------------------------------------------------------------
+  logic        pin_valid_q;
+  completion_t pin_data_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pin_valid_q <= 1'b0;
+      next_slice  <= 2'd0;
+    end else begin
+      pin_valid_q <= any_offer;
+      if (any_offer) begin
+        next_slice <= picked + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (any_offer) begin
+      pin_data_q <= offer[picked];
+    end
+  end
+
+  assign dev_cpl_valid = pin_valid_q && core_rst_n;
+  assign dev_cpl_data  = pin_data_q;
 
   // ---------------------------------------------------------------------------
   // Credits back to the slices
   // ---------------------------------------------------------------------------
+  // A credit returns as its completion moves into the pin register, since
+  // the bank place is free from then on.
   logic [SLICES-1:0] credit_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       credit_q <= '0;
     end else begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        credit_q[slice] <= filled[0] && (head.slice == 2'(slice));
-      end
+      credit_q <= taken;
     end
   end
 

@@ -21,14 +21,13 @@ module top_shift_queue #(
   // a flop. Entry i holds an item exactly when filled[i] is set (thermometer).
   // The user must never write more than the free entries.
 
-  logic [WIDTH-1:0]        entries [DEPTH];
-  logic [DEPTH:0]          count_is;
+  logic [WIDTH-1:0]              entries [DEPTH];
+  logic [DEPTH:0]                count_is;
   logic [WRITES-1:0][RANK_W-1:0] rank;
-  logic [WRITES-1:0]       ordered_valid;
-  logic [WRITES-1:0][WIDTH-1:0] ordered_data;
-  logic [DEPTH-1:0]        filled_next;
-  logic [DEPTH-1:0]        load;
-  logic [WIDTH-1:0]        entry_next [DEPTH];
+  logic [WRITES*DEPTH-1:0]       lands;
+  logic [DEPTH-1:0]              filled_next;
+  logic [DEPTH-1:0]              load;
+  logic [WIDTH-1:0]              entry_next [DEPTH];
 
   // ---------------------------------------------------------------------------
   // Occupancy as one-hot count
@@ -41,26 +40,35 @@ module top_shift_queue #(
   end
 
   // ---------------------------------------------------------------------------
-  // Writes of this cycle in index order
+  // Entry taken by each write
   // ---------------------------------------------------------------------------
+  // Writes are packed in index order behind the last item. Without a pop,
+  // write j lands in entry (count + rank); with a pop every item moves down
+  // one place and write j lands in entry (count - 1 + rank). Bit
+  // (j * DEPTH + i) of lands is set when write j lands in entry i.
   always_comb begin
     logic [RANK_W-1:0] preceding;
 
     preceding = '0;
     for (int j = 0; j < WRITES; j++) begin
-      rank[j] = preceding;
-      preceding  = preceding + RANK_W'(write_valid[j]);
+      rank[j]   = preceding;
+      preceding = preceding + RANK_W'(write_valid[j]);
     end
   end
 
   always_comb begin
-    for (int r = 0; r < WRITES; r++) begin
-      ordered_valid[r] = 1'b0;
-      ordered_data[r]  = '0;
-      for (int j = 0; j < WRITES; j++) begin
-        if (write_valid[j] && (rank[j] == RANK_W'(r))) begin
-          ordered_valid[r] = 1'b1;
-          ordered_data[r]  = ordered_data[r] | write_data[j];
+    lands = '0;
+    for (int j = 0; j < WRITES; j++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int r = 0; r < WRITES; r++) begin
+          if (rank[j] == RANK_W'(r)) begin
+            if (!pop && (i - r >= 0)) begin
+              lands[j*DEPTH+i] = write_valid[j] && count_is[i-r];
+            end
+            if (pop && (i + 1 - r >= 1) && (i + 1 - r <= DEPTH)) begin
+              lands[j*DEPTH+i] = write_valid[j] && count_is[i+1-r];
+            end
+          end
         end
       end
     end
@@ -69,48 +77,21 @@ module top_shift_queue #(
   // ---------------------------------------------------------------------------
   // Next state of each entry
   // ---------------------------------------------------------------------------
-  // Without a pop, write r lands in entry (count + r); with a pop, every item
-  // moves down one place and write r lands in entry (count - 1 + r).
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic             held_valid;
-      logic [WIDTH-1:0] held_data;
-      logic             shifted_valid;
-      logic [WIDTH-1:0] shifted_data;
-
-      held_valid = filled[i];
-      held_data  = entries[i];
-      if (!filled[i]) begin
-        held_data = '0;
-        for (int r = 0; r < WRITES; r++) begin
-          if (i - r >= 0) begin
-            if (count_is[i-r] && ordered_valid[r]) begin
-              held_valid = 1'b1;
-              held_data  = held_data | ordered_data[r];
-            end
-          end
+      entry_next[i]  = '0;
+      filled_next[i] = pop ? 1'b0 : filled[i];
+      if (pop && (i + 1 < DEPTH) && filled[(i+1) % DEPTH]) begin
+        entry_next[i]  = entries[(i+1) % DEPTH];
+        filled_next[i] = 1'b1;
+      end
+      for (int j = 0; j < WRITES; j++) begin
+        if (lands[j*DEPTH+i]) begin
+          entry_next[i]  = entry_next[i] | write_data[j];
+          filled_next[i] = 1'b1;
         end
       end
-
-      shifted_valid = 1'b0;
-      shifted_data  = '0;
-      if ((i + 1 < DEPTH) && filled[(i+1) % DEPTH]) begin
-        shifted_valid = 1'b1;
-        shifted_data  = entries[(i+1) % DEPTH];
-      end else begin
-        for (int r = 0; r < WRITES; r++) begin
-          if ((i + 1 - r >= 1) && (i + 1 - r <= DEPTH)) begin
-            if (count_is[i+1-r] && ordered_valid[r]) begin
-              shifted_valid = 1'b1;
-              shifted_data  = shifted_data | ordered_data[r];
-            end
-          end
-        end
-      end
-
-      filled_next[i] = pop ? shifted_valid : held_valid;
-      entry_next[i]  = pop ? shifted_data : held_data;
-      load[i]        = pop || !filled[i];
+      load[i] = pop || !filled[i];
     end
   end
 
