@@ -1,0 +1,2314 @@
+// ============================================================================
+// edasich_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module edasich_tb;
+
+  import edasich_pkg::*;
+  import edasich_reference_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic   core_clk     = 1'b0;
+  logic   fabric_clk   = 1'b0;
+  logic   core_rst_n   = 1'b0;
+  logic   fabric_rst_n = 1'b0;
+  real    core_period  = 1.0;
+  real    fabric_period = 2.013;
+  real    core_skew     = 0.25;
+  real    fabric_skew   = 0.5;
+  longint cycle        = 0;
+  longint fabric_cycle = 0;
+
+  // The fabric clock runs 0.65% slow against twice the core period and starts
+  // off-grid, so its edges drift across every core phase during a run.
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      fabric_period = core_period * 2.013;
+    end
+
+    // Inputs change a quarter period after the edge, because flops behind
+    // clock gates see the edge a delta later than the bench.
+    core_skew   = core_period * 0.25;
+    fabric_skew = fabric_period * 0.25;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(0.371);
+    forever begin
+      #(fabric_period / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle <= fabric_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic [PORTS-1:0]       req_valid = '0;
+  logic [PORTS-1:0]       req_ready;
+  request_t               req_data [PORTS];
+  logic [PORTS-1:0]       cpl_valid;
+  logic [CPL_W-1:0]       cpl_data [PORTS];
+
+  logic                   fetch_req_valid;
+  logic                   fetch_req_ready = 1'b0;
+  logic [FETCH_REQ_W-1:0] fetch_req_data;
+  logic                   fetch_rsp_valid = 1'b0;
+  logic                   fetch_rsp_ready;
+  logic [FETCH_RSP_W-1:0] fetch_rsp_data  = '0;
+
+  logic                   walk_req_valid;
+  logic                   walk_req_ready = 1'b0;
+  logic [WALK_W-1:0]      walk_req_data;
+  logic                   walk_rsp_valid = 1'b0;
+  logic                   walk_rsp_ready;
+  logic [WALK_W-1:0]      walk_rsp_data  = '0;
+
+  logic                   inval_valid = 1'b0;
+  logic                   inval_ready;
+  logic [INVAL_W-1:0]     inval_data  = '0;
+  logic                   pagereq_valid;
+  logic                   pagereq_ready = 1'b0;
+  logic [PAGEREQ_W-1:0]   pagereq_data;
+
+  logic                   hsel   = 1'b0;
+  logic [31:0]            haddr  = '0;
+  logic [1:0]             htrans = 2'b00;
+  logic                   hwrite = 1'b0;
+  logic [2:0]             hsize  = 3'd2;
+  logic [2:0]             hburst = 3'd0;
+  logic [3:0]             hprot  = 4'b0011;
+  logic [31:0]            hwdata = '0;
+  logic                   hready;
+  logic                   hreadyout;
+  logic [31:0]            hrdata;
+  logic                   hresp;
+  logic                   hready_hold_low = 1'b0;
+
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  assign hready = hreadyout && !hready_hold_low;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      req_data[p] = '0;
+    end
+  end
+
+  edasich_iommu dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .dev0_req_valid  (req_valid[0]),
+    .dev0_req_ready  (req_ready[0]),
+    .dev0_req_data   (req_data[0]),
+    .dev0_cpl_valid  (cpl_valid[0]),
+    .dev0_cpl_data   (cpl_data[0]),
+    .dev1_req_valid  (req_valid[1]),
+    .dev1_req_ready  (req_ready[1]),
+    .dev1_req_data   (req_data[1]),
+    .dev1_cpl_valid  (cpl_valid[1]),
+    .dev1_cpl_data   (cpl_data[1]),
+    .dev2_req_valid  (req_valid[2]),
+    .dev2_req_ready  (req_ready[2]),
+    .dev2_req_data   (req_data[2]),
+    .dev2_cpl_valid  (cpl_valid[2]),
+    .dev2_cpl_data   (cpl_data[2]),
+    .dev3_req_valid  (req_valid[3]),
+    .dev3_req_ready  (req_ready[3]),
+    .dev3_req_data   (req_data[3]),
+    .dev3_cpl_valid  (cpl_valid[3]),
+    .dev3_cpl_data   (cpl_data[3]),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_data  (fetch_req_data),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_ready (fetch_rsp_ready),
+    .fetch_rsp_data  (fetch_rsp_data),
+    .walk_req_valid  (walk_req_valid),
+    .walk_req_ready  (walk_req_ready),
+    .walk_req_data   (walk_req_data),
+    .walk_rsp_valid  (walk_rsp_valid),
+    .walk_rsp_ready  (walk_rsp_ready),
+    .walk_rsp_data   (walk_rsp_data),
+    .inval_valid     (inval_valid),
+    .inval_ready     (inval_ready),
+    .inval_data      (inval_data),
+    .pagereq_valid   (pagereq_valid),
+    .pagereq_ready   (pagereq_ready),
+    .pagereq_data    (pagereq_data),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hburst          (hburst),
+    .hprot           (hprot),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hrdata          (hrdata),
+    .hresp           (hresp),
+    .scan_en         (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control and error reporting
+  // ==========================================================================
+  edasich_reference model;
+  string  test_name     = "workload";
+  logic [31:0] ctrl_value = 32'h0000_00f1;
+  int     seed          = 1;
+  int     bench_errors  = 0;
+  bit     armed         = 1'b0;
+  longint watchdog_cycles = 200000;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic int error_total();
+    return bench_errors + ((model != null) ? model.errors : 0);
+  endfunction
+
+  task automatic finish_run();
+    if (error_total() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_total());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+    if (error_total() > 60) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Device port drivers
+  // ==========================================================================
+  localparam int GEN_IDLE   = 0;
+  localparam int GEN_SET    = 1;
+  localparam int GEN_FRESH  = 2;
+  localparam int GEN_STREAM = 3;
+  localparam int GEN_RANDOM = 4;
+  localparam int GEN_MERGE  = 5;
+
+  request_t port_queue [PORTS][$];
+  request_t working_set [PORTS][$];
+  int       gen_mode [PORTS]      = '{default: GEN_IDLE};
+  int       gen_rate [PORTS]      = '{default: 100};
+  int       gen_limit [PORTS]     = '{default: 128};
+  int       gen_period [PORTS]    = '{default: 0};
+  int       gen_phase [PORTS]     = '{default: 0};
+  bit       tag_busy [PORTS][128];
+  int       tag_cursor [PORTS]    = '{default: 0};
+  int       port_outstanding [PORTS] = '{default: 0};
+  longint   accepted_total [PORTS] = '{default: 0};
+  longint   completed_total [PORTS] = '{default: 0};
+  longint   accepted_at [PORTS][128];
+  int       latency_last [PORTS]  = '{default: 0};
+  int       latency_max [PORTS]   = '{default: 0};
+
+  logic [RID_W-1:0]   fresh_rid [PORTS];
+  logic [PASID_W-1:0] fresh_pasid = 20'h40000;
+  request_t           stream_base [PORTS];
+  int                 stream_run = 8;
+  int                 stream_count [PORTS] = '{default: 0};
+  logic [RID_W-1:0]   random_rids [$];
+  logic [PASID_W-1:0] random_pasids [$];
+  logic [PAGE_W-1:0]  random_pages [$];
+  request_t           hot_request;
+  int                 hot_share = 15;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 0; t < 128; t++) begin
+        tag_busy[p][t]    = 1'b0;
+        accepted_at[p][t] = 0;
+      end
+      fresh_rid[p]   = '0;
+      stream_base[p] = '0;
+    end
+    hot_request = '0;
+  end
+
+  function automatic request_t make_request(logic [RID_W-1:0] rid, logic [PASID_W-1:0] pasid,
+                                            logic [VIEW_W-1:0] view, logic [ACCESS_W-1:0] access,
+                                            logic [PAGE_W-1:0] page);
+    request_t req;
+    req.rid    = rid;
+    req.pasid  = pasid;
+    req.view   = view;
+    req.access = access;
+    req.tag    = '0;
+    req.page   = page;
+    return req;
+  endfunction
+
+  function automatic logic [ACCESS_W-1:0] random_access();
+    int roll;
+    roll = $urandom_range(99);
+    if (roll < 60) return ACCESS_READ;
+    if (roll < 85) return ACCESS_WRITE;
+    if (roll < 95) return ACCESS_EXECUTE;
+    return ACCESS_ATOMIC;
+  endfunction
+
+  // pages whose default leaf is present with all permissions
+  function automatic logic [PAGE_W-1:0] clean_page(logic [PAGE_W-1:0] page);
+    if (page[7:0] == 8'he7) page[0] = 1'b0;
+    if (page[5:0] == 6'h2d) page[1] = 1'b1;
+    return page;
+  endfunction
+
+  function automatic request_t generate_request(int p);
+    request_t req;
+    case (gen_mode[p])
+      GEN_SET: begin
+        req = working_set[p][$urandom_range(working_set[p].size() - 1)];
+        req.access = random_access();
+      end
+      GEN_FRESH: begin
+        req = make_request(fresh_rid[p], fresh_pasid, 3'd0, ACCESS_READ,
+                           clean_page({16'h0, 12'h3a5, fresh_pasid}));
+        fresh_pasid = fresh_pasid + 1;
+      end
+      GEN_STREAM: begin
+        req = stream_base[p];
+        req.page = stream_base[p].page + PAGE_W'(stream_count[p] / stream_run);
+        req.access = random_access();
+        stream_count[p]++;
+      end
+      GEN_RANDOM: begin
+        req = make_request(random_rids[$urandom_range(random_rids.size() - 1)],
+                           random_pasids[$urandom_range(random_pasids.size() - 1)],
+                           3'($urandom_range(3)), random_access(),
+                           random_pages[$urandom_range(random_pages.size() - 1)]);
+        if ($urandom_range(15) == 0) begin
+          req.view = 3'($urandom_range(7));
+        end
+      end
+      default: begin
+        if ($urandom_range(99) < hot_share) begin
+          req = hot_request;
+          req.page = hot_request.page + PAGE_W'($urandom_range(3));
+          req.access = random_access();
+        end else begin
+          req = working_set[p][$urandom_range(working_set[p].size() - 1)];
+          req.access = random_access();
+        end
+      end
+    endcase
+    return req;
+  endfunction
+
+  function automatic int free_tag(int p);
+    for (int i = 0; i < 128; i++) begin
+      int t;
+      t = (tag_cursor[p] + i) % 128;
+      if (!tag_busy[p][t]) begin
+        tag_cursor[p] = (t + 1) % 128;
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit next_request(int p, output request_t req);
+    bit from_queue;
+    int tag;
+    from_queue = 0;
+    if (port_queue[p].size() > 0) begin
+      req = port_queue[p].pop_front();
+      from_queue = 1;
+    end else if (gen_mode[p] != GEN_IDLE && port_outstanding[p] < gen_limit[p] &&
+                 (gen_period[p] == 0 || cycle % gen_period[p] == gen_phase[p]) &&
+                 $urandom_range(99) < gen_rate[p]) begin
+      req = generate_request(p);
+    end else begin
+      return 0;
+    end
+    tag = free_tag(p);
+    if (tag < 0) begin
+      if (from_queue) port_queue[p].push_front(req);
+      return 0;
+    end
+    req.tag = 7'(tag);
+    tag_busy[p][tag] = 1'b1;
+    port_outstanding[p]++;
+    return 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (model != null) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bit       taken;
+        request_t next;
+        taken = req_valid[p] && req_ready[p];
+        if (taken) begin
+          model.accept(p, req_data[p], cycle);
+          accepted_total[p]++;
+          accepted_at[p][req_data[p].tag] = cycle;
+        end
+        if (!req_valid[p] || taken) begin
+          if (next_request(p, next)) begin
+            req_data[p]  <= #(core_skew) next;
+            req_valid[p] <= #(core_skew) 1'b1;
+          end else begin
+            req_valid[p] <= #(core_skew) 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Completion monitors
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    if (model != null && armed) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (cpl_valid[p]) begin
+          completion_t cpl;
+          cpl = completion_t'(cpl_data[p]);
+          if (model.pending[p][cpl.tag].valid) begin
+            latency_last[p] = int'(cycle - accepted_at[p][cpl.tag]);
+            if (latency_last[p] > latency_max[p]) latency_max[p] = latency_last[p];
+            tag_busy[p][cpl.tag] = 1'b0;
+            port_outstanding[p]--;
+            completed_total[p]++;
+          end
+          model.complete(p, cpl, cycle);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Table fetch agent
+  // ==========================================================================
+  typedef struct {
+    fetch_request_t request;
+    longint         requested;
+    longint         due;
+    int             generation;
+    logic [63:0]    value;
+  } fetch_item_t;
+
+  typedef struct {
+    fetch_request_t request;
+    longint         requested;
+  } fetch_log_t;
+
+  fetch_item_t fetch_items [$];
+  fetch_item_t fetch_current;
+  fetch_log_t  fetch_log [$];
+  int          fetch_latency    = 320;
+  int          fetch_jitter     = 0;
+  bit          fetch_reorder    = 1'b0;
+  int          fetch_ready_rate = 100;
+  bit          fetch_hold_old   = 1'b0;
+  int          fetch_late_delivered = 0;
+
+  function automatic bit fetch_entry_live(logic [ENTRY_W-1:0] entry);
+    foreach (model.fetches[id]) begin
+      if (id[FETCH_ID_W-1:EPOCH_W] == entry) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Fields that the block ignores carry noise so that a use of them shows.
+  function automatic fetch_response_t fetch_response_of(fetch_item_t item);
+    fetch_response_t rsp;
+    context_entry_t  device;
+    pasid_entry_t    pasid;
+    rsp          = '0;
+    rsp.kind     = item.request.kind;
+    rsp.id       = item.request.id;
+    rsp.fpd      = 1'($urandom);
+    rsp.dir      = 12'($urandom);
+    rsp.domain   = 16'($urandom);
+    rsp.root     = {8'($urandom), 32'($urandom)};
+    if (item.request.kind == FETCH_KIND_CONTEXT) begin
+      device     = context_entry_t'(item.value[DIR_W+1:0]);
+      rsp.present = device.present;
+      if (device.present) begin
+        rsp.fpd = device.fpd;
+        rsp.dir = device.dir;
+      end
+    end else begin
+      pasid       = pasid_entry_t'(item.value[DOMAIN_W+ROOT_W:0]);
+      rsp.present = pasid.present;
+      if (pasid.present) begin
+        rsp.domain = pasid.domain;
+        rsp.root   = pasid.root;
+      end
+    end
+    return rsp;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (model != null) begin
+      bit taken;
+      int pick;
+
+      // requests
+      if (fetch_req_valid && fetch_req_ready) begin
+        fetch_item_t    item;
+        fetch_log_t     entry;
+        fetch_request_t request;
+        request = fetch_request_t'(fetch_req_data);
+        model.fetch_request(request, cycle);
+        item.request    = request;
+        item.requested  = cycle;
+        item.due        = cycle + fetch_latency + ((fetch_jitter > 0) ? $urandom_range(fetch_jitter) : 0);
+        item.generation = model.generation;
+        if (request.kind == FETCH_KIND_CONTEXT) begin
+          item.value = 64'(model.context_of(request.rid));
+        end else begin
+          item.value = 64'(model.pasid_of(request.rid, request.pasid, request.view));
+        end
+        fetch_items.push_back(item);
+        entry.request   = request;
+        entry.requested = cycle;
+        fetch_log.push_back(entry);
+      end
+      fetch_req_ready <= #(core_skew) ($urandom_range(99) < fetch_ready_rate);
+
+      // responses
+      taken = fetch_rsp_valid && fetch_rsp_ready;
+      if (taken) begin
+        if (fetch_current.generation == model.generation) begin
+          model.fetch_response(fetch_current.request.id, fetch_current.request.kind, fetch_current.request.rid,
+                               fetch_current.request.pasid, fetch_current.request.view,
+                               fetch_current.value, fetch_current.requested, cycle);
+        end else begin
+          fetch_late_delivered++;
+        end
+      end
+      if (!fetch_rsp_valid || taken) begin
+        pick = -1;
+        for (int i = 0; i < fetch_items.size(); i++) begin
+          if (fetch_items[i].due > cycle + 1) continue;
+          if (fetch_hold_old && fetch_items[i].generation != model.generation &&
+              cycle < fetch_items[i].requested + 1800 &&
+              !fetch_entry_live(fetch_items[i].request.id[FETCH_ID_W-1:EPOCH_W])) continue;
+          if (pick < 0 || (!fetch_reorder && fetch_items[i].due < fetch_items[pick].due) ||
+              (fetch_reorder && $urandom_range(2) == 0)) begin
+            pick = i;
+          end
+        end
+        if (pick >= 0) begin
+          fetch_current = fetch_items[pick];
+          fetch_items.delete(pick);
+          fetch_rsp_data  <= #(core_skew) fetch_response_of(fetch_current);
+          fetch_rsp_valid <= #(core_skew) 1'b1;
+        end else begin
+          fetch_rsp_valid <= #(core_skew) 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Page walker
+  // ==========================================================================
+  typedef struct {
+    walk_request_t  request;
+    longint         requested;
+    longint         due;
+    int             generation;
+    page_entry_t    leaf;
+  } walk_item_t;
+
+  typedef struct {
+    walk_request_t  request;
+    longint         requested;
+  } walk_log_t;
+
+  walk_item_t walk_items [$];
+  walk_item_t walk_current;
+  walk_log_t  walk_log [$];
+  int         walk_latency    = 48;
+  int         walk_jitter     = 0;
+  bit         walk_reorder    = 1'b0;
+  int         walk_ready_rate = 100;
+  bit         walk_hold_old   = 1'b0;
+  int         walk_late_delivered = 0;
+
+  function automatic bit walk_slot_live(logic [4:0] slot);
+    foreach (model.walks[id]) begin
+      if (id[WALK_ID_W-1:EPOCH_W] == slot) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic walk_response_t walk_response_of(walk_item_t item);
+    walk_response_t rsp;
+    rsp        = '0;
+    rsp.id     = item.request.id;
+    rsp.status = item.leaf.present ? WALK_OK : WALK_NOT_PRESENT;
+    rsp.perm   = item.leaf.present ? item.leaf.perm : 3'($urandom);
+    rsp.attr   = item.leaf.present ? item.leaf.attr : 3'($urandom);
+    rsp.ppn    = item.leaf.present ? item.leaf.ppn : {16'($urandom), 32'($urandom)};
+    return rsp;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (model != null) begin
+      bit taken;
+      int pick;
+
+      // requests
+      if (walk_req_valid && walk_req_ready) begin
+        walk_item_t    item;
+        walk_log_t     entry;
+        walk_request_t request;
+        request = walk_request_t'(walk_req_data);
+        model.walk_request(request, cycle);
+        item.request    = request;
+        item.requested  = cycle;
+        item.due        = cycle + walk_latency + ((walk_jitter > 0) ? $urandom_range(walk_jitter) : 0);
+        item.generation = model.generation;
+        item.leaf       = model.page_of(request.root, request.page);
+        walk_items.push_back(item);
+        entry.request   = request;
+        entry.requested = cycle;
+        walk_log.push_back(entry);
+      end
+      walk_req_ready <= #(core_skew) ($urandom_range(99) < walk_ready_rate);
+
+      // responses
+      taken = walk_rsp_valid && walk_rsp_ready;
+      if (taken) begin
+        if (walk_current.generation == model.generation) begin
+          model.walk_response(walk_current.request.id, walk_current.request.domain, walk_current.request.view,
+                              walk_current.request.page, walk_current.request.root,
+                              64'(walk_current.leaf), walk_current.requested, cycle);
+        end else begin
+          walk_late_delivered++;
+        end
+      end
+      if (!walk_rsp_valid || taken) begin
+        pick = -1;
+        for (int i = 0; i < walk_items.size(); i++) begin
+          if (walk_items[i].due > cycle + 1) continue;
+          if (walk_hold_old && walk_items[i].generation != model.generation &&
+              cycle < walk_items[i].requested + 1800 &&
+              !walk_slot_live(walk_items[i].request.id[WALK_ID_W-1:EPOCH_W])) continue;
+          if (pick < 0 || (!walk_reorder && walk_items[i].due < walk_items[pick].due) ||
+              (walk_reorder && $urandom_range(2) == 0)) begin
+            pick = i;
+          end
+        end
+        if (pick >= 0) begin
+          walk_current = walk_items[pick];
+          walk_items.delete(pick);
+          walk_rsp_data  <= #(core_skew) walk_response_of(walk_current);
+          walk_rsp_valid <= #(core_skew) 1'b1;
+        end else begin
+          walk_rsp_valid <= #(core_skew) 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Page-request sink
+  // ==========================================================================
+  typedef struct {
+    page_request_t descriptor;
+    longint        seen;
+  } page_request_log_t;
+
+  page_request_log_t page_request_log [$];
+  int                pagereq_ready_rate = 100;
+
+  always @(posedge core_clk) begin
+    if (model != null) begin
+      if (pagereq_valid && pagereq_ready) begin
+        page_request_log_t entry;
+        entry.descriptor = page_request_t'(pagereq_data);
+        entry.seen       = cycle;
+        page_request_log.push_back(entry);
+        model.page_request(entry.descriptor, cycle);
+      end
+      pagereq_ready <= #(core_skew) ($urandom_range(99) < pagereq_ready_rate);
+    end
+  end
+
+  // ==========================================================================
+  // Invalidation source
+  // ==========================================================================
+  invalidation_t inval_queue [$];
+  bit            inval_active  = 1'b0;
+  longint        inval_started = 0;
+  int            inval_done    = 0;
+  longint        inval_last_end = 0;
+
+  always @(posedge core_clk) begin
+    if (model != null) begin
+      if (inval_valid && inval_ready) begin
+        model.invalidation_start(invalidation_t'(inval_data), cycle);
+        inval_active  = 1'b1;
+        inval_started = cycle;
+        inval_valid  <= #(core_skew) 1'b0;
+      end else if (inval_active && inval_ready) begin
+        if (cycle == inval_started + 1) begin
+          fail("inval_ready high in the cycle after an invalidation was accepted");
+        end
+        model.invalidation_end(cycle);
+        inval_active   = 1'b0;
+        inval_last_end = cycle;
+        inval_done++;
+      end
+      if (!inval_valid && !inval_active && inval_queue.size() > 0 && core_rst_n) begin
+        inval_data  <= #(core_skew) inval_queue.pop_front();
+        inval_valid <= #(core_skew) 1'b1;
+      end
+    end
+  end
+
+  function automatic invalidation_t make_invalidation(logic [2:0] kind, logic [RID_W-1:0] rid,
+                                                      logic [PASID_W-1:0] pasid, logic [VIEW_W-1:0] view,
+                                                      logic [DOMAIN_W-1:0] domain, logic [PAGE_W-1:0] page);
+    invalidation_t inv;
+    inv          = '0;
+    inv.kind     = kind;
+    inv.rid      = rid;
+    inv.pasid    = pasid;
+    inv.view     = view;
+    inv.domain   = domain;
+    inv.page     = page;
+    return inv;
+  endfunction
+
+  task automatic invalidate(invalidation_t inv);
+    int     target;
+    longint start;
+    target = inval_done + inval_queue.size() + (inval_valid ? 1 : 0) + (inval_active ? 1 : 0) + 1;
+    inval_queue.push_back(inv);
+    start = cycle;
+    while (inval_done < target) begin
+      @(posedge core_clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("invalidation kind %0d not finished after 3000 cycles", inv.kind));
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset behaviour at the ports
+  // ==========================================================================
+  bit     core_low_since_edge = 1'b1;
+  longint core_release        = 0;
+  longint fabric_release_core = 0;
+  bit     core_ready_seen     = 1'b0;
+  bit     port_enable_known   = 1'b1;
+  logic [3:0] port_enable_value = 4'hf;
+  int     fabric_high_edges   = 0;
+  bit     fabric_low_since_edge = 1'b1;
+
+  always @(negedge core_rst_n) begin
+    core_low_since_edge = 1'b1;
+  end
+
+  always @(negedge fabric_rst_n) begin
+    fabric_low_since_edge = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (armed) begin
+      if (core_low_since_edge || !core_rst_n) begin
+        if (req_ready != '0 || cpl_valid != '0 || fetch_req_valid || fetch_rsp_ready || walk_req_valid ||
+            walk_rsp_ready || inval_ready || pagereq_valid) begin
+          fail($sformatf("core port active in reset: req_ready %b cpl_valid %b fetch %b%b walk %b%b inval_ready %b pagereq_valid %b",
+                         req_ready, cpl_valid, fetch_req_valid, fetch_rsp_ready, walk_req_valid, walk_rsp_ready,
+                         inval_ready, pagereq_valid));
+        end
+        core_ready_seen = 1'b0;
+      end else begin
+        if (cycle < core_release + 256 && (req_ready != '0 || inval_ready)) begin
+          fail($sformatf("port ready %0d cycles after the core reset release, before the sweep ended",
+                         cycle - core_release));
+        end
+        if (req_ready != '0 || inval_ready) begin
+          if (!core_ready_seen && !(fetch_rsp_ready && walk_rsp_ready)) begin
+            fail("core ready before fetch_rsp_ready and walk_rsp_ready");
+          end
+          core_ready_seen = 1'b1;
+        end
+        if (core_ready_seen && !(fetch_rsp_ready && walk_rsp_ready)) begin
+          fail("fetch_rsp_ready or walk_rsp_ready low while the core is ready");
+        end
+        if (!core_ready_seen && cycle == (core_release > fabric_release_core ? core_release : fabric_release_core) + 300) begin
+          fail("core not ready 300 cycles after the reset release");
+        end
+      end
+      if (port_enable_known) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (!port_enable_value[p] && req_ready[p]) begin
+            fail($sformatf("dev%0d_req_ready high while PORT_EN[%0d] is 0", p, p));
+          end
+        end
+      end
+    end
+    core_low_since_edge = !core_rst_n;
+  end
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n && !fabric_low_since_edge) begin
+      fabric_high_edges++;
+    end else begin
+      fabric_high_edges = 0;
+    end
+    if (armed && fabric_high_edges <= 3) begin
+      if (!hreadyout || hresp) begin
+        fail($sformatf("hreadyout %b hresp %b in or just after the fabric reset", hreadyout, hresp));
+      end
+    end
+    fabric_low_since_edge = !fabric_rst_n;
+  end
+
+  task automatic reset_bookkeeping();
+    model.core_reset(cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      port_outstanding[p] = 0;
+      for (int t = 0; t < 128; t++) begin
+        tag_busy[p][t] = 1'b0;
+      end
+      if (req_valid[p]) begin
+        tag_busy[p][req_data[p].tag] = 1'b1;
+        port_outstanding[p] = 1;
+      end
+    end
+    inval_active = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    reset_bookkeeping();
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.45);
+    core_rst_n   = 1'b1;
+    core_release = cycle;
+  endtask
+
+  task automatic fabric_reset_pulse(int cycles);
+    @(posedge fabric_clk);
+    #(fabric_period * 0.4);
+    fabric_rst_n = 1'b0;
+    port_enable_known = 1'b0;
+    ctrl_value = 32'h0000_00f1;
+    model.page_requests_fabric_reset();
+    repeat (cycles) @(posedge fabric_clk);
+    #(fabric_period * 0.3);
+    fabric_rst_n = 1'b1;
+    fabric_release_core = cycle;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_core_ready();
+    longint start;
+    start = cycle;
+    while (!core_ready_seen) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        fail("core never became ready");
+        break;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p]   = GEN_IDLE;
+      gen_period[p] = 0;
+    end
+  endtask
+
+  task automatic wait_idle(int timeout);
+    longint start;
+    bit     busy;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      busy = model.outstanding() != 0 || req_valid != '0 || inval_active || inval_valid || inval_queue.size() > 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_queue[p].size() > 0) busy = 1;
+      end
+      if (busy && cycle - start > timeout) begin
+        fail($sformatf("%0d requests outstanding and %0d offered after %0d cycles, oldest %s",
+                       model.outstanding(), $countones(req_valid), timeout, model.oldest_pending()));
+        break;
+      end
+    end while (busy);
+  endtask
+
+  function automatic int count_fetches(logic kind, logic [RID_W-1:0] rid, logic [PASID_W-1:0] pasid,
+                                       logic [VIEW_W-1:0] view, longint since);
+    int count;
+    count = 0;
+    foreach (fetch_log[i]) begin
+      if (fetch_log[i].requested >= since && fetch_log[i].request.kind == kind && fetch_log[i].request.rid == rid &&
+          (kind == FETCH_KIND_CONTEXT ||
+           (fetch_log[i].request.pasid == pasid && fetch_log[i].request.view == view))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int count_walks(logic [DOMAIN_W-1:0] domain, logic [VIEW_W-1:0] view,
+                                     logic [PAGE_W-1:0] page, longint since);
+    int count;
+    count = 0;
+    foreach (walk_log[i]) begin
+      if (walk_log[i].requested >= since && walk_log[i].request.domain == domain &&
+          walk_log[i].request.view == view && walk_log[i].request.page == page) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int fetches_since(longint since);
+    int count;
+    count = 0;
+    foreach (fetch_log[i]) begin
+      if (fetch_log[i].requested >= since) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int walks_since(longint since);
+    int count;
+    count = 0;
+    foreach (walk_log[i]) begin
+      if (walk_log[i].requested >= since) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint accepted_sum();
+    longint sum;
+    sum = 0;
+    for (int p = 0; p < PORTS; p++) sum += accepted_total[p];
+    return sum;
+  endfunction
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  localparam logic [31:0] REG_ID     = 32'h000;
+  localparam logic [31:0] REG_CTRL   = 32'h004;
+  localparam logic [31:0] REG_STATUS = 32'h008;
+  localparam logic [31:0] ID_VALUE   = 32'hed5a_0001;
+
+  typedef struct {
+    bit          write;
+    logic [31:0] address;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic [31:0] data;
+  } ahb_transfer_t;
+
+  function automatic ahb_transfer_t ahb_op(bit write, logic [31:0] address, logic [31:0] data);
+    ahb_transfer_t op;
+    op.write   = write;
+    op.address = address;
+    op.size    = 3'd2;
+    op.trans   = 2'b10;
+    op.data    = data;
+    return op;
+  endfunction
+
+  // Address phases back to back, each data phase in the following cycle.
+  // Signals change a quarter period after the edge and the data phase is
+  // sampled at the falling edge in its middle.
+  task automatic ahb_sequence(ahb_transfer_t ops [$], output logic [31:0] read_data [$]);
+    read_data.delete();
+    @(posedge fabric_clk);
+    #(fabric_skew);
+    for (int i = 0; i <= ops.size(); i++) begin
+      if (i < ops.size()) begin
+        hsel   = 1'b1;
+        haddr  = ops[i].address;
+        htrans = ops[i].trans;
+        hwrite = ops[i].write;
+        hsize  = ops[i].size;
+        hburst = 3'($urandom);
+        hprot  = 4'($urandom);
+      end else begin
+        hsel   = 1'($urandom);
+        haddr  = $urandom;
+        htrans = 2'b00;
+        hwrite = 1'($urandom);
+        hsize  = 3'd2;
+      end
+      if (i > 0) begin
+        hwdata = ops[i-1].write ? ops[i-1].data : $urandom;
+        @(negedge fabric_clk);
+        if (!hreadyout || hresp) begin
+          fail($sformatf("AHB %s %03h: hreadyout %b hresp %b in the data phase",
+                         ops[i-1].write ? "write" : "read", ops[i-1].address[11:0], hreadyout, hresp));
+        end
+        read_data.push_back(hrdata);
+      end
+      @(posedge fabric_clk);
+      #(fabric_skew);
+    end
+    hsel = 1'b0;
+  endtask
+
+  task automatic ahb_write(logic [31:0] address, logic [31:0] data);
+    ahb_transfer_t ops [$];
+    logic [31:0]   read_data [$];
+    ops.push_back(ahb_op(1'b1, address, data));
+    ahb_sequence(ops, read_data);
+    if (address[11:0] == REG_CTRL[11:0]) begin
+      ctrl_value = data & 32'h0000_00f1;
+      port_enable_known = 1'b0;
+    end
+  endtask
+
+  task automatic ahb_read(logic [31:0] address, output logic [31:0] data);
+    ahb_transfer_t ops [$];
+    logic [31:0]   read_data [$];
+    ops.push_back(ahb_op(1'b0, address, 32'h0));
+    ahb_sequence(ops, read_data);
+    data = read_data[0];
+  endtask
+
+  task automatic ahb_expect(logic [31:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register %03h read %08h, expected %08h (mask %08h)", what, address[11:0], data, expected, mask));
+    end
+  endtask
+
+  task automatic ahb_expect_error(bit write, logic [31:0] address, logic [2:0] size, logic [31:0] data);
+    @(posedge fabric_clk);
+    #(fabric_skew);
+    hsel   = 1'b1;
+    haddr  = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize  = size;
+    @(posedge fabric_clk);
+    #(fabric_skew);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hsize  = 3'd2;
+    hwdata = data;
+    @(negedge fabric_clk);
+    if (hreadyout || !hresp) begin
+      fail($sformatf("AHB %s %08h size %0d: first ERROR cycle shows hreadyout %b hresp %b",
+                     write ? "write" : "read", address, size, hreadyout, hresp));
+    end
+    @(negedge fabric_clk);
+    if (!hreadyout || !hresp) begin
+      fail($sformatf("AHB %s %08h size %0d: second ERROR cycle shows hreadyout %b hresp %b",
+                     write ? "write" : "read", address, size, hreadyout, hresp));
+    end
+    @(posedge fabric_clk);
+  endtask
+
+  // Poll CTRL_BUSY. Once it reads 0, the core holds CTRL and disabled ports are held.
+  task automatic ahb_wait_ctrl_idle();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while (status[2] && polls < 20);
+    if (status[2]) begin
+      fail("CTRL_BUSY still set 20 polls after a CTRL write");
+    end
+    port_enable_value = ctrl_value[7:4];
+    port_enable_known = 1'b1;
+    model.page_requests_enabled = ctrl_value[0];
+  endtask
+
+  task automatic ahb_write_ctrl(logic [31:0] data);
+    logic [31:0] status;
+    ahb_write(REG_CTRL, data);
+    ahb_read(REG_STATUS, status);
+    if (!status[2]) begin
+      fail("CTRL_BUSY not set after a CTRL write");
+    end
+    ahb_wait_ctrl_idle();
+    ahb_expect(REG_CTRL, data & 32'h0000_00f1, 32'hffff_ffff, "CTRL after write");
+  endtask
+
+  task automatic read_overflow(output bit overflow);
+    logic [31:0] status;
+    repeat (20) @(posedge fabric_clk);
+    ahb_read(REG_STATUS, status);
+    overflow = status[0];
+  endtask
+
+  // Drain the ports, reconcile page requests and clear PR_OVERFLOW.
+  task automatic settle_page_requests();
+    bit overflow;
+    wait_cycles(64);
+    read_overflow(overflow);
+    model.page_requests_settle(overflow, cycle);
+    if (overflow) begin
+      ahb_write(REG_STATUS, 32'h1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Table helpers
+  // ==========================================================================
+  logic [ROOT_W-1:0]   root_counter   = 40'hd0_0000_0000;
+  logic [DOMAIN_W-1:0] domain_counter = 16'h2000;
+
+  function automatic logic [ROOT_W-1:0] fresh_root();
+    root_counter = root_counter + 40'h1_0001;
+    return root_counter;
+  endfunction
+
+  function automatic logic [DOMAIN_W-1:0] fresh_domain();
+    domain_counter = domain_counter + 1;
+    return domain_counter;
+  endfunction
+
+  function automatic pasid_entry_t pasid_entry(bit present, logic [DOMAIN_W-1:0] domain, logic [ROOT_W-1:0] root);
+    pasid_entry_t entry;
+    entry.present = present;
+    entry.domain  = domain;
+    entry.root    = root;
+    return entry;
+  endfunction
+
+  function automatic context_entry_t context_entry(bit present, bit fpd, logic [DIR_W-1:0] dir);
+    context_entry_t entry;
+    entry.present = present;
+    entry.fpd     = fpd;
+    entry.dir     = dir;
+    return entry;
+  endfunction
+
+  function automatic page_entry_t page_entry(bit present, logic [PERM_W-1:0] perm, logic [ATTR_W-1:0] attr,
+                                             logic [PPN_W-1:0] ppn);
+    page_entry_t entry;
+    entry.present = present;
+    entry.perm    = perm;
+    entry.attr    = attr;
+    entry.ppn     = ppn;
+    return entry;
+  endfunction
+
+  // Four templates per port spread evenly over the PASID-and-view banks and
+  // the slices, with no two keys in one direct-mapped row and at most two
+  // translations in one IOTLB set.
+  task automatic build_hit_set(int keys_per_port, int pages_per_key);
+    bit used_pasid_row [1024];
+    int used_set [1024];
+    for (int i = 0; i < 1024; i++) begin
+      used_pasid_row[i] = 0;
+      used_set[i]       = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      working_set[p].delete();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < keys_per_port; k++) begin
+        logic [RID_W-1:0]   rid;
+        logic [PASID_W-1:0] pasid;
+        logic [VIEW_W-1:0]  view;
+        logic [9:0]         hash;
+        pasid_entry_t       entry;
+        rid   = {8'(8'h20 + p), 8'((k / 4) * 8'h11)};
+        view  = 3'(k % 2);
+        pasid = 20'h00100 + 20'(k * 64);
+        do begin
+          pasid = pasid + 1;
+          hash  = pasid_hash(rid, pasid, view);
+        end while (used_pasid_row[hash] || hash[1:0] != 2'((p + k) % 4));
+        used_pasid_row[hash] = 1;
+        entry = model.pasid_of(rid, pasid, view);
+        for (int j = 0; j < pages_per_key; j++) begin
+          logic [PAGE_W-1:0] page;
+          logic [9:0]        set;
+          page = clean_page({16'h0, 8'(p), 8'(k), 16'(j * 977)});
+          set  = iotlb_hash(page, entry.domain, view);
+          while (used_set[set] >= 2 || set[1:0] != 2'((k + j) % 4)) begin
+            page = clean_page(page + 1);
+            set  = iotlb_hash(page, entry.domain, view);
+          end
+          used_set[set]++;
+          working_set[p].push_back(make_request(rid, pasid, view, ACCESS_READ, page));
+        end
+      end
+    end
+  endtask
+
+  task automatic warm_working_set();
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (working_set[p][i]) begin
+        port_queue[p].push_back(working_set[p][i]);
+      end
+    end
+    wait_idle(20000);
+  endtask
+
+  // ==========================================================================
+  // Run start
+  // ==========================================================================
+  task automatic start_run();
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    armed = 1'b1;
+    repeat (20) @(posedge core_clk);
+    #(core_period * 0.2);
+    fabric_rst_n = 1'b1;
+    #(core_period * 0.35);
+    core_rst_n          = 1'b1;
+    core_release        = cycle;
+    fabric_release_core = cycle;
+    wait_core_ready();
+  endtask
+
+  // ==========================================================================
+  // Test: sustained all-hit workload
+  // ==========================================================================
+  task automatic test_workload();
+    longint start;
+    longint accepted_before;
+    int     fetches_before;
+    int     walks_before;
+    int     window;
+    real    rate;
+
+    build_hit_set(16, 4);
+    warm_working_set();
+    warm_working_set();
+    if (fetches_since(0) != 16 * 4 + 4 * 4 || walks_since(0) != 256) begin
+      fail($sformatf("warm-up took %0d fetches and %0d walks, expected 80 and 256", fetches_since(0), walks_since(0)));
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_SET;
+      gen_rate[p] = 100;
+    end
+    wait_cycles(200);
+    window          = 3000;
+    start           = cycle;
+    accepted_before = accepted_sum();
+    fetches_before  = fetches_since(0);
+    walks_before    = walks_since(0);
+    wait_cycles(window);
+    rate = real'(accepted_sum() - accepted_before) / real'(window);
+    if (fetches_since(0) != fetches_before || walks_since(0) != walks_before) begin
+      fail($sformatf("all-hit window saw %0d fetches and %0d walks", fetches_since(0) - fetches_before,
+                     walks_since(0) - walks_before));
+    end
+    stop_traffic();
+    wait_idle(2000);
+    $display("hit workload: %0d requests accepted in %0d cycles from cycle %0d", accepted_sum() - accepted_before,
+             window, start);
+    $display("FIGURE hit_lookups_per_cycle %0.3f", rate);
+  endtask
+
+  // ==========================================================================
+  // Test: hit latency without contention
+  // ==========================================================================
+  task automatic test_latency();
+    int worst;
+    build_hit_set(4, 4);
+    warm_working_set();
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < working_set[p].size(); i++) begin
+        wait_cycles(40);
+        port_queue[p].push_back(working_set[p][i]);
+        wait_idle(200);
+        if (latency_last[p] != 13) begin
+          fail($sformatf("port %0d hit latency %0d cycles, expected 13", p, latency_last[p]));
+        end
+        if (latency_last[p] > worst) worst = latency_last[p];
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  // ==========================================================================
+  // Test: context misses against the 320-cycle fetch agent
+  // ==========================================================================
+  task automatic test_context_miss();
+    longint start;
+    int     fetches_before;
+    int     count;
+    int     window;
+    real    interval;
+
+    // warm one requester per port
+    for (int p = 0; p < PORTS; p++) begin
+      fresh_rid[p] = {8'(8'h60 + p), 8'h05};
+      port_queue[p].push_back(make_request(fresh_rid[p], 20'h1, 3'd0, ACCESS_READ, 48'h1000));
+    end
+    wait_idle(2000);
+
+    // offered at one miss per 20 cycles, round robin over the ports
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p]   = GEN_FRESH;
+      gen_rate[p]   = 100;
+      gen_period[p] = 80;
+      gen_phase[p]  = 20 * p;
+    end
+    wait_cycles(600);
+    start          = cycle;
+    fetches_before = fetches_since(0);
+    for (int p = 0; p < PORTS; p++) latency_max[p] = 0;
+    wait_cycles(2000);
+    count = fetches_since(0) - fetches_before;
+    stop_traffic();
+    wait_idle(3000);
+    $display("offered one miss per 20 cycles: %0d fetches in 2000 cycles, worst miss latency %0d cycles",
+             count, latency_max[0] > latency_max[1] ? latency_max[0] : latency_max[1]);
+    if (count < 99) begin
+      fail($sformatf("one miss per 20 cycles not sustained: %0d fetches in 2000 cycles", count));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (latency_max[p] > 480) begin
+        fail($sformatf("port %0d miss latency grew to %0d cycles at one miss per 20 cycles", p, latency_max[p]));
+      end
+    end
+
+    // every request on an uncached context, all ports offering every cycle
+    model.fetches_in_flight_peak = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_FRESH;
+      gen_rate[p] = 100;
+    end
+    wait_cycles(1000);
+    window         = 3000;
+    start          = cycle;
+    fetches_before = fetches_since(0);
+    wait_cycles(window);
+    count = fetches_since(0) - fetches_before;
+    stop_traffic();
+    wait_idle(20000);
+    interval = (count > 0) ? real'(window) / real'(count) : real'(window);
+    $display("saturated: %0d fetches in %0d cycles, at most %0d fetches outstanding (miss-table depth)",
+             count, window, model.fetches_in_flight_peak);
+    $display("FIGURE context_miss_interval_cycles %0.2f", interval);
+    $display("FIGURE miss_table_entries_in_use %0d", model.fetches_in_flight_peak);
+  endtask
+
+  // ==========================================================================
+  // Test: merges on one context
+  // ==========================================================================
+  task automatic test_merge();
+    logic [RID_W-1:0] rid;
+    longint           since;
+    longint           accepted_before;
+    int               window;
+    real              rate;
+
+    // device-context kind: 16 requests, two PASID-and-view keys, one rid
+    rid   = 16'h7a31;
+    since = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        port_queue[p].push_back(make_request(rid, (p < 2) ? 20'h00a11 : 20'h00b22, (p < 2) ? 3'd0 : 3'd1,
+                                             random_access(), clean_page(48'h0000_5500_0000 + PAGE_W'(p * 4 + i))));
+      end
+    end
+    wait_idle(3000);
+    if (count_fetches(FETCH_KIND_CONTEXT, rid, '0, '0, since) != 1 ||
+        count_fetches(FETCH_KIND_PASID, rid, 20'h00a11, 3'd0, since) != 1 ||
+        count_fetches(FETCH_KIND_PASID, rid, 20'h00b22, 3'd1, since) != 1) begin
+      fail($sformatf("device-context merge: %0d context fetches and %0d + %0d PASID fetches, expected 1, 1 and 1",
+                     count_fetches(FETCH_KIND_CONTEXT, rid, '0, '0, since),
+                     count_fetches(FETCH_KIND_PASID, rid, 20'h00a11, 3'd0, since),
+                     count_fetches(FETCH_KIND_PASID, rid, 20'h00b22, 3'd1, since)));
+    end
+
+    // PASID-and-view kind: rid warm on every port, then one new key from all ports
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(rid, 20'h00a11, 3'd0, ACCESS_READ, 48'h0000_5500_0000));
+    end
+    wait_idle(3000);
+    since = cycle;
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_request(rid, 20'h00c33, 3'd2, random_access(),
+                                             clean_page(48'h0000_5600_0000 + PAGE_W'(i))));
+      end
+    end
+    wait_cycles(300);
+
+    // more requests to the same key while the response and replays arrive
+    for (int i = 0; i < 24; i++) begin
+      port_queue[i % 4].push_back(make_request(rid, 20'h00c33, 3'd2, random_access(),
+                                               clean_page(48'h0000_5600_0000 + PAGE_W'(i % 4))));
+      wait_cycles(3);
+    end
+    wait_idle(3000);
+    if (count_fetches(FETCH_KIND_PASID, rid, 20'h00c33, 3'd2, since) != 1 ||
+        count_fetches(FETCH_KIND_CONTEXT, rid, '0, '0, since) != 0) begin
+      fail($sformatf("PASID-and-view merge: %0d PASID and %0d context fetches, expected 1 and 0",
+                     count_fetches(FETCH_KIND_PASID, rid, 20'h00c33, 3'd2, since),
+                     count_fetches(FETCH_KIND_CONTEXT, rid, '0, '0, since)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [PAGE_W-1:0] page;
+      pasid_entry_t      entry;
+      page  = clean_page(48'h0000_5600_0000 + PAGE_W'(i));
+      entry = model.pasid_of(rid, 20'h00c33, 3'd2);
+      if (count_walks(entry.domain, 3'd2, page, since) != 1) begin
+        fail($sformatf("page %012h walked %0d times under merged misses", page, count_walks(entry.domain, 3'd2, page, since)));
+      end
+    end
+
+    // merge-heavy workload: hits with a share of requests on a new shared context
+    build_hit_set(8, 4);
+    warm_working_set();
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(rid, 20'h00a11, 3'd0, ACCESS_READ, 48'h0000_5500_0000));
+    end
+    wait_idle(3000);
+    hot_share = 10;
+    hot_request = make_request(rid, 20'h10000, 3'd1, ACCESS_READ, 48'h0000_7000_0000);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_MERGE;
+      gen_rate[p] = 100;
+    end
+    wait_cycles(400);
+    window          = 3000;
+    accepted_before = accepted_sum();
+    since           = cycle;
+    for (int i = 0; i < window / 100; i++) begin
+      hot_request.pasid = hot_request.pasid + 1;
+      hot_request.page  = hot_request.page + 48'h100;
+      wait_cycles(100);
+    end
+    rate = real'(accepted_sum() - accepted_before) / real'(window);
+    stop_traffic();
+    wait_idle(5000);
+    $display("merge-heavy workload: %0d PASID fetches for %0d new contexts", fetches_since(since), window / 100);
+    $display("FIGURE merge_lookups_per_cycle %0.3f", rate);
+  endtask
+
+  // ==========================================================================
+  // Test: IOTLB misses, walks, faults and page requests
+  // ==========================================================================
+  task automatic test_iotlb();
+    logic [RID_W-1:0]    rid;
+    logic [ROOT_W-1:0]   root;
+    logic [ROOT_W-1:0]   root_a;
+    logic [ROOT_W-1:0]   root_b;
+    logic [DOMAIN_W-1:0] domain;
+    longint              since;
+    bit                  overflow;
+    int                  delivered;
+    logic [PAGE_W-1:0]   page;
+    logic [PAGE_W-1:0]   pages [$];
+
+    rid    = 16'h3c01;
+    domain = fresh_domain();
+    root   = fresh_root();
+    model.set_pasid(rid, 20'h77, 3'd0, pasid_entry(1'b1, domain, root));
+
+    // one miss, one walk with exact fields
+    since = cycle;
+    port_queue[0].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, 48'h0000_0123_4000));
+    wait_idle(2000);
+    if (count_walks(domain, 3'd0, 48'h0000_0123_4000, since) != 1) begin
+      fail("single IOTLB miss did not walk exactly once");
+    end
+
+    // two misses to one page on two ports in one cycle: one walk
+    for (int i = 0; i < 6; i++) begin
+      since = cycle;
+      page  = clean_page(48'h0000_0123_5000 + PAGE_W'(i * 31));
+      for (int p = 0; p < PORTS; p++) begin
+        if (p <= i % 4 || p == 3) begin
+          port_queue[p].push_back(make_request(rid, 20'h77, 3'd0, 2'(p + i), page));
+        end
+      end
+      wait_idle(2000);
+      if (count_walks(domain, 3'd0, page, since) != 1) begin
+        fail($sformatf("merged IOTLB misses to page %012h walked %0d times", page, count_walks(domain, 3'd0, page, since)));
+      end
+    end
+
+    // faults: not present, each permission, fpd
+    model.set_page(root, 48'h0000_0123_6000, page_entry(1'b0, 3'b111, 3'd0, 48'h0));
+    model.set_page(root, 48'h0000_0123_6001, page_entry(1'b1, 3'b001, 3'd5, 48'h0000_8888_1000));
+    model.set_page(root, 48'h0000_0123_6002, page_entry(1'b1, 3'b010, 3'd2, 48'h0000_8888_2000));
+    model.set_page(root, 48'h0000_0123_6003, page_entry(1'b1, 3'b100, 3'd7, 48'h0000_8888_3000));
+    model.set_page(root, 48'h0000_0123_6004, page_entry(1'b1, 3'b011, 3'd1, 48'h0000_8888_4000));
+    model.set_page(root, 48'h0000_0123_6005, page_entry(1'b1, 3'b101, 3'd6, 48'h0000_8888_5000));
+    for (int a = 0; a < 4; a++) begin
+      for (int i = 0; i < 6; i++) begin
+        port_queue[(a + i) % 4].push_back(make_request(rid, 20'h77, 3'd0, 2'(a), 48'h0000_0123_6000 + PAGE_W'(i)));
+      end
+      wait_idle(2000);
+    end
+    model.set_context(16'h3c02, context_entry(1'b1, 1'b1, 12'h3c2));
+    model.set_pasid(16'h3c02, 20'h77, 3'd0, pasid_entry(1'b1, domain, root));
+    for (int i = 0; i < 6; i++) begin
+      port_queue[i % 4].push_back(make_request(16'h3c02, 20'h77, 3'd0, ACCESS_WRITE, 48'h0000_0123_6000 + PAGE_W'(i)));
+    end
+    wait_idle(2000);
+    settle_page_requests();
+
+    // not-present contexts and PASID entries
+    model.set_context(16'h3c03, context_entry(1'b0, 1'b0, 12'h0));
+    model.set_pasid(rid, 20'h78, 3'd0, pasid_entry(1'b0, 16'h0, 40'h0));
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h3c03, 20'h77, 3'd0, ACCESS_READ, 48'h0000_0123_7000));
+      port_queue[p].push_back(make_request(rid, 20'h78, 3'd0, ACCESS_WRITE, 48'h0000_0123_7001));
+    end
+    wait_idle(3000);
+
+    // PR_EN at 0 discards descriptors without overflow
+    ahb_write_ctrl(32'h0000_00f0);
+    for (int i = 0; i < 12; i++) begin
+      port_queue[i % 4].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_WRITE, 48'h0000_0123_6001));
+    end
+    wait_idle(2000);
+    settle_page_requests();
+    ahb_write_ctrl(32'h0000_00f1);
+
+    // queue overflow: twelve faults against a stalled sink, one at a time
+    pagereq_ready_rate = 0;
+    for (int i = 0; i < 12; i++) begin
+      page = 48'h0000_0124_0000 + PAGE_W'(i);
+      model.set_page(root, page, page_entry(1'b0, 3'b000, 3'd0, 48'h0));
+      port_queue[i % 4].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, page));
+      pages.push_back(page);
+      wait_idle(2000);
+    end
+    read_overflow(overflow);
+    if (!overflow) begin
+      fail("PR_OVERFLOW clear after twelve descriptors against a stalled sink");
+    end
+    delivered = page_request_log.size();
+    pagereq_ready_rate = 100;
+    wait_cycles(50);
+    delivered = page_request_log.size() - delivered;
+    if (delivered != 8) begin
+      fail($sformatf("%0d descriptors delivered from the page-request queue after a stall, expected 8", delivered));
+    end
+    for (int i = 0; i < delivered && i < 8; i++) begin
+      if (page_request_log[page_request_log.size() - delivered + i].descriptor.page != pages[i]) begin
+        fail($sformatf("descriptor %0d after the stall is page %012h, expected %012h", i,
+                       page_request_log[page_request_log.size() - delivered + i].descriptor.page, pages[i]));
+      end
+    end
+    model.page_requests_settle(overflow, cycle);
+
+    // sticky bit: write 0 and read-only bits keep it, write 1 clears it
+    ahb_write(REG_STATUS, 32'h0000_0006);
+    ahb_expect(REG_STATUS, 32'h0000_0003, 32'hffff_ffff, "PR_OVERFLOW after writing 0");
+    ahb_write(REG_STATUS, 32'h0000_0001);
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "PR_OVERFLOW after writing 1");
+
+    // two domains on one set with equal tags, and two views
+    root_a = fresh_root();
+    root_b = fresh_root();
+    model.set_pasid(16'h3d01, 20'h1, 3'd1, pasid_entry(1'b1, 16'h0001, root_a));
+    model.set_pasid(16'h3d01, 20'h2, 3'd1, pasid_entry(1'b1, 16'h0002, root_b));
+    model.set_pasid(16'h3d01, 20'h3, 3'd1, pasid_entry(1'b1, 16'h0003, fresh_root()));
+    model.set_pasid(16'h3d01, 20'h3, 3'd2, pasid_entry(1'b1, 16'h0003, fresh_root()));
+    for (int round = 0; round < 2; round++) begin
+      since = cycle;
+      port_queue[0].push_back(make_request(16'h3d01, 20'h1, 3'd1, ACCESS_READ, 48'h5));
+      port_queue[1].push_back(make_request(16'h3d01, 20'h2, 3'd1, ACCESS_READ, 48'h6));
+      port_queue[2].push_back(make_request(16'h3d01, 20'h3, 3'd1, ACCESS_READ, 48'h7 ^ 48'h3 ^ 48'h1 ^ 48'h5));
+      port_queue[3].push_back(make_request(16'h3d01, 20'h3, 3'd2, ACCESS_READ, 48'h7 ^ 48'h3 ^ 48'h2 ^ 48'h5));
+      wait_idle(2000);
+      if (round == 1 && walks_since(since) != 0) begin
+        fail("aliased translations missed on their second use");
+      end
+    end
+    model.set_page(root_a, 48'h5, page_entry(1'b1, 3'b011, 3'd3, 48'h0000_abcd_0005));
+    invalidate(make_invalidation(INVAL_DOMAIN, '0, '0, '0, 16'h0001, '0));
+    since = cycle;
+    port_queue[0].push_back(make_request(16'h3d01, 20'h1, 3'd1, ACCESS_READ, 48'h5));
+    port_queue[1].push_back(make_request(16'h3d01, 20'h2, 3'd1, ACCESS_READ, 48'h6));
+    wait_idle(2000);
+    if (count_walks(16'h0001, 3'd1, 48'h5, since) != 1 || count_walks(16'h0002, 3'd1, 48'h6, since) != 0) begin
+      fail("domain invalidation on an aliased set removed the wrong translation");
+    end
+    invalidate(make_invalidation(INVAL_PAGE, '0, '0, 3'd1, 16'h0003, 48'h7 ^ 48'h3 ^ 48'h1 ^ 48'h5));
+    since = cycle;
+    port_queue[2].push_back(make_request(16'h3d01, 20'h3, 3'd1, ACCESS_READ, 48'h7 ^ 48'h3 ^ 48'h1 ^ 48'h5));
+    port_queue[3].push_back(make_request(16'h3d01, 20'h3, 3'd2, ACCESS_READ, 48'h7 ^ 48'h3 ^ 48'h2 ^ 48'h5));
+    wait_idle(2000);
+    if (walks_since(since) != 1) begin
+      fail($sformatf("page invalidation of one view of an aliased set caused %0d walks, expected 1", walks_since(since)));
+    end
+
+    // streaming page crossings: four ports through the same pages, then each its own
+    model.set_pasid(16'h3e00, 20'h5, 3'd0, pasid_entry(1'b1, 16'h0e00, fresh_root()));
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h3e00, 20'h5, 3'd0, ACCESS_READ, 48'h0000_0900_0000));
+    end
+    wait_idle(2000);
+    for (int phase = 0; phase < 2; phase++) begin
+      since = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        stream_base[p]  = make_request(16'h3e00, 20'h5, 3'd0, ACCESS_READ,
+                                       48'h0000_0900_1000 + PAGE_W'(phase * 48'h1000 + ((phase == 1) ? p * 48'h100 : 0)));
+        stream_count[p] = 0;
+        gen_mode[p]     = GEN_STREAM;
+        gen_rate[p]     = 100;
+      end
+      stream_run = 8;
+      wait_cycles(600);
+      stop_traffic();
+      wait_idle(3000);
+      foreach (walk_log[i]) begin
+        if (walk_log[i].requested >= since &&
+            count_walks(walk_log[i].request.domain, walk_log[i].request.view, walk_log[i].request.page, since) != 1) begin
+          fail($sformatf("streamed page %012h walked %0d times", walk_log[i].request.page,
+                         count_walks(walk_log[i].request.domain, walk_log[i].request.view, walk_log[i].request.page, since)));
+          break;
+        end
+      end
+    end
+
+    // each streamed page changed and invalidated alone: a copy in a second way would show
+    since = cycle;
+    foreach (walk_log[i]) begin
+      if (walk_log[i].request.domain == 16'h0e00 && walk_log[i].request.page[15:12] == 4'h1) begin
+        pages.push_back(walk_log[i].request.page);
+      end
+    end
+    for (int i = pages.size() - 1; i >= pages.size() - 24 && i >= 0; i--) begin
+      model.set_page(model.pasid_of(16'h3e00, 20'h5, 3'd0).root, pages[i],
+                     page_entry(1'b1, 3'b111, 3'd4, 48'h0000_7777_0000 + pages[i][15:0]));
+      invalidate(make_invalidation(INVAL_PAGE, '0, '0, 3'd0, 16'h0e00, pages[i]));
+      port_queue[i % 4].push_back(make_request(16'h3e00, 20'h5, 3'd0, ACCESS_READ, pages[i]));
+    end
+    wait_idle(3000);
+    settle_page_requests();
+  endtask
+
+  // ==========================================================================
+  // Test: invalidations in every phase
+  // ==========================================================================
+  task automatic test_invalidate();
+    logic [2:0]          kinds [6];
+    int                  offsets [4];
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [VIEW_W-1:0]   view;
+    logic [PAGE_W-1:0]   page;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [ROOT_W-1:0]   new_root;
+    int                  serial;
+    longint              since;
+
+    kinds = '{INVAL_CONTEXT, INVAL_PASID, INVAL_DOMAIN, INVAL_PAGE, INVAL_GLOBAL, 3'd6};
+    serial = 0;
+    build_hit_set(4, 4);
+    warm_working_set();
+    walk_latency = 60;
+
+    foreach (kinds[k]) begin
+      for (int round = 0; round < 4; round++) begin
+        int delay;
+        serial++;
+        rid    = 16'h5000 + 16'(serial * 16'h0101);
+        pasid  = 20'h30000 + 20'(serial);
+        view   = 3'(serial % 8);
+        page   = clean_page(48'h0000_7700_0000 + PAGE_W'(serial * 48'h1234));
+        domain = fresh_domain();
+        root   = fresh_root();
+        model.set_pasid(rid, pasid, view, pasid_entry(1'b1, domain, root));
+
+        // background hits on every port
+        for (int p = 0; p < PORTS; p++) begin
+          gen_mode[p] = GEN_SET;
+          gen_rate[p] = 20;
+        end
+
+        // four requests spread over the fetches, fills, replays and walk of the target
+        delay = 60 + round * 190;
+        for (int p = 0; p < PORTS; p++) begin
+          offsets[p] = p * (90 + round * 70);
+        end
+        fork
+          begin
+            for (int p = 0; p < PORTS; p++) begin
+              wait_cycles((p == 0) ? 0 : offsets[p] - offsets[p - 1]);
+              port_queue[p].push_back(make_request(rid, pasid, view, random_access(), page + PAGE_W'(p % 2)));
+            end
+          end
+          begin
+            wait_cycles(delay);
+            case (kinds[k])
+              INVAL_CONTEXT: begin
+                model.set_context(rid, context_entry(round % 2 == 0, 1'(round / 2), 12'(serial * 12'h111)));
+              end
+              INVAL_PASID: begin
+                new_root = fresh_root();
+                model.retire_root(root, cycle);
+                model.set_pasid(rid, pasid, view, pasid_entry(round != 3, fresh_domain(), new_root));
+              end
+              INVAL_DOMAIN, INVAL_PAGE: begin
+                model.set_page(root, page, page_entry(round != 2, 3'(5 + round), 3'(round), 48'h0000_6600_0000 + PAGE_W'(serial)));
+              end
+              default: begin
+                model.set_context(rid, context_entry(1'b1, 1'b0, 12'(serial * 12'h123)));
+                model.retire_root(root, cycle);
+                root = fresh_root();
+                model.set_pasid(rid, pasid, view, pasid_entry(1'b1, fresh_domain(), root));
+              end
+            endcase
+            invalidate(make_invalidation(kinds[k], rid, pasid, view, domain, page));
+          end
+        join
+        wait_cycles(20);
+        for (int p = 0; p < PORTS; p++) begin
+          port_queue[p].push_back(make_request(rid, pasid, view, random_access(), page + PAGE_W'(p % 2)));
+        end
+        wait_cycles(800);
+        stop_traffic();
+        wait_idle(4000);
+      end
+    end
+
+    // old root held by a request in flight must not refill the IOTLB
+    walk_latency = 200;
+    rid    = 16'h5f01;
+    pasid  = 20'h5f;
+    domain = fresh_domain();
+    root   = fresh_root();
+    page   = 48'h0000_5f5f_0000;
+    model.set_pasid(rid, pasid, 3'd1, pasid_entry(1'b1, domain, root));
+    port_queue[1].push_back(make_request(rid, pasid, 3'd1, ACCESS_READ, page));
+    port_queue[2].push_back(make_request(rid, pasid, 3'd1, ACCESS_WRITE, page + 1));
+    since = cycle;
+    while (walks_since(since) < 2) begin
+      wait_cycles(1);
+      if (cycle - since > 2000) break;
+    end
+    new_root = fresh_root();
+    model.retire_root(root, cycle);
+    model.set_pasid(rid, pasid, 3'd1, pasid_entry(1'b1, domain, new_root));
+    invalidate(make_invalidation(INVAL_PASID, rid, pasid, 3'd1, '0, '0));
+    invalidate(make_invalidation(INVAL_CONTEXT, rid, '0, '0, '0, '0));
+    invalidate(make_invalidation(INVAL_DOMAIN, '0, '0, '0, domain, '0));
+    walk_latency = 48;
+    wait_cycles(300);
+    since = cycle;
+    port_queue[1].push_back(make_request(rid, pasid, 3'd1, ACCESS_READ, page));
+    port_queue[3].push_back(make_request(rid, pasid, 3'd1, ACCESS_READ, page + 1));
+    wait_idle(3000);
+    if (count_walks(domain, 3'd1, page, since) != 1) begin
+      fail("request after a root change did not walk with the new root");
+    end
+
+    // domain sweep against fills to the same sets
+    test_sweep_against_fills();
+    settle_page_requests();
+  endtask
+
+  // Warm translations of one domain on 32 sets, change them, and sweep the
+  // domain while fills of a second domain land on the same sets.
+  task automatic test_sweep_against_fills();
+    logic [DOMAIN_W-1:0] domain_a;
+    logic [DOMAIN_W-1:0] domain_b;
+    logic [ROOT_W-1:0]   root_a;
+    logic [ROOT_W-1:0]   root_b;
+    logic [PAGE_W-1:0]   pages_a [$];
+    logic [PAGE_W-1:0]   pages_b [$];
+    domain_a = 16'h4100;
+    domain_b = 16'h4200;
+    root_a   = fresh_root();
+    root_b   = fresh_root();
+    model.set_pasid(16'h4a01, 20'h1, 3'd0, pasid_entry(1'b1, domain_a, root_a));
+    model.set_pasid(16'h4a01, 20'h2, 3'd0, pasid_entry(1'b1, domain_b, root_b));
+    for (int s = 0; s < 32; s++) begin
+      logic [PAGE_W-1:0] page_a;
+      page_a = clean_page(48'h0000_0042_0000 + PAGE_W'(s * 8 * 4 + s % 4));
+      pages_a.push_back(page_a);
+      pages_b.push_back(page_a ^ PAGE_W'(domain_a[9:0] ^ domain_b[9:0]) ^ 48'h0000_0001_0000);
+    end
+    foreach (pages_a[i]) begin
+      port_queue[i % 4].push_back(make_request(16'h4a01, 20'h1, 3'd0, ACCESS_READ, pages_a[i]));
+    end
+    wait_idle(3000);
+    foreach (pages_a[i]) begin
+      model.set_page(root_a, pages_a[i], page_entry(1'b1, 3'b011, 3'd2, 48'h0000_4444_0000 + PAGE_W'(i)));
+    end
+    walk_latency = 20;
+    fork
+      invalidate(make_invalidation(INVAL_DOMAIN, '0, '0, '0, domain_a, '0));
+      begin
+        foreach (pages_b[i]) begin
+          port_queue[i % 4].push_back(make_request(16'h4a01, 20'h2, 3'd0, ACCESS_READ, pages_b[i]));
+          wait_cycles(7);
+        end
+      end
+    join
+    wait_idle(3000);
+    foreach (pages_a[i]) begin
+      port_queue[i % 4].push_back(make_request(16'h4a01, 20'h1, 3'd0, ACCESS_READ, pages_a[i]));
+    end
+    wait_idle(3000);
+    walk_latency = 48;
+  endtask
+
+  // ==========================================================================
+  // Test: core reset alone
+  // ==========================================================================
+  task automatic test_core_reset();
+    logic [31:0] status;
+    random_rids.delete();
+    random_pasids.delete();
+    random_pages.delete();
+    for (int i = 0; i < 12; i++) random_rids.push_back(16'h6100 + 16'(i * 16'h0111));
+    for (int i = 0; i < 4; i++) random_pasids.push_back(20'h00600 + 20'(i * 7));
+    for (int i = 0; i < 24; i++) random_pages.push_back(48'h0000_0061_0000 + PAGE_W'(i * 48'h41));
+    fetch_hold_old = 1'b1;
+    walk_hold_old  = 1'b1;
+
+    for (int i = 0; i < 10; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        gen_mode[p] = GEN_RANDOM;
+        gen_rate[p] = 30 + i * 7;
+      end
+      wait_cycles(60 + 53 * i);
+      if (i == 3) begin
+        invalidate_background(make_invalidation(INVAL_GLOBAL, '0, '0, '0, '0, '0));
+        wait_cycles(40);
+      end
+      core_reset_pulse((i % 3 == 0) ? 16 : 16 + 5 * i);
+      if (i == 1) begin
+        ahb_expect(REG_STATUS, 32'h0, 32'h0000_0002, "CORE_READY during the core reset");
+      end
+
+      // a reset during the sweep, and a second one within one fetch
+      if (i == 4) begin
+        wait_cycles(120);
+        core_reset_pulse(16);
+      end
+      if (i == 6) begin
+        wait_core_ready();
+        wait_cycles(30);
+        core_reset_pulse(16);
+      end
+      wait_core_ready();
+      if (i == 1) begin
+        ahb_expect(REG_STATUS, 32'h2, 32'h0000_0002, "CORE_READY after the core reset");
+      end
+    end
+    wait_cycles(800);
+    stop_traffic();
+    wait_idle(6000);
+
+    // a core reset in each cycle of a CTRL transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [31:0] value;
+      value = (offset % 2 == 0) ? 32'h0000_0071 : 32'h0000_00b1;
+      fork
+        begin
+          ahb_write(REG_CTRL, value);
+        end
+        begin
+          @(posedge fabric_clk);
+          repeat (offset) @(posedge fabric_clk);
+          core_reset_pulse(16);
+        end
+      join
+      ahb_wait_ctrl_idle();
+      wait_core_ready();
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_request(random_rids[p], random_pasids[0], 3'd0, ACCESS_READ, random_pages[p]));
+      end
+      wait_cycles(600);
+      for (int p = 0; p < PORTS; p++) begin
+        if (value[4 + p] && port_queue[p].size() > 0) begin
+          fail($sformatf("port %0d enabled but not accepting after a core reset during a CTRL transfer", p));
+        end
+        port_queue[p].delete();
+      end
+      stop_traffic();
+      ahb_write_ctrl(32'h0000_00f1);
+      wait_idle(3000);
+    end
+    ahb_read(REG_STATUS, status);
+    $display("late responses delivered after resets: %0d fetch, %0d walk", fetch_late_delivered, walk_late_delivered);
+    if (fetch_late_delivered == 0 || walk_late_delivered == 0) begin
+      fail("no response from before a core reset was delivered after it");
+    end
+    fetch_hold_old = 1'b0;
+    walk_hold_old  = 1'b0;
+    settle_page_requests();
+  endtask
+
+  task automatic invalidate_background(invalidation_t inv);
+    inval_queue.push_back(inv);
+  endtask
+
+  // ==========================================================================
+  // Test: fabric reset alone and together
+  // ==========================================================================
+  task automatic test_fabric_reset();
+    ahb_transfer_t ops [$];
+    logic [31:0]   read_data [$];
+
+    build_hit_set(4, 4);
+    warm_working_set();
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_SET;
+      gen_rate[p] = 40;
+    end
+
+    // alone, with two ports disabled before it
+    ahb_write_ctrl(32'h0000_0031);
+    fabric_reset_pulse(8);
+    ahb_wait_ctrl_idle();
+    ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, "CTRL after fabric reset");
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "STATUS after fabric reset");
+    ahb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after fabric reset");
+
+    // in each cycle of a CTRL transfer
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [31:0] value;
+      value = (offset % 2 == 0) ? 32'h0000_0070 : 32'h0000_00d1;
+      ahb_write(REG_CTRL, value);
+      repeat (offset) @(posedge fabric_clk);
+      fabric_reset_pulse(8);
+      ctrl_value = 32'h0000_00f1;
+      ahb_wait_ctrl_idle();
+      ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, $sformatf("CTRL after fabric reset at offset %0d", offset));
+      wait_cycles(20);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!req_ready[p] && port_outstanding[p] < 2) begin
+          fail($sformatf("port %0d not ready after fabric reset at offset %0d", p, offset));
+        end
+      end
+    end
+
+    // first transfers after the release: two ignored, the third performed
+    @(posedge fabric_clk);
+    #(fabric_period * 0.4);
+    fabric_rst_n = 1'b0;
+    port_enable_known = 1'b0;
+    model.page_requests_fabric_reset();
+    repeat (8) @(posedge fabric_clk);
+    ops.delete();
+    ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_0011));
+    ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_0021));
+    ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_0051));
+    ops.push_back(ahb_op(1'b0, REG_CTRL, 32'h0));
+    fork
+      begin
+        #(fabric_period * 0.7);
+        fabric_rst_n = 1'b1;
+        fabric_release_core = cycle;
+      end
+      ahb_sequence(ops, read_data);
+    join
+    if (read_data[3] != 32'h0000_0051) begin
+      fail($sformatf("CTRL reads %08h after writes in the first three cycles after a fabric reset, expected 00000051",
+                     read_data[3]));
+    end
+    ctrl_value = 32'h0000_0051;
+    ahb_wait_ctrl_idle();
+    ahb_write_ctrl(32'h0000_00f1);
+
+    // both resets together at their minimum lengths
+    for (int i = 0; i < 3; i++) begin
+      fork
+        core_reset_pulse(16);
+        fabric_reset_pulse(8);
+      join
+      wait_core_ready();
+      ahb_wait_ctrl_idle();
+      ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "STATUS after both resets");
+      wait_cycles(300);
+    end
+    stop_traffic();
+    wait_idle(3000);
+    settle_page_requests();
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+  task automatic test_registers();
+    ahb_transfer_t ops [$];
+    logic [31:0]   read_data [$];
+    logic [31:0]   data;
+    logic [RID_W-1:0] rid;
+
+    // reset values and read-only
+    ahb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID");
+    ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, "CTRL reset value");
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "STATUS reset value");
+    ahb_write(REG_ID, 32'h1234_5678);
+    ahb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after write");
+    ahb_expect(32'hfedc_b000, ID_VALUE, 32'hffff_ffff, "ID with upper address bits");
+
+    // every CTRL bit
+    for (int b = 0; b < 32; b++) begin
+      ahb_write(REG_CTRL, 32'h1 << b);
+      ahb_expect(REG_CTRL, (32'h1 << b) & 32'h0000_00f1, 32'hffff_ffff, $sformatf("CTRL bit %0d", b));
+      ahb_wait_ctrl_idle();
+    end
+    ahb_write(REG_CTRL, 32'hffff_ffff);
+    ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, "CTRL all ones");
+    ahb_wait_ctrl_idle();
+    ahb_write(32'h1234_5004, 32'h0000_0000);
+    ahb_expect(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL through upper address bits");
+    ahb_wait_ctrl_idle();
+
+    // disabled ports hold requests, then take them
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h7100 + 16'(p), 20'h1, 3'd0, ACCESS_READ, 48'h0000_0071_0000));
+    end
+    wait_cycles(200);
+    if (accepted_sum() != 0) begin
+      fail("a request was accepted with every PORT_EN bit at 0");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_write_ctrl(32'h0000_0001 | (32'h10 << p));
+      wait_cycles(20);
+      if (accepted_total[p] != 1) begin
+        fail($sformatf("port %0d not accepting with PORT_EN[%0d] set", p, p));
+      end
+    end
+    ahb_write_ctrl(32'h0000_00f1);
+    wait_idle(2000);
+
+    // requests accepted before a port is disabled still complete
+    build_hit_set(4, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_SET;
+      gen_rate[p] = 100;
+    end
+    wait_cycles(200);
+    ahb_write_ctrl(32'h0000_0051);
+    wait_cycles(300);
+    ahb_write_ctrl(32'h0000_00a1);
+    wait_cycles(300);
+    stop_traffic();
+    ahb_write_ctrl(32'h0000_00f1);
+    wait_idle(3000);
+
+    // a write during a transfer is sent after it
+    ahb_write(REG_CTRL, 32'h0000_0011);
+    ahb_write(REG_CTRL, 32'h0000_0081);
+    ahb_wait_ctrl_idle();
+    ahb_expect(REG_CTRL, 32'h0000_0081, 32'hffff_ffff, "CTRL after two quick writes");
+    ahb_write_ctrl(32'h0000_00f1);
+
+    // back-to-back transfers, including a read right after a write
+    ops.delete();
+    ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_0031));
+    ops.push_back(ahb_op(1'b0, REG_CTRL, 32'h0));
+    ops.push_back(ahb_op(1'b0, REG_ID, 32'h0));
+    ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_00e0));
+    ops.push_back(ahb_op(1'b0, REG_CTRL, 32'h0));
+    ops.push_back(ahb_op(1'b0, REG_STATUS, 32'h0));
+    ops[2].trans = 2'b11;
+    ahb_sequence(ops, read_data);
+    if (read_data[1] != 32'h0000_0031 || read_data[2] != ID_VALUE || read_data[4] != 32'h0000_00e0 ||
+        (read_data[5] & 32'h0000_0007) != 32'h0000_0006) begin
+      fail($sformatf("back-to-back transfers read %08h %08h %08h %08h", read_data[1], read_data[2], read_data[4], read_data[5]));
+    end
+    ctrl_value = 32'h0000_00e0;
+    port_enable_known = 1'b0;
+    ahb_wait_ctrl_idle();
+    ahb_write_ctrl(32'h0000_00f1);
+
+    // IDLE and BUSY transfers, an unselected slave and a held bus do nothing
+    for (int mode = 0; mode < 4; mode++) begin
+      @(posedge fabric_clk);
+      #(fabric_skew);
+      hsel   = (mode != 2);
+      haddr  = REG_CTRL;
+      htrans = (mode == 0) ? 2'b00 : (mode == 1) ? 2'b01 : 2'b10;
+      hwrite = 1'b1;
+      hsize  = 3'd2;
+      hready_hold_low = (mode == 3);
+      @(posedge fabric_clk);
+      #(fabric_skew);
+      hsel   = 1'b0;
+      htrans = 2'b00;
+      hwdata = 32'h0000_0000;
+      hready_hold_low = 1'b0;
+      @(posedge fabric_clk);
+      ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, $sformatf("CTRL after a non-transfer of kind %0d", mode));
+    end
+
+    // ERROR responses: unlisted offsets and sizes other than word
+    ahb_expect_error(1'b0, 32'h0000_000c, 3'd2, 32'h0);
+    ahb_expect_error(1'b1, 32'h0000_000c, 3'd2, 32'h0);
+    ahb_expect_error(1'b0, 32'h0000_0ffc, 3'd2, 32'h0);
+    ahb_expect_error(1'b1, 32'h0000_0010, 3'd2, 32'h0);
+    ahb_expect_error(1'b1, 32'h0000_0005, 3'd2, 32'h0);
+    ahb_expect_error(1'b0, 32'h0000_0002, 3'd2, 32'h0);
+    ahb_expect_error(1'b1, 32'h0000_0804, 3'd2, 32'h0);
+    ahb_expect_error(1'b1, REG_CTRL, 3'd0, 32'h0);
+    ahb_expect_error(1'b1, REG_CTRL, 3'd1, 32'h0);
+    ahb_expect_error(1'b1, REG_CTRL, 3'd3, 32'h0);
+    ahb_expect_error(1'b0, REG_ID, 3'd1, 32'h0);
+    ahb_expect_error(1'b1, REG_STATUS, 3'd0, 32'hffff_ffff);
+    ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, "CTRL after ERROR writes");
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "STATUS after ERROR writes");
+
+    // PR_EN at 0 drops descriptors without overflow, PR_OVERFLOW W1C
+    rid = 16'h7300;
+    model.set_page(model.pasid_of(rid, 20'h9, 3'd0).root, 48'h0000_0073_0000, page_entry(1'b0, 3'b0, 3'd0, 48'h0));
+    ahb_write_ctrl(32'h0000_00f0);
+    pagereq_ready_rate = 0;
+    for (int i = 0; i < 16; i++) begin
+      port_queue[i % 4].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
+    end
+    wait_idle(2000);
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "STATUS after faults with PR_EN at 0");
+    ahb_write_ctrl(32'h0000_00f1);
+    for (int i = 0; i < 16; i++) begin
+      port_queue[i % 4].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
+      wait_cycles(4);
+    end
+    wait_idle(2000);
+    repeat (20) @(posedge fabric_clk);
+    ahb_expect(REG_STATUS, 32'h0000_0003, 32'hffff_ffff, "STATUS after a page-request overflow");
+    ahb_write(REG_STATUS, 32'h0000_0000);
+    ahb_expect(REG_STATUS, 32'h0000_0003, 32'hffff_ffff, "PR_OVERFLOW after writing 0");
+    pagereq_ready_rate = 100;
+    wait_cycles(40);
+    model.page_requests_settle(1'b1, cycle);
+    ahb_write(REG_STATUS, 32'h0000_0001);
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "PR_OVERFLOW after writing 1");
+
+    // CORE_READY and CTRL across a core reset
+    ahb_write_ctrl(32'h0000_0091);
+    core_reset_pulse(16);
+    repeat (4) @(posedge fabric_clk);
+    ahb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0002, "CORE_READY during a core reset");
+    wait_core_ready();
+    repeat (4) @(posedge fabric_clk);
+    ahb_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "CORE_READY after a core reset");
+    ahb_expect(REG_CTRL, 32'h0000_0091, 32'hffff_ffff, "CTRL kept through a core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h7400 + 16'(p), 20'h1, 3'd0, ACCESS_READ, 48'h0000_0074_0000));
+    end
+    wait_cycles(100);
+    if (port_queue[0].size() != 0 || port_queue[3].size() != 0 || port_queue[1].size() == 0 || port_queue[2].size() == 0) begin
+      fail("ports after a core reset do not follow the CTRL value kept by the registers");
+    end
+    ahb_write_ctrl(32'h0000_00f1);
+    wait_idle(2000);
+    settle_page_requests();
+  endtask
+
+  // ==========================================================================
+  // Test: cold start at full rate
+  // ==========================================================================
+  task automatic test_cold_start();
+    random_rids.delete();
+    random_pasids.delete();
+    random_pages.delete();
+    for (int i = 0; i < 24; i++) random_rids.push_back(16'h8100 + 16'(i * 16'h0203));
+    for (int i = 0; i < 6; i++) random_pasids.push_back(20'h00800 + 20'(i * 5));
+    for (int i = 0; i < 64; i++) random_pages.push_back(clean_page(48'h0000_0081_0000 + PAGE_W'(i * 48'h53)));
+
+    // from reset
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_RANDOM;
+      gen_rate[p] = 100;
+    end
+    wait_cycles(2500);
+    stop_traffic();
+    wait_idle(10000);
+
+    // after a global invalidation
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_RANDOM;
+      gen_rate[p] = 100;
+    end
+    wait_cycles(300);
+    invalidate(make_invalidation(INVAL_GLOBAL, '0, '0, '0, '0, '0));
+    wait_cycles(2500);
+    stop_traffic();
+    wait_idle(10000);
+
+    // requesters sharing a device-context row while the miss table is full
+    for (int p = 1; p < PORTS; p++) begin
+      fresh_rid[p] = {8'(8'h90 + p), 8'h11};
+      gen_mode[p]  = GEN_FRESH;
+      gen_rate[p]  = 100;
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 48; i++) begin
+      port_queue[0].push_back(make_request((i % 2 == 0) ? 16'h0102 : 16'h0201, 20'h00901, 3'd0, random_access(),
+                                           clean_page(48'h0000_0091_0000 + PAGE_W'(i % 8))));
+      port_queue[0].push_back(make_request((i % 3 == 0) ? 16'h0300 : 16'h0201, 20'h00902, 3'd1, random_access(),
+                                           clean_page(48'h0000_0092_0000 + PAGE_W'(i % 8))));
+      wait_cycles(25);
+    end
+    stop_traffic();
+    wait_idle(20000);
+    settle_page_requests();
+  endtask
+
+  // ==========================================================================
+  // Test: mixed random traffic
+  // ==========================================================================
+  task automatic test_random();
+    int rounds;
+    random_rids.delete();
+    random_pasids.delete();
+    random_pages.delete();
+    for (int i = 0; i < 10; i++) random_rids.push_back(16'(16'ha100 + $urandom_range(16'h3fff)));
+    random_rids.push_back(16'h0102);
+    random_rids.push_back(16'h0201);
+    for (int i = 0; i < 5; i++) random_pasids.push_back(20'($urandom_range(20'hfffff)));
+    for (int i = 0; i < 48; i++) random_pages.push_back(48'(i < 40 ? 48'h0000_00a0_0000 + $urandom_range(511)
+                                                                 : {16'($urandom), 32'($urandom)}));
+    foreach (random_rids[i]) begin
+      if ($urandom_range(9) == 0) model.set_context(random_rids[i], context_entry(1'b1, 1'b1, 12'($urandom)));
+      if ($urandom_range(19) == 0) model.set_context(random_rids[i], context_entry(1'b0, 1'b0, 12'($urandom)));
+    end
+    fetch_latency    = 200 + $urandom_range(150);
+    fetch_jitter     = $urandom_range(200);
+    fetch_reorder    = 1'($urandom);
+    fetch_ready_rate = 60 + $urandom_range(40);
+    walk_latency     = 10 + $urandom_range(120);
+    walk_jitter      = $urandom_range(150);
+    walk_reorder     = 1'($urandom);
+    walk_ready_rate  = 60 + $urandom_range(40);
+    pagereq_ready_rate = 30 + $urandom_range(70);
+
+    rounds = 8;
+    for (int r = 0; r < rounds; r++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        gen_mode[p] = GEN_RANDOM;
+        gen_rate[p] = 20 + $urandom_range(80);
+      end
+      wait_cycles(200 + $urandom_range(400));
+      random_change_and_invalidate();
+      wait_cycles($urandom_range(300));
+      if ($urandom_range(3) == 0) begin
+        logic [31:0] value;
+        value = 32'h0000_0001 | (32'($urandom_range(15)) << 4);
+        ahb_write(REG_CTRL, value);
+        ahb_wait_ctrl_idle();
+        wait_cycles(100 + $urandom_range(200));
+        ahb_write(REG_CTRL, 32'h0000_00f1);
+        ahb_wait_ctrl_idle();
+      end
+    end
+    stop_traffic();
+    wait_idle(20000);
+    settle_page_requests();
+  endtask
+
+  task automatic random_change_and_invalidate();
+    logic [2:0]          kind;
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [VIEW_W-1:0]   view;
+    logic [PAGE_W-1:0]   page;
+    pasid_entry_t        entry;
+    rid   = random_rids[$urandom_range(random_rids.size() - 1)];
+    pasid = random_pasids[$urandom_range(random_pasids.size() - 1)];
+    view  = 3'($urandom_range(3));
+    page  = random_pages[$urandom_range(random_pages.size() - 1)];
+    entry = model.pasid_of(rid, pasid, view);
+    kind  = 3'($urandom_range(7));
+    case (kind)
+      INVAL_CONTEXT: begin
+        model.set_context(rid, context_entry($urandom_range(3) != 0, 1'($urandom), 12'($urandom)));
+      end
+      INVAL_PASID: begin
+        model.retire_root(entry.root, cycle);
+        model.set_pasid(rid, pasid, view, pasid_entry($urandom_range(3) != 0, fresh_domain(), fresh_root()));
+      end
+      INVAL_DOMAIN, INVAL_PAGE: begin
+        model.set_page(entry.root, page, page_entry($urandom_range(3) != 0, 3'($urandom), 3'($urandom),
+                                                     {16'($urandom), 32'($urandom)}));
+      end
+      default: begin
+      end
+    endcase
+    invalidate(make_invalidation(kind, rid, pasid, view, entry.domain, page));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    $display("test %s seed %0d core period %0.3f ns fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
+    start_run();
+    case (test_name)
+      "workload":     begin watchdog_cycles = 40000;  test_workload();     end
+      "latency":      begin watchdog_cycles = 20000;  test_latency();      end
+      "context_miss": begin watchdog_cycles = 60000;  test_context_miss(); end
+      "merge":        begin watchdog_cycles = 60000;  test_merge();        end
+      "iotlb":        begin watchdog_cycles = 80000;  test_iotlb();        end
+      "invalidate":   begin watchdog_cycles = 120000; test_invalidate();   end
+      "core_reset":   begin watchdog_cycles = 80000;  test_core_reset();   end
+      "fabric_reset": begin watchdog_cycles = 60000;  test_fabric_reset(); end
+      "registers":    begin watchdog_cycles = 60000;  test_registers();    end
+      "cold_start":   begin watchdog_cycles = 80000;  test_cold_start();   end
+      "random":       begin watchdog_cycles = 80000;  test_random();       end
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(20000);
+    $display("%0d requests completed, %0d fetches, %0d walks, %0d page requests, %0d invalidations, %0d cycles",
+             model.completions, model.fetch_count, model.walk_count, page_request_log.size(), inval_done, cycle);
+    finish_run();
+  end
+
+endmodule
