@@ -39,11 +39,8 @@ set_load         10                                  [all_outputs]
 # ----------------------------------------------------------------------------
 # Channels to and from the top
 # ----------------------------------------------------------------------------
-# A path between partitions has 1000 ps: 150 in the launching partition, 530
-# across the top and 150 in the capturing one. The other 170 ps hold 30 of
-# uncertainty, 40 of clock variation, 2 x 25 of latency tolerance and 50 of
-# margin. Each port therefore sees 1000 - 30 - 150 = 820 ps outside, counted
-# from the mean clock arrival. Hold is judged in flat timing, so min is 0.
+# Every channel port leaves 150 ps inside the partition and 820 ps outside,
+# as derived in context_partition.func.sdc. Hold is judged in flat timing.
 set core_outside [at_mean_arrival core_clk]
 
 set channel_inputs  [get_ports {in_valid in_data* cpl_credit* walk_req_credit walk_rsp_* inval_valid inval_data*}]
