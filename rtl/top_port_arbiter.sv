@@ -74,26 +74,24 @@ module top_port_arbiter
   // ---------------------------------------------------------------------------
   // Lane credits
   // ---------------------------------------------------------------------------
-  logic [PORTS-1:0][2:0] lane_count;
-  logic [PORTS-1:0]      lane_open;
-  logic [PORTS-1:0]      lane_grant;
+  // Each lane's credits are a thermometer (bit k set when more than k remain),
+  // so a grant or a returned credit only shifts it by one place.
+  logic [PORTS-1:0][LANE_DEPTH-1:0] lane_credits;
+  logic [PORTS-1:0]                 lane_open;
+  logic [PORTS-1:0]                 lane_grant;
 
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      lane_open[port] = (lane_count[port] != 3'd0);
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      for (int port = 0; port < PORTS; port++) begin
-        lane_count[port] <= 3'(LANE_DEPTH);
-      end
-    end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        lane_count[port] <= lane_count[port] + 3'(lane_credit[port]) - 3'(lane_grant[port]);
+  for (genvar port = 0; port < PORTS; port++) begin : g_lane_credits
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        lane_credits[port] <= '1;
+      end else if (lane_credit[port] && !lane_grant[port]) begin
+        lane_credits[port] <= {lane_credits[port][LANE_DEPTH-2:0], 1'b1};
+      end else if (!lane_credit[port] && lane_grant[port]) begin
+        lane_credits[port] <= {1'b0, lane_credits[port][LANE_DEPTH-1:1]};
       end
     end
+
+    assign lane_open[port] = lane_credits[port][0];
   end
 
   // ---------------------------------------------------------------------------
@@ -101,11 +99,15 @@ module top_port_arbiter
   // ---------------------------------------------------------------------------
   // Replays go first and need no reservation. New requests share the free
   // reservations in rotating order, so no port starves while slots are short.
-  logic [PORTS-1:0]      candidate;
-  logic [PORTS-1:0]      new_grant;
-  logic [1:0]            first_port;
-  logic [4:1]            slots_for;
-  logic [2:0]            new_count;
+  // A new request is granted when fewer candidates stand ahead of it in that
+  // order than there are free slots (slots_for[k] is free_slots >= k).
+  logic [PORTS-1:0] candidate;
+  logic [PORTS-1:0] new_grant;
+  logic [1:0]       first_port;
+  logic [4:1]       slots_for;
+  logic [4:1]       candidates_at_least;
+  logic [4:1]       granted_at_least;
+  logic [2:0]       new_count;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
@@ -114,25 +116,37 @@ module top_port_arbiter
     end
   end
 
-  always_comb begin
-    logic [2:0] ahead;
-    logic [1:0] port;
+  for (genvar port = 0; port < PORTS; port++) begin : g_grant
+    logic [PORTS-1:0] ahead;
+    logic [2:0]       ahead_count;
 
-    new_grant = '0;
-    ahead     = 3'd0;
-    for (int step = 0; step < PORTS; step++) begin
-      port = first_port + 2'(step);
-      if (candidate[port]) begin
-        new_grant[port] = slots_for[ahead + 3'd1];
-        ahead           = ahead + 3'd1;
+    always_comb begin
+      ahead_count = 3'd0;
+      for (int other = 0; other < PORTS; other++) begin
+        ahead[other] = (2'(other - int'(first_port)) < 2'(port - int'(first_port)));
+        ahead_count  = ahead_count + 3'(candidate[other] && ahead[other]);
       end
     end
+
+    assign new_grant[port] = candidate[port] && slots_for[ahead_count + 3'd1];
   end
+
+  // number of grants, as the smaller of candidates and free slots
+  assign candidates_at_least[1] = |candidate;
+  assign candidates_at_least[2] = (candidate[0] && candidate[1]) || (candidate[0] && candidate[2])
+                                  || (candidate[0] && candidate[3]) || (candidate[1] && candidate[2])
+                                  || (candidate[1] && candidate[3]) || (candidate[2] && candidate[3]);
+  assign candidates_at_least[3] = (candidate[0] && candidate[1] && candidate[2]) || (candidate[0] && candidate[1] && candidate[3])
+                                  || (candidate[0] && candidate[2] && candidate[3]) || (candidate[1] && candidate[2] && candidate[3]);
+  assign candidates_at_least[4] = &candidate;
+  assign granted_at_least       = candidates_at_least & slots_for;
 
   always_comb begin
     new_count = 3'd0;
-    for (int port = 0; port < PORTS; port++) begin
-      new_count = new_count + 3'(new_grant[port]);
+    for (int count = 1; count <= 4; count++) begin
+      if (granted_at_least[count]) begin
+        new_count = 3'(count);
+      end
     end
   end
 
@@ -159,7 +173,19 @@ module top_port_arbiter
   logic [8:1]                 base_covers;
   logic [4:1]                 slots_for_next;
 
-  assign slots_base = free_slots + SLOT_CNT_W'(slot_release);
+  // Returned reservations are counted a cycle late, from a flop at the pin,
+  // to keep the partition output out of the counter's adder.
+  logic [2:0] released_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      released_q <= 3'd0;
+    end else begin
+      released_q <= slot_release;
+    end
+  end
+
+  assign slots_base = free_slots + SLOT_CNT_W'(released_q);
 
   always_comb begin
     for (int count = 0; count <= 4; count++) begin
