@@ -1,0 +1,80 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis of one level at the slow corner
+# ============================================================================
+
+yosys -import
+source $::env(FLOW_DIR)/platform.tcl
+
+set level   $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set rtl     $::env(RTL_FILES)
+set period  1000
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+foreach file [concat $slow_libs $macro_libs] {
+  read_liberty -lib $file
+}
+
+set slang_args [list -D SYNTHESIS --top $level --ignore-assertions --compat=vcs --no-implicit-memories]
+foreach name $::env(BLACKBOXES) {
+  lappend slang_args --blackboxed-module $name
+}
+read_slang {*}$slang_args {*}$rtl $::env(FLOW_DIR)/clock_gate.sv
+setattr -unset init
+
+hierarchy -check -top $level
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+# The stock adder map is left out because ripple adders from FAx1 set the clock.
+synth -top $level -flatten -noabc \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+yosys rename -wire
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Flops
+# ----------------------------------------------------------------------------
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# ----------------------------------------------------------------------------
+# Logic mapping
+# ----------------------------------------------------------------------------
+set constraint_file $out_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell $driver_cell"
+puts $channel "set_load 3.898"
+close $channel
+
+set liberty_args {}
+foreach file $slow_libs {
+  lappend liberty_args -liberty $file
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+  -constr $constraint_file -D $period
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
+insbuf -buf $driver_cell A Y
+
+# ----------------------------------------------------------------------------
+# Checks and netlist
+# ----------------------------------------------------------------------------
+tee -o $out_dir/synth_check.txt check -assert -mapped
+set stat_args {}
+foreach file [concat $slow_libs $macro_libs] {
+  lappend stat_args -liberty $file
+}
+tee -o $out_dir/synth_stat.txt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
