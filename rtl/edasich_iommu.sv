@@ -159,6 +159,7 @@ module edasich_iommu
     .pr_enable        (pr_enable)
   );
 
+  // hburst and hprot are not decoded
   top_ahb_registers u_registers (
     .fabric_clk       (fabric_clk),
     .fabric_rst_n     (fabric_reset_n),
@@ -504,8 +505,8 @@ module edasich_iommu
   // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
-  // The top's own chains are stitched at scan insertion; until then their
-  // outputs are tied low. hburst and hprot are not decoded.
+  // The top's own chains are stitched at scan insertion, so their outputs are
+  // tied low here and scan_in[4:0] is left open.
   assign scan_out[4:0] = '0;
 
 endmodule
