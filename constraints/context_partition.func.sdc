@@ -58,18 +58,18 @@ set_output_delay {*}$core_outside -min 0   $channel_outputs
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# The scan pins carry no data while scan_en is low. A zero budget keeps their
-# paths timed without an exception; the shift budget is in the shift mode.
-set_input_delay  {*}$core_outside -max 0 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The chain ends are flops next to their pins like every other port, so the
+# scan pins take the channel budget although scan_en keeps them idle here.
+set_input_delay  {*}$core_outside -max 820 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 820 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
 # core_rst_n is asserted asynchronously and goes straight to the reset
-# synchronizer, so it gets a bound of one functional period in place of a port budget.
+# synchronizer, so it gets a bound of one period in place of a port budget.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
 # An asynchronous pin has no hold relation to core_clk.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -86,8 +86,8 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 # Scan
 # ----------------------------------------------------------------------------
 # Chain 4 is the top's fabric_clk chain and every other chain runs on core_clk.
-# The scan pins carry no data while scan_en is low. A zero budget keeps their
-# paths timed without an exception; the shift budget is in the shift mode.
+# The scan pins are idle while scan_en is low, but their paths are timed all
+# the same, with half a period outside like the east and west edges.
 set fabric_scan_in  [get_ports {scan_in[4]}]
 set fabric_scan_out [get_ports {scan_out[4]}]
 set core_scan_in    [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]
@@ -103,14 +103,14 @@ set core_scan_out   [get_ports {scan_out[0]  scan_out[1]  scan_out[2]  scan_out[
                                 scan_out[17] scan_out[18] scan_out[19] scan_out[20]
                                 scan_out[21] scan_out[22] scan_out[23] scan_out[24]}]
 
-set_input_delay  {*}$core_outside   -max 0 $core_scan_in
-set_input_delay  {*}$core_outside   -min 0 $core_scan_in
-set_output_delay {*}$core_outside   -max 0 $core_scan_out
-set_output_delay {*}$core_outside   -min 0 $core_scan_out
-set_input_delay  {*}$fabric_outside -max 0 $fabric_scan_in
-set_input_delay  {*}$fabric_outside -min 0 $fabric_scan_in
-set_output_delay {*}$fabric_outside -max 0 $fabric_scan_out
-set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
+set_input_delay  {*}$core_outside   -max 500  $core_scan_in
+set_input_delay  {*}$core_outside   -min 0    $core_scan_in
+set_output_delay {*}$core_outside   -max 500  $core_scan_out
+set_output_delay {*}$core_outside   -min 0    $core_scan_out
+set_input_delay  {*}$fabric_outside -max 1000 $fabric_scan_in
+set_input_delay  {*}$fabric_outside -min 0    $fabric_scan_in
+set_output_delay {*}$fabric_outside -max 1000 $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0    $fabric_scan_out
 
 # ----------------------------------------------------------------------------
 # Resets

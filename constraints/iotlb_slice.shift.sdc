@@ -39,12 +39,13 @@ set_load         10                                  [all_outputs]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# The tester gets 40% of the shift period on each side.
+# The tester gets 40% of the shift period at the top's pins, and 500 ps more
+# covers the top's wiring to this partition.
 set core_outside [at_mean_arrival core_clk]
 
-set_input_delay  {*}$core_outside -max 2000 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -max 2500 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 2500 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -72,11 +72,11 @@ output_ns = [0.0, 0.82]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.82]
+output_ns = [0.0, 0.82]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
