@@ -32,7 +32,7 @@ module slice_complete
   // Permission check
   // --------------------------------------------------------------------------
   always_comb begin
-    unique case (result.request.req.access)
+    case (result.request.req.access)
       ACCESS_READ:    permitted = result.translation.perm[PERM_READ];
       ACCESS_WRITE:   permitted = result.translation.perm[PERM_WRITE];
       ACCESS_EXECUTE: permitted = result.translation.perm[PERM_EXECUTE];

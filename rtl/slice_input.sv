@@ -50,7 +50,7 @@ module slice_input
     end
   end
 
-  assign arrival_set = set_index('{domain: arrival.domain, view: arrival.req.view, page: arrival.req.page});
+  assign arrival_set = set_index(request_key(arrival));
 
   // --------------------------------------------------------------------------
   // Skid queue
@@ -89,7 +89,7 @@ module slice_input
   end
 
   // sender holds at most SKID_DEPTH credits
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(skid_push && skid_full));
       assert (skid_count + 3'(arrival_valid) <= 3'(SKID_DEPTH));

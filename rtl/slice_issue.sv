@@ -59,6 +59,7 @@ module slice_issue
 
   logic             slot_rmw;
   logic             rmw_allowed;
+  logic             rmw_taken;
   logic [SET_W-1:0] fill_set;
   logic             is_marker;
   logic             is_fault;
@@ -70,19 +71,18 @@ module slice_issue
   // --------------------------------------------------------------------------
   // Row writes
   // --------------------------------------------------------------------------
-  assign slot_rmw = slot_valid & (slot.kind inside {SLOT_FILL, SLOT_CLEAR_DOMAIN, SLOT_CLEAR_PAGE, SLOT_CLEAR_ALL});
-
   // One read-modify-write at a time: it reads in this slot and writes two
   // edges later, and the edge in between may not issue another one.
   assign rmw_allowed = ready & !slot_rmw & !write_pending;
+  assign rmw_taken   = rmw_allowed & (fill_valid | sweep_valid);
   assign fill_set    = set_index(fill_key);
-  assign fill_taken  = fill_valid & rmw_allowed;
-  assign sweep_taken = sweep_valid & rmw_allowed & !fill_valid;
+  assign fill_taken  = rmw_allowed & fill_valid;
+  assign sweep_taken = rmw_allowed & sweep_valid & !fill_valid;
 
   // --------------------------------------------------------------------------
   // Waiting requests
   // --------------------------------------------------------------------------
-  assign drain_taken = ready & drain_valid & credit_available[drain_port] & !fill_taken & !sweep_taken;
+  assign drain_taken = ready & drain_valid & !rmw_taken;
 
   // --------------------------------------------------------------------------
   // Input requests
@@ -98,7 +98,7 @@ module slice_issue
                          | (credit_available[candidate.port]
                             & (is_fault | (entry_available & place_available & !set_blocked)));
 
-  assign candidate_taken = ready & candidate_valid & candidate_ready & !fill_taken & !sweep_taken & !drain_taken;
+  assign candidate_taken = ready & candidate_valid & candidate_ready & !rmw_taken & !drain_valid;
   assign marker_taken    = candidate_taken & is_marker;
   assign lookup_issued   = candidate_taken & is_lookup;
 
@@ -118,7 +118,10 @@ module slice_issue
     next_slot             = '0;
     next_slot.request     = candidate;
     next_slot.set         = candidate_set;
-    next_slot.kind        = is_fault ? SLOT_FAULT : SLOT_LOOKUP;
+    next_slot.kind        = SLOT_LOOKUP;
+    if (is_fault) begin
+      next_slot.kind      = SLOT_FAULT;
+    end
     if (fill_taken) begin
       next_slot.kind               = SLOT_FILL;
       next_slot.set                = fill_set;
@@ -153,8 +156,10 @@ module slice_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
+      slot_rmw   <= 1'b0;
     end else begin
       slot_valid <= fill_taken | sweep_taken | drain_taken | (candidate_taken & !is_marker);
+      slot_rmw   <= fill_taken | sweep_taken;
     end
   end
 

@@ -16,7 +16,6 @@ package slice_pkg;
   localparam int PLACES       = 16;
   localparam int PLACE_IDX_W  = 4;
   localparam int ROW_W        = 128;
-  localparam int WAY_W        = 64;
 
   // --------------------------------------------------------------------------
   // Pipeline slot
@@ -101,8 +100,35 @@ package slice_pkg;
     return hash[9:2];
   endfunction
 
+  function automatic walk_key_t request_key(
+    /* verilator lint_off UNUSEDSIGNAL */
+    input slice_request_t request
+    /* verilator lint_on UNUSEDSIGNAL */
+  );
+    walk_key_t key;
+    key.domain = request.domain;
+    key.view   = request.req.view;
+    key.page   = request.req.page;
+    return key;
+  endfunction
+
   function automatic tag_way_t key_tag(input walk_key_t key);
-    return '{valid: 1'b1, view: key.view, domain: key.domain, page: key.page[PAGE_W-1:10], reserved: '0};
+    tag_way_t tag;
+    tag          = '0;
+    tag.valid    = 1'b1;
+    tag.view     = key.view;
+    tag.domain   = key.domain;
+    tag.page     = key.page[PAGE_W-1:10];
+    return tag;
+  endfunction
+
+  // slots that read a row and write it back two edges later
+  function automatic logic writes_row(input slot_kind_t kind);
+    return (kind == SLOT_FILL) | clears_row(kind);
+  endfunction
+
+  function automatic logic clears_row(input slot_kind_t kind);
+    return (kind == SLOT_CLEAR_DOMAIN) | (kind == SLOT_CLEAR_PAGE) | (kind == SLOT_CLEAR_ALL);
   endfunction
 
 endpackage

@@ -45,7 +45,7 @@ module slice_sweep
   logic             request_valid;
   logic [2:0]       kind;
   logic [2:0]       markers;
-  logic [2:0]       markers_next;
+  logic             markers_seen;
   logic [1:0]       finish_wait;
   logic             sweeps_rows;
   logic             last_step;
@@ -65,7 +65,9 @@ module slice_sweep
   always_ff @(posedge clk) begin
     if (inval_valid) begin
       kind      <= inval_data.kind;
-      sweep_key <= '{domain: inval_data.domain, view: inval_data.view, page: inval_data.page};
+      sweep_key.domain <= inval_data.domain;
+      sweep_key.view   <= inval_data.view;
+      sweep_key.page   <= inval_data.page;
     end
   end
 
@@ -92,16 +94,16 @@ module slice_sweep
   // --------------------------------------------------------------------------
   // One marker arrives from each context output lane, and the fourth one
   // follows every request that the context partition issued before.
-  assign markers_next = markers + 3'(marker_taken);
-  assign mark_no_fill = (state == INVAL_MARKERS) & (markers_next == MARKERS);
+  assign markers_seen = (markers == MARKERS) | ((markers == MARKERS - 3'd1) & marker_taken);
+  assign mark_no_fill = (state == INVAL_MARKERS) & markers_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       markers <= '0;
     end else if (mark_no_fill) begin
       markers <= '0;
-    end else begin
-      markers <= markers_next;
+    end else if (marker_taken & (markers != MARKERS)) begin
+      markers <= markers + 3'd1;
     end
   end
 
@@ -129,7 +131,7 @@ module slice_sweep
         end
       end
 
-      unique case (state)
+      case (state)
         INVAL_IDLE: begin
           if (request_valid) begin
             state <= INVAL_MARKERS;
@@ -139,7 +141,10 @@ module slice_sweep
           if (mark_no_fill) begin
             sweep_set   <= (sweep_kind == SLOT_CLEAR_PAGE) ? set_index(sweep_key) : '0;
             finish_wait <= '0;
-            state       <= sweeps_rows ? INVAL_SWEEP : INVAL_FINISH;
+            state       <= INVAL_FINISH;
+            if (sweeps_rows) begin
+              state     <= INVAL_SWEEP;
+            end
           end
         end
         // the last step writes its row two edges after it is taken

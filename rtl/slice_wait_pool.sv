@@ -16,8 +16,7 @@ module slice_wait_pool
   input  waiter_t                append_waiter,
 
   // link the new place behind a list tail
-  input  logic                   link,
-  input  logic [PLACE_IDX_W-1:0] link_place,
+  input  logic [PLACES-1:0]      link,
 
   // return a place once its request has left
   input  logic                   retire,
@@ -30,7 +29,7 @@ module slice_wait_pool
   output logic [1:0]             read_next_port
 );
 
-  waiter_t                waiters   [PLACES];
+  waiter_t [PLACES-1:0]   waiters;
   logic [PLACE_IDX_W-1:0] next      [PLACES];
   logic [PLACES-1:0]      free;
   logic [PLACES-1:0]      place_clock;
@@ -85,8 +84,10 @@ module slice_wait_pool
   // Links
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (link) begin
-      next[link_place] <= free_place;
+    for (int place = 0; place < PLACES; place++) begin
+      if (link[place]) begin
+        next[place] <= free_place;
+      end
     end
   end
 
@@ -94,7 +95,7 @@ module slice_wait_pool
   assign read_next      = next[read_place];
   assign read_next_port = waiters[read_next].port;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(append && !free[free_place]));
       assert (!(retire && free[retire_place]));

@@ -11,6 +11,9 @@ module slice_walk_queue
   input  logic               scan_en,
   input  logic [EPOCH_W-1:0] epoch,
 
+  // key of the slot in the SRAM read cycle, compared a cycle ahead
+  input  walk_key_t          probe_key,
+
   // lookups that missed (no marker, status OK)
   input  logic               miss_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -34,7 +37,8 @@ module slice_walk_queue
   output translation_t       fill_translation,
   input  logic               fill_taken,
 
-  // waiting request offered to the pipeline
+  // waiting request offered to the pipeline, whose port holds a credit
+  input  logic [3:0]         credit_available,
   output logic               drain_valid,
   output logic [1:0]         drain_port,
   output walk_key_t          drain_key,
@@ -63,11 +67,11 @@ module slice_walk_queue
   logic [1:0]               head_port [WALK_ENTRIES];
 
   // entry contents, written at allocation and at the response
-  walk_key_t                key       [WALK_ENTRIES];
+  walk_key_t    [WALK_ENTRIES-1:0] key;
   logic [ROOT_W-1:0]        root      [WALK_ENTRIES];
   logic [ACCESS_W-1:0]      access    [WALK_ENTRIES];
-  logic                     present   [WALK_ENTRIES];
-  translation_t             result    [WALK_ENTRIES];
+  logic [WALK_ENTRIES-1:0]  present;
+  translation_t [WALK_ENTRIES-1:0] result;
   logic [WALK_ENTRIES-1:0]  allocate_clock;
   logic [WALK_ENTRIES-1:0]  respond_clock;
 
@@ -76,19 +80,27 @@ module slice_walk_queue
   logic [WALK_ENTRIES-1:0]  unsent;
   logic [WALK_ENTRIES-1:0]  filling;
   logic [WALK_ENTRIES-1:0]  draining;
-  logic [ENTRY_IDX_W-1:0]   free_entry;
+  logic [WALK_ENTRIES-1:0]  free_entry;
   logic [ENTRY_IDX_W-1:0]   send_entry;
   logic [ENTRY_IDX_W-1:0]   fill_entry;
+  logic                     drain_active;
   logic [ENTRY_IDX_W-1:0]   drain_entry;
+  logic [WALK_ENTRIES-1:0]  drain_candidates;
+  logic                     drain_switch;
+  logic [WALK_ENTRIES-1:0]  single;
 
   // miss
   walk_key_t                miss_key;
   waiter_t                  miss_waiter;
+  logic [WALK_ENTRIES-1:0]  probe_match;
+  logic                     probe_previous;
   logic [WALK_ENTRIES-1:0]  match;
-  logic [ENTRY_IDX_W-1:0]   match_entry;
-  logic [ENTRY_IDX_W-1:0]   target;
-  logic                     popping_last;
-  logic                     restart_list;
+  logic                     previous;
+  logic [WALK_ENTRIES-1:0]  previous_target;
+  logic [WALK_ENTRIES-1:0]  live_match;
+  logic                     merge;
+  logic [WALK_ENTRIES-1:0]  target;
+  logic [PLACES-1:0]        link;
 
   // per-entry events
   logic [WALK_ENTRIES-1:0]  allocate;
@@ -132,39 +144,70 @@ module slice_walk_queue
       unsent[entry]   = (state[entry] == ENTRY_WAIT) & !sent[entry];
       filling[entry]  = (state[entry] == ENTRY_FILL);
       draining[entry] = (state[entry] == ENTRY_DRAIN);
+      single[entry]   = (head[entry] == tail[entry]);
     end
   end
 
-  assign free_entry  = lowest(idle);
+  assign free_entry  = idle & ~(idle - 1'b1);
   assign send_entry  = lowest(unsent);
   assign fill_entry  = lowest(filling);
-  assign drain_entry = lowest(draining);
+
 
   // --------------------------------------------------------------------------
   // Miss: merge by domain, view and page, else take the reserved entry
   // --------------------------------------------------------------------------
-  assign miss_key    = '{domain: miss_request.domain, view: miss_request.req.view, page: miss_request.req.page};
-  assign miss_waiter = '{port:   miss_request.port,
-                         rid:    miss_request.req.rid,
-                         pasid:  miss_request.req.pasid,
-                         access: miss_request.req.access,
-                         tag:    miss_request.req.tag,
-                         fpd:    miss_request.fpd};
+  assign miss_key = request_key(miss_request);
+  always_comb begin
+    miss_waiter.port   = miss_request.port;
+    miss_waiter.rid    = miss_request.req.rid;
+    miss_waiter.pasid  = miss_request.req.pasid;
+    miss_waiter.access = miss_request.req.access;
+    miss_waiter.tag    = miss_request.req.tag;
+    miss_waiter.fpd    = miss_request.fpd;
+  end
 
+  // The key is compared in the SRAM read cycle and the match registered with
+  // the compare result. The previous miss changes the entries at the edge in
+  // between, so a request with its key follows it onto the same entry.
   always_comb begin
     for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
-      match[entry] = !idle[entry] & !no_fill[entry] & (key[entry] == miss_key);
+      probe_match[entry] = !idle[entry] & !no_fill[entry] & (key[entry] == probe_key);
     end
   end
 
-  assign match_entry = lowest(match);
-  assign miss_merged = miss_valid & (|match);
-  assign target      = (|match) ? match_entry : free_entry;
+  assign probe_previous = miss_valid & (miss_key == probe_key);
 
-  // A request merging onto an entry whose last waiter leaves in this cycle
-  // starts that list afresh, and the entry stays busy.
-  assign popping_last = drain_taken & (head[drain_entry] == tail[drain_entry]);
-  assign restart_list = miss_merged & popping_last & (target == drain_entry);
+  always_ff @(posedge clk) begin
+    match           <= probe_match;
+    previous        <= probe_previous;
+    previous_target <= target;
+  end
+
+  // an entry matched a cycle ago may have freed since
+  assign live_match  = match & ~idle;
+  assign merge       = previous | (|live_match);
+  assign miss_merged = miss_valid & merge;
+
+  always_comb begin
+    if (previous) begin
+      target = previous_target;
+    end else if (|live_match) begin
+      target = live_match;
+    end else begin
+      target = free_entry;
+    end
+  end
+
+  // The new place goes behind the tail of the merged entry. A link from a
+  // place that leaves in this cycle is written but never read.
+  always_comb begin
+    for (int place = 0; place < PLACES; place++) begin
+      link[place] = 1'b0;
+      for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
+        link[place] |= miss_merged & target[entry] & (tail[entry] == PLACE_IDX_W'(place));
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Walk response
@@ -196,15 +239,40 @@ module slice_walk_queue
   // --------------------------------------------------------------------------
   always_comb begin
     for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
-      allocate[entry] = miss_valid & !(|match) & (free_entry == ENTRY_IDX_W'(entry));
-      append[entry]   = miss_valid & (target == ENTRY_IDX_W'(entry));
+      allocate[entry] = miss_valid & !merge & free_entry[entry];
+      append[entry]   = miss_valid & target[entry];
       respond[entry]  = response_accept & (response_slot == ENTRY_IDX_W'(entry));
       pop[entry]      = drain_taken & (drain_entry == ENTRY_IDX_W'(entry));
-      freed[entry]    = pop[entry] & popping_last & !append[entry];
+      freed[entry]    = pop[entry] & single[entry] & !append[entry];
     end
   end
 
   assign entry_freed = |freed;
+
+  // --------------------------------------------------------------------------
+  // Entry being drained
+  // --------------------------------------------------------------------------
+  // One entry drains until its last waiter leaves, and the next one is chosen
+  // from the registered states, so the choice stays off the issue path. An
+  // entry that a merge keeps busy is chosen again later.
+  always_comb begin
+    drain_candidates = draining;
+    if (drain_active) begin
+      drain_candidates[drain_entry] = 1'b0;
+    end
+  end
+
+  assign drain_switch = !drain_active | (drain_taken & single[drain_entry]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_active <= 1'b0;
+      drain_entry  <= '0;
+    end else if (drain_switch) begin
+      drain_active <= |drain_candidates;
+      drain_entry  <= lowest(drain_candidates);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Entry control
@@ -221,8 +289,10 @@ module slice_walk_queue
         if (allocate[entry]) begin
           state[entry] <= ENTRY_WAIT;
         end
-        if (respond[entry]) begin
-          state[entry] <= (response_present & !no_fill[entry] & !mark_no_fill) ? ENTRY_FILL : ENTRY_DRAIN;
+        if (respond[entry] & response_present & !no_fill[entry] & !mark_no_fill) begin
+          state[entry] <= ENTRY_FILL;
+        end else if (respond[entry]) begin
+          state[entry] <= ENTRY_DRAIN;
         end
         if ((mark_no_fill & filling[entry]) | (fill_taken & (fill_entry == ENTRY_IDX_W'(entry)))) begin
           state[entry] <= ENTRY_DRAIN;
@@ -246,9 +316,11 @@ module slice_walk_queue
   // --------------------------------------------------------------------------
   // Waiting lists
   // --------------------------------------------------------------------------
+  // A request merging onto an entry whose last waiter leaves in this cycle
+  // starts that list afresh, and the entry stays busy.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
-      if (append[entry] & (allocate[entry] | restart_list)) begin
+      if (append[entry] & (allocate[entry] | (pop[entry] & single[entry]))) begin
         head[entry]      <= new_place;
         tail[entry]      <= new_place;
         head_port[entry] <= miss_waiter.port;
@@ -271,8 +343,7 @@ module slice_walk_queue
     .free_place     (new_place),
     .append         (miss_valid),
     .append_waiter  (miss_waiter),
-    .link           (miss_merged & !restart_list),
-    .link_place     (tail[target]),
+    .link           (link),
     .retire         (drain_taken),
     .retire_place   (head[drain_entry]),
     .read_place     (head[drain_entry]),
@@ -318,7 +389,9 @@ module slice_walk_queue
 
     always_ff @(posedge respond_clock[entry]) begin
       entry_present <= response_present;
-      entry_result  <= '{ppn: response.ppn, perm: response.perm, attr: response.attr};
+      entry_result.ppn  <= response.ppn;
+      entry_result.perm <= response.perm;
+      entry_result.attr <= response.attr;
     end
 
     assign present[entry] = entry_present;
@@ -332,7 +405,7 @@ module slice_walk_queue
   assign fill_key          = key[fill_entry];
   assign fill_translation  = result[fill_entry];
 
-  assign drain_valid       = |draining;
+  assign drain_valid       = drain_active & credit_available[drain_port];
   assign drain_port        = head_port[drain_entry];
   assign drain_key         = key[drain_entry];
   assign drain_present     = present[drain_entry];
@@ -377,11 +450,12 @@ module slice_walk_queue
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(miss_valid && !(|match) && !(|idle)));
+      assert (!(miss_valid && !merge && !(|idle)));
+      assert (!(miss_merged && ((target & ~idle) == '0)));
       assert (walk_credits <= WALK_CREDITS);
-      assert ((match & (match - 1'b1)) == '0);
+      assert ((probe_match & (probe_match - 1'b1)) == '0);
     end
   end
 

@@ -29,8 +29,8 @@ module slice_ways
 
   logic [ROW_W-1:0]   tag_rows  [2];
   logic [ROW_W-1:0]   data_rows [2];
-  tag_way_t           tag_ways  [WAYS];
-  data_way_t          data_ways [WAYS];
+  tag_way_t  [WAYS-1:0] tag_ways;
+  data_way_t [WAYS-1:0] data_ways;
 
   tag_way_t           lookup_tag;
   logic [WAYS-1:0]    way_valid;
@@ -47,7 +47,7 @@ module slice_ways
   logic [ROW_W-1:0]   fill_tag_row;
   logic [ROW_W-1:0]   fill_data_row;
   logic [WAYS-1:0]    cleared;
-  tag_way_t           swept_ways [WAYS];
+  tag_way_t  [WAYS-1:0] swept_ways;
 
   logic               is_fill;
   logic               is_clear;
@@ -105,19 +105,19 @@ module slice_ways
   // --------------------------------------------------------------------------
   // Tag compare
   // --------------------------------------------------------------------------
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      tag_ways[way]  = tag_way_t'(tag_rows[way / 2][WAY_W * (way % 2) +: WAY_W]);
-      data_ways[way] = data_way_t'(data_rows[way / 2][WAY_W * (way % 2) +: WAY_W]);
-    end
-  end
+  // ways 0 and 1 sit in the low and high half of a band 0 row
+  assign tag_ways  = {tag_rows[1], tag_rows[0]};
+  assign data_ways = {data_rows[1], data_rows[0]};
 
-  assign lookup_tag = key_tag('{domain: slot.request.domain, view: slot.request.req.view, page: slot.request.req.page});
+  assign lookup_tag = key_tag(request_key(slot.request));
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       way_valid[way]    = tag_ways[way].valid;
-      way_match[way]    = (tag_ways[way][WAY_W-1:6] == lookup_tag[WAY_W-1:6]);
+      way_match[way]    = tag_ways[way].valid
+                        & (tag_ways[way].view == lookup_tag.view)
+                        & (tag_ways[way].domain == lookup_tag.domain)
+                        & (tag_ways[way].page == lookup_tag.page);
       domain_match[way] = tag_ways[way].valid & (tag_ways[way].domain == slot.request.domain);
     end
   end
@@ -155,7 +155,10 @@ module slice_ways
   end
 
   assign fill_tag  = lookup_tag;
-  assign fill_data = '{translation: slot.translation, reserved: '0};
+  always_comb begin
+    fill_data             = '0;
+    fill_data.translation = slot.translation;
+  end
 
   always_comb begin
     if (fill_way[0]) begin
@@ -172,7 +175,7 @@ module slice_ways
   // --------------------------------------------------------------------------
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      unique case (slot.kind)
+      case (slot.kind)
         SLOT_CLEAR_ALL:    cleared[way] = 1'b1;
         SLOT_CLEAR_DOMAIN: cleared[way] = domain_match[way];
         SLOT_CLEAR_PAGE:   cleared[way] = way_match[way];
@@ -186,7 +189,7 @@ module slice_ways
   // Row write, two edges after the read
   // --------------------------------------------------------------------------
   assign is_fill  = slot_valid & (slot.kind == SLOT_FILL);
-  assign is_clear = slot_valid & (slot.kind inside {SLOT_CLEAR_DOMAIN, SLOT_CLEAR_PAGE, SLOT_CLEAR_ALL});
+  assign is_clear = slot_valid & clears_row(slot.kind);
   assign is_request = slot_valid & !is_fill & !is_clear;
 
   // A sweep step that clears nothing in a band leaves that row unwritten.
@@ -206,11 +209,13 @@ module slice_ways
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable  <= '0;
+      write_pending <= 1'b0;
       write_fill    <= 1'b0;
       write_rows[0] <= '0;
       write_rows[1] <= '0;
     end else begin
-      write_enable <= next_write_enable;
+      write_enable  <= next_write_enable;
+      write_pending <= |next_write_enable;
       if (is_fill | is_clear) begin
         write_fill    <= is_fill;
         write_rows[0] <= is_fill ? fill_tag_row : {swept_ways[1], swept_ways[0]};
@@ -225,7 +230,6 @@ module slice_ways
     end
   end
 
-  assign write_pending = |write_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,8 +260,8 @@ module slice_ways
   end
 
   // a tag is held by one way of a set at most
-  always_ff @(posedge clk) begin
-    if (rst_n && slot_valid && (slot.kind inside {SLOT_LOOKUP, SLOT_FILL})) begin
+  always @(posedge clk) begin
+    if (rst_n && slot_valid && ((slot.kind == SLOT_LOOKUP) || (slot.kind == SLOT_FILL))) begin
       assert ((way_match & (way_match - 1'b1)) == '0);
     end
   end
