@@ -220,6 +220,64 @@ architecture as it stood then and is fixed in the specification.
      - high
      - A CONTEXT entry is converted in place into the PASID entry of its last
        replay, and a freed entry is reserved for the oldest request parked
-       without one (specification 5.5).
+       without one. The message model then showed that this still starves a
+       request (case 19), and an age token with private entries was added
+       (specification 5.5).
      - ``context_miss`` and ``merge``: more distinct contexts than entries
        (to be built)
+
+==============================
+3. Protocol model findings
+==============================
+
+The Murphi models of the context partition (specification section 14) found
+the four further cases below after both reviews. Each changed the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - With the table full, the oldest waiting request takes the reserved entry
+       with a CONTEXT miss, and a newer request of the same requester merges
+       onto it. The older request's replay is then not the last one, misses
+       the PASID-and-view cache, finds the table full, and the reservation
+       moves on. The pattern repeats without bound.
+     - high
+     - An age token for requests that have found the table full. The holder
+       gets the next freed entry as a private entry that takes no merges
+       (specification 5.5).
+     - ``merge``: the message-model sequence (to be built)
+   * - 20
+     - An invalidation is applied while a request that read its device context
+       earlier is still in a bank queue, or while a PASID miss with the old fpd
+       and dir waits in the park queue. The first leaves after the marker with
+       old fields, and the second allocates a fresh entry whose old fields are
+       used after the invalidation has finished.
+     - high
+     - Only device-context reads stop, and the apply waits until every stage
+       from the device-context read to the park queue is empty (specification
+       5.6).
+     - ``invalidate``: the message and pipeline model sequences (to be built)
+   * - 21
+     - A fetch response is captured, and in the next cycle the invalidation is
+       applied while the fill write, which trusted the stale bit captured with
+       the response, writes the old entry into the cache.
+     - high
+     - The fill write reads the stale bit again in its own cycle and goes
+       ahead of the invalidation's SRAM slot (specification 5.4).
+     - ``invalidate``: the pipeline model sequence (to be built)
+   * - 22
+     - An entry becomes stale after its fill while its replays are queued with
+       ``copy_valid`` set, and a replay then uses the old copy after the
+       invalidation has finished.
+     - high
+     - The copy is qualified by the entry's stale bit where it is read, at
+       edges 3 and 5 (specification 5.4).
+     - ``invalidate``: the model sequence (to be built)

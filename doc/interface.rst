@@ -622,7 +622,10 @@ that the order is free.
      - They merge onto one fetch. Both complete with the fetched data. No two
        fetch requests of one kind and key (``rid`` for CONTEXT, ``rid``,
        ``pasid`` and ``view`` for PASID) are outstanding at once, unless an
-       invalidation was accepted or a core reset came between them.
+       invalidation was accepted or a core reset came between them, or the
+       miss table was full while the first was outstanding. The oldest request
+       that found the table full is given an entry of its own that takes no
+       merges, so it can fetch a key that is already being fetched.
    * - Request to a context whose fetch has returned and whose parked
        requests are replaying
      - It hits the filled line or merges onto the entry. It completes with the

@@ -398,38 +398,75 @@ next pointer per slot, held in flops.
 
 A fetch response is always accepted. It is dropped when its epoch is old or
 its entry is not waiting for a fetch. For a stale entry the response is
-neither cached nor kept, the parked requests replay without a copy
-(``copy_valid`` = 0), and the entry frees after they have left the replay
-buffer. Otherwise a present entry is written into its cache (a CONTEXT fill
-into the device-context bank of the lane of the entry's first request, a PASID
-fill into its bank), and in every case the response is kept in the entry with
-its present bit. A PASID entry also keeps the device-context fields that its
-miss saw. The parked requests then replay one per cycle, with ``copy_valid``
-set and the entry number, through the replay channel to the arbiter of their
-own port. The entry frees when every replay of it has passed edge 6.
+neither cached nor kept. The entry goes to replaying without a copy, and its
+parked requests replay with ``copy_valid`` at 0 and take the normal miss path.
+Otherwise a present entry is written into its cache (a CONTEXT fill into the
+device-context bank of the lane of the entry's first request, a PASID fill
+into its bank), and in every case the response is kept in the entry with its
+present bit. A PASID entry also keeps the device-context fields that its miss
+saw. The parked requests then replay one per cycle, with ``copy_valid`` set
+and the entry number, through the replay channel to the arbiter of their own
+port, and the requests of the no-entry list follow them. A miss that matches
+an entry whose fill has already arrived joins its list and replays with the
+copy like the others.
+
+The fill is written into the SRAM in the cycle after the response. The write
+reads the entry's stale bit again in that cycle, because an invalidation can
+be applied between the response and the write, and it writes nothing if the
+entry has become stale. In a cycle where both want the same SRAM slot, the
+fill write goes first and the invalidation one cycle later.
 
 A replay that no longer finds its line in the cache takes the entry's copy,
 so a replay never misses again on data that its own fetch brought, and fills
 never wait for one another. No cache line is held for a replay, which is what
-keeps ``fetch_rsp_ready`` high.
+keeps ``fetch_rsp_ready`` high. The copy is used only for a lookup that missed
+in its cache, and only while the entry is replaying, holds a copy and is not
+stale. It is read at edge 3 for the device context and at edge 5 for the
+PASID-and-view entry, and the entry's stale bit is checked there. A replay
+queued before its entry became stale therefore never uses the old copy.
+
+Every entry, stale or not, frees when its parked list is empty and no replay
+of it is still before edge 6. Replays carry the entry number, so an entry
+that freed earlier could be read by a queued replay after it was allocated
+again.
 
 5.5 Conversion and the full table
 ---------------------------------
 
-A replay from a CONTEXT entry that then misses in the PASID-and-view cache is
-looked up in the CAM like any miss. If a live PASID entry matches, it merges
-there. Otherwise, if it is the entry's last outstanding replay, the entry is
-converted in place into a PASID entry for that request's key, keeping the
-device-context fields, and its fetch is sent. A replay that is not the last
-one takes the normal miss path. The CAM lookup comes first so that a key is
-never held by two live entries.
+When the last outstanding replay of a CONTEXT entry misses in the
+PASID-and-view cache, the entry leaves CAM matching at edge 6 and waits as a
+closing entry until that replay's PASID miss reaches the miss table. There the
+miss is looked up in the CAM like any other. If a matchable entry holds the
+same PASID key, the miss merges onto it and the closing entry frees. If the
+closing entry was made stale in the meantime, it frees and the miss takes the
+normal path. Otherwise the entry is converted in place into a PASID entry for
+that key, keeps the device-context fields and sends its fetch. A replay that
+is not the last one takes the normal miss path. The CAM lookup comes first so
+that no key is held by two matchable entries.
 
-When an entry frees and the no-entry list is not empty, the list is replayed in
-order and the freed entry is reserved for its oldest request. No other miss may
-allocate that entry until the request's own miss arrives. Requests that again
-find the table full are parked again without an entry. Conversion in place
-and the reserved entry together keep a request from refetching its device
-context forever while the table is full.
+Conversion alone does not keep a request from starving while the table is
+full, because a request that merges onto an entry can make another request's
+replay not the last one. An age order over the requests that have found the
+table full therefore decides who gets a freed entry:
+
+* A request joins the age queue the first time it finds the table full, and
+  leaves it when it completes or at a core reset. The head of the queue holds
+  the token.
+* When an entry frees and the token holder has neither an entry nor a
+  reservation, the entry is reserved for the holder. No other miss may
+  allocate it. The rest of the no-entry list is replayed in order.
+* The holder's miss allocates its reserved entry, or any free entry, as a
+  private entry and never merges. A private entry is out of CAM matching, so
+  no other request can make the holder's replay not the last one, and it stays
+  private after conversion.
+* A reservation ends when its request completes or its miss merges elsewhere,
+  and the entry then frees by the normal rule.
+
+Requests without the token that find the table full again are parked again
+without an entry. The age queue needs at most a 6-bit slot number per
+replay-buffer slot (64 x 6 flops). With conversion and the token, a request
+finds the table full a bounded number of times (at most three in the
+message model of section 14).
 
 5.6 Invalidation
 ----------------
@@ -438,8 +475,12 @@ An invalidation starts with a one-cycle ``inval_valid`` pulse, and
 ``inval_data`` stays stable until ``inval_done``. The context partition applies
 it in four steps:
 
-1. It stops issuing new device-context and PASID-and-view lookups, and lets the
-   requests already past the SRAM reads reach the output lanes.
+1. It stops issuing device-context reads. Requests already in the
+   PASID-and-view bank queues keep flowing, and the apply waits until the
+   device-context read stage, the bank queues, the PASID-and-view read and
+   compare stages, the output lanes and the park queue are all empty, so that
+   every miss has reached the miss table. The wait is bounded, because the
+   miss table always takes the head of the park queue.
 2. GLOBAL (and kinds 5 to 7) sweeps all eight SRAMs (256 cycles) and marks
    every miss-table entry stale. CONTEXT clears row ``context_index(rid)`` in
    all four device-context banks and marks stale every entry of that requester
@@ -454,6 +495,13 @@ it in four steps:
 A stale entry is out of CAM matching, its fill is neither cached nor
 forwarded, and its parked requests fetch again through a fresh entry. A stale
 entry keeps its ID until its response arrives.
+
+The drain in step 1 is needed for two reasons. A request that read its device
+context before the apply would otherwise leave its output lane after the
+marker with the old fields. A PASID miss waiting in the park queue with the
+old fpd and dir would otherwise allocate a fresh entry after the apply, and
+those kept fields would be used after ``inval_done``, also by requests
+accepted later that merge onto it.
 
 5.7 Reset sweep
 ---------------
@@ -906,12 +954,73 @@ or 2.6 per cycle. The figure is to be measured by the ``workload`` run.
 14. Protocol models
 ==============================
 
-The miss, merge, fetch, fill, replay and invalidation rules of the context
-partition are model-checked in Murphi before the miss-table RTL is written.
-One model covers the messages, and any message that a state does not expect is
-an error. The other covers the context pipeline cycle by cycle, with its
-tables and only the stalls and bypasses stated in section 5. Both check
-ownership, data, order and deadlock at the smallest size at which requests
-collide, and ``make model`` runs them outside CI. Their findings, the
-decisions they forced and what each model leaves out are recorded here when
-the models have run.
+The miss, merge, fetch, fill, replay, invalidation and reset rules of the
+context partition are model-checked in Murphi (``model/murphi``), because they
+are a main job of the block. The message model treats any message that a state
+does not expect as an error. The pipeline model follows edges 1 to 6 cycle by
+cycle with their tables and only the stalls and bypasses stated in section 5.
+``make model`` runs both outside CI and fails on any violation or deadlock.
+The shipped configuration gave the results below on two threads, 3 min 40 s
+in all.
+
+=============== ============================================================ ========= ====== ========
+Model           Size                                                         States    Time   Result
+=============== ============================================================ ========= ====== ========
+``messages.m``  3 requests (A with PASIDs 0 and 1, B with PASID 0) sharing   8.75 M    160 s  no error
+                one device-context row and one PASID-and-view row, depth 1,
+                1 invalidation (CONTEXT, PASID or GLOBAL), 2 core resets,
+                epoch modulo 2 with at most 1 reset per fetch
+``pipeline.m``  2 requests on one lane, 2 lane slots, bank queue 1, output   0.57 M    29 s   no error
+                lane queue 3, park queue 1, depth 1, replay buffer 2, top
+                replay queue 2, 2 invalidations
+=============== ============================================================ ========= ====== ========
+
+Both models check ownership (every context datum carries its key, and a fill
+or copy must belong to the request that uses it), data (data used at a compare
+stage is never older than the last completed invalidation of its key, and a
+completion is never older than what was complete when its request was
+accepted), order (nothing leaves an output lane after the marker with data
+from before the invalidation), deadlock, and that every request can drain.
+They also bound the number of table-full parks per request at 3, the largest
+count the fixed design reaches at this size.
+
+Each fix was checked by turning it off. The failures that this gave are
+listed below. Each is written as a top-level test case in ``tests/cases`` and
+is to be built into the testbench run named in the last column.
+
+======================================================= ======================================== ==============
+Rule turned off                                         Failure                                  Test run
+======================================================= ======================================== ==============
+Conversion, reservation and token (section 5.5)         Device-context refetch livelock          ``context_miss``
+Token only                                              Starvation of a request whose entry      ``merge``
+                                                        took a merge
+Conversion only, token kept                             Table-full bound exceeded                ``context_miss``
+Epoch that wraps within one fetch (section 2.4)         A fill accepted for an entry that is     ``core_reset``
+                                                        not fetching
+Stale bit on the copy (section 5.4)                     Data check, old copy used after the      ``invalidate``
+                                                        invalidation
+Drain before the apply (section 5.6), message model     Data check, old fields in a fresh entry  ``invalidate``
+Drain before the apply, pipeline model                  Order check, old data after the marker   ``invalidate``
+Stale bit read again at the fill write (section 5.4)    Data check, old data written after the   ``invalidate``
+                                                        apply
+Stale entries out of CAM matching (section 5.6)         No failure (see below)                   ``invalidate``
+======================================================= ======================================== ==============
+
+The models leave the following out:
+
+* The top's reservation counter and ``slot_release``, because two or three
+  requests never fill the 64-slot replay buffer. Credit counters are reduced
+  to queue capacities.
+* In the pipeline model, more than one lane and one bank of each kind, resets
+  and the epoch. A GLOBAL invalidation there clears its single row in one cycle
+  instead of 256, and the model has too few requests to show the livelock.
+* In the message model, the timing of edges 1 to 6, which run as one step. It
+  also assumes that no fetch response arrives while a miss waits in the park
+  queue, because a fetch takes 320 cycles and the park queue drains one miss
+  per cycle.
+* A loop of merges onto a stale entry. The table-full bound counts table-full
+  parks only, so turning off the stale-CAM rule fails no check, and because a
+  stale fill is never forwarded no data check fails either. The rule is kept
+  in the RTL, and the ``invalidate`` run covers it.
+* Depth 2, more PASIDs and two invalidations in the message model, which did
+  not finish within five minutes.
