@@ -193,6 +193,7 @@ module edasich_iommu
     top_port_queue u_port_queue (
       .core_clk    (core_clk),
       .core_rst_n  (core_reset_n),
+      .scan_en     (scan_en),
       .req_valid   (dev_req_valid[port]),
       .req_ready   (dev_req_ready[port]),
       .req_data    (dev_req_data[port]),
@@ -218,6 +219,7 @@ module edasich_iommu
   top_port_arbiter u_port_arbiter (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
+    .scan_en       (scan_en),
     .port_valid    (port_valid),
     .port_head     (port_head),
     .port_pop      (port_pop),
@@ -285,6 +287,7 @@ module edasich_iommu
     ) u_slice_queue (
       .core_clk     (core_clk),
       .core_rst_n   (core_reset_n),
+      .scan_en      (scan_en),
       .out_valid    (out_valid),
       .out_data     (out_data),
       .slice_credit (slice_credit[slice]),
@@ -420,6 +423,7 @@ module edasich_iommu
     ) u_completion_queue (
       .core_clk      (core_clk),
       .core_rst_n    (core_reset_n),
+      .scan_en       (scan_en),
       .cpl_valid     (slice_cpl_valid),
       .cpl_data      (slice_cpl_data),
       .cpl_credit    (port_cpl_credit[port]),
@@ -438,6 +442,7 @@ module edasich_iommu
   top_walk_arbiter u_walk_arbiter (
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
+    .scan_en          (scan_en),
     .core_ready       (core_ready),
     .slice_req_valid  (slice_walk_valid),
     .slice_req_data   (slice_walk_data),
@@ -458,6 +463,7 @@ module edasich_iommu
   top_fetch_path u_fetch_path (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
+    .scan_en            (scan_en),
     .core_ready         (core_ready),
     .context_req_valid  (context_fetch_valid),
     .context_req_data   (context_fetch_data),
@@ -478,6 +484,7 @@ module edasich_iommu
   top_invalidation u_invalidation (
     .core_clk    (core_clk),
     .core_rst_n  (core_reset_n),
+    .scan_en     (scan_en),
     .core_ready  (core_ready),
     .inval_valid (inval_valid),
     .inval_ready (inval_ready),
@@ -493,6 +500,7 @@ module edasich_iommu
   top_pagereq_queue u_pagereq_queue (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
+    .scan_en       (scan_en),
     .pr_enable     (pr_enable),
     .slice_valid   (slice_pagereq_valid),
     .slice_data    (slice_pagereq_data),

@@ -9,6 +9,7 @@ module top_completion_queue
 ) (
   input  logic                          core_clk,
   input  logic                          core_rst_n,
+  input  logic                          scan_en,
 
   // slice completion outputs
   input  logic [SLICES-1:0]             cpl_valid,
@@ -49,6 +50,7 @@ module top_completion_queue
     ) u_bank (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .write_valid (bank_push[slice]),
       .write_data  (cpl_data[slice].cpl),
       .pop         (bank_pop[slice]),
@@ -109,10 +111,17 @@ module top_completion_queue
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (any_offer) begin
-      pin_data_q <= offer[picked];
-    end
+  logic pin_clk;
+
+  clock_gate u_pin_gate (
+    .clk         (core_clk),
+    .enable      (any_offer),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data_q <= offer[picked];
   end
 
   assign dev_cpl_valid = pin_valid_q && core_rst_n;

@@ -7,6 +7,7 @@ module top_fetch_path
 (
   input  logic                      core_clk,
   input  logic                      core_rst_n,
+  input  logic                      scan_en,
   input  logic                      core_ready,
 
   // context partition side
@@ -67,10 +68,17 @@ module top_fetch_path
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (queue_pop) begin
-      out_data_q <= queue_head;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= queue_head;
   end
 
   assign fetch_req_valid = out_valid_q && core_rst_n;
@@ -114,10 +122,17 @@ module top_fetch_path
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (rsp_accept) begin
-      context_rsp_data <= rsp_pin;
-    end
+  logic rsp_clk;
+
+  clock_gate u_rsp_gate (
+    .clk         (core_clk),
+    .enable      (rsp_accept),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    context_rsp_data <= rsp_pin;
   end
 
   assign context_rsp_valid = rsp_valid_q && core_rst_n;

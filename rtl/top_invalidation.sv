@@ -7,6 +7,7 @@ module top_invalidation
 (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 scan_en,
   input  logic                 core_ready,
 
   // east edge pins
@@ -38,10 +39,17 @@ module top_invalidation
   end
 
   // held descriptor, stable until every unit is done
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      descriptor <= pin_descriptor;
-    end
+  logic descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk         (core_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    descriptor <= pin_descriptor;
   end
 
   // start pulse and completion gathering

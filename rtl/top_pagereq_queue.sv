@@ -7,6 +7,7 @@ module top_pagereq_queue
 (
   input  logic                         core_clk,
   input  logic                         core_rst_n,
+  input  logic                         scan_en,
   input  logic                         pr_enable,
 
   // slice descriptors
@@ -68,6 +69,7 @@ module top_pagereq_queue
   ) u_queue (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .write_valid (accepted),
     .write_data  (write_data),
     .pop         (pop),

@@ -7,6 +7,7 @@ module top_port_arbiter
 (
   input  logic                       core_clk,
   input  logic                       core_rst_n,
+  input  logic                       scan_en,
 
   // port input queue heads
   input  logic [PORTS-1:0]           port_valid,
@@ -63,6 +64,7 @@ module top_port_arbiter
     ) u_replay_queue (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .write_valid (replay_push),
       .write_data  (replay_incoming),
       .pop         (replay_grant[port]),

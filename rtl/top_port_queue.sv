@@ -7,6 +7,7 @@ module top_port_queue
 (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   // device pins
   input  logic             req_valid,
@@ -41,6 +42,7 @@ module top_port_queue
   ) u_queue (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .write_valid (push),
     .write_data  (req_data),
     .pop         (pop),

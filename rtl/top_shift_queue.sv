@@ -10,6 +10,7 @@ module top_shift_queue #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [WRITES-1:0]            write_valid,
   input  logic [WRITES-1:0][WIDTH-1:0] write_data,
   input  logic                         pop,
@@ -20,6 +21,8 @@ module top_shift_queue #(
   // The head always sits in entry 0, so the queue output comes straight from
   // a flop. Entry i holds an item exactly when filled[i] is set (thermometer).
   // The user must never write more than the free entries.
+  // Each entry is clocked through its own gate, which opens on a pop or on a
+  // write while the entry is empty.
 
   logic [WIDTH-1:0]              entries [DEPTH];
   logic [DEPTH:0]                count_is;
@@ -91,18 +94,25 @@ module top_shift_queue #(
           filled_next[i] = 1'b1;
         end
       end
-      load[i] = pop || !filled[i];
+      load[i] = pop || (!filled[i] && (|write_valid));
     end
   end
 
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (load[i]) begin
-        entries[i] <= entry_next[i];
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[i] <= entry_next[i];
     end
   end
 

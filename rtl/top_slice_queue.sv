@@ -9,6 +9,7 @@ module top_slice_queue
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        scan_en,
 
   // context output lanes
   input  logic [3:0]                  out_valid,
@@ -51,6 +52,7 @@ module top_slice_queue
   ) u_queue (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_data  (write_data),
     .pop         (pop),

@@ -7,6 +7,7 @@ module top_walk_arbiter
 (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        scan_en,
   input  logic                        core_ready,
 
   // slice walk requests
@@ -117,10 +118,17 @@ module top_walk_arbiter
   assign picked_head    = queue_head[picked];
   assign picked_request = {picked_head.reserved, picked, picked_head.id[WALK_ID_W-3:0], picked_head[BODY_W-WALK_ID_W-1:0]};
 
-  always_ff @(posedge core_clk) begin
-    if (take) begin
-      out_data_q <= picked_request;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= picked_request;
   end
 
   assign walk_req_valid = out_valid_q && core_rst_n;
@@ -171,10 +179,17 @@ module top_walk_arbiter
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (rsp_accept) begin
-      slice_rsp_data <= rsp_pin;
-    end
+  logic rsp_clk;
+
+  clock_gate u_rsp_gate (
+    .clk         (core_clk),
+    .enable      (rsp_accept),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    slice_rsp_data <= rsp_pin;
   end
 
   assign slice_rsp_valid = rsp_valid_q & {SLICES{core_rst_n}};
