@@ -1,0 +1,62 @@
+# ============================================================================
+# load.tcl : views, database and constraints for an OpenROAD stage
+# ============================================================================
+
+source $::env(FLOW_DIR)/platform.tcl
+
+set level   $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+source $::env(FLOW_DIR)/settings_$level.tcl
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Partitions are read as hardened blocks at the top, from their own abstracts.
+# The kit's Liberty has timing groups on output ports, which STA reports per cell.
+suppress_message STA 1212
+
+# One corner a session: slow unless CORNER names the fast one.
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+proc read_views {} {
+  global slow_libs fast_libs macro_libs corner
+  set libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
+  foreach file [concat $libs $macro_libs] {
+    read_liberty $file
+  }
+  foreach block $::env(BLOCKS) {
+    read_liberty $::env(BUILD_DIR)/$block/abstract/$block.$corner.lib
+  }
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+  }
+  foreach block $::env(BLOCKS) {
+    read_lef $::env(BUILD_DIR)/$block/abstract/$block.lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage entry
+# ----------------------------------------------------------------------------
+proc load_stage {database} {
+  global platform_dir dont_use_cells
+  read_views
+  read_db $database
+  read_sdc $::env(SDC)
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+  global out_dir
+  write_db $out_dir/$name.odb
+}
