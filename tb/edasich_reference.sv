@@ -8,6 +8,11 @@ package edasich_reference_pkg;
 
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
+  // Each miss-table entry holds at least one request in flight, so with fewer
+  // requests in flight than the smallest accepted depth the table cannot be
+  // full and no private entry can fetch a key twice.
+  localparam int TABLE_FULL_REQUESTS = 17;
+
   // --------------------------------------------------------------------------
   // Table entries held by the fetch agent and the walker
   // --------------------------------------------------------------------------
@@ -65,6 +70,7 @@ package edasich_reference_pkg;
     logic [VIEW_W-1:0] view;
     longint            requested;
     bit                invalidated;
+    int                pending_peak;
   } fetch_outstanding_t;
 
   typedef struct {
@@ -171,6 +177,21 @@ package edasich_reference_pkg;
       return expected == seen;
     end
     return expected.rid == seen.rid && expected.tag == seen.tag && expected.status == seen.status;
+  endfunction
+
+  // Table fetches in flight that an invalidation drops when they return.
+  function automatic bit invalidation_drops_fetch(invalidation_t inv, record_key_t key);
+    if (is_global(inv.kind)) begin
+      return key[69:68] != RECORD_TRANSLATION;
+    end
+    if (inv.kind == INVAL_CONTEXT) begin
+      return (key[69:68] == RECORD_CONTEXT && key[15:0] == inv.rid) ||
+             (key[69:68] == RECORD_PASID && key[38:23] == inv.rid);
+    end
+    if (inv.kind == INVAL_PASID) begin
+      return key[69:68] == RECORD_PASID && key[38:0] == {inv.rid, inv.pasid, inv.view};
+    end
+    return 1'b0;
   endfunction
 
   function automatic string describe_completion(completion_t cpl);
@@ -323,6 +344,15 @@ package edasich_reference_pkg;
       record.given    = given;
       record.killed   = NEVER;
       record.value    = value;
+
+      // a fetch answered after an invalidation of it has finished is dropped
+      foreach (invalidations[i]) begin
+        if (invalidations[i].started > snapshot && invalidations[i].ended < given &&
+            invalidation_drops_fetch(invalidations[i].descriptor, key)) begin
+          return;
+        end
+      end
+
       foreach (invalidations[i]) begin
         if (invalidations[i].started > snapshot && invalidation_covers(invalidations[i].descriptor, key, value)) begin
           if (invalidations[i].ended < record.killed) begin
@@ -387,6 +417,11 @@ package edasich_reference_pkg;
       pending[port][req.tag].req      = req;
       pending[port][req.tag].accepted = cycle;
       pending_count++;
+      foreach (fetches[id]) begin
+        if (pending_count > fetches[id].pending_peak) begin
+          fetches[id].pending_peak = pending_count;
+        end
+      end
     endfunction
 
     function void complete(int port, completion_t cpl, longint cycle);
@@ -666,6 +701,7 @@ package edasich_reference_pkg;
       end
       foreach (fetches[id]) begin
         if (fetches[id].kind == f.kind && fetches[id].rid == f.rid && !fetches[id].invalidated &&
+            fetches[id].pending_peak < TABLE_FULL_REQUESTS &&
             (f.kind == FETCH_KIND_CONTEXT || (fetches[id].pasid == f.pasid && fetches[id].view == f.view))) begin
           error($sformatf("second %s fetch for rid %04h pasid %05h view %0d while id %03h is outstanding",
                           f.kind == FETCH_KIND_CONTEXT ? "context" : "PASID", f.rid, f.pasid, f.view, id));
@@ -684,9 +720,10 @@ package edasich_reference_pkg;
       fetch.rid         = f.rid;
       fetch.pasid       = f.pasid;
       fetch.view        = f.view;
-      fetch.requested   = cycle;
-      fetch.invalidated = 0;
-      fetches[f.id]     = fetch;
+      fetch.requested    = cycle;
+      fetch.invalidated  = 0;
+      fetch.pending_peak = pending_count;
+      fetches[f.id]      = fetch;
       if (fetches.size() > fetches_in_flight_peak) begin
         fetches_in_flight_peak = fetches.size();
       end

@@ -424,6 +424,7 @@ module edasich_tb;
     longint         due;
     int             generation;
     logic [63:0]    value;
+    bit             held;
   } fetch_item_t;
 
   typedef struct {
@@ -440,6 +441,30 @@ module edasich_tb;
   int          fetch_ready_rate = 100;
   bit          fetch_hold_old   = 1'b0;
   int          fetch_late_delivered = 0;
+
+  // fetches of rids in the hold range wait for a release, at most 1,900 cycles
+  bit               hold_enable = 1'b0;
+  logic [RID_W-1:0] hold_low    = '0;
+  logic [RID_W-1:0] hold_high   = '0;
+  int               hold_limit  = 1900;
+
+  // an invalidation, with a change of one device context, timed from a fetch
+  bit               trigger_armed       = 1'b0;
+  bit               trigger_on_response = 1'b0;
+  logic [RID_W-1:0] trigger_rid         = '0;
+  int               trigger_delay       = 0;
+  invalidation_t    trigger_inval       = '0;
+  context_entry_t   trigger_entry       = '0;
+  longint           trigger_at          = -1;
+
+  task automatic release_held(int count);
+    for (int i = 0; i < fetch_items.size() && count > 0; i++) begin
+      if (fetch_items[i].held) begin
+        fetch_items[i].held = 1'b0;
+        count--;
+      end
+    end
+  endtask
 
   function automatic bit fetch_entry_live(logic [ENTRY_W-1:0] entry);
     foreach (model.fetches[id]) begin
@@ -494,6 +519,11 @@ module edasich_tb;
         item.requested  = cycle;
         item.due        = cycle + fetch_latency + ((fetch_jitter > 0) ? $urandom_range(fetch_jitter) : 0);
         item.generation = model.generation;
+        item.held       = hold_enable && request.rid >= hold_low && request.rid <= hold_high;
+        if (trigger_armed && !trigger_on_response && request.rid == trigger_rid && request.kind == FETCH_KIND_CONTEXT) begin
+          trigger_at    = cycle + trigger_delay;
+          trigger_armed = 1'b0;
+        end
         if (request.kind == FETCH_KIND_CONTEXT) begin
           item.value = 64'(model.context_of(request.rid));
         end else begin
@@ -509,6 +539,11 @@ module edasich_tb;
       // responses
       taken = fetch_rsp_valid && fetch_rsp_ready;
       if (taken) begin
+        if (trigger_armed && trigger_on_response && fetch_current.request.rid == trigger_rid &&
+            fetch_current.request.kind == FETCH_KIND_CONTEXT) begin
+          trigger_at    = cycle + trigger_delay;
+          trigger_armed = 1'b0;
+        end
         if (fetch_current.generation == model.generation) begin
           model.fetch_response(fetch_current.request.id, fetch_current.request.kind, fetch_current.request.rid,
                                fetch_current.request.pasid, fetch_current.request.view,
@@ -521,6 +556,7 @@ module edasich_tb;
         pick = -1;
         for (int i = 0; i < fetch_items.size(); i++) begin
           if (fetch_items[i].due > cycle + 1) continue;
+          if (fetch_items[i].held && hold_enable && cycle < fetch_items[i].requested + hold_limit) continue;
           if (fetch_hold_old && fetch_items[i].generation != model.generation &&
               cycle < fetch_items[i].requested + 1800 &&
               !fetch_entry_live(fetch_items[i].request.id[FETCH_ID_W-1:EPOCH_W])) continue;
@@ -679,6 +715,10 @@ module edasich_tb;
 
   always @(posedge core_clk) begin
     if (model != null) begin
+      if (cycle == trigger_at) begin
+        model.set_context(trigger_rid, trigger_entry);
+        inval_queue.push_back(trigger_inval);
+      end
       if (inval_valid && inval_ready) begin
         model.invalidation_start(invalidation_t'(inval_data), cycle);
         inval_active  = 1'b1;
@@ -836,9 +876,12 @@ module edasich_tb;
     ctrl_value = 32'h0000_00f1;
     model.page_requests_fabric_reset();
     repeat (cycles) @(posedge fabric_clk);
-    #(fabric_period * 0.3);
+    #(fabric_period * 0.45);
     fabric_rst_n = 1'b1;
     fabric_release_core = cycle;
+
+    // the first two edges after the release ignore transfers
+    repeat (3) @(posedge fabric_clk);
   endtask
 
   task automatic wait_cycles(int count);
@@ -1938,23 +1981,26 @@ module edasich_tb;
     fabric_rst_n = 1'b0;
     port_enable_known = 1'b0;
     model.page_requests_fabric_reset();
-    repeat (8) @(posedge fabric_clk);
+    repeat (7) @(posedge fabric_clk);
     ops.delete();
     ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_0011));
     ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_0021));
+    ops.push_back(ahb_op(1'b0, REG_ID, 32'h0));
+    ops.push_back(ahb_op(1'b0, REG_CTRL, 32'h0));
     ops.push_back(ahb_op(1'b1, REG_CTRL, 32'h0000_0051));
     ops.push_back(ahb_op(1'b0, REG_CTRL, 32'h0));
     fork
       begin
-        #(fabric_period * 0.7);
+        @(posedge fabric_clk);
+        #(fabric_period * 0.45);
         fabric_rst_n = 1'b1;
         fabric_release_core = cycle;
       end
       ahb_sequence(ops, read_data);
     join
-    if (read_data[3] != 32'h0000_0051) begin
-      fail($sformatf("CTRL reads %08h after writes in the first three cycles after a fabric reset, expected 00000051",
-                     read_data[3]));
+    if (read_data[2] != ID_VALUE || read_data[3] != 32'h0000_00f1 || read_data[5] != 32'h0000_0051) begin
+      fail($sformatf("transfers at the first three edges after a fabric reset read ID %08h CTRL %08h then %08h, expected ed5a0001 000000f1 00000051",
+                     read_data[2], read_data[3], read_data[5]));
     end
     ctrl_value = 32'h0000_0051;
     ahb_wait_ctrl_idle();
@@ -2196,6 +2242,162 @@ module edasich_tb;
     stop_traffic();
     wait_idle(20000);
     settle_page_requests();
+
+    murphi_full_table_cases();
+    murphi_epoch_case();
+    murphi_invalidation_cases();
+    settle_page_requests();
+  endtask
+
+  // ==========================================================================
+  // Protocol model counterexamples
+  // ==========================================================================
+  function automatic longint pending_since(int p, logic [RID_W-1:0] rid, logic [PASID_W-1:0] pasid);
+    longint oldest;
+    oldest = -1;
+    for (int t = 0; t < 128; t++) begin
+      if (model.pending[p][t].valid && model.pending[p][t].req.rid == rid && model.pending[p][t].req.pasid == pasid &&
+          (oldest < 0 || model.pending[p][t].accepted < oldest)) begin
+        oldest = model.pending[p][t].accepted;
+      end
+    end
+    return oldest;
+  endfunction
+
+  // Hold every miss-table entry but one with slow fetches of not-present
+  // contexts. Fillers go one at a time until one finds the table full, and
+  // two are then released, one for that filler and one left free.
+  task automatic fill_table_but_one(logic [RID_W-1:0] base, output int depth);
+    int count_before;
+    hold_enable = 1'b1;
+    hold_low    = base;
+    hold_high   = base + 16'h00ff;
+    depth       = 0;
+    for (int i = 0; i < 30; i++) begin
+      model.set_context(base + 16'(i), context_entry(1'b0, 1'b0, 12'h0));
+      count_before = model.fetches.size();
+      port_queue[1 + i % 3].push_back(make_request(base + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009a_0000));
+      wait_cycles(40);
+      if (model.fetches.size() == count_before) begin
+        break;
+      end
+      depth++;
+    end
+    release_held(2);
+    wait_cycles(60);
+  endtask
+
+  task automatic murphi_full_table_cases();
+    logic [RID_W-1:0]   rid_a;
+    logic [RID_W-1:0]   rid_b;
+    logic [PASID_W-1:0] pasid_b0;
+    logic [PASID_W-1:0] pasid_b1;
+    int                 depth;
+    longint             start;
+
+    // A and B share a device-context row on port 0 and a PASID-and-view row
+    rid_a = 16'h1234;
+    rid_b = 16'h3412;
+    pasid_b0 = 20'h0;
+    while (pasid_hash(rid_b, pasid_b0, 3'd0) != pasid_hash(rid_a, 20'h0, 3'd0)) pasid_b0++;
+    pasid_b1 = pasid_b0 + 1;
+    while (pasid_hash(rid_b, pasid_b1, 3'd0) != pasid_hash(rid_a, 20'h1, 3'd0)) pasid_b1++;
+    fetch_latency = 80;
+
+    // device-context refetch livelock with one free entry
+    fill_table_but_one(16'h9a00, depth);
+    $display("miss table held full: %0d entries", depth);
+    start = cycle;
+    for (int i = 0; i < 8; i++) begin
+      port_queue[0].push_back(make_request(rid_a, 20'h1, 3'd0, ACCESS_READ, 48'h0000_00a1_0000 + PAGE_W'(i)));
+      port_queue[0].push_back(make_request(rid_b, pasid_b1, 3'd0, ACCESS_READ, 48'h0000_00b1_0000 + PAGE_W'(i)));
+      wait_cycles(12);
+    end
+    while (port_outstanding[0] > 0 && cycle - start < 1500) wait_cycles(1);
+    if (port_outstanding[0] > 0) begin
+      fail($sformatf("requesters sharing a device-context row did not complete with one free entry: %s", model.oldest_pending()));
+    end
+    hold_enable = 1'b0;
+    wait_idle(3000);
+
+    // starvation under conversion and reservation
+    fill_table_but_one(16'h9b00, depth);
+    start = cycle;
+    port_queue[0].push_back(make_request(rid_a, 20'h1, 3'd0, ACCESS_READ, 48'h0000_00a2_0000));
+    port_queue[0].push_back(make_request(rid_b, pasid_b0, 3'd0, ACCESS_READ, 48'h0000_00b2_0000));
+    for (int i = 0; i < 40; i++) begin
+      port_queue[0].push_back(make_request(rid_a, 20'h0, 3'd0, ACCESS_READ, 48'h0000_00a3_0000 + PAGE_W'(i % 4)));
+      wait_cycles(25);
+    end
+    if (pending_since(0, rid_a, 20'h1) >= 0 || pending_since(0, rid_b, pasid_b0) >= 0) begin
+      fail("request starved behind merges on its requester with one free miss-table entry");
+    end
+    hold_enable = 1'b0;
+    wait_idle(3000);
+    fetch_latency = 320;
+  endtask
+
+  // A fetch answered after many core resets at the minimum length carries an
+  // old epoch. Each reset needs 16 cycles low and the synchronizer's release,
+  // so 128 of them take more than the 2,048 cycles a response may take.
+  task automatic murphi_epoch_case();
+    logic [RID_W-1:0] rid;
+    int               resets;
+    longint           start;
+    rid = 16'h9c01;
+    fetch_hold_old = 1'b1;
+    hold_enable    = 1'b1;
+    hold_low       = rid;
+    hold_high      = rid;
+    hold_limit     = 1900;
+    start = cycle;
+    port_queue[0].push_back(make_request(rid, 20'h3, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
+    while (count_fetches(FETCH_KIND_CONTEXT, rid, '0, '0, start) == 0 && cycle - start < 500) wait_cycles(1);
+    resets = 64;
+    for (int i = 0; i < resets; i++) begin
+      core_reset_pulse(16);
+      wait_cycles(3);
+    end
+    $display("%0d core resets at the minimum length within one fetch; 128 need at least %0d cycles", resets, 128 * 18);
+    hold_enable = 1'b0;
+    wait_core_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h9c10 + 16'(p), 20'h3, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
+    end
+    wait_idle(3000);
+    fetch_hold_old = 1'b0;
+  endtask
+
+  // Invalidations of one requester timed against its fetch request and its
+  // fill, with the device context changed just before each.
+  task automatic murphi_invalidation_cases();
+    logic [RID_W-1:0] rid;
+    int               serial;
+    serial = 0;
+    for (int present = 0; present < 2; present++) begin
+      for (int on_response = 0; on_response < 2; on_response++) begin
+        for (int delay = 0; delay < 10; delay++) begin
+          serial++;
+          rid = 16'h9d00 + 16'(serial);
+          model.set_context(rid, context_entry(1'(present), 1'b0, 12'(serial)));
+          fetch_latency       = on_response ? 40 : 1 + delay % 4;
+          trigger_rid         = rid;
+          trigger_on_response = 1'(on_response);
+          trigger_delay       = on_response ? delay : delay / 4;
+          trigger_entry       = context_entry(1'(1 - present), 1'b0, 12'(serial + 16'h800));
+          trigger_inval       = make_invalidation(INVAL_CONTEXT, rid, '0, '0, '0, '0);
+          trigger_armed       = 1'b1;
+          port_queue[0].push_back(make_request(rid, 20'h5, 3'd0, ACCESS_READ, 48'h0000_009d_0000));
+          while (trigger_armed || cycle <= trigger_at || inval_queue.size() > 0 || inval_valid || inval_active) begin
+            wait_cycles(1);
+          end
+          port_queue[0].push_back(make_request(rid, 20'h5, 3'd0, ACCESS_READ, 48'h0000_009d_0000));
+          port_queue[1].push_back(make_request(rid, 20'h5, 3'd0, ACCESS_READ, 48'h0000_009d_0001));
+          wait_idle(2000);
+        end
+      end
+    end
+    fetch_latency = 320;
   endtask
 
   // ==========================================================================
