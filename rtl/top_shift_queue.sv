@@ -102,7 +102,8 @@ module top_shift_queue #(
   // Storage
   // ---------------------------------------------------------------------------
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -112,8 +113,10 @@ module top_shift_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[i] <= entry_next[i];
+      entry_q <= entry_next[i];
     end
+
+    assign entries[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin
