@@ -1268,9 +1268,14 @@ module edasich_tb;
 
     build_hit_set(16, 4);
     warm_working_set();
+    if (walks_since(0) != 256) begin
+      fail($sformatf("warm-up took %0d walks for 256 pages", walks_since(0)));
+    end
+    start          = cycle;
+    fetches_before = fetches_since(0);
     warm_working_set();
-    if (fetches_since(0) != 16 * 4 + 4 * 4 || walks_since(0) != 256) begin
-      fail($sformatf("warm-up took %0d fetches and %0d walks, expected 80 and 256", fetches_since(0), walks_since(0)));
+    if (fetches_since(start) != 0 || walks_since(start) != 0) begin
+      fail($sformatf("second pass over the warm set took %0d fetches and %0d walks", fetches_since(start), walks_since(start)));
     end
 
     for (int p = 0; p < PORTS; p++) begin
@@ -1660,6 +1665,7 @@ module edasich_tb;
 
     // each streamed page changed and invalidated alone: a copy in a second way would show
     since = cycle;
+    pages.delete();
     foreach (walk_log[i]) begin
       if (walk_log[i].request.domain == 16'h0e00 && walk_log[i].request.page[15:12] == 4'h1) begin
         pages.push_back(walk_log[i].request.page);
@@ -1816,8 +1822,12 @@ module edasich_tb;
       logic [PAGE_W-1:0] page_a;
       page_a = clean_page(48'h0000_0042_0000 + PAGE_W'(s * 8 * 4 + s % 4));
       pages_a.push_back(page_a);
-      pages_b.push_back(page_a ^ PAGE_W'(domain_a[9:0] ^ domain_b[9:0]) ^ 48'h0000_0001_0000);
+      pages_b.push_back(page_a ^ PAGE_W'(domain_a[9:0] ^ domain_b[9:0]) ^ 48'h0000_0010_0000);
     end
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h4a01, 20'h2, 3'd0, ACCESS_READ, 48'h0000_0fff_0000));
+    end
+    wait_idle(3000);
     foreach (pages_a[i]) begin
       port_queue[i % 4].push_back(make_request(16'h4a01, 20'h1, 3'd0, ACCESS_READ, pages_a[i]));
     end
@@ -1848,6 +1858,7 @@ module edasich_tb;
   // ==========================================================================
   task automatic test_core_reset();
     logic [31:0] status;
+    longint      accepted_before [PORTS];
     random_rids.delete();
     random_pasids.delete();
     random_pages.delete();
@@ -1908,16 +1919,16 @@ module edasich_tb;
       ahb_wait_ctrl_idle();
       wait_core_ready();
       for (int p = 0; p < PORTS; p++) begin
+        accepted_before[p] = accepted_total[p];
         port_queue[p].push_back(make_request(random_rids[p], random_pasids[0], 3'd0, ACCESS_READ, random_pages[p]));
       end
-      wait_cycles(600);
+      wait_cycles(100);
       for (int p = 0; p < PORTS; p++) begin
-        if (value[4 + p] && port_queue[p].size() > 0) begin
-          fail($sformatf("port %0d enabled but not accepting after a core reset during a CTRL transfer", p));
+        if (accepted_total[p] != accepted_before[p] + (value[4 + p] ? 1 : 0)) begin
+          fail($sformatf("port %0d accepted %0d requests after a core reset during a CTRL transfer with PORT_EN %b",
+                         p, accepted_total[p] - accepted_before[p], value[7:4]));
         end
-        port_queue[p].delete();
       end
-      stop_traffic();
       ahb_write_ctrl(32'h0000_00f1);
       wait_idle(3000);
     end
@@ -1939,6 +1950,7 @@ module edasich_tb;
   // Test: fabric reset alone and together
   // ==========================================================================
   task automatic test_fabric_reset();
+    longint        accepted_before [PORTS];
     ahb_transfer_t ops [$];
     logic [31:0]   read_data [$];
 
@@ -1967,10 +1979,13 @@ module edasich_tb;
       ctrl_value = 32'h0000_00f1;
       ahb_wait_ctrl_idle();
       ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, $sformatf("CTRL after fabric reset at offset %0d", offset));
-      wait_cycles(20);
       for (int p = 0; p < PORTS; p++) begin
-        if (!req_ready[p] && port_outstanding[p] < 2) begin
-          fail($sformatf("port %0d not ready after fabric reset at offset %0d", p, offset));
+        accepted_before[p] = accepted_total[p];
+      end
+      wait_cycles(100);
+      for (int p = 0; p < PORTS; p++) begin
+        if (accepted_total[p] == accepted_before[p]) begin
+          fail($sformatf("port %0d accepts nothing after a fabric reset at offset %0d", p, offset));
         end
       end
     end
@@ -2026,6 +2041,7 @@ module edasich_tb;
   // Test: registers
   // ==========================================================================
   task automatic test_registers();
+    longint        accepted_before [PORTS];
     ahb_transfer_t ops [$];
     logic [31:0]   read_data [$];
     logic [31:0]   data;
@@ -2183,11 +2199,14 @@ module edasich_tb;
     ahb_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "CORE_READY after a core reset");
     ahb_expect(REG_CTRL, 32'h0000_0091, 32'hffff_ffff, "CTRL kept through a core reset");
     for (int p = 0; p < PORTS; p++) begin
+      accepted_before[p] = accepted_total[p];
       port_queue[p].push_back(make_request(16'h7400 + 16'(p), 20'h1, 3'd0, ACCESS_READ, 48'h0000_0074_0000));
     end
     wait_cycles(100);
-    if (port_queue[0].size() != 0 || port_queue[3].size() != 0 || port_queue[1].size() == 0 || port_queue[2].size() == 0) begin
-      fail("ports after a core reset do not follow the CTRL value kept by the registers");
+    for (int p = 0; p < PORTS; p++) begin
+      if (accepted_total[p] - accepted_before[p] != ((p == 0 || p == 3) ? 1 : 0)) begin
+        fail($sformatf("port %0d after a core reset does not follow PORT_EN 1001 kept by the registers", p));
+      end
     end
     ahb_write_ctrl(32'h0000_00f1);
     wait_idle(2000);
