@@ -118,7 +118,7 @@ module top_ahb_registers (
   // ---------------------------------------------------------------------------
   // A send is owed after reset, after each CTRL write and while the core side
   // asks for CTRL after a core reset. The value is held for the whole
-  // request/acknowledge cycle; a write during it is sent afterwards.
+  // request and acknowledge cycle, and a write during it is sent afterwards.
   logic       ctrl_ack_sync;
   logic       ctrl_wanted_sync;
   logic       ctrl_req_q;

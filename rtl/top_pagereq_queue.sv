@@ -38,9 +38,9 @@ module top_pagereq_queue
   // ---------------------------------------------------------------------------
   // Room check
   // ---------------------------------------------------------------------------
-  // Room is counted at the start of the cycle; an entry that leaves in the
-  // same cycle frees its place from the next cycle on. This keeps the pin
-  // ready out of the write selects.
+  // Room is counted at the start of the cycle, so an entry that leaves in the
+  // same cycle frees its place only from the next cycle on. This keeps the
+  // pin ready out of the write selects.
   always_comb begin
     logic [2:0] preceding;
 

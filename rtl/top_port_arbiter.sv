@@ -102,7 +102,7 @@ module top_port_arbiter
   // Replays go first and need no reservation. New requests share the free
   // reservations in rotating order, so no port starves while slots are short.
   // A new request is granted when fewer candidates stand ahead of it in that
-  // order than there are free slots (slots_for[k] is free_slots >= k).
+  // order than there are free slots.
   logic [PORTS-1:0] candidate;
   logic [PORTS-1:0] new_grant;
   logic [1:0]       first_port;

@@ -18,11 +18,9 @@ module top_shift_queue #(
   output logic [WIDTH-1:0]             head_data
 );
 
-  // The head always sits in entry 0, so the queue output comes straight from
-  // a flop. Entry i holds an item exactly when filled[i] is set (thermometer).
-  // The user must never write more than the free entries.
-  // Each entry is clocked through its own gate, which opens on a pop or on a
-  // write while the entry is empty.
+  // The head sits in entry 0, so the output comes straight from a flop, and
+  // filled is a thermometer of the occupied entries. Writes beyond the free
+  // entries are lost, so every user bounds them by credits or a room check.
 
   logic [WIDTH-1:0]              entries [DEPTH];
   logic [DEPTH:0]                count_is;
@@ -45,9 +43,8 @@ module top_shift_queue #(
   // ---------------------------------------------------------------------------
   // Entry taken by each write
   // ---------------------------------------------------------------------------
-  // Writes are packed in index order behind the last item. Without a pop,
-  // write j lands in entry (count + rank); with a pop every item moves down
-  // one place and write j lands in entry (count - 1 + rank). Bit
+  // Writes are packed in index order behind the last item, in entry
+  // (count + rank) without a pop and (count - 1 + rank) with one. Bit
   // (j * DEPTH + i) of lands is set when write j lands in entry i.
   always_comb begin
     logic [RANK_W-1:0] preceding;
@@ -101,6 +98,7 @@ module top_shift_queue #(
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
+  // An entry's gate opens on a pop, or on a write while the entry is empty.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
