@@ -15,6 +15,7 @@ module context_crossbar
   input  logic [LANES-1:0][1:0]         request_bank,
   output logic [LANES-1:0]              grant,
   output logic [LANES-1:0][1:0]         grant_slot,
+  output logic [BANKS-1:0][2:0]         free,
 
   // device-context results written into their places
   input  logic [LANES-1:0]              result_valid,
@@ -48,22 +49,22 @@ module context_crossbar
   // --------------------------------------------------------------------------
 
   // Grants are counted into the pointers a cycle late, which keeps the adders
-  // off the path from the lane registers through the grant.
+  // off the path from the lane registers through the grant. A place read out
+  // in this cycle can be granted again at once.
   for (genvar b = 0; b < BANKS; b++) begin : g_occupied
     assign occupied[b] = used[b] + granted_last[b];
     assign tail[b]     = alloc_pointer[b] + 2'(granted_last[b]);
+    assign free[b]     = 3'(BANK_QUEUE_SIZE) - occupied[b] + 3'(pop[b]);
   end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [LANES-1:0] same;
-      logic [2:0]       free;
       for (int j = 0; j < LANES; j++) begin
         same[j] = request[j] && request_bank[j] == request_bank[k];
       end
-      free          = 3'(BANK_QUEUE_SIZE) - occupied[request_bank[k]];
       rank[k]       = lane_rank(same, 2'(k), turn);
-      grant[k]      = request[k] && 3'(rank[k]) < free;
+      grant[k]      = request[k] && 3'(rank[k]) < free[request_bank[k]];
       grant_slot[k] = tail[request_bank[k]] + rank[k];
     end
   end

@@ -25,7 +25,8 @@ module context_device_bank
   input  logic                  clear,
   input  logic [7:0]            clear_row,
 
-  // kept copies of the miss table
+  // kept copies of the miss table, usable while the entry replays unstale
+  input  logic [DEPTH-1:0]      copy_ok,
   input  device_copy_t [DEPTH-1:0] copies,
 
   // into the PASID-and-view bank queues
@@ -99,7 +100,7 @@ module context_device_bank
   // --------------------------------------------------------------------------
   assign copy     = copies[stage_item.entry];
   assign hit      = row.valid && row.rid == stage_item.req.rid;
-  assign use_copy = !hit && stage_item.replay && stage_item.copy_valid;
+  assign use_copy = !hit && stage_item.replay && stage_item.copy_valid && copy_ok[stage_item.entry];
 
   assign result_valid    = stage_valid;
   assign result.item     = stage_item;

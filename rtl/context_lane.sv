@@ -15,8 +15,13 @@ module context_lane
   input  lane_request_t   lane_data,
   output logic            lane_credit,
 
+  // age of each replay sent to this port, in sending order
+  input  logic            transit_push,
+  input  age_t            transit_age,
+
   input  logic            stop,
   input  logic            busy,
+  input  logic [BANKS-1:0][2:0] free,
   output logic            request,
   output logic [1:0]      request_bank,
   output lane_item_t      candidate,
@@ -27,17 +32,31 @@ module context_lane
 
   logic                   input_valid;
   lane_request_t          input_data;
-  logic                   skid_push;
-  logic                   skid_pop;
-  lane_request_t          skid_head;
-  logic                   skid_empty;
-  logic                   skid_full;
-  logic [2:0]             skid_count;
-  lane_request_t          chosen;
+  lane_entry_t            arriving;
+  logic                   transit_pop;
+  age_t                   transit_head;
+  logic                   transit_empty;
+  logic                   transit_full;
+  logic [1:0]             transit_count;
   // only the bank bits of the hash are needed here
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]             pasid_hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  lane_entry_t            skid [SKID_SIZE];
+  logic [2:0]             skid_count;
+  logic                   oldest_valid;
+  logic                   second_valid;
+  lane_entry_t            oldest;
+  lane_entry_t            second;
+  logic                   take_second;
+  logic                   passed;
+  lane_entry_t            chosen;
+  logic                   input_taken;
+  logic                   remove;
+  logic [1:0]             removed;
+  logic [2:0]             kept;
+  logic                   push;
 
   // --------------------------------------------------------------------------
   // Input register at the pin
@@ -55,41 +74,111 @@ module context_lane
   end
 
   // --------------------------------------------------------------------------
-  // Skid queue
+  // Ages of replays in transit
   // --------------------------------------------------------------------------
+
+  // The top keeps the replays of a port in order from the replay channel to
+  // this lane, so the ages sent with them return in the same order.
   fifo #(
-    .WIDTH ($bits(lane_request_t)),
-    .DEPTH (SKID_SIZE)
-  ) u_skid (
+    .WIDTH ($bits(age_t)),
+    .DEPTH (TRANSIT_SIZE)
+  ) u_transit (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (skid_push),
-    .push_data (input_data),
-    .pop       (skid_pop),
-    .head_data (skid_head),
-    .empty     (skid_empty),
-    .full      (skid_full),
-    .count     (skid_count)
+    .push      (transit_push),
+    .push_data (transit_age),
+    .pop       (transit_pop),
+    .head_data (transit_head),
+    .empty     (transit_empty),
+    .full      (transit_full),
+    .count     (transit_count)
   );
 
+  assign transit_pop      = input_valid && input_data.replay;
+  assign pasid_hash_value = pasid_hash(input_data.req.rid, input_data.req.pasid, input_data.req.view);
+  assign arriving.request = input_data;
+  assign arriving.age     = transit_pop ? transit_head : '0;
+  assign arriving.bank    = pasid_hash_value[1:0];
+
   // --------------------------------------------------------------------------
-  // Candidate for the device-context read
+  // Two oldest requests
   // --------------------------------------------------------------------------
-  assign chosen = skid_empty ? input_data : skid_head;
+
+  // The input register follows the skid queue in age. The second oldest goes
+  // ahead when the bank of the oldest has no place left, which removes most
+  // of the head-of-line blocking.
+  always_comb begin
+    oldest       = skid[0];
+    second       = skid[1];
+    oldest_valid = 1'b1;
+    second_valid = 1'b1;
+    if (skid_count == 3'd0) begin
+      oldest       = arriving;
+      oldest_valid = input_valid;
+      second_valid = 1'b0;
+    end else if (skid_count == 3'd1) begin
+      second       = arriving;
+      second_valid = input_valid;
+    end
+  end
+
+  assign take_second  = second_valid && !passed && free[second.bank] > free[oldest.bank];
+  assign chosen       = take_second ? second : oldest;
+  assign request      = oldest_valid && !stop && !busy;
+  assign request_bank = chosen.bank;
 
   assign candidate.port       = PORT;
-  assign candidate.req        = chosen.req;
-  assign candidate.replay     = chosen.replay;
-  assign candidate.copy_valid = chosen.copy_valid;
-  assign candidate.entry      = chosen.entry;
+  assign candidate.req        = chosen.request.req;
+  assign candidate.replay     = chosen.request.replay;
+  assign candidate.copy_valid = chosen.request.copy_valid;
+  assign candidate.entry      = chosen.request.entry;
+  assign candidate.age        = chosen.age;
 
-  assign pasid_hash_value = pasid_hash(chosen.req.rid, chosen.req.pasid, chosen.req.view);
-  assign request_bank     = pasid_hash_value[1:0];
-  assign request          = (input_valid || !skid_empty) && !stop && !busy;
+  // --------------------------------------------------------------------------
+  // Skid queue
+  // --------------------------------------------------------------------------
+  assign input_taken = grant && skid_count == (take_second ? 3'd1 : 3'd0);
+  assign remove      = grant && !input_taken;
+  assign removed     = take_second ? 2'd1 : 2'd0;
+  assign kept        = skid_count - 3'(remove);
+  assign push        = input_valid && !input_taken;
 
-  // The queue takes the input unless the input itself was issued.
-  assign skid_pop  = grant && !skid_empty;
-  assign skid_push = input_valid && !(grant && skid_empty);
+  // entries behind the removed one move up by one place
+  for (genvar i = 0; i < SKID_SIZE; i++) begin : g_skid
+    logic shift;
+
+    if (i == 0) begin : g_head
+      assign shift = remove && removed == 2'd0;
+    end else if (i < SKID_SIZE - 1) begin : g_middle
+      assign shift = remove;
+    end else begin : g_last
+      assign shift = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (push && kept == 3'(i)) begin
+        skid[i] <= arriving;
+      end else if (shift) begin
+        skid[i] <= skid[(i + 1) % SKID_SIZE];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+    end else begin
+      skid_count <= kept + 3'(push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= 1'b0;
+    end else if (grant) begin
+      passed <= take_second;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Credit, one per issued item
@@ -105,8 +194,10 @@ module context_lane
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant) || (request));
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_push) || (!skid_full || skid_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !grant || request);
   assert property (@(posedge clk) disable iff (!rst_n) 4'(skid_count) + 4'(input_valid) <= 4'(SKID_SIZE));
+  assert property (@(posedge clk) disable iff (!rst_n) !transit_pop || !transit_empty);
+  assert property (@(posedge clk) disable iff (!rst_n) !transit_push || !transit_full || transit_pop);
+  assert property (@(posedge clk) disable iff (!rst_n) transit_count <= 2'(TRANSIT_SIZE));
 
 endmodule

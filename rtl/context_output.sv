@@ -27,10 +27,14 @@ module context_output
   output miss_item_t [LANES-1:0]         park_item,
   input  logic [LANES-1:0]               park_grant,
 
-  // replays that left, reported to the miss table a cycle later
+  // replays of entries past edge 6 and requests of the age order done,
+  // reported to the miss table a cycle later
   output logic [LANES-1:0]               left_valid,
-  output logic [LANES-1:0]               left_copy,
+  output logic [LANES-1:0]               left_missed,
+  output logic [LANES-1:0]               left_kind,
   output logic [LANES-1:0][ENTRY_W-1:0]  left_entry,
+  output logic [LANES-1:0]               done_aged,
+  output logic [LANES-1:0][SLOT_W-1:0]   done_place,
 
   // invalidation markers
   input  logic                           marker_request,
@@ -229,21 +233,23 @@ module context_output
   // --------------------------------------------------------------------------
   // Replays that left
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      left_valid <= '0;
-    end else begin
-      for (int b = 0; b < LANES; b++) begin
-        left_valid[b] <= slice_grant[b] && candidate[b].item.replay;
+  for (genvar b = 0; b < LANES; b++) begin : g_left
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        left_valid[b] <= 1'b0;
+        done_aged[b]  <= 1'b0;
+      end else begin
+        left_valid[b] <= dispatch[b] && candidate[b].item.replay && candidate[b].item.entry != NO_ENTRY;
+        done_aged[b]  <= slice_grant[b] && candidate[b].item.age.aged;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < LANES; b++) begin
-      if (slice_grant[b]) begin
-        left_copy[b]  <= candidate[b].item.copy_valid;
-        left_entry[b] <= candidate[b].item.entry;
+    always_ff @(posedge clk) begin
+      if (dispatch[b]) begin
+        left_missed[b] <= park_grant[b];
+        left_kind[b]   <= candidate[b].kind;
+        left_entry[b]  <= candidate[b].item.entry;
+        done_place[b]  <= candidate[b].item.age.place;
       end
     end
   end

@@ -11,7 +11,9 @@ module context_partition
   input  logic                   core_rst_n,
 
   input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]             scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]             scan_out,
 
   // request lanes from the port arbiters, one per device port
@@ -47,5 +49,449 @@ module context_partition
   // reset sweep finished
   output logic                   ready
 );
+
+  import context_pkg::*;
+
+  localparam int DEPTH = MISS_TABLE_DEPTH;
+
+  // --------------------------------------------------------------------------
+  // Signals
+  // --------------------------------------------------------------------------
+  logic                                rst_n;
+  logic [EPOCH_W-1:0]                  epoch;
+  logic [1:0]                          turn;
+
+  logic [LANES-1:0]                    lane_credit_raw;
+  logic [LANES-1:0]                    lane_request;
+  logic [LANES-1:0][1:0]               lane_bank;
+  lane_item_t [LANES-1:0]              lane_candidate;
+  logic [LANES-1:0]                    lane_grant;
+  logic [LANES-1:0][1:0]               lane_slot;
+  logic [BANKS-1:0][2:0]               bank_free;
+
+  logic [LANES-1:0]                    device_valid;
+  logic [LANES-1:0][1:0]               device_bank;
+  logic [LANES-1:0][1:0]               device_slot;
+  device_result_t [LANES-1:0]          device_result;
+
+  logic [BANKS-1:0]                    queue_valid;
+  device_result_t [BANKS-1:0]          queue_head;
+  logic [BANKS-1:0]                    queue_pop;
+  logic                                crossbar_empty;
+
+  logic [LANES-1:0]                    out_space;
+  logic [LANES-1:0]                    pasid_valid;
+  output_item_t [LANES-1:0]            pasid_result;
+  logic [LANES-1:0]                    out_valid_raw;
+  logic [2:0]                          slot_release_raw;
+  logic                                output_empty;
+
+  logic [LANES-1:0]                    park_request;
+  miss_item_t [LANES-1:0]              park_item;
+  logic [LANES-1:0]                    park_grant;
+  logic                                park_valid;
+  miss_item_t                          park_head;
+  logic                                park_pop;
+  logic                                park_empty;
+
+  logic [LANES-1:0]                    left_valid;
+  logic [LANES-1:0]                    left_missed;
+  logic [LANES-1:0]                    left_kind;
+  logic [LANES-1:0][ENTRY_W-1:0]       left_entry;
+  logic [LANES-1:0]                    done_aged;
+  logic [LANES-1:0][SLOT_W-1:0]        done_place;
+
+  logic                                marker_request;
+  logic [1:0]                          marker_lane;
+  logic                                marker_sent;
+
+  logic [DEPTH-1:0][2:0]               entry_state;
+  logic [DEPTH-1:0]                    entry_stale;
+  entry_key_t [DEPTH-1:0]              entry_key;
+  logic [DEPTH-1:0][1:0]               entry_port;
+  device_copy_t [DEPTH-1:0]            device_copy;
+  pasid_copy_t [DEPTH-1:0]             pasid_copy;
+  logic [DEPTH-1:0]                    pasid_kind;
+  logic [DEPTH-1:0][DIR_W-1:0]         entry_dir;
+  logic [DEPTH-1:0]                    copy_ok;
+  logic [DEPTH-1:0]                    fetch_pending;
+  logic                                miss_idle;
+
+  logic                                append;
+  logic [1:0]                          append_list;
+  logic [ENTRY_W-1:0]                  append_entry;
+  parked_t                             append_data;
+  logic                                release_entry;
+  logic [ENTRY_W-1:0]                  release_index;
+  logic                                release_no_entry;
+  logic                                no_entry_empty;
+  logic                                replay_empty;
+  logic                                replay_read;
+  parked_t                             read_data;
+  logic                                replay_valid_raw;
+  logic [PORTS-1:0]                    transit_push;
+  age_t                                transit_age;
+
+  logic                                fetch_req_valid_raw;
+  logic                                fetch_sent;
+  logic [ENTRY_W-1:0]                  fetch_sent_entry;
+  logic                                response_valid;
+  logic [ENTRY_W-1:0]                  response_entry;
+  logic                                response_present;
+  logic                                response_fpd;
+  logic [DIR_W-1:0]                    response_dir;
+  logic [DOMAIN_W-1:0]                 response_domain;
+  logic [ROOT_W-1:0]                   response_root;
+  logic [LANES-1:0]                    device_fill;
+  logic [LANES-1:0]                    device_busy;
+  logic [7:0]                          fill_row;
+  device_row_t                         device_fill_data;
+  logic [BANKS-1:0]                    pasid_fill;
+  logic [BANKS-1:0]                    pasid_busy;
+  pasid_row_t                          pasid_fill_data;
+
+  logic                                stop;
+  logic                                drained;
+  logic                                mark;
+  logic [1:0]                          mark_scope;
+  logic [RID_W-1:0]                    mark_rid;
+  logic [PASID_W-1:0]                  mark_pasid;
+  logic [VIEW_W-1:0]                   mark_view;
+  logic                                device_clear;
+  logic [7:0]                          device_clear_row;
+  logic [BANKS-1:0]                    pasid_clear;
+  logic [7:0]                          pasid_clear_row;
+  logic                                inval_done_raw;
+  logic                                ready_raw;
+
+  // --------------------------------------------------------------------------
+  // Reset, epoch and arbitration turn
+  // --------------------------------------------------------------------------
+  reset_sync u_reset (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (rst_n)
+  );
+
+  context_epoch u_epoch (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .epoch (epoch)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes and device-context banks
+  // --------------------------------------------------------------------------
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    context_lane #(
+      .PORT (2'(k))
+    ) u_lane (
+      .clk          (core_clk),
+      .rst_n        (rst_n),
+      .lane_valid   (lane_valid[k]),
+      .lane_data    (lane_data[k]),
+      .lane_credit  (lane_credit_raw[k]),
+      .transit_push (transit_push[k]),
+      .transit_age  (transit_age),
+      .stop         (stop),
+      .busy         (device_busy[k]),
+      .free         (bank_free),
+      .request      (lane_request[k]),
+      .request_bank (lane_bank[k]),
+      .candidate    (lane_candidate[k]),
+      .grant        (lane_grant[k])
+    );
+
+    context_device_bank #(
+      .DEPTH (DEPTH)
+    ) u_device_bank (
+      .clk          (core_clk),
+      .rst_n        (rst_n),
+      .read         (lane_request[k]),
+      .candidate    (lane_candidate[k]),
+      .issue        (lane_grant[k]),
+      .issue_bank   (lane_bank[k]),
+      .issue_slot   (lane_slot[k]),
+      .fill         (device_fill[k]),
+      .fill_row     (fill_row),
+      .fill_data    (device_fill_data),
+      .clear        (device_clear),
+      .clear_row    (device_clear_row),
+      .copy_ok      (copy_ok),
+      .copies       (device_copy),
+      .result_valid (device_valid[k]),
+      .result_bank  (device_bank[k]),
+      .result_slot  (device_slot[k]),
+      .result       (device_result[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossbar and PASID-and-view banks
+  // --------------------------------------------------------------------------
+  context_crossbar u_crossbar (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .turn         (turn),
+    .request      (lane_request),
+    .request_bank (lane_bank),
+    .grant        (lane_grant),
+    .grant_slot   (lane_slot),
+    .free         (bank_free),
+    .result_valid (device_valid),
+    .result_bank  (device_bank),
+    .result_slot  (device_slot),
+    .result       (device_result),
+    .head_valid   (queue_valid),
+    .head         (queue_head),
+    .pop          (queue_pop),
+    .empty        (crossbar_empty)
+  );
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    context_pasid_bank #(
+      .DEPTH (DEPTH)
+    ) u_pasid_bank (
+      .clk          (core_clk),
+      .rst_n        (rst_n),
+      .head_valid   (queue_valid[b]),
+      .head         (queue_head[b]),
+      .pop          (queue_pop[b]),
+      .out_space    (out_space[b]),
+      .fill         (pasid_fill[b]),
+      .fill_row     (fill_row),
+      .fill_data    (pasid_fill_data),
+      .clear        (pasid_clear[b]),
+      .clear_row    (pasid_clear_row),
+      .copy_ok      (copy_ok),
+      .pasid_kind   (pasid_kind),
+      .copies       (pasid_copy),
+      .result_valid (pasid_valid[b]),
+      .result       (pasid_result[b])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Output lanes and park queue
+  // --------------------------------------------------------------------------
+  context_output u_output (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .turn           (turn),
+    .issue          (queue_pop),
+    .out_space      (out_space),
+    .result_valid   (pasid_valid),
+    .result         (pasid_result),
+    .out_valid      (out_valid_raw),
+    .out_data       (out_data),
+    .slice_credit   (slice_credit),
+    .slot_release   (slot_release_raw),
+    .park_request   (park_request),
+    .park_item      (park_item),
+    .park_grant     (park_grant),
+    .left_valid     (left_valid),
+    .left_missed    (left_missed),
+    .left_kind      (left_kind),
+    .left_entry     (left_entry),
+    .done_aged      (done_aged),
+    .done_place     (done_place),
+    .marker_request (marker_request),
+    .marker_lane    (marker_lane),
+    .marker_sent    (marker_sent),
+    .empty          (output_empty)
+  );
+
+  context_park_queue u_park_queue (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .turn       (turn),
+    .request    (park_request),
+    .item       (park_item),
+    .grant      (park_grant),
+    .head_valid (park_valid),
+    .head       (park_head),
+    .pop        (park_pop),
+    .empty      (park_empty)
+  );
+
+  // --------------------------------------------------------------------------
+  // Miss table, replay buffer and replay channel
+  // --------------------------------------------------------------------------
+  context_miss_table #(
+    .DEPTH (DEPTH)
+  ) u_miss_table (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .park_valid       (park_valid),
+    .park_head        (park_head),
+    .park_pop         (park_pop),
+    .left_valid       (left_valid),
+    .left_missed      (left_missed),
+    .left_kind        (left_kind),
+    .left_entry       (left_entry),
+    .done_aged        (done_aged),
+    .done_place       (done_place),
+    .append           (append),
+    .append_list      (append_list),
+    .append_entry     (append_entry),
+    .append_data      (append_data),
+    .release_entry    (release_entry),
+    .release_index    (release_index),
+    .release_no_entry (release_no_entry),
+    .no_entry_empty   (no_entry_empty),
+    .fetch_pending    (fetch_pending),
+    .fetch_sent       (fetch_sent),
+    .fetch_sent_entry (fetch_sent_entry),
+    .response_valid   (response_valid),
+    .response_entry   (response_entry),
+    .response_present (response_present),
+    .response_fpd     (response_fpd),
+    .response_dir     (response_dir),
+    .response_domain  (response_domain),
+    .response_root    (response_root),
+    .mark             (mark),
+    .mark_scope       (mark_scope),
+    .mark_rid         (mark_rid),
+    .mark_pasid       (mark_pasid),
+    .mark_view        (mark_view),
+    .entry_state      (entry_state),
+    .entry_stale      (entry_stale),
+    .entry_key        (entry_key),
+    .entry_port       (entry_port),
+    .entry_dir        (entry_dir),
+    .device_copy      (device_copy),
+    .pasid_copy       (pasid_copy),
+    .pasid_kind       (pasid_kind),
+    .copy_ok          (copy_ok),
+    .idle             (miss_idle)
+  );
+
+  context_replay_buffer #(
+    .DEPTH (DEPTH)
+  ) u_replay_buffer (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .append           (append),
+    .append_list      (append_list),
+    .append_entry     (append_entry),
+    .append_data      (append_data),
+    .release_entry    (release_entry),
+    .release_index    (release_index),
+    .release_no_entry (release_no_entry),
+    .no_entry_empty   (no_entry_empty),
+    .replay_empty     (replay_empty),
+    .read             (replay_read),
+    .read_data        (read_data)
+  );
+
+  context_replay_channel #(
+    .DEPTH (DEPTH)
+  ) u_replay_channel (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .replay_empty   (replay_empty),
+    .read           (replay_read),
+    .read_data      (read_data),
+    .copy_ok        (copy_ok),
+    .transit_push   (transit_push),
+    .transit_age    (transit_age),
+    .replay_valid   (replay_valid_raw),
+    .replay_data    (replay_data),
+    .replay_credit  (replay_credit)
+  );
+
+  // --------------------------------------------------------------------------
+  // Table fetch
+  // --------------------------------------------------------------------------
+  context_fetch #(
+    .DEPTH (DEPTH)
+  ) u_fetch (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .epoch            (epoch),
+    .fetch_pending    (fetch_pending),
+    .entry_state      (entry_state),
+    .entry_stale      (entry_stale),
+    .entry_key        (entry_key),
+    .entry_kind       (pasid_kind),
+    .entry_port       (entry_port),
+    .entry_dir        (entry_dir),
+    .sent             (fetch_sent),
+    .sent_entry       (fetch_sent_entry),
+    .response_valid   (response_valid),
+    .response_entry   (response_entry),
+    .response_present (response_present),
+    .response_fpd     (response_fpd),
+    .response_dir     (response_dir),
+    .response_domain  (response_domain),
+    .response_root    (response_root),
+    .device_fill      (device_fill),
+    .device_busy      (device_busy),
+    .fill_row         (fill_row),
+    .device_fill_data (device_fill_data),
+    .pasid_fill       (pasid_fill),
+    .pasid_busy       (pasid_busy),
+    .pasid_fill_data  (pasid_fill_data),
+    .fetch_req_valid  (fetch_req_valid_raw),
+    .fetch_req_data   (fetch_req_data),
+    .fetch_req_credit (fetch_req_credit),
+    .fetch_rsp_valid  (fetch_rsp_valid),
+    .fetch_rsp_data   (fetch_rsp_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Invalidation and sweeps
+  // --------------------------------------------------------------------------
+  assign drained = (device_valid == '0) && crossbar_empty && output_empty && park_empty && miss_idle;
+
+  context_inval u_inval (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .inval_valid      (inval_valid),
+    .inval_data       (inval_data),
+    .inval_done       (inval_done_raw),
+    .stop             (stop),
+    .drained          (drained),
+    .mark             (mark),
+    .mark_scope       (mark_scope),
+    .mark_rid         (mark_rid),
+    .mark_pasid       (mark_pasid),
+    .mark_view        (mark_view),
+    .device_busy      (device_busy),
+    .pasid_busy       (pasid_busy),
+    .device_clear     (device_clear),
+    .device_clear_row (device_clear_row),
+    .pasid_clear      (pasid_clear),
+    .pasid_clear_row  (pasid_clear_row),
+    .marker_request   (marker_request),
+    .marker_lane      (marker_lane),
+    .marker_sent      (marker_sent),
+    .ready            (ready_raw)
+  );
+
+  // --------------------------------------------------------------------------
+  // Outputs, held off in the cycle a reset arrives
+  // --------------------------------------------------------------------------
+  assign lane_credit     = lane_credit_raw & {LANES{rst_n}};
+  assign out_valid       = out_valid_raw & {LANES{rst_n}};
+  assign slot_release    = slot_release_raw & {3{rst_n}};
+  assign replay_valid    = replay_valid_raw && rst_n;
+  assign fetch_req_valid = fetch_req_valid_raw && rst_n;
+  assign inval_done      = inval_done_raw && rst_n;
+  assign ready           = ready_raw && rst_n;
+
+  // scan chains are stitched in the layout
+  assign scan_out = '0;
+
+  assert property (@(posedge core_clk) MISS_TABLE_DEPTH >= 17 && MISS_TABLE_DEPTH <= 24);
 
 endmodule

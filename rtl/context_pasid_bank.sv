@@ -26,7 +26,8 @@ module context_pasid_bank
   input  logic                     clear,
   input  logic [7:0]               clear_row,
 
-  // kept copies of the miss table
+  // kept copies of the miss table, usable while the entry replays unstale
+  input  logic [DEPTH-1:0]         copy_ok,
   input  logic [DEPTH-1:0]         pasid_kind,
   input  pasid_copy_t [DEPTH-1:0]  copies,
 
@@ -49,7 +50,7 @@ module context_pasid_bank
   logic                            stage_valid;
   device_result_t                  stage;
   logic                            hit;
-  logic                            copy_kind;
+  logic                            pasid_copy_ok;
   pasid_copy_t                     copy;
   logic                            use_copy;
   logic                            resolved;
@@ -107,13 +108,13 @@ module context_pasid_bank
   // Compare and view select
   // --------------------------------------------------------------------------
   assign copy      = copies[stage.item.entry];
-  assign copy_kind = pasid_kind[stage.item.entry];
+  assign pasid_copy_ok = pasid_kind[stage.item.entry] && copy_ok[stage.item.entry];
 
   assign hit      = row.valid
                  && row.rid   == stage.item.req.rid
                  && row.pasid == stage.item.req.pasid
                  && row.view  == stage.item.req.view;
-  assign use_copy = !hit && stage.item.replay && stage.item.copy_valid && copy_kind;
+  assign use_copy = !hit && stage.item.replay && stage.item.copy_valid && pasid_copy_ok;
   assign resolved = hit || use_copy;
   assign present  = hit || (use_copy && copy.present);
   assign domain   = hit ? row.domain : copy.domain;

@@ -16,6 +16,7 @@ package context_pkg;
   localparam int SLOT_W          = 6;
   localparam int COUNT_W         = 7;
   localparam int CREDIT_W        = 3;
+  localparam int TRANSIT_SIZE    = 3;
 
   // replays without a miss-table entry carry this index
   localparam logic [ENTRY_W-1:0] NO_ENTRY = '1;
@@ -23,13 +24,28 @@ package context_pkg;
   // --------------------------------------------------------------------------
   // Pipeline items
   // --------------------------------------------------------------------------
+
+  // place in the age order of the requests that found the table full
+  typedef struct packed {
+    logic                aged;
+    logic [SLOT_W-1:0]   place;
+  } age_t;
+
   typedef struct packed {
     logic [1:0]          port;
     request_t            req;
     logic                replay;
     logic                copy_valid;
     logic [ENTRY_W-1:0]  entry;
+    age_t                age;
   } lane_item_t;
+
+  // lane request with the age that came back beside it and its bank
+  typedef struct packed {
+    lane_request_t       request;
+    age_t                age;
+    logic [1:0]          bank;
+  } lane_entry_t;
 
   // after the device-context lookup, held in the PASID-and-view bank queues
   typedef struct packed {
@@ -65,6 +81,7 @@ package context_pkg;
     logic [1:0]          port;
     request_t            req;
     logic [ENTRY_W-1:0]  entry;
+    age_t                age;
   } parked_t;
 
   localparam int PARKED_W = $bits(parked_t);
@@ -77,7 +94,7 @@ package context_pkg;
     ENTRY_RESERVED = 3'd1,
     ENTRY_WAITING  = 3'd2,
     ENTRY_REPLAY   = 3'd3,
-    ENTRY_DRAIN    = 3'd4
+    ENTRY_CLOSING  = 3'd4
   } entry_state_t;
 
   typedef struct packed {

@@ -16,19 +16,16 @@ module context_replay_buffer
   input  logic [1:0]           append_list,
   input  logic [ENTRY_W-1:0]   append_entry,
   input  parked_t              append_data,
-  output logic [SLOT_W-1:0]    append_slot,
 
   // lists handed to the replay list
   input  logic                 release_entry,
   input  logic [ENTRY_W-1:0]   release_index,
   input  logic                 release_no_entry,
   output logic                 no_entry_empty,
-  output logic [SLOT_W-1:0]    no_entry_head,
 
   // replay list head, read one a cycle
   output logic                 replay_empty,
   input  logic                 read,
-  output logic [SLOT_W-1:0]    read_slot,
   output parked_t              read_data
 );
 
@@ -47,6 +44,7 @@ module context_replay_buffer
   logic [SLOT_W:0]             free_count;
   logic [SLOT_W-1:0]           replay_head;
   logic [SLOT_W-1:0]           replay_tail;
+  logic [SLOT_W-1:0]           no_entry_head;
   logic [SLOT_W-1:0]           no_entry_tail;
 
   logic [SLOT_W-1:0]           slot;
@@ -80,7 +78,6 @@ module context_replay_buffer
   // Storage, one write and one read a cycle
   // --------------------------------------------------------------------------
   assign slot        = free_head;
-  assign append_slot = free_head;
   assign row_write   = 128'(append_data);
 
   regfile_64x64 u_low (
@@ -104,12 +101,6 @@ module context_replay_buffer
   );
 
   assign read_data = row_read[PARKED_W-1:0];
-
-  always_ff @(posedge clk) begin
-    if (read) begin
-      read_slot <= replay_head;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Segments joining the replay list

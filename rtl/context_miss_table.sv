@@ -1,0 +1,584 @@
+// ============================================================================
+// context_miss_table.sv : miss CAM, entry states, kept copies and age order
+// ============================================================================
+
+module context_miss_table
+  import edasich_pkg::*;
+  import context_pkg::*;
+#(
+  parameter int DEPTH = 20
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // park queue head, taken every cycle
+  input  logic                              park_valid,
+  input  miss_item_t                        park_head,
+  output logic                              park_pop,
+
+  // output lanes, a cycle after dispatch
+  input  logic [LANES-1:0]                  left_valid,
+  input  logic [LANES-1:0]                  left_missed,
+  input  logic [LANES-1:0]                  left_kind,
+  input  logic [LANES-1:0][ENTRY_W-1:0]     left_entry,
+  input  logic [LANES-1:0]                  done_aged,
+  input  logic [LANES-1:0][SLOT_W-1:0]      done_place,
+
+  // replay buffer
+  output logic                              append,
+  output logic [1:0]                        append_list,
+  output logic [ENTRY_W-1:0]                append_entry,
+  output parked_t                           append_data,
+  output logic                              release_entry,
+  output logic [ENTRY_W-1:0]                release_index,
+  output logic                              release_no_entry,
+  input  logic                              no_entry_empty,
+
+  // table fetch
+  output logic [DEPTH-1:0]                  fetch_pending,
+  input  logic                              fetch_sent,
+  input  logic [ENTRY_W-1:0]                fetch_sent_entry,
+  input  logic                              response_valid,
+  input  logic [ENTRY_W-1:0]                response_entry,
+  input  logic                              response_present,
+  input  logic                              response_fpd,
+  input  logic [DIR_W-1:0]                  response_dir,
+  input  logic [DOMAIN_W-1:0]               response_domain,
+  input  logic [ROOT_W-1:0]                 response_root,
+
+  // stale marking
+  input  logic                              mark,
+  input  logic [1:0]                        mark_scope,
+  input  logic [RID_W-1:0]                  mark_rid,
+  input  logic [PASID_W-1:0]                mark_pasid,
+  input  logic [VIEW_W-1:0]                 mark_view,
+
+  // entries as seen by the pipeline, the fetch unit and the replay channel
+  output logic [DEPTH-1:0][2:0]             entry_state,
+  output logic [DEPTH-1:0]                  entry_stale,
+  output entry_key_t [DEPTH-1:0]            entry_key,
+  output logic [DEPTH-1:0][1:0]             entry_port,
+  output logic [DEPTH-1:0][DIR_W-1:0]       entry_dir,
+  output device_copy_t [DEPTH-1:0]          device_copy,
+  output pasid_copy_t [DEPTH-1:0]           pasid_copy,
+  output logic [DEPTH-1:0]                  pasid_kind,
+  output logic [DEPTH-1:0]                  copy_ok,
+
+  output logic                              idle
+);
+
+  localparam logic [1:0] LIST_NEW      = 2'd0;
+  localparam logic [1:0] LIST_ENTRY    = 2'd1;
+  localparam logic [1:0] LIST_NO_ENTRY = 2'd2;
+  localparam logic [1:0] LIST_REPLAY   = 2'd3;
+
+  localparam logic [1:0] SCOPE_ALL     = 2'd0;
+  localparam logic [1:0] SCOPE_CONTEXT = 2'd1;
+  localparam logic [1:0] SCOPE_PASID   = 2'd2;
+
+  localparam logic [2:0] DO_NOTHING    = 3'd0;
+  localparam logic [2:0] DO_MERGE      = 3'd1;
+  localparam logic [2:0] DO_ALLOCATE   = 3'd2;
+  localparam logic [2:0] DO_CONVERT    = 3'd3;
+  localparam logic [2:0] DO_NO_ENTRY   = 3'd4;
+
+  localparam int AGE_SIZE = REPLAY_SLOTS;
+
+  // --------------------------------------------------------------------------
+  // Entry storage
+  // --------------------------------------------------------------------------
+  logic [DEPTH-1:0][2:0]                    state;
+  logic [DEPTH-1:0]                         stale;
+  logic [DEPTH-1:0]                         private_entry;
+  logic [DEPTH-1:0]                         has_copy;
+  logic [DEPTH-1:0][COUNT_W-1:0]            count;
+  entry_key_t [DEPTH-1:0]                   key;
+  logic [DEPTH-1:0][1:0]                    port;
+  device_copy_t [DEPTH-1:0]                 device;
+  pasid_copy_t [DEPTH-1:0]                  pasid;
+
+  logic [DEPTH-1:0]                         is_free;
+  logic [DEPTH-1:0]                         is_reserved;
+  logic [DEPTH-1:0]                         is_live;
+  logic [DEPTH-1:0]                         matchable;
+
+  // --------------------------------------------------------------------------
+  // Age order
+  // --------------------------------------------------------------------------
+  logic [AGE_SIZE-1:0]                      age_valid;
+  logic [SLOT_W:0]                          age_head;
+  logic [SLOT_W:0]                          age_tail;
+  logic                                     age_full;
+  logic                                     holder_valid;
+  logic [SLOT_W-1:0]                        holder_place;
+  logic                                     holder_done;
+  logic                                     holder_busy;
+  logic                                     age_join;
+
+  // --------------------------------------------------------------------------
+  // Miss pipeline
+  // --------------------------------------------------------------------------
+  logic                                     m1_valid;
+  miss_item_t                               m1_item;
+  logic                                     m2_valid;
+  miss_item_t                               m2_item;
+  logic                                     m2_match;
+  logic [ENTRY_W-1:0]                       m2_target;
+  logic                                     m2_closing;
+
+  logic [RID_W-1:0]                         search_rid;
+  logic [PASID_W-1:0]                       search_pasid;
+  logic [VIEW_W-1:0]                        search_view;
+  logic [DEPTH-1:0]                         rid_equal;
+  logic [DEPTH-1:0]                         pasid_equal;
+  logic [DEPTH-1:0]                         hits;
+  logic [31:0]                              hit_one;
+  logic                                     forward;
+  logic                                     m1_match;
+  logic [ENTRY_W-1:0]                       m1_target;
+  logic                                     m1_closing;
+
+  logic                                     holder;
+  logic                                     target_live;
+  logic                                     hit;
+  logic                                     closing_free;
+  logic [31:0]                              free_first;
+  logic [31:0]                              free_second;
+  logic                                     reserve;
+  logic [ENTRY_W-1:0]                       reserve_index;
+  logic                                     reserved_any;
+  logic [ENTRY_W-1:0]                       reserved_index;
+  logic [2:0]                               action;
+  logic [ENTRY_W-1:0]                       target;
+  logic                                     creates;
+  logic                                     creates_private;
+  age_t                                     parked_age;
+
+  logic [DEPTH-1:0]                         freed;
+  logic                                     wake;
+
+  // --------------------------------------------------------------------------
+  // Entry classes
+  // --------------------------------------------------------------------------
+  for (genvar e = 0; e < DEPTH; e++) begin : g_class
+    assign is_free[e]     = state[e] == ENTRY_FREE;
+    assign is_reserved[e] = state[e] == ENTRY_RESERVED;
+    assign is_live[e]     = !is_free[e] && !is_reserved[e];
+    assign matchable[e]   = (state[e] == ENTRY_WAITING || state[e] == ENTRY_REPLAY)
+                         && !stale[e] && !private_entry[e];
+  end
+
+  // ==========================================================================
+  // Stage M1: CAM search
+  // ==========================================================================
+  assign park_pop = park_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m1_valid <= 1'b0;
+    end else begin
+      m1_valid <= park_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_valid) begin
+      m1_item <= park_head;
+    end
+  end
+
+  // The stale marking borrows the comparators, since the miss pipeline is
+  // empty while an invalidation is applied.
+  assign search_rid   = mark ? mark_rid : m1_item.item.req.rid;
+  assign search_pasid = mark ? mark_pasid : m1_item.item.req.pasid;
+  assign search_view  = mark ? mark_view : m1_item.item.req.view;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_compare
+    assign rid_equal[e]   = key[e].rid == search_rid;
+    assign pasid_equal[e] = key[e].pasid == search_pasid && key[e].view == search_view;
+    assign hits[e]        = matchable[e]
+                         && key[e].kind == m1_item.kind
+                         && rid_equal[e]
+                         && (m1_item.kind == FETCH_KIND_CONTEXT || pasid_equal[e]);
+  end
+
+  // An entry created by M2 in this cycle is not yet in the CAM.
+  assign forward = m2_valid && creates && !creates_private
+                && m2_item.kind == m1_item.kind
+                && m2_item.item.req.rid == m1_item.item.req.rid
+                && (m1_item.kind == FETCH_KIND_CONTEXT
+                    || (m2_item.item.req.pasid == m1_item.item.req.pasid
+                        && m2_item.item.req.view == m1_item.item.req.view));
+
+  assign hit_one   = lowest_one(32'(hits));
+  assign m1_match  = forward || hits != '0;
+  assign m1_target = forward ? target : one_hot_index(hit_one);
+
+  // the last replay of a closing entry, unless M2 handles that entry now
+  assign m1_closing = m1_item.kind == FETCH_KIND_PASID
+                   && m1_item.item.replay
+                   && m1_item.item.entry != NO_ENTRY
+                   && state[m1_item.item.entry] == ENTRY_CLOSING
+                   && !(m2_valid && m2_closing && m2_item.item.entry == m1_item.item.entry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m2_valid <= 1'b0;
+    end else begin
+      m2_valid <= m1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m1_valid) begin
+      m2_item    <= m1_item;
+      m2_match   <= m1_match;
+      m2_target  <= m1_target;
+      m2_closing <= m1_closing;
+    end
+  end
+
+  // ==========================================================================
+  // Stage M2: decision and update
+  // ==========================================================================
+
+  // The token holder never merges, so no other request can make its replay
+  // anything but the last one of its entry.
+  assign holder       = m2_item.item.age.aged && holder_valid && m2_item.item.age.place == holder_place;
+  assign target_live  = state[m2_target] == ENTRY_WAITING || state[m2_target] == ENTRY_REPLAY;
+  assign hit          = m2_match && target_live && !holder;
+  assign closing_free = m2_closing && (hit || stale[m2_item.item.entry]);
+
+  // free entries for the reservation and for M2
+  assign free_first  = lowest_one(32'(is_free));
+  assign free_second = lowest_one(32'(is_free) & ~free_first);
+
+  assign reserved_any   = is_reserved != '0;
+  assign reserved_index = one_hot_index(32'(is_reserved));
+
+  always_comb begin
+    action = DO_NOTHING;
+    target = '0;
+    if (m2_valid) begin
+      if (m2_closing && !closing_free) begin
+        action = DO_CONVERT;
+        target = m2_item.item.entry;
+      end else if (hit) begin
+        action = DO_MERGE;
+        target = m2_target;
+      end else if (holder && reserved_any) begin
+        action = DO_ALLOCATE;
+        target = reserved_index;
+      end else if (holder && free_first != '0) begin
+        action = DO_ALLOCATE;
+        target = one_hot_index(free_first);
+      end else if (!holder && reserve && free_second != '0) begin
+        action = DO_ALLOCATE;
+        target = one_hot_index(free_second);
+      end else if (!holder && !reserve && free_first != '0) begin
+        action = DO_ALLOCATE;
+        target = one_hot_index(free_first);
+      end else begin
+        action = DO_NO_ENTRY;
+      end
+    end
+  end
+
+  assign creates         = action == DO_ALLOCATE || action == DO_CONVERT;
+  assign creates_private = holder || (action == DO_CONVERT && private_entry[target]);
+
+  // --------------------------------------------------------------------------
+  // Parking
+  // --------------------------------------------------------------------------
+  assign age_join   = action == DO_NO_ENTRY && !m2_item.item.age.aged && !age_full;
+  assign parked_age = age_join ? {1'b1, age_tail[SLOT_W-1:0]} : m2_item.item.age;
+
+  assign append                 = action != DO_NOTHING;
+  assign append_entry           = target;
+  assign append_data.port       = m2_item.item.port;
+  assign append_data.req        = m2_item.item.req;
+  assign append_data.entry      = action == DO_NO_ENTRY ? NO_ENTRY : target;
+  assign append_data.age        = parked_age;
+
+  always_comb begin
+    case (action)
+      DO_MERGE:    append_list = state[target] == ENTRY_WAITING ? LIST_ENTRY : LIST_REPLAY;
+      DO_NO_ENTRY: append_list = LIST_NO_ENTRY;
+      default:     append_list = LIST_NEW;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Token reservation and no-entry wakeup
+  // --------------------------------------------------------------------------
+
+  // A previous holder's private entry still counts until it frees. A
+  // reservation lasts while its holder does.
+  assign holder_busy = (private_entry & is_live) != '0 || reserved_any;
+  assign reserve     = holder_valid && !holder_done && !holder_busy && free_first != '0
+                    && !(m2_valid && holder);
+  assign reserve_index = one_hot_index(free_first);
+
+  always_comb begin
+    holder_done = 1'b0;
+    for (int b = 0; b < LANES; b++) begin
+      holder_done = holder_done || (done_aged[b] && done_place[b] == holder_place);
+    end
+  end
+
+  // Every free wakes the no-entry list; a response releasing its own list
+  // in the same cycle goes first.
+  assign release_entry    = response_valid;
+  assign release_index    = response_entry;
+  assign release_no_entry = !no_entry_empty && (wake || is_free != '0) && !response_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake <= 1'b0;
+    end else begin
+      wake <= (wake || freed != '0) && !release_no_entry;
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic               create;
+    logic               merge;
+    logic               respond;
+    logic               left_last_pasid;
+    logic [2:0]         left_count;
+    logic [COUNT_W-1:0] count_next;
+    logic               mark_hit;
+    logic               copy_write;
+    logic               gated_clk;
+    entry_key_t         key_held;
+    logic [1:0]         port_held;
+    device_copy_t       device_held;
+    pasid_copy_t        pasid_held;
+
+    assign create  = creates && target == ENTRY_W'(e);
+    assign merge   = action == DO_MERGE && target == ENTRY_W'(e);
+    assign respond = response_valid && response_entry == ENTRY_W'(e);
+
+    always_comb begin
+      left_count      = '0;
+      left_last_pasid = 1'b0;
+      for (int b = 0; b < LANES; b++) begin
+        if (left_valid[b] && left_entry[b] == ENTRY_W'(e)) begin
+          left_count      = left_count + 1'b1;
+          left_last_pasid = left_last_pasid || (left_missed[b] && left_kind[b] == FETCH_KIND_PASID);
+        end
+      end
+    end
+
+    assign count_next = count[e] + COUNT_W'(merge) - COUNT_W'(left_count);
+
+    always_comb begin
+      case (mark_scope)
+        SCOPE_ALL:     mark_hit = 1'b1;
+        SCOPE_CONTEXT: mark_hit = rid_equal[e];
+        SCOPE_PASID:   mark_hit = key[e].kind == FETCH_KIND_PASID && rid_equal[e] && pasid_equal[e];
+        default:       mark_hit = 1'b0;
+      endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    // An entry frees when its list is empty and every replay of it has
+    // passed edge 6. A CONTEXT entry whose last replay missed the PASID cache
+    // closes instead and waits for that miss.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[e] <= ENTRY_FREE;
+      end else if (create) begin
+        state[e] <= ENTRY_WAITING;
+      end else if (respond) begin
+        state[e] <= ENTRY_REPLAY;
+      end else if (action != DO_NOTHING && closing_free && m2_item.item.entry == ENTRY_W'(e)) begin
+        state[e] <= ENTRY_FREE;
+      end else if (state[e] == ENTRY_REPLAY && count_next == '0 && left_count != '0) begin
+        if (left_last_pasid && key[e].kind == FETCH_KIND_CONTEXT && has_copy[e] && !stale[e]) begin
+          state[e] <= ENTRY_CLOSING;
+        end else begin
+          state[e] <= ENTRY_FREE;
+        end
+      end else if (state[e] == ENTRY_RESERVED && (holder_done || !holder_valid)) begin
+        state[e] <= ENTRY_FREE;
+      end else if (reserve && reserve_index == ENTRY_W'(e)) begin
+        state[e] <= ENTRY_RESERVED;
+      end
+    end
+
+    assign freed[e] = (action != DO_NOTHING && closing_free && m2_item.item.entry == ENTRY_W'(e))
+                   || (state[e] == ENTRY_REPLAY && count_next == '0 && left_count != '0
+                       && !(left_last_pasid && key[e].kind == FETCH_KIND_CONTEXT && has_copy[e] && !stale[e]))
+                   || (state[e] == ENTRY_RESERVED && (holder_done || !holder_valid));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[e] <= '0;
+      end else if (create) begin
+        count[e] <= COUNT_W'(1);
+      end else begin
+        count[e] <= count_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale[e] <= 1'b0;
+      end else if (create) begin
+        stale[e] <= 1'b0;
+      end else if (mark && mark_hit && is_live[e]) begin
+        stale[e] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        private_entry[e] <= 1'b0;
+      end else if (create) begin
+        private_entry[e] <= creates_private;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        has_copy[e] <= 1'b0;
+      end else if (create) begin
+        has_copy[e] <= 1'b0;
+      end else if (respond) begin
+        has_copy[e] <= !stale[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fetch_pending[e] <= 1'b0;
+      end else if (create) begin
+        fetch_pending[e] <= 1'b1;
+      end else if (fetch_sent && fetch_sent_entry == ENTRY_W'(e)) begin
+        fetch_pending[e] <= 1'b0;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Key and kept copy, clocked only when written
+    // ------------------------------------------------------------------------
+    assign copy_write = create || (respond && !stale[e]);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (copy_write),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    // A converted entry keeps its requester ID and takes the device-context
+    // fields that its last replay saw.
+    always_ff @(posedge gated_clk) begin
+      if (create) begin
+        key_held.kind       <= m2_item.kind;
+        key_held.rid        <= m2_item.item.req.rid;
+        key_held.pasid      <= m2_item.item.req.pasid;
+        key_held.view       <= m2_item.item.req.view;
+        port_held           <= m2_item.item.port;
+        device_held.present <= 1'b1;
+        device_held.fpd     <= m2_item.fpd;
+        device_held.dir     <= m2_item.dir;
+      end else if (key_held.kind == FETCH_KIND_CONTEXT) begin
+        device_held.present <= response_present;
+        device_held.fpd     <= response_fpd;
+        device_held.dir     <= response_dir;
+      end else begin
+        pasid_held.present  <= response_present;
+        pasid_held.domain   <= response_domain;
+        pasid_held.root     <= response_root;
+      end
+    end
+
+    assign key[e]    = key_held;
+    assign port[e]   = port_held;
+    assign device[e] = device_held;
+    assign pasid[e]  = pasid_held;
+
+    // ------------------------------------------------------------------------
+    // Views
+    // ------------------------------------------------------------------------
+    assign entry_state[e] = state[e];
+    assign entry_stale[e] = stale[e];
+    assign entry_key[e]   = key[e];
+    assign entry_port[e]  = port[e];
+    assign entry_dir[e]   = device[e].dir;
+    assign device_copy[e] = device[e];
+    assign pasid_copy[e]  = pasid[e];
+    assign pasid_kind[e]  = key[e].kind == FETCH_KIND_PASID;
+    assign copy_ok[e]     = state[e] == ENTRY_REPLAY && has_copy[e] && !stale[e];
+  end
+
+  // ==========================================================================
+  // Age order
+  // ==========================================================================
+
+  // A request joins the first time it finds the table full and leaves when it
+  // completes. The oldest member holds the token. Places of members that
+  // completed ahead of the head are skipped one a cycle.
+  assign age_full     = (age_tail - age_head) == (SLOT_W + 1)'(AGE_SIZE);
+  assign holder_place = age_head[SLOT_W-1:0];
+  assign holder_valid = age_head != age_tail && age_valid[holder_place];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_head <= '0;
+      age_tail <= '0;
+    end else begin
+      if (age_join) begin
+        age_tail <= age_tail + 1'b1;
+      end
+      if (age_head != age_tail && !age_valid[holder_place]) begin
+        age_head <= age_head + 1'b1;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < AGE_SIZE; p++) begin : g_age
+    logic done;
+
+    always_comb begin
+      done = 1'b0;
+      for (int b = 0; b < LANES; b++) begin
+        done = done || (done_aged[b] && done_place[b] == SLOT_W'(p));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        age_valid[p] <= 1'b0;
+      end else if (age_join && age_tail[SLOT_W-1:0] == SLOT_W'(p)) begin
+        age_valid[p] <= 1'b1;
+      end else if (done) begin
+        age_valid[p] <= 1'b0;
+      end
+    end
+  end
+
+  assign idle = !m1_valid && !m2_valid;
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(is_reserved) <= 1);
+  assert property (@(posedge clk) disable iff (!rst_n) !hit || state[m2_target] != ENTRY_FREE);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(action == DO_CONVERT) || state[target] == ENTRY_CLOSING);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(action == DO_ALLOCATE) || state[target] == ENTRY_FREE || state[target] == ENTRY_RESERVED);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !response_valid || state[response_entry] == ENTRY_WAITING);
+
+endmodule
