@@ -28,3 +28,4 @@ set place_density       0.60
 # ----------------------------------------------------------------------------
 set signal_top_layer    M6
 set scan_chain_count    4
+set scan_chains_by_clock {core_clk {0 1 2 3}}

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_width          84.8
+set core_width          86.4
 set core_height         200.0
 set edge_margin         2.16
 set side_margin         0.432
@@ -28,3 +28,4 @@ set place_density       0.60
 # ----------------------------------------------------------------------------
 set signal_top_layer    M5
 set scan_chain_count    4
+set scan_chains_by_clock {core_clk {0 1 2 3}}

@@ -37,22 +37,32 @@ proc port_location {name} {
 # ----------------------------------------------------------------------------
 # Chain membership
 # ----------------------------------------------------------------------------
-# The flops are cut into vertical strips of equal count, one a chain, and each
-# strip is walked as a snake through 10 um bands.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_cell} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+# Chains never mix clocks. Each clock's flops are cut into vertical strips of
+# equal count, one a chain, and each strip is walked as a snake through 10 um
+# bands.
+set band [ord::microns_to_dbu 10.0]
+set members {}
+dict for {clock chains} $scan_chains_by_clock {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] eq $scan_cell} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops     [lsort -integer -index 1 $flops]
+  set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]
+  set first 0
+  foreach chain $chains {
+    dict set members $chain [lrange $flops $first [expr {$first + $per_chain - 1}]]
+    incr first $per_chain
   }
 }
-set flops     [lsort -integer -index 1 $flops]
-set per_chain [expr {int(ceil([llength $flops] / double($scan_chain_count)))}]
-set band      [ord::microns_to_dbu 10.0]
 
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+dict for {chain strip} $members {
   set keyed {}
-  foreach entry [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+  foreach entry $strip {
     lassign $entry inst x y
     set row [expr {$y / $band}]
     lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
@@ -94,6 +104,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   insert_buffer -buffer_cell $driver_cell -net [get_nets [$in_net getName]] \
     -location [port_location "scan_in\[$chain\]"] -buffer_name "scan_in_buffer_$chain"
   puts "stitch: chain $chain has [llength $keyed] flops"
+}
+
+set chained 0
+dict for {chain strip} $members {
+  incr chained [llength $strip]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_cell} {
+    incr scan_flops
+  }
+}
+if {$chained != $scan_flops} {
+  error "stitch: [expr {$scan_flops - $chained}] scan flops belong to no chain's clock"
 }
 
 # ----------------------------------------------------------------------------

@@ -62,6 +62,15 @@ foreach file $slow_libs {
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
   -constr $constraint_file -D $period
 
+# Partitions are instantiated with their default parameters, which the
+# netlist must not repeat, since OpenROAD reads no parameters on a block.
+foreach name $::env(BLACKBOXES) {
+  set cells [tee -q -s result.string dump t:$name]
+  foreach {match parameter} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    setparam -unset $parameter t:$name
+  }
+}
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo

@@ -1,0 +1,113 @@
+# ============================================================================
+# floorplan_edasich_iommu.tcl : top outline, partition row, strips and pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/floorplan_util.tcl
+
+read_physical
+read_views
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Partition row
+# ----------------------------------------------------------------------------
+# The five partitions stand in one row, west to east, between the south and
+# north strips, with a channel of at most 12 um between neighbours and at
+# each end. Each origin is a multiple of 0.432 um so that the partitions' M5
+# pins meet the top's M5 tracks and their rows stay on the site grid.
+set partitions {}
+set row_x      $channel_width
+set row_height 0
+foreach name $partition_order {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no partition $name"
+  }
+  set x [snap_down $row_x 0.432]
+  lappend partitions $inst $x
+  set row_x      [expr {$x + [macro_width $inst] + $channel_width}]
+  set row_height [expr {max($row_height, [macro_height $inst])}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set die_width  [snap_down $row_x 0.432]
+set row_y      [snap_up [expr {$edge_margin + $strip_height}] 2.16]
+set row_top    [expr {$row_y + $row_height}]
+set core_top   [snap_up [expr {$row_top + $strip_height}] 2.16]
+set die_height [expr {$core_top + $edge_margin}]
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $edge_margin $die_width $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height \
+  [expr {$die_width / $die_height}]]
+
+foreach {inst x} $partitions {
+  place_at $inst $x $row_y R0
+}
+
+# ----------------------------------------------------------------------------
+# Channels and ends
+# ----------------------------------------------------------------------------
+# The channels carry wires between the strips only. Their rows are cut by a
+# halo as wide as a channel, since rows shorter than 14 um get no taps.
+set channel_halo $channel_width
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Device ports sit on the south edge, dev0 to dev3 west to east, each with its
+# request and completion pins together, around the clock at the middle.
+set middle [expr {$die_width / 2}]
+set context_box [[$block findInst u_context] getBBox]
+set context_west [ord::dbu_to_microns [$context_box xMin]]
+set context_east [ord::dbu_to_microns [$context_box xMax]]
+set port_span  [expr {($context_east - $context_west) / 2 + 40.0}]
+set port_width [expr {$port_span / 2}]
+
+for {set port 0} {$port < 4} {incr port} {
+  set low [expr {$middle - $port_span + $port * $port_width}]
+  if {$port >= 2} {
+    set low [expr {$low + 4.0}]
+  } else {
+    set low [expr {$low - 4.0}]
+  }
+  place_edge_pins south $pin_layer_vertical [list $low [expr {$low + $port_width - 1.0}]] \
+    [list "dev${port}_req_*" "dev${port}_cpl_*"]
+}
+place_edge_pins south $pin_layer_vertical [list [expr {$middle - 2.0}] [expr {$middle + 2.0}]] {
+  core_clk core_rst_n
+}
+place_edge_pins south $pin_layer_vertical [list 20.0 [expr {$middle - $port_span - 10.0}]] {
+  scan_en scan_in* scan_out*
+}
+
+# Table fetch and the walker leave from the middle of the north edge, above
+# the context partition.
+place_edge_pins north $pin_layer_vertical [list $context_west $context_east] {
+  fetch_req_* fetch_rsp_* walk_req_* walk_rsp_*
+}
+
+# Invalidations and page requests use the east end of the north strip, and
+# AHB-Lite the west end of the south strip.
+set north_strip [list [expr {$row_top + 1.0}] [expr {$core_top - 1.0}]]
+set south_strip [list [expr {$edge_margin + 1.0}] [expr {$row_y - 1.0}]]
+place_edge_pins east $pin_layer_lateral $north_strip {inval_* pagereq_*}
+place_edge_pins west $pin_layer_lateral $south_strip {fabric_clk fabric_rst_n h*}
+check_pins_placed
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $channel_halo -halo_width_y $macro_halo
+
+report_design_area
+save_stage floorplan
