@@ -40,6 +40,7 @@
       "rtl/context_fetch.sv",
       "rtl/context_inval.sv",
       "rtl/context_lane.sv",
+      "rtl/context_miss_table.sv",
       "rtl/context_output.sv",
       "rtl/context_park_queue.sv",
       "rtl/context_partition.sv",
