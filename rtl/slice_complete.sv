@@ -104,14 +104,11 @@ module slice_complete
     end
   end
 
+  // data registers load for every result, so the status logic stays off
+  // their enables
   always_ff @(posedge clk) begin
-    if (completes) begin
-      cpl_data <= completion;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reports) begin
+    if (result_valid) begin
+      cpl_data     <= completion;
       pagereq_data <= descriptor;
     end
   end

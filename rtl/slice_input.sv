@@ -55,8 +55,11 @@ module slice_input
   // --------------------------------------------------------------------------
   // Skid queue
   // --------------------------------------------------------------------------
-  assign skid_push = arrival_valid & !(skid_empty & candidate_taken);
-  assign skid_pop  = !skid_empty & candidate_taken;
+  // Every arrival is written into the queue, and one that bypasses an empty
+  // queue is popped in the same cycle. This keeps the issue decision off the
+  // write enables of the queue.
+  assign skid_push = arrival_valid;
+  assign skid_pop  = candidate_taken;
 
   fifo #(
     .WIDTH (SKID_W),
@@ -74,8 +77,8 @@ module slice_input
   );
 
   // the input register bypasses an empty queue
-  assign candidate_valid              = skid_empty ? arrival_valid : 1'b1;
-  assign {candidate, candidate_set}   = skid_empty ? {arrival, arrival_set} : skid_head;
+  assign candidate_valid            = skid_empty ? arrival_valid : 1'b1;
+  assign {candidate, candidate_set} = skid_empty ? {arrival, arrival_set} : skid_head;
 
   // --------------------------------------------------------------------------
   // Credit

@@ -71,8 +71,8 @@ module slice_issue
   // --------------------------------------------------------------------------
   // Row writes
   // --------------------------------------------------------------------------
-  // One read-modify-write at a time: it reads in this slot and writes two
-  // edges later, and the edge in between may not issue another one.
+  // Only one read-modify-write is in flight. It reads in its own slot and
+  // writes two edges later, and the edge in between issues no other one.
   assign rmw_allowed = ready & !slot_rmw & !write_pending;
   assign rmw_taken   = rmw_allowed & (fill_valid | sweep_valid);
   assign fill_set    = set_index(fill_key);
@@ -163,8 +163,10 @@ module slice_issue
     end
   end
 
+  // The register loads whenever a source is offered, not taken, to keep the
+  // late issue decision off its enable. Only a valid slot is read.
   always_ff @(posedge clk) begin
-    if (fill_taken | sweep_taken | drain_taken | candidate_taken) begin
+    if (fill_valid | sweep_valid | drain_valid | candidate_valid) begin
       slot <= next_slot;
     end
   end

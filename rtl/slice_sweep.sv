@@ -46,7 +46,7 @@ module slice_sweep
   logic [2:0]       kind;
   logic [2:0]       markers;
   logic             markers_seen;
-  logic [1:0]       finish_wait;
+  logic             finish_wait;
   logic             sweeps_rows;
   logic             last_step;
 
@@ -64,7 +64,7 @@ module slice_sweep
 
   always_ff @(posedge clk) begin
     if (inval_valid) begin
-      kind      <= inval_data.kind;
+      kind             <= inval_data.kind;
       sweep_key.domain <= inval_data.domain;
       sweep_key.view   <= inval_data.view;
       sweep_key.page   <= inval_data.page;
@@ -117,7 +117,7 @@ module slice_sweep
     if (!rst_n) begin
       state       <= INVAL_IDLE;
       sweep_set   <= '0;
-      finish_wait <= '0;
+      finish_wait <= 1'b0;
       inval_done  <= 1'b0;
       ready       <= 1'b0;
     end else begin
@@ -140,7 +140,7 @@ module slice_sweep
         INVAL_MARKERS: begin
           if (mark_no_fill) begin
             sweep_set   <= (sweep_kind == SLOT_CLEAR_PAGE) ? set_index(sweep_key) : '0;
-            finish_wait <= '0;
+            finish_wait <= 1'b0;
             state       <= INVAL_FINISH;
             if (sweeps_rows) begin
               state     <= INVAL_SWEEP;
@@ -152,18 +152,17 @@ module slice_sweep
           if (sweep_taken) begin
             sweep_set <= sweep_set + 1'b1;
             if (last_step) begin
-              finish_wait <= 2'd1;
+              finish_wait <= 1'b1;
               state       <= INVAL_FINISH;
             end
           end
         end
         INVAL_FINISH: begin
-          if (finish_wait == '0) begin
+          if (!finish_wait) begin
             inval_done <= 1'b1;
             state      <= INVAL_IDLE;
-          end else begin
-            finish_wait <= finish_wait - 1'b1;
           end
+          finish_wait <= 1'b0;
         end
         default: begin
           state <= INVAL_IDLE;

@@ -152,7 +152,6 @@ module slice_walk_queue
   assign send_entry  = lowest(unsent);
   assign fill_entry  = lowest(filling);
 
-
   // --------------------------------------------------------------------------
   // Miss: merge by domain, view and page, else take the reserved entry
   // --------------------------------------------------------------------------
@@ -226,7 +225,7 @@ module slice_walk_queue
     end
   end
 
-  // id: slice field, slot, epoch
+  // walk ID of slice field, slot and epoch
   assign response_slot    = response.id[EPOCH_W +: ENTRY_IDX_W];
   assign response_accept  = response_valid
                           & (response.id[EPOCH_W-1:0] == epoch)

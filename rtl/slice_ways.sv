@@ -23,47 +23,47 @@ module slice_ways
 
   // slot after compare and way select
   output logic             result_valid,
-  output result_t           result,
+  output result_t          result,
   output logic             write_pending
 );
 
-  logic [ROW_W-1:0]   tag_rows  [2];
-  logic [ROW_W-1:0]   data_rows [2];
+  logic [ROW_W-1:0]     tag_rows  [2];
+  logic [ROW_W-1:0]     data_rows [2];
   tag_way_t  [WAYS-1:0] tag_ways;
   data_way_t [WAYS-1:0] data_ways;
 
-  tag_way_t           lookup_tag;
-  logic [WAYS-1:0]    way_valid;
-  logic [WAYS-1:0]    way_match;
-  logic [WAYS-1:0]    domain_match;
-  logic               hit;
-  translation_t       hit_translation;
+  tag_way_t             lookup_tag;
+  logic [WAYS-1:0]      way_valid;
+  logic [WAYS-1:0]      way_match;
+  logic [WAYS-1:0]      domain_match;
+  logic                 hit;
+  translation_t         hit_translation;
 
-  logic [1:0]         round_robin;
-  logic [1:0]         fill_way;
-  logic               fill_victim;
-  tag_way_t           fill_tag;
-  data_way_t          fill_data;
-  logic [ROW_W-1:0]   fill_tag_row;
-  logic [ROW_W-1:0]   fill_data_row;
-  logic [WAYS-1:0]    cleared;
+  logic [1:0]           round_robin;
+  logic [1:0]           fill_way;
+  logic                 fill_victim;
+  tag_way_t             fill_tag;
+  data_way_t            fill_data;
+  logic [ROW_W-1:0]     fill_tag_row;
+  logic [ROW_W-1:0]     fill_data_row;
+  logic [WAYS-1:0]      cleared;
   tag_way_t  [WAYS-1:0] swept_ways;
 
-  logic               is_fill;
-  logic               is_clear;
-  logic               is_request;
-  logic [3:0]         next_write_enable;
+  logic                 is_fill;
+  logic                 is_clear;
+  logic                 is_request;
+  logic [3:0]           next_write_enable;
 
-  logic [3:0]         write_enable;
-  logic               write_fill;
-  logic [SET_W-1:0]   write_set;
-  logic [ROW_W-1:0]   write_rows [2];
-  logic [SET_W-1:0]   address;
+  logic [3:0]           write_enable;
+  logic                 write_fill;
+  logic [SET_W-1:0]     write_set;
+  logic [ROW_W-1:0]     write_rows [2];
+  logic [SET_W-1:0]     address;
 
   // --------------------------------------------------------------------------
   // SRAMs
   // --------------------------------------------------------------------------
-  // write_enable bits: tag RAM 0, tag RAM 1, data RAM 0, data RAM 1
+  // write enables in the order tag RAM 0, tag RAM 1, data RAM 0, data RAM 1
   assign address = clear_enable ? clear_set : (write_pending ? write_set : read_set);
 
   sram_256x128 u_tag_ram0 (
@@ -105,7 +105,7 @@ module slice_ways
   // --------------------------------------------------------------------------
   // Tag compare
   // --------------------------------------------------------------------------
-  // ways 0 and 1 sit in the low and high half of a band 0 row
+  // ways 0 and 1 are the low and high half of a band 0 row
   assign tag_ways  = {tag_rows[1], tag_rows[0]};
   assign data_ways = {data_rows[1], data_rows[0]};
 
@@ -135,8 +135,10 @@ module slice_ways
   end
 
   // --------------------------------------------------------------------------
-  // Fill way: the way holding the tag, else lowest invalid, else round robin
+  // Fill way
   // --------------------------------------------------------------------------
+  // A fill rewrites the way that already holds its tag, else the lowest
+  // invalid way, else the round-robin victim.
   always_comb begin
     fill_way    = round_robin;
     fill_victim = 1'b1;
@@ -154,7 +156,8 @@ module slice_ways
     end
   end
 
-  assign fill_tag  = lookup_tag;
+  assign fill_tag = lookup_tag;
+
   always_comb begin
     fill_data             = '0;
     fill_data.translation = slot.translation;
@@ -171,7 +174,7 @@ module slice_ways
   end
 
   // --------------------------------------------------------------------------
-  // Sweep step: clear matching ways
+  // Sweep step
   // --------------------------------------------------------------------------
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -188,8 +191,8 @@ module slice_ways
   // --------------------------------------------------------------------------
   // Row write, two edges after the read
   // --------------------------------------------------------------------------
-  assign is_fill  = slot_valid & (slot.kind == SLOT_FILL);
-  assign is_clear = slot_valid & clears_row(slot.kind);
+  assign is_fill    = slot_valid & (slot.kind == SLOT_FILL);
+  assign is_clear   = slot_valid & clears_row(slot.kind);
   assign is_request = slot_valid & !is_fill & !is_clear;
 
   // A sweep step that clears nothing in a band leaves that row unwritten.
@@ -230,7 +233,7 @@ module slice_ways
     end
   end
 
-
+  // victim counter moves on only when it is used
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_robin <= '0;
