@@ -884,7 +884,9 @@ package edasich_reference_pkg;
     // ------------------------------------------------------------------------
     // Core reset: everything in flight is lost
     // ------------------------------------------------------------------------
-    function void core_reset(longint cycle);
+    // The epoch advances only when the partitions saw the previous reset end,
+    // so a reset that follows a release closely may or may not count.
+    function void core_reset(longint cycle, int epoch_step);
       now = cycle;
       generation++;
       records.delete();
@@ -898,9 +900,15 @@ package edasich_reference_pkg;
       pending_count = 0;
       fetches.delete();
       walks.delete();
-      fetch_resets++;
+      if (epoch_step < 0) begin
+        fetch_epoch_known = 0;
+      end
+      fetch_resets += (epoch_step > 0) ? 1 : 0;
       for (int s = 0; s < SLICES; s++) begin
-        walk_resets[s]++;
+        if (epoch_step < 0) begin
+          walk_epoch_known[s] = 0;
+        end
+        walk_resets[s] += (epoch_step > 0) ? 1 : 0;
       end
       foreach (page_requests_expected[i]) begin
         page_requests_expected[i].must = 0;

@@ -15,8 +15,8 @@ module edasich_tb;
   // ==========================================================================
   logic   core_clk     = 1'b0;
   logic   fabric_clk   = 1'b0;
-  logic   core_rst_n   = 1'b0;
-  logic   fabric_rst_n = 1'b0;
+  logic   core_rst_n   = 1'b1;
+  logic   fabric_rst_n = 1'b1;
   real    core_period  = 1.0;
   real    fabric_period = 2.013;
   real    core_skew     = 0.25;
@@ -107,7 +107,8 @@ module edasich_tb;
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
-      req_data[p] = '0;
+      req_data[p]      = '0;
+      req_data_next[p] = '0;
     end
   end
 
@@ -370,6 +371,9 @@ module edasich_tb;
     return 1;
   endfunction
 
+  logic [PORTS-1:0] req_valid_next = '0;
+  request_t         req_data_next [PORTS];
+
   always @(posedge core_clk) begin
     if (model != null) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -383,13 +387,21 @@ module edasich_tb;
         end
         if (!req_valid[p] || taken) begin
           if (next_request(p, next)) begin
-            req_data[p]  <= #(core_skew) next;
-            req_valid[p] <= #(core_skew) 1'b1;
+            req_data_next[p]  = next;
+            req_valid_next[p] = 1'b1;
           end else begin
-            req_valid[p] <= #(core_skew) 1'b0;
+            req_valid_next[p] = 1'b0;
           end
         end
       end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    #(core_skew);
+    req_valid = req_valid_next;
+    for (int p = 0; p < PORTS; p++) begin
+      req_data[p] = req_data_next[p];
     end
   end
 
@@ -843,7 +855,9 @@ module edasich_tb;
   end
 
   task automatic reset_bookkeeping();
-    model.core_reset(cycle);
+    longint gap;
+    gap = cycle - core_release;
+    model.core_reset(cycle, (gap >= 8) ? 1 : (gap <= 2) ? 0 : -1);
     for (int p = 0; p < PORTS; p++) begin
       port_outstanding[p] = 0;
       for (int t = 0; t < 128; t++) begin
@@ -1228,6 +1242,15 @@ module edasich_tb;
     end
   endtask
 
+  // A device context is filled only into the bank of the port whose request
+  // fetched it, so each port is warmed on its own.
+  task automatic warm_every_port(request_t req);
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(req);
+      wait_idle(3000);
+    end
+  endtask
+
   task automatic warm_working_set();
     for (int p = 0; p < PORTS; p++) begin
       foreach (working_set[p][i]) begin
@@ -1240,7 +1263,10 @@ module edasich_tb;
   // ==========================================================================
   // Run start
   // ==========================================================================
+  // Both resets fall just after time 0, so that flops with an asynchronous
+  // reset see an edge from any start state.
   task automatic start_run();
+    #(0.1);
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     repeat (3) @(posedge core_clk);
@@ -1417,10 +1443,7 @@ module edasich_tb;
     end
 
     // PASID-and-view kind: rid warm on every port, then one new key from all ports
-    for (int p = 0; p < PORTS; p++) begin
-      port_queue[p].push_back(make_request(rid, 20'h00a11, 3'd0, ACCESS_READ, 48'h0000_5500_0000));
-    end
-    wait_idle(3000);
+    warm_every_port(make_request(rid, 20'h00a11, 3'd0, ACCESS_READ, 48'h0000_5500_0000));
     since = cycle;
     for (int i = 0; i < 4; i++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -1456,10 +1479,6 @@ module edasich_tb;
     // merge-heavy workload: hits with a share of requests on a new shared context
     build_hit_set(8, 4);
     warm_working_set();
-    for (int p = 0; p < PORTS; p++) begin
-      port_queue[p].push_back(make_request(rid, 20'h00a11, 3'd0, ACCESS_READ, 48'h0000_5500_0000));
-    end
-    wait_idle(3000);
     hot_share = 10;
     hot_request = make_request(rid, 20'h10000, 3'd1, ACCESS_READ, 48'h0000_7000_0000);
     for (int p = 0; p < PORTS; p++) begin
@@ -1636,10 +1655,7 @@ module edasich_tb;
 
     // streaming page crossings: four ports through the same pages, then each its own
     model.set_pasid(16'h3e00, 20'h5, 3'd0, pasid_entry(1'b1, 16'h0e00, fresh_root()));
-    for (int p = 0; p < PORTS; p++) begin
-      port_queue[p].push_back(make_request(16'h3e00, 20'h5, 3'd0, ACCESS_READ, 48'h0000_0900_0000));
-    end
-    wait_idle(2000);
+    warm_every_port(make_request(16'h3e00, 20'h5, 3'd0, ACCESS_READ, 48'h0000_0900_0000));
     for (int phase = 0; phase < 2; phase++) begin
       since = cycle;
       for (int p = 0; p < PORTS; p++) begin
@@ -1824,10 +1840,7 @@ module edasich_tb;
       pages_a.push_back(page_a);
       pages_b.push_back(page_a ^ PAGE_W'(domain_a[9:0] ^ domain_b[9:0]) ^ 48'h0000_0010_0000);
     end
-    for (int p = 0; p < PORTS; p++) begin
-      port_queue[p].push_back(make_request(16'h4a01, 20'h2, 3'd0, ACCESS_READ, 48'h0000_0fff_0000));
-    end
-    wait_idle(3000);
+    warm_every_port(make_request(16'h4a01, 20'h2, 3'd0, ACCESS_READ, 48'h0000_0fff_0000));
     foreach (pages_a[i]) begin
       port_queue[i % 4].push_back(make_request(16'h4a01, 20'h1, 3'd0, ACCESS_READ, pages_a[i]));
     end
@@ -1879,6 +1892,7 @@ module edasich_tb;
         wait_cycles(40);
       end
       core_reset_pulse((i % 3 == 0) ? 16 : 16 + 5 * i);
+      scramble_tables();
       if (i == 1) begin
         ahb_expect(REG_STATUS, 32'h0, 32'h0000_0002, "CORE_READY during the core reset");
       end
@@ -1901,6 +1915,23 @@ module edasich_tb;
     wait_cycles(800);
     stop_traffic();
     wait_idle(6000);
+
+    // walks in flight at a reset, answered into reused slots after it
+    walk_latency = 400;
+    warm_every_port(make_request(16'h6f01, 20'h1, 3'd0, ACCESS_READ, 48'h0000_006f_0000));
+    for (int i = 1; i < 9; i++) begin
+      port_queue[i % 4].push_back(make_request(16'h6f01, 20'h1, 3'd0, ACCESS_READ, 48'h0000_006f_0000 + PAGE_W'(i * 5)));
+    end
+    wait_cycles(60);
+    core_reset_pulse(16);
+    model.set_pasid(16'h6f01, 20'h1, 3'd0, pasid_entry(1'b1, fresh_domain(), fresh_root()));
+    walk_latency = 48;
+    wait_core_ready();
+    warm_every_port(make_request(16'h6f01, 20'h1, 3'd0, ACCESS_READ, 48'h0000_006f_0000));
+    for (int i = 1; i < 9; i++) begin
+      port_queue[i % 4].push_back(make_request(16'h6f01, 20'h1, 3'd0, ACCESS_READ, 48'h0000_006f_0000 + PAGE_W'(i * 5)));
+    end
+    wait_idle(3000);
 
     // a core reset in each cycle of a CTRL transfer
     for (int offset = 0; offset < 12; offset++) begin
@@ -1940,6 +1971,19 @@ module edasich_tb;
     fetch_hold_old = 1'b0;
     walk_hold_old  = 1'b0;
     settle_page_requests();
+  endtask
+
+  // New table contents after a reset, so that a response from before it
+  // would show if it were used.
+  task automatic scramble_tables();
+    foreach (random_rids[i]) begin
+      model.set_context(random_rids[i], context_entry(1'b1, 1'b0, 12'($urandom)));
+      foreach (random_pasids[j]) begin
+        for (int view = 0; view < 4; view++) begin
+          model.set_pasid(random_rids[i], random_pasids[j], 3'(view), pasid_entry(1'b1, fresh_domain(), fresh_root()));
+        end
+      end
+    end
   endtask
 
   task automatic invalidate_background(invalidation_t inv);
@@ -2375,9 +2419,9 @@ module edasich_tb;
     resets = 64;
     for (int i = 0; i < resets; i++) begin
       core_reset_pulse(16);
-      wait_cycles(3);
+      wait_cycles(8);
     end
-    $display("%0d core resets at the minimum length within one fetch; 128 need at least %0d cycles", resets, 128 * 18);
+    $display("%0d core resets at the minimum length within one fetch; 128 need at least %0d cycles", resets, 128 * 17);
     hold_enable = 1'b0;
     wait_core_ready();
     for (int p = 0; p < PORTS; p++) begin
