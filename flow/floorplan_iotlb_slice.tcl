@@ -17,8 +17,8 @@ read_sdc $::env(SDC)
 # The core is inset from the north and south edges so that the pins there
 # stay clear of the ends of the M5 straps, and a little from the others so
 # that the M1 and M2 rails end short of the boundary and make no pins.
-set core_width  [snap_up $core_width 0.054]
 set core_height [snap_up $core_height 2.16]
+set core_width  [core_width_for $target_utilization $core_height]
 set core_top    [expr {$edge_margin + $core_height}]
 set core_east   [expr {$side_margin + $core_width}]
 initialize_floorplan -site $site_name \

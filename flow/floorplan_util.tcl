@@ -16,6 +16,31 @@ proc snap_down {value step} {
 }
 
 # ----------------------------------------------------------------------------
+# Core width from the starting utilization
+# ----------------------------------------------------------------------------
+# Cells and macros over the core, with every DFFHQNx1 counted at the size of
+# the SDFHx1 that replaces it. Taps come on top, a few tenths of a point.
+proc core_width_for {utilization height} {
+  global scan_cell
+  set db    [ord::get_db]
+  set delta [expr {[[$db findMaster $scan_cell] getWidth] - [[$db findMaster DFFHQNx1_ASAP7_75t_L] getWidth]}]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    if {[$master getName] eq "DFFHQNx1_ASAP7_75t_L"} {
+      set width [expr {$width + $delta}]
+    }
+    set area [expr {$area + double($width) * [$master getHeight]}]
+  }
+  set area [expr {$area / pow([$db getDbuPerMicron], 2)}]
+  set width [snap_up [expr {$area / $utilization / $height}] 0.054]
+  puts [format "floorplan: %.0f um2 of cells and macros after scan, %.1f%% of %.3f x %.3f um" \
+    $area [expr {100.0 * $utilization}] $width $height]
+  return $width
+}
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 proc find_macro {pattern} {

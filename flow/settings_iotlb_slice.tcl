@@ -5,8 +5,7 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_width          86.4
-set core_height         200.0
+set core_height         222.48
 set edge_margin         2.16
 set side_margin         0.432
 set target_utilization  0.52

@@ -38,9 +38,27 @@ proc port_location {name} {
 # Chain membership
 # ----------------------------------------------------------------------------
 # Chains never mix clocks. Each clock's flops are cut into vertical strips of
-# equal count, one a chain, and each strip is walked as a snake through 10 um
-# bands.
+# equal count, one a chain. A chain climbs the west half of its strip away
+# from its scan pins and comes back down the east half, so that both of its
+# ends stay near the pins. Each half is a snake through 10 um bands.
+proc snake {entries band upward} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set row [expr {$upward ? $y / $band : -($y / $band)}]
+    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set ordered {}
+  foreach entry $keyed {
+    lappend ordered [lindex $entry 0]
+  }
+  return $ordered
+}
+
 set band [ord::microns_to_dbu 10.0]
+set die  [$block getDieArea]
 set members {}
 dict for {clock chains} $scan_chains_by_clock {
   set flops {}
@@ -55,29 +73,25 @@ dict for {clock chains} $scan_chains_by_clock {
   set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]
   set first 0
   foreach chain $chains {
-    dict set members $chain [lrange $flops $first [expr {$first + $per_chain - 1}]]
+    set strip  [lrange $flops $first [expr {$first + $per_chain - 1}]]
+    set half   [expr {[llength $strip] / 2}]
+    set pin_y  [lindex [port_location "scan_in\[$chain\]"] 1]
+    set upward [expr {$pin_y < [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]}]
+    dict set members $chain [concat \
+      [snake [lrange $strip 0 [expr {$half - 1}]] $band $upward] \
+      [snake [lrange $strip $half end] $band [expr {!$upward}]]]
     incr first $per_chain
   }
 }
 
-dict for {chain strip} $members {
-  set keyed {}
-  foreach entry $strip {
-    lassign $entry inst x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
-  }
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-
+dict for {chain ordered} $members {
   # --------------------------------------------------------------------------
   # Connection
   # --------------------------------------------------------------------------
   # SDFHx1 drives only QN, so the chain inverts at every stage. Tcl sorts
   # are stable, so the band sort keeps the snake order within a band.
   set previous [port_net "scan_in\[$chain\]"]
-  foreach entry $keyed {
-    set inst [lindex $entry 0]
+  foreach inst $ordered {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
@@ -103,7 +117,7 @@ dict for {chain strip} $members {
   set in_net [port_net "scan_in\[$chain\]"]
   insert_buffer -buffer_cell $driver_cell -net [get_nets [$in_net getName]] \
     -location [port_location "scan_in\[$chain\]"] -buffer_name "scan_in_buffer_$chain"
-  puts "stitch: chain $chain has [llength $keyed] flops"
+  puts "stitch: chain $chain has [llength $ordered] flops"
 }
 
 set chained 0
