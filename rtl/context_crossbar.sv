@@ -15,7 +15,7 @@ module context_crossbar
   input  logic [LANES-1:0][1:0]         request_bank,
   output logic [LANES-1:0]              grant,
   output logic [LANES-1:0][1:0]         grant_slot,
-  output logic [BANKS-1:0][2:0]         free,
+  output logic [BANKS-1:0][2:0]         room,
 
   // device-context results written into their places
   input  logic [LANES-1:0]              result_valid,
@@ -42,6 +42,7 @@ module context_crossbar
   logic [BANKS-1:0][2:0]                     granted_last;
   logic [BANKS-1:0][2:0]                     occupied;
   logic [BANKS-1:0][1:0]                     tail;
+  logic [BANKS-1:0][2:0]                     free;
   logic [LANES-1:0][1:0]                     rank;
 
   // --------------------------------------------------------------------------
@@ -50,11 +51,13 @@ module context_crossbar
 
   // Grants are counted into the pointers a cycle late, which keeps the adders
   // off the path from the lane registers through the grant. A place read out
-  // in this cycle can be granted again at once.
+  // in this cycle can be granted again at once. The lanes choose between
+  // their two oldest requests by the room counted without that read.
   for (genvar b = 0; b < BANKS; b++) begin : g_occupied
     assign occupied[b] = used[b] + granted_last[b];
     assign tail[b]     = alloc_pointer[b] + 2'(granted_last[b]);
-    assign free[b]     = 3'(BANK_QUEUE_SIZE) - occupied[b] + 3'(pop[b]);
+    assign room[b]     = 3'(BANK_QUEUE_SIZE) - occupied[b];
+    assign free[b]     = room[b] + 3'(pop[b]);
   end
 
   always_comb begin
@@ -142,7 +145,7 @@ module context_crossbar
   // Invariants
   // --------------------------------------------------------------------------
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(pop[b]) || (head_valid[b]));
+    assert property (@(posedge clk) disable iff (!rst_n) !pop[b] || head_valid[b]);
     assert property (@(posedge clk) disable iff (!rst_n) occupied[b] <= 3'(BANK_QUEUE_SIZE));
   end
 

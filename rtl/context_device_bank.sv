@@ -18,8 +18,10 @@ module context_device_bank
   input  logic [1:0]            issue_bank,
   input  logic [1:0]            issue_slot,
 
-  // writes, which take the SRAM slot ahead of lookups
+  // writes, which take the SRAM slot ahead of lookups; a fill dropped for a
+  // stale entry still holds its slot
   input  logic                  fill,
+  input  logic                  busy,
   input  logic [7:0]            fill_row,
   input  device_row_t           fill_data,
   input  logic                  clear,
@@ -58,7 +60,7 @@ module context_device_bank
   assign sram_write_data = fill ? fill_data : '0;
 
   always_comb begin
-    if (fill) begin
+    if (busy) begin
       sram_address = fill_row;
     end else if (clear) begin
       sram_address = clear_row;
@@ -112,7 +114,8 @@ module context_device_bank
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill && clear));
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue) || (read && !fill && !clear));
+  assert property (@(posedge clk) disable iff (!rst_n) !(busy && clear));
+  assert property (@(posedge clk) disable iff (!rst_n) !fill || busy);
+  assert property (@(posedge clk) disable iff (!rst_n) !issue || (read && !busy && !clear));
 
 endmodule

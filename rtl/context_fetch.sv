@@ -158,16 +158,15 @@ module context_fetch
     end
   end
 
+  // no enable, so that nothing but the flop sits behind the pins
   always_ff @(posedge clk) begin
-    if (fetch_rsp_valid) begin
-      input_kind    <= fetch_rsp_data.kind;
-      input_id      <= fetch_rsp_data.id;
-      input_present <= fetch_rsp_data.present;
-      input_fpd     <= fetch_rsp_data.fpd;
-      input_dir     <= fetch_rsp_data.dir;
-      input_domain  <= fetch_rsp_data.domain;
-      input_root    <= fetch_rsp_data.root;
-    end
+    input_kind    <= fetch_rsp_data.kind;
+    input_id      <= fetch_rsp_data.id;
+    input_present <= fetch_rsp_data.present;
+    input_fpd     <= fetch_rsp_data.fpd;
+    input_dir     <= fetch_rsp_data.dir;
+    input_domain  <= fetch_rsp_data.domain;
+    input_root    <= fetch_rsp_data.root;
   end
 
   // --------------------------------------------------------------------------

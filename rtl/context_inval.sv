@@ -82,13 +82,12 @@ module context_inval
     end
   end
 
+  // The descriptor holds still until done, so the pin flops need no enable.
   always_ff @(posedge clk) begin
-    if (inval_valid) begin
-      kind       <= inval_data.kind;
-      mark_rid   <= inval_data.rid;
-      mark_pasid <= inval_data.pasid;
-      mark_view  <= inval_data.view;
-    end
+    kind       <= inval_data.kind;
+    mark_rid   <= inval_data.rid;
+    mark_pasid <= inval_data.pasid;
+    mark_view  <= inval_data.view;
   end
 
   // kinds 5 to 7 act as a global invalidation

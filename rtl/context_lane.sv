@@ -21,7 +21,7 @@ module context_lane
 
   input  logic            stop,
   input  logic            busy,
-  input  logic [BANKS-1:0][2:0] free,
+  input  logic [BANKS-1:0][2:0] room,
   output logic            request,
   output logic [1:0]      request_bank,
   output lane_item_t      candidate,
@@ -122,7 +122,7 @@ module context_lane
     end
   end
 
-  assign take_second  = second_valid && !passed && free[second.bank] > free[oldest.bank];
+  assign take_second  = second_valid && !passed && room[second.bank] > room[oldest.bank];
   assign chosen       = take_second ? second : oldest;
   assign request      = oldest_valid && !stop && !busy;
   assign request_bank = chosen.bank;

@@ -29,6 +29,7 @@ module context_miss_table
   output logic                              append,
   output logic [1:0]                        append_list,
   output logic [ENTRY_W-1:0]                append_entry,
+  output logic [DEPTH-1:0]                  append_new,
   output parked_t                           append_data,
   output logic                              release_entry,
   output logic [ENTRY_W-1:0]                release_index,
@@ -77,12 +78,6 @@ module context_miss_table
   localparam logic [1:0] SCOPE_CONTEXT = 2'd1;
   localparam logic [1:0] SCOPE_PASID   = 2'd2;
 
-  localparam logic [2:0] DO_NOTHING    = 3'd0;
-  localparam logic [2:0] DO_MERGE      = 3'd1;
-  localparam logic [2:0] DO_ALLOCATE   = 3'd2;
-  localparam logic [2:0] DO_CONVERT    = 3'd3;
-  localparam logic [2:0] DO_NO_ENTRY   = 3'd4;
-
   localparam int AGE_SIZE = REPLAY_SLOTS;
 
   // --------------------------------------------------------------------------
@@ -100,6 +95,7 @@ module context_miss_table
 
   logic [DEPTH-1:0]                         is_free;
   logic [DEPTH-1:0]                         is_reserved;
+  logic [DEPTH-1:0]                         is_waiting;
   logic [DEPTH-1:0]                         is_live;
   logic [DEPTH-1:0]                         matchable;
 
@@ -124,8 +120,10 @@ module context_miss_table
   logic                                     m2_valid;
   miss_item_t                               m2_item;
   logic                                     m2_match;
+  logic [DEPTH-1:0]                         m2_match_one;
   logic [ENTRY_W-1:0]                       m2_target;
   logic                                     m2_closing;
+  logic [DEPTH-1:0]                         m2_closing_one;
 
   logic [RID_W-1:0]                         search_rid;
   logic [PASID_W-1:0]                       search_pasid;
@@ -133,23 +131,33 @@ module context_miss_table
   logic [DEPTH-1:0]                         rid_equal;
   logic [DEPTH-1:0]                         pasid_equal;
   logic [DEPTH-1:0]                         hits;
-  logic [31:0]                              hit_one;
   logic                                     forward;
   logic                                     m1_match;
+  logic [DEPTH-1:0]                         m1_match_one;
   logic [ENTRY_W-1:0]                       m1_target;
   logic                                     m1_closing;
+  logic [DEPTH-1:0]                         m1_closing_one;
 
   logic                                     holder;
   logic                                     target_live;
+  logic                                     target_waiting;
   logic                                     hit;
+  logic                                     closing_stale;
   logic                                     closing_free;
-  logic [31:0]                              free_first;
-  logic [31:0]                              free_second;
+  logic                                     convert;
+  logic                                     rest;
+  logic                                     use_reserved;
+  logic                                     any_free;
+  logic [DEPTH-1:0]                         free_first;
+  logic [DEPTH-1:0]                         free_last;
+  logic [31:0]                              free_reversed;
+  logic                                     single_free;
+  logic                                     allocate;
+  logic                                     no_entry;
   logic                                     reserve;
-  logic [ENTRY_W-1:0]                       reserve_index;
   logic                                     reserved_any;
-  logic [ENTRY_W-1:0]                       reserved_index;
-  logic [2:0]                               action;
+  logic [DEPTH-1:0]                         create_one;
+  logic [DEPTH-1:0]                         merge_one;
   logic [ENTRY_W-1:0]                       target;
   logic                                     creates;
   logic                                     creates_private;
@@ -164,6 +172,7 @@ module context_miss_table
   for (genvar e = 0; e < DEPTH; e++) begin : g_class
     assign is_free[e]     = state[e] == ENTRY_FREE;
     assign is_reserved[e] = state[e] == ENTRY_RESERVED;
+    assign is_waiting[e]  = state[e] == ENTRY_WAITING;
     assign is_live[e]     = !is_free[e] && !is_reserved[e];
     assign matchable[e]   = (state[e] == ENTRY_WAITING || state[e] == ENTRY_REPLAY)
                          && !stale[e] && !private_entry[e];
@@ -211,9 +220,10 @@ module context_miss_table
                     || (m2_item.item.req.pasid == m1_item.item.req.pasid
                         && m2_item.item.req.view == m1_item.item.req.view));
 
-  assign hit_one   = lowest_one(32'(hits));
-  assign m1_match  = forward || hits != '0;
-  assign m1_target = forward ? target : one_hot_index(hit_one);
+  // No key is held by two matchable entries, so the hits are one-hot.
+  assign m1_match     = forward || hits != '0;
+  assign m1_match_one = forward ? create_one : hits;
+  assign m1_target    = forward ? target : one_hot_index(32'(hits));
 
   // the last replay of a closing entry, unless M2 handles that entry now
   assign m1_closing = m1_item.kind == FETCH_KIND_PASID
@@ -221,6 +231,10 @@ module context_miss_table
                    && m1_item.item.entry != NO_ENTRY
                    && state[m1_item.item.entry] == ENTRY_CLOSING
                    && !(m2_valid && m2_closing && m2_item.item.entry == m1_item.item.entry);
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_closing
+    assign m1_closing_one[e] = m1_closing && m1_item.item.entry == ENTRY_W'(e);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,10 +246,12 @@ module context_miss_table
 
   always_ff @(posedge clk) begin
     if (m1_valid) begin
-      m2_item    <= m1_item;
-      m2_match   <= m1_match;
-      m2_target  <= m1_target;
-      m2_closing <= m1_closing;
+      m2_item        <= m1_item;
+      m2_match       <= m1_match;
+      m2_match_one   <= m1_match_one;
+      m2_target      <= m1_target;
+      m2_closing     <= m1_closing;
+      m2_closing_one <= m1_closing_one;
     end
   end
 
@@ -244,69 +260,86 @@ module context_miss_table
   // ==========================================================================
 
   // The token holder never merges, so no other request can make its replay
-  // anything but the last one of its entry.
-  assign holder       = m2_item.item.age.aged && holder_valid && m2_item.item.age.place == holder_place;
-  assign target_live  = state[m2_target] == ENTRY_WAITING || state[m2_target] == ENTRY_REPLAY;
-  assign hit          = m2_match && target_live && !holder;
-  assign closing_free = m2_closing && (hit || stale[m2_item.item.entry]);
+  // anything but the last one of its entry. A match found in M1 counts only
+  // if its entry has not freed or closed since.
+  assign holder         = m2_item.item.age.aged && holder_valid && m2_item.item.age.place == holder_place;
+  assign target_live    = (m2_match_one & matchable) != '0;
+  assign target_waiting = (m2_match_one & is_waiting) != '0;
+  assign hit            = m2_valid && m2_match && target_live && !holder;
+  assign closing_stale  = (m2_closing_one & stale) != '0;
+  assign closing_free   = m2_valid && m2_closing && (hit || closing_stale);
+  assign convert        = m2_valid && m2_closing && !hit && !closing_stale;
+  assign rest           = m2_valid && !hit && !convert;
 
-  // free entries for the reservation and for M2
-  assign free_first  = lowest_one(32'(is_free));
-  assign free_second = lowest_one(32'(is_free) & ~free_first);
-
-  assign reserved_any   = is_reserved != '0;
-  assign reserved_index = one_hot_index(32'(is_reserved));
-
+  // M2 allocates the lowest free entry and a reservation takes the highest.
+  // When only one is free the reservation has it, and the holder itself,
+  // which makes no reservation, takes its reserved entry or the lowest.
   always_comb begin
-    action = DO_NOTHING;
-    target = '0;
-    if (m2_valid) begin
-      if (m2_closing && !closing_free) begin
-        action = DO_CONVERT;
-        target = m2_item.item.entry;
-      end else if (hit) begin
-        action = DO_MERGE;
-        target = m2_target;
-      end else if (holder && reserved_any) begin
-        action = DO_ALLOCATE;
-        target = reserved_index;
-      end else if (holder && free_first != '0) begin
-        action = DO_ALLOCATE;
-        target = one_hot_index(free_first);
-      end else if (!holder && reserve && free_second != '0) begin
-        action = DO_ALLOCATE;
-        target = one_hot_index(free_second);
-      end else if (!holder && !reserve && free_first != '0) begin
-        action = DO_ALLOCATE;
-        target = one_hot_index(free_first);
-      end else begin
-        action = DO_NO_ENTRY;
-      end
+    for (int i = 0; i < 32; i++) begin
+      free_reversed[i] = (31 - i) < DEPTH ? is_free[(31 - i) % DEPTH] : 1'b0;
     end
   end
 
-  assign creates         = action == DO_ALLOCATE || action == DO_CONVERT;
-  assign creates_private = holder || (action == DO_CONVERT && private_entry[target]);
+  always_comb begin
+    logic [31:0] last_reversed;
+    last_reversed = lowest_one(free_reversed);
+    for (int e = 0; e < DEPTH; e++) begin
+      free_last[e] = last_reversed[31 - e];
+    end
+  end
+
+  assign reserved_any = is_reserved != '0;
+  assign any_free     = is_free != '0;
+  assign free_first   = DEPTH'(lowest_one(32'(is_free)));
+  assign single_free  = free_first == free_last;
+  assign use_reserved = rest && holder && reserved_any;
+  assign allocate     = rest && !use_reserved && any_free && !(reserve && single_free);
+  assign no_entry     = rest && !use_reserved && !allocate;
+
+  assign create_one = ({DEPTH{convert}} & m2_closing_one)
+                    | ({DEPTH{use_reserved}} & is_reserved)
+                    | ({DEPTH{allocate}} & free_first);
+  assign merge_one  = {DEPTH{hit}} & m2_match_one;
+
+  always_comb begin
+    if (hit) begin
+      target = m2_target;
+    end else if (convert) begin
+      target = m2_item.item.entry;
+    end else if (use_reserved) begin
+      target = one_hot_index(32'(is_reserved));
+    end else begin
+      target = one_hot_index(32'(free_first));
+    end
+  end
+
+  assign creates         = convert || use_reserved || allocate;
+  assign creates_private = holder || (convert && (m2_closing_one & private_entry) != '0);
 
   // --------------------------------------------------------------------------
   // Parking
   // --------------------------------------------------------------------------
-  assign age_join   = action == DO_NO_ENTRY && !m2_item.item.age.aged && !age_full;
+  assign age_join   = no_entry && !m2_item.item.age.aged && !age_full;
   assign parked_age = age_join ? {1'b1, age_tail[SLOT_W-1:0]} : m2_item.item.age;
 
-  assign append                 = action != DO_NOTHING;
-  assign append_entry           = target;
-  assign append_data.port       = m2_item.item.port;
-  assign append_data.req        = m2_item.item.req;
-  assign append_data.entry      = action == DO_NO_ENTRY ? NO_ENTRY : target;
-  assign append_data.age        = parked_age;
+  assign append            = m2_valid;
+  assign append_entry      = m2_target;
+  assign append_new        = create_one;
+  assign append_data.port  = m2_item.item.port;
+  assign append_data.req   = m2_item.item.req;
+  assign append_data.entry = no_entry ? NO_ENTRY : target;
+  assign append_data.age   = parked_age;
 
   always_comb begin
-    case (action)
-      DO_MERGE:    append_list = state[target] == ENTRY_WAITING ? LIST_ENTRY : LIST_REPLAY;
-      DO_NO_ENTRY: append_list = LIST_NO_ENTRY;
-      default:     append_list = LIST_NEW;
-    endcase
+    if (hit && target_waiting) begin
+      append_list = LIST_ENTRY;
+    end else if (hit) begin
+      append_list = LIST_REPLAY;
+    end else if (no_entry) begin
+      append_list = LIST_NO_ENTRY;
+    end else begin
+      append_list = LIST_NEW;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -316,9 +349,8 @@ module context_miss_table
   // A previous holder's private entry still counts until it frees. A
   // reservation lasts while its holder does.
   assign holder_busy = (private_entry & is_live) != '0 || reserved_any;
-  assign reserve     = holder_valid && !holder_done && !holder_busy && free_first != '0
+  assign reserve     = holder_valid && !holder_done && !holder_busy && any_free
                     && !(m2_valid && holder);
-  assign reserve_index = one_hot_index(free_first);
 
   always_comb begin
     holder_done = 1'b0;
@@ -351,6 +383,8 @@ module context_miss_table
     logic               left_last_pasid;
     logic [2:0]         left_count;
     logic [COUNT_W-1:0] count_next;
+    logic               last_left;
+    logic               closes;
     logic               mark_hit;
     logic               copy_write;
     logic               gated_clk;
@@ -359,8 +393,8 @@ module context_miss_table
     device_copy_t       device_held;
     pasid_copy_t        pasid_held;
 
-    assign create  = creates && target == ENTRY_W'(e);
-    assign merge   = action == DO_MERGE && target == ENTRY_W'(e);
+    assign create  = create_one[e];
+    assign merge   = merge_one[e];
     assign respond = response_valid && response_entry == ENTRY_W'(e);
 
     always_comb begin
@@ -375,6 +409,10 @@ module context_miss_table
     end
 
     assign count_next = count[e] + COUNT_W'(merge) - COUNT_W'(left_count);
+    assign last_left  = state[e] == ENTRY_REPLAY && left_count != '0 && !merge
+                     && count[e] == COUNT_W'(left_count);
+    assign closes     = last_left && left_last_pasid && key[e].kind == FETCH_KIND_CONTEXT
+                     && has_copy[e] && !stale[e];
 
     always_comb begin
       case (mark_scope)
@@ -399,24 +437,21 @@ module context_miss_table
         state[e] <= ENTRY_WAITING;
       end else if (respond) begin
         state[e] <= ENTRY_REPLAY;
-      end else if (action != DO_NOTHING && closing_free && m2_item.item.entry == ENTRY_W'(e)) begin
+      end else if (closing_free && m2_closing_one[e]) begin
         state[e] <= ENTRY_FREE;
-      end else if (state[e] == ENTRY_REPLAY && count_next == '0 && left_count != '0) begin
-        if (left_last_pasid && key[e].kind == FETCH_KIND_CONTEXT && has_copy[e] && !stale[e]) begin
-          state[e] <= ENTRY_CLOSING;
-        end else begin
-          state[e] <= ENTRY_FREE;
-        end
+      end else if (closes) begin
+        state[e] <= ENTRY_CLOSING;
+      end else if (last_left) begin
+        state[e] <= ENTRY_FREE;
       end else if (state[e] == ENTRY_RESERVED && (holder_done || !holder_valid)) begin
         state[e] <= ENTRY_FREE;
-      end else if (reserve && reserve_index == ENTRY_W'(e)) begin
+      end else if (reserve && free_last[e]) begin
         state[e] <= ENTRY_RESERVED;
       end
     end
 
-    assign freed[e] = (action != DO_NOTHING && closing_free && m2_item.item.entry == ENTRY_W'(e))
-                   || (state[e] == ENTRY_REPLAY && count_next == '0 && left_count != '0
-                       && !(left_last_pasid && key[e].kind == FETCH_KIND_CONTEXT && has_copy[e] && !stale[e]))
+    assign freed[e] = (closing_free && m2_closing_one[e])
+                   || (last_left && !closes)
                    || (state[e] == ENTRY_RESERVED && (holder_done || !holder_valid));
 
     always_ff @(posedge clk) begin
@@ -573,11 +608,10 @@ module context_miss_table
   // Invariants
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n) $countones(is_reserved) <= 1);
-  assert property (@(posedge clk) disable iff (!rst_n) !hit || state[m2_target] != ENTRY_FREE);
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(hits) <= 1);
+  assert property (@(posedge clk) disable iff (!rst_n) !convert || state[target] == ENTRY_CLOSING);
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(action == DO_CONVERT) || state[target] == ENTRY_CLOSING);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(action == DO_ALLOCATE) || state[target] == ENTRY_FREE || state[target] == ENTRY_RESERVED);
+                   !(use_reserved || allocate) || state[target] == ENTRY_FREE || state[target] == ENTRY_RESERVED);
   assert property (@(posedge clk) disable iff (!rst_n)
                    !response_valid || state[response_entry] == ENTRY_WAITING);
 

@@ -259,7 +259,7 @@ module context_output
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !(marker_request) || (!(|candidate_valid)));
+  assert property (@(posedge clk) disable iff (!rst_n) !marker_request || candidate_valid == '0);
   for (genvar b = 0; b < LANES; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) !queue_push[b] || !queue_full[b] || queue_pop[b]);
     assert property (@(posedge clk) disable iff (!rst_n) queue_count[b] <= reserved[b]);

@@ -79,6 +79,6 @@ module context_park_queue
   assign head       = entries[head_pointer];
   assign empty      = (occupied == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop) || (head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
 
 endmodule

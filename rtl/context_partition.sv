@@ -58,6 +58,7 @@ module context_partition
   // Signals
   // --------------------------------------------------------------------------
   logic                                rst_n;
+  logic                                output_rst_n;
   logic [EPOCH_W-1:0]                  epoch;
   logic [1:0]                          turn;
 
@@ -67,7 +68,7 @@ module context_partition
   lane_item_t [LANES-1:0]              lane_candidate;
   logic [LANES-1:0]                    lane_grant;
   logic [LANES-1:0][1:0]               lane_slot;
-  logic [BANKS-1:0][2:0]               bank_free;
+  logic [BANKS-1:0][2:0]               bank_room;
 
   logic [LANES-1:0]                    device_valid;
   logic [LANES-1:0][1:0]               device_bank;
@@ -120,6 +121,7 @@ module context_partition
   logic                                append;
   logic [1:0]                          append_list;
   logic [ENTRY_W-1:0]                  append_entry;
+  logic [DEPTH-1:0]                    append_new;
   parked_t                             append_data;
   logic                                release_entry;
   logic [ENTRY_W-1:0]                  release_index;
@@ -173,6 +175,14 @@ module context_partition
     .rst_n  (rst_n)
   );
 
+  // A second copy of the reset gates the outputs. It drives a dozen gates
+  // instead of every flop, so the gating stays within the output budget.
+  reset_sync u_output_reset (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (output_rst_n)
+  );
+
   context_epoch u_epoch (
     .clk   (core_clk),
     .rst_n (rst_n),
@@ -203,7 +213,7 @@ module context_partition
       .transit_age  (transit_age),
       .stop         (stop),
       .busy         (device_busy[k]),
-      .free         (bank_free),
+      .room         (bank_room),
       .request      (lane_request[k]),
       .request_bank (lane_bank[k]),
       .candidate    (lane_candidate[k]),
@@ -221,6 +231,7 @@ module context_partition
       .issue_bank   (lane_bank[k]),
       .issue_slot   (lane_slot[k]),
       .fill         (device_fill[k]),
+      .busy         (device_busy[k]),
       .fill_row     (fill_row),
       .fill_data    (device_fill_data),
       .clear        (device_clear),
@@ -245,7 +256,7 @@ module context_partition
     .request_bank (lane_bank),
     .grant        (lane_grant),
     .grant_slot   (lane_slot),
-    .free         (bank_free),
+    .room         (bank_room),
     .result_valid (device_valid),
     .result_bank  (device_bank),
     .result_slot  (device_slot),
@@ -267,6 +278,7 @@ module context_partition
       .pop          (queue_pop[b]),
       .out_space    (out_space[b]),
       .fill         (pasid_fill[b]),
+      .busy         (pasid_busy[b]),
       .fill_row     (fill_row),
       .fill_data    (pasid_fill_data),
       .clear        (pasid_clear[b]),
@@ -343,6 +355,7 @@ module context_partition
     .append           (append),
     .append_list      (append_list),
     .append_entry     (append_entry),
+    .append_new       (append_new),
     .append_data      (append_data),
     .release_entry    (release_entry),
     .release_index    (release_index),
@@ -383,6 +396,7 @@ module context_partition
     .append           (append),
     .append_list      (append_list),
     .append_entry     (append_entry),
+    .append_new       (append_new),
     .append_data      (append_data),
     .release_entry    (release_entry),
     .release_index    (release_index),
@@ -481,13 +495,13 @@ module context_partition
   // --------------------------------------------------------------------------
   // Outputs, held off in the cycle a reset arrives
   // --------------------------------------------------------------------------
-  assign lane_credit     = lane_credit_raw & {LANES{rst_n}};
-  assign out_valid       = out_valid_raw & {LANES{rst_n}};
-  assign slot_release    = slot_release_raw & {3{rst_n}};
-  assign replay_valid    = replay_valid_raw && rst_n;
-  assign fetch_req_valid = fetch_req_valid_raw && rst_n;
-  assign inval_done      = inval_done_raw && rst_n;
-  assign ready           = ready_raw && rst_n;
+  assign lane_credit     = lane_credit_raw & {LANES{output_rst_n}};
+  assign out_valid       = out_valid_raw & {LANES{output_rst_n}};
+  assign slot_release    = slot_release_raw & {3{output_rst_n}};
+  assign replay_valid    = replay_valid_raw && output_rst_n;
+  assign fetch_req_valid = fetch_req_valid_raw && output_rst_n;
+  assign inval_done      = inval_done_raw && output_rst_n;
+  assign ready           = ready_raw && output_rst_n;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;

@@ -19,8 +19,10 @@ module context_pasid_bank
   // place reserved in the output lane
   input  logic                     out_space,
 
-  // writes, which take the SRAM slot ahead of lookups
+  // writes, which take the SRAM slot ahead of lookups; a fill dropped for a
+  // stale entry still holds its slot
   input  logic                     fill,
+  input  logic                     busy,
   input  logic [7:0]               fill_row,
   input  pasid_row_t               fill_data,
   input  logic                     clear,
@@ -63,13 +65,13 @@ module context_pasid_bank
   // SRAM port
   // --------------------------------------------------------------------------
   assign head_hash       = pasid_hash(head.item.req.rid, head.item.req.pasid, head.item.req.view);
-  assign pop             = head_valid && out_space && !fill && !clear;
+  assign pop             = head_valid && out_space && !busy && !clear;
   assign sram_enable     = fill || clear || pop;
   assign sram_write      = fill || clear;
   assign sram_write_data = fill ? fill_data : '0;
 
   always_comb begin
-    if (fill) begin
+    if (busy) begin
       sram_address = fill_row;
     end else if (clear) begin
       sram_address = clear_row;
@@ -158,6 +160,7 @@ module context_pasid_bank
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill && clear));
+  assert property (@(posedge clk) disable iff (!rst_n) !(busy && clear));
+  assert property (@(posedge clk) disable iff (!rst_n) !fill || busy);
 
 endmodule

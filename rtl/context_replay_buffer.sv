@@ -15,6 +15,7 @@ module context_replay_buffer
   input  logic                 append,
   input  logic [1:0]           append_list,
   input  logic [ENTRY_W-1:0]   append_entry,
+  input  logic [DEPTH-1:0]     append_new,
   input  parked_t              append_data,
 
   // lists handed to the replay list
@@ -109,20 +110,9 @@ module context_replay_buffer
   assign to_no_entry = append && append_list == LIST_NO_ENTRY;
   assign to_replay   = append && append_list == LIST_REPLAY;
 
-  always_comb begin
-    entry_tail   = '0;
-    release_head = '0;
-    release_tail = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (append_entry == ENTRY_W'(e)) begin
-        entry_tail = list_tail[e];
-      end
-      if (release_index == ENTRY_W'(e)) begin
-        release_head = list_head[e];
-        release_tail = list_tail[e];
-      end
-    end
-  end
+  assign entry_tail   = list_tail[append_entry];
+  assign release_head = list_head[release_index];
+  assign release_tail = list_tail[release_index];
 
   // A request merged in the cycle its list is released goes with the list.
   always_comb begin
@@ -194,13 +184,15 @@ module context_replay_buffer
   // --------------------------------------------------------------------------
   // Entry lists
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (append && append_list == LIST_NEW && append_entry == ENTRY_W'(e)) begin
+  for (genvar e = 0; e < DEPTH; e++) begin : g_list
+    always_ff @(posedge clk) begin
+      if (append && append_list == LIST_NEW && append_new[e]) begin
         list_head[e] <= slot;
       end
-      if (append && (append_list == LIST_NEW || append_list == LIST_ENTRY)
-          && append_entry == ENTRY_W'(e)) begin
+    end
+
+    always_ff @(posedge clk) begin
+      if ((append && append_list == LIST_NEW && append_new[e]) || (to_entry && append_entry == ENTRY_W'(e))) begin
         list_tail[e] <= slot;
       end
     end
