@@ -155,6 +155,7 @@ module context_miss_table
   logic                                     allocate;
   logic                                     no_entry;
   logic                                     reserve;
+  logic                                     release_reservation;
   logic                                     reserved_any;
   logic [DEPTH-1:0]                         create_one;
   logic [DEPTH-1:0]                         merge_one;
@@ -347,7 +348,10 @@ module context_miss_table
   // --------------------------------------------------------------------------
 
   // A previous holder's private entry still counts until it frees. A
-  // reservation lasts while its holder does.
+  // reservation lasts while its holder does, and until the holder converts
+  // its closing entry instead.
+  assign release_reservation = holder_done || !holder_valid || (convert && holder);
+
   assign holder_busy = (private_entry & is_live) != '0 || reserved_any;
   assign reserve     = holder_valid && !holder_done && !holder_busy && any_free
                     && !(m2_valid && holder);
@@ -443,7 +447,7 @@ module context_miss_table
         state[e] <= ENTRY_CLOSING;
       end else if (last_left) begin
         state[e] <= ENTRY_FREE;
-      end else if (state[e] == ENTRY_RESERVED && (holder_done || !holder_valid)) begin
+      end else if (state[e] == ENTRY_RESERVED && release_reservation) begin
         state[e] <= ENTRY_FREE;
       end else if (reserve && free_last[e]) begin
         state[e] <= ENTRY_RESERVED;
@@ -452,7 +456,7 @@ module context_miss_table
 
     assign freed[e] = (closing_free && m2_closing_one[e])
                    || (last_left && !closes)
-                   || (state[e] == ENTRY_RESERVED && (holder_done || !holder_valid));
+                   || (state[e] == ENTRY_RESERVED && release_reservation);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

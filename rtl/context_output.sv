@@ -23,6 +23,7 @@ module context_output
   output logic [2:0]                     slot_release,
 
   // misses into the park queue
+  input  logic                           park_room,
   output logic [LANES-1:0]               park_request,
   output miss_item_t [LANES-1:0]         park_item,
   input  logic [LANES-1:0]               park_grant,
@@ -50,12 +51,8 @@ module context_output
   logic [SLICES-1:0][CREDIT_W-1:0]       taken;
   logic [SLICES-1:0][CREDIT_W-1:0]       taken_last;
   logic [LANES-1:0][1:0]                 reserved;
-  logic [LANES-1:0]                      queue_push;
-  logic [LANES-1:0]                      queue_pop;
-  output_item_t [LANES-1:0]              queue_head;
-  logic [LANES-1:0]                      queue_empty;
-  logic [LANES-1:0]                      queue_full;
   logic [LANES-1:0][1:0]                 queue_count;
+  logic [SLICES-1:0]                     credit_ready;
   logic [LANES-1:0]                      candidate_valid;
   output_item_t [LANES-1:0]              candidate;
   logic [LANES-1:0]                      slice_request;
@@ -67,30 +64,61 @@ module context_output
   // --------------------------------------------------------------------------
   // Lane queues
   // --------------------------------------------------------------------------
-  for (genvar b = 0; b < LANES; b++) begin : g_lane
-    fifo #(
-      .WIDTH ($bits(output_item_t)),
-      .DEPTH (OUT_QUEUE_SIZE)
-    ) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (queue_push[b]),
-      .push_data (result[b]),
-      .pop       (queue_pop[b]),
-      .head_data (queue_head[b]),
-      .empty     (queue_empty[b]),
-      .full      (queue_full[b]),
-      .count     (queue_count[b])
-    );
 
-    assign candidate_valid[b] = !queue_empty[b];
-    assign candidate[b]       = queue_head[b];
+  // Each lane offers its two oldest items. The second leaves first when the
+  // oldest has no credit for its slice, or no park-queue place for a miss,
+  // and the second has one.
+  for (genvar b = 0; b < LANES; b++) begin : g_lane
+    output_item_t slot [OUT_QUEUE_SIZE];
+    output_item_t oldest;
+    output_item_t second;
+    logic         oldest_ready;
+    logic         second_ready;
+    logic         take_second;
+    logic [1:0]   kept;
+
+    assign oldest       = slot[0];
+    assign second       = slot[1];
+    assign oldest_ready = oldest.miss ? park_room : credit_ready[oldest.slice];
+    assign second_ready = second.miss ? park_room : credit_ready[second.slice];
+    assign take_second  = queue_count[b] >= 2'd2 && !oldest_ready && second_ready;
+
+    assign candidate_valid[b] = queue_count[b] != '0;
+    assign candidate[b]       = take_second ? second : oldest;
     assign slice_request[b]   = candidate_valid[b] && !candidate[b].miss;
     assign park_request[b]    = candidate_valid[b] && candidate[b].miss;
     assign dispatch[b]        = slice_grant[b] || park_grant[b];
-    assign queue_pop[b]       = dispatch[b];
-    assign queue_push[b]      = result_valid[b];
     assign out_space[b]       = reserved[b] < 2'(OUT_QUEUE_SIZE);
+    assign kept               = queue_count[b] - 2'(dispatch[b]);
+
+    // entries behind the one that left move up by one place
+    for (genvar i = 0; i < OUT_QUEUE_SIZE; i++) begin : g_slot
+      logic shift;
+
+      if (i == 0) begin : g_head
+        assign shift = dispatch[b] && !take_second;
+      end else if (i < OUT_QUEUE_SIZE - 1) begin : g_middle
+        assign shift = dispatch[b];
+      end else begin : g_last
+        assign shift = 1'b0;
+      end
+
+      always_ff @(posedge clk) begin
+        if (result_valid[b] && kept == 2'(i)) begin
+          slot[i] <= result[b];
+        end else if (shift) begin
+          slot[i] <= slot[(i + 1) % OUT_QUEUE_SIZE];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[b] <= '0;
+      end else begin
+        queue_count[b] <= kept + 2'(result_valid[b]);
+      end
+    end
 
     assign park_item[b].kind = candidate[b].kind;
     assign park_item[b].item = candidate[b].item;
@@ -126,7 +154,8 @@ module context_output
   // path through the grants.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      available[s] = credits[s] + CREDIT_W'(credit_in[s]) - taken_last[s];
+      available[s]    = credits[s] + CREDIT_W'(credit_in[s]) - taken_last[s];
+      credit_ready[s] = available[s] != '0;
     end
   end
 
@@ -261,7 +290,6 @@ module context_output
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n) !marker_request || candidate_valid == '0);
   for (genvar b = 0; b < LANES; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !queue_push[b] || !queue_full[b] || queue_pop[b]);
     assert property (@(posedge clk) disable iff (!rst_n) queue_count[b] <= reserved[b]);
     assert property (@(posedge clk) disable iff (!rst_n) !(slice_grant[b] && park_grant[b]));
   end

@@ -18,6 +18,7 @@ module context_park_queue
   output miss_item_t                 head,
   input  logic                       pop,
 
+  output logic                       room,
   output logic                       empty
 );
 
@@ -40,6 +41,7 @@ module context_park_queue
   assign occupied = count + pushed_last;
   assign tail     = tail_pointer + pushed_last[1:0];
   assign free     = 3'(PARK_QUEUE_SIZE) - occupied;
+  assign room     = free != '0;
 
   always_comb begin
     pushed = '0;

@@ -94,6 +94,7 @@ module context_partition
   miss_item_t                          park_head;
   logic                                park_pop;
   logic                                park_empty;
+  logic                                park_room;
 
   logic [LANES-1:0]                    left_valid;
   logic [LANES-1:0]                    left_missed;
@@ -306,6 +307,7 @@ module context_partition
     .out_data       (out_data),
     .slice_credit   (slice_credit),
     .slot_release   (slot_release_raw),
+    .park_room      (park_room),
     .park_request   (park_request),
     .park_item      (park_item),
     .park_grant     (park_grant),
@@ -331,6 +333,7 @@ module context_partition
     .head_valid (park_valid),
     .head       (park_head),
     .pop        (park_pop),
+    .room       (park_room),
     .empty      (park_empty)
   );
 
