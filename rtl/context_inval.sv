@@ -44,11 +44,6 @@ module context_inval
   output logic                  ready
 );
 
-  localparam logic [1:0] SCOPE_ALL     = 2'd0;
-  localparam logic [1:0] SCOPE_CONTEXT = 2'd1;
-  localparam logic [1:0] SCOPE_PASID   = 2'd2;
-  localparam logic [1:0] SCOPE_NONE    = 2'd3;
-
   typedef enum logic [2:0] {
     STEP_SWEEP   = 3'd0,
     STEP_IDLE    = 3'd1,

@@ -69,15 +69,6 @@ module context_miss_table
   output logic                              idle
 );
 
-  localparam logic [1:0] LIST_NEW      = 2'd0;
-  localparam logic [1:0] LIST_ENTRY    = 2'd1;
-  localparam logic [1:0] LIST_NO_ENTRY = 2'd2;
-  localparam logic [1:0] LIST_REPLAY   = 2'd3;
-
-  localparam logic [1:0] SCOPE_ALL     = 2'd0;
-  localparam logic [1:0] SCOPE_CONTEXT = 2'd1;
-  localparam logic [1:0] SCOPE_PASID   = 2'd2;
-
   localparam int AGE_SIZE = REPLAY_SLOTS;
 
   // --------------------------------------------------------------------------

@@ -21,6 +21,18 @@ package context_pkg;
   // replays without a miss-table entry carry this index
   localparam logic [ENTRY_W-1:0] NO_ENTRY = '1;
 
+  // lists of the replay buffer
+  localparam logic [1:0] LIST_NEW      = 2'd0;
+  localparam logic [1:0] LIST_ENTRY    = 2'd1;
+  localparam logic [1:0] LIST_NO_ENTRY = 2'd2;
+  localparam logic [1:0] LIST_REPLAY   = 2'd3;
+
+  // miss-table entries an invalidation marks stale
+  localparam logic [1:0] SCOPE_ALL     = 2'd0;
+  localparam logic [1:0] SCOPE_CONTEXT = 2'd1;
+  localparam logic [1:0] SCOPE_PASID   = 2'd2;
+  localparam logic [1:0] SCOPE_NONE    = 2'd3;
+
   // --------------------------------------------------------------------------
   // Pipeline items
   // --------------------------------------------------------------------------

@@ -30,11 +30,6 @@ module context_replay_buffer
   output parked_t              read_data
 );
 
-  localparam logic [1:0] LIST_NEW      = 2'd0;
-  localparam logic [1:0] LIST_ENTRY    = 2'd1;
-  localparam logic [1:0] LIST_NO_ENTRY = 2'd2;
-  localparam logic [1:0] LIST_REPLAY   = 2'd3;
-
   localparam int ROWS = REPLAY_SLOTS;
 
   logic [SLOT_W-1:0]           next_slot [ROWS];
