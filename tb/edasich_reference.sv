@@ -8,9 +8,10 @@ package edasich_reference_pkg;
 
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
-  // Each miss-table entry holds at least one request in flight, so with fewer
-  // requests in flight than the smallest accepted depth the table cannot be
-  // full and no private entry can fetch a key twice.
+  // A miss-table entry holds at least one request in flight, or is stale and
+  // waits for its fetch. While these together stay below the smallest
+  // accepted depth the table cannot be full, so no private entry can fetch a
+  // key twice.
   localparam int TABLE_FULL_REQUESTS = 17;
 
   // --------------------------------------------------------------------------
@@ -375,6 +376,19 @@ package edasich_reference_pkg;
       records[key].push_back(record);
     endfunction
 
+    function string describe_records(string name, record_key_t key);
+      string text;
+      text = "";
+      if (records.exists(key)) begin
+        foreach (records[key][i]) begin
+          text = {text, $sformatf("\n    %s answer %h snapshot %0d given %0d killed %0d", name, records[key][i].value,
+                                  records[key][i].snapshot, records[key][i].given,
+                                  records[key][i].killed == NEVER ? -1 : records[key][i].killed)};
+        end
+      end
+      return text;
+    endfunction
+
     // Drop records that no request in flight or to come can use.
     function void prune();
       longint oldest;
@@ -417,9 +431,18 @@ package edasich_reference_pkg;
       pending[port][req.tag].req      = req;
       pending[port][req.tag].accepted = cycle;
       pending_count++;
+      note_occupancy();
+    endfunction
+
+    function void note_occupancy();
+      int bound;
+      bound = pending_count;
       foreach (fetches[id]) begin
-        if (pending_count > fetches[id].pending_peak) begin
-          fetches[id].pending_peak = pending_count;
+        if (fetches[id].invalidated) bound++;
+      end
+      foreach (fetches[id]) begin
+        if (bound > fetches[id].pending_peak) begin
+          fetches[id].pending_peak = bound;
         end
       end
     endfunction
@@ -540,10 +563,10 @@ package edasich_reference_pkg;
       end
 
       if (!matched) begin
-        error($sformatf("port %0d completion differs from the model\n    request  %s accepted %0d\n    seen     %s\n    expected %s (%0d allowed)",
+        error($sformatf("port %0d completion differs from the model\n    request  %s accepted %0d\n    seen     %s\n    expected %s (%0d allowed)%s%s",
                         port, describe_request(req), entry.accepted, describe_completion(cpl),
                         candidates > 0 ? describe_completion(first_candidate) : "no answer given for this request",
-                        candidates));
+                        candidates, describe_records("context", ck), describe_records("PASID", pk)));
         return;
       end
 
@@ -721,9 +744,10 @@ package edasich_reference_pkg;
       fetch.pasid       = f.pasid;
       fetch.view        = f.view;
       fetch.requested    = cycle;
-      fetch.invalidated  = 0;
+      fetch.invalidated  = invalidation_busy;
       fetch.pending_peak = pending_count;
       fetches[f.id]      = fetch;
+      note_occupancy();
       if (fetches.size() > fetches_in_flight_peak) begin
         fetches_in_flight_peak = fetches.size();
       end
@@ -800,7 +824,7 @@ package edasich_reference_pkg;
       walk.view        = w.view;
       walk.page        = w.page;
       walk.requested   = cycle;
-      walk.invalidated = 0;
+      walk.invalidated = invalidation_busy;
       walks[w.id]      = walk;
     endfunction
 
@@ -847,6 +871,8 @@ package edasich_reference_pkg;
     // ------------------------------------------------------------------------
     // Invalidations
     // ------------------------------------------------------------------------
+    // A fetch or walk sent while an invalidation is in progress may be made
+    // stale by it, so a second one for its key is allowed as well.
     function void invalidation_start(invalidation_t inv, longint cycle);
       now = cycle;
       invalidation_now.descriptor = inv;
@@ -856,6 +882,7 @@ package edasich_reference_pkg;
       foreach (fetches[id]) begin
         fetches[id].invalidated = 1;
       end
+      note_occupancy();
       foreach (walks[id]) begin
         walks[id].invalidated = 1;
       end

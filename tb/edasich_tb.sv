@@ -177,6 +177,7 @@ module edasich_tb;
   // ==========================================================================
   edasich_reference model;
   string  test_name     = "workload";
+  bit     trace         = 1'b0;
   logic [31:0] ctrl_value = 32'h0000_00f1;
   int     seed          = 1;
   int     bench_errors  = 0;
@@ -314,10 +315,13 @@ module edasich_tb;
       GEN_RANDOM: begin
         req = make_request(random_rids[$urandom_range(random_rids.size() - 1)],
                            random_pasids[$urandom_range(random_pasids.size() - 1)],
-                           3'($urandom_range(3)), random_access(),
+                           3'($urandom_range(1)), random_access(),
                            random_pages[$urandom_range(random_pages.size() - 1)]);
         if ($urandom_range(15) == 0) begin
           req.view = 3'($urandom_range(7));
+        end
+        if ($urandom_range(31) == 0) begin
+          req.pasid = 20'($urandom);
         end
       end
       default: begin
@@ -526,6 +530,8 @@ module edasich_tb;
         fetch_log_t     entry;
         fetch_request_t request;
         request = fetch_request_t'(fetch_req_data);
+        if (trace) $display("%0d fetch request kind %0d id %03h rid %04h pasid %05h view %0d dir %03h", cycle,
+                            request.kind, request.id, request.rid, request.pasid, request.view, request.dir);
         model.fetch_request(request, cycle);
         item.request    = request;
         item.requested  = cycle;
@@ -556,6 +562,7 @@ module edasich_tb;
           trigger_at    = cycle + trigger_delay;
           trigger_armed = 1'b0;
         end
+        if (trace) $display("%0d fetch response id %03h value %h", cycle, fetch_current.request.id, fetch_current.value);
         if (fetch_current.generation == model.generation) begin
           model.fetch_response(fetch_current.request.id, fetch_current.request.kind, fetch_current.request.rid,
                                fetch_current.request.pasid, fetch_current.request.view,
@@ -644,6 +651,8 @@ module edasich_tb;
         walk_log_t     entry;
         walk_request_t request;
         request = walk_request_t'(walk_req_data);
+        if (trace) $display("%0d walk request id %03h domain %04h view %0d root %010h page %012h", cycle,
+                            request.id, request.domain, request.view, request.root, request.page);
         model.walk_request(request, cycle);
         item.request    = request;
         item.requested  = cycle;
@@ -660,6 +669,7 @@ module edasich_tb;
       // responses
       taken = walk_rsp_valid && walk_rsp_ready;
       if (taken) begin
+        if (trace) $display("%0d walk response id %03h leaf %h", cycle, walk_current.request.id, walk_current.leaf);
         if (walk_current.generation == model.generation) begin
           model.walk_response(walk_current.request.id, walk_current.request.domain, walk_current.request.view,
                               walk_current.request.page, walk_current.request.root,
@@ -732,6 +742,7 @@ module edasich_tb;
         inval_queue.push_back(trigger_inval);
       end
       if (inval_valid && inval_ready) begin
+        if (trace) $display("%0d invalidation start %h", cycle, inval_data);
         model.invalidation_start(invalidation_t'(inval_data), cycle);
         inval_active  = 1'b1;
         inval_started = cycle;
@@ -740,6 +751,7 @@ module edasich_tb;
         if (cycle == inval_started + 1) begin
           fail("inval_ready high in the cycle after an invalidation was accepted");
         end
+        if (trace) $display("%0d invalidation end", cycle);
         model.invalidation_end(cycle);
         inval_active   = 1'b0;
         inval_last_end = cycle;
@@ -2471,11 +2483,11 @@ module edasich_tb;
     random_rids.delete();
     random_pasids.delete();
     random_pages.delete();
-    for (int i = 0; i < 10; i++) random_rids.push_back(16'(16'ha100 + $urandom_range(16'h3fff)));
+    for (int i = 0; i < 5; i++) random_rids.push_back(16'(16'ha100 + $urandom_range(16'h3fff)));
     random_rids.push_back(16'h0102);
     random_rids.push_back(16'h0201);
-    for (int i = 0; i < 5; i++) random_pasids.push_back(20'($urandom_range(20'hfffff)));
-    for (int i = 0; i < 48; i++) random_pages.push_back(48'(i < 40 ? 48'h0000_00a0_0000 + $urandom_range(511)
+    for (int i = 0; i < 3; i++) random_pasids.push_back(20'($urandom_range(20'hfffff)));
+    for (int i = 0; i < 64; i++) random_pages.push_back(48'(i < 56 ? 48'h0000_00a0_0000 + $urandom_range(511)
                                                                  : {16'($urandom), 32'($urandom)}));
     foreach (random_rids[i]) begin
       if ($urandom_range(9) == 0) model.set_context(random_rids[i], context_entry(1'b1, 1'b1, 12'($urandom)));
@@ -2491,13 +2503,13 @@ module edasich_tb;
     walk_ready_rate  = 60 + $urandom_range(40);
     pagereq_ready_rate = 30 + $urandom_range(70);
 
-    rounds = 8;
+    rounds = 10;
     for (int r = 0; r < rounds; r++) begin
       for (int p = 0; p < PORTS; p++) begin
         gen_mode[p] = GEN_RANDOM;
         gen_rate[p] = 20 + $urandom_range(80);
       end
-      wait_cycles(200 + $urandom_range(400));
+      wait_cycles(400 + $urandom_range(800));
       random_change_and_invalidate();
       wait_cycles($urandom_range(300));
       if ($urandom_range(3) == 0) begin
@@ -2533,7 +2545,9 @@ module edasich_tb;
         model.set_context(rid, context_entry($urandom_range(3) != 0, 1'($urandom), 12'($urandom)));
       end
       INVAL_PASID: begin
-        model.retire_root(entry.root, cycle);
+        if (model.pasid_table.exists({rid, pasid, view})) begin
+          model.retire_root(entry.root, cycle);
+        end
         model.set_pasid(rid, pasid, view, pasid_entry($urandom_range(3) != 0, fresh_domain(), fresh_root()));
       end
       INVAL_DOMAIN, INVAL_PAGE: begin
@@ -2552,6 +2566,7 @@ module edasich_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     model = new();
     $display("test %s seed %0d core period %0.3f ns fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
