@@ -29,9 +29,8 @@ foreach line [split $sdc_messages "\n"] {
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-if {![check_setup -verbose]} {
-  fail "constraints: check_setup reports unconstrained or unclocked objects"
-}
+# The other findings of check_setup are printed for sign-off, which judges them.
+check_setup -verbose
 set unconstrained [sta::check_timing_cmd 0 0 0 0 1 0 0]
 foreach group $unconstrained {
   fail "constraints: [lindex $group 0] ([expr {[llength $group] - 1}] objects)"

@@ -50,14 +50,25 @@ set targets {
       north {out_* slice_credit* fetch_* inval_*}
     }
   }
+  edasich_iommu {
+    utilization {}  signal_top M7  supply_pins M9  supply_top M9  chains 5
+    edges {
+      south {dev* core_clk core_rst_n scan_*}
+      north {fetch_* walk_*}
+      east  {inval_* pagereq_*}
+      west  {h* fabric_*}
+    }
+  }
 }
 set target [dict get $targets $level]
 
 # ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
-check {$target_utilization == [dict get $target utilization]} \
-  "setting: starting utilization $target_utilization, specification [dict get $target utilization]"
+if {[dict get $target utilization] ne {}} {
+  check {$target_utilization == [dict get $target utilization]} \
+    "setting: starting utilization $target_utilization, specification [dict get $target utilization]"
+}
 check {$signal_top_layer eq [dict get $target signal_top]} \
   "setting: top signal layer $signal_top_layer, specification [dict get $target signal_top]"
 check {$supply_pin_layer eq [dict get $target supply_pins]} \
@@ -82,12 +93,27 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$cell_area / $core_area}]
-check {abs($utilization - $target_utilization) <= 0.05} \
-  [format "utilization %.3f against %.2f" $utilization $target_utilization]
+if {[dict get $target utilization] ne {}} {
+  check {abs($utilization - $target_utilization) <= 0.05} \
+    [format "utilization %.3f against %.2f" $utilization $target_utilization]
+} else {
+  puts [format "note: utilization %.3f, the specification sets no figure at this level" $utilization]
+}
 
 # ----------------------------------------------------------------------------
 # Macros: keep-outs, channels, edges and pin direction
 # ----------------------------------------------------------------------------
+proc rows_in {x_low y_low x_high y_high} {
+  set count 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x_high && $x_low < [$box xMax] && [$box yMin] < $y_high && $y_low < [$box yMax]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set halo [ord::microns_to_dbu $macro_halo]
 set rows_in_halo 0
 foreach row [$block getRows] {
@@ -109,11 +135,15 @@ foreach inst $macros {
   set name [$inst getName]
   set box  [$inst getBBox]
 
-  # a gap to the core edge either vanishes or is wide enough for tapped rows
-  foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
-                    [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
-    if {$gap > $flush && $gap < $no_taps} {
-      check 0 "macro $name: [um $gap] um from the core edge, neither flush nor 14 um"
+  # a gap to the core edge vanishes, has no rows, or is wide enough for tapped rows
+  foreach {side x_low y_low x_high y_high} [list \
+      west  [$core xMin] [$box yMin] [$box xMin] [$box yMax] \
+      east  [$box xMax] [$box yMin] [$core xMax] [$box yMax] \
+      south [$box xMin] [$core yMin] [$box xMax] [$box yMin] \
+      north [$box xMin] [$box yMax] [$box xMax] [$core yMax]] {
+    set gap [expr {$side in {west east} ? $x_high - $x_low : $y_high - $y_low}]
+    if {$gap > $flush && $gap < $no_taps && [rows_in $x_low $y_low $x_high $y_high] > 0} {
+      check 0 "macro $name: [um $gap] um from the $side core edge, neither flush nor 14 um, and rowed"
     }
   }
 
@@ -130,7 +160,8 @@ foreach inst $macros {
       set gap [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
     }
     if {$gap > $flush && $gap <= $narrow} {
-      set blocked 0
+      set blocked [expr {[rows_in [expr {min([$box xMax], [$other_box xMax])}] [expr {max([$box yMin], [$other_box yMin])}] \
+                                 [expr {max([$box xMin], [$other_box xMin])}] [expr {min([$box yMax], [$other_box yMax])}]] == 0}]
       foreach blockage [$block getBlockages] {
         set blockage_box [$blockage getBBox]
         if {[$blockage_box xMin] <= max([$box xMin], [$other_box xMin]) &&
@@ -138,11 +169,15 @@ foreach inst $macros {
           set blocked 1
         }
       }
-      check $blocked "channel $name to [$other getName]: [um $gap] um, plain channels need a blockage"
+      check $blocked "channel $name to [$other getName]: [um $gap] um, plain and free of cells"
     }
   }
 
-  # the pin edge faces logic: inside the core and clear of other macros
+  # a memory's pin edge faces logic: inside the core and clear of other macros
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    check {[$inst getOrient] eq "R0"} "partition $name placed [$inst getOrient]"
+    continue
+  }
   set pin_x {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -200,7 +235,15 @@ foreach bterm [$block getBTerms] {
         dict set supply_layers $layer 1
         continue
       }
-      if {$layer ne $pin_layer || [lsearch $layer_order $layer] > $signal_limit} {
+      set edge [edge_of $box]
+      if {[info exists pin_layer]} {
+        set allowed $pin_layer
+      } elseif {$edge in {north south}} {
+        set allowed $pin_layer_vertical
+      } else {
+        set allowed $pin_layer_lateral
+      }
+      if {$layer ne $allowed || [lsearch $layer_order $layer] > $signal_limit} {
         incr wrong_layer
         puts "  $name on $layer"
       }
@@ -216,7 +259,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 check {$wrong_edge == 0} "pins: every port group on its edge ($wrong_edge misplaced)"
-check {$wrong_layer == 0} "pins: signal pins on $pin_layer, at most [dict get $target signal_top] ($wrong_layer wrong)"
+check {$wrong_layer == 0} "pins: signal pins on their edge's pin layer, at most [dict get $target signal_top] ($wrong_layer wrong)"
 check {[dict keys $supply_layers] eq [list $supply_pin_layer]} \
   "pins: supply pins on [dict keys $supply_layers], expected $supply_pin_layer"
 
