@@ -12,7 +12,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# The functional mode holds scan_en at 0, and repair leaves a constant net
+# alone, so its case analysis is lifted while the scan enable tree is built.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 5 [lindex $tie_lo 0]/[lindex $tie_lo 1]
 repair_tie_fanout -separation 5 [lindex $tie_hi 0]/[lindex $tie_hi 1]
 
