@@ -27,6 +27,7 @@ module context_crossbar
   output logic [BANKS-1:0]              head_valid,
   output device_result_t [BANKS-1:0]    head,
   input  logic [BANKS-1:0]              pop,
+  input  logic [BANKS-1:0]              pop_early,
 
   output logic                          empty
 );
@@ -51,13 +52,14 @@ module context_crossbar
 
   // Grants are counted into the pointers a cycle late, which keeps the adders
   // off the path from the lane registers through the grant. A place read out
-  // in this cycle can be granted again at once. The lanes choose between
-  // their two oldest requests by the room counted without that read.
+  // in this cycle can be granted again at once, unless that read waits for
+  // the shared copy port. The lanes choose between their two oldest requests
+  // by the room counted without that read.
   for (genvar b = 0; b < BANKS; b++) begin : g_occupied
     assign occupied[b] = used[b] + granted_last[b];
     assign tail[b]     = alloc_pointer[b] + 2'(granted_last[b]);
     assign room[b]     = 3'(BANK_QUEUE_SIZE) - occupied[b];
-    assign free[b]     = room[b] + 3'(pop[b]);
+    assign free[b]     = room[b] + 3'(pop_early[b]);
   end
 
   always_comb begin

@@ -78,9 +78,16 @@ module context_partition
   logic [BANKS-1:0]                    queue_valid;
   device_result_t [BANKS-1:0]          queue_head;
   logic [BANKS-1:0]                    queue_pop;
+  logic [BANKS-1:0]                    queue_pop_early;
   logic                                crossbar_empty;
 
   logic [LANES-1:0]                    out_space;
+  logic [BANKS-1:0]                    copy_request;
+  logic [BANKS-1:0]                    copy_grant;
+  logic [BANKS-1:0]                    copy_holder;
+  logic                                copy_usable;
+  pasid_copy_t                         shared_copy;
+  logic [BANKS-1:0][ENTRY_W-1:0]       head_entry;
   logic [LANES-1:0]                    pasid_valid;
   output_item_t [LANES-1:0]            pasid_result;
   logic [LANES-1:0]                    out_valid_raw;
@@ -265,18 +272,20 @@ module context_partition
     .head_valid   (queue_valid),
     .head         (queue_head),
     .pop          (queue_pop),
+    .pop_early    (queue_pop_early),
     .empty        (crossbar_empty)
   );
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    context_pasid_bank #(
-      .DEPTH (DEPTH)
-    ) u_pasid_bank (
+    assign head_entry[b] = queue_head[b].item.entry;
+
+    context_pasid_bank u_pasid_bank (
       .clk          (core_clk),
       .rst_n        (rst_n),
       .head_valid   (queue_valid[b]),
       .head         (queue_head[b]),
       .pop          (queue_pop[b]),
+      .pop_early    (queue_pop_early[b]),
       .out_space    (out_space[b]),
       .fill         (pasid_fill[b]),
       .busy         (pasid_busy[b]),
@@ -284,13 +293,32 @@ module context_partition
       .fill_data    (pasid_fill_data),
       .clear        (pasid_clear[b]),
       .clear_row    (pasid_clear_row),
-      .copy_ok      (copy_ok),
-      .pasid_kind   (pasid_kind),
-      .copies       (pasid_copy),
+      .copy_request (copy_request[b]),
+      .copy_grant   (copy_grant[b]),
+      .copy_holder  (copy_holder[b]),
+      .copy_usable  (copy_usable),
+      .copy         (shared_copy),
       .result_valid (pasid_valid[b]),
       .result       (pasid_result[b])
     );
   end
+
+  context_copy_port #(
+    .DEPTH (DEPTH)
+  ) u_copy_port (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .turn          (turn),
+    .request       (copy_request),
+    .request_entry (head_entry),
+    .grant         (copy_grant),
+    .copy_ok       (copy_ok),
+    .pasid_kind    (pasid_kind),
+    .copies        (pasid_copy),
+    .holder        (copy_holder),
+    .usable        (copy_usable),
+    .copy          (shared_copy)
+  );
 
   // --------------------------------------------------------------------------
   // Output lanes and park queue

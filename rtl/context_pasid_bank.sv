@@ -5,9 +5,7 @@
 module context_pasid_bank
   import edasich_pkg::*;
   import context_pkg::*;
-#(
-  parameter int DEPTH = 20
-) (
+(
   input  logic                     clk,
   input  logic                     rst_n,
 
@@ -15,6 +13,7 @@ module context_pasid_bank
   input  logic                     head_valid,
   input  device_result_t           head,
   output logic                     pop,
+  output logic                     pop_early,
 
   // place reserved in the output lane
   input  logic                     out_space,
@@ -28,10 +27,12 @@ module context_pasid_bank
   input  logic                     clear,
   input  logic [7:0]               clear_row,
 
-  // kept copies of the miss table, usable while the entry replays unstale
-  input  logic [DEPTH-1:0]         copy_ok,
-  input  logic [DEPTH-1:0]         pasid_kind,
-  input  pasid_copy_t [DEPTH-1:0]  copies,
+  // shared read of the kept copy, asked for before the SRAM read
+  output logic                     copy_request,
+  input  logic                     copy_grant,
+  input  logic                     copy_holder,
+  input  logic                     copy_usable,
+  input  pasid_copy_t              copy,
 
   // to the output lane queue
   output logic                     result_valid,
@@ -52,8 +53,7 @@ module context_pasid_bank
   logic                            stage_valid;
   device_result_t                  stage;
   logic                            hit;
-  logic                            pasid_copy_ok;
-  pasid_copy_t                     copy;
+  logic                            needs_copy;
   logic                            use_copy;
   logic                            resolved;
   logic                            present;
@@ -65,7 +65,10 @@ module context_pasid_bank
   // SRAM port
   // --------------------------------------------------------------------------
   assign head_hash       = pasid_hash(head.item.req.rid, head.item.req.pasid, head.item.req.view);
-  assign pop             = head_valid && out_space && !busy && !clear;
+  assign needs_copy      = head.item.replay && head.item.copy_valid;
+  assign copy_request    = head_valid && out_space && !busy && !clear && needs_copy;
+  assign pop             = head_valid && out_space && !busy && !clear && (!needs_copy || copy_grant);
+  assign pop_early       = head_valid && out_space && !busy && !clear && !needs_copy;
   assign sram_enable     = fill || clear || pop;
   assign sram_write      = fill || clear;
   assign sram_write_data = fill ? fill_data : '0;
@@ -109,14 +112,11 @@ module context_pasid_bank
   // --------------------------------------------------------------------------
   // Compare and view select
   // --------------------------------------------------------------------------
-  assign copy      = copies[stage.item.entry];
-  assign pasid_copy_ok = pasid_kind[stage.item.entry] && copy_ok[stage.item.entry];
-
   assign hit      = row.valid
                  && row.rid   == stage.item.req.rid
                  && row.pasid == stage.item.req.pasid
                  && row.view  == stage.item.req.view;
-  assign use_copy = !hit && stage.item.replay && stage.item.copy_valid && pasid_copy_ok;
+  assign use_copy = !hit && stage.item.replay && stage.item.copy_valid && copy_holder && copy_usable;
   assign resolved = hit || use_copy;
   assign present  = hit || (use_copy && copy.present);
   assign domain   = hit ? row.domain : copy.domain;
