@@ -179,6 +179,8 @@ module edasich_tb;
   string  test_name     = "workload";
   bit     trace         = 1'b0;
   logic [31:0] ctrl_value = 32'h0000_00f1;
+  longint      ctrl_written = 0;
+  bit          ctrl_busy_unbounded = 1'b1;
   int     seed          = 1;
   int     bench_errors  = 0;
   bit     armed         = 1'b0;
@@ -727,6 +729,37 @@ module edasich_tb;
   end
 
   // ==========================================================================
+  // Offers held by the block
+  // ==========================================================================
+  logic                   fetch_offer_held   = 1'b0;
+  logic [FETCH_REQ_W-1:0] fetch_offer_data   = '0;
+  logic                   walk_offer_held    = 1'b0;
+  logic [WALK_W-1:0]      walk_offer_data    = '0;
+  logic                   pagereq_offer_held = 1'b0;
+  logic [PAGEREQ_W-1:0]   pagereq_offer_data = '0;
+
+  // An offer not taken must stay, with the same data, until the next edge.
+  always @(posedge core_clk) begin
+    if (armed && core_rst_n && !core_low_since_edge) begin
+      if (fetch_offer_held && (!fetch_req_valid || fetch_req_data != fetch_offer_data)) begin
+        fail("fetch request withdrawn or changed before it was taken");
+      end
+      if (walk_offer_held && (!walk_req_valid || walk_req_data != walk_offer_data)) begin
+        fail("walk request withdrawn or changed before it was taken");
+      end
+      if (pagereq_offer_held && (!pagereq_valid || pagereq_data != pagereq_offer_data)) begin
+        fail("page request withdrawn or changed before it was taken");
+      end
+    end
+    fetch_offer_held   = fetch_req_valid && !fetch_req_ready;
+    fetch_offer_data   = fetch_req_data;
+    walk_offer_held    = walk_req_valid && !walk_req_ready;
+    walk_offer_data    = walk_req_data;
+    pagereq_offer_held = pagereq_valid && !pagereq_ready;
+    pagereq_offer_data = pagereq_data;
+  end
+
+  // ==========================================================================
   // Invalidation source
   // ==========================================================================
   invalidation_t inval_queue [$];
@@ -832,6 +865,10 @@ module edasich_tb;
           if (!core_ready_seen && !(fetch_rsp_ready && walk_rsp_ready)) begin
             fail("core ready before fetch_rsp_ready and walk_rsp_ready");
           end
+          if (!core_ready_seen) begin
+            ctrl_written        = fabric_cycle;
+            ctrl_busy_unbounded = 1'b0;
+          end
           core_ready_seen = 1'b1;
         end
         if (core_ready_seen && !(fetch_rsp_ready && walk_rsp_ready)) begin
@@ -868,6 +905,7 @@ module edasich_tb;
 
   task automatic reset_bookkeeping();
     longint gap;
+    ctrl_busy_unbounded = 1'b1;
     gap = cycle - core_release;
     model.core_reset(cycle, (gap >= 8) ? 1 : (gap <= 2) ? 0 : -1);
     for (int p = 0; p < PORTS; p++) begin
@@ -905,6 +943,7 @@ module edasich_tb;
     #(fabric_period * 0.45);
     fabric_rst_n = 1'b1;
     fabric_release_core = cycle;
+    ctrl_written = fabric_cycle;
 
     // the first two edges after the release ignore transfers
     repeat (3) @(posedge fabric_clk);
@@ -1075,6 +1114,7 @@ module edasich_tb;
     if (address[11:0] == REG_CTRL[11:0]) begin
       ctrl_value = data & 32'h0000_00f1;
       port_enable_known = 1'b0;
+      ctrl_written = fabric_cycle;
     end
   endtask
 
@@ -1121,17 +1161,25 @@ module edasich_tb;
     @(posedge fabric_clk);
   endtask
 
-  // Poll CTRL_BUSY. Once it reads 0, the core holds CTRL and disabled ports are held.
+  // Poll CTRL_BUSY. Once it reads 0, the core holds CTRL and disabled ports
+  // are held. It must read 0 within 32 fabric cycles of the last write, or of
+  // the core becoming ready when the write met a core reset, and the data
+  // phase of a poll ends two cycles after the poll starts.
   task automatic ahb_wait_ctrl_idle();
     logic [31:0] status;
+    longint      start;
     int          polls;
     polls = 0;
     do begin
+      start = fabric_cycle;
       ahb_read(REG_STATUS, status);
       polls++;
-    end while (status[2] && polls < 20);
+      if (status[2] && !ctrl_busy_unbounded && start > ctrl_written + 32) begin
+        fail($sformatf("CTRL_BUSY set %0d fabric cycles after the last CTRL write", start - ctrl_written));
+      end
+    end while (status[2] && polls < 40);
     if (status[2]) begin
-      fail("CTRL_BUSY still set 20 polls after a CTRL write");
+      fail("CTRL_BUSY still set 40 polls after a CTRL write");
     end
     port_enable_value = ctrl_value[7:4];
     port_enable_known = 1'b1;
@@ -1629,6 +1677,9 @@ module edasich_tb;
     ahb_write(REG_STATUS, 32'h0000_0001);
     ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "PR_OVERFLOW after writing 1");
 
+    // descriptors produced in one cycle leave in slice order
+    test_descriptor_order();
+
     // two domains on one set with equal tags, and two views
     root_a = fresh_root();
     root_b = fresh_root();
@@ -1707,6 +1758,57 @@ module edasich_tb;
     end
     wait_idle(3000);
     settle_page_requests();
+  endtask
+
+  // Four permission faults that hit every cache, one per port and slice,
+  // accepted in one cycle against a stalled sink.
+  task automatic test_descriptor_order();
+    logic [RID_W-1:0]    rids [PORTS];
+    logic [PASID_W-1:0]  pasids [PORTS];
+    logic [PAGE_W-1:0]   pages [PORTS];
+    int                  first_new;
+    bit                  same_cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [DOMAIN_W-1:0] domain;
+      logic [ROOT_W-1:0]   root;
+      rids[p]   = 16'h3f00 + 16'(p);
+      pasids[p] = 20'h100;
+      while (pasid_hash(rids[p], pasids[p], 3'd0) % 4 != p) pasids[p]++;
+      domain = fresh_domain();
+      root   = fresh_root();
+      model.set_pasid(rids[p], pasids[p], 3'd0, pasid_entry(1'b1, domain, root));
+      pages[p] = 48'h0000_003f_0000;
+      while (iotlb_hash(pages[p], domain, 3'd0) % 4 != 3 - p) pages[p]++;
+      model.set_page(root, pages[p], page_entry(1'b1, 3'b101, 3'(p), 48'h0000_3f3f_0000 + PAGE_W'(p)));
+      port_queue[p].push_back(make_request(rids[p], pasids[p], 3'd0, ACCESS_READ, pages[p]));
+    end
+    wait_idle(2000);
+    pagereq_ready_rate = 0;
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(rids[p], pasids[p], 3'd0, ACCESS_WRITE, pages[p]));
+    end
+    wait_idle(200);
+    same_cycle = 1;
+    for (int p = 1; p < PORTS; p++) begin
+      if (latency_last[p] != latency_last[0]) same_cycle = 0;
+    end
+    first_new = page_request_log.size();
+    pagereq_ready_rate = 100;
+    wait_cycles(30);
+    if (page_request_log.size() != first_new + 4) begin
+      fail($sformatf("%0d descriptors for four permission faults", page_request_log.size() - first_new));
+    end else if (same_cycle) begin
+      for (int i = 0; i < 4; i++) begin
+        page_request_t d;
+        d = page_request_log[first_new + i].descriptor;
+        if (iotlb_hash(d.page, d.domain, d.view) % 4 != i) begin
+          fail($sformatf("descriptor %0d of one cycle comes from slice %0d", i, iotlb_hash(d.page, d.domain, d.view) % 4));
+        end
+      end
+    end else begin
+      fail("four hits accepted in one cycle did not complete in one cycle");
+    end
   endtask
 
   // ==========================================================================
@@ -2073,7 +2175,8 @@ module edasich_tb;
       fail($sformatf("transfers at the first three edges after a fabric reset read ID %08h CTRL %08h then %08h, expected ed5a0001 000000f1 00000051",
                      read_data[2], read_data[3], read_data[5]));
     end
-    ctrl_value = 32'h0000_0051;
+    ctrl_value   = 32'h0000_0051;
+    ctrl_written = fabric_cycle;
     ahb_wait_ctrl_idle();
     ahb_write_ctrl(32'h0000_00f1);
 
@@ -2280,7 +2383,9 @@ module edasich_tb;
     for (int i = 0; i < 6; i++) random_pasids.push_back(20'h00800 + 20'(i * 5));
     for (int i = 0; i < 64; i++) random_pages.push_back(clean_page(48'h0000_0081_0000 + PAGE_W'(i * 48'h53)));
 
-    // from reset
+    // from reset, with the fetch agent and walker pushing back
+    fetch_ready_rate = 70;
+    walk_ready_rate  = 70;
     for (int p = 0; p < PORTS; p++) begin
       gen_mode[p] = GEN_RANDOM;
       gen_rate[p] = 100;
@@ -2288,6 +2393,8 @@ module edasich_tb;
     wait_cycles(2500);
     stop_traffic();
     wait_idle(10000);
+    fetch_ready_rate = 100;
+    walk_ready_rate  = 100;
 
     // after a global invalidation
     for (int p = 0; p < PORTS; p++) begin
