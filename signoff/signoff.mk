@@ -6,6 +6,10 @@ SIGNOFF         ?= signoff
 SIGNOFF_CORES   ?= 3
 FUNCTION_CHECKS ?= lock,design,bench
 
+# The top's mutants are drawn from every module, the partitions' included,
+# and one level's draw takes about 18 minutes, so CI runs them at the top only.
+FUNCTION_CHECKS_edasich_iommu ?= lock,design,bench,mutants
+
 # CI places the context partition only, so the other levels are judged on
 # their synthesized netlists
 EARLY_iotlb_slice       ?= build/iotlb_slice/synth.v
@@ -21,7 +25,7 @@ EARLY_edasich_iommu     ?= build/edasich_iommu/synth.v
 .PHONY: signoff-function
 signoff-function:
 	@failed=""; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(FUNCTION_CHECKS) \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(or $(FUNCTION_CHECKS_$(level)),$(FUNCTION_CHECKS)) \
 	  --out build/signoff/$(level).function -j $(SIGNOFF_CORES) || failed="$$failed $(level)";) \
 	if [ -n "$$failed" ]; then echo "signoff-function failed:$$failed"; exit 1; fi
 
