@@ -963,6 +963,20 @@ package edasich_reference_pkg;
       root_retired[root] = cycle;
     endfunction
 
+    // Not-present answers are never cached, and reach later requests only
+    // through a miss-table entry or a walk entry. Once nothing is in flight
+    // neither is left, so such answers can no longer be used.
+    function void expire_absent(longint cycle);
+      now = cycle;
+      foreach (records[key]) begin
+        foreach (records[key][i]) begin
+          if (!record_present(key, records[key][i].value) && records[key][i].killed > cycle) begin
+            records[key][i].killed = cycle;
+          end
+        end
+      end
+    endfunction
+
     function int outstanding();
       return pending_count;
     endfunction

@@ -988,6 +988,10 @@ module edasich_tb;
         break;
       end
     end while (busy);
+    wait_cycles(16);
+    if (model.outstanding() == 0 && req_valid == '0) begin
+      model.expire_absent(cycle);
+    end
   endtask
 
   function automatic int count_fetches(logic kind, logic [RID_W-1:0] rid, logic [PASID_W-1:0] pasid,
@@ -1631,6 +1635,18 @@ module edasich_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_queue[p].push_back(make_request(16'h3c03, 20'h77, 3'd0, ACCESS_READ, 48'h0000_0123_7000));
       port_queue[p].push_back(make_request(rid, 20'h78, 3'd0, ACCESS_WRITE, 48'h0000_0123_7001));
+    end
+    wait_idle(3000);
+
+    // not-present entries are not cached: made present, they are fetched again
+    model.set_context(16'h3c03, context_entry(1'b1, 1'b0, 12'h3c3));
+    model.set_pasid(rid, 20'h78, 3'd0, pasid_entry(1'b1, domain, root));
+    model.set_page(root, 48'h0000_0123_6000, page_entry(1'b1, 3'b111, 3'd6, 48'h0000_8888_0000));
+    model.set_pasid(16'h3c03, 20'h77, 3'd0, pasid_entry(1'b1, domain, root));
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h3c03, 20'h77, 3'd0, ACCESS_READ, 48'h0000_0123_7000));
+      port_queue[p].push_back(make_request(rid, 20'h78, 3'd0, ACCESS_WRITE, 48'h0000_0123_7001));
+      port_queue[p].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, 48'h0000_0123_6000));
     end
     wait_idle(3000);
 
