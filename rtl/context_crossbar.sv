@@ -8,6 +8,7 @@ module context_crossbar
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [1:0]                    turn,
 
   // places reserved before the device-context read
@@ -117,11 +118,21 @@ module context_crossbar
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (write[b][s]) begin
-          slots[b][s] <= write_data[b][s];
-        end
+      device_result_t held;
+      logic           gated_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write[b][s]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        held <= write_data[b][s];
       end
+
+      assign slots[b][s] = held;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -89,12 +89,12 @@ module context_device_bank
     end
   end
 
+  // The stage data loads every cycle and is read only when valid, which
+  // leaves out a hold multiplexer on every bit.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      stage_item  <= candidate;
-      result_bank <= issue_bank;
-      result_slot <= issue_slot;
-    end
+    stage_item  <= candidate;
+    result_bank <= issue_bank;
+    result_slot <= issue_slot;
   end
 
   // --------------------------------------------------------------------------

@@ -141,10 +141,9 @@ module context_fetch
     end
   end
 
+  // Data registers here load every cycle and are read only with their valid.
   always_ff @(posedge clk) begin
-    if (sent) begin
-      fetch_req_data <= request;
-    end
+    fetch_req_data <= request;
   end
 
   // --------------------------------------------------------------------------
@@ -197,14 +196,12 @@ module context_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      response_entry   <= input_entry;
-      response_present <= input_present;
-      response_fpd     <= input_fpd;
-      response_dir     <= input_dir;
-      response_domain  <= input_domain;
-      response_root    <= input_root;
-    end
+    response_entry   <= input_entry;
+    response_present <= input_present;
+    response_fpd     <= input_fpd;
+    response_dir     <= input_dir;
+    response_domain  <= input_domain;
+    response_root    <= input_root;
   end
 
   // --------------------------------------------------------------------------
@@ -225,29 +222,27 @@ module context_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (response_valid) begin
-      fill_kind  <= response_key.kind;
-      fill_entry <= response_entry;
-      if (response_key.kind == FETCH_KIND_CONTEXT) begin
-        fill_bank <= response_port;
-        fill_row  <= context_index(response_key.rid);
-      end else begin
-        fill_bank <= response_hash[1:0];
-        fill_row  <= response_hash[9:2];
-      end
-      device_fill_data.valid <= 1'b1;
-      device_fill_data.rid   <= response_key.rid;
-      device_fill_data.fpd   <= response_fpd;
-      device_fill_data.dir   <= response_dir;
-      device_fill_data.zero  <= '0;
-      pasid_fill_data.valid  <= 1'b1;
-      pasid_fill_data.rid    <= response_key.rid;
-      pasid_fill_data.pasid  <= response_key.pasid;
-      pasid_fill_data.view   <= response_key.view;
-      pasid_fill_data.domain <= response_domain;
-      pasid_fill_data.root   <= response_root;
-      pasid_fill_data.zero   <= '0;
+    fill_kind  <= response_key.kind;
+    fill_entry <= response_entry;
+    if (response_key.kind == FETCH_KIND_CONTEXT) begin
+      fill_bank <= response_port;
+      fill_row  <= context_index(response_key.rid);
+    end else begin
+      fill_bank <= response_hash[1:0];
+      fill_row  <= response_hash[9:2];
     end
+    device_fill_data.valid <= 1'b1;
+    device_fill_data.rid   <= response_key.rid;
+    device_fill_data.fpd   <= response_fpd;
+    device_fill_data.dir   <= response_dir;
+    device_fill_data.zero  <= '0;
+    pasid_fill_data.valid  <= 1'b1;
+    pasid_fill_data.rid    <= response_key.rid;
+    pasid_fill_data.pasid  <= response_key.pasid;
+    pasid_fill_data.view   <= response_key.view;
+    pasid_fill_data.domain <= response_domain;
+    pasid_fill_data.root   <= response_root;
+    pasid_fill_data.zero   <= '0;
   end
 
   // An invalidation that marks the entry stale while its fill waits for the

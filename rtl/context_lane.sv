@@ -10,6 +10,7 @@ module context_lane
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            lane_valid,
   input  lane_request_t   lane_data,
@@ -143,9 +144,13 @@ module context_lane
   assign kept        = skid_count - 3'(remove);
   assign push        = input_valid && !input_taken;
 
-  // entries behind the removed one move up by one place
+  // Entries behind the removed one move up by one place. Each place has its
+  // own clock gate, which takes the hold path out of its 112 flops.
   for (genvar i = 0; i < SKID_SIZE; i++) begin : g_skid
-    logic shift;
+    logic        shift;
+    logic        load;
+    logic        gated_clk;
+    lane_entry_t held;
 
     if (i == 0) begin : g_head
       assign shift = remove && removed == 2'd0;
@@ -155,13 +160,24 @@ module context_lane
       assign shift = 1'b0;
     end
 
-    always_ff @(posedge clk) begin
+    assign load = (push && kept == 3'(i)) || shift;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (push && kept == 3'(i)) begin
-        skid[i] <= arriving;
-      end else if (shift) begin
-        skid[i] <= skid[(i + 1) % SKID_SIZE];
+        held <= arriving;
+      end else begin
+        held <= skid[(i + 1) % SKID_SIZE];
       end
     end
+
+    assign skid[i] = held;
   end
 
   always_ff @(posedge clk) begin

@@ -183,10 +183,9 @@ module context_miss_table
     end
   end
 
+  // Stage data loads every cycle and is read only when valid.
   always_ff @(posedge clk) begin
-    if (park_valid) begin
-      m1_item <= park_head;
-    end
+    m1_item <= park_head;
   end
 
   // The stale marking borrows the comparators, since the miss pipeline is
@@ -237,14 +236,12 @@ module context_miss_table
   end
 
   always_ff @(posedge clk) begin
-    if (m1_valid) begin
-      m2_item        <= m1_item;
-      m2_match       <= m1_match;
-      m2_match_one   <= m1_match_one;
-      m2_target      <= m1_target;
-      m2_closing     <= m1_closing;
-      m2_closing_one <= m1_closing_one;
-    end
+    m2_item        <= m1_item;
+    m2_match       <= m1_match;
+    m2_match_one   <= m1_match_one;
+    m2_target      <= m1_target;
+    m2_closing     <= m1_closing;
+    m2_closing_one <= m1_closing_one;
   end
 
   // ==========================================================================

@@ -8,6 +8,7 @@ module context_output
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic [1:0]                     turn,
 
   // from the PASID-and-view banks
@@ -93,7 +94,10 @@ module context_output
 
     // entries behind the one that left move up by one place
     for (genvar i = 0; i < OUT_QUEUE_SIZE; i++) begin : g_slot
-      logic shift;
+      logic         shift;
+      logic         load;
+      logic         gated_clk;
+      output_item_t held;
 
       if (i == 0) begin : g_head
         assign shift = dispatch[b] && !take_second;
@@ -103,13 +107,24 @@ module context_output
         assign shift = 1'b0;
       end
 
-      always_ff @(posedge clk) begin
+      assign load = (result_valid[b] && kept == 2'(i)) || shift;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
         if (result_valid[b] && kept == 2'(i)) begin
-          slot[i] <= result[b];
-        end else if (shift) begin
-          slot[i] <= slot[(i + 1) % OUT_QUEUE_SIZE];
+          held <= result[b];
+        end else begin
+          held <= slot[(i + 1) % OUT_QUEUE_SIZE];
         end
       end
+
+      assign slot[i] = held;
     end
 
     always_ff @(posedge clk) begin
@@ -220,6 +235,9 @@ module context_output
   for (genvar b = 0; b < LANES; b++) begin : g_out
     context_output_t request;
     context_output_t marker;
+    context_output_t held;
+    logic            marker_here;
+    logic            gated_clk;
 
     always_comb begin
       request             = '0;
@@ -235,13 +253,24 @@ module context_output
       marker.body.port    = 2'(b);
     end
 
-    always_ff @(posedge clk) begin
+    assign marker_here = marker_ready && marker_lane == 2'(b);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slice_grant[b] || marker_here),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (slice_grant[b]) begin
-        out_data[b] <= request;
-      end else if (marker_ready && marker_lane == 2'(b)) begin
-        out_data[b] <= marker;
+        held <= request;
+      end else begin
+        held <= marker;
       end
     end
+
+    assign out_data[b] = held;
   end
 
   always_comb begin

@@ -8,6 +8,7 @@ module context_park_queue
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [1:0]                 turn,
 
   input  logic [LANES-1:0]           request,
@@ -52,12 +53,35 @@ module context_park_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (grant[k]) begin
-        entries[tail + rank[k]] <= item[k];
+  for (genvar e = 0; e < PARK_QUEUE_SIZE; e++) begin : g_entry
+    logic       write;
+    miss_item_t write_data;
+    miss_item_t held;
+    logic       gated_clk;
+
+    always_comb begin
+      write      = 1'b0;
+      write_data = item[0];
+      for (int k = 0; k < LANES; k++) begin
+        if (grant[k] && tail + rank[k] == 2'(e)) begin
+          write      = 1'b1;
+          write_data = item[k];
+        end
       end
     end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= write_data;
+    end
+
+    assign entries[e] = held;
   end
 
   always_ff @(posedge clk) begin

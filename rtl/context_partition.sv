@@ -214,6 +214,7 @@ module context_partition
     ) u_lane (
       .clk          (core_clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .lane_valid   (lane_valid[k]),
       .lane_data    (lane_data[k]),
       .lane_credit  (lane_credit_raw[k]),
@@ -259,6 +260,7 @@ module context_partition
   context_crossbar u_crossbar (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .turn         (turn),
     .request      (lane_request),
     .request_bank (lane_bank),
@@ -326,6 +328,7 @@ module context_partition
   context_output u_output (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .turn           (turn),
     .issue          (queue_pop),
     .out_space      (out_space),
@@ -354,6 +357,7 @@ module context_partition
   context_park_queue u_park_queue (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .turn       (turn),
     .request    (park_request),
     .item       (park_item),

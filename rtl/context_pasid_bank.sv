@@ -103,10 +103,9 @@ module context_pasid_bank
     end
   end
 
+  // loaded every cycle, read only when valid
   always_ff @(posedge clk) begin
-    if (pop) begin
-      stage <= head;
-    end
+    stage <= head;
   end
 
   // --------------------------------------------------------------------------

@@ -98,10 +98,9 @@ module context_replay_channel
     end
   end
 
+  // The data register loads every cycle; the top reads it only with valid.
   always_ff @(posedge clk) begin
-    if (send) begin
-      replay_data <= outgoing;
-    end
+    replay_data <= outgoing;
   end
 
 endmodule
