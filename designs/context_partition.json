@@ -4,6 +4,7 @@
     "rtl/edasich_pkg.sv",
     "rtl/context_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/context_copy_port.sv",
     "rtl/context_crossbar.sv",
     "rtl/context_device_bank.sv",
     "rtl/context_epoch.sv",

@@ -5,6 +5,7 @@
     "rtl/context_pkg.sv",
     "rtl/slice_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/context_copy_port.sv",
     "rtl/context_crossbar.sv",
     "rtl/context_device_bank.sv",
     "rtl/context_epoch.sv",

@@ -34,6 +34,7 @@
     "top": "edasich_tb",
     "files": [
       "rtl/context_pkg.sv",
+      "rtl/context_copy_port.sv",
       "rtl/context_crossbar.sv",
       "rtl/context_device_bank.sv",
       "rtl/context_epoch.sv",
