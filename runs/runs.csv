@@ -1,0 +1,13 @@
+run,level,rtl,stage,cells,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,minutes,record
+synth-slice-1,iotlb_slice,37f1c89,synth,22145,,,,,,,2860,0.4,first_synthesis.rst
+synth-top-1,edasich_iommu,37f1c89,synth,58288,,,,,,,7523,1.8,first_synthesis.rst
+place-slice-1,iotlb_slice,37f1c89,place,22462,53,-142.1,-1775,not timed,not routed,not run,9057,4.4,slice_first_placement.rst
+synth-slice-2,iotlb_slice,8ba035a,synth,22798,,,,,,,2921,0.9,first_synthesis.rst
+synth-top-2,edasich_iommu,8ba035a,synth,46384,,,,,,,6328,1.3,first_synthesis.rst
+place-slice-2,iotlb_slice,8ba035a,place,,53,-104.9,-1871,not timed,not routed,not run,,6.0,slice_first_placement.rst
+pdn-top-1,edasich_iommu,8ba035a,pdn,46384,,,,,,,,1.5,power_grid_edges.rst
+gplace-top-1,edasich_iommu,8ba035a,gplace,,,-268.2,-234421,not timed,,not run,,13.7,
+synth-context-1,context_partition,ac75494,synth,95521,,,,,,,11389,3.5,first_synthesis.rst
+place-slice-3,iotlb_slice,8ba035a,place,23457,53,-142.5,-2115,not timed,not routed,not run,9210,2.0,slice_first_placement.rst
+gplace-context-1,context_partition,ac75494,gplace,,51.2,-253.3,-628384,not timed,,not run,,22,context_first_placement.rst
+place-context-1,context_partition,ac75494,place,,52,-124.3,-332571,not timed,not routed,not run,22119,9,context_first_placement.rst
