@@ -20,12 +20,15 @@ module context_copy_port
   // kept copies of the miss table
   input  logic [DEPTH-1:0]         copy_ok,
   input  logic [DEPTH-1:0]         pasid_kind,
-  input  pasid_copy_t [DEPTH-1:0]  copies,
+  input  device_copy_t [DEPTH-1:0] device_copies,
+  input  pasid_copy_t [DEPTH-1:0]  pasid_copies,
 
   // the copy of the head read in the previous cycle, beside its SRAM read
   output logic [BANKS-1:0]         holder,
-  output logic                     usable,
-  output pasid_copy_t              copy
+  output logic                     device_usable,
+  output device_copy_t             device_copy,
+  output logic                     pasid_usable,
+  output pasid_copy_t              pasid_copy
 );
 
   logic                            active;
@@ -75,7 +78,11 @@ module context_copy_port
     assign holder[b] = active && bank == 2'(b);
   end
 
-  assign usable = pasid_kind[entry] && copy_ok[entry];
-  assign copy   = copies[entry];
+  // Every entry that replays keeps device-context fields; only a PASID entry
+  // keeps a PASID-and-view entry.
+  assign device_usable = copy_ok[entry];
+  assign device_copy   = device_copies[entry];
+  assign pasid_usable  = pasid_kind[entry] && copy_ok[entry];
+  assign pasid_copy    = pasid_copies[entry];
 
 endmodule

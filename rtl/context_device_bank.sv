@@ -5,9 +5,7 @@
 module context_device_bank
   import edasich_pkg::*;
   import context_pkg::*;
-#(
-  parameter int DEPTH = 20
-) (
+(
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -27,9 +25,6 @@ module context_device_bank
   input  logic                  clear,
   input  logic [7:0]            clear_row,
 
-  // kept copies of the miss table, usable while the entry replays unstale
-  input  logic [DEPTH-1:0]      copy_ok,
-  input  device_copy_t [DEPTH-1:0] copies,
 
   // into the PASID-and-view bank queues
   output logic                  result_valid,
@@ -49,8 +44,6 @@ module context_device_bank
   device_row_t                  row;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                         hit;
-  logic                         use_copy;
-  device_copy_t                 copy;
 
   // --------------------------------------------------------------------------
   // SRAM port
@@ -98,18 +91,18 @@ module context_device_bank
   end
 
   // --------------------------------------------------------------------------
-  // Tag compare and kept copy
+  // Tag compare
   // --------------------------------------------------------------------------
-  assign copy     = copies[stage_item.entry];
-  assign hit      = row.valid && row.rid == stage_item.req.rid;
-  assign use_copy = !hit && stage_item.replay && stage_item.copy_valid && copy_ok[stage_item.entry];
 
-  assign result_valid    = stage_valid;
-  assign result.item     = stage_item;
-  assign result.resolved = hit || use_copy;
-  assign result.present  = hit || (use_copy && copy.present);
-  assign result.fpd      = hit ? row.fpd : copy.fpd;
-  assign result.dir      = hit ? row.dir : copy.dir;
+  // A replay that misses here takes its entry's kept copy later, beside the
+  // PASID-and-view read, through the shared copy port.
+  assign hit = row.valid && row.rid == stage_item.req.rid;
+
+  assign result_valid = stage_valid;
+  assign result.item  = stage_item;
+  assign result.hit   = hit;
+  assign result.fpd   = row.fpd;
+  assign result.dir   = row.dir;
 
   // --------------------------------------------------------------------------
   // Invariants

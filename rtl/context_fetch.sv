@@ -60,6 +60,8 @@ module context_fetch
   logic [31:0]                              pick_one;
   logic [ENTRY_W-1:0]                       pick;
   entry_key_t                               pick_key;
+  logic [ENTRY_W-1:0]                       key_index;
+  entry_key_t                               key_read;
   logic [DIR_W-1:0]                         pick_dir;
   fetch_request_t                           request;
 
@@ -101,8 +103,10 @@ module context_fetch
     end
   end
 
+  // A response and a request share one read of the entry keys; the response
+  // goes first and the request waits a cycle.
   assign available = credits + 2'(credit_in);
-  assign sent      = (fetch_pending != '0) && available != '0;
+  assign sent      = (fetch_pending != '0) && available != '0 && !response_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,8 +119,10 @@ module context_fetch
   // lowest pending entry first
   assign pick_one = lowest_one(32'(fetch_pending));
   assign pick     = one_hot_index(pick_one);
-  assign pick_key = entry_key[pick];
-  assign pick_dir = entry_dir[pick];
+  assign key_index = response_valid ? response_entry : pick;
+  assign key_read  = entry_key[key_index];
+  assign pick_key  = key_read;
+  assign pick_dir  = entry_dir[pick];
 
   assign sent_entry = pick;
 
@@ -207,7 +213,7 @@ module context_fetch
   // --------------------------------------------------------------------------
   // Fill register
   // --------------------------------------------------------------------------
-  assign response_key   = entry_key[response_entry];
+  assign response_key   = key_read;
   assign response_port  = entry_port[response_entry];
   assign response_stale = entry_stale[response_entry];
 

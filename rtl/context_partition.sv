@@ -85,8 +85,10 @@ module context_partition
   logic [BANKS-1:0]                    copy_request;
   logic [BANKS-1:0]                    copy_grant;
   logic [BANKS-1:0]                    copy_holder;
-  logic                                copy_usable;
-  pasid_copy_t                         shared_copy;
+  logic                                device_usable;
+  device_copy_t                        shared_device_copy;
+  logic                                pasid_usable;
+  pasid_copy_t                         shared_pasid_copy;
   logic [BANKS-1:0][ENTRY_W-1:0]       head_entry;
   logic [LANES-1:0]                    pasid_valid;
   output_item_t [LANES-1:0]            pasid_result;
@@ -229,9 +231,7 @@ module context_partition
       .grant        (lane_grant[k])
     );
 
-    context_device_bank #(
-      .DEPTH (DEPTH)
-    ) u_device_bank (
+    context_device_bank u_device_bank (
       .clk          (core_clk),
       .rst_n        (rst_n),
       .read         (lane_request[k]),
@@ -245,8 +245,6 @@ module context_partition
       .fill_data    (device_fill_data),
       .clear        (device_clear),
       .clear_row    (device_clear_row),
-      .copy_ok      (copy_ok),
-      .copies       (device_copy),
       .result_valid (device_valid[k]),
       .result_bank  (device_bank[k]),
       .result_slot  (device_slot[k]),
@@ -282,26 +280,28 @@ module context_partition
     assign head_entry[b] = queue_head[b].item.entry;
 
     context_pasid_bank u_pasid_bank (
-      .clk          (core_clk),
-      .rst_n        (rst_n),
-      .head_valid   (queue_valid[b]),
-      .head         (queue_head[b]),
-      .pop          (queue_pop[b]),
-      .pop_early    (queue_pop_early[b]),
-      .out_space    (out_space[b]),
-      .fill         (pasid_fill[b]),
-      .busy         (pasid_busy[b]),
-      .fill_row     (fill_row),
-      .fill_data    (pasid_fill_data),
-      .clear        (pasid_clear[b]),
-      .clear_row    (pasid_clear_row),
-      .copy_request (copy_request[b]),
-      .copy_grant   (copy_grant[b]),
-      .copy_holder  (copy_holder[b]),
-      .copy_usable  (copy_usable),
-      .copy         (shared_copy),
-      .result_valid (pasid_valid[b]),
-      .result       (pasid_result[b])
+      .clk           (core_clk),
+      .rst_n         (rst_n),
+      .head_valid    (queue_valid[b]),
+      .head          (queue_head[b]),
+      .pop           (queue_pop[b]),
+      .pop_early     (queue_pop_early[b]),
+      .out_space     (out_space[b]),
+      .fill          (pasid_fill[b]),
+      .busy          (pasid_busy[b]),
+      .fill_row      (fill_row),
+      .fill_data     (pasid_fill_data),
+      .clear         (pasid_clear[b]),
+      .clear_row     (pasid_clear_row),
+      .copy_request  (copy_request[b]),
+      .copy_grant    (copy_grant[b]),
+      .copy_holder   (copy_holder[b]),
+      .device_usable (device_usable),
+      .device_copy   (shared_device_copy),
+      .pasid_usable  (pasid_usable),
+      .pasid_copy    (shared_pasid_copy),
+      .result_valid  (pasid_valid[b]),
+      .result        (pasid_result[b])
     );
   end
 
@@ -316,10 +316,13 @@ module context_partition
     .grant         (copy_grant),
     .copy_ok       (copy_ok),
     .pasid_kind    (pasid_kind),
-    .copies        (pasid_copy),
+    .device_copies (device_copy),
+    .pasid_copies  (pasid_copy),
     .holder        (copy_holder),
-    .usable        (copy_usable),
-    .copy          (shared_copy)
+    .device_usable (device_usable),
+    .device_copy   (shared_device_copy),
+    .pasid_usable  (pasid_usable),
+    .pasid_copy    (shared_pasid_copy)
   );
 
   // --------------------------------------------------------------------------

@@ -31,8 +31,10 @@ module context_pasid_bank
   output logic                     copy_request,
   input  logic                     copy_grant,
   input  logic                     copy_holder,
-  input  logic                     copy_usable,
-  input  pasid_copy_t              copy,
+  input  logic                     device_usable,
+  input  device_copy_t             device_copy,
+  input  logic                     pasid_usable,
+  input  pasid_copy_t              pasid_copy,
 
   // to the output lane queue
   output logic                     result_valid,
@@ -54,6 +56,12 @@ module context_pasid_bank
   device_result_t                  stage;
   logic                            hit;
   logic                            needs_copy;
+  logic                            with_copy;
+  logic                            use_device_copy;
+  logic                            device_resolved;
+  logic                            device_present;
+  logic                            fpd;
+  logic [DIR_W-1:0]                dir;
   logic                            use_copy;
   logic                            resolved;
   logic                            present;
@@ -111,15 +119,24 @@ module context_pasid_bank
   // --------------------------------------------------------------------------
   // Compare and view select
   // --------------------------------------------------------------------------
+  // The kept copy stands in for a lookup that missed, here for the device
+  // context as well, since the copy port reads both parts together.
+  assign with_copy       = stage.item.replay && stage.item.copy_valid && copy_holder;
+  assign use_device_copy = !stage.hit && with_copy && device_usable;
+  assign device_resolved = stage.hit || use_device_copy;
+  assign device_present  = stage.hit || (use_device_copy && device_copy.present);
+  assign fpd             = stage.hit ? stage.fpd : device_copy.fpd;
+  assign dir             = stage.hit ? stage.dir : device_copy.dir;
+
   assign hit      = row.valid
                  && row.rid   == stage.item.req.rid
                  && row.pasid == stage.item.req.pasid
                  && row.view  == stage.item.req.view;
-  assign use_copy = !hit && stage.item.replay && stage.item.copy_valid && copy_holder && copy_usable;
+  assign use_copy = !hit && with_copy && pasid_usable;
   assign resolved = hit || use_copy;
-  assign present  = hit || (use_copy && copy.present);
-  assign domain   = hit ? row.domain : copy.domain;
-  assign root     = hit ? row.root : copy.root;
+  assign present  = hit || (use_copy && pasid_copy.present);
+  assign domain   = hit ? row.domain : pasid_copy.domain;
+  assign root     = hit ? row.root : pasid_copy.root;
 
   // --------------------------------------------------------------------------
   // Outcome
@@ -130,23 +147,23 @@ module context_pasid_bank
   always_comb begin
     outcome      = '0;
     outcome.item = stage.item;
-    if (!stage.resolved) begin
+    if (!device_resolved) begin
       outcome.miss = 1'b1;
       outcome.kind = FETCH_KIND_CONTEXT;
-    end else if (!stage.present) begin
+    end else if (!device_present) begin
       outcome.status = STATUS_CONTEXT;
       outcome.slice  = fault_hash[1:0];
     end else if (!resolved) begin
       outcome.miss            = 1'b1;
       outcome.kind            = FETCH_KIND_PASID;
-      outcome.fpd             = stage.fpd;
-      outcome.root[DIR_W-1:0] = stage.dir;
+      outcome.fpd             = fpd;
+      outcome.root[DIR_W-1:0] = dir;
     end else if (!present) begin
       outcome.status = STATUS_PASID;
       outcome.slice  = fault_hash[1:0];
     end else begin
       outcome.status = STATUS_OK;
-      outcome.fpd    = stage.fpd;
+      outcome.fpd    = fpd;
       outcome.domain = domain;
       outcome.root   = root;
       outcome.slice  = slice_hash[1:0];

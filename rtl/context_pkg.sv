@@ -62,8 +62,7 @@ package context_pkg;
   // after the device-context lookup, held in the PASID-and-view bank queues
   typedef struct packed {
     lane_item_t          item;
-    logic                resolved;
-    logic                present;
+    logic                hit;
     logic                fpd;
     logic [DIR_W-1:0]    dir;
   } device_result_t;
