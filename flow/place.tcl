@@ -48,4 +48,14 @@ report_design_area >> $report_dir/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/place_electrical.rpt
 
+set flavour_counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] match flavour]} {
+    dict incr flavour_counts $flavour
+  }
+}
+set summary [open $report_dir/place_summary.rpt a]
+puts $summary "cells by threshold: $flavour_counts"
+close $summary
+
 save_stage place

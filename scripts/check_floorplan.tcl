@@ -101,6 +101,20 @@ if {[dict get $target utilization] ne {}} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+set flavour_counts [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(SL|L|R)$} $master match flavour]} {
+    dict incr flavour_counts $flavour
+  }
+}
+set logic_cells [expr {[dict get $flavour_counts L] + [dict get $flavour_counts R] + [dict get $flavour_counts SL]}]
+set slvt_share  [expr {double([dict get $flavour_counts SL]) / $logic_cells}]
+check {$slvt_share <= 0.32} [format "cells: SLVT %.1f%% of %d cells, at most 32%%" [expr {100 * $slvt_share}] $logic_cells]
+
+# ----------------------------------------------------------------------------
 # Macros: keep-outs, channels, edges and pin direction
 # ----------------------------------------------------------------------------
 proc rows_in {x_low y_low x_high y_high} {
@@ -288,7 +302,25 @@ check {$high_supply == 0} "supply: no strap above [dict get $target supply_top] 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The enable reaches the flops through the buffers that repair built.
+set enable_nets [dict create [[$block findBTerm scan_en] getNet] 1]
+set frontier [dict keys $enable_nets]
+while {$frontier ne {}} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $enable_nets $output]} {
+          dict set enable_nets $output 1
+          lappend next $output
+        }
+      }
+    }
+  }
+  set frontier $next
+}
 set scan_flops {}
 set plain_flops {}
 set loose_enable 0
@@ -296,7 +328,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     lappend scan_flops $inst
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
       incr loose_enable
     }
   } elseif {[string match DFF* $master]} {
