@@ -42,15 +42,29 @@ set row_y      [snap_up [expr {$edge_margin + $strip_height}] 2.16]
 set row_top    [expr {$row_y + $row_height}]
 set core_top   [snap_up [expr {$row_top + $strip_height}] 2.16]
 set die_height [expr {$core_top + $edge_margin}]
+# The core is inset from every die edge, so that only the M9 mesh makes
+# supply pins.
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $edge_margin $die_width $core_top]
+  -core_area [list $side_margin $edge_margin [expr {$die_width - $side_margin}] $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height \
   [expr {$die_width / $die_height}]]
 
 foreach {inst x} $partitions {
   place_at $inst $x $row_y R0
+}
+
+# ----------------------------------------------------------------------------
+# Routing over the context partition
+# ----------------------------------------------------------------------------
+# No horizontal top-level layer below M8 crosses the context partition, so
+# east-west top signals take the strips. Its abstract already covers M1 to
+# M7; the blockages keep the rule if the abstract changes.
+set context_box [[$block findInst u_context] getBBox]
+foreach layer_name {M2 M4 M6} {
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer_name] \
+    [$context_box xMin] [$context_box yMin] [$context_box xMax] [$context_box yMax]
 }
 
 # ----------------------------------------------------------------------------
@@ -66,7 +80,6 @@ set channel_halo $channel_width
 # Device ports sit on the south edge, dev0 to dev3 west to east, each with its
 # request and completion pins together, around the clock at the middle.
 set middle [expr {$die_width / 2}]
-set context_box [[$block findInst u_context] getBBox]
 set context_west [ord::dbu_to_microns [$context_box xMin]]
 set context_east [ord::dbu_to_microns [$context_box xMax]]
 set port_span  [expr {($context_east - $context_west) / 2 + 40.0}]

@@ -8,6 +8,7 @@
 set strip_height        30.0
 set channel_width       12.0
 set edge_margin         2.16
+set side_margin         0.432
 set partition_order     {u_slice0 u_slice1 u_context u_slice2 u_slice3}
 set target_utilization  0.0
 set macro_halo          2.0
