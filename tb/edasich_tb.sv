@@ -243,6 +243,8 @@ module edasich_tb;
   longint   accepted_at [PORTS][128];
   int       latency_last [PORTS]  = '{default: 0};
   int       latency_max [PORTS]   = '{default: 0};
+  logic [RID_W-1:0] watch_rid    = 16'hffff;
+  int       watch_status [8]      = '{default: 0};
 
   logic [RID_W-1:0]   fresh_rid [PORTS];
   logic [PASID_W-1:0] fresh_pasid = 20'h40000;
@@ -426,6 +428,9 @@ module edasich_tb;
             tag_busy[p][cpl.tag] = 1'b0;
             port_outstanding[p]--;
             completed_total[p]++;
+          end
+          if (cpl.rid == watch_rid) begin
+            watch_status[cpl.status]++;
           end
           model.complete(p, cpl, cycle);
         end
@@ -770,9 +775,10 @@ module edasich_tb;
 
   always @(posedge core_clk) begin
     if (model != null) begin
-      if (cycle == trigger_at) begin
+      if (trigger_at >= 0 && cycle >= trigger_at) begin
         model.set_context(trigger_rid, trigger_entry);
         inval_queue.push_back(trigger_inval);
+        trigger_at = -1;
       end
       if (inval_valid && inval_ready) begin
         if (trace) $display("%0d invalidation start %h", cycle, inval_data);
@@ -1580,6 +1586,11 @@ module edasich_tb;
     logic [PAGE_W-1:0]   page;
     logic [PAGE_W-1:0]   pages [$];
 
+    // four pages filled into an empty set all stay, after the reset sweep and after a global sweep
+    fill_one_set_per_slice(16'h3b01);
+    invalidate(make_invalidation(INVAL_GLOBAL, '0, '0, '0, '0, '0));
+    fill_one_set_per_slice(16'h3b02);
+
     rid    = 16'h3c01;
     domain = fresh_domain();
     root   = fresh_root();
@@ -1774,6 +1785,32 @@ module edasich_tb;
     end
     wait_idle(3000);
     settle_page_requests();
+  endtask
+
+  // Four tags in one set of each slice, differing only above the index bits.
+  task automatic fill_one_set_per_slice(logic [RID_W-1:0] rid);
+    logic [DOMAIN_W-1:0] domain;
+    logic [PAGE_W-1:0]   base;
+    longint              since;
+    domain = fresh_domain();
+    model.set_pasid(rid, 20'h1, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
+    warm_every_port(make_request(rid, 20'h1, 3'd0, ACCESS_READ, 48'h0000_0000_0777));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      base = clean_page(48'h0000_0000_0100 + PAGE_W'(rid[3:0]) * 48'h40);
+      while (iotlb_hash(base, domain, 3'd0) % 4 != slice) base = clean_page(base + 1);
+      for (int k = 0; k < 4; k++) begin
+        port_queue[k].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_READ, base + (PAGE_W'(k + 1) << 20)));
+        wait_idle(1000);
+      end
+      since = cycle;
+      for (int k = 0; k < 4; k++) begin
+        port_queue[(k + 1) % 4].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_WRITE, base + (PAGE_W'(k + 1) << 20)));
+      end
+      wait_idle(1000);
+      if (walks_since(since) != 0) begin
+        fail($sformatf("slice %0d: four pages filled into an empty set walked %0d times again", slice, walks_since(since)));
+      end
+    end
   endtask
 
   // Four permission faults that hit every cache, one per port and slice,
@@ -2364,6 +2401,11 @@ module edasich_tb;
     ahb_write(REG_STATUS, 32'h0000_0001);
     ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "PR_OVERFLOW after writing 1");
 
+    // a single drop against a write of 1 to PR_OVERFLOW every other cycle
+    for (int round = 0; round < 6; round++) begin
+      overflow_against_clear(rid, round);
+    end
+
     // CORE_READY and CTRL across a core reset
     ahb_write_ctrl(32'h0000_0091);
     core_reset_pulse(16);
@@ -2386,6 +2428,48 @@ module edasich_tb;
     ahb_write_ctrl(32'h0000_00f1);
     wait_idle(2000);
     settle_page_requests();
+  endtask
+
+  // The queue is filled against a stalled sink and one more fault is
+  // dropped while reads and writes of 1 to STATUS alternate. The drop sets
+  // the bit in one cycle and the next write clears it, so at most one read
+  // may see it.
+  task automatic overflow_against_clear(logic [RID_W-1:0] rid, int round);
+    ahb_transfer_t ops [$];
+    logic [31:0]   read_data [$];
+    int            seen;
+    int            first_new;
+    pagereq_ready_rate = 0;
+    for (int i = 0; i < 8; i++) begin
+      port_queue[i % 4].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
+    end
+    wait_idle(2000);
+    ahb_write(REG_STATUS, 32'h1);
+    ahb_expect(REG_STATUS, 32'h0, 32'h1, "PR_OVERFLOW with a full queue and no drop");
+    repeat (round) @(posedge fabric_clk);
+    ops.delete();
+    for (int i = 0; i < 30; i++) begin
+      ops.push_back(ahb_op(1'b0, REG_STATUS, 32'h0));
+      ops.push_back(ahb_op(1'b1, REG_STATUS, 32'h1));
+    end
+    port_queue[round % 4].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
+    ahb_sequence(ops, read_data);
+    seen = 0;
+    for (int i = 0; i < read_data.size(); i += 2) begin
+      if (read_data[i][0]) seen++;
+    end
+    if (seen > 1) begin
+      fail($sformatf("one dropped descriptor showed PR_OVERFLOW in %0d reads between writes of 1", seen));
+    end
+    ahb_expect(REG_STATUS, 32'h0, 32'h1, "PR_OVERFLOW after the last write of 1");
+    first_new = page_request_log.size();
+    pagereq_ready_rate = 100;
+    wait_idle(500);
+    wait_cycles(20);
+    if (page_request_log.size() - first_new != 8) begin
+      fail($sformatf("%0d descriptors delivered from a full queue, expected 8", page_request_log.size() - first_new));
+    end
+    model.page_requests_settle(1'b1, cycle);
   endtask
 
   // ==========================================================================
@@ -2586,7 +2670,7 @@ module edasich_tb;
           trigger_inval       = make_invalidation(INVAL_CONTEXT, rid, '0, '0, '0, '0);
           trigger_armed       = 1'b1;
           port_queue[0].push_back(make_request(rid, 20'h5, 3'd0, ACCESS_READ, 48'h0000_009d_0000));
-          while (trigger_armed || cycle <= trigger_at || inval_queue.size() > 0 || inval_valid || inval_active) begin
+          while (trigger_armed || trigger_at >= 0 || inval_queue.size() > 0 || inval_valid || inval_active) begin
             wait_cycles(1);
           end
           port_queue[0].push_back(make_request(rid, 20'h5, 3'd0, ACCESS_READ, 48'h0000_009d_0000));
@@ -2595,6 +2679,30 @@ module edasich_tb;
         end
       end
     end
+    // replays after a context invalidation ignore the kept copy
+    for (int round = 0; round < 2; round++) begin
+      rid = 16'h9e00 + 16'(round);
+      model.set_context(rid, context_entry(1'b1, 1'b0, 12'h9e0));
+      fetch_latency       = 60;
+      trigger_rid         = rid;
+      trigger_on_response = 1'b1;
+      trigger_delay       = round;
+      trigger_entry       = context_entry(1'b0, 1'b0, 12'h9e1);
+      trigger_inval       = make_invalidation(INVAL_CONTEXT, rid, '0, '0, '0, '0);
+      trigger_armed       = 1'b1;
+      watch_rid           = rid;
+      watch_status        = '{default: 0};
+      for (int i = 0; i < 40; i++) begin
+        port_queue[0].push_back(make_request(rid, 20'h5, 3'd0, ACCESS_READ, 48'h0000_009e_0000 + PAGE_W'(i % 8)));
+      end
+      wait_idle(3000);
+      $display("40 requests parked on a context invalidated at its fill: %0d translated, %0d not present",
+               watch_status[STATUS_OK], watch_status[STATUS_CONTEXT]);
+      if (watch_status[STATUS_OK] > 4) begin
+        fail($sformatf("%0d replays used the old device context after it was invalidated", watch_status[STATUS_OK]));
+      end
+    end
+    watch_rid     = 16'hffff;
     fetch_latency = 320;
   endtask
 
