@@ -1,5 +1,5 @@
 // ============================================================================
-// context_copy_port.sv : shared read of kept PASID copies
+// context_copy_port.sv : shared read port of the kept miss-table copies
 // ============================================================================
 
 module context_copy_port
@@ -8,33 +8,33 @@ module context_copy_port
 #(
   parameter int DEPTH = 20
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic [1:0]               turn,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [1:0]                     turn,
 
   // bank queue heads that may need a copy and could be read this cycle
-  input  logic [BANKS-1:0]         request,
-  input  logic [BANKS-1:0][ENTRY_W-1:0] request_entry,
-  output logic [BANKS-1:0]         grant,
+  input  logic [BANKS-1:0]               request,
+  input  logic [BANKS-1:0][ENTRY_W-1:0]  request_entry,
+  output logic [BANKS-1:0]               grant,
 
   // kept copies of the miss table
-  input  logic [DEPTH-1:0]         copy_ok,
-  input  logic [DEPTH-1:0]         pasid_kind,
-  input  device_copy_t [DEPTH-1:0] device_copies,
-  input  pasid_copy_t [DEPTH-1:0]  pasid_copies,
+  input  logic [DEPTH-1:0]               copy_ok,
+  input  logic [DEPTH-1:0]               pasid_kind,
+  input  device_copy_t [DEPTH-1:0]       device_copies,
+  input  pasid_copy_t [DEPTH-1:0]        pasid_copies,
 
   // the copy of the head read in the previous cycle, beside its SRAM read
-  output logic [BANKS-1:0]         holder,
-  output logic                     device_usable,
-  output device_copy_t             device_copy,
-  output logic                     pasid_usable,
-  output pasid_copy_t              pasid_copy
+  output logic [BANKS-1:0]               holder,
+  output logic                           device_usable,
+  output device_copy_t                   device_copy,
+  output logic                           pasid_usable,
+  output pasid_copy_t                    pasid_copy
 );
 
-  logic                            active;
-  logic [1:0]                      bank;
-  logic [ENTRY_W-1:0]              entry;
-  logic [1:0]                      winner;
+  logic                                  active;
+  logic [1:0]                            bank;
+  logic [ENTRY_W-1:0]                    entry;
+  logic [1:0]                            winner;
 
   // --------------------------------------------------------------------------
   // One replay a cycle

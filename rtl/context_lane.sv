@@ -8,25 +8,26 @@ module context_lane
 #(
   parameter logic [1:0] PORT = 2'd0
 ) (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic            lane_valid,
-  input  lane_request_t   lane_data,
-  output logic            lane_credit,
+  input  logic                   lane_valid,
+  input  lane_request_t          lane_data,
+  output logic                   lane_credit,
 
   // age of each replay sent to this port, in sending order
-  input  logic            transit_push,
-  input  age_t            transit_age,
+  input  logic                   transit_push,
+  input  age_t                   transit_age,
 
-  input  logic            stop,
-  input  logic            busy,
-  input  logic [BANKS-1:0][2:0] room,
-  output logic            request,
-  output logic [1:0]      request_bank,
-  output lane_item_t      candidate,
-  input  logic            grant
+  // issue into the device-context read
+  input  logic                   stop,
+  input  logic                   busy,
+  input  logic [BANKS-1:0][2:0]  room,
+  output logic                   request,
+  output logic [1:0]             request_bank,
+  output lane_item_t             candidate,
+  input  logic                   grant
 );
 
   localparam int SKID_SIZE = 4;
@@ -106,8 +107,9 @@ module context_lane
   // --------------------------------------------------------------------------
 
   // The input register follows the skid queue in age. The second oldest goes
-  // ahead when the bank of the oldest has no place left, which removes most
-  // of the head-of-line blocking.
+  // ahead when its bank has more room than the bank of the oldest, which
+  // removes most head-of-line waits. It may not do so twice in a row, so the
+  // oldest is never passed for long.
   always_comb begin
     oldest       = skid[0];
     second       = skid[1];
