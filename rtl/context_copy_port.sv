@@ -78,8 +78,8 @@ module context_copy_port
     assign holder[b] = active && bank == 2'(b);
   end
 
-  // Every entry that replays keeps device-context fields; only a PASID entry
-  // keeps a PASID-and-view entry.
+  // Every entry that replays keeps device-context fields. Only a PASID entry
+  // also keeps a PASID-and-view entry.
   assign device_usable = copy_ok[entry];
   assign device_copy   = device_copies[entry];
   assign pasid_usable  = pasid_kind[entry] && copy_ok[entry];

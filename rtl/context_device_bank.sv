@@ -16,8 +16,8 @@ module context_device_bank
   input  logic [1:0]            issue_bank,
   input  logic [1:0]            issue_slot,
 
-  // writes, which take the SRAM slot ahead of lookups; a fill dropped for a
-  // stale entry still holds its slot
+  // Writes take the SRAM slot ahead of lookups. A fill dropped for a stale
+  // entry still holds its slot.
   input  logic                  fill,
   input  logic                  busy,
   input  logic [7:0]            fill_row,

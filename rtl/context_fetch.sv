@@ -103,7 +103,7 @@ module context_fetch
     end
   end
 
-  // A response and a request share one read of the entry keys; the response
+  // A response and a request share one read of the entry keys. The response
   // goes first and the request waits a cycle.
   assign available = credits + 2'(credit_in);
   assign sent      = (fetch_pending != '0) && available != '0 && !response_valid;

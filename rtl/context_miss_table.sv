@@ -351,8 +351,8 @@ module context_miss_table
     end
   end
 
-  // Every free wakes the no-entry list; a response releasing its own list
-  // in the same cycle goes first.
+  // Every free wakes the no-entry list. A response that releases its own
+  // list in the same cycle goes first.
   assign release_entry    = response_valid;
   assign release_index    = response_entry;
   assign release_no_entry = !no_entry_empty && (wake || is_free != '0) && !response_valid;

@@ -18,8 +18,8 @@ module context_pasid_bank
   // place reserved in the output lane
   input  logic                     out_space,
 
-  // writes, which take the SRAM slot ahead of lookups; a fill dropped for a
-  // stale entry still holds its slot
+  // Writes take the SRAM slot ahead of lookups. A fill dropped for a stale
+  // entry still holds its slot.
   input  logic                     fill,
   input  logic                     busy,
   input  logic [7:0]               fill_row,

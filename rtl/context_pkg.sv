@@ -67,7 +67,7 @@ package context_pkg;
     logic [DIR_W-1:0]    dir;
   } device_result_t;
 
-  // after the PASID-and-view lookup; a miss carries dir in root[DIR_W-1:0]
+  // After the PASID-and-view lookup. A miss carries dir in root[DIR_W-1:0].
   typedef struct packed {
     logic                miss;
     logic                kind;

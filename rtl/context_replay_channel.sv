@@ -98,7 +98,7 @@ module context_replay_channel
     end
   end
 
-  // The data register loads every cycle; the top reads it only with valid.
+  // The data register loads every cycle, and the top reads it only with valid.
   always_ff @(posedge clk) begin
     replay_data <= outgoing;
   end
