@@ -47,6 +47,8 @@ module iotlb_slice
   import slice_pkg::*;
 
   logic               rst_n;
+  logic               port_rst_n;
+  logic               inval_valid_q;
   logic               reset_seen;
   logic [EPOCH_W-1:0] epoch;
 
@@ -110,6 +112,14 @@ module iotlb_slice
     .clk    (core_clk),
     .arst_n (core_rst_n),
     .rst_n  (rst_n)
+  );
+
+  // A second synchronizer, released with the first, drives only the output
+  // gates, so their path does not run through the functional reset's tree.
+  reset_sync u_port_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (port_rst_n)
   );
 
   // The epoch and its edge detector have no reset, so that the epoch moves on
@@ -268,10 +278,19 @@ module iotlb_slice
   // --------------------------------------------------------------------------
   // Reset sweep and invalidation
   // --------------------------------------------------------------------------
+  // start pulse captured at the pin; the descriptor stays stable until done
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      inval_valid_q <= 1'b0;
+    end else begin
+      inval_valid_q <= inval_valid;
+    end
+  end
+
   slice_sweep u_sweep (
     .clk          (core_clk),
     .rst_n        (rst_n),
-    .inval_valid  (inval_valid),
+    .inval_valid  (inval_valid_q),
     .inval_data   (inval_data),
     .inval_done   (inval_done_raw),
     .marker_taken (marker_taken),
@@ -290,12 +309,12 @@ module iotlb_slice
   // --------------------------------------------------------------------------
   // Valids and credit pulses are gated by the asynchronously asserted reset,
   // so no transfer completes in the cycle that a reset arrives.
-  assign in_credit      = in_credit_raw & rst_n;
-  assign cpl_valid      = cpl_valid_raw & rst_n;
-  assign walk_req_valid = walk_req_valid_raw & rst_n;
-  assign pagereq_valid  = pagereq_valid_raw & rst_n;
-  assign inval_done     = inval_done_raw & rst_n;
-  assign ready          = ready_raw & rst_n;
+  assign in_credit      = in_credit_raw & port_rst_n;
+  assign cpl_valid      = cpl_valid_raw & port_rst_n;
+  assign walk_req_valid = walk_req_valid_raw & port_rst_n;
+  assign pagereq_valid  = pagereq_valid_raw & port_rst_n;
+  assign inval_done     = inval_done_raw & port_rst_n;
+  assign ready          = ready_raw & port_rst_n;
 
   // chains are stitched in the layout
   assign scan_out = '0;
