@@ -11,3 +11,4 @@ synth-context-1,context_partition,ac75494,synth,95521,,,,,,,11389,3.5,first_synt
 place-slice-3,iotlb_slice,8ba035a,place,23457,53,-142.5,-2115,not timed,not routed,not run,9210,2.0,slice_first_placement.rst
 gplace-context-1,context_partition,ac75494,gplace,,51.2,-253.3,-628384,not timed,,not run,,22,context_first_placement.rst
 place-context-1,context_partition,ac75494,place,,52,-124.3,-332571,not timed,not routed,not run,22119,9,context_first_placement.rst
+place-slice-4,iotlb_slice,dfe7f3f,place,22619,53,-74.7,-3551,not timed,not routed,not run,9172,2.0,slice_first_placement.rst

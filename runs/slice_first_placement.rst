@@ -4,7 +4,7 @@ First placements of the IOTLB slice
 1. Runs
 -------
 
-The slice was taken through ``make place-iotlb_slice`` three times on the committed RTL, with its
+The slice was taken through ``make place-iotlb_slice`` four times on the committed RTL, with its
 functional SDC, at the slow corner with 5% derates and 30 ps of setup uncertainty. Clocks are
 ideal, since no tree is built yet.
 
@@ -35,6 +35,12 @@ ideal, since no tree is built yet.
      - -142.5
      - -2,115
      - 196
+   * - dfe7f3f
+     - 77.220 x 222.48
+     - 53%
+     - -74.7
+     - -3,551
+     - 177
 
 2. Reset gating of the output valids
 ------------------------------------
