@@ -12,3 +12,6 @@ place-slice-3,iotlb_slice,8ba035a,place,23457,53,-142.5,-2115,not timed,not rout
 gplace-context-1,context_partition,ac75494,gplace,,51.2,-253.3,-628384,not timed,,not run,,22,context_first_placement.rst
 place-context-1,context_partition,ac75494,place,,52,-124.3,-332571,not timed,not routed,not run,22119,9,context_first_placement.rst
 place-slice-4,iotlb_slice,dfe7f3f,place,22619,53,-74.7,-3551,not timed,not routed,not run,9172,2.0,slice_first_placement.rst
+gplace-top-2,edasich_iommu,8ba035a + abstracts,gplace,,,-437.1,-293445,not timed,,not run,,12,top_first_placement.rst
+place-top-1,edasich_iommu,8ba035a + abstracts,place,,74,-232.1,-211357,not timed,not routed,not run,122557,9,top_first_placement.rst
+gplace-context-2,context_partition,dfe7f3f,gplace,90332,,-274.3,-11467,not timed,,not run,,,
