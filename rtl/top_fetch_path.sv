@@ -27,28 +27,48 @@ module top_fetch_path
 );
 
   localparam int QUEUE_DEPTH = 2;
+  localparam int REQUEST_W   = $bits(fetch_request_t);
+
+  typedef struct packed {
+    logic                  kind;
+    logic [FETCH_ID_W-1:0] id;
+    logic                  present;
+    logic                  fpd;
+    logic [DIR_W-1:0]      dir;
+    logic [DOMAIN_W-1:0]   domain;
+    logic [ROOT_W-1:0]     root;
+  } response_body_t;
 
   // ---------------------------------------------------------------------------
   // Fetch queue
   // ---------------------------------------------------------------------------
-  logic           queue_empty;
-  logic           queue_pop;
-  fetch_request_t queue_head;
+  logic [QUEUE_DEPTH-1:0]                filled;
+  logic [QUEUE_DEPTH-1:0]                head_select;
+  logic [QUEUE_DEPTH-1:0][REQUEST_W-1:0] entries;
+  logic                                  queue_pop;
+  fetch_request_t                        queue_head;
 
-  fifo #(
-    .WIDTH ($bits(fetch_request_t)),
+  top_ring_queue #(
+    .WIDTH (REQUEST_W),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .push      (context_req_valid),
     .push_data (context_req_data),
     .pop       (queue_pop),
-    .head_data (queue_head),
-    .empty     (queue_empty),
-    .full      (),
-    .count     ()
+    .filled    (filled),
+    .head      (head_select),
+    .entries   (entries)
   );
+
+  always_comb begin
+    queue_head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_head = queue_head | (entries[i] & {REQUEST_W{head_select[i]}});
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Output register
@@ -58,13 +78,13 @@ module top_fetch_path
   logic           out_load;
 
   assign out_load  = !out_valid_q || fetch_req_ready;
-  assign queue_pop = out_load && !queue_empty;
+  assign queue_pop = out_load && (|filled);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       out_valid_q <= 1'b0;
     end else if (out_load) begin
-      out_valid_q <= !queue_empty;
+      out_valid_q <= |filled;
     end
   end
 
@@ -104,15 +124,17 @@ module top_fetch_path
   // ---------------------------------------------------------------------------
   logic            rsp_accept;
   logic            rsp_valid_q;
+  response_body_t  rsp_body_q;
+  logic            rsp_clk;
+
+  // the reserved bits of the pins are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
   fetch_response_t rsp_pin;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign fetch_rsp_ready = core_ready && core_rst_n;
   assign rsp_accept      = fetch_rsp_valid && fetch_rsp_ready;
-
-  always_comb begin
-    rsp_pin          = fetch_rsp_data;
-    rsp_pin.reserved = '0;
-  end
+  assign rsp_pin         = fetch_rsp_data;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -122,8 +144,6 @@ module top_fetch_path
     end
   end
 
-  logic rsp_clk;
-
   clock_gate u_rsp_gate (
     .clk         (core_clk),
     .enable      (rsp_accept),
@@ -132,7 +152,24 @@ module top_fetch_path
   );
 
   always_ff @(posedge rsp_clk) begin
-    context_rsp_data <= rsp_pin;
+    rsp_body_q.kind    <= rsp_pin.kind;
+    rsp_body_q.id      <= rsp_pin.id;
+    rsp_body_q.present <= rsp_pin.present;
+    rsp_body_q.fpd     <= rsp_pin.fpd;
+    rsp_body_q.dir     <= rsp_pin.dir;
+    rsp_body_q.domain  <= rsp_pin.domain;
+    rsp_body_q.root    <= rsp_pin.root;
+  end
+
+  always_comb begin
+    context_rsp_data         = '0;
+    context_rsp_data.kind    = rsp_body_q.kind;
+    context_rsp_data.id      = rsp_body_q.id;
+    context_rsp_data.present = rsp_body_q.present;
+    context_rsp_data.fpd     = rsp_body_q.fpd;
+    context_rsp_data.dir     = rsp_body_q.dir;
+    context_rsp_data.domain  = rsp_body_q.domain;
+    context_rsp_data.root    = rsp_body_q.root;
   end
 
   assign context_rsp_valid = rsp_valid_q && core_rst_n;

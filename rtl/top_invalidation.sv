@@ -21,25 +21,35 @@ module top_invalidation
   input  logic [4:0]           done
 );
 
+  typedef struct packed {
+    logic [2:0]          kind;
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [VIEW_W-1:0]   view;
+    logic [DOMAIN_W-1:0] domain;
+    logic [PAGE_W-1:0]   page;
+  } descriptor_body_t;
+
   logic          ready_q;
   logic          start_q;
   logic          busy_q;
   logic [4:0]    done_seen_q;
   logic          accept;
   logic          all_done;
+
+  // the reserved bits of the pins are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
   invalidation_t pin_descriptor;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign inval_ready = ready_q && core_rst_n;
-  assign accept      = inval_valid && inval_ready;
-  assign all_done    = &(done_seen_q | done);
-
-  always_comb begin
-    pin_descriptor          = inval_data;
-    pin_descriptor.reserved = '0;
-  end
+  assign inval_ready    = ready_q && core_rst_n;
+  assign accept         = inval_valid && inval_ready;
+  assign all_done       = &(done_seen_q | done);
+  assign pin_descriptor = inval_data;
 
   // held descriptor, stable until every unit is done
-  logic descriptor_clk;
+  logic             descriptor_clk;
+  descriptor_body_t held_q;
 
   clock_gate u_descriptor_gate (
     .clk         (core_clk),
@@ -49,7 +59,22 @@ module top_invalidation
   );
 
   always_ff @(posedge descriptor_clk) begin
-    descriptor <= pin_descriptor;
+    held_q.kind   <= pin_descriptor.kind;
+    held_q.rid    <= pin_descriptor.rid;
+    held_q.pasid  <= pin_descriptor.pasid;
+    held_q.view   <= pin_descriptor.view;
+    held_q.domain <= pin_descriptor.domain;
+    held_q.page   <= pin_descriptor.page;
+  end
+
+  always_comb begin
+    descriptor        = '0;
+    descriptor.kind   = held_q.kind;
+    descriptor.rid    = held_q.rid;
+    descriptor.pasid  = held_q.pasid;
+    descriptor.view   = held_q.view;
+    descriptor.domain = held_q.domain;
+    descriptor.page   = held_q.page;
   end
 
   // start pulse and completion gathering

@@ -30,7 +30,6 @@ module top_port_arbiter
 
   localparam int REPLAY_DEPTH = 2;
   localparam int LANE_DEPTH   = 4;
-  localparam int REPLAY_W     = REQ_W + 1 + ENTRY_W;
 
   typedef struct packed {
     request_t           req;
@@ -38,39 +37,53 @@ module top_port_arbiter
     logic [ENTRY_W-1:0] entry;
   } parked_request_t;
 
+  localparam int PARKED_W = $bits(parked_request_t);
+
   // ---------------------------------------------------------------------------
   // Replay queues
   // ---------------------------------------------------------------------------
-  logic [PORTS-1:0]                   replay_present;
-  parked_request_t [PORTS-1:0]        replay_head;
-  logic [PORTS-1:0]                   replay_grant;
-  parked_request_t                    replay_incoming;
+  logic [PORTS-1:0]            replay_present;
+  parked_request_t [PORTS-1:0] replay_head;
+  logic [PORTS-1:0]            replay_grant;
+  parked_request_t             replay_incoming;
 
   assign replay_incoming.req        = replay_data.req;
   assign replay_incoming.copy_valid = replay_data.copy_valid;
   assign replay_incoming.entry      = replay_data.entry;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_replay
-    logic                    replay_push;
-    logic [REPLAY_DEPTH-1:0] filled;
+    logic                                  replay_push;
+    logic [REPLAY_DEPTH-1:0]               filled;
+    logic [REPLAY_DEPTH-1:0]               head_select;
+    logic [REPLAY_DEPTH-1:0][PARKED_W-1:0] entries;
+    logic [PARKED_W-1:0]                   selected;
 
     assign replay_push          = replay_valid && (replay_data.port == 2'(port));
-    assign replay_present[port] = filled[0];
+    assign replay_present[port] = |filled;
 
-    top_shift_queue #(
-      .WIDTH  (REPLAY_W),
-      .DEPTH  (REPLAY_DEPTH),
-      .WRITES (1)
+    top_ring_queue #(
+      .WIDTH (PARKED_W),
+      .DEPTH (REPLAY_DEPTH)
     ) u_replay_queue (
-      .clk         (core_clk),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .write_valid (replay_push),
-      .write_data  (replay_incoming),
-      .pop         (replay_grant[port]),
-      .filled      (filled),
-      .head_data   (replay_head[port])
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .push      (replay_push),
+      .push_data (replay_incoming),
+      .pop       (replay_grant[port]),
+      .filled    (filled),
+      .head      (head_select),
+      .entries   (entries)
     );
+
+    always_comb begin
+      selected = '0;
+      for (int i = 0; i < REPLAY_DEPTH; i++) begin
+        selected = selected | (entries[i] & {PARKED_W{head_select[i]}});
+      end
+    end
+
+    assign replay_head[port] = selected;
   end
 
   // ---------------------------------------------------------------------------
@@ -221,10 +234,11 @@ module top_port_arbiter
   // Lanes
   // ---------------------------------------------------------------------------
   for (genvar port = 0; port < PORTS; port++) begin : g_lane
-    assign lane_valid[port] = lane_grant[port] && core_rst_n;
-    assign lane_data[port]  = replay_present[port]
-                              ? {replay_head[port].req, 1'b1, replay_head[port].copy_valid, replay_head[port].entry}
-                              : {port_head[port], 1'b0, 1'b0, ENTRY_W'(0)};
+    assign lane_valid[port]           = lane_grant[port] && core_rst_n;
+    assign lane_data[port].req        = replay_present[port] ? replay_head[port].req : port_head[port];
+    assign lane_data[port].replay     = replay_present[port];
+    assign lane_data[port].copy_valid = replay_present[port] && replay_head[port].copy_valid;
+    assign lane_data[port].entry      = replay_present[port] ? replay_head[port].entry : ENTRY_W'(0);
   end
 
   // ---------------------------------------------------------------------------

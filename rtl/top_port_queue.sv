@@ -26,34 +26,47 @@ module top_port_queue
 
   localparam int DEPTH = 3;
 
-  logic             ready_q;
-  logic             push;
-  logic [DEPTH-1:0] filled;
-  logic             full_next;
+  logic                        ready_q;
+  logic                        push;
+  logic [DEPTH-1:0]            filled;
+  logic [DEPTH-1:0]            head_select;
+  logic [DEPTH-1:0][REQ_W-1:0] entries;
+  logic [REQ_W-1:0]            selected;
+  logic                        two_filled;
+  logic                        full_next;
 
   assign req_ready = ready_q && core_rst_n;
   assign push      = req_valid && req_ready;
 
-  // The queue entries are the capture flops of the request pins.
-  top_shift_queue #(
-    .WIDTH  (REQ_W),
-    .DEPTH  (DEPTH),
-    .WRITES (1)
+  // The entries capture the request pins directly.
+  top_ring_queue #(
+    .WIDTH (REQ_W),
+    .DEPTH (DEPTH)
   ) u_queue (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .write_valid (push),
-    .write_data  (req_data),
-    .pop         (pop),
-    .filled      (filled),
-    .head_data   (head)
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (req_data),
+    .pop       (pop),
+    .filled    (filled),
+    .head      (head_select),
+    .entries   (entries)
   );
 
-  assign head_valid = filled[0];
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      selected = selected | (entries[i] & {REQ_W{head_select[i]}});
+    end
+  end
+
+  assign head_valid = |filled;
+  assign head       = selected;
 
   // ready for the next cycle
-  assign full_next = !pop && (filled[DEPTH-1] || (filled[DEPTH-2] && push));
+  assign two_filled = (filled[0] && filled[1]) || (filled[1] && filled[2]) || (filled[0] && filled[2]);
+  assign full_next  = !pop && ((&filled) || (two_filled && push));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

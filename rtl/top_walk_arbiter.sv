@@ -29,51 +29,87 @@ module top_walk_arbiter
 );
 
   localparam int QUEUE_DEPTH = 2;
-  localparam int BODY_W      = WALK_ID_W + DOMAIN_W + VIEW_W + ROOT_W + PAGE_W + ACCESS_W;
+
+  // A queued request keeps neither the reserved bits nor the slice field of
+  // its id, which the arbiter fills in.
+  typedef struct packed {
+    logic [WALK_ID_W-3:0] id;
+    logic [DOMAIN_W-1:0]  domain;
+    logic [VIEW_W-1:0]    view;
+    logic [ROOT_W-1:0]    root;
+    logic [PAGE_W-1:0]    page;
+    logic [ACCESS_W-1:0]  access;
+  } walk_body_t;
+
+  typedef struct packed {
+    logic [WALK_ID_W-1:0] id;
+    logic [1:0]           status;
+    logic [PERM_W-1:0]    perm;
+    logic [ATTR_W-1:0]    attr;
+    logic [PPN_W-1:0]     ppn;
+  } response_body_t;
+
+  localparam int BODY_W = $bits(walk_body_t);
 
   // ---------------------------------------------------------------------------
   // Walk queues
   // ---------------------------------------------------------------------------
-  logic [SLICES-1:0]          queue_empty;
-  logic [SLICES-1:0]          queue_pop;
-  walk_request_t [SLICES-1:0] queue_head;
+  logic [SLICES-1:0]                         queue_present;
+  logic [SLICES-1:0]                         queue_pop;
+  logic [SLICES*QUEUE_DEPTH-1:0][BODY_W-1:0] terms;
+  logic [1:0]                                picked;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
-    walk_request_t incoming;
+    logic [QUEUE_DEPTH-1:0]             filled;
+    logic [QUEUE_DEPTH-1:0]             head;
+    logic [QUEUE_DEPTH-1:0][BODY_W-1:0] entries;
+    walk_body_t                         incoming;
 
-    assign incoming = WALK_W'(slice_req_data[slice][BODY_W-1:0]);
+    always_comb begin
+      incoming.id     = slice_req_data[slice].id[WALK_ID_W-3:0];
+      incoming.domain = slice_req_data[slice].domain;
+      incoming.view   = slice_req_data[slice].view;
+      incoming.root   = slice_req_data[slice].root;
+      incoming.page   = slice_req_data[slice].page;
+      incoming.access = slice_req_data[slice].access;
+    end
 
-    fifo #(
-      .WIDTH ($bits(walk_request_t)),
+    top_ring_queue #(
+      .WIDTH (BODY_W),
       .DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .push      (slice_req_valid[slice]),
       .push_data (incoming),
       .pop       (queue_pop[slice]),
-      .head_data (queue_head[slice]),
-      .empty     (queue_empty[slice]),
-      .full      (),
-      .count     ()
+      .filled    (filled),
+      .head      (head),
+      .entries   (entries)
     );
+
+    assign queue_present[slice] = |filled;
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_term
+      assign terms[slice*QUEUE_DEPTH+i] = entries[i] & {BODY_W{(picked == 2'(slice)) && head[i]}};
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Round-robin pick
   // ---------------------------------------------------------------------------
-  logic [1:0]    next_slice;
-  logic [1:0]    picked;
-  logic          any_waiting;
+  logic [1:0] turn;
+  logic       any_waiting;
 
   always_comb begin
     logic [1:0] slice;
 
-    picked      = next_slice;
+    picked      = turn;
     any_waiting = 1'b0;
     for (int step = SLICES - 1; step >= 0; step--) begin
-      slice = next_slice + 2'(step);
-      if (!queue_empty[slice]) begin
+      slice = turn + 2'(step);
+      if (queue_present[slice]) begin
         picked      = slice;
         any_waiting = 1'b1;
       end
@@ -84,41 +120,42 @@ module top_walk_arbiter
   // Output register
   // ---------------------------------------------------------------------------
   // walk_req_ready only enables this register, which sits next to the pins.
-  logic          out_valid_q;
-  walk_request_t out_data_q;
-  logic          out_load;
-  logic          take;
+  logic       out_valid_q;
+  walk_body_t out_body_q;
+  logic [1:0] out_slice_q;
+  logic       out_load;
+  logic       take;
+  walk_body_t selected;
+  logic       out_clk;
 
   assign out_load = !out_valid_q || walk_req_ready;
   assign take     = out_load && any_waiting;
 
   always_comb begin
-    queue_pop = '0;
+    queue_pop         = '0;
     queue_pop[picked] = take;
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int term = 0; term < SLICES * QUEUE_DEPTH; term++) begin
+      selected = selected | terms[term];
+    end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       out_valid_q <= 1'b0;
-      next_slice  <= 2'd0;
+      turn        <= 2'd0;
     end else begin
       if (out_load) begin
         out_valid_q <= any_waiting;
       end
       if (take) begin
-        next_slice <= picked + 2'd1;
+        turn <= picked + 2'd1;
       end
     end
   end
-
-  // slice number into id[11:10]
-  walk_request_t picked_head;
-  walk_request_t picked_request;
-
-  assign picked_head    = queue_head[picked];
-  assign picked_request = {picked_head.reserved, picked, picked_head.id[WALK_ID_W-3:0], picked_head[BODY_W-WALK_ID_W-1:0]};
-
-  logic out_clk;
 
   clock_gate u_out_gate (
     .clk         (core_clk),
@@ -128,11 +165,25 @@ module top_walk_arbiter
   );
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= picked_request;
+    out_body_q  <= selected;
+    out_slice_q <= picked;
+  end
+
+  // slice number into id[11:10]
+  walk_request_t out_request;
+
+  always_comb begin
+    out_request        = '0;
+    out_request.id     = {out_slice_q, out_body_q.id};
+    out_request.domain = out_body_q.domain;
+    out_request.view   = out_body_q.view;
+    out_request.root   = out_body_q.root;
+    out_request.page   = out_body_q.page;
+    out_request.access = out_body_q.access;
   end
 
   assign walk_req_valid = out_valid_q && core_rst_n;
-  assign walk_req_data  = out_data_q;
+  assign walk_req_data  = out_request;
 
   // ---------------------------------------------------------------------------
   // Credits back to the slices
@@ -154,32 +205,31 @@ module top_walk_arbiter
   // ---------------------------------------------------------------------------
   // Responses are always accepted once the core is ready, and go to the slice
   // named in id[11:10].
-  logic                 rsp_accept;
-  logic [SLICES-1:0]    rsp_valid_q;
-  walk_response_t       rsp_pin;
-  logic [WALK_ID_W-1:0] rsp_id;
+  logic              rsp_accept;
+  logic [1:0]        rsp_slice;
+  logic [SLICES-1:0] rsp_valid_q;
+  response_body_t    rsp_body_q;
+  logic              rsp_clk;
+
+  // the reserved bits of the pins are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  walk_response_t    rsp_pin;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign walk_rsp_ready = core_ready && core_rst_n;
   assign rsp_accept     = walk_rsp_valid && walk_rsp_ready;
-
-  always_comb begin
-    rsp_pin          = walk_rsp_data;
-    rsp_pin.reserved = '0;
-  end
-
-  assign rsp_id = rsp_pin.id;
+  assign rsp_pin        = walk_rsp_data;
+  assign rsp_slice      = rsp_pin.id[WALK_ID_W-1:WALK_ID_W-2];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rsp_valid_q <= '0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        rsp_valid_q[slice] <= rsp_accept && (rsp_id[WALK_ID_W-1 -: 2] == 2'(slice));
+        rsp_valid_q[slice] <= rsp_accept && (rsp_slice == 2'(slice));
       end
     end
   end
-
-  logic rsp_clk;
 
   clock_gate u_rsp_gate (
     .clk         (core_clk),
@@ -189,7 +239,20 @@ module top_walk_arbiter
   );
 
   always_ff @(posedge rsp_clk) begin
-    slice_rsp_data <= rsp_pin;
+    rsp_body_q.id     <= rsp_pin.id;
+    rsp_body_q.status <= rsp_pin.status;
+    rsp_body_q.perm   <= rsp_pin.perm;
+    rsp_body_q.attr   <= rsp_pin.attr;
+    rsp_body_q.ppn    <= rsp_pin.ppn;
+  end
+
+  always_comb begin
+    slice_rsp_data        = '0;
+    slice_rsp_data.id     = rsp_body_q.id;
+    slice_rsp_data.status = rsp_body_q.status;
+    slice_rsp_data.perm   = rsp_body_q.perm;
+    slice_rsp_data.attr   = rsp_body_q.attr;
+    slice_rsp_data.ppn    = rsp_body_q.ppn;
   end
 
   assign slice_rsp_valid = rsp_valid_q & {SLICES{core_rst_n}};
