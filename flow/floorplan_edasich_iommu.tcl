@@ -98,22 +98,40 @@ for {set port 0} {$port < 4} {incr port} {
 place_edge_pins south $pin_layer_vertical [list [expr {$middle - 2.0}] [expr {$middle + 2.0}]] {
   core_clk core_rst_n
 }
-place_edge_pins south $pin_layer_vertical [list 20.0 [expr {$middle - $port_span - 10.0}]] {
-  scan_en scan_in* scan_out*
+
+# The partitions' chains pass through at the south-west. Each of the top's
+# own chains has its pins at its end of the die: chain 0 at the west end of
+# the north strip, chains 1 and 2 beside the fetch and walker pins, chain 3 at
+# the east end of the south strip, and the fabric chain with AHB-Lite.
+proc chain_pins {chain} {
+  return [list [list scan_in $chain $chain] [list scan_out $chain $chain]]
 }
+
+set partition_chains {}
+for {set chain 5} {$chain < 25} {incr chain} {
+  lappend partition_chains {*}[chain_pins $chain]
+}
+place_edge_pins south $pin_layer_vertical [list 20.0 [expr {$middle - $port_span - 10.0}]] \
+  [concat scan_en $partition_chains]
 
 # Table fetch and the walker leave from the middle of the north edge, above
 # the context partition.
 place_edge_pins north $pin_layer_vertical [list $context_west $context_east] {
   fetch_req_* fetch_rsp_* walk_req_* walk_rsp_*
 }
+place_edge_pins north $pin_layer_vertical [list [expr {$context_west - 10.0}] [expr {$context_west - 2.0}]] \
+  [chain_pins 1]
+place_edge_pins north $pin_layer_vertical [list [expr {$context_east + 2.0}] [expr {$context_east + 10.0}]] \
+  [chain_pins 2]
 
 # Invalidations and page requests use the east end of the north strip, and
 # AHB-Lite the west end of the south strip.
 set north_strip [list [expr {$row_top + 1.0}] [expr {$core_top - 1.0}]]
 set south_strip [list [expr {$edge_margin + 1.0}] [expr {$row_y - 1.0}]]
 place_edge_pins east $pin_layer_lateral $north_strip {inval_* pagereq_*}
-place_edge_pins west $pin_layer_lateral $south_strip {fabric_clk fabric_rst_n h*}
+place_edge_pins east $pin_layer_lateral $south_strip [chain_pins 3]
+place_edge_pins west $pin_layer_lateral $south_strip [concat fabric_clk fabric_rst_n h* [chain_pins 4]]
+place_edge_pins west $pin_layer_lateral $north_strip [chain_pins 0]
 check_pins_placed
 
 # ----------------------------------------------------------------------------

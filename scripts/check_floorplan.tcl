@@ -53,7 +53,7 @@ set targets {
   edasich_iommu {
     utilization {}  signal_top M7  supply_pins M9  supply_top M9  chains 5
     edges {
-      south {dev* core_clk core_rst_n scan_*}
+      south {dev* core_clk core_rst_n scan_en}
       north {fetch_* walk_*}
       east  {inval_* pagereq_*}
       west  {h* fabric_*}
