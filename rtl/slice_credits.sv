@@ -32,7 +32,7 @@ module slice_credits
   output logic [3:0] credit_available
 );
 
-  localparam int COMPLETION_CREDITS = 2;
+  localparam int COMPLETION_CREDITS = 3;
 
   logic [3:0] entries;
   logic [4:0] places;

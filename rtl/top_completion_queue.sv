@@ -1,5 +1,5 @@
 // ============================================================================
-// top_completion_queue.sv : completion crossbar output and queue of one port
+// top_completion_queue.sv : completion banks and pin register of one port
 // ============================================================================
 
 module top_completion_queue
@@ -7,66 +7,73 @@ module top_completion_queue
 #(
   parameter logic [1:0] PORT = 2'd0
 ) (
-  input  logic                          core_clk,
-  input  logic                          core_rst_n,
-  input  logic                          scan_en,
+  input  logic                           core_clk,
+  input  logic                           core_rst_n,
+  input  logic                           scan_en,
 
   // slice completion outputs
-  input  logic [SLICES-1:0]             cpl_valid,
+  input  logic [SLICES-1:0]              cpl_valid,
   input  slice_completion_t [SLICES-1:0] cpl_data,
-  output logic [SLICES-1:0]             cpl_credit,
+  output logic [SLICES-1:0]              cpl_credit,
 
   // device pins
-  output logic                          dev_cpl_valid,
-  output logic [CPL_W-1:0]              dev_cpl_data
+  output logic                           dev_cpl_valid,
+  output logic [CPL_W-1:0]               dev_cpl_data
 );
 
-  localparam int BANK_DEPTH = 2;
+  localparam int BANK_DEPTH = 3;
 
   // ---------------------------------------------------------------------------
   // Slice banks
   // ---------------------------------------------------------------------------
-  // Completions on a port may return in any order, so the eight places are
-  // kept as one two-entry bank per slice, each written by its own slice
-  // only. A completion whose bank is empty can go straight to the pin
-  // register, which keeps the hit latency at 13 cycles.
-  logic [SLICES-1:0]             arriving;
-  logic [SLICES-1:0]             bank_push;
-  logic [SLICES-1:0]             bank_pop;
-  logic [SLICES-1:0]             bank_present;
-  completion_t [SLICES-1:0]      bank_head;
-  logic [SLICES-1:0]             offer_valid;
-  completion_t [SLICES-1:0]      offer;
+  // Each slice writes only its own bank. A completion that finds its bank
+  // empty and wins the pick goes straight to the pin register, which keeps
+  // the hit latency at 13 cycles.
+  logic [SLICES-1:0]                           arriving;
+  logic [SLICES-1:0]                           bank_push;
+  logic [SLICES-1:0]                           bank_pop;
+  logic [SLICES-1:0]                           bank_present;
+  logic [SLICES-1:0]                           offer_valid;
+  logic [SLICES-1:0]                           bypass;
+  logic [SLICES*(BANK_DEPTH+1)-1:0][CPL_W-1:0] terms;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_bank
-    logic [BANK_DEPTH-1:0] filled;
+    logic [BANK_DEPTH-1:0]            filled;
+    logic [BANK_DEPTH-1:0]            head;
+    logic [BANK_DEPTH-1:0][CPL_W-1:0] entries;
 
     assign arriving[slice] = cpl_valid[slice] && (cpl_data[slice].port == PORT);
 
-    top_shift_queue #(
-      .WIDTH  ($bits(completion_t)),
-      .DEPTH  (BANK_DEPTH),
-      .WRITES (1)
+    top_ring_queue #(
+      .WIDTH (CPL_W),
+      .DEPTH (BANK_DEPTH)
     ) u_bank (
-      .clk         (core_clk),
-      .rst_n       (core_rst_n),
-      .scan_en     (scan_en),
-      .write_valid (bank_push[slice]),
-      .write_data  (cpl_data[slice].cpl),
-      .pop         (bank_pop[slice]),
-      .filled      (filled),
-      .head_data   (bank_head[slice])
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .push      (bank_push[slice]),
+      .push_data (cpl_data[slice].cpl),
+      .pop       (bank_pop[slice]),
+      .filled    (filled),
+      .head      (head),
+      .entries   (entries)
     );
 
-    assign bank_present[slice] = filled[0];
-    assign offer_valid[slice]  = filled[0] || arriving[slice];
-    assign offer[slice]        = filled[0] ? bank_head[slice] : cpl_data[slice].cpl;
+    assign bank_present[slice] = |filled;
+    assign offer_valid[slice]  = bank_present[slice] || arriving[slice];
+
+    // pin register input: the bank head, or the arriving completion
+    for (genvar i = 0; i < BANK_DEPTH; i++) begin : g_term
+      assign terms[slice*(BANK_DEPTH+1)+i] = entries[i] & {CPL_W{bank_pop[slice] && head[i]}};
+    end
+
+    assign terms[slice*(BANK_DEPTH+1)+BANK_DEPTH] = cpl_data[slice].cpl & {CPL_W{bypass[slice]}};
   end
 
   // ---------------------------------------------------------------------------
   // Round-robin pick
   // ---------------------------------------------------------------------------
-  logic [1:0]        next_slice;
+  logic [1:0]        turn;
   logic [1:0]        picked;
   logic              any_offer;
   logic [SLICES-1:0] taken;
@@ -74,10 +81,10 @@ module top_completion_queue
   always_comb begin
     logic [1:0] slice;
 
-    picked    = next_slice;
+    picked    = turn;
     any_offer = 1'b0;
     for (int step = SLICES - 1; step >= 0; step--) begin
-      slice = next_slice + 2'(step);
+      slice = turn + 2'(step);
       if (offer_valid[slice]) begin
         picked    = slice;
         any_offer = 1'b1;
@@ -91,27 +98,36 @@ module top_completion_queue
   end
 
   assign bank_pop  = taken & bank_present;
-  assign bank_push = arriving & ~(taken & ~bank_present);
+  assign bypass    = taken & ~bank_present;
+  assign bank_push = arriving & ~bypass;
 
   // ---------------------------------------------------------------------------
   // Pin register
   // ---------------------------------------------------------------------------
-  logic        pin_valid_q;
-  completion_t pin_data_q;
+  logic [CPL_W-1:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int term = 0; term < SLICES * (BANK_DEPTH + 1); term++) begin
+      selected = selected | terms[term];
+    end
+  end
+
+  logic             pin_valid_q;
+  logic [CPL_W-1:0] pin_data_q;
+  logic             pin_clk;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pin_valid_q <= 1'b0;
-      next_slice  <= 2'd0;
+      turn        <= 2'd0;
     end else begin
       pin_valid_q <= any_offer;
       if (any_offer) begin
-        next_slice <= picked + 2'd1;
+        turn <= picked + 2'd1;
       end
     end
   end
-
-  logic pin_clk;
 
   clock_gate u_pin_gate (
     .clk         (core_clk),
@@ -121,7 +137,7 @@ module top_completion_queue
   );
 
   always_ff @(posedge pin_clk) begin
-    pin_data_q <= offer[picked];
+    pin_data_q <= selected;
   end
 
   assign dev_cpl_valid = pin_valid_q && core_rst_n;
