@@ -10,8 +10,9 @@ package edasich_reference_pkg;
 
   // A miss-table entry holds at least one request in flight, or is stale and
   // waits for its fetch. While these together stay below the smallest
-  // accepted depth the table cannot be full, so no private entry can fetch a
-  // key twice.
+  // accepted depth the table cannot be full. A request that once found it
+  // full takes private entries until it completes, and only such an entry
+  // fetches a key that is already being fetched.
   localparam int TABLE_FULL_REQUESTS = 17;
 
   // --------------------------------------------------------------------------
@@ -256,6 +257,7 @@ package edasich_reference_pkg;
     int                     fetch_count;
     int                     walk_count;
     int                     fetches_in_flight_peak;
+    longint                 table_full_seen;
 
     function new();
       generation            = 0;
@@ -272,6 +274,7 @@ package edasich_reference_pkg;
       fetch_count           = 0;
       walk_count            = 0;
       fetches_in_flight_peak = 0;
+      table_full_seen        = -1;
       for (int s = 0; s < SLICES; s++) begin
         walk_epoch_known[s] = 0;
         walk_epoch[s]       = '0;
@@ -445,6 +448,22 @@ package edasich_reference_pkg;
           fetches[id].pending_peak = bound;
         end
       end
+      if (bound >= TABLE_FULL_REQUESTS) begin
+        table_full_seen = now;
+      end
+    endfunction
+
+    function longint oldest_accepted();
+      longint oldest;
+      oldest = NEVER;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int t = 0; t < 128; t++) begin
+          if (pending[p][t].valid && pending[p][t].accepted < oldest) begin
+            oldest = pending[p][t].accepted;
+          end
+        end
+      end
+      return oldest;
     endfunction
 
     function void complete(int port, completion_t cpl, longint cycle);
@@ -724,10 +743,11 @@ package edasich_reference_pkg;
       end
       foreach (fetches[id]) begin
         if (fetches[id].kind == f.kind && fetches[id].rid == f.rid && !fetches[id].invalidated &&
-            fetches[id].pending_peak < TABLE_FULL_REQUESTS &&
+            fetches[id].pending_peak < TABLE_FULL_REQUESTS && oldest_accepted() > table_full_seen &&
             (f.kind == FETCH_KIND_CONTEXT || (fetches[id].pasid == f.pasid && fetches[id].view == f.view))) begin
-          error($sformatf("second %s fetch for rid %04h pasid %05h view %0d while id %03h is outstanding",
-                          f.kind == FETCH_KIND_CONTEXT ? "context" : "PASID", f.rid, f.pasid, f.view, id));
+          error($sformatf("second %s fetch for rid %04h pasid %05h view %0d while id %03h is outstanding (sent %0d, at most %0d entries in use since)",
+                          f.kind == FETCH_KIND_CONTEXT ? "context" : "PASID", f.rid, f.pasid, f.view, id,
+                          fetches[id].requested, fetches[id].pending_peak));
         end
       end
       if (f.kind == FETCH_KIND_CONTEXT) begin

@@ -227,6 +227,7 @@ module edasich_tb;
   localparam int GEN_STREAM = 3;
   localparam int GEN_RANDOM = 4;
   localparam int GEN_MERGE  = 5;
+  localparam int GEN_FRESH_RID = 6;
 
   request_t port_queue [PORTS][$];
   request_t working_set [PORTS][$];
@@ -255,6 +256,8 @@ module edasich_tb;
   logic [PASID_W-1:0] random_pasids [$];
   logic [PAGE_W-1:0]  random_pages [$];
   request_t           hot_request;
+  logic [RID_W-1:0]   fresh_rid_next = 16'hc000;
+  int                 fresh_rid_uses [PORTS] = '{default: 0};
   int                 hot_share = 15;
 
   initial begin
@@ -309,6 +312,16 @@ module edasich_tb;
         req = make_request(fresh_rid[p], fresh_pasid, 3'd0, ACCESS_READ,
                            clean_page({16'h0, 12'h3a5, fresh_pasid}));
         fresh_pasid = fresh_pasid + 1;
+      end
+      GEN_FRESH_RID: begin
+        if (fresh_rid_uses[p] == 0) begin
+          fresh_rid[p]   = fresh_rid_next;
+          fresh_rid_next = fresh_rid_next + 16'h0101;
+          fresh_rid_uses[p] = 1 + $urandom_range(4);
+        end
+        fresh_rid_uses[p]--;
+        req = make_request(fresh_rid[p], 20'($urandom_range(1)), 3'd0, random_access(),
+                           clean_page(48'h0000_00c0_0000 + PAGE_W'($urandom_range(63))));
       end
       GEN_STREAM: begin
         req = stream_base[p];
@@ -1546,6 +1559,28 @@ module edasich_tb;
       end
     end
 
+    // two keys on one PASID-and-view row in each bank: fills evict each other, replays take copies
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [PASID_W-1:0] pasid_a;
+      logic [PASID_W-1:0] pasid_b;
+      pasid_a = 20'h01000 + 20'(bank * 64);
+      while (pasid_hash(rid, pasid_a, 3'd3) % 4 != bank) pasid_a++;
+      pasid_b = pasid_a + 1;
+      while (pasid_hash(rid, pasid_b, 3'd3) != pasid_hash(rid, pasid_a, 3'd3)) pasid_b++;
+      since = cycle;
+      for (int i = 0; i < 8; i++) begin
+        port_queue[i % 4].push_back(make_request(rid, (i % 2 == 0) ? pasid_a : pasid_b, 3'd3, random_access(),
+                                                 clean_page(48'h0000_5700_0000 + PAGE_W'(bank * 16 + i))));
+      end
+      wait_idle(3000);
+      if (count_fetches(FETCH_KIND_PASID, rid, pasid_a, 3'd3, since) != 1 ||
+          count_fetches(FETCH_KIND_PASID, rid, pasid_b, 3'd3, since) != 1) begin
+        fail($sformatf("bank %0d: keys sharing a row fetched %0d and %0d times, expected once each", bank,
+                       count_fetches(FETCH_KIND_PASID, rid, pasid_a, 3'd3, since),
+                       count_fetches(FETCH_KIND_PASID, rid, pasid_b, 3'd3, since)));
+      end
+    end
+
     // merge-heavy workload: hits with a share of requests on a new shared context
     build_hit_set(8, 4);
     warm_working_set();
@@ -1587,9 +1622,9 @@ module edasich_tb;
     logic [PAGE_W-1:0]   pages [$];
 
     // four pages filled into an empty set all stay, after the reset sweep and after a global sweep
-    fill_one_set_per_slice(16'h3b01);
+    fill_one_set_per_slice(16'h3b01, 8'd0);
     invalidate(make_invalidation(INVAL_GLOBAL, '0, '0, '0, '0, '0));
-    fill_one_set_per_slice(16'h3b02);
+    fill_one_set_per_slice(16'h3b02, 8'd255);
 
     rid    = 16'h3c01;
     domain = fresh_domain();
@@ -1788,7 +1823,7 @@ module edasich_tb;
   endtask
 
   // Four tags in one set of each slice, differing only above the index bits.
-  task automatic fill_one_set_per_slice(logic [RID_W-1:0] rid);
+  task automatic fill_one_set_per_slice(logic [RID_W-1:0] rid, logic [7:0] set);
     logic [DOMAIN_W-1:0] domain;
     logic [PAGE_W-1:0]   base;
     longint              since;
@@ -1796,8 +1831,8 @@ module edasich_tb;
     model.set_pasid(rid, 20'h1, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
     warm_every_port(make_request(rid, 20'h1, 3'd0, ACCESS_READ, 48'h0000_0000_0777));
     for (int slice = 0; slice < SLICES; slice++) begin
-      base = clean_page(48'h0000_0000_0100 + PAGE_W'(rid[3:0]) * 48'h40);
-      while (iotlb_hash(base, domain, 3'd0) % 4 != slice) base = clean_page(base + 1);
+      base = 48'h0;
+      while (iotlb_hash(base, domain, 3'd0) != {set, 2'(slice)} || clean_page(base) != base) base = base + 1;
       for (int k = 0; k < 4; k++) begin
         port_queue[k].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_READ, base + (PAGE_W'(k + 1) << 20)));
         wait_idle(1000);
@@ -2524,6 +2559,15 @@ module edasich_tb;
     stop_traffic();
     wait_idle(20000);
     settle_page_requests();
+
+    // fresh requesters at full rate: full table, merges, conversions, the age token
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_FRESH_RID;
+      gen_rate[p] = 100;
+    end
+    wait_cycles(3000);
+    stop_traffic();
+    wait_idle(20000);
 
     murphi_full_table_cases();
     murphi_epoch_case();
