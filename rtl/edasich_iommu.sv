@@ -84,12 +84,23 @@ module edasich_iommu
   // every valid and ready that leaves a domain stops a transfer in the cycle
   // the reset arrives.
   logic core_reset_n;
+  logic output_reset_n;
   logic fabric_reset_n;
 
   reset_sync u_core_reset_sync (
     .clk    (core_clk),
     .arst_n (core_rst_n),
     .rst_n  (core_reset_n)
+  );
+
+  // A second copy drives only the gates of the port and partition channel
+  // valids, readies and credits, which would otherwise wait behind the buffer
+  // tree of every flop's synchronous reset. Synthesis must keep the two
+  // copies apart, although they are identical.
+  reset_sync u_output_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (output_reset_n)
   );
 
   reset_sync u_fabric_reset_sync (
@@ -191,17 +202,18 @@ module edasich_iommu
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     top_port_queue u_port_queue (
-      .core_clk    (core_clk),
-      .core_rst_n  (core_reset_n),
-      .scan_en     (scan_en),
-      .req_valid   (dev_req_valid[port]),
-      .req_ready   (dev_req_ready[port]),
-      .req_data    (dev_req_data[port]),
-      .port_enable (port_enable[port]),
-      .core_ready  (core_ready),
-      .head_valid  (port_valid[port]),
-      .head        (port_head[port]),
-      .pop         (port_pop[port])
+      .core_clk     (core_clk),
+      .core_rst_n   (core_reset_n),
+      .output_rst_n (output_reset_n),
+      .scan_en      (scan_en),
+      .req_valid    (dev_req_valid[port]),
+      .req_ready    (dev_req_ready[port]),
+      .req_data     (dev_req_data[port]),
+      .port_enable  (port_enable[port]),
+      .core_ready   (core_ready),
+      .head_valid   (port_valid[port]),
+      .head         (port_head[port]),
+      .pop          (port_pop[port])
     );
   end
 
@@ -219,6 +231,7 @@ module edasich_iommu
   top_port_arbiter u_port_arbiter (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
+    .output_rst_n  (output_reset_n),
     .scan_en       (scan_en),
     .port_valid    (port_valid),
     .port_head     (port_head),
@@ -287,6 +300,7 @@ module edasich_iommu
     ) u_slice_queue (
       .core_clk     (core_clk),
       .core_rst_n   (core_reset_n),
+      .output_rst_n (output_reset_n),
       .scan_en      (scan_en),
       .out_valid    (out_valid),
       .out_data     (out_data),
@@ -423,6 +437,7 @@ module edasich_iommu
     ) u_completion_queue (
       .core_clk      (core_clk),
       .core_rst_n    (core_reset_n),
+      .output_rst_n  (output_reset_n),
       .scan_en       (scan_en),
       .cpl_valid     (slice_cpl_valid),
       .cpl_data      (slice_cpl_data),
@@ -442,6 +457,7 @@ module edasich_iommu
   top_walk_arbiter u_walk_arbiter (
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
+    .output_rst_n     (output_reset_n),
     .scan_en          (scan_en),
     .core_ready       (core_ready),
     .slice_req_valid  (slice_walk_valid),
@@ -463,6 +479,7 @@ module edasich_iommu
   top_fetch_path u_fetch_path (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
+    .output_rst_n       (output_reset_n),
     .scan_en            (scan_en),
     .core_ready         (core_ready),
     .context_req_valid  (context_fetch_valid),
@@ -482,16 +499,17 @@ module edasich_iommu
   // Invalidations
   // ---------------------------------------------------------------------------
   top_invalidation u_invalidation (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
-    .scan_en     (scan_en),
-    .core_ready  (core_ready),
-    .inval_valid (inval_valid),
-    .inval_ready (inval_ready),
-    .inval_data  (inval_data),
-    .start       (inval_start),
-    .descriptor  (inval_descriptor),
-    .done        ({slice_inval_done, context_inval_done})
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .output_rst_n (output_reset_n),
+    .scan_en      (scan_en),
+    .core_ready   (core_ready),
+    .inval_valid  (inval_valid),
+    .inval_ready  (inval_ready),
+    .inval_data   (inval_data),
+    .start        (inval_start),
+    .descriptor   (inval_descriptor),
+    .done         ({slice_inval_done, context_inval_done})
   );
 
   // ---------------------------------------------------------------------------
@@ -500,6 +518,7 @@ module edasich_iommu
   top_pagereq_queue u_pagereq_queue (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
+    .output_rst_n  (output_reset_n),
     .scan_en       (scan_en),
     .pr_enable     (pr_enable),
     .slice_valid   (slice_pagereq_valid),

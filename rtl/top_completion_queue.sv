@@ -9,6 +9,7 @@ module top_completion_queue
 ) (
   input  logic                           core_clk,
   input  logic                           core_rst_n,
+  input  logic                           output_rst_n,
   input  logic                           scan_en,
 
   // slice completion outputs
@@ -140,7 +141,7 @@ module top_completion_queue
     pin_data_q <= selected;
   end
 
-  assign dev_cpl_valid = pin_valid_q && core_rst_n;
+  assign dev_cpl_valid = pin_valid_q && output_rst_n;
   assign dev_cpl_data  = pin_data_q;
 
   // ---------------------------------------------------------------------------
@@ -158,6 +159,6 @@ module top_completion_queue
     end
   end
 
-  assign cpl_credit = credit_q & {SLICES{core_rst_n}};
+  assign cpl_credit = credit_q & {SLICES{output_rst_n}};
 
 endmodule

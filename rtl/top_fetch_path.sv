@@ -7,6 +7,7 @@ module top_fetch_path
 (
   input  logic                      core_clk,
   input  logic                      core_rst_n,
+  input  logic                      output_rst_n,
   input  logic                      scan_en,
   input  logic                      core_ready,
 
@@ -101,7 +102,7 @@ module top_fetch_path
     out_data_q <= queue_head;
   end
 
-  assign fetch_req_valid = out_valid_q && core_rst_n;
+  assign fetch_req_valid = out_valid_q && output_rst_n;
   assign fetch_req_data  = out_data_q;
 
   // ---------------------------------------------------------------------------
@@ -117,7 +118,7 @@ module top_fetch_path
     end
   end
 
-  assign context_req_credit = credit_q && core_rst_n;
+  assign context_req_credit = credit_q && output_rst_n;
 
   // ---------------------------------------------------------------------------
   // Responses
@@ -132,7 +133,7 @@ module top_fetch_path
   fetch_response_t rsp_pin;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign fetch_rsp_ready = core_ready && core_rst_n;
+  assign fetch_rsp_ready = core_ready && output_rst_n;
   assign rsp_accept      = fetch_rsp_valid && fetch_rsp_ready;
   assign rsp_pin         = fetch_rsp_data;
 
@@ -172,6 +173,6 @@ module top_fetch_path
     context_rsp_data.root    = rsp_body_q.root;
   end
 
-  assign context_rsp_valid = rsp_valid_q && core_rst_n;
+  assign context_rsp_valid = rsp_valid_q && output_rst_n;
 
 endmodule

@@ -7,6 +7,7 @@ module top_invalidation
 (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 output_rst_n,
   input  logic                 scan_en,
   input  logic                 core_ready,
 
@@ -42,7 +43,7 @@ module top_invalidation
   invalidation_t pin_descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign inval_ready    = ready_q && core_rst_n;
+  assign inval_ready    = ready_q && output_rst_n;
   assign accept         = inval_valid && inval_ready;
   assign all_done       = &(done_seen_q | done);
   assign pin_descriptor = inval_data;
@@ -104,6 +105,6 @@ module top_invalidation
     end
   end
 
-  assign start = start_q && core_rst_n;
+  assign start = start_q && output_rst_n;
 
 endmodule

@@ -7,6 +7,7 @@ module top_pagereq_queue
 (
   input  logic                         core_clk,
   input  logic                         core_rst_n,
+  input  logic                         output_rst_n,
   input  logic                         scan_en,
   input  logic                         pr_enable,
 
@@ -139,7 +140,7 @@ module top_pagereq_queue
     pin_data_q <= selected;
   end
 
-  assign pagereq_valid = pin_valid_q && core_rst_n;
+  assign pagereq_valid = pin_valid_q && output_rst_n;
   assign pagereq_data  = PAGEREQ_W'(pin_data_q);
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module top_port_queue
 (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             output_rst_n,
   input  logic             scan_en,
 
   // device pins
@@ -35,7 +36,7 @@ module top_port_queue
   logic                        two_filled;
   logic                        full_next;
 
-  assign req_ready = ready_q && core_rst_n;
+  assign req_ready = ready_q && output_rst_n;
   assign push      = req_valid && req_ready;
 
   // The entries capture the request pins directly.

@@ -9,6 +9,7 @@ module top_slice_queue
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        output_rst_n,
   input  logic                        scan_en,
 
   // context output lanes
@@ -66,7 +67,7 @@ module top_slice_queue
   logic [2:0] in_count;
 
   assign pop      = filled[0] && (in_count != 3'd0);
-  assign in_valid = pop && core_rst_n;
+  assign in_valid = pop && output_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -89,6 +90,6 @@ module top_slice_queue
     end
   end
 
-  assign slice_credit = slice_credit_q && core_rst_n;
+  assign slice_credit = slice_credit_q && output_rst_n;
 
 endmodule

@@ -7,6 +7,7 @@ module top_walk_arbiter
 (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
+  input  logic                        output_rst_n,
   input  logic                        scan_en,
   input  logic                        core_ready,
 
@@ -182,7 +183,7 @@ module top_walk_arbiter
     out_request.access = out_body_q.access;
   end
 
-  assign walk_req_valid = out_valid_q && core_rst_n;
+  assign walk_req_valid = out_valid_q && output_rst_n;
   assign walk_req_data  = out_request;
 
   // ---------------------------------------------------------------------------
@@ -198,7 +199,7 @@ module top_walk_arbiter
     end
   end
 
-  assign slice_req_credit = credit_q & {SLICES{core_rst_n}};
+  assign slice_req_credit = credit_q & {SLICES{output_rst_n}};
 
   // ---------------------------------------------------------------------------
   // Responses
@@ -216,7 +217,7 @@ module top_walk_arbiter
   walk_response_t    rsp_pin;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign walk_rsp_ready = core_ready && core_rst_n;
+  assign walk_rsp_ready = core_ready && output_rst_n;
   assign rsp_accept     = walk_rsp_valid && walk_rsp_ready;
   assign rsp_pin        = walk_rsp_data;
   assign rsp_slice      = rsp_pin.id[WALK_ID_W-1:WALK_ID_W-2];
@@ -255,6 +256,6 @@ module top_walk_arbiter
     slice_rsp_data.ppn    = rsp_body_q.ppn;
   end
 
-  assign slice_rsp_valid = rsp_valid_q & {SLICES{core_rst_n}};
+  assign slice_rsp_valid = rsp_valid_q & {SLICES{output_rst_n}};
 
 endmodule
