@@ -332,11 +332,14 @@ is 0 and ``CTRL.PR_EN`` is 1. Requests completing with ``STATUS_CONTEXT`` or
 device context has ``fpd`` set. Each request produces its own descriptor, also
 when several requests share one walk.
 
-Descriptors enter an 8-entry queue at the top in the order they are produced,
-and descriptors produced in one cycle are ordered by slice number. A descriptor
-that finds the queue full is dropped and sets ``STATUS.PR_OVERFLOW``, so a
-stalled consumer never stalls translation. With ``CTRL.PR_EN`` at 0,
-descriptors are discarded without setting ``PR_OVERFLOW``.
+The page-request queue at the top holds eight descriptors, two for each
+slice, behind the ``pagereq_*`` output register. Descriptors of one slice
+leave in the order that slice produced them, and the output register takes the
+slices in rotating order, so descriptors of different slices may leave in any
+order. A descriptor that finds its slice's two places taken is dropped and sets
+``STATUS.PR_OVERFLOW``, so a stalled consumer never stalls translation. With
+``CTRL.PR_EN`` at 0, descriptors are discarded without setting
+``PR_OVERFLOW``.
 
 3.3 Index functions
 -------------------
@@ -472,8 +475,8 @@ ignored with an OKAY response.
 ``CTRL`` is used by the core through a copy that is updated by a handshake
 across the clock domains. A write to ``CTRL`` sets ``CTRL_BUSY``, and a write
 during a transfer is sent after it, so the core copy always ends at the last
-value written. ``CTRL_BUSY`` reads 0 again within 32 ``fabric_clk`` cycles of
-the last write. When a read returns ``CTRL_BUSY`` at 0, the core copy holds the
+value written. While the core domain is out of reset, ``CTRL_BUSY`` reads 0
+again within 32 ``fabric_clk`` cycles of the last write. When a read returns ``CTRL_BUSY`` at 0, the core copy holds the
 value read from ``CTRL``, and a port whose ``PORT_EN`` bit is 0 already holds
 its ready low. Requests accepted on a port before it was disabled still
 complete.
