@@ -92,7 +92,41 @@ The fill decision reaches every lane and bank in the same cycle, about 25 gates 
 sets most of the negative slack. As in the slice, the port valids are ANDed with a reset that
 also drives all 12,800 flops. These are RTL changes, and later commits have started on them.
 
-3. Not checked
+3. Second run
+-------------
+
+The same flow on RTL commit dfe7f3f, after the RTL changes that these findings asked for, gave
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Core (um)
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+   * - ac75494
+     - 95,521
+     - 192.348 x 222.48
+     - -124.3
+     - -332.6
+     - 5,293
+   * - dfe7f3f
+     - 90,332
+     - 187.542 x 222.48
+     - -127.3
+     - -1.6
+     - 19
+
+Every remaining failure starts at ``u_output_reset.rst_n``, a synchronizer that now serves the
+port gates alone. Its gates still stand at pins spread over both 188 um edges, 222 um apart, so
+the wires from one flop take more than the 150 ps inside the partition. One synchronizer for
+each group of pins (each output lane, each lane credit, fetch and invalidation, replays) would
+let placement put each next to its pins.
+
+4. Not checked
 --------------
 
 Hold, clock tree, routing and DRC were not run. The partition is 4.8 times its planned cell

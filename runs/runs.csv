@@ -14,4 +14,6 @@ place-context-1,context_partition,ac75494,place,,52,-124.3,-332571,not timed,not
 place-slice-4,iotlb_slice,dfe7f3f,place,22619,53,-74.7,-3551,not timed,not routed,not run,9172,2.0,slice_first_placement.rst
 gplace-top-2,edasich_iommu,8ba035a + abstracts,gplace,,,-437.1,-293445,not timed,,not run,,12,top_first_placement.rst
 place-top-1,edasich_iommu,8ba035a + abstracts,place,,74,-232.1,-211357,not timed,not routed,not run,122557,9,top_first_placement.rst
-gplace-context-2,context_partition,dfe7f3f,gplace,90332,,-274.3,-11467,not timed,,not run,,,
+gplace-context-2,context_partition,dfe7f3f,gplace,90332,,-274.3,-11467,not timed,,not run,,,context_first_placement.rst
+place-context-2,context_partition,dfe7f3f,place,90332,51,-127.3,-1556,not timed,not routed,not run,21444,,context_first_placement.rst
+place-top-2,edasich_iommu,dfe7f3f,place,46493,74,-260.4,-235010,not timed,not routed,not run,121168,16,top_first_placement.rst

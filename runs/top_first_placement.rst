@@ -83,7 +83,38 @@ ready outputs taken from a flop. The global placement also showed a chain end 43
 covers the east quarter. Repair shortened it. Placing each chain's scan pins at its own end of
 the die is still to be done.
 
-3. Not checked
+3. Run with make
+----------------
+
+``make flow`` then built every level from RTL commit dfe7f3f in one pass, the top on the
+partitions' new abstracts (slice core 77.22 um wide, context partition 187.54 um), with each
+top chain's scan pins at its own end of the die. The die came out 571.1 x 291.6 um (aspect
+1.96), and only the M9 mesh makes supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Top cells
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+   * - 8ba035a, scratch run
+     - 46,384
+     - -232.1
+     - -211.4
+     - 1,186
+   * - dfe7f3f, make flow
+     - 46,493
+     - -260.4
+     - -235.0
+     - 1,102
+
+The ``pagereq_ready`` pin now accounts for 945 of the failing endpoints and the worst slack,
+then the reset gates (``pagereq_valid`` -154 ps, ``inval_ready`` -146 ps) and the page-request
+head to ``pagereq_data`` (-98 ps). No scan output fails any more.
+
+4. Not checked
 --------------
 
 Clock trees, hold, routing, DRC and IR drop were not run. The supply pins of this run were also
