@@ -110,7 +110,7 @@ top chain's scan pins at its own end of the die. The die came out 571.1 x 291.6 
      - -235.0
      - 1,102
 
-The ``pagereq_ready`` pin now accounts for 945 of the failing endpoints and the worst slack,
+The ``pagereq_ready`` pin now accounts for 952 of the 1,105 failing endpoints and the worst slack,
 then the reset gates (``pagereq_valid`` -154 ps, ``inval_ready`` -146 ps) and the page-request
 head to ``pagereq_data`` (-98 ps). No scan output fails any more.
 
