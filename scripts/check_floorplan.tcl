@@ -348,10 +348,11 @@ check {[llength $scan_flops] > 0 && $stray eq {}} \
 check {$loose_enable == 0} "scan: every scan flop has SE on scan_en ($loose_enable not)"
 
 # Each chain is followed from scan_in through SI and QN to scan_out, across
-# any buffers that repair has put into it.
+# the buffers and inverter pairs that repair has put into it, up to 40 deep
+# where a chain crosses from one strip of the top to the other.
 proc next_stage {net port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && $frontier ne {}} {incr depth} {
+  for {set depth 0} {$depth < 40 && $frontier ne {}} {incr depth} {
     set buffered {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
@@ -366,7 +367,7 @@ proc next_stage {net port} {
         if {$pin eq "SI" && [string match SDF* $master]} {
           return [list flop $inst]
         }
-        if {$pin eq "A" && [string match BUF* $master]} {
+        if {$pin eq "A" && ([string match BUF* $master] || [string match INV* $master])} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend buffered $output
