@@ -87,4 +87,4 @@ The context partition is 4.8 times its planned cell count, and it sets the top's
 netlist and the floorplan derivation are rerun as its RTL changes, and the outlines are fixed
 at RTL freeze. At RTL commit dfe7f3f the same rule gave a 77.22 um slice core, a 187.54 um
 context core and a 571.1 x 291.6 um top (aspect 1.96), with the height left at 222.48 um, the
-next multiple of 2.16 um above the 219.9 um that the new areas call for.
+next multiple of 2.16 um above the 220.0 um that the new areas call for.
