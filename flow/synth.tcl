@@ -26,6 +26,12 @@ setattr -unset init
 
 hierarchy -check -top $level
 
+# The asynchronous-reset flops are the reset synchronizers, and a level may
+# hold several on purpose (one for its port gates). Keep them, since
+# otherwise identical synchronizers merge into one with the whole fanout.
+yosys proc
+setattr -set keep 1 {t:$aldff} {t:$adff}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
