@@ -4,48 +4,7 @@
     "rtl/edasich_pkg.sv",
     "rtl/context_pkg.sv",
     "rtl/slice_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/context_copy_port.sv",
-    "rtl/context_crossbar.sv",
-    "rtl/context_device_bank.sv",
-    "rtl/context_epoch.sv",
-    "rtl/context_fetch.sv",
-    "rtl/context_inval.sv",
-    "rtl/context_lane.sv",
-    "rtl/context_miss_table.sv",
-    "rtl/context_output.sv",
-    "rtl/context_park_queue.sv",
-    "rtl/context_partition.sv",
-    "rtl/context_pasid_bank.sv",
-    "rtl/context_replay_buffer.sv",
-    "rtl/context_replay_channel.sv",
-    "rtl/edasich_iommu.sv",
-    "rtl/fifo.sv",
-    "rtl/iotlb_slice.sv",
-    "rtl/regfile_64x64.sv",
-    "rtl/reset_sync.sv",
-    "rtl/slice_complete.sv",
-    "rtl/slice_credits.sv",
-    "rtl/slice_input.sv",
-    "rtl/slice_issue.sv",
-    "rtl/slice_sweep.sv",
-    "rtl/slice_wait_pool.sv",
-    "rtl/slice_walk_queue.sv",
-    "rtl/slice_ways.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/top_ahb_registers.sv",
-    "rtl/top_completion_queue.sv",
-    "rtl/top_core_control.sv",
-    "rtl/top_fetch_path.sv",
-    "rtl/top_invalidation.sv",
-    "rtl/top_pagereq_queue.sv",
-    "rtl/top_port_arbiter.sv",
-    "rtl/top_port_queue.sv",
-    "rtl/top_shift_queue.sv",
-    "rtl/top_slice_queue.sv",
-    "rtl/top_walk_arbiter.sv"
+    "rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
