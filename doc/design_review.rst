@@ -6,8 +6,9 @@
 Edasich-IOMMU design review
 ##############################
 
-The architecture was reviewed twice, each time by reviewers who had no part in
-it and who worked concrete cases through it by reading alone. Every finding
+The architecture was reviewed three times, each time by reviewers who had no
+part in it and who worked concrete cases through it by reading alone. The third
+review covered the changes that the protocol models brought. Every finding
 below came with a failing case, and the specification was corrected for each.
 
 Each finding is covered by a testbench run or a flow run named in the last
@@ -281,3 +282,114 @@ specification.
      - The copy is qualified by the entry's stale bit where it is read, at
        edges 3 and 5 (specification 5.4).
      - ``invalidate``: the model sequence (to be built)
+
+==============================
+4. Third review
+==============================
+
+The findings of the third review, which read the specification after the
+protocol model changes, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - Completion credits were taken at admission and returned after the port
+       popped the completion, a loop of about six cycles. With two credits per
+       slice and port, three requests of one port in a row stall a slice's in-
+       order admission, and a slice carries about 0.65 completions a cycle
+       against the 0.75 needed for 3.0 lookups a cycle.
+     - high
+     - Three credits per slice and port, held in one three-entry bank per port
+       and slice at the top, and a miss returns its credit at once
+       (specification 4.1 and 6.2).
+     - ``workload``: ``hit_lookups_per_cycle``
+   * - 24
+     - A request merges onto a device-context entry in the cycle in which the
+       entry's last replay reaches the output lane and converts it into a PASID
+       entry. The merged request later replays with the copy of another PASID
+       and completes with a wrong translation, or is lost when the entry frees.
+     - high
+     - A merge written in a cycle counts at that cycle's last-replay and free
+       decisions (specification 5.4).
+     - ``merge`` and ``cold_start``: merges onto an entry whose replays are
+       ending
+   * - 25
+     - The holder of the age token cannot be recognized when its miss returns,
+       because the replay and lane formats carry no identity, so the reserved
+       entry cannot be given to it.
+     - high
+     - The holder is recognized by its replay-buffer slot, which a request
+       keeps for its whole life in the context partition (specification 5.5).
+     - ``cold_start``: the livelock sequence with the table full
+   * - 26
+     - A miss kept its completion credit until its walk returned, so two misses
+       from one port held both credits and the slice admitted nothing for the
+       length of a walk.
+     - medium
+     - A miss returns its credit, and a waiting request takes a fresh one when
+       it drains (specification 6.2).
+     - ``iotlb``: misses and hits of one port to one slice
+   * - 27
+     - Four-entry slice queues shared by four lanes and three-entry output
+       lanes leave about one credit free at 0.75 requests a cycle per slice, so
+       a lane head waiting for a busy slice blocks the items behind it.
+     - medium
+     - Sixteen single-writer sub-queues, one per output lane and slice, with
+       their own credits, and each output lane offers its two oldest items
+       (specification 4.1 and 7).
+     - ``workload``: ``hit_lookups_per_cycle``
+   * - 28
+     - The epoch has no reset, so four-state simulation starts it unknown and
+       never accepts a fetch or walk response.
+     - medium
+     - Accepted. The epoch must be arbitrary at power-up. The four-state
+       simulation gives it a start value, and the two-state bench and gate
+       simulations start it at random.
+     - four-state simulation (to be built)
+   * - 29
+     - The top's queues hold about 9,150 flops, not 6,800, so the top is about
+       20,000 to 27,000 cells.
+     - medium
+     - The top's size is taken from synthesis (runs/first_synthesis.rst) and
+       its queues are circular with a clock gate per entry.
+     - trial synthesis cell counts per level
+   * - 30
+     - A CONTEXT or PASID invalidation clears the indexed row whatever key it
+       holds, while the interface said that nothing else is removed.
+     - low
+     - The interface states that other entries sharing the row may also be
+       removed (interface 4).
+     - ``invalidate``
+   * - 31
+     - The rules for the age-token holder conflicted, and a reservation could
+       outlive the holder's allocation of another entry.
+     - low
+     - The holder's reservation ends as soon as it allocates any entry
+       (specification 5.5).
+     - ``cold_start``
+   * - 32
+     - With fewer free replay slots than waiting ports, a fixed port order
+       starves the last port.
+     - low
+     - Reservations are granted in rotating port order (specification 7).
+     - ``merge``: merge-heavy workload on four ports
+   * - 33
+     - A slice fill judged at response time could write after a PAGE step on
+       its set when the fourth marker arrives in the same cycle.
+     - low
+     - A fill pending when the walks are marked no-fill is cancelled, and only
+       a fill that has taken its pipeline slot writes (specification 6.4).
+     - ``invalidate``
+   * - 34
+     - ``CTRL_BUSY`` stays set for the whole of a long core reset, beyond its
+       stated 32-cycle bound.
+     - low
+     - The bound holds while the core domain is out of reset (interface 5).
+     - ``fabric_reset``

@@ -404,10 +404,12 @@ an invalidation is accepted, ``inval_ready`` stays low until it has been
 applied everywhere, and it rises again in the cycle after the last unit has
 finished. An invalidation is complete when ``inval_ready`` is seen high again.
 
-Each kind removes the cached entries listed below and nothing else. In-flight
-table fetches that match are dropped when they return, and every page walk in
-flight when an invalidation of any kind is applied is completed without
-filling the IOTLB.
+Each kind removes the cached entries listed below. A CONTEXT or PASID
+invalidation clears the whole cache row that its key indexes, so another entry
+sharing that row may be removed as well and is fetched again when next used.
+The IOTLB kinds remove nothing else. In-flight table fetches that match are
+dropped when they return, and every page walk in flight when an invalidation of
+any kind is applied is completed without filling the IOTLB.
 
 =================== ==========================================================================
 Kind                Removes
