@@ -4,7 +4,7 @@ First placements of the IOTLB slice
 1. Runs
 -------
 
-The slice was taken through ``make place-iotlb_slice`` four times on the committed RTL, with its
+The slice was taken through ``make place-iotlb_slice`` five times on the committed RTL, with its
 functional SDC, at the slow corner with 5% derates and 30 ps of setup uncertainty. Clocks are
 ideal, since no tree is built yet.
 
@@ -41,6 +41,12 @@ ideal, since no tree is built yet.
      - -74.7
      - -3,551
      - 177
+   * - 640a6f0
+     - 77.166 x 222.48
+     - 53%
+     - -61.3
+     - -1,380
+     - 119
 
 2. Reset gating of the output valids
 ------------------------------------
@@ -65,6 +71,13 @@ the first, that drives only that edge's port gates.
 The third run also shows ``in_valid`` enabling the 160 flops of ``u_input.arrival`` straight
 from its pin (-35 ps). Capturing the request every cycle and qualifying it with a registered
 valid removes the enable tree from the pin.
+
+The RTL then gave the port gates a synchronizer of their own, but synthesis merged it with the
+main one, since both have the same inputs. The flow now keeps every asynchronous-reset flop,
+and the fifth run has the two synchronizers apart. The port gates' synchronizer still serves
+pins on both edges, so its worst path (``walk_req_valid``) misses by 61 ps, and the rest of
+the failures are the ``walk_req_data`` output register (-33 ps) and the ``in_valid`` enable
+(-17 ps).
 
 3. Scan outputs
 ---------------
