@@ -1845,6 +1845,22 @@ module edasich_tb;
       if (walks_since(since) != 0) begin
         fail($sformatf("slice %0d: four pages filled into an empty set walked %0d times again", slice, walks_since(since)));
       end
+
+      // four fills of one empty set in consecutive cycles
+      base = base ^ 48'h4;
+      for (int k = 0; k < 4; k++) begin
+        port_queue[k].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_READ, base + (PAGE_W'(k + 1) << 20)));
+      end
+      wait_idle(1000);
+      since = cycle;
+      for (int k = 0; k < 4; k++) begin
+        port_queue[(k + 2) % 4].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_READ, base + (PAGE_W'(k + 1) << 20)));
+      end
+      wait_idle(1000);
+      if (walks_since(since) != 0) begin
+        fail($sformatf("slice %0d: four fills of an empty set in consecutive cycles walked %0d times again", slice,
+                       walks_since(since)));
+      end
     end
   endtask
 
@@ -2021,50 +2037,66 @@ module edasich_tb;
     settle_page_requests();
   endtask
 
-  // Warm translations of one domain on 32 sets, change them, and sweep the
-  // domain while fills of a second domain land on the same sets.
+  // Warm translations of one domain on 64 consecutive sets of every slice,
+  // change them, and sweep the domain while misses of a second domain fill
+  // the same sets in the order of the sweep. Each round moves the fills
+  // against the sweep steps.
   task automatic test_sweep_against_fills();
+    for (int round = 0; round < 4; round++) begin
+      sweep_against_fills(round * 24);
+    end
+  endtask
+
+  task automatic sweep_against_fills(int delay);
     logic [DOMAIN_W-1:0] domain_a;
     logic [DOMAIN_W-1:0] domain_b;
     logic [ROOT_W-1:0]   root_a;
     logic [ROOT_W-1:0]   root_b;
+    logic [PASID_W-1:0]  pasid_a;
+    logic [PASID_W-1:0]  pasid_b;
     logic [PAGE_W-1:0]   pages_a [$];
     logic [PAGE_W-1:0]   pages_b [$];
-    domain_a = 16'h4100;
-    domain_b = 16'h4200;
+    domain_a = fresh_domain();
+    domain_b = domain_a ^ 16'h0200;
     root_a   = fresh_root();
     root_b   = fresh_root();
-    model.set_pasid(16'h4a01, 20'h1, 3'd0, pasid_entry(1'b1, domain_a, root_a));
-    model.set_pasid(16'h4a01, 20'h2, 3'd0, pasid_entry(1'b1, domain_b, root_b));
-    for (int s = 0; s < 32; s++) begin
+    pasid_a  = 20'h4a000 + 20'(domain_a);
+    pasid_b  = pasid_a + 20'h8000;
+    model.set_pasid(16'h4a01, pasid_a, 3'd0, pasid_entry(1'b1, domain_a, root_a));
+    model.set_pasid(16'h4a01, pasid_b, 3'd0, pasid_entry(1'b1, domain_b, root_b));
+
+    // page h of a domain lands on slice h[1:0], set h[9:2]
+    for (int h = 0; h < 256; h++) begin
       logic [PAGE_W-1:0] page_a;
-      page_a = clean_page(48'h0000_0042_0000 + PAGE_W'(s * 8 * 4 + s % 4));
+      page_a = PAGE_W'(10'(h) ^ domain_a[9:0] ^ {1'b0, domain_a[15:10], 3'd0}) | 48'h0000_0040_0000;
       pages_a.push_back(page_a);
       pages_b.push_back(page_a ^ PAGE_W'(domain_a[9:0] ^ domain_b[9:0]) ^ 48'h0000_0010_0000);
     end
-    warm_every_port(make_request(16'h4a01, 20'h2, 3'd0, ACCESS_READ, 48'h0000_0fff_0000));
+    warm_every_port(make_request(16'h4a01, pasid_a, 3'd0, ACCESS_READ, 48'h0000_0fff_0000));
+    warm_every_port(make_request(16'h4a01, pasid_b, 3'd0, ACCESS_READ, 48'h0000_0fff_0000));
     foreach (pages_a[i]) begin
-      port_queue[i % 4].push_back(make_request(16'h4a01, 20'h1, 3'd0, ACCESS_READ, pages_a[i]));
+      port_queue[i % 4].push_back(make_request(16'h4a01, pasid_a, 3'd0, ACCESS_READ, pages_a[i]));
     end
-    wait_idle(3000);
+    wait_idle(4000);
     foreach (pages_a[i]) begin
       model.set_page(root_a, pages_a[i], page_entry(1'b1, 3'b011, 3'd2, 48'h0000_4444_0000 + PAGE_W'(i)));
     end
-    walk_latency = 20;
+    walk_latency = 4;
     fork
       invalidate(make_invalidation(INVAL_DOMAIN, '0, '0, '0, domain_a, '0));
       begin
+        wait_cycles(delay);
         foreach (pages_b[i]) begin
-          port_queue[i % 4].push_back(make_request(16'h4a01, 20'h2, 3'd0, ACCESS_READ, pages_b[i]));
-          wait_cycles(7);
+          port_queue[i % 4].push_back(make_request(16'h4a01, pasid_b, 3'd0, ACCESS_READ, pages_b[i]));
+          if (i % 4 == 3) wait_cycles(1);
         end
       end
     join
-    wait_idle(3000);
+    wait_idle(4000);
     foreach (pages_a[i]) begin
-      port_queue[i % 4].push_back(make_request(16'h4a01, 20'h1, 3'd0, ACCESS_READ, pages_a[i]));
+      port_queue[i % 4].push_back(make_request(16'h4a01, pasid_a, 3'd0, ACCESS_READ, pages_a[i]));
     end
-    wait_idle(3000);
+    wait_idle(4000);
     walk_latency = 48;
   endtask
 
