@@ -45,9 +45,11 @@ project keeps its own models in ``models/``. The SRAM liberty files are
 abstract and typical-only, so every timing figure below that rests on them is
 an estimate.
 
-The top's planned size is an estimate. Its queues hold about 6,800 flops with
-multi-write selects, which is likely to take it to 15,000 to 20,000 cells, and
-its figure is corrected from the trial synthesis.
+The planned sizes are those of the requirement. The synthesized counts of
+every level are kept in the first synthesis record under ``runs/``. The top's
+queues are built as circular banks, each written by one source, with one clock
+gate per entry and a read multiplexer (section 7), because shifting queues
+with several writes per cycle took the top far over its plan.
 
 ==============================
 2. Clocks, resets and modes
@@ -91,13 +93,23 @@ cycle in which a reset arrives. Clock gates drive only storage that needs no
 reset value. A gated flop that needs one must have its gate forced open while
 the reset is active.
 
+The gates on the valids, readies and credits are driven by a second
+``reset_sync`` at each level (``u_output_reset_sync`` at the top,
+``u_output_reset`` in the context partition, ``u_port_reset_sync`` in a slice),
+released with the first one. It drives a few dozen gates instead of every flop,
+so the gated outputs do not wait behind the buffer tree of the synchronous
+reset and stay within the port budgets. Synthesis must keep the two
+synchronizers apart, although they are identical. On a crossing the gate sits
+on the sending side of each request and acknowledge.
+
 The registers reach the core through two four-phase request and acknowledge
 crossings with their data held stable (``CTRL`` to the core, overflow events to
 the registers), and the core readiness level reaches the registers through a
-two-stage synchronizer. After a core reset the core side asks for ``CTRL`` with
-a level that the fabric side synchronizes, and it is ready only after one
-``CTRL`` transfer has completed. After a fabric reset the fabric side owes one
-transfer and sends its reset value.
+two-stage synchronizer. The core side raises a level that means that it has
+taken no ``CTRL`` since its reset, and it is ready only after one ``CTRL``
+transfer has completed. The fabric side starts a transfer whenever its crossing
+is idle and a send is owed or asked for by that level. A send is owed after a
+fabric reset, which sends the reset value, and after every ``CTRL`` write.
 
 The behaviour of each reset at the ports is given in the interface document
 (section 6).
@@ -190,16 +202,18 @@ must answer within 2,048 cycles, so the epoch never wraps onto a live ID.
 2.5 Readiness
 -------------
 
-After a core reset every SRAM is swept for 256 cycles, and each partition
-raises its ``ready`` output when its sweep has ended. The top is ready when it
-sees every partition ready and the core copy of ``CTRL`` has been loaded once
-since the reset. Until then no device or invalidation port is ready. The
-release takes 2 cycles at the top and 2 more in the partitions, the sweep 256,
-and the ready output, the top's input flop, the ready register and the port
-ready flop 4 more, so the ports are ready about 264 cycles after the release.
-The ``CTRL`` transfer (about 12 ``fabric_clk`` cycles) runs during the sweep.
-The interface requires readiness within 300 cycles, which leaves 36 cycles
-of margin.
+After a core reset the eight cache SRAMs of the context partition and the four
+SRAMs of each slice are swept for 256 cycles, and each partition raises its
+``ready`` flop when its sweep has ended. The replay buffer's register files
+are not swept (section 5.7). The partitions' ``ready`` outputs feed the top's
+core-ready flop directly. The top is ready when it sees every partition ready
+and the core copy of ``CTRL`` has been loaded once since the reset. Until then
+no device or invalidation port is ready. The release takes 2 cycles at the top
+and 2 more in the partitions, the sweep 256 up to the partition's ``ready``
+flop, and the core-ready flop and the port ready flop 2 more, so the ports are
+ready about 262 cycles after the release. The ``CTRL`` transfer (about 12
+``fabric_clk`` cycles) runs during the sweep. The interface requires readiness
+within 300 cycles, which leaves 38 cycles of margin.
 
 ==============================
 3. Hit pipeline
