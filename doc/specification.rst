@@ -235,15 +235,18 @@ Edge   Level     Register
 3      context   Device-context tag compare and crossbar into the PASID-and-view bank queue,
                  in one cycle
 4      context   PASID-and-view SRAM read, from the bank queue head or bypassed
-5      context   PASID-and-view compare and view select
-6      context   Output lane register. The slice request is formed, or the miss goes to the
-                 park queue.
-7      top       Slice queue, written through the crossbar from the context output lanes
+5      context   PASID-and-view compare and view select, written into a place of the output
+                 lane queue, which is the stage register
+6      context   Output register holding the slice request. A miss leaves the output lane
+                 queue for the park queue instead.
+7      top       Slice sub-queue (k, s), written by output lane k only
 8      slice     Slice input register, a flop at the pin
 9      slice     Tag and data SRAM read, indexed from the input register or the skid queue
 10     slice     Tag compare and way select, in the cycle after the SRAM clock edge
 11     slice     Completion output register
-12     top       Port completion queue, whose head drives ``devK_cpl_*``
+12     top       Completion pin register of the port, which drives ``devK_cpl_*``. It is
+                 loaded from the slice's completion bank, or straight from the slice when
+                 that bank is empty.
 ====== ========= =============================================================================
 
 The pipeline has 13 registers because the requirement allows 13 cycles. A
@@ -272,40 +275,61 @@ Every partition input and output is a flop next to its pin. Every channel
 between the top and a partition is valid and data from a sender flop, with a
 credit pulse from a receiver flop. The sender keeps a counter that starts at
 the receiver's depth D, sends only while the counter is non-zero, and adds one
-for each credit pulse. The receiver's input flop is transient. In the cycle
-after capture the item either moves on or enters a queue of D entries, and
-the receiver pulses one credit for each item that leaves that queue or
-bypasses it. Credits never exceed D, every counter resets to D and every
-queue to empty.
+for each credit pulse. A partition receiver captures the item in a transient
+input flop, and in the next cycle the item either moves on or enters a queue
+of D entries. A top receiver writes the item straight into its queue. The
+receiver pulses one credit for each item that leaves that queue or bypasses
+it. Credits never exceed D, every counter resets to D and every queue to
+empty.
 
 The credit round trip is 4 cycles: the sender's flop (edge 0), the receiver's
-input flop (edge 1), the credit flop as the item moves on (edge 2), and the
-sender's counter (edge 3), after which the credit can be spent at edge 4. A
-channel that must carry one item every cycle therefore needs D = 4, and D = 2
-carries at most one item every other cycle. The channels and their depths are
-listed below.
+input flop or queue entry (edge 1), the credit flop as the item moves on
+(edge 2), and the sender's credit input flop (edge 3), after which the credit
+can be spent at edge 4. A channel that must carry one item every cycle
+therefore needs D = 4, and D = 2 carries at most one item every other cycle.
+The channels and their depths are listed below.
 
-======================== ============================== ============ ==================================================
-Channel                  Sender to receiver             D            Reason for the depth
-======================== ============================== ============ ==================================================
-Lane k                   top arbiter k, context skid k  4            One request per cycle per port
-Output lane to slice s   context, top slice queue s     4 per slice  Four lanes share one counter per slice
-Slice input s            top slice queue s, slice s     4            One request per cycle per slice
-Replay                   context, top replay queue p    2 per port   One replay per cycle in total
-Completion               slice s, top completion queue  2 per (s, p) Four slices feed one port that drains one per cycle
-Walk request             slice s, top walk queue s      2            Walks are rare, one per miss
-Fetch request            context, top fetch queue       2            Fetches are rare, one per miss
-Walk response            top to slice by ID             none         Always accepted
-Fetch response           top to context                 none         Always accepted
-Page request             slice to top queue             none         Dropped at the top when full
-======================== ============================== ============ ==================================================
+=========================== ================================ ============= ====================================================
+Channel                     Sender to receiver               D             Reason for the depth
+=========================== ================================ ============= ====================================================
+Lane k                      top arbiter k, context skid k    4             One request per cycle per port
+Output lane k to slice s    context, top sub-queue (k, s)    2 per (k, s)  A lane spreads 0.75 per cycle over four slices
+Slice input s               top sub-queues of s, slice s     4             One request per cycle per slice
+Replay                      context, top replay queue p      2 per port    One replay per cycle in total
+Completion                  slice s, top bank (p, s)         3 per (s, p)  Six-cycle loop, derived below
+Walk request                slice s, top walk queue s        2             Walks are rare, one per miss
+Fetch request               context, top fetch queue         2             Fetches are rare, one per miss
+Walk response               top to slice by ID               none          Always accepted
+Fetch response              top to context                   none          Always accepted
+Page request                slice s, top page-request bank s none          Dropped at the top when full
+=========================== ================================ ============= ====================================================
+
+The context holds one credit counter per output lane and slice, 16 in all,
+and ``slice_credit`` is 16 bits wide, with bit 4k + s pulsed when sub-queue
+(k, s) pops. At 3.0 lookups per cycle an output lane carries 0.75 items per
+cycle, about 0.19 per slice on average. Two credits carry 0.5 per cycle on one
+lane and slice, and a lane whose oldest item waits for a credit can send its
+second-oldest item to another slice (section 5.1).
+
+A completion credit is taken when a request or a waiting request issues into
+the slice's SRAM read cycle (edge 9). The completion passes the slice's output
+register (edge 11) and the top's pin register, which returns the credit from
+a flop (edge 12), and the slice counts it through its credit input flop
+(edge 13) into the counter (edge 14), so it can be spent again for the issue
+at edge 15. The loop is 6 cycles, and D credits carry D / 6 completions per
+cycle for one slice and port, against about 0.19 on average at the required
+rate. A slice admits requests in order, so a head request whose port has no
+credit stops it. Hashed keys send short runs from one slice to one port. With
+two credits a third request of one port within six cycles stops the slice, and
+the ``workload`` run gave 2.12 lookups per cycle with two credits and 2.54 with
+three (commit 0b7efbd).
 
 Replays to a single port run at one every other cycle, because their channel
 has D = 2. A long list of requests parked on one context therefore replays at
 half rate. This lengthens the life of a miss-table entry by one cycle for each
 parked request beyond the first two, and it is accepted because the miss
-interval of section 13 is measured on unmerged misses. A completion queue
-holds 8 entries, two per slice, so it can never overflow.
+interval of section 13 is measured on unmerged misses. Each port holds one
+three-entry bank per slice, so a bank can never overflow.
 
 4.2 Replay-slot reservations
 ----------------------------
@@ -313,19 +337,26 @@ holds 8 entries, two per slice, so it can never overflow.
 The top holds a counter of free replay slots, 64 at reset. A new request
 leaves its port queue only when it can take one reservation, and the counter
 must cover every grant of the cycle (up to four). A replay needs no new
-reservation. The context reports on ``slot_release`` (0 to 4) how many
-non-marker items left through its output lanes in the cycle, and each returns
-one reservation. The requests inside the context (lanes, pipelines, park
-queue, replay buffer and replays waiting at the top) therefore never exceed
-64, and every miss finds a replay-buffer slot.
+reservation and goes ahead of the port's new requests. The context reports on
+``slot_release`` (0 to 4) how many items left its output lanes for the slices
+in the cycle, and each returns one reservation. Markers and misses return
+none. The top counts ``slot_release`` through a flop of its own, one cycle
+late, to keep the partition output out of the counter's adder. The requests
+inside the context (lanes, pipelines, park queue, replay buffer and replays
+waiting at the top) therefore never exceed 64, and every miss finds a
+replay-buffer slot.
 
-A reservation is held from the arbiter (edge 1) until the output lane
-(edge 6) and the counter update, about 8 cycles, so a full-rate hit stream
-holds about 4 x 8 = 32 reservations. The merge budget is the remainder, about
-32 parked requests at full rate. A burst of misses merging onto outstanding
-fetches stops admission on every port once the parked requests reach it, and
-admission resumes as the fetches return. The ``merge`` run reports the
-throughput under this load.
+When fewer slots are free than ports ask for, the grants go in rotating port
+order. The first port of that order moves on by one in every cycle in which a
+request was refused, so no port starves.
+
+A reservation is held from the arbiter (edge 1) to the output register
+(edge 6), and its return reaches the counter three edges later, about
+9 cycles in all, so a full-rate hit stream holds about 4 x 9 = 36
+reservations. The merge budget is the remainder, about 28 parked requests at
+full rate. A burst of misses merging onto outstanding fetches stops admission
+on every port once the parked requests reach it, and admission resumes as the
+fetches return. The ``merge`` run reports the throughput under this load.
 
 ==============================
 5. Context partition
