@@ -5,7 +5,7 @@
 module context_partition
   import edasich_pkg::*;
 #(
-  parameter int MISS_TABLE_DEPTH = 20
+  parameter int MISS_TABLE_DEPTH = 17
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
