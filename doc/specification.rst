@@ -362,8 +362,8 @@ fetches return. The ``merge`` run reports the throughput under this load.
 5. Context partition
 ==============================
 
-5.1 Caches
-----------
+5.1 Caches and request flow
+---------------------------
 
 The two caches hold present entries only. Their rows are laid out as follows,
 from the most significant bit down, with the unused low bits at zero.
@@ -386,19 +386,40 @@ from the most significant bit down, with the unused low bits at zero.
      - {valid, rid, pasid, view, domain[15:0], root[39:0]}, hit when valid and
        the whole key equal
 
-A request enters the device-context SRAM only when it holds a reserved place in
-the PASID-and-view bank queue of its target bank (4 entries, up to 4 writes
-per cycle). A request enters the PASID-and-view SRAM only with a place in its
-output lane queue (at least 3 entries). No stage after an SRAM read ever
-stalls. Fills, sweep steps and invalidation writes take one SRAM slot in the
-bank they write, and the lane or bank queue waits for one cycle.
+Each lane has an input register at the pin and a four-entry skid queue, and
+it offers the crossbar its two oldest requests. The second-oldest goes first
+when its PASID-and-view bank has more room than the bank of the oldest, but
+never twice in a row, so the oldest is passed at most once. A request enters
+the device-context SRAM only with a place in the bank queue of its target bank
+(4 entries, up to 4 writes per cycle). A place is held from its grant until
+its PASID-and-view read, and a place read in a cycle can be granted again in
+that cycle, unless that read waits for the copy port (section 5.4). A request
+enters the PASID-and-view SRAM only with a place in its output lane queue
+(3 entries), held from that read until the item leaves the lane. No stage
+after an SRAM read ever stalls.
+
+Each output lane offers its two oldest items as well. The second leaves first
+when the oldest has no credit for its slice, or no park-queue place for a
+miss, and the second has one. A marker is sent only when the drain of
+section 5.6 has emptied every output lane, so it is always the oldest item and
+nothing passes it. Each marker takes one credit from each of its lane's four
+slice counters, because the top copies it into that lane's sub-queue of every
+slice.
+
+Four arbiters use rotating priority: the crossbar into the bank queues, the
+park queue, the slice credits shared by the lanes and the copy port. One
+free-running 2-bit counter names the lane or bank that goes first in each
+cycle. Fills, sweep steps and invalidation clears take one SRAM slot in the
+bank they write, and the lane or bank queue waits for one cycle. A fill goes
+ahead of lookups and clears.
 
 5.2 Lookup outcome
 ------------------
 
-Each request has one of the outcomes below at edge 6. A replay with
-``copy_valid`` set uses the kept copy of its miss-table entry for a lookup
-that missed in the cache.
+Each request has one of the outcomes below when its compare result enters the
+output lane queue (edge 5). A replay with ``copy_valid`` set uses the kept
+copy of its miss-table entry for a lookup that missed in the cache
+(section 5.4).
 
 ======================================================= =====================================================
 Lookup                                                  Outcome
@@ -413,67 +434,98 @@ Both present                                            Slice request with statu
 ======================================================= =====================================================
 
 A completion with a fault status leaves as a slice request with that status to
-slice ``iotlb_hash(page, 0, view)[1:0]``, and the slice passes it straight to
-its completion output.
+slice ``iotlb_hash(page, 0, view)[1:0]``, with fpd, domain and root at zero,
+and the slice passes it straight to its completion output.
 
 5.3 Miss table
 --------------
 
 Up to four misses per cycle enter the four-entry park queue, and an output
-lane holds its miss while the park queue is full. The miss table takes one
-miss per cycle from the park queue. It is a CAM of ``MISS_TABLE_DEPTH``
-entries (default 20, accepted 17 to 24, section 13). CONTEXT entries are keyed
-by requester ID alone and PASID entries by requester ID, PASID and view. A
-stale entry never matches. A miss is handled as follows:
+lane holds its miss while the park queue is full. The miss table takes the
+head of the park queue in every cycle. It is a CAM of ``MISS_TABLE_DEPTH``
+entries (section 13.1) in two stages: M1 compares the miss with every
+matchable entry, and M2 decides and updates the table. An entry is matchable
+while it waits for its fetch or replays and is neither stale nor private.
+CONTEXT entries are keyed by requester ID alone and PASID entries by
+requester ID, PASID and view. An entry that M2 creates is forwarded to a miss
+in M1 with the same key, because it is not yet in the CAM. A match whose entry
+has closed or freed between M1 and M2 is dropped, and the miss goes on as if
+it had not matched. M2 handles a miss as follows:
 
-* A match merges the request onto the entry's parked list.
-* With no match and a free entry, the entry is allocated, a fetch is sent with
-  kind, ID (entry number and epoch), requester ID, PASID, view and directory,
-  and the request is parked on the entry.
+* A match merges the request onto the entry's parked list, or straight onto
+  the replay list when the entry is already replaying.
+* With no match and a free entry, the lowest free entry is allocated, its
+  fetch is queued and the request is parked on it.
 * With no match and the table full, the request is parked on the no-entry
   list, in arrival order.
 
+A merge written in the cycle in which the entry's last replay leaves its
+output lane counts in that cycle's last-replay decision, so the entry stays
+open for the merged request and neither closes nor frees.
+
 Every parked request is written into the replay buffer, which has 64 slots of
 128 bits made of two ``fakeregfile_64x64`` with one write and one read per
-cycle. A slot holds the request and its port. The lists are linked through a
-next pointer per slot, held in flops.
+cycle. A slot holds the request, its port, its entry number and its age place
+(section 5.5). The lists are linked through a next pointer per slot, held in
+flops, and the free slots form a stack. A request merged in the cycle in which
+its list is released goes with the list.
 
 5.4 Fetch response and replay
 -----------------------------
 
-A fetch response is always accepted. It is dropped when its epoch is old or
-its entry is not waiting for a fetch. For a stale entry the response is
+Fetch requests leave lowest pending entry first. A request carries the kind,
+the ID (entry number and epoch) and the requester ID, and for kind PASID also
+the PASID, view and directory. A CONTEXT request sends PASID, view and
+directory as zero. A response and a request share one read of the entry keys,
+so a request waits one cycle when a response is taken.
+
+A fetch response is always accepted at the pin. It is taken only when its
+epoch is current and its entry is waiting for a fetch of the same kind that
+has gone out, and a repeat of the response taken in the previous cycle is
+dropped. Any other response is dropped. For a stale entry the response is
 neither cached nor kept. The entry goes to replaying without a copy, and its
 parked requests replay with ``copy_valid`` at 0 and take the normal miss path.
 Otherwise a present entry is written into its cache (a CONTEXT fill into the
-device-context bank of the lane of the entry's first request, a PASID fill
+device-context bank of the port whose request created the entry, a PASID fill
 into its bank), and in every case the response is kept in the entry with its
-present bit. A PASID entry also keeps the device-context fields that its miss
-saw. The parked requests then replay one per cycle, with ``copy_valid`` set
-and the entry number, through the replay channel to the arbiter of their own
-port, and the requests of the no-entry list follow them. A miss that matches
-an entry whose fill has already arrived joins its list and replays with the
-copy like the others.
+present bit. A PASID entry also keeps the fpd and dir that its miss saw. The
+entry's list then joins the replay list, and the replays leave one per cycle
+through the replay channel to the arbiter of their own port.
 
-The fill is written into the SRAM in the cycle after the response. The write
-reads the entry's stale bit again in that cycle, because an invalidation can
-be applied between the response and the write, and it writes nothing if the
-entry has become stale. In a cycle where both want the same SRAM slot, the
-fill write goes first and the invalidation one cycle later.
+Every replay of an entry carries the entry number, with or without a copy, so
+that the entry can count the replay as it leaves its output lane. Its
+``copy_valid`` bit means that the copy was usable when the replay was sent. A
+replay from the no-entry list carries entry 31, which no entry uses.
+
+The fill takes its SRAM slot in the cycle after the response is taken, ahead
+of lookups and clears. The write reads the entry's stale bit again in that
+cycle, because an invalidation can be applied between the response and the
+write, and it writes nothing if the entry has become stale. The slot is used
+either way. A clear or sweep step waits in every cycle in which a fill holds a
+bank.
 
 A replay that no longer finds its line in the cache takes the entry's copy,
 so a replay never misses again on data that its own fetch brought, and fills
 never wait for one another. No cache line is held for a replay, which is what
 keeps ``fetch_rsp_ready`` high. The copy is used only for a lookup that missed
 in its cache, and only while the entry is replaying, holds a copy and is not
-stale. It is read at edge 3 for the device context and at edge 5 for the
-PASID-and-view entry, and the entry's stale bit is checked there. A replay
-queued before its entry became stale therefore never uses the old copy.
+stale. Both parts of the copy are read beside the PASID-and-view compare
+(edge 5) through one read port shared by the four banks, one replay per
+cycle, which keeps up because replays leave the replay channel one per cycle.
+A bank head with ``copy_valid`` set asks for the port before its SRAM read,
+and a head that loses waits in its bank queue. The entry's stale bit is
+checked where the copy is read, so a replay queued before its entry became
+stale never uses the old copy.
 
-Every entry, stale or not, frees when its parked list is empty and no replay
-of it is still before edge 6. Replays carry the entry number, so an entry
-that freed earlier could be read by a queued replay after it was allocated
-again.
+The output lanes report each replay of an entry that leaves them one cycle
+later. Every entry, stale or not, frees when its parked list is empty and no
+replay of it is still before edge 6. Freeing earlier would let a queued
+replay read the entry after it was allocated again.
+
+The no-entry list is released to the replay list after any entry frees, and
+in any cycle in which a free entry exists. A fetch response that releases its
+own entry's list in the same cycle goes first, and the no-entry list follows
+behind it.
 
 5.5 Conversion and the full table
 ---------------------------------
@@ -485,33 +537,47 @@ miss is looked up in the CAM like any other. If a matchable entry holds the
 same PASID key, the miss merges onto it and the closing entry frees. If the
 closing entry was made stale in the meantime, it frees and the miss takes the
 normal path. Otherwise the entry is converted in place into a PASID entry for
-that key, keeps the device-context fields and sends its fetch. A replay that
-is not the last one takes the normal miss path. The CAM lookup comes first so
-that no key is held by two matchable entries.
+that key, takes the fpd and dir that the converting replay saw and sends its
+fetch. A replay that is not the last one takes the normal miss path. The CAM
+lookup comes first so that no key is held by two matchable entries.
 
 Conversion alone does not keep a request from starving while the table is
 full, because a request that merges onto an entry can make another request's
 replay not the last one. An age order over the requests that have found the
 table full therefore decides who gets a freed entry:
 
-* A request joins the age queue the first time it finds the table full, and
-  leaves it when it completes or at a core reset. The head of the queue holds
-  the token.
-* When an entry frees and the token holder has neither an entry nor a
-  reservation, the entry is reserved for the holder. No other miss may
-  allocate it. The rest of the no-entry list is replayed in order.
-* The holder's miss allocates its reserved entry, or any free entry, as a
-  private entry and never merges. A private entry is out of CAM matching, so
-  no other request can make the holder's replay not the last one, and it stays
-  private after conversion.
-* A reservation ends when its request completes or its miss merges elsewhere,
-  and the entry then frees by the normal rule.
+* The age order is a circular queue of 64 places. A request takes the next
+  place the first time it finds the table full, unless all 64 places are
+  taken, and it leaves when it is sent to a slice, with a translation or a
+  fault status. The head place holds the token, and the places of requests
+  that have left are skipped at the head, one per cycle.
+* While a holder exists, no entry is reserved and no private entry is live,
+  the highest free entry is reserved for the holder. No other miss may
+  allocate it, and other misses take the lowest free entry. At most one entry
+  is reserved.
+* The holder's miss never merges. It takes its reserved entry, or the lowest
+  free entry when none is reserved, as a private entry. A private entry is out
+  of CAM matching, so no other request can make the holder's replay not the
+  last one. A conversion by the holder, or of a private entry, gives a private
+  entry.
+* The reservation ends when the holder takes it, when the holder converts its
+  closing entry instead, when the holder leaves, or whenever there is no
+  holder. A released entry is free again.
+
+The holder is recognized by its age place, which travels beside the request
+instead of in the lane and replay formats. The place is kept in the
+replay-buffer slot and in every pipeline item. The top keeps the replays of
+one port in order from the replay channel to the lane, so a three-entry FIFO
+per lane in the context partition returns to each arriving replay the place
+that was sent with it. Three places cover the two replays that the port's
+credits allow and one more in the lane input register.
 
 Requests without the token that find the table full again are parked again
-without an entry. The age queue needs at most a 6-bit slot number per
-replay-buffer slot (64 x 6 flops). With conversion and the token, a request
-finds the table full a bounded number of times (at most three in the
-message model of section 14).
+without an entry. With conversion and the token, a request finds the table
+full a bounded number of times. The bound is three in the message model of
+section 14, which holds three requests, and it is much larger at full size
+under a sustained overload, where the ``context_miss`` run reports the largest
+count.
 
 5.6 Invalidation
 ----------------
@@ -526,15 +592,16 @@ it in four steps:
    compare stages, the output lanes and the park queue are all empty, so that
    every miss has reached the miss table. The wait is bounded, because the
    miss table always takes the head of the park queue.
-2. GLOBAL (and kinds 5 to 7) sweeps all eight SRAMs (256 cycles) and marks
-   every miss-table entry stale. CONTEXT clears row ``context_index(rid)`` in
-   all four device-context banks and marks stale every entry of that requester
-   ID, of both kinds. PASID clears the key's row in its bank and marks stale the
-   PASID entries of that key. DOMAIN and PAGE change nothing in the context
-   caches.
-3. It sends one marker on each of the four output lanes. Each marker needs a
-   credit from all four slices, and the top copies it into all four slice
-   queues. Markers are not counted in ``slot_release``.
+2. GLOBAL (and kinds 5 to 7) marks every live miss-table entry stale and
+   sweeps all eight SRAMs in step, one row per cycle (256 cycles, and one more
+   for each cycle in which a fill holds a bank). CONTEXT marks stale every
+   live entry of that requester ID, of both kinds, and clears row
+   ``context_index(rid)`` in all four device-context banks. PASID marks stale
+   the PASID entries of that key and clears the key's row in its bank. A
+   cleared row is cleared whatever key it holds. DOMAIN and PAGE change
+   nothing in the context partition and only drain and send markers.
+3. It sends one marker on each output lane, lanes 0 to 3 in turn
+   (section 5.1). Markers are not counted in ``slot_release``.
 4. It pulses ``inval_done`` and resumes.
 
 A stale entry is out of CAM matching, its fill is neither cached nor
@@ -551,9 +618,12 @@ accepted later that merge onto it.
 5.7 Reset sweep
 ---------------
 
-After the partition's reset is released, the eight cache SRAMs are written to
-zero row by row (256 cycles), and ``ready`` rises when the sweep has ended.
-The replay buffer needs no sweep, because its lists live in flops.
+After the partition's reset is released, the sequencer of the GLOBAL sweep
+writes the eight cache SRAMs to zero row by row (256 cycles), and ``ready``
+rises when the sweep has ended. The replay buffer's register files are not
+swept, because its lists and free slots live in flops and no slot is read
+before it is written. The epoch steps on the first cycle of each partition
+reset (section 2.4).
 
 ==============================
 6. IOTLB slice
