@@ -652,16 +652,22 @@ domain invalidation can find its entries.
 6.2 Admission and pipeline
 --------------------------
 
-A request leaves the skid queue for the pipeline only when it holds a reserved
-walk entry, a reserved waiting-list place and a completion credit for its
-port. A hit returns all three (the credit is spent on the completion), and a
-merge returns the walk entry. Fills, sweep steps and waiting-list drains enter
-ahead of requests, and markers need no reservation. A miss therefore always
-finds a walk entry and a waiting place, and the pipeline never stalls after
-the SRAM read.
+The slice issues one item per cycle into its SRAM read cycle (edge 9), in the
+priority order fill, invalidation sweep step, waiting-list drain, input. The
+input is taken in order from the input register or the skid queue. A lookup
+issues only when it holds a reserved walk entry, a reserved waiting-list
+place and a completion credit for its port. A fault passed through from the
+context needs only a completion credit. A marker reserves nothing, takes an
+issue slot without an SRAM read and returns its input credit. A hit returns
+the walk entry and the waiting place (the credit is spent on the
+completion), a merge returns the walk entry, and every miss gives its
+completion credit back, because each waiting request takes a fresh credit
+when it drains. Returns reach the counters one cycle late. A miss therefore
+always finds a walk entry and a waiting place, and the pipeline never stalls
+after the SRAM read.
 
 Note that with all 8 walk entries or all 16 waiting places in use, the slice
-admits no request, hits included, until a walk returns. The workload runs
+admits no lookup, hits included, until a walk returns. The workload runs
 report how often this happens.
 
 The pipeline is edge 8 (input register), edge 9 (read of all four RAMs at the
@@ -670,44 +676,69 @@ register). A hit completes with {rid, tag, status, perm, attr, ppn}. A read
 needs R, a write W, an execute X and an atomic R and W. A failed check gives
 ``STATUS_PERMISSION`` with perm, attr and ppn still returned, and, when fpd is
 0, a page-request descriptor in the same cycle. A request that arrives with a
-fault status completes with that status, with no lookup and no descriptor.
+fault status completes with that status, with perm, attr and ppn at zero, no
+lookup and no descriptor.
+
+Fills and invalidation steps are read-modify-writes of a set's rows. Only one
+is in flight at a time. It reads in its own slot and writes two edges later,
+and no other read-modify-write issues in between. A lookup to the same set
+may not issue in the cycle after the read-modify-write, and nothing reads the
+SRAMs in the write slot, although drains, markers and faults, which read
+nothing, may issue there. A fill writes the tag and data rows of its own band only. A DOMAIN or
+PAGE step writes a tag row only if it clears a way in it. A GLOBAL step
+writes zero into both tag rows without reading them, but still holds a
+read-modify-write slot. While a sweep runs, requests therefore get one SRAM
+read slot in three, and a DOMAIN or GLOBAL sweep takes at least
+3 x 256 = 768 cycles.
 
 6.3 Misses and walks
 --------------------
 
 A miss searches the walk queue (8 entries) by domain, view and page among the
-entries that are not marked no-fill. A match appends the request to that
-entry's waiting list (16 places shared by all entries). Otherwise the reserved
-entry is allocated, a walk request is sent with its ID (slot and epoch, the top
-adds the slice number), domain, view, root, page and access, and the request is
-appended.
+entries that are not marked no-fill, including entries whose walk has
+returned and that are filling or draining. The key is compared in the SRAM
+read cycle and the match is registered beside the compare result, so a miss
+with the same key as the miss one cycle ahead follows it onto the same entry.
+A match appends the request to that entry's waiting list (16 places shared by
+all entries). A merge onto a list whose last waiter leaves in the same cycle
+starts that list afresh and keeps the entry. Otherwise the reserved entry is
+allocated and the request appended.
 
-A walk response is always accepted, and it is dropped when its epoch is old or
-its slot is not waiting. An OK response to an entry that is not no-fill is
-written as a fill: a read-modify-write of the set's tag and data rows in one
-pipeline slot, with the next slot to the same set stalled until the write is
-done. The fill writes the way that already holds the tag if there is one,
-else the lowest invalid way, else the way named by the slice's 2-bit
-round-robin counter, so a tag is never held twice in a set. A not-present
-response writes nothing.
+Walk requests leave lowest unsent entry first, one per cycle, with their ID
+(slot and epoch, the top adds the slice number), domain, view, page, and the
+root and access of the request that allocated the entry. A walk response is
+always accepted, and it is dropped when its epoch is old or its slot is not
+waiting. Any status other than ``WALK_OK`` is taken as not present. An OK
+response to an entry that is not no-fill becomes a fill. The fill writes the
+way that already holds the tag if there is one, rewriting it, else the lowest
+invalid way, else the way named by the slice's 2-bit round-robin counter,
+which advances only when it is used. A tag is therefore never held twice in a
+set. A not-present response writes nothing.
 
-In every case the waiting requests then complete one per cycle, each with a
-completion credit, with the walk's result: OK or PERMISSION after each
-request's own permission check, or ``STATUS_PAGE`` for a page that is not
-present. Each request completing with ``STATUS_PAGE`` or ``STATUS_PERMISSION``
-whose fpd is 0 also sends one page-request descriptor. The entry frees after
-its last waiting request has completed.
+In every case the entry then drains. Entries drain one at a time, and each
+waiting request issues as a drain with a completion credit of its own port. A
+drain whose port has no credit waits, and the input may issue meanwhile. A
+drained request completes with the walk's result: OK or PERMISSION after its
+own permission check, or ``STATUS_PAGE`` with perm, attr and ppn at zero for a
+page that is not present. Each request completing with ``STATUS_PAGE`` or
+``STATUS_PERMISSION`` whose fpd is 0 also sends one page-request descriptor.
+The entry frees when its last waiting request issues.
 
 6.4 Invalidation
 ----------------
 
-On ``inval_valid`` the slice latches the descriptor and counts the markers
-popped from its input. After the fourth marker every walk entry is marked
-no-fill, so it neither merges nor fills. Then GLOBAL (and kinds 5 to 7) clears
-all 256 sets, DOMAIN reads and rewrites every set with the ways of that domain
-cleared, and PAGE rewrites set ``iotlb_hash(page, domain, view)[9:2]`` with the
-matching way cleared. CONTEXT and PASID do nothing more. The slice then pulses
-``inval_done``. Requests keep flowing between the sweep steps.
+The slice captures ``inval_valid`` at the pin and latches the kind and the
+IOTLB key of the descriptor. It counts the markers as they leave its input.
+At the edge at which the fourth marker leaves, every walk entry is marked
+no-fill, so it neither merges nor fills. An entry allocated at that edge is
+marked too, and a fill still waiting for its slot at that edge is cancelled.
+Then GLOBAL (and kinds 5 to 7) clears all 256 sets, DOMAIN reads and rewrites
+every set with the ways of that domain cleared, and PAGE rewrites set
+``iotlb_hash(page, domain, view)[9:2]`` with the matching way cleared. A slice
+does not know its own number, so every slice does the PAGE step. CONTEXT and
+PASID do nothing more. ``inval_done`` rises at the edge of the last row write,
+or one cycle after the marking for CONTEXT and PASID. Requests keep flowing
+between the sweep steps.
 
 The markers order the invalidation against the requests. Every request that
 left the context before the markers is ahead of them in every slice queue, and
@@ -719,7 +750,7 @@ later request merges onto such a walk.
 ---------------
 
 After the slice's reset is released, all 256 rows of the four RAMs are
-written to zero (256 cycles), and ``ready`` rises.
+written to zero, one set per cycle, and ``ready`` rises after set 255.
 
 ==============================
 7. Top
