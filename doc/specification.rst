@@ -741,10 +741,13 @@ or one cycle after the marking for CONTEXT and PASID. Requests keep flowing
 between the sweep steps.
 
 The markers order the invalidation against the requests. Every request that
-left the context before the markers is ahead of them in every slice queue, and
-every walk it could have started is marked no-fill. A request that holds an
-old root can therefore never refill the IOTLB after the invalidation, and no
-later request merges onto such a walk.
+left the context before the markers is ahead of its lane's marker in its slice
+sub-queue, so it issues in its slice before the fourth marker, and every walk
+entry allocated up to the marking edge is marked no-fill. A marked walk never
+refills the IOTLB after the invalidation, and no later request merges onto
+it. Note that a lookup issued in the cycle just before the fourth marker
+allocates its walk one edge after the marking, so that walk is not marked. It
+is sent after the invalidation was accepted.
 
 6.5 Reset sweep
 ---------------
@@ -756,26 +759,37 @@ written to zero, one set per cycle, and ``ready`` rises after set 255.
 7. Top
 ==============================
 
+7.1 Units
+---------
+
 The top holds the port queues and arbiters, the crossbars to and from the
-slices, the walker and fetch paths, the invalidation control, the page-request
-queue and the registers. Its units are listed below.
+slices, the walker and fetch paths, the invalidation control, the
+page-request banks and the registers. Every queue is a circular queue written
+by one source, with one clock gate per entry and a read multiplexer. Where a
+top-level pin needs an output register, that register is a separate flop.
+The units are listed below.
 
 ========================= =====================================================================
 Unit                      Behaviour
 ========================= =====================================================================
-Port input queue k        3 entries. ``devK_req_ready`` is a flop, high when the queue will
-                          have room next cycle, the core copy of ``PORT_EN[k]`` is set, the
-                          core is ready and the core reset is not active.
-Port arbiter k            Takes the head of replay queue k first, otherwise the head of port
-                          queue k if a reservation is free. Both need a lane credit. Fixed
-                          priority to replays keeps them from starving.
-Slice queue s             4 entries, up to 4 writes per cycle (one per output lane), first in
-                          first out. A marker on lane k is written into all four queues. Pops
-                          into slice s while the top holds an input credit for it, and each
-                          pop pulses ``slice_credit[s]`` to the context.
-Completion queue p        8 entries, up to 4 writes per cycle (one per slice). The head drives
-                          ``devK_cpl_*`` from a flop for one cycle. Each entry remembers its
-                          slice, and the pop pulses ``cpl_credit[p]`` into that slice.
+Port input queue k        3 entries, written from the request pins. ``devK_req_ready`` is a
+                          flop, high when the queue will have room next cycle, the core copy of
+                          ``PORT_EN[k]`` is set and the core is ready.
+Port arbiter k            Takes the head of replay queue k (2 entries) first, otherwise the
+                          head of port queue k when it is granted a reservation in rotating
+                          port order (section 4.2). Both need a lane credit. A new request goes
+                          to the context with ``replay``, ``copy_valid`` and ``entry`` at 0.
+Slice sub-queue (k, s)    2 entries, written only by context output lane k, first in first
+                          out. A marker on lane k is written into sub-queue (k, s) of all four
+                          slices. Slice s takes its four sub-queue heads in round-robin order
+                          while the top holds an input credit for it, and each pop pulses
+                          ``slice_credit[4k+s]`` to the context.
+Completion bank (p, s)    3 entries per port and slice, written only by slice s. The port's pin
+                          register takes the slices in round-robin order and drives
+                          ``devK_cpl_*`` for one cycle. A completion whose bank is empty
+                          bypasses it into the pin register, which keeps the hit latency at 13
+                          cycles. The credit returns as a completion moves into the pin
+                          register. Completions of one slice to one port stay in order.
 Walk path                 A 2-entry walk queue per slice and a round-robin arbiter into the
                           ``walk_req`` output register, which writes the slice number into
                           ``id[11:10]``. ``walk_rsp`` passes an input flop and goes to the
@@ -784,15 +798,58 @@ Fetch path                A 2-entry fetch queue into the ``fetch_req`` output re
                           ``fetch_rsp`` passes an input flop to the context.
 Invalidation control      On a transfer it latches ``inval_data`` and pulses ``inval_valid``
                           to the context and every slice. ``inval_ready`` stays low until all
-                          five ``inval_done`` pulses have been seen and rises in the next cycle.
-Page-request queue        8 entries, up to 4 writes per cycle in slice order. A descriptor that
-                          finds no room is dropped and sets ``PR_OVERFLOW``. With ``PR_EN``
-                          at 0 descriptors are discarded without setting it.
-Registers                 AHB-Lite slave on ``fabric_clk`` with the crossings of section 2.2.
+                          five ``inval_done`` pulses have been seen and rises in the cycle
+                          after the cycle in which the last one is seen.
+Page-request bank s       2 entries per slice, written only by slice s, behind the
+                          ``pagereq_*`` pin register, which takes the banks in round-robin
+                          order. A descriptor that finds its bank full is dropped, and the
+                          drops of one cycle give one overflow event. With ``PR_EN`` at 0
+                          descriptors are discarded without an event. A bank's room is taken
+                          from its state at the start of the cycle, so a place freed by a pop
+                          is used from the next cycle on.
+Registers                 AHB-Lite slave on ``fabric_clk`` (section 7.2).
 ========================= =====================================================================
 
-The fetch and walk response ports are ready whenever the core is ready and out
-of reset. Responses are never held, so a fill can never block the fetch port.
+``fetch_req_ready``, ``walk_req_ready`` and ``pagereq_ready`` drive the load
+enable of the output register next to their pin directly, so each of these
+channels runs at full rate. The path from the pin to that enable lies inside
+the north and east budgets of section 11, and no ready reaches a queue's
+write enable. ``fetch_rsp_ready`` and ``walk_rsp_ready`` are the core-ready
+flop ANDed with the reset, so responses are never held and a fill can never
+block the fetch port.
+
+The reserved bits of every input format are dropped at the top's inputs and
+are not held in its queues, and every output format drives them as zero.
+Clock gates (``clock_gate``, with ``scan_en`` as test enable) drive every
+queue entry, the completion and page-request pin data, the walk and fetch
+output and response data and the held invalidation descriptor. None drives
+storage that needs a reset value.
+
+7.2 Registers and crossings
+---------------------------
+
+The AHB-Lite slave registers its read data at the end of the address phase,
+from the values that the registers will hold, so a read right after a write
+returns the written value. ``hrdata`` is 0 outside the data phase of a read.
+``hreadyout`` is forced high and ``hresp`` low while the fabric reset is
+active. A transfer with a size other than word, or whose address bits 11:0
+are not exactly 0x000, 0x004 or 0x008, gets the ERROR response, so an
+unaligned address does too. Upper address bits are ignored, and writes to
+``ID`` are ignored.
+
+``CTRL_BUSY`` reads 1 while a ``CTRL`` send is owed, while a ``CTRL`` write is
+in its data phase, while the request or the synchronized acknowledge of the
+crossing is up, and while the core asks for ``CTRL`` after its reset. After
+the last write it falls within about 14 ``fabric_clk`` cycles (derived: 3 for
+the write and the send, 2 for the core to see the request and acknowledge,
+3 to synchronize the acknowledge, 1 to drop the request, 2 for the core to
+drop its acknowledge and 3 to synchronize that), against the 32 cycles of the
+interface.
+
+Overflow events that arrive while an overflow crossing is in progress are
+merged into one more crossing, because ``PR_OVERFLOW`` is sticky. An event
+during a core reset is lost. An event during a fabric reset, or shortly
+before it, may set ``PR_OVERFLOW`` after the release.
 
 ==============================
 8. Test
@@ -825,20 +882,22 @@ along the north and the south edges, so 30 + 200 + 30 = 260 um.
 
 Requests flow from the south edge up through the context partition, along the
 north strip to the slices, and down through the slices to the completion
-queues on the south edge. The two strips hold the top's logic as follows.
+banks on the south edge. The two strips hold the top's logic as follows.
 
 =============== ========================================================================
 Strip           Contents
 =============== ========================================================================
-North           Slice queues, the crossbar to the slices, the walk queues and walker
-                arbiter, and the fetch queue, all above the context partition, so that
+North           Slice sub-queues and the round-robin pick into each slice, the walk
+                queues and walker arbiter, and the fetch queue, all above the context
+                partition, so that
                 each slice's single request lane runs out from the centre. The
                 invalidation input register and control sit at the east end, and the
                 broadcast runs west along the strip.
-South           Port queues and arbiters under the context partition, completion queues
-                beside their ports, core reset synchronizer and core control at the
-                centre. Registers and crossings at the west end, page-request queue at
-                the east end. Page-request descriptors from the slices run along it.
+South           Port queues and arbiters under the context partition, completion banks
+                and pin registers beside their ports, core reset synchronizers and core
+                control at the centre. Registers and crossings at the west end,
+                page-request banks at the east end. Page-request descriptors from the
+                slices run along it.
 =============== ========================================================================
 
 Over the context partition the top has no horizontal layer below M8, so every
