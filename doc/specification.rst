@@ -1139,8 +1139,8 @@ about 8 cycles for its replays to pass edge 6. By Little's law one miss per 20
 cycles needs 333 / 20 = 16.7, so at least 17 entries. Sixteen entries give
 one miss per 20.8 cycles and miss the requirement. The sustained rate scales
 with the depth, and the default of 20 gives one miss per 16.7 cycles. The
-depth is set from the trial synthesis between 17 and 24, at the value that
-brings the context partition nearest its planned 20,000 cells. A request whose
+depth is set between 17 and 24 from the first synthesis and the
+``context_miss`` run. A request whose
 device context and PASID entry both miss uses its entry for two fetches,
 because the entry is converted in place, and counts as two misses.
 
@@ -1148,12 +1148,18 @@ because the entry is converted in place, and counts as two misses.
 ---------------
 
 At least 3.0 lookups per cycle are required on an all-hit workload whose keys
-are hashed evenly over the banks and slices, against a peak of 4. The
-PASID-and-view banks and the slices are each reached through a crossbar that
-ends in a 4-entry queue written up to four times per cycle, so requests are
+are hashed evenly over the banks and slices, against a peak of 4. Each
+PASID-and-view bank is reached through a crossbar that ends in a 4-entry
+queue written up to four times per cycle, and each slice through sixteen
+2-entry sub-queues, one per output lane and slice. Requests are therefore
 queued at the bank or slice they need and not at their lane. Queueing at the
 lanes alone would be limited by head-of-line blocking to about 0.66 per port,
-or 2.6 per cycle. The figure is to be measured by the ``workload`` run.
+or 2.6 per cycle. The lanes and output lanes also offer their two oldest items
+(section 5.1), so one waiting item does not hold up the next.
+
+The ``workload`` run measured 2.12 lookups per cycle with two completion
+credits and 2.54 with three (commit 0b7efbd), both with four-entry slice
+queues shared by the four output lanes, and below the requirement.
 
 ==============================
 14. Protocol models
@@ -1229,3 +1235,10 @@ The models leave the following out:
   in the RTL, and the ``invalidate`` run covers it.
 * Depth 2, more PASIDs and two invalidations in the message model, which did
   not finish within five minutes.
+
+The RTL differs from the pipeline model in two places that do not weaken its
+checks. It reads the device-context part of the copy at edge 5 with the
+PASID-and-view part, where the model reads it at edge 3. Both check the stale
+bit where the copy is read, and a later read can only see a newer stale bit.
+It also recognizes the token holder by an age place carried beside the
+request (section 5.5), where the model keeps a slot number per request.
