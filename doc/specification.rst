@@ -406,10 +406,10 @@ nothing passes it. Each marker takes one credit from each of its lane's four
 slice counters, because the top copies it into that lane's sub-queue of every
 slice.
 
-Four arbiters use rotating priority: the crossbar into the bank queues, the
-park queue, the slice credits shared by the lanes and the copy port. One
-free-running 2-bit counter names the lane or bank that goes first in each
-cycle. Fills, sweep steps and invalidation clears take one SRAM slot in the
+The crossbar into the bank queues, the park queue and the copy port use
+rotating priority. One free-running 2-bit counter names the lane or bank that
+goes first in each cycle. The output lanes need no arbiter for the slices,
+because each lane holds its own credits for every slice. Fills, sweep steps and invalidation clears take one SRAM slot in the
 bank they write, and the lane or bank queue waits for one cycle. A fill goes
 ahead of lookups and clears.
 
@@ -495,7 +495,8 @@ through the replay channel to the arbiter of their own port.
 Every replay of an entry carries the entry number, with or without a copy, so
 that the entry can count the replay as it leaves its output lane. Its
 ``copy_valid`` bit means that the copy was usable when the replay was sent. A
-replay from the no-entry list carries entry 31, which no entry uses.
+replay from the no-entry list carries entry 31, which no entry uses because
+the depth is at most 24.
 
 The fill takes its SRAM slot in the cycle after the response is taken, ahead
 of lookups and clears. The write reads the entry's stale bit again in that
@@ -589,8 +590,8 @@ it in four steps:
 1. It stops issuing device-context reads. Requests already in the
    PASID-and-view bank queues keep flowing, and the apply waits until the
    device-context read stage, the bank queues, the PASID-and-view read and
-   compare stages, the output lanes and the park queue are all empty, so that
-   every miss has reached the miss table. The wait is bounded, because the
+   compare stages, the output lanes, the park queue and both miss-table stages
+   are all empty, so that every miss has been entered in the miss table. The wait is bounded, because the
    miss table always takes the head of the park queue.
 2. GLOBAL (and kinds 5 to 7) marks every live miss-table entry stale and
    sweeps all eight SRAMs in step, one row per cycle (256 cycles, and one more
@@ -679,14 +680,14 @@ needs R, a write W, an execute X and an atomic R and W. A failed check gives
 fault status completes with that status, with perm, attr and ppn at zero, no
 lookup and no descriptor.
 
-Fills and invalidation steps are read-modify-writes of a set's rows. Only one
-is in flight at a time. It reads in its own slot and writes two edges later,
-and no other read-modify-write issues in between. A lookup to the same set
-may not issue in the cycle after the read-modify-write, and nothing reads the
-SRAMs in the write slot, although drains, markers and faults, which read
-nothing, may issue there. A fill writes the tag and data rows of its own band only. A DOMAIN or
-PAGE step writes a tag row only if it clears a way in it. A GLOBAL step
-writes zero into both tag rows without reading them, but still holds a
+Fills and sweep steps are read-modify-writes of a set's rows. Only one is in
+flight at a time. It reads in its own slot and writes two edges later, and no
+other read-modify-write issues in between. A lookup to the same set may not
+issue in the cycle after the read-modify-write, and nothing reads the SRAMs
+in the write slot, although drains, markers and faults, which read nothing,
+may issue there. A fill writes the tag and data rows of its own band only. A
+DOMAIN or PAGE step writes a tag row only if it clears a way in it. A GLOBAL
+step writes zero into both tag rows without reading them, but still holds a
 read-modify-write slot. While a sweep runs, requests therefore get one SRAM
 read slot in three, and a DOMAIN or GLOBAL sweep takes at least
 3 x 256 = 768 cycles.
