@@ -158,7 +158,7 @@ Field       Bits    Meaning
 =========== ======= ======================================================
 
 For kind CONTEXT the agent returns the device context of ``rid`` and ignores
-``pasid``, ``view`` and ``dir``. For kind PASID it returns the PASID-and-view
+``pasid``, ``view`` and ``dir``, which the block sends as zero. For kind PASID it returns the PASID-and-view
 entry of (``rid``, ``pasid``, ``view``) found through ``dir``. The ID is opaque
 to the agent. It is made of a miss-table entry number in ``id[11:7]``
 (``fetch_req_data[62:58]``) and the core-reset epoch in ``id[6:0]``
@@ -462,11 +462,13 @@ A transfer is sampled at a rising edge of ``fabric_clk`` at which ``hsel``,
 ``hready`` and ``htrans[1]`` are high (NONSEQ or SEQ). Bits 31:12 of ``haddr``
 are ignored, and ``hburst`` and ``hprot`` are not decoded. Legal transfers take
 no wait states. ``hreadyout`` is high and ``hresp`` is OKAY in the data phase,
-and for a read ``hrdata`` holds the register in the data phase. A read that
-follows a write to the same register returns the written value.
+and for a read ``hrdata`` holds the register in the data phase. Outside the
+data phase of a read ``hrdata`` is 0. A read that follows a write to the same
+register returns the written value.
 
-A transfer with ``hsize`` other than 2, or to an offset other than 0x000, 0x004
-or 0x008, receives a two-cycle ERROR response (``hresp`` high with
+A transfer with ``hsize`` other than 2, or whose ``haddr[11:0]`` is not
+exactly 0x000, 0x004 or 0x008 (an unaligned address included), receives a
+two-cycle ERROR response (``hresp`` high with
 ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high), and a write
 has no effect. A write to ``ID``, or to a read-only bit of ``STATUS``, is
 ignored with an OKAY response.
@@ -516,8 +518,8 @@ A core reset alone does the following:
 * Fetch and walk responses to requests sent before the reset are accepted and
   dropped. Fetch and walk IDs carry a 7-bit epoch that advances at every core
   reset.
-* After the release, every SRAM is swept for 256 cycles, so every cache starts
-  empty. An invalidation accepted before the reset needs no repeat.
+* After the release, every cache SRAM is swept for 256 cycles, so every cache
+  starts empty. An invalidation accepted before the reset needs no repeat.
 * The registers keep their values. The core copy of ``CTRL`` returns to
   0x000000F1 and is then loaded from ``CTRL`` by one transfer before the core
   becomes ready, so no request is accepted under the reset value.
