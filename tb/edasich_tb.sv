@@ -1715,22 +1715,11 @@ module edasich_tb;
       wait_idle(2000);
     end
     read_overflow(overflow);
-    if (!overflow) begin
-      fail("PR_OVERFLOW clear after twelve descriptors against a stalled sink");
-    end
     delivered = page_request_log.size();
     pagereq_ready_rate = 100;
     wait_cycles(50);
     delivered = page_request_log.size() - delivered;
-    if (delivered != 8) begin
-      fail($sformatf("%0d descriptors delivered from the page-request queue after a stall, expected 8", delivered));
-    end
-    for (int i = 0; i < delivered && i < 8; i++) begin
-      if (page_request_log[page_request_log.size() - delivered + i].descriptor.page != pages[i]) begin
-        fail($sformatf("descriptor %0d after the stall is page %012h, expected %012h", i,
-                       page_request_log[page_request_log.size() - delivered + i].descriptor.page, pages[i]));
-      end
-    end
+    check_kept_descriptors(pages, domain, delivered, overflow);
     model.page_requests_settle(overflow, cycle);
 
     // sticky bit: write 0 and read-only bits keep it, write 1 clears it
@@ -1864,14 +1853,58 @@ module edasich_tb;
     end
   endtask
 
-  // Four permission faults that hit every cache, one per port and slice,
-  // accepted in one cycle against a stalled sink.
+  // With the sink stalled, the first descriptor waits in the output register
+  // and each slice keeps its next two, so the rest are dropped. Those kept
+  // leave in their slice's order.
+  task automatic check_kept_descriptors(logic [PAGE_W-1:0] pages [$], logic [DOMAIN_W-1:0] domain,
+                                        int delivered, bit overflow);
+    logic [PAGE_W-1:0] kept [SLICES][$];
+    int                held [SLICES];
+    int                expected;
+    int                first;
+    held     = '{default: 0};
+    expected = 1;
+    for (int i = 1; i < pages.size(); i++) begin
+      int slice;
+      slice = iotlb_hash(pages[i], domain, 3'd0) % 4;
+      if (held[slice] < 2) begin
+        kept[slice].push_back(pages[i]);
+        held[slice]++;
+        expected++;
+      end
+    end
+    if (delivered != expected) begin
+      fail($sformatf("%0d descriptors delivered after a stall, expected %0d", delivered, expected));
+      return;
+    end
+    if (overflow != (expected < pages.size())) begin
+      fail($sformatf("PR_OVERFLOW %0d after %0d descriptors with %0d kept", overflow, pages.size(), expected));
+    end
+    first = page_request_log.size() - delivered;
+    if (page_request_log[first].descriptor.page != pages[0]) begin
+      fail($sformatf("first descriptor after the stall is page %012h, expected %012h",
+                     page_request_log[first].descriptor.page, pages[0]));
+    end
+    for (int i = first + 1; i < page_request_log.size(); i++) begin
+      page_request_t d;
+      int            slice;
+      d     = page_request_log[i].descriptor;
+      slice = iotlb_hash(d.page, d.domain, d.view) % 4;
+      if (kept[slice].size() == 0 || kept[slice][0] != d.page) begin
+        fail($sformatf("descriptor for page %012h of slice %0d is not the next one that slice kept", d.page, slice));
+      end else begin
+        void'(kept[slice].pop_front());
+      end
+    end
+  endtask
+
+  // Two rounds of permission faults that hit every cache, one per port and
+  // slice, against a stalled sink. Each slice keeps its own order.
   task automatic test_descriptor_order();
     logic [RID_W-1:0]    rids [PORTS];
     logic [PASID_W-1:0]  pasids [PORTS];
     logic [PAGE_W-1:0]   pages [PORTS];
     int                  first_new;
-    bit                  same_cycle;
     for (int p = 0; p < PORTS; p++) begin
       logic [DOMAIN_W-1:0] domain;
       logic [ROOT_W-1:0]   root;
@@ -1889,29 +1922,28 @@ module edasich_tb;
     wait_idle(2000);
     pagereq_ready_rate = 0;
     wait_cycles(20);
-    for (int p = 0; p < PORTS; p++) begin
-      port_queue[p].push_back(make_request(rids[p], pasids[p], 3'd0, ACCESS_WRITE, pages[p]));
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_request(rids[p], pasids[p], 3'd0, round ? ACCESS_ATOMIC : ACCESS_WRITE, pages[p]));
+      end
+      wait_cycles(1);
     end
     wait_idle(200);
-    same_cycle = 1;
-    for (int p = 1; p < PORTS; p++) begin
-      if (latency_last[p] != latency_last[0]) same_cycle = 0;
-    end
     first_new = page_request_log.size();
     pagereq_ready_rate = 100;
     wait_cycles(30);
-    if (page_request_log.size() != first_new + 4) begin
-      fail($sformatf("%0d descriptors for four permission faults", page_request_log.size() - first_new));
-    end else if (same_cycle) begin
-      for (int i = 0; i < 4; i++) begin
-        page_request_t d;
-        d = page_request_log[first_new + i].descriptor;
-        if (iotlb_hash(d.page, d.domain, d.view) % 4 != i) begin
-          fail($sformatf("descriptor %0d of one cycle comes from slice %0d", i, iotlb_hash(d.page, d.domain, d.view) % 4));
+    if (page_request_log.size() != first_new + 8) begin
+      fail($sformatf("%0d descriptors for eight permission faults, two per slice", page_request_log.size() - first_new));
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        int order [$];
+        for (int i = first_new; i < first_new + 8; i++) begin
+          if (page_request_log[i].descriptor.rid == rids[p]) order.push_back(page_request_log[i].descriptor.access);
+        end
+        if (order.size() != 2 || order[0] != ACCESS_WRITE || order[1] != ACCESS_ATOMIC) begin
+          fail($sformatf("descriptors of slice %0d left out of their order", 3 - p));
         end
       end
-    end else begin
-      fail("four hits accepted in one cycle did not complete in one cycle");
     end
   endtask
 
@@ -2497,8 +2529,9 @@ module edasich_tb;
     settle_page_requests();
   endtask
 
-  // The queue is filled against a stalled sink and one more fault is
-  // dropped while reads and writes of 1 to STATUS alternate. The drop sets
+  // One slice's places and the output register are filled against a
+  // stalled sink, and one more fault of that slice is dropped while reads and
+  // writes of 1 to STATUS alternate. The drop sets
   // the bit in one cycle and the next write clears it, so at most one read
   // may see it.
   task automatic overflow_against_clear(logic [RID_W-1:0] rid, int round);
@@ -2507,10 +2540,10 @@ module edasich_tb;
     int            seen;
     int            first_new;
     pagereq_ready_rate = 0;
-    for (int i = 0; i < 8; i++) begin
-      port_queue[i % 4].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
+    for (int i = 0; i < 3; i++) begin
+      port_queue[0].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
+      wait_idle(1000);
     end
-    wait_idle(2000);
     ahb_write(REG_STATUS, 32'h1);
     ahb_expect(REG_STATUS, 32'h0, 32'h1, "PR_OVERFLOW with a full queue and no drop");
     repeat (round) @(posedge fabric_clk);
@@ -2519,7 +2552,7 @@ module edasich_tb;
       ops.push_back(ahb_op(1'b0, REG_STATUS, 32'h0));
       ops.push_back(ahb_op(1'b1, REG_STATUS, 32'h1));
     end
-    port_queue[round % 4].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
+    port_queue[0].push_back(make_request(rid, 20'h9, 3'd0, ACCESS_READ, 48'h0000_0073_0000));
     ahb_sequence(ops, read_data);
     seen = 0;
     for (int i = 0; i < read_data.size(); i += 2) begin
@@ -2533,8 +2566,8 @@ module edasich_tb;
     pagereq_ready_rate = 100;
     wait_idle(500);
     wait_cycles(20);
-    if (page_request_log.size() - first_new != 8) begin
-      fail($sformatf("%0d descriptors delivered from a full queue, expected 8", page_request_log.size() - first_new));
+    if (page_request_log.size() - first_new != 3) begin
+      fail($sformatf("%0d descriptors delivered from one slice's full places, expected 3", page_request_log.size() - first_new));
     end
     model.page_requests_settle(1'b1, cycle);
   endtask
