@@ -152,7 +152,7 @@ The twelve findings of the first review are listed below.
      - The page-request queue is cut to 8 entries, and the top's size is
        corrected from the trial synthesis, neither padded nor cut
        (specification 1).
-     - Trial synthesis cell count per level (to be built)
+     - Trial synthesis cell count per level (``runs/first_synthesis.rst``)
 
 ==============================
 2. Second review
@@ -280,7 +280,7 @@ specification.
        invalidation has finished.
      - high
      - The copy is qualified by the entry's stale bit where it is read, at
-       edges 3 and 5 (specification 5.4).
+       edge 5 through the shared copy port (specification 5.4).
      - ``invalidate``: the model sequence (to be built)
 
 ==============================
@@ -325,8 +325,9 @@ protocol model changes, are listed below.
        because the replay and lane formats carry no identity, so the reserved
        entry cannot be given to it.
      - high
-     - The holder is recognized by its replay-buffer slot, which a request
-       keeps for its whole life in the context partition (specification 5.5).
+     - The holder is recognized by its place in the age order, which travels
+       beside each replay and stays in step with its port's replays, because
+       a port's replays stay in order (specification 5.5).
      - ``cold_start``: the livelock sequence with the table full
    * - 26
      - A miss kept its completion credit until its walk returned, so two misses
@@ -393,3 +394,13 @@ protocol model changes, are listed below.
      - low
      - The bound holds while the core domain is out of reset (interface 5).
      - ``fabric_reset``
+   * - 35
+     - A lookup issued in the cycle before the fourth marker leaves the slice
+       input allocates its walk entry one cycle after the walks are marked
+       no-fill, and allocation cleared the mark. The request may carry the
+       old root, so its walk could fill the IOTLB after the invalidation.
+       Found by reading the slice against the specification.
+     - high
+     - An entry allocated in the cycle after the marking is marked no-fill as
+       well (specification 6.4).
+     - ``invalidate`` (a directed case at that cycle is to be built)

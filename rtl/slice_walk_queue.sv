@@ -104,6 +104,7 @@ module slice_walk_queue
 
   // per-entry events
   logic [WALK_ENTRIES-1:0]  allocate;
+  logic                     marking_late;
   logic [WALK_ENTRIES-1:0]  append;
   logic [WALK_ENTRIES-1:0]  respond;
   logic [WALK_ENTRIES-1:0]  pop;
@@ -278,6 +279,14 @@ module slice_walk_queue
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      marking_late <= 1'b0;
+    end else begin
+      marking_late <= mark_no_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int entry = 0; entry < WALK_ENTRIES; entry++) begin
         state[entry] <= ENTRY_IDLE;
       end
@@ -306,8 +315,10 @@ module slice_walk_queue
           sent[entry] <= 1'b1;
         end
 
-        // an entry allocated as the marking happens is marked too
-        no_fill[entry] <= mark_no_fill | (no_fill[entry] & !allocate[entry]);
+        // A lookup issued in the cycle before the last marker allocates one
+        // cycle after the marking, and it may carry the old root, so its
+        // entry is marked as well.
+        no_fill[entry] <= mark_no_fill | (marking_late & allocate[entry]) | (no_fill[entry] & !allocate[entry]);
       end
     end
   end
