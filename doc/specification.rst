@@ -731,8 +731,9 @@ The entry frees when its last waiting request issues.
 The slice captures ``inval_valid`` at the pin and latches the kind and the
 IOTLB key of the descriptor. It counts the markers as they leave its input.
 At the edge at which the fourth marker leaves, every walk entry is marked
-no-fill, so it neither merges nor fills. An entry allocated at that edge is
-marked too, and a fill still waiting for its slot at that edge is cancelled.
+no-fill, so it neither merges nor fills. An entry allocated at that edge or at
+the next one is marked too, and a fill still waiting for its slot at that edge
+is cancelled.
 Then GLOBAL (and kinds 5 to 7) clears all 256 sets, DOMAIN reads and rewrites
 every set with the ways of that domain cleared, and PAGE rewrites set
 ``iotlb_hash(page, domain, view)[9:2]`` with the matching way cleared. A slice
@@ -743,12 +744,12 @@ between the sweep steps.
 
 The markers order the invalidation against the requests. Every request that
 left the context before the markers is ahead of its lane's marker in its slice
-sub-queue, so it issues in its slice before the fourth marker, and every walk
-entry allocated up to the marking edge is marked no-fill. A marked walk never
-refills the IOTLB after the invalidation, and no later request merges onto
-it. Note that a lookup issued in the cycle just before the fourth marker
-allocates its walk one edge after the marking, so that walk is not marked. It
-is sent after the invalidation was accepted.
+sub-queue, so it issues in its slice before the fourth marker. A lookup
+allocates its walk two edges after it issues, so the lookup issued in the cycle
+just before the fourth marker allocates one edge after the marking, and that
+entry is marked as well. Every walk of a request that left the context before
+the markers is therefore marked no-fill. A marked walk never refills the IOTLB
+after the invalidation, and no later request merges onto it.
 
 6.5 Reset sweep
 ---------------
