@@ -17,4 +17,6 @@ place-top-1,edasich_iommu,8ba035a + abstracts,place,,74,-232.1,-211357,not timed
 gplace-context-2,context_partition,dfe7f3f,gplace,90332,,-274.3,-11467,not timed,,not run,,,context_first_placement.rst
 place-context-2,context_partition,dfe7f3f,place,90332,51,-127.3,-1556,not timed,not routed,not run,21444,,context_first_placement.rst
 place-top-2,edasich_iommu,dfe7f3f,place,46493,74,-260.4,-235010,not timed,not routed,not run,121168,16,top_first_placement.rst
-place-slice-5,iotlb_slice,640a6f0,place,22492,53,-61.3,-1380,not timed,not routed,not run,9167,,slice_first_placement.rst
+place-slice-5,iotlb_slice,640a6f0,place,22492,53.4,-61.3,-1380,not timed,not routed,not run,9167,,flow_640a6f0.rst
+place-context-3,context_partition,640a6f0,place,76635,51.5,-120.0,-1842,not timed,not routed,not run,20214,,flow_640a6f0.rst
+place-top-3,edasich_iommu,640a6f0,place,32734,73.6,-32.0,-383,not timed,not routed,not run,118243,,flow_640a6f0.rst

@@ -46,7 +46,7 @@ ideal, since no tree is built yet.
      - 53%
      - -61.3
      - -1,380
-     - 119
+     - 152
 
 2. Reset gating of the output valids
 ------------------------------------
