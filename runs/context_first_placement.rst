@@ -11,6 +11,7 @@ corner. Clocks are ideal. The run also served for ``make ci-flow`` and
 the deliberately bad settings.
 
 The figures after each stage are below.
+Failing endpoints are repair_timing's count at its end.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,8 @@ First placements of the IOTLB slice
 The slice was taken through ``make place-iotlb_slice`` five times on the committed RTL, with its
 functional SDC, at the slow corner with 5% derates and 30 ps of setup uncertainty. Clocks are
 ideal, since no tree is built yet.
+Failing endpoints are repair_timing's count at its end, except for the 640a6f0 run, which
+STA counted on the final database.
 
 .. list-table::
    :header-rows: 1
