@@ -47,7 +47,8 @@ module iotlb_slice
   import slice_pkg::*;
 
   logic               rst_n;
-  logic               port_rst_n;
+  logic               north_rst_n;
+  logic               south_rst_n;
   logic               inval_valid_q;
   logic               reset_seen;
   logic [EPOCH_W-1:0] epoch;
@@ -114,12 +115,19 @@ module iotlb_slice
     .rst_n  (rst_n)
   );
 
-  // A second synchronizer, released with the first, drives only the output
-  // gates, so their path does not run through the functional reset's tree.
-  reset_sync u_port_reset_sync (
+  // Two more synchronizers, released with the first, drive only the output
+  // gates of the north and south edges, so those paths run neither through
+  // the functional reset's tree nor across the slice.
+  reset_sync u_north_reset_sync (
     .clk    (core_clk),
     .arst_n (core_rst_n),
-    .rst_n  (port_rst_n)
+    .rst_n  (north_rst_n)
+  );
+
+  reset_sync u_south_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (south_rst_n)
   );
 
   // The epoch and its edge detector have no reset, so that the epoch moves on
@@ -309,12 +317,12 @@ module iotlb_slice
   // --------------------------------------------------------------------------
   // Valids and credit pulses are gated by the asynchronously asserted reset,
   // so no transfer completes in the cycle that a reset arrives.
-  assign in_credit      = in_credit_raw & port_rst_n;
-  assign cpl_valid      = cpl_valid_raw & port_rst_n;
-  assign walk_req_valid = walk_req_valid_raw & port_rst_n;
-  assign pagereq_valid  = pagereq_valid_raw & port_rst_n;
-  assign inval_done     = inval_done_raw & port_rst_n;
-  assign ready          = ready_raw & port_rst_n;
+  assign in_credit      = in_credit_raw & north_rst_n;
+  assign walk_req_valid = walk_req_valid_raw & north_rst_n;
+  assign inval_done     = inval_done_raw & north_rst_n;
+  assign ready          = ready_raw & north_rst_n;
+  assign cpl_valid      = cpl_valid_raw & south_rst_n;
+  assign pagereq_valid  = pagereq_valid_raw & south_rst_n;
 
   // chains are stitched in the layout
   assign scan_out = '0;
