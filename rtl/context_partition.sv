@@ -58,7 +58,8 @@ module context_partition
   // Signals
   // --------------------------------------------------------------------------
   logic                                rst_n;
-  logic                                output_rst_n;
+  logic                                south_rst_n;
+  logic                                north_rst_n;
   logic [EPOCH_W-1:0]                  epoch;
   logic [1:0]                          turn;
 
@@ -185,12 +186,19 @@ module context_partition
     .rst_n  (rst_n)
   );
 
-  // A second copy of the reset gates the outputs. It drives a dozen gates
-  // instead of every flop, so the gating stays within the output budget.
-  reset_sync u_output_reset (
+  // Two more copies of the reset gate the outputs, one for each pin edge. They
+  // drive a few gates instead of every flop, and neither crosses the partition,
+  // so the gating stays within the output budget.
+  reset_sync u_south_reset (
     .clk    (core_clk),
     .arst_n (core_rst_n),
-    .rst_n  (output_rst_n)
+    .rst_n  (south_rst_n)
+  );
+
+  reset_sync u_north_reset (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (north_rst_n)
   );
 
   context_epoch u_epoch (
@@ -533,13 +541,13 @@ module context_partition
   // --------------------------------------------------------------------------
   // Outputs, held off in the cycle a reset arrives
   // --------------------------------------------------------------------------
-  assign lane_credit     = lane_credit_raw & {LANES{output_rst_n}};
-  assign out_valid       = out_valid_raw & {LANES{output_rst_n}};
-  assign slot_release    = slot_release_raw & {3{output_rst_n}};
-  assign replay_valid    = replay_valid_raw && output_rst_n;
-  assign fetch_req_valid = fetch_req_valid_raw && output_rst_n;
-  assign inval_done      = inval_done_raw && output_rst_n;
-  assign ready           = ready_raw && output_rst_n;
+  assign lane_credit     = lane_credit_raw & {LANES{south_rst_n}};
+  assign slot_release    = slot_release_raw & {3{south_rst_n}};
+  assign replay_valid    = replay_valid_raw && south_rst_n;
+  assign ready           = ready_raw && south_rst_n;
+  assign out_valid       = out_valid_raw & {LANES{north_rst_n}};
+  assign fetch_req_valid = fetch_req_valid_raw && north_rst_n;
+  assign inval_done      = inval_done_raw && north_rst_n;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
