@@ -517,7 +517,9 @@ A core reset alone does the following:
   complete. Descriptors waiting in the page-request queue are lost.
 * Fetch and walk responses to requests sent before the reset are accepted and
   dropped. Fetch and walk IDs carry a 7-bit epoch that advances at every core
-  reset.
+  reset that follows the previous release by at least 8 ``core_clk`` cycles. A
+  reset asserted sooner may share one epoch step with the one before it. Such a
+  reset can send no request in between, so no response can be confused.
 * After the release, every cache SRAM is swept for 256 cycles, so every cache
   starts empty. An invalidation accepted before the reset needs no repeat.
 * The registers keep their values. The core copy of ``CTRL`` returns to
@@ -630,9 +632,11 @@ that the order is free.
        fetch requests of one kind and key (``rid`` for CONTEXT, ``rid``,
        ``pasid`` and ``view`` for PASID) are outstanding at once, unless an
        invalidation was accepted or a core reset came between them, or the
-       miss table was full while the first was outstanding. The oldest request
-       that found the table full is given an entry of its own that takes no
-       merges, so it can fetch a key that is already being fetched.
+       miss table was full while the first was outstanding or while any request
+       now in flight was in flight. The oldest request that found the table
+       full is given an entry of its own that takes no merges, and that entry
+       stays private until the request completes, so it can fetch a key that is
+       already being fetched.
    * - Request to a context whose fetch has returned and whose parked
        requests are replaying
      - It hits the filled line or merges onto the entry. It completes with the
@@ -644,7 +648,8 @@ that the order is free.
      - They merge onto one walk and complete with its result, each with its
        own permission check. No two walk requests for one (``domain``,
        ``view``, ``page``) are outstanding at once, unless an invalidation was
-       accepted or a core reset came between them.
+       accepted between them or was in progress when the first was sent, or a
+       core reset came between them.
    * - Two fills to one IOTLB set
      - Serialized. A set never holds one tag in two ways.
    * - Fetch responses, walk responses
