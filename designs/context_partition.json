@@ -54,7 +54,8 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=cold_start",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
