@@ -103,7 +103,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   place_edge_pins north $pin_layer [list $low $high] [list \
     [list out_valid $lane $lane] \
     [list out_data [expr {$lane * $out_bits}] [expr {($lane + 1) * $out_bits - 1}]] \
-    [list slice_credit $lane $lane]]
+    [list slice_credit [expr {$lane * 4}] [expr {$lane * 4 + 3}]]]
 }
 place_edge_pins north $pin_layer [list [expr {$middle - 10.0}] [expr {$middle + 10.0}]] {
   fetch_req_* fetch_rsp_* inval_*

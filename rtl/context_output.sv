@@ -20,7 +20,7 @@ module context_output
   // to the slice queues at the top
   output logic [LANES-1:0]               out_valid,
   output context_output_t [LANES-1:0]    out_data,
-  input  logic [SLICES-1:0]              slice_credit,
+  input  logic [15:0]                    slice_credit,
   output logic [2:0]                     slot_release,
 
   // misses into the park queue
@@ -46,14 +46,14 @@ module context_output
   output logic                           empty
 );
 
-  logic [SLICES-1:0]                     credit_in;
-  logic [SLICES-1:0][CREDIT_W-1:0]       credits;
-  logic [SLICES-1:0][CREDIT_W-1:0]       available;
-  logic [SLICES-1:0][CREDIT_W-1:0]       taken;
-  logic [SLICES-1:0][CREDIT_W-1:0]       taken_last;
+  logic [15:0]                           credit_in;
+  logic [15:0][1:0]                      credits;
+  logic [15:0][1:0]                      available;
+  logic [15:0]                           taken;
+  logic [15:0]                           taken_last;
   logic [LANES-1:0][1:0]                 reserved;
   logic [LANES-1:0][1:0]                 queue_count;
-  logic [SLICES-1:0]                     credit_ready;
+  logic [LANES-1:0][SLICES-1:0]         credit_ready;
   logic [LANES-1:0]                      candidate_valid;
   output_item_t [LANES-1:0]              candidate;
   logic [LANES-1:0]                      slice_request;
@@ -80,8 +80,8 @@ module context_output
 
     assign oldest       = slot[0];
     assign second       = slot[1];
-    assign oldest_ready = oldest.miss ? park_room : credit_ready[oldest.slice];
-    assign second_ready = second.miss ? park_room : credit_ready[second.slice];
+    assign oldest_ready = oldest.miss ? park_room : credit_ready[b][oldest.slice];
+    assign second_ready = second.miss ? park_room : credit_ready[b][second.slice];
     assign take_second  = queue_count[b] >= 2'd2 && !oldest_ready && second_ready;
 
     assign candidate_valid[b] = queue_count[b] != '0;
@@ -165,57 +165,35 @@ module context_output
     end
   end
 
-  // Credits taken are subtracted a cycle late, which keeps the count off the
-  // path through the grants.
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      available[s]    = credits[s] + CREDIT_W'(credit_in[s]) - taken_last[s];
-      credit_ready[s] = available[s] != '0;
+    for (int c = 0; c < 16; c++) begin
+      available[c] = credits[c] + 2'(credit_in[c]) - 2'(taken_last[c]);
+      credit_ready[c / 4][c % 4] = available[c] != '0;
     end
   end
 
   always_comb begin
-    slice_grant = '0;
     for (int b = 0; b < LANES; b++) begin
-      logic [LANES-1:0] same;
-      logic [1:0]       rank;
-      for (int j = 0; j < LANES; j++) begin
-        same[j] = slice_request[j] && candidate[j].slice == candidate[b].slice;
-      end
-      rank           = lane_rank(same, 2'(b), turn);
-      slice_grant[b] = slice_request[b] && CREDIT_W'(rank) < available[candidate[b].slice];
+      slice_grant[b] = slice_request[b] && credit_ready[b][candidate[b].slice];
     end
   end
 
-  // Markers go out only when the lanes are empty, and each takes one credit
-  // of every slice because the top copies it into all four slice queues.
-  assign marker_ready = marker_request && available[0] != '0 && available[1] != '0
-                     && available[2] != '0 && available[3] != '0;
+  assign marker_ready = marker_request && (&credit_ready[marker_lane]);
   assign marker_sent  = marker_ready;
 
-  // The lanes that get a credit are as many as ask, up to the credits there
-  // are, so the count does not wait for the grants.
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      logic [CREDIT_W-1:0] asked;
-      asked = '0;
-      for (int b = 0; b < LANES; b++) begin
-        asked = asked + CREDIT_W'(slice_request[b] && candidate[b].slice == 2'(s));
-      end
-      taken[s] = (asked < available[s]) ? asked : available[s];
-      taken[s] = taken[s] + CREDIT_W'(marker_ready);
+    for (int c = 0; c < 16; c++) begin
+      taken[c] = (slice_grant[c / 4] && candidate[c / 4].slice == 2'(c % 4)) || (marker_ready && marker_lane == 2'(c / 4));
     end
   end
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_credit_count
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credits[s]    <= CREDIT_W'(4);
-        taken_last[s] <= '0;
-      end else begin
-        credits[s]    <= available[s];
-        taken_last[s] <= taken[s];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits    <= {16{2'd2}};
+      taken_last <= '0;
+    end else begin
+      credits    <= available;
+      taken_last <= taken;
     end
   end
 
@@ -322,8 +300,8 @@ module context_output
     assert property (@(posedge clk) disable iff (!rst_n) queue_count[b] <= reserved[b]);
     assert property (@(posedge clk) disable iff (!rst_n) !(slice_grant[b] && park_grant[b]));
   end
-  for (genvar s = 0; s < SLICES; s++) begin : g_credit
-    assert property (@(posedge clk) disable iff (!rst_n) available[s] <= CREDIT_W'(4));
+  for (genvar c = 0; c < 16; c++) begin : g_credit
+    assert property (@(posedge clk) disable iff (!rst_n) available[c] <= 2'd2);
   end
 
 endmodule

@@ -32,7 +32,7 @@ module context_partition
   // output lanes to the slice queues
   output logic [3:0]             out_valid,
   output context_output_t [3:0]  out_data,
-  input  logic [3:0]             slice_credit,
+  input  logic [15:0]            slice_credit,
 
   // table fetch
   output logic                   fetch_req_valid,

@@ -250,7 +250,7 @@ module edasich_iommu
   // ---------------------------------------------------------------------------
   logic [3:0]            out_valid;
   context_output_t [3:0] out_data;
-  logic [SLICES-1:0]     slice_credit;
+  logic [15:0]           slice_credit;
   logic                  context_fetch_valid;
   fetch_request_t        context_fetch_data;
   logic                  context_fetch_credit;
@@ -295,6 +295,8 @@ module edasich_iommu
   logic [SLICES-1:0]           slice_in_credit;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_queue
+    logic [3:0] queue_credit;
+
     top_slice_queue #(
       .SLICE (2'(slice))
     ) u_slice_queue (
@@ -304,11 +306,16 @@ module edasich_iommu
       .scan_en      (scan_en),
       .out_valid    (out_valid),
       .out_data     (out_data),
-      .slice_credit (slice_credit[slice]),
+      .lane_credit  (queue_credit),
       .in_valid     (slice_in_valid[slice]),
       .in_data      (slice_in_data[slice]),
       .in_credit    (slice_in_credit[slice])
     );
+
+    // credit of sub-queue (lane k, slice s) on bit 4k+s
+    for (genvar lane = 0; lane < 4; lane++) begin : g_credit
+      assign slice_credit[4*lane+slice] = queue_credit[lane];
+    end
   end
 
   // ---------------------------------------------------------------------------
