@@ -1140,9 +1140,12 @@ cycles through the boundary registers and queues on the way out and back, and
 about 8 cycles for its replays to pass edge 6. By Little's law one miss per 20
 cycles needs 333 / 20 = 16.7, so at least 17 entries. Sixteen entries give
 one miss per 20.8 cycles and miss the requirement. The sustained rate scales
-with the depth, and the default of 20 gives one miss per 16.7 cycles. The
-depth is set between 17 and 24 from the first synthesis and the
-``context_miss`` run. A request whose
+with the depth. The depth is set from the first synthesis and the
+``context_miss`` run. Every accepted depth leaves the partition far above its
+planned 20,000 cells (76,635 at depth 20, ``runs/first_synthesis.rst``), so
+the smallest, 17, is nearest to it. At 17 the ``context_miss`` run measures
+one miss per 19.87 cycles (commit aa8cd12 and later), against 16.85 at 20. A
+request whose
 device context and PASID entry both miss uses its entry for two fetches,
 because the entry is converted in place, and counts as two misses.
 
@@ -1161,7 +1164,11 @@ or 2.6 per cycle. The lanes and output lanes also offer their two oldest items
 
 The ``workload`` run measured 2.12 lookups per cycle with two completion
 credits and 2.54 with three (commit 0b7efbd), both with four-entry slice
-queues shared by the four output lanes, and below the requirement.
+queues shared by the four output lanes. With the sixteen sub-queues and a
+credit counter per output lane and slice it measures 2.83 (commit 6b3a780),
+which is still below the requirement. Deeper output-lane queues and sub-queues
+were tried by changing their sizes alone, and both broke the partition's
+credit and reservation accounting, so the remaining shortfall is open.
 
 ==============================
 14. Protocol models
