@@ -40,8 +40,9 @@ The twelve findings of the first review are listed below.
      - high
      - The tag holds valid, view, domain and page bits 47 to 10 (58 bits), all
        compared (specification 6.1).
-     - ``iotlb``: two domains and two views aliased on one set, with a domain
-       invalidation among aliased neighbours (to be built)
+     - ``iotlb``: domains 1 and 2 on one set and two views of domain 3 on
+       another, all with equal page bits 47 to 10, then a domain and a page
+       invalidation among them
    * - 2
      - A tag or data row holds two ways and the SRAMs have no write mask. A
        fill of way 0 reads the row, a domain sweep then clears way 1, and the
@@ -49,8 +50,9 @@ The twelve findings of the first review are listed below.
      - high
      - Every row write is a read-modify-write in one pipeline slot, and the
        next slot to the same set stalls (specification 6.3).
-     - ``iotlb`` and ``invalidate``: a fill and a sweep step on one set in
-       every relative cycle (to be built)
+     - partly: ``invalidate`` sweeps a domain while fills of another domain
+       reach the same sets at four offsets (0 to 72 cycles), and ``iotlb`` fills
+       one set in four consecutive cycles. Not every relative cycle is run
    * - 3
      - A fill of a line held for replays waited with ``fetch_rsp_ready`` low.
        A replay that missed the device-context cache needed a fetch queued
@@ -60,8 +62,9 @@ The twelve findings of the first review are listed below.
      - Fetch responses are always accepted. The miss-table entry keeps the
        fetched entry until its replays have passed, and a replay that misses
        uses that copy. No line is held (specification 5.4).
-     - ``context_miss`` and ``random``: contexts aliased on one device-context
-       row under misses (to be built)
+     - ``cold_start`` and ``random``: requesters 0x0102, 0x0201 and 0x0300 (and
+       0x1234 and 0x3412) on one device-context row under misses, with
+       ``fetch_rsp_ready`` checked high whenever the core is ready
    * - 4
      - An invalidation marked a fetch in flight stale but left it in CAM
        matching. A request accepted after the invalidation merged onto it and
@@ -72,8 +75,10 @@ The twelve findings of the first review are listed below.
        is invalidated, leave CAM matching. A stale fill is neither cached nor
        forwarded, and its requests fetch again through a fresh entry
        (specification 5.6).
-     - ``invalidate``: an invalidation in each phase of a fetch, then a new
-       request to the same context (to be built)
+     - ``invalidate``: every invalidation kind at four points across a target's
+       fetches, fills and walk, then new requests to the same context.
+       ``cold_start`` adds context invalidations timed against a fetch request
+       and its response
    * - 5
      - With synchronous reset, a ready flop still at 1 completes a device
        transfer in the cycle the reset arrives, and the request is lost. After
@@ -83,8 +88,10 @@ The twelve findings of the first review are listed below.
      - Every valid and ready leaving a domain is gated by the asynchronously
        asserted reset. Fetch and walk IDs carry an epoch, and old responses
        are accepted and dropped (specification 2.2 and 2.4).
-     - ``core_reset``: a reset in every phase of traffic with late fetch and
-       walk responses, and the four-state simulation after reset (to be built)
+     - partly: ``core_reset`` applies ten resets in random traffic, one during
+       the sweep and one within a fetch, delivers late fetch and walk responses
+       into reused IDs and checks every port idle from the first edge in reset.
+       The four-state simulation is not built yet
    * - 6
      - Admission to the replay buffer compared counts that reached the top a
        cycle late, and four misses per cycle met a buffer with one write per
@@ -94,9 +101,9 @@ The twelve findings of the first review are listed below.
      - A counter of replay-slot reservations at the top, taken at admission
        and returned as requests leave the context, and a four-entry park queue
        before the replay buffer (specification 4.2 and 5.3).
-     - ``cold_start``: full rate on four ports after reset and after a global
-       invalidation, with the reservation count checked against 64 (to be
-       built)
+     - partly: ``cold_start`` runs full rate on four ports from reset and after
+       a global invalidation, and every request is checked to complete. The
+       reservation count is not checked against 64
    * - 7
      - Sixteen miss-table entries cannot sustain one miss per 20 cycles. An
        entry lives about 333 cycles, so sixteen give one miss per 20.8 cycles.
@@ -105,7 +112,9 @@ The twelve findings of the first review are listed below.
      - medium
      - At least 17 entries, set between 17 and 24 by area, and device-context
        entries keyed by requester ID alone (specification 13.1).
-     - ``context_miss``: miss interval at the chosen depth (to be built)
+     - ``context_miss``: one miss per 20 cycles against 320-cycle fetches, at
+       least 99 fetches in 2,000 cycles, and the saturated interval. ``merge``:
+       one context fetch for one requester under two views
    * - 8
      - With up to 40 reservations held in the context pipeline, about 24 of
        the 64 replay slots remain, so a burst of merges onto outstanding
@@ -113,7 +122,8 @@ The twelve findings of the first review are listed below.
      - medium
      - None. The stall is bounded by the fetch time, and the specification
        states the merge budget (specification 4.2).
-     - ``merge``: throughput under a merge-heavy miss load (to be built)
+     - ``merge``: merge-heavy workload on four ports, reported as
+       ``merge_lookups_per_cycle``
    * - 9
      - The top has no horizontal layer below M8 over the context partition, so
        every east-west top signal passes through a strip. A 20 um north strip
@@ -123,7 +133,7 @@ The twelve findings of the first review are listed below.
        above the context partition so that one lane per slice runs out from
        the centre, and descriptors routed through the south strip
        (specification 9.6).
-     - Global route of the top without overflow (to be built)
+     - Global route of the top without overflow: not run yet
    * - 10
      - A split of 200, 540 and 200 ps left 60 ps for 30 ps of uncertainty,
        about 40 ps of clock OCV and 50 ps of latency tolerance. A latency
@@ -134,7 +144,7 @@ The twelve findings of the first review are listed below.
        tolerance and margin, and latencies published at both corners
        (specification 10 and 11).
      - Flat timing at both corners with extracted parasitics, and the latency
-       check against the published figures (to be built)
+       check against the published figures: not run yet
    * - 11
      - IOTLB misses were not merged. A device streaming into a new page takes
        all 8 walk entries for one page and stalls its slice, then every port,
@@ -143,8 +153,9 @@ The twelve findings of the first review are listed below.
      - Walk entries merge by domain, view and page, each with a list of
        waiting requests, and a fill reuses the way that already holds its tag
        (specification 6.3).
-     - ``iotlb``: page crossings streamed on four ports, with a check that no
-       set holds a tag twice (to be built)
+     - ``iotlb``: page crossings streamed on four ports with one walk per page,
+       then 24 of the pages changed and invalidated one at a time, so that a
+       second copy of a tag would show
    * - 12
      - The top's queues, about 6,800 flops with multi-write selects, take it
        to about 15,000 to 20,000 cells against the 12,000 estimated.
@@ -178,8 +189,10 @@ architecture as it stood then and is fixed in the specification.
      - Markers on every output lane order the invalidation against the
        requests. Walks started before the markers are marked no-fill, and no
        later request merges onto them (specification 5.6 and 6.4).
-     - ``invalidate``: a domain invalidation while a walk from the same domain
-       is outstanding, then a new request to the page (to be built)
+     - partly: ``invalidate`` issues PASID, context and domain invalidations
+       while two walks with the old root are outstanding, then new requests must
+       walk with the new root. A request between its root read and its walk
+       start is met only by chance in the timed rounds
    * - 14
      - A miss that finds the walk queue full waits in the pipeline, fills
        queue behind it, and the slice deadlocks.
@@ -187,16 +200,17 @@ architecture as it stood then and is fixed in the specification.
      - Admission takes a walk entry, a waiting place and a completion credit
        before the SRAM read, and fills enter ahead of requests (specification
        6.2).
-     - ``iotlb`` and ``random``: more distinct missing pages than walk entries
-       on one slice (to be built)
+     - ``workload`` warm-up (64 new pages per slice queued at once against
+       48-cycle walks), ``cold_start`` and ``random``, each checked to drain
    * - 15
      - Two core resets within one fetch bring a one-bit epoch back to its old
        value, so an old response looks current.
      - high
      - A 7-bit epoch and a response bound of 2,048 cycles, shorter than 128
        resets at the minimum length (specification 2.4).
-     - ``core_reset``: resets at the minimum length back to back, with
-       responses held to the bound (to be built)
+     - partly: ``cold_start`` applies 64 core resets at the minimum length
+       within one held fetch, whose response must then be dropped, and
+       ``core_reset`` two resets within one fetch. The 127-reset case is not run
    * - 16
      - The port budgets had no clock reference, so a port delay could be met
        against one clock arrival and missed against another.
@@ -205,15 +219,14 @@ architecture as it stood then and is fixed in the specification.
        the constraints use that reference, and the port flops' latency at
        each corner is published as a requirement on the neighbouring clocks
        (specification 11).
-     - Port-budget and skew check at the port registers in sign-off (to be
-       built)
+     - Port-budget and skew check at the port registers in sign-off: not run yet
    * - 17
      - The hit pipeline took 14 cycles against the 13 required.
      - high
      - The device-context compare and the crossbar write into the
        PASID-and-view bank queue share one cycle, which gives 13 registers
        (specification 3).
-     - ``latency`` (to be built)
+     - ``latency``: every warm hit on each port completes in exactly 13 cycles
    * - 18
      - With the miss table full, a request replayed without an entry misses
        its device context again, finds the table full again, and can refetch
@@ -224,8 +237,9 @@ architecture as it stood then and is fixed in the specification.
        without one. The message model then showed that this still starves a
        request (case 19), and an age token with private entries was added
        (specification 5.5).
-     - ``context_miss`` and ``merge``: more distinct contexts than entries
-       (to be built)
+     - ``context_miss``: a new PASID on every request from all four ports.
+       ``cold_start``: the message-model refetch sequence with one free entry
+       and two requesters on one device-context row
 
 ==============================
 3. Protocol model findings
@@ -254,7 +268,9 @@ specification.
      - An age token for requests that have found the table full. The holder
        gets the next freed entry as a private entry that takes no merges
        (specification 5.5).
-     - ``merge``: the message-model sequence (to be built)
+     - ``cold_start``: the message-model starvation sequence with one free
+       entry, and the older request checked to complete while merges arrive
+       every 25 cycles
    * - 20
      - An invalidation is applied while a request that read its device context
        earlier is still in a bank queue, or while a PASID miss with the old fpd
@@ -265,7 +281,8 @@ specification.
      - Only device-context reads stop, and the apply waits until every stage
        from the device-context read to the park queue is empty (specification
        5.6).
-     - ``invalidate``: the message and pipeline model sequences (to be built)
+     - ``cold_start``: context invalidations timed 0 to 9 cycles after the fetch
+       response, with the context present and not present, then new requests
    * - 21
      - A fetch response is captured, and in the next cycle the invalidation is
        applied while the fill write, which trusted the stale bit captured with
@@ -273,7 +290,9 @@ specification.
      - high
      - The fill write reads the stale bit again in its own cycle and goes
        ahead of the invalidation's SRAM slot (specification 5.4).
-     - ``invalidate``: the pipeline model sequence (to be built)
+     - ``cold_start``: context invalidations timed 0 to 2 cycles after the fetch
+       request against 1- to 4-cycle fetches, so the apply meets the response
+       capture
    * - 22
      - An entry becomes stale after its fill while its replays are queued with
        ``copy_valid`` set, and a replay then uses the old copy after the
@@ -281,7 +300,8 @@ specification.
      - high
      - The copy is qualified by the entry's stale bit where it is read, at
        edge 5 through the shared copy port (specification 5.4).
-     - ``invalidate``: the model sequence (to be built)
+     - ``cold_start``: 40 requests parked on one context that is invalidated as
+       its fill returns, checked not to complete from the old copy
 
 ==============================
 4. Third review
@@ -309,7 +329,8 @@ protocol model changes, are listed below.
      - Three credits per slice and port, held in one three-entry bank per port
        and slice at the top, and a miss returns its credit at once
        (specification 4.1 and 6.2).
-     - ``workload``: ``hit_lookups_per_cycle``
+     - ``workload``: ``hit_lookups_per_cycle``, which stands at 2.83 against 3.0
+       in ``signoff/pending``
    * - 24
      - A request merges onto a device-context entry in the cycle in which the
        entry's last replay reaches the output lane and converts it into a PASID
@@ -318,8 +339,9 @@ protocol model changes, are listed below.
      - high
      - A merge written in a cycle counts at that cycle's last-replay and free
        decisions (specification 5.4).
-     - ``merge`` and ``cold_start``: merges onto an entry whose replays are
-       ending
+     - partly: ``merge`` sends requests to one PASID-and-view key every 3 cycles
+       while its response and replays arrive. A merge onto a device-context
+       entry in its conversion cycle is met only by chance in ``cold_start``
    * - 25
      - The holder of the age token cannot be recognized when its miss returns,
        because the replay and lane formats carry no identity, so the reserved
@@ -328,7 +350,8 @@ protocol model changes, are listed below.
      - The holder is recognized by its place in the age order, which travels
        beside each replay and stays in step with its port's replays, because
        a port's replays stay in order (specification 5.5).
-     - ``cold_start``: the livelock sequence with the table full
+     - ``cold_start``: the message-model starvation sequence, in which the token
+       holder must receive the reserved entry
    * - 26
      - A miss kept its completion credit until its walk returned, so two misses
        from one port held both credits and the slice admitted nothing for the
@@ -336,7 +359,9 @@ protocol model changes, are listed below.
      - medium
      - A miss returns its credit, and a waiting request takes a fresh one when
        it drains (specification 6.2).
-     - ``iotlb``: misses and hits of one port to one slice
+     - partly: the ``merge`` merge-heavy workload mixes misses and hits of each
+       port on every slice, but no run checks that hits keep flowing during a
+       walk
    * - 27
      - Four-entry slice queues shared by four lanes and three-entry output
        lanes leave about one credit free at 0.75 requests a cycle per slice, so
@@ -345,7 +370,8 @@ protocol model changes, are listed below.
      - Sixteen single-writer sub-queues, one per output lane and slice, with
        their own credits, and each output lane offers its two oldest items
        (specification 4.1 and 7).
-     - ``workload``: ``hit_lookups_per_cycle``
+     - ``workload``: ``hit_lookups_per_cycle``, which stands at 2.83 against 3.0
+       in ``signoff/pending``
    * - 28
      - The epoch has no reset, so four-state simulation starts it unknown and
        never accepts a fetch or walk response.
@@ -353,47 +379,59 @@ protocol model changes, are listed below.
      - Accepted. The epoch must be arbitrary at power-up. The four-state
        simulation gives it a start value, and the two-state bench and gate
        simulations start it at random.
-     - four-state simulation (to be built)
+     - not covered yet: there is no four-state simulation
    * - 29
      - The top's queues hold about 9,150 flops, not 6,800, so the top is about
        20,000 to 27,000 cells.
      - medium
      - The top's size is taken from synthesis (runs/first_synthesis.rst) and
        its queues are circular with a clock gate per entry.
-     - trial synthesis cell counts per level
+     - Trial synthesis cell counts per level (``runs/first_synthesis.rst`` and
+       ``runs/flow_640a6f0.rst``)
    * - 30
      - A CONTEXT or PASID invalidation clears the indexed row whatever key it
        holds, while the interface said that nothing else is removed.
      - low
      - The interface states that other entries sharing the row may also be
        removed (interface 4).
-     - ``invalidate``
+     - partly: the context targets of ``invalidate`` share device-context row
+       0x50, so a CONTEXT invalidation can clear the previous target's context,
+       but that requester is not asked for again
    * - 31
      - The rules for the age-token holder conflicted, and a reservation could
        outlive the holder's allocation of another entry.
      - low
      - The holder's reservation ends as soon as it allocates any entry
        (specification 5.5).
-     - ``cold_start``
+     - partly: the token holder of the ``cold_start`` starvation sequence
+       allocates its entry, but a reservation left behind is not observed, since
+       the measured table depth is printed and not checked
    * - 32
      - With fewer free replay slots than waiting ports, a fixed port order
        starves the last port.
      - low
      - Reservations are granted in rotating port order (specification 7).
-     - ``merge``: merge-heavy workload on four ports
+     - partly: the ``merge`` merge-heavy workload and the saturated phase of
+       ``context_miss`` leave fewer free replay slots than waiting ports, but no
+       run checks acceptance per port
    * - 33
      - A slice fill judged at response time could write after a PAGE step on
        its set when the fourth marker arrives in the same cycle.
      - low
      - A fill pending when the walks are marked no-fill is cancelled, and only
        a fill that has taken its pipeline slot writes (specification 6.4).
-     - ``invalidate``
+     - partly: ``invalidate`` returns 4-cycle walks of another domain around the
+       markers of a domain sweep, and lands domain and page invalidations at
+       four points in a target's walk. A stale fill in the cycle of the fourth
+       marker is not directed
    * - 34
      - ``CTRL_BUSY`` stays set for the whole of a long core reset, beyond its
        stated 32-cycle bound.
      - low
      - The bound holds while the core domain is out of reset (interface 5).
-     - ``fabric_reset``
+     - ``core_reset`` and ``fabric_reset``: CTRL transfers that meet a core
+       reset, with CTRL_BUSY checked to clear within 32 fabric cycles of the
+       core becoming ready
    * - 35
      - A lookup issued in the cycle before the fourth marker leaves the slice
        input allocates its walk entry one cycle after the walks are marked
@@ -403,4 +441,5 @@ protocol model changes, are listed below.
      - high
      - An entry allocated in the cycle after the marking is marked no-fill as
        well (specification 6.4).
-     - ``invalidate`` (a directed case at that cycle is to be built)
+     - not covered yet: no directed case at that cycle. The timed rounds of
+       ``invalidate`` meet it only by chance
