@@ -11,11 +11,12 @@ part in it and who worked concrete cases through it by reading alone. The third
 review covered the changes that the protocol models brought. Every finding
 below came with a failing case, and the specification was corrected for each.
 
-Each finding is covered by a testbench run or a flow run named in the last
-column. The testbench runs are ``workload``, ``latency``, ``context_miss``,
-``merge``, ``iotlb``, ``invalidate``, ``core_reset``, ``fabric_reset``,
-``registers``, ``cold_start`` and ``random``. A run that does not exist yet is
-marked "to be built".
+The last column names the testbench run or flow run that covers each finding,
+and the sequence or check in it. The testbench runs are ``workload``,
+``latency``, ``context_miss``, ``merge``, ``iotlb``, ``invalidate``,
+``core_reset``, ``fabric_reset``, ``registers``, ``cold_start`` and
+``random``. Where a run covers a finding only in part, or not yet, the column
+says so, and such findings stay open until a directed case or run exists.
 
 ==============================
 1. First review
