@@ -63,8 +63,10 @@ module edasich_iommu
   input  logic [1:0]              htrans,
   input  logic                    hwrite,
   input  logic [2:0]              hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]              hburst,
   input  logic [3:0]              hprot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]             hwdata,
   input  logic                    hready,
   output logic                    hreadyout,
@@ -73,7 +75,9 @@ module edasich_iommu
 
   // scan
   input  logic                    scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]  scan_out
 );
 

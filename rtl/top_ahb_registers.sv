@@ -6,13 +6,17 @@ module top_ahb_registers (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
 
-  // AHB-Lite slave
+  // AHB-Lite slave, of which haddr[11:0], htrans[1] and the register bits of hwdata are decoded
   input  logic        hsel,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] haddr,
   input  logic [1:0]  htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        hwrite,
   input  logic [2:0]  hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        hready,
   output logic        hreadyout,
   output logic [31:0] hrdata,
