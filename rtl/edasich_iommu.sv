@@ -88,7 +88,10 @@ module edasich_iommu
   // every valid and ready that leaves a domain stops a transfer in the cycle
   // the reset arrives.
   logic core_reset_n;
-  logic output_reset_n;
+  logic south_reset_n;
+  logic north_reset_n;
+  logic inval_reset_n;
+  logic pagereq_reset_n;
   logic fabric_reset_n;
 
   reset_sync u_core_reset_sync (
@@ -97,14 +100,33 @@ module edasich_iommu
     .rst_n  (core_reset_n)
   );
 
-  // A second copy drives only the gates of the port and partition channel
-  // valids, readies and credits, which would otherwise wait behind the buffer
-  // tree of every flop's synchronous reset. Synthesis must keep the two
-  // copies apart, although they are identical.
-  reset_sync u_output_reset_sync (
+  // Four more copies drive only the gates of the port and partition channel
+  // valids, readies and credits, one for each group of pins, so that a gate
+  // neither waits behind the buffer tree of every flop's synchronous reset nor
+  // crosses the die. Synthesis must keep the copies apart, although they are
+  // identical.
+  reset_sync u_south_reset_sync (
     .clk    (core_clk),
     .arst_n (core_rst_n),
-    .rst_n  (output_reset_n)
+    .rst_n  (south_reset_n)
+  );
+
+  reset_sync u_north_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (north_reset_n)
+  );
+
+  reset_sync u_inval_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (inval_reset_n)
+  );
+
+  reset_sync u_pagereq_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_n),
+    .rst_n  (pagereq_reset_n)
   );
 
   reset_sync u_fabric_reset_sync (
@@ -208,7 +230,7 @@ module edasich_iommu
     top_port_queue u_port_queue (
       .core_clk     (core_clk),
       .core_rst_n   (core_reset_n),
-      .output_rst_n (output_reset_n),
+      .output_rst_n (south_reset_n),
       .scan_en      (scan_en),
       .req_valid    (dev_req_valid[port]),
       .req_ready    (dev_req_ready[port]),
@@ -235,7 +257,7 @@ module edasich_iommu
   top_port_arbiter u_port_arbiter (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .output_rst_n  (output_reset_n),
+    .output_rst_n  (south_reset_n),
     .scan_en       (scan_en),
     .port_valid    (port_valid),
     .port_head     (port_head),
@@ -306,7 +328,7 @@ module edasich_iommu
     ) u_slice_queue (
       .core_clk     (core_clk),
       .core_rst_n   (core_reset_n),
-      .output_rst_n (output_reset_n),
+      .output_rst_n (north_reset_n),
       .scan_en      (scan_en),
       .out_valid    (out_valid),
       .out_data     (out_data),
@@ -448,7 +470,7 @@ module edasich_iommu
     ) u_completion_queue (
       .core_clk      (core_clk),
       .core_rst_n    (core_reset_n),
-      .output_rst_n  (output_reset_n),
+      .output_rst_n  (south_reset_n),
       .scan_en       (scan_en),
       .cpl_valid     (slice_cpl_valid),
       .cpl_data      (slice_cpl_data),
@@ -468,7 +490,7 @@ module edasich_iommu
   top_walk_arbiter u_walk_arbiter (
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
-    .output_rst_n     (output_reset_n),
+    .output_rst_n     (north_reset_n),
     .scan_en          (scan_en),
     .core_ready       (core_ready),
     .slice_req_valid  (slice_walk_valid),
@@ -490,7 +512,7 @@ module edasich_iommu
   top_fetch_path u_fetch_path (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
-    .output_rst_n       (output_reset_n),
+    .output_rst_n       (north_reset_n),
     .scan_en            (scan_en),
     .core_ready         (core_ready),
     .context_req_valid  (context_fetch_valid),
@@ -512,7 +534,7 @@ module edasich_iommu
   top_invalidation u_invalidation (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
-    .output_rst_n (output_reset_n),
+    .output_rst_n (inval_reset_n),
     .scan_en      (scan_en),
     .core_ready   (core_ready),
     .inval_valid  (inval_valid),
@@ -529,7 +551,7 @@ module edasich_iommu
   top_pagereq_queue u_pagereq_queue (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .output_rst_n  (output_reset_n),
+    .output_rst_n  (pagereq_reset_n),
     .scan_en       (scan_en),
     .pr_enable     (pr_enable),
     .slice_valid   (slice_pagereq_valid),
