@@ -327,11 +327,11 @@ protocol model changes, are listed below.
        order admission, and a slice carries about 0.65 completions a cycle
        against the 0.75 needed for 3.0 lookups a cycle.
      - high
-     - Three credits per slice and port, held in one three-entry bank per port
+     - Four credits per slice and port, held in one four-entry bank per port
        and slice at the top, and a miss returns its credit at once
        (specification 4.1 and 6.2).
-     - ``workload``: ``hit_lookups_per_cycle``, which stands at 2.83 against 3.0
-       in ``signoff/pending``
+     - ``workload``: ``hit_lookups_per_cycle``, 3.06 against at least 3.0 with
+       the eight-entry bank queues of specification 13.2
    * - 24
      - A request merges onto a device-context entry in the cycle in which the
        entry's last replay reaches the output lane and converts it into a PASID
@@ -371,8 +371,8 @@ protocol model changes, are listed below.
      - Sixteen single-writer sub-queues, one per output lane and slice, with
        their own credits, and each output lane offers its two oldest items
        (specification 4.1 and 7).
-     - ``workload``: ``hit_lookups_per_cycle``, which stands at 2.83 against 3.0
-       in ``signoff/pending``
+     - ``workload``: ``hit_lookups_per_cycle``, 3.06 against at least 3.0 with
+       the eight-entry bank queues of specification 13.2
    * - 28
      - The epoch has no reset, so four-state simulation starts it unknown and
        never accepts a fetch or walk response.

@@ -296,7 +296,7 @@ Lane k                      top arbiter k, context skid k    4             One r
 Output lane k to slice s    context, top sub-queue (k, s)    2 per (k, s)  A lane spreads 0.75 per cycle over four slices
 Slice input s               top sub-queues of s, slice s     4             One request per cycle per slice
 Replay                      context, top replay queue p      2 per port    One replay per cycle in total
-Completion                  slice s, top bank (p, s)         3 per (s, p)  Six-cycle loop, derived below
+Completion                  slice s, top bank (p, s)         4 per (s, p)  Six-cycle loop, derived below
 Walk request                slice s, top walk queue s        2             Walks are rare, one per miss
 Fetch request               context, top fetch queue         2             Fetches are rare, one per miss
 Walk response               top to slice by ID               none          Always accepted
@@ -322,14 +322,14 @@ rate. A slice admits requests in order, so a head request whose port has no
 credit stops it. Hashed keys send short runs from one slice to one port. With
 two credits a third request of one port within six cycles stops the slice, and
 the ``workload`` run gave 2.12 lookups per cycle with two credits and 2.54 with
-three (commit 0b7efbd).
+three (commit 0b7efbd). Four credits are used (section 13.2).
 
 Replays to a single port run at one every other cycle, because their channel
 has D = 2. A long list of requests parked on one context therefore replays at
 half rate. This lengthens the life of a miss-table entry by one cycle for each
 parked request beyond the first two, and it is accepted because the miss
 interval of section 13 is measured on unmerged misses. Each port holds one
-three-entry bank per slice, so a bank can never overflow.
+four-entry bank per slice, so a bank can never overflow.
 
 4.2 Replay-slot reservations
 ----------------------------
@@ -391,7 +391,7 @@ it offers the crossbar its two oldest requests. The second-oldest goes first
 when its PASID-and-view bank has more room than the bank of the oldest, but
 never twice in a row, so the oldest is passed at most once. A request enters
 the device-context SRAM only with a place in the bank queue of its target bank
-(4 entries, up to 4 writes per cycle). A place is held from its grant until
+(8 entries, up to 4 writes per cycle). A place is held from its grant until
 its PASID-and-view read, and a place read in a cycle can be granted again in
 that cycle, unless that read waits for the copy port (section 5.4). A request
 enters the PASID-and-view SRAM only with a place in its output lane queue
@@ -786,7 +786,7 @@ Slice sub-queue (k, s)    2 entries, written only by context output lane k, firs
                           slices. Slice s takes its four sub-queue heads in round-robin order
                           while the top holds an input credit for it, and each pop pulses
                           ``slice_credit[4k+s]`` to the context.
-Completion bank (p, s)    3 entries per port and slice, written only by slice s. The port's pin
+Completion bank (p, s)    4 entries per port and slice, written only by slice s. The port's pin
                           register takes the slices in round-robin order and drives
                           ``devK_cpl_*`` for one cycle. A completion whose bank is empty
                           bypasses it into the pin register, which keeps the hit latency at 13
@@ -1154,7 +1154,7 @@ because the entry is converted in place, and counts as two misses.
 
 At least 3.0 lookups per cycle are required on an all-hit workload whose keys
 are hashed evenly over the banks and slices, against a peak of 4. Each
-PASID-and-view bank is reached through a crossbar that ends in a 4-entry
+PASID-and-view bank is reached through a crossbar that ends in an 8-entry
 queue written up to four times per cycle, and each slice through sixteen
 2-entry sub-queues, one per output lane and slice. Requests are therefore
 queued at the bank or slice they need and not at their lane. Queueing at the
@@ -1165,10 +1165,15 @@ or 2.6 per cycle. The lanes and output lanes also offer their two oldest items
 The ``workload`` run measured 2.12 lookups per cycle with two completion
 credits and 2.54 with three (commit 0b7efbd), both with four-entry slice
 queues shared by the four output lanes. With the sixteen sub-queues and a
-credit counter per output lane and slice it measures 2.83 (commit 6b3a780),
-which is still below the requirement. Deeper output-lane queues and sub-queues
-were tried by changing their sizes alone, and both broke the partition's
-credit and reservation accounting, so the remaining shortfall is open.
+credit counter per output lane and slice it measures 2.83 (commit 6b3a780).
+Counters in the testbench then showed the ports waiting for lane credits in
+about 30% of cycles, because the four-entry bank queues were full in 29% to
+41% of cycles (a place is held for at least two cycles of pipeline, so only
+about two of four buffer), and the slices stalling on completion credits in 5%
+to 6%. Bank queues of 8 entries and four completion credits per slice and port
+give 3.06 lookups per cycle, which meets the requirement. Neither change reaches
+3.0 alone. The deeper bank queues hold more replay-slot reservations, and the
+merge-heavy run falls from 1.65 to 1.56 lookups per cycle.
 
 ==============================
 14. Protocol models

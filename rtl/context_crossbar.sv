@@ -15,13 +15,13 @@ module context_crossbar
   input  logic [LANES-1:0]              request,
   input  logic [LANES-1:0][1:0]         request_bank,
   output logic [LANES-1:0]              grant,
-  output logic [LANES-1:0][1:0]         grant_slot,
-  output logic [BANKS-1:0][2:0]         room,
+  output logic [LANES-1:0][BANK_INDEX_W-1:0] grant_slot,
+  output logic [BANKS-1:0][BANK_COUNT_W-1:0] room,
 
   // device-context results written into their places
   input  logic [LANES-1:0]              result_valid,
   input  logic [LANES-1:0][1:0]         result_bank,
-  input  logic [LANES-1:0][1:0]         result_slot,
+  input  logic [LANES-1:0][BANK_INDEX_W-1:0] result_slot,
   input  device_result_t [LANES-1:0]    result,
 
   // queue heads
@@ -37,14 +37,14 @@ module context_crossbar
   device_result_t                            write_data [BANKS][BANK_QUEUE_SIZE];
   logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]     slot_valid;
   logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]     write;
-  logic [BANKS-1:0][1:0]                     head_pointer;
-  logic [BANKS-1:0][1:0]                     alloc_pointer;
-  logic [BANKS-1:0][2:0]                     used;
-  logic [BANKS-1:0][2:0]                     granted;
-  logic [BANKS-1:0][2:0]                     granted_last;
-  logic [BANKS-1:0][2:0]                     occupied;
-  logic [BANKS-1:0][1:0]                     tail;
-  logic [BANKS-1:0][2:0]                     free;
+  logic [BANKS-1:0][BANK_INDEX_W-1:0]        head_pointer;
+  logic [BANKS-1:0][BANK_INDEX_W-1:0]        alloc_pointer;
+  logic [BANKS-1:0][BANK_COUNT_W-1:0]        used;
+  logic [BANKS-1:0][BANK_COUNT_W-1:0]        granted;
+  logic [BANKS-1:0][BANK_COUNT_W-1:0]        granted_last;
+  logic [BANKS-1:0][BANK_COUNT_W-1:0]        occupied;
+  logic [BANKS-1:0][BANK_INDEX_W-1:0]        tail;
+  logic [BANKS-1:0][BANK_COUNT_W-1:0]        free;
   logic [LANES-1:0][1:0]                     rank;
 
   // --------------------------------------------------------------------------
@@ -58,9 +58,9 @@ module context_crossbar
   // by the room counted without that read.
   for (genvar b = 0; b < BANKS; b++) begin : g_occupied
     assign occupied[b] = used[b] + granted_last[b];
-    assign tail[b]     = alloc_pointer[b] + 2'(granted_last[b]);
-    assign room[b]     = 3'(BANK_QUEUE_SIZE) - occupied[b];
-    assign free[b]     = room[b] + 3'(pop_early[b]);
+    assign tail[b]     = alloc_pointer[b] + BANK_INDEX_W'(granted_last[b]);
+    assign room[b]     = BANK_COUNT_W'(BANK_QUEUE_SIZE) - occupied[b];
+    assign free[b]     = room[b] + BANK_COUNT_W'(pop_early[b]);
   end
 
   always_comb begin
@@ -70,8 +70,8 @@ module context_crossbar
         same[j] = request[j] && request_bank[j] == request_bank[k];
       end
       rank[k]       = lane_rank(same, 2'(k), turn);
-      grant[k]      = request[k] && 3'(rank[k]) < free[request_bank[k]];
-      grant_slot[k] = tail[request_bank[k]] + rank[k];
+      grant[k]      = request[k] && BANK_COUNT_W'(rank[k]) < free[request_bank[k]];
+      grant_slot[k] = tail[request_bank[k]] + BANK_INDEX_W'(rank[k]);
     end
   end
 
@@ -96,8 +96,8 @@ module context_crossbar
       end else begin
         granted_last[b]  <= granted[b];
         alloc_pointer[b] <= tail[b];
-        head_pointer[b]  <= head_pointer[b] + 2'(pop[b]);
-        used[b]          <= occupied[b] - 3'(pop[b]);
+        head_pointer[b]  <= head_pointer[b] + BANK_INDEX_W'(pop[b]);
+        used[b]          <= occupied[b] - BANK_COUNT_W'(pop[b]);
       end
     end
   end
@@ -111,7 +111,7 @@ module context_crossbar
         write[b][s]      = 1'b0;
         write_data[b][s] = result[0];
         for (int k = 0; k < LANES; k++) begin
-          if (result_valid[k] && result_bank[k] == 2'(b) && result_slot[k] == 2'(s)) begin
+          if (result_valid[k] && result_bank[k] == 2'(b) && result_slot[k] == BANK_INDEX_W'(s)) begin
             write[b][s]      = 1'b1;
             write_data[b][s] = result[k];
           end
@@ -139,7 +139,7 @@ module context_crossbar
           slot_valid[b][s] <= 1'b0;
         end else if (write[b][s]) begin
           slot_valid[b][s] <= 1'b1;
-        end else if (pop[b] && head_pointer[b] == 2'(s)) begin
+        end else if (pop[b] && head_pointer[b] == BANK_INDEX_W'(s)) begin
           slot_valid[b][s] <= 1'b0;
         end
       end
@@ -159,7 +159,7 @@ module context_crossbar
   // --------------------------------------------------------------------------
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) !pop[b] || head_valid[b]);
-    assert property (@(posedge clk) disable iff (!rst_n) occupied[b] <= 3'(BANK_QUEUE_SIZE));
+    assert property (@(posedge clk) disable iff (!rst_n) occupied[b] <= BANK_COUNT_W'(BANK_QUEUE_SIZE));
   end
 
 endmodule

@@ -23,7 +23,7 @@ module context_lane
   // issue into the device-context read
   input  logic                   stop,
   input  logic                   busy,
-  input  logic [BANKS-1:0][2:0]  room,
+  input  logic [BANKS-1:0][BANK_COUNT_W-1:0] room,
   output logic                   request,
   output logic [1:0]             request_bank,
   output lane_item_t             candidate,

@@ -9,7 +9,6 @@ module context_output
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
-  input  logic [1:0]                     turn,
 
   // from the PASID-and-view banks
   input  logic [LANES-1:0]               issue,

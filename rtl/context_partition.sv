@@ -68,12 +68,12 @@ module context_partition
   logic [LANES-1:0][1:0]               lane_bank;
   lane_item_t [LANES-1:0]              lane_candidate;
   logic [LANES-1:0]                    lane_grant;
-  logic [LANES-1:0][1:0]               lane_slot;
-  logic [BANKS-1:0][2:0]               bank_room;
+  logic [LANES-1:0][BANK_INDEX_W-1:0]  lane_slot;
+  logic [BANKS-1:0][BANK_COUNT_W-1:0]  bank_room;
 
   logic [LANES-1:0]                    device_valid;
   logic [LANES-1:0][1:0]               device_bank;
-  logic [LANES-1:0][1:0]               device_slot;
+  logic [LANES-1:0][BANK_INDEX_W-1:0]  device_slot;
   device_result_t [LANES-1:0]          device_result;
 
   logic [BANKS-1:0]                    queue_valid;
@@ -340,7 +340,6 @@ module context_partition
     .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .turn           (turn),
     .issue          (queue_pop),
     .out_space      (out_space),
     .result_valid   (pasid_valid),

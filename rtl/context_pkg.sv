@@ -10,7 +10,9 @@ package context_pkg;
   // Sizes
   // --------------------------------------------------------------------------
   localparam int LANES           = 4;
-  localparam int BANK_QUEUE_SIZE = 4;
+  localparam int BANK_QUEUE_SIZE = 8;
+  localparam int BANK_INDEX_W    = $clog2(BANK_QUEUE_SIZE);
+  localparam int BANK_COUNT_W    = BANK_INDEX_W + 1;
   localparam int OUT_QUEUE_SIZE  = 3;
   localparam int PARK_QUEUE_SIZE = 4;
   localparam int SLOT_W          = 6;

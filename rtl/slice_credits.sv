@@ -32,11 +32,11 @@ module slice_credits
   output logic [3:0] credit_available
 );
 
-  localparam int COMPLETION_CREDITS = 3;
+  localparam int COMPLETION_CREDITS = 4;
 
   logic [3:0] entries;
   logic [4:0] places;
-  logic [1:0] credits       [PORTS];
+  logic [2:0] credits       [PORTS];
   logic [3:0] cpl_credit_q;
 
   logic       hit_q;
@@ -112,17 +112,17 @@ module slice_credits
   // A miss gives its credit back, and each waiting request takes a fresh one
   // when it completes.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    logic [1:0] returned;
+    logic [2:0] returned;
 
-    assign returned = credits[port] + 2'(cpl_credit_q[port]) + 2'(miss_returned_q[port]);
+    assign returned = credits[port] + 3'(cpl_credit_q[port]) + 3'(miss_returned_q[port]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits[port]          <= 2'(COMPLETION_CREDITS);
+        credits[port]          <= 3'(COMPLETION_CREDITS);
         credit_available[port] <= 1'b1;
       end else if (credit_used & (credit_port == 2'(port))) begin
         credits[port]          <= returned - 1'b1;
-        credit_available[port] <= (returned > 2'd1);
+        credit_available[port] <= (returned > 3'd1);
       end else begin
         credits[port]          <= returned;
         credit_available[port] <= (returned != '0);
@@ -131,7 +131,7 @@ module slice_credits
 
     always @(posedge clk) begin
       if (rst_n) begin
-        assert (credits[port] <= 2'(COMPLETION_CREDITS));
+        assert (credits[port] <= 3'(COMPLETION_CREDITS));
       end
     end
   end

@@ -22,7 +22,7 @@ module top_completion_queue
   output logic [CPL_W-1:0]               dev_cpl_data
 );
 
-  localparam int BANK_DEPTH = 3;
+  localparam int BANK_DEPTH = 4;
 
   // ---------------------------------------------------------------------------
   // Slice banks
