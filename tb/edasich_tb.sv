@@ -1654,6 +1654,10 @@ module edasich_tb;
       end
     end
 
+    // long waiting lists, two walks interleaved in each slice
+    merge_chains_per_slice(rid, domain);
+    waiting_list_places(rid, domain);
+
     // faults: not present, each permission, fpd
     model.set_page(root, 48'h0000_0123_6000, page_entry(1'b0, 3'b111, 3'd0, 48'h0));
     model.set_page(root, 48'h0000_0123_6001, page_entry(1'b1, 3'b001, 3'd5, 48'h0000_8888_1000));
@@ -1809,6 +1813,121 @@ module edasich_tb;
     end
     wait_idle(3000);
     settle_page_requests();
+  endtask
+
+  // Gap 0 queues each page's five requests on one port, so they enter in
+  // consecutive cycles and the places of the two lists alternate.
+  task automatic merge_chains_per_slice(logic [RID_W-1:0] rid, logic [DOMAIN_W-1:0] domain);
+    logic [PAGE_W-1:0] pages [2];
+    logic [PAGE_W-1:0] base;
+    longint            since;
+
+    base = 48'h0000_0125_0000;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int w = 0; w < 2; w++) begin
+          while (iotlb_hash(base, domain, 3'd0) % 4 != slice || clean_page(base) != base) base = base + 1;
+          pages[w] = base;
+          base     = base + 1;
+        end
+
+        since = cycle;
+        for (int i = 0; i < 5; i++) begin
+          for (int w = 0; w < 2; w++) begin
+            if (gap == 0) begin
+              port_queue[w].push_back(make_request(rid, 20'h77, 3'd0, 2'(i), pages[w]));
+            end else begin
+              port_queue[(i + w + gap) % 4].push_back(make_request(rid, 20'h77, 3'd0, 2'(i), pages[w]));
+            end
+          end
+          if (gap > 0) wait_cycles(gap * 2 - 1);
+        end
+        wait_idle(2000);
+
+        for (int w = 0; w < 2; w++) begin
+          if (count_walks(domain, 3'd0, pages[w], since) != 1) begin
+            fail($sformatf("slice %0d: five misses to page %012h at gap %0d walked %0d times", slice, pages[w],
+                           gap, count_walks(domain, 3'd0, pages[w], since)));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [PAGE_W-1:0] next_page_in_slice(logic [PAGE_W-1:0] page, logic [DOMAIN_W-1:0] domain,
+                                                           int slice);
+    page = page + 1;
+    while (iotlb_hash(page, domain, 3'd0) % 4 != slice || clean_page(page) != page) page = page + 1;
+    return page;
+  endfunction
+
+  // Walk entries and waiting places are both taken lowest first, so the
+  // sequences below steer a late entry onto a low place and onto the last one.
+  task automatic waiting_list_places(logic [RID_W-1:0] rid, logic [DOMAIN_W-1:0] domain);
+    logic [PAGE_W-1:0] pages [5];
+    logic [PAGE_W-1:0] base;
+    longint            since;
+
+    base = 48'h0000_0126_0000;
+    for (int slice = 0; slice < SLICES; slice++) begin
+
+      // fourth entry on the second place
+      for (int offset = 60; offset <= 88; offset += 4) begin
+        for (int k = 0; k < 5; k++) begin
+          base     = next_page_in_slice(base, domain, slice);
+          pages[k] = base;
+        end
+        since = cycle;
+        port_queue[0].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, pages[0]));
+        port_queue[1].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_WRITE, pages[0]));
+        wait_cycles(30);
+        port_queue[2].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, pages[1]));
+        wait_cycles(1);
+        port_queue[3].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, pages[2]));
+        wait_cycles(offset - 31);
+        port_queue[0].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, pages[3]));
+        wait_cycles(2);
+        for (int p = 1; p < PORTS; p++) begin
+          port_queue[p].push_back(make_request(rid, 20'h77, 3'd0, 2'(p), pages[4]));
+          wait_cycles(2);
+        end
+        wait_idle(2000);
+        for (int k = 0; k < 5; k++) begin
+          if (count_walks(domain, 3'd0, pages[k], since) != 1) begin
+            fail($sformatf("slice %0d: page %012h walked %0d times with a late entry", slice, pages[k],
+                           count_walks(domain, 3'd0, pages[k], since)));
+          end
+        end
+      end
+
+      // every place taken, then one more merge onto each list
+      for (int k = 0; k < 5; k++) begin
+        base     = next_page_in_slice(base, domain, slice);
+        pages[k] = base;
+      end
+      since = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 3; i++) begin
+          port_queue[p].push_back(make_request(rid, 20'h77, 3'd0, 2'(i), pages[0]));
+        end
+      end
+      wait_cycles(12);
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_READ, pages[p + 1]));
+        wait_cycles(1);
+      end
+      wait_cycles(10);
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_request(rid, 20'h77, 3'd0, ACCESS_WRITE, pages[p + 1]));
+      end
+      wait_idle(2000);
+      for (int k = 0; k < 5; k++) begin
+        if (count_walks(domain, 3'd0, pages[k], since) != 1) begin
+          fail($sformatf("slice %0d: page %012h walked %0d times with every place taken", slice, pages[k],
+                         count_walks(domain, 3'd0, pages[k], since)));
+        end
+      end
+    end
   endtask
 
   // Four tags in one set of each slice, differing only above the index bits.
