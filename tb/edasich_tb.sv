@@ -2183,9 +2183,55 @@ module edasich_tb;
       fail("request after a root change did not walk with the new root");
     end
 
+    // old-root lookups queued in one slice behind the last markers
+    stale_walks_against_markers();
+
     // domain sweep against fills to the same sets
     test_sweep_against_fills();
     settle_page_requests();
+  endtask
+
+  // Ports 2 and 3 queue misses to slice 3 while ports 0 and 1 stay idle, and
+  // slow walks keep the slice's entries taken past the context sweep. The
+  // slice then sees two markers early and the other two behind old-root
+  // lookups, which must not fill.
+  task automatic stale_walks_against_markers();
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [PAGE_W-1:0]   page;
+    logic [PAGE_W-1:0]   pages [$];
+
+    rid   = 16'h5e01;
+    pasid = 20'h5e;
+    for (int round = 0; round < 2; round++) begin
+      domain = fresh_domain();
+      root   = fresh_root();
+      model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domain, root));
+      warm_every_port(make_request(rid, pasid, 3'd0, ACCESS_READ, 48'h0000_5e00_0000));
+
+      pages.delete();
+      page = 48'h0000_5e5e_0000 + PAGE_W'(round * 48'h10000);
+      walk_latency = 600;
+      for (int i = 0; i < 40; i++) begin
+        page = next_page_in_slice(page, domain, 3);
+        pages.push_back(page);
+        port_queue[2 + i % 2].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page));
+      end
+
+      wait_cycles(20 + round * 40);
+      model.retire_root(root, cycle);
+      model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
+      invalidate(make_invalidation(INVAL_GLOBAL, '0, '0, '0, '0, '0));
+      walk_latency = 48;
+      wait_idle(6000);
+
+      foreach (pages[i]) begin
+        port_queue[i % 2].push_back(make_request(rid, pasid, 3'd0, ACCESS_WRITE, pages[i]));
+      end
+      wait_idle(4000);
+    end
   endtask
 
   // Warm translations of one domain on 64 consecutive sets of every slice,
