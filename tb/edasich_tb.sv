@@ -2800,6 +2800,7 @@ module edasich_tb;
     wait_idle(20000);
 
     murphi_full_table_cases();
+    full_table_against_flood();
     murphi_epoch_case();
     murphi_invalidation_cases();
     settle_page_requests();
@@ -2890,6 +2891,55 @@ module edasich_tb;
     end
     hold_enable = 1'b0;
     wait_idle(3000);
+    fetch_latency = 320;
+  endtask
+
+  // Every entry holds a held fetch when the first request finds the table
+  // full. Entries are then freed one at a time while three ports keep
+  // offering new misses, so only the entry kept for the oldest waiter lets it
+  // through.
+  task automatic full_table_against_flood();
+    logic [RID_W-1:0] victim;
+    int               released;
+
+    fetch_latency = 80;
+    wait_idle(3000);
+    for (int round = 0; round < 4; round++) begin
+      hold_enable = 1'b1;
+      hold_low    = 16'h9c00 + 16'(round * 256);
+      hold_high   = hold_low + 16'h00ff;
+      victim      = 16'h7c00 + 16'(round);
+      model.set_context(victim, context_entry(1'b0, 1'b0, 12'h0));
+      for (int i = 0; i < 120; i++) begin
+        model.set_context(hold_low + 16'(i), context_entry(1'b0, 1'b0, 12'h0));
+      end
+
+      // table full, then the waiter and the flood behind it
+      for (int i = 0; i < 17; i++) begin
+        port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
+      end
+      wait_cycles(60);
+      port_queue[0].push_back(make_request(victim, 20'h1, 3'd0, ACCESS_READ, 48'h0000_007c_0000));
+      wait_cycles(10 + round * 7);
+      for (int i = 17; i < 120; i++) begin
+        port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
+      end
+
+      released = 0;
+      while (pending_since(0, victim, 20'h1) >= 0 && released < 16) begin
+        release_held(1);
+        released++;
+        wait_cycles(30);
+      end
+      if (pending_since(0, victim, 20'h1) >= 0) begin
+        fail($sformatf("request that found the miss table full still waits after %0d entries freed under new misses",
+                       released));
+      end
+
+      hold_enable = 1'b0;
+      release_held(1000);
+      wait_idle(5000);
+    end
     fetch_latency = 320;
   endtask
 
