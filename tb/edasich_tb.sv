@@ -2894,6 +2894,13 @@ module edasich_tb;
     fetch_latency = 320;
   endtask
 
+  function automatic bit fetched_since(logic [RID_W-1:0] rid, longint since);
+    foreach (fetch_log[i]) begin
+      if (fetch_log[i].requested >= since && fetch_log[i].request.rid == rid) return 1;
+    end
+    return 0;
+  endfunction
+
   // Every entry holds a held fetch when the first request finds the table
   // full. Entries are then freed one at a time while three ports keep
   // offering new misses, so only the entry kept for the oldest waiter lets it
@@ -2901,6 +2908,7 @@ module edasich_tb;
   task automatic full_table_against_flood();
     logic [RID_W-1:0] victim;
     int               released;
+    longint           since;
 
     fetch_latency = 80;
     wait_idle(3000);
@@ -2919,20 +2927,22 @@ module edasich_tb;
         port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
       end
       wait_cycles(60);
+      since = cycle;
       port_queue[0].push_back(make_request(victim, 20'h1, 3'd0, ACCESS_READ, 48'h0000_007c_0000));
       wait_cycles(10 + round * 7);
       for (int i = 17; i < 120; i++) begin
         port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
       end
 
+      // the oldest waiter takes one of the first entries that free
       released = 0;
-      while (pending_since(0, victim, 20'h1) >= 0 && released < 16) begin
+      while (!fetched_since(victim, since) && released < 16) begin
         release_held(1);
         released++;
         wait_cycles(30);
       end
-      if (pending_since(0, victim, 20'h1) >= 0) begin
-        fail($sformatf("request that found the miss table full still waits after %0d entries freed under new misses",
+      if (released > 4) begin
+        fail($sformatf("request that found the miss table full was fetched only after %0d entries freed under new misses",
                        released));
       end
 
