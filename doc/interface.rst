@@ -643,7 +643,8 @@ that the order is free.
        fetched data and sends no new fetch.
    * - Miss table full
      - The request waits without an entry and is replayed, oldest first, when
-       an entry frees. It is never starved.
+       an entry frees. It is never starved: the fetch for the oldest waiting
+       request is sent before a fifth entry has freed after it began to wait.
    * - Two IOTLB misses to one (``domain``, ``view``, ``page``)
      - They merge onto one walk and complete with its result, each with its
        own permission check. No two walk requests for one (``domain``,
