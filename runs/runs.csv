@@ -20,3 +20,10 @@ place-top-2,edasich_iommu,dfe7f3f,place,46493,74,-260.4,-235010,not timed,not ro
 place-slice-5,iotlb_slice,640a6f0,place,22492,53.4,-61.3,-1380,not timed,not routed,not run,9167,,flow_640a6f0.rst
 place-context-3,context_partition,640a6f0,place,76635,51.5,-120.0,-1842,not timed,not routed,not run,20214,,flow_640a6f0.rst
 place-top-3,edasich_iommu,640a6f0,place,32734,73.6,-32.0,-383,not timed,not routed,not run,118243,,flow_640a6f0.rst
+place-slice-6,iotlb_slice,ac83d43,place,22041,53,-28.6,-849,not timed,not routed,not run,9151,,flow_throughput.rst
+place-context-4,context_partition,ac83d43,place,70884,51,-83.2,-1126,not timed,not routed,not run,19569,,flow_throughput.rst
+place-top-4,edasich_iommu,ac83d43,place,29492,74,-110.7,-876,not timed,not routed,not run,117334,,flow_throughput.rst
+place-top-5,edasich_iommu,5b56f03,place,29492,74,-77.8,-1043,not timed,not routed,not run,,,flow_throughput.rst
+place-slice-7,iotlb_slice,8c6aeef,place,22638,53,-43.0,-1290,not timed,not routed,not run,9159,,flow_throughput.rst
+place-context-5,context_partition,8c6aeef,place,92209,51,-89.4,-3239,not timed,not routed,not run,22123,,flow_throughput.rst
+place-top-6,edasich_iommu,8c6aeef,place,32586,74,-95.7,-1107,not timed,not routed,not run,123135,,flow_throughput.rst
