@@ -34,7 +34,7 @@ with the runs named in the last column. The miss-table depth is 17.
 | Synthesized cells, top (limit 1.5 x 24,000) | about 12,000 planned | -95.7 ps (missed, estimate on abstracts)CELLS | `make synth-edasich_iommu` |
 | Starting utilization | 52% slices, 50% context | 53% slice, 51% context, 74% top with partitions | placement |
 | SLVT share of cells | at most 32% | 11.4% slice, 8.7% context, 6.6% top | placement |
-| Mutants caught (top's draw) | 85% of 30, 70% of 20 | MUTFIG | `signoff run --only mutants` |
+| Mutants caught (top's draw) | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 (exactly at the bar) | `signoff run --only mutants` |
 | Insertion delay, skew, IR drop, hold | 600 ps, 100 ps, 3%, clean | not measured | not run yet |
 
 Open items are listed with their figures in `signoff/pending`. Done so far: the specification,
