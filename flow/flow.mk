@@ -117,10 +117,11 @@ $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/place.odb $(call load_files,$(1)) \
     $(FLOW_DIR)/abstract.tcl FORCE
 	$$(call write_stamp,threads=$(THREADS))
 
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).slow.lib $(BUILD)/$(1)/abstract/$(1).fast.lib &: \
-    $(BUILD)/$(1)/abstract.stamp
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).slow.lib $(BUILD)/$(1)/abstract/$(1).fast.lib \
+    $(BUILD)/$(1)/abstract/$(1).typical.lib &: $(BUILD)/$(1)/abstract.stamp
 	$$(call run_openroad,$(1),abstract_slow,abstract.tcl,slow)
 	$$(call run_openroad,$(1),abstract_fast,abstract.tcl,fast)
+	$$(call run_openroad,$(1),abstract_typical,abstract.tcl,typical)
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef

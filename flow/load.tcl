@@ -16,15 +16,15 @@ set_thread_count $::env(THREADS)
 # The kit's Liberty has timing groups on output ports, which STA reports per cell.
 suppress_message STA 1212
 
-# One corner a session: slow unless CORNER names the fast one.
+# One corner a session: slow unless CORNER names the fast or typical one.
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 
 proc read_views {} {
-  global slow_libs fast_libs macro_libs corner
-  set libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
+  global slow_libs fast_libs typical_libs macro_libs corner
+  set libs [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
   foreach file [concat $libs $macro_libs] {
     read_liberty $file
   }

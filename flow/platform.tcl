@@ -26,12 +26,13 @@ proc corner_libs {corner} {
 
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
+set typical_libs [corner_libs TT]
 set seq_lib   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
-# the fakeram views exist at one corner only and serve slow and fast alike
+# the fakeram views exist at one corner only and serve every corner alike
 set macro_names {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
 set macro_libs  {}
 set macro_lefs  {}
