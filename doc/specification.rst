@@ -85,22 +85,30 @@ synchronizers without waiting for a clock edge.
 
 Functional flops use the synchronized reset synchronously, because no ASAP7
 scan flop has an asynchronous reset. Only the ``reset_sync`` flops have an
-asynchronous reset, and they are kept off the scan chains. Every valid, ready
-and credit that leaves a domain or a level, and every request and acknowledge
-of a clock-domain crossing, is ANDed with the synchronized reset of its
-domain. This reset is asserted asynchronously, so no transfer completes in the
+asynchronous reset, and they are kept off the scan chains. Every valid and
+ready at the top's pins, and every request and acknowledge of a clock-domain
+crossing, is ANDed with the synchronized reset of its domain. This reset is
+asserted asynchronously, so no transfer with the outside completes in the
 cycle in which a reset arrives. Clock gates drive only storage that needs no
 reset value. A gated flop that needs one must have its gate forced open while
 the reset is active.
 
-The gates on the valids, readies and credits are driven by a second
-``reset_sync`` at each level (``u_output_reset_sync`` at the top,
-``u_output_reset`` in the context partition, ``u_port_reset_sync`` in a slice),
-released with the first one. It drives a few dozen gates instead of every flop,
-so the gated outputs do not wait behind the buffer tree of the synchronous
-reset and stay within the port budgets. Synthesis must keep the two
-synchronizers apart, although they are identical. On a crossing the gate sits
-on the sending side of each request and acknowledge.
+The channels between the top and the partitions are not gated. Both ends
+belong to the core domain, and a partition's reset is asserted through the
+top's synchronizer without waiting for an edge, so the sending and the
+receiving flops are cleared at the same edge, or the receiver one edge later
+with anything that it took. Every partition output is a flop with a reset
+value of 0, so a partition that leaves reset two cycles after the top offers
+nothing to the top in between.
+
+The gates at the top's pins are driven by four more ``reset_sync`` copies
+(``u_south_reset_sync``, ``u_north_reset_sync``, ``u_inval_reset_sync`` and
+``u_pagereq_reset_sync``), one for each group of pins and released with
+``u_core_reset_sync``. Each drives a few gates instead of every flop, so the
+gated outputs neither wait behind the buffer tree of the synchronous reset nor
+cross the die, and stay within the port budgets. Synthesis must keep the
+copies apart, although they are identical. On a crossing the gate sits on the
+sending side of each request and acknowledge.
 
 The registers reach the core through two four-phase request and acknowledge
 crossings with their data held stable (``CTRL`` to the core, overflow events to

@@ -124,12 +124,15 @@ place_edge_pins north $pin_layer_vertical [list [expr {$context_west - 10.0}] [e
 place_edge_pins north $pin_layer_vertical [list [expr {$context_east + 2.0}] [expr {$context_east + 10.0}]] \
   [chain_pins 2]
 
-# Invalidations and page requests use the east end of the north strip, and
-# AHB-Lite the west end of the south strip.
+# Invalidations use the east end of the north strip, where the broadcast
+# starts. Page requests use the east end of the south strip: the descriptors
+# leave the slices' south edges, and pagereq_ready must reach the bank pops of
+# the queue within the east budget, so queue and pins share that corner.
+# AHB-Lite takes the west end of the south strip.
 set north_strip [list [expr {$row_top + 1.0}] [expr {$core_top - 1.0}]]
 set south_strip [list [expr {$edge_margin + 1.0}] [expr {$row_y - 1.0}]]
-place_edge_pins east $pin_layer_lateral $north_strip {inval_* pagereq_*}
-place_edge_pins east $pin_layer_lateral $south_strip [chain_pins 3]
+place_edge_pins east $pin_layer_lateral $north_strip {inval_*}
+place_edge_pins east $pin_layer_lateral $south_strip [concat pagereq_* [chain_pins 3]]
 place_edge_pins west $pin_layer_lateral $south_strip [concat fabric_clk fabric_rst_n h* [chain_pins 4]]
 place_edge_pins west $pin_layer_lateral $north_strip [chain_pins 0]
 check_pins_placed

@@ -188,7 +188,7 @@ module context_output
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits    <= {16{2'd2}};
+      credits    <= {16{2'(SLICE_QUEUE_DEPTH)}};
       taken_last <= '0;
     end else begin
       credits    <= available;

@@ -58,12 +58,9 @@ module context_partition
   // Signals
   // --------------------------------------------------------------------------
   logic                                rst_n;
-  logic                                south_rst_n;
-  logic                                north_rst_n;
   logic [EPOCH_W-1:0]                  epoch;
   logic [1:0]                          turn;
 
-  logic [LANES-1:0]                    lane_credit_raw;
   logic [LANES-1:0]                    lane_request;
   logic [LANES-1:0][1:0]               lane_bank;
   lane_item_t [LANES-1:0]              lane_candidate;
@@ -93,8 +90,6 @@ module context_partition
   logic [BANKS-1:0][ENTRY_W-1:0]       head_entry;
   logic [LANES-1:0]                    pasid_valid;
   output_item_t [LANES-1:0]            pasid_result;
-  logic [LANES-1:0]                    out_valid_raw;
-  logic [2:0]                          slot_release_raw;
   logic                                output_empty;
 
   logic [LANES-1:0]                    park_request;
@@ -141,11 +136,9 @@ module context_partition
   logic                                replay_empty;
   logic                                replay_read;
   parked_t                             read_data;
-  logic                                replay_valid_raw;
   logic [PORTS-1:0]                    transit_push;
   age_t                                transit_age;
 
-  logic                                fetch_req_valid_raw;
   logic                                fetch_sent;
   logic [ENTRY_W-1:0]                  fetch_sent_entry;
   logic                                response_valid;
@@ -174,8 +167,6 @@ module context_partition
   logic [7:0]                          device_clear_row;
   logic [BANKS-1:0]                    pasid_clear;
   logic [7:0]                          pasid_clear_row;
-  logic                                inval_done_raw;
-  logic                                ready_raw;
 
   // --------------------------------------------------------------------------
   // Reset, epoch and arbitration turn
@@ -184,21 +175,6 @@ module context_partition
     .clk    (core_clk),
     .arst_n (core_rst_n),
     .rst_n  (rst_n)
-  );
-
-  // Two more copies of the reset gate the outputs, one for each pin edge. They
-  // drive a few gates instead of every flop, and neither crosses the partition,
-  // so the gating stays within the output budget.
-  reset_sync u_south_reset (
-    .clk    (core_clk),
-    .arst_n (core_rst_n),
-    .rst_n  (south_rst_n)
-  );
-
-  reset_sync u_north_reset (
-    .clk    (core_clk),
-    .arst_n (core_rst_n),
-    .rst_n  (north_rst_n)
   );
 
   context_epoch u_epoch (
@@ -227,7 +203,7 @@ module context_partition
       .scan_en      (scan_en),
       .lane_valid   (lane_valid[k]),
       .lane_data    (lane_data[k]),
-      .lane_credit  (lane_credit_raw[k]),
+      .lane_credit  (lane_credit[k]),
       .transit_push (transit_push[k]),
       .transit_age  (transit_age),
       .stop         (stop),
@@ -344,10 +320,10 @@ module context_partition
     .out_space      (out_space),
     .result_valid   (pasid_valid),
     .result         (pasid_result),
-    .out_valid      (out_valid_raw),
+    .out_valid      (out_valid),
     .out_data       (out_data),
     .slice_credit   (slice_credit),
-    .slot_release   (slot_release_raw),
+    .slot_release   (slot_release),
     .park_room      (park_room),
     .park_request   (park_request),
     .park_item      (park_item),
@@ -463,7 +439,7 @@ module context_partition
     .copy_ok        (copy_ok),
     .transit_push   (transit_push),
     .transit_age    (transit_age),
-    .replay_valid   (replay_valid_raw),
+    .replay_valid   (replay_valid),
     .replay_data    (replay_data),
     .replay_credit  (replay_credit)
   );
@@ -500,7 +476,7 @@ module context_partition
     .pasid_fill       (pasid_fill),
     .pasid_busy       (pasid_busy),
     .pasid_fill_data  (pasid_fill_data),
-    .fetch_req_valid  (fetch_req_valid_raw),
+    .fetch_req_valid  (fetch_req_valid),
     .fetch_req_data   (fetch_req_data),
     .fetch_req_credit (fetch_req_credit),
     .fetch_rsp_valid  (fetch_rsp_valid),
@@ -517,7 +493,7 @@ module context_partition
     .rst_n            (rst_n),
     .inval_valid      (inval_valid),
     .inval_data       (inval_data),
-    .inval_done       (inval_done_raw),
+    .inval_done       (inval_done),
     .stop             (stop),
     .drained          (drained),
     .mark             (mark),
@@ -534,19 +510,8 @@ module context_partition
     .marker_request   (marker_request),
     .marker_lane      (marker_lane),
     .marker_sent      (marker_sent),
-    .ready            (ready_raw)
+    .ready            (ready)
   );
-
-  // --------------------------------------------------------------------------
-  // Outputs, held off in the cycle a reset arrives
-  // --------------------------------------------------------------------------
-  assign lane_credit     = lane_credit_raw & {LANES{south_rst_n}};
-  assign slot_release    = slot_release_raw & {3{south_rst_n}};
-  assign replay_valid    = replay_valid_raw && south_rst_n;
-  assign ready           = ready_raw && south_rst_n;
-  assign out_valid       = out_valid_raw & {LANES{north_rst_n}};
-  assign fetch_req_valid = fetch_req_valid_raw && north_rst_n;
-  assign inval_done      = inval_done_raw && north_rst_n;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;

@@ -100,11 +100,12 @@ module edasich_iommu
     .rst_n  (core_reset_n)
   );
 
-  // Four more copies drive only the gates of the port and partition channel
-  // valids, readies and credits, one for each group of pins, so that a gate
-  // neither waits behind the buffer tree of every flop's synchronous reset nor
-  // crosses the die. Synthesis must keep the copies apart, although they are
-  // identical.
+  // Four more copies drive only the gates of the pin valids and readies, one
+  // for each group of pins, so that a gate neither waits behind the buffer
+  // tree of every flop's synchronous reset nor crosses the die. Synthesis must
+  // keep the copies apart, although they are identical. Channels to the
+  // partitions are not gated, since a partition's reset is asserted with the
+  // top's and clears the receiving side at the same edge.
   reset_sync u_south_reset_sync (
     .clk    (core_clk),
     .arst_n (core_rst_n),
@@ -257,7 +258,6 @@ module edasich_iommu
   top_port_arbiter u_port_arbiter (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .output_rst_n  (south_reset_n),
     .scan_en       (scan_en),
     .port_valid    (port_valid),
     .port_head     (port_head),
@@ -328,7 +328,6 @@ module edasich_iommu
     ) u_slice_queue (
       .core_clk     (core_clk),
       .core_rst_n   (core_reset_n),
-      .output_rst_n (north_reset_n),
       .scan_en      (scan_en),
       .out_valid    (out_valid),
       .out_data     (out_data),

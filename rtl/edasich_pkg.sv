@@ -43,6 +43,12 @@ package edasich_pkg;
   localparam int REPLAY_SLOTS = 64;
   localparam int SLOT_CNT_W   = 7;
 
+  // Queue sizes that the sender's credits and the receiver's places share
+  // across a partition boundary
+  localparam int SLICE_QUEUE_DEPTH = 2;
+  localparam int SLICE_INPUT_DEPTH = 4;
+  localparam int CPL_QUEUE_DEPTH   = 4;
+
   localparam int SCAN_CHAINS_PARTITION = 4;
   localparam int SCAN_CHAINS_TOP       = 5;
   localparam int SCAN_CHAINS = SCAN_CHAINS_TOP + 5 * SCAN_CHAINS_PARTITION;

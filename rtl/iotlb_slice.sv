@@ -47,18 +47,9 @@ module iotlb_slice
   import slice_pkg::*;
 
   logic               rst_n;
-  logic               north_rst_n;
-  logic               south_rst_n;
   logic               inval_valid_q;
   logic               reset_seen;
   logic [EPOCH_W-1:0] epoch;
-
-  logic               in_credit_raw;
-  logic               cpl_valid_raw;
-  logic               walk_req_valid_raw;
-  logic               pagereq_valid_raw;
-  logic               inval_done_raw;
-  logic               ready_raw;
 
   logic               candidate_valid;
   slice_request_t     candidate;
@@ -115,21 +106,6 @@ module iotlb_slice
     .rst_n  (rst_n)
   );
 
-  // Two more synchronizers, released with the first, drive only the output
-  // gates of the north and south edges, so those paths run neither through
-  // the functional reset's tree nor across the slice.
-  reset_sync u_north_reset_sync (
-    .clk    (core_clk),
-    .arst_n (core_rst_n),
-    .rst_n  (north_rst_n)
-  );
-
-  reset_sync u_south_reset_sync (
-    .clk    (core_clk),
-    .arst_n (core_rst_n),
-    .rst_n  (south_rst_n)
-  );
-
   // The epoch and its edge detector have no reset, so that the epoch moves on
   // by one at every core reset and a walk response from before it is dropped.
   always_ff @(posedge core_clk) begin
@@ -147,7 +123,7 @@ module iotlb_slice
     .rst_n           (rst_n),
     .in_valid        (in_valid),
     .in_data         (in_data),
-    .in_credit       (in_credit_raw),
+    .in_credit       (in_credit),
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
     .candidate_set   (candidate_set),
@@ -160,7 +136,7 @@ module iotlb_slice
   slice_issue u_issue (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .ready             (ready_raw),
+    .ready             (ready),
     .candidate_valid   (candidate_valid),
     .candidate         (candidate),
     .candidate_set     (candidate_set),
@@ -223,9 +199,9 @@ module iotlb_slice
     .rst_n         (rst_n),
     .result_valid  (result_valid),
     .result        (result),
-    .cpl_valid     (cpl_valid_raw),
+    .cpl_valid     (cpl_valid),
     .cpl_data      (cpl_data),
-    .pagereq_valid (pagereq_valid_raw),
+    .pagereq_valid (pagereq_valid),
     .pagereq_data  (pagereq_data)
   );
 
@@ -242,7 +218,7 @@ module iotlb_slice
     .miss_request      (result.request),
     .miss_merged       (miss_merged),
     .mark_no_fill      (mark_no_fill),
-    .walk_req_valid    (walk_req_valid_raw),
+    .walk_req_valid    (walk_req_valid),
     .walk_req_data     (walk_req_data),
     .walk_req_credit   (walk_req_credit),
     .walk_rsp_valid    (walk_rsp_valid),
@@ -300,7 +276,7 @@ module iotlb_slice
     .rst_n        (rst_n),
     .inval_valid  (inval_valid_q),
     .inval_data   (inval_data),
-    .inval_done   (inval_done_raw),
+    .inval_done   (inval_done),
     .marker_taken (marker_taken),
     .mark_no_fill (mark_no_fill),
     .sweep_valid  (sweep_valid),
@@ -309,20 +285,8 @@ module iotlb_slice
     .sweep_key    (sweep_key),
     .sweep_taken  (sweep_taken),
     .clear_enable (clear_enable),
-    .ready        (ready_raw)
+    .ready        (ready)
   );
-
-  // --------------------------------------------------------------------------
-  // Outputs
-  // --------------------------------------------------------------------------
-  // Valids and credit pulses are gated by the asynchronously asserted reset,
-  // so no transfer completes in the cycle that a reset arrives.
-  assign in_credit      = in_credit_raw & north_rst_n;
-  assign walk_req_valid = walk_req_valid_raw & north_rst_n;
-  assign inval_done     = inval_done_raw & north_rst_n;
-  assign ready          = ready_raw & north_rst_n;
-  assign cpl_valid      = cpl_valid_raw & south_rst_n;
-  assign pagereq_valid  = pagereq_valid_raw & south_rst_n;
 
   // chains are stitched in the layout
   assign scan_out = '0;

@@ -32,7 +32,6 @@ module slice_credits
   output logic [3:0] credit_available
 );
 
-  localparam int COMPLETION_CREDITS = 4;
 
   logic [3:0] entries;
   logic [4:0] places;
@@ -118,7 +117,7 @@ module slice_credits
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits[port]          <= 3'(COMPLETION_CREDITS);
+        credits[port]          <= 3'(CPL_QUEUE_DEPTH);
         credit_available[port] <= 1'b1;
       end else if (credit_used & (credit_port == 2'(port))) begin
         credits[port]          <= returned - 1'b1;
@@ -131,7 +130,7 @@ module slice_credits
 
     always @(posedge clk) begin
       if (rst_n) begin
-        assert (credits[port] <= 3'(COMPLETION_CREDITS));
+        assert (credits[port] <= 3'(CPL_QUEUE_DEPTH));
       end
     end
   end

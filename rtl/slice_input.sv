@@ -19,7 +19,7 @@ module slice_input
   input  logic             candidate_taken
 );
 
-  localparam int SKID_DEPTH = 4;
+  localparam int SKID_DEPTH = SLICE_INPUT_DEPTH;
   localparam int SKID_W     = $bits(slice_request_t) + SET_W;
 
   logic                  arrival_valid;

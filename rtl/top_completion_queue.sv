@@ -22,7 +22,7 @@ module top_completion_queue
   output logic [CPL_W-1:0]               dev_cpl_data
 );
 
-  localparam int BANK_DEPTH = 4;
+  localparam int BANK_DEPTH = CPL_QUEUE_DEPTH;
 
   // ---------------------------------------------------------------------------
   // Slice banks
@@ -159,6 +159,6 @@ module top_completion_queue
     end
   end
 
-  assign cpl_credit = credit_q & {SLICES{output_rst_n}};
+  assign cpl_credit = credit_q;
 
 endmodule

@@ -118,7 +118,7 @@ module top_fetch_path
     end
   end
 
-  assign context_req_credit = credit_q && output_rst_n;
+  assign context_req_credit = credit_q;
 
   // ---------------------------------------------------------------------------
   // Responses
@@ -173,6 +173,6 @@ module top_fetch_path
     context_rsp_data.root    = rsp_body_q.root;
   end
 
-  assign context_rsp_valid = rsp_valid_q && output_rst_n;
+  assign context_rsp_valid = rsp_valid_q;
 
 endmodule

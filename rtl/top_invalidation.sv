@@ -105,6 +105,6 @@ module top_invalidation
     end
   end
 
-  assign start = start_q && output_rst_n;
+  assign start = start_q;
 
 endmodule

@@ -7,7 +7,6 @@ module top_port_arbiter
 (
   input  logic                       core_clk,
   input  logic                       core_rst_n,
-  input  logic                       output_rst_n,
   input  logic                       scan_en,
 
   // port input queue heads
@@ -235,7 +234,7 @@ module top_port_arbiter
   // Lanes
   // ---------------------------------------------------------------------------
   for (genvar port = 0; port < PORTS; port++) begin : g_lane
-    assign lane_valid[port]           = lane_grant[port] && output_rst_n;
+    assign lane_valid[port]           = lane_grant[port];
     assign lane_data[port].req        = replay_present[port] ? replay_head[port].req : port_head[port];
     assign lane_data[port].replay     = replay_present[port];
     assign lane_data[port].copy_valid = replay_present[port] && replay_head[port].copy_valid;
@@ -255,6 +254,6 @@ module top_port_arbiter
     end
   end
 
-  assign replay_credit = replay_credit_q & {PORTS{output_rst_n}};
+  assign replay_credit = replay_credit_q;
 
 endmodule

@@ -9,7 +9,6 @@ module top_slice_queue
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
-  input  logic                   output_rst_n,
   input  logic                   scan_en,
 
   // context output lanes, one credit per lane for this slice
@@ -24,8 +23,8 @@ module top_slice_queue
 );
 
   localparam int LANES    = 4;
-  localparam int DEPTH    = 2;
-  localparam int SLICE_IN = 4;
+  localparam int DEPTH    = SLICE_QUEUE_DEPTH;
+  localparam int SLICE_IN = SLICE_INPUT_DEPTH;
   localparam int BODY_W   = $bits(slice_request_t);
 
   logic [LANES-1:0]                         push;
@@ -152,12 +151,12 @@ module top_slice_queue
   end
 
   assign in_data  = selected;
-  assign in_valid = (|pop_q) && output_rst_n;
+  assign in_valid = |pop_q;
 
   // ---------------------------------------------------------------------------
   // Credits to the context partition
   // ---------------------------------------------------------------------------
-  assign lane_credit = pop_q & {LANES{output_rst_n}};
+  assign lane_credit = pop_q;
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin

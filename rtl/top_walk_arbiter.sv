@@ -53,137 +53,66 @@ module top_walk_arbiter
   localparam int BODY_W = $bits(walk_body_t);
 
   // ---------------------------------------------------------------------------
-  // Walk queues
+  // Walk queues and output register
   // ---------------------------------------------------------------------------
-  logic [SLICES-1:0]                         queue_present;
-  logic [SLICES-1:0]                         queue_pop;
-  logic [SLICES*QUEUE_DEPTH-1:0][BODY_W-1:0] terms;
-  logic [1:0]                                picked;
+  // walk_req_ready only enables the output register, which sits next to the
+  // pins.
+  logic [SLICES-1:0]             queue_pop;
+  logic [SLICES-1:0][BODY_W-1:0] incoming;
+  logic                          out_valid;
+  walk_body_t                    out_body;
+  logic [1:0]                    out_slice;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLICES-1:0]             queue_full;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
-    logic [QUEUE_DEPTH-1:0]             filled;
-    logic [QUEUE_DEPTH-1:0]             head;
-    logic [QUEUE_DEPTH-1:0][BODY_W-1:0] entries;
-    walk_body_t                         incoming;
+    walk_body_t body;
 
     always_comb begin
-      incoming.id     = slice_req_data[slice].id[WALK_ID_W-3:0];
-      incoming.domain = slice_req_data[slice].domain;
-      incoming.view   = slice_req_data[slice].view;
-      incoming.root   = slice_req_data[slice].root;
-      incoming.page   = slice_req_data[slice].page;
-      incoming.access = slice_req_data[slice].access;
+      body.id     = slice_req_data[slice].id[WALK_ID_W-3:0];
+      body.domain = slice_req_data[slice].domain;
+      body.view   = slice_req_data[slice].view;
+      body.root   = slice_req_data[slice].root;
+      body.page   = slice_req_data[slice].page;
+      body.access = slice_req_data[slice].access;
     end
 
-    top_ring_queue #(
-      .WIDTH (BODY_W),
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
-      .clk       (core_clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .push      (slice_req_valid[slice]),
-      .push_data (incoming),
-      .pop       (queue_pop[slice]),
-      .filled    (filled),
-      .head      (head),
-      .entries   (entries)
-    );
-
-    assign queue_present[slice] = |filled;
-
-    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_term
-      assign terms[slice*QUEUE_DEPTH+i] = entries[i] & {BODY_W{(picked == 2'(slice)) && head[i]}};
-    end
+    assign incoming[slice] = body;
   end
 
-  // ---------------------------------------------------------------------------
-  // Round-robin pick
-  // ---------------------------------------------------------------------------
-  logic [1:0] turn;
-  logic       any_waiting;
-
-  always_comb begin
-    logic [1:0] slice;
-
-    picked      = turn;
-    any_waiting = 1'b0;
-    for (int step = SLICES - 1; step >= 0; step--) begin
-      slice = turn + 2'(step);
-      if (queue_present[slice]) begin
-        picked      = slice;
-        any_waiting = 1'b1;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Output register
-  // ---------------------------------------------------------------------------
-  // walk_req_ready only enables this register, which sits next to the pins.
-  logic       out_valid_q;
-  walk_body_t out_body_q;
-  logic [1:0] out_slice_q;
-  logic       out_load;
-  logic       take;
-  walk_body_t selected;
-  logic       out_clk;
-
-  assign out_load = !out_valid_q || walk_req_ready;
-  assign take     = out_load && any_waiting;
-
-  always_comb begin
-    queue_pop         = '0;
-    queue_pop[picked] = take;
-  end
-
-  always_comb begin
-    selected = '0;
-    for (int term = 0; term < SLICES * QUEUE_DEPTH; term++) begin
-      selected = selected | terms[term];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      out_valid_q <= 1'b0;
-      turn        <= 2'd0;
-    end else begin
-      if (out_load) begin
-        out_valid_q <= any_waiting;
-      end
-      if (take) begin
-        turn <= picked + 2'd1;
-      end
-    end
-  end
-
-  clock_gate u_out_gate (
-    .clk         (core_clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
+  top_bank_select #(
+    .WIDTH (BODY_W),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_select (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .push      (slice_req_valid),
+    .push_data (incoming),
+    .full      (queue_full),
+    .pop       (queue_pop),
+    .out_valid (out_valid),
+    .out_ready (walk_req_ready && output_rst_n),
+    .out_data  (out_body),
+    .out_bank  (out_slice)
   );
-
-  always_ff @(posedge out_clk) begin
-    out_body_q  <= selected;
-    out_slice_q <= picked;
-  end
 
   // slice number into id[11:10]
   walk_request_t out_request;
 
   always_comb begin
     out_request        = '0;
-    out_request.id     = {out_slice_q, out_body_q.id};
-    out_request.domain = out_body_q.domain;
-    out_request.view   = out_body_q.view;
-    out_request.root   = out_body_q.root;
-    out_request.page   = out_body_q.page;
-    out_request.access = out_body_q.access;
+    out_request.id     = {out_slice, out_body.id};
+    out_request.domain = out_body.domain;
+    out_request.view   = out_body.view;
+    out_request.root   = out_body.root;
+    out_request.page   = out_body.page;
+    out_request.access = out_body.access;
   end
 
-  assign walk_req_valid = out_valid_q && output_rst_n;
+  assign walk_req_valid = out_valid && output_rst_n;
   assign walk_req_data  = out_request;
 
   // ---------------------------------------------------------------------------
@@ -199,7 +128,7 @@ module top_walk_arbiter
     end
   end
 
-  assign slice_req_credit = credit_q & {SLICES{output_rst_n}};
+  assign slice_req_credit = credit_q;
 
   // ---------------------------------------------------------------------------
   // Responses
@@ -256,6 +185,6 @@ module top_walk_arbiter
     slice_rsp_data.ppn    = rsp_body_q.ppn;
   end
 
-  assign slice_rsp_valid = rsp_valid_q & {SLICES{output_rst_n}};
+  assign slice_rsp_valid = rsp_valid_q;
 
 endmodule
