@@ -154,3 +154,4 @@ check-floorplan: gplace-context_partition
 	else \
 	  echo "check_floorplan rejected the bad setting, as it must"; \
 	fi
+include flow/backend.mk

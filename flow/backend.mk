@@ -1,0 +1,102 @@
+# ============================================================================
+# backend.mk : clock tree, routing and hand-off views of every level
+# ============================================================================
+
+PYTHON_EXE ?= python3
+TCLSH      ?= tclsh
+
+backend_files = $(call load_files,$(1)) $(FLOW_DIR)/backend.tcl
+
+image_env = QT_QPA_PLATFORM=offscreen $(tool_env)
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+define backend_rules
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(call backend_files,$(1)) $(FLOW_DIR)/cts.tcl \
+    $(latencies_$(1)) FORCE
+	$$(call write_stamp,threads=$(THREADS))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call run_openroad,$(1),cts,cts.tcl)
+	cat $(BUILD)/$(1)/reports/cts_summary.rpt $(BUILD)/$(1)/reports/cts_clock_tree.rpt
+
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(FLOW_DIR)/groute.tcl \
+    $(FLOW_DIR)/route_image.tcl FORCE
+	$$(call write_stamp,threads=$(THREADS))
+
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
+	$$(call run_openroad,$(1),groute,groute.tcl)
+	grep -A14 "Final congestion report" $(BUILD)/$(1)/logs/groute.log | tail -15 \
+	  > $(BUILD)/$(1)/reports/groute_overflow.rpt
+	cat $(BUILD)/$(1)/reports/groute_summary.rpt $(BUILD)/$(1)/reports/groute_overflow.rpt
+	$(image_env) IMAGE_STAGE=groute $(OPENROAD) -no_init -exit \
+	  -log $(BUILD)/$(1)/logs/groute_image.log $(FLOW_DIR)/route_image.tcl > /dev/null 2>&1
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.odb $(call backend_files,$(1)) $(FLOW_DIR)/route.tcl FORCE
+	$$(call write_stamp,threads=$(THREADS))
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
+    $(BUILD)/$(1)/route.stamp
+	$$(call run_openroad,$(1),route,route.tcl)
+	grep "DRT-0199" $(BUILD)/$(1)/logs/route.log | tail -1 >> $(BUILD)/$(1)/reports/route_summary.rpt
+	cat $(BUILD)/$(1)/reports/route_summary.rpt $(BUILD)/$(1)/reports/route_clock_tree.rpt
+	$(image_env) IMAGE_STAGE=final $(OPENROAD) -no_init -exit \
+	  -log $(BUILD)/$(1)/logs/route_image.log $(FLOW_DIR)/route_image.tcl > /dev/null 2>&1
+	mkdir -p runs/images
+	cp $(BUILD)/$(1)/reports/final.png runs/images/$(1)_route.png
+
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(PLATFORM) $(FLOW_DIR)/gds.tcl \
+    $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/final.gds) FORCE
+	$$(call write_stamp,threads=$(THREADS))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+	$(tool_env) PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) $(TCLSH) $(FLOW_DIR)/gds.tcl \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	grep "ERROR\|WARNING" $(BUILD)/$(1)/logs/gds.log || true
+
+.PHONY: cts-$(1) groute-$(1) route-$(1) gds-$(1) final-$(1)
+cts-$(1):    $(BUILD)/$(1)/cts.odb
+groute-$(1): $(BUILD)/$(1)/groute.odb
+route-$(1):  $(BUILD)/$(1)/final.odb
+gds-$(1):    $(BUILD)/$(1)/final.gds
+final-$(1):  $(BUILD)/$(1)/final.gds $(views_$(1))
+endef
+
+# ----------------------------------------------------------------------------
+# Routed partition views
+# ----------------------------------------------------------------------------
+# The routed views overwrite the placed ones in the same folder, which the
+# top and its sign-off read, so they are written after those (order-only).
+# Each corner is written in a session of its own.
+corners := slow fast typical
+
+$(foreach block,$(PARTITIONS),$(eval views_$(block) := \
+  $(foreach corner,$(corners),$(BUILD)/$(block)/abstract/$(block).$(corner).latency)))
+latencies_edasich_iommu := $(foreach block,$(PARTITIONS),$(views_$(block)))
+
+define view_rules
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call load_files,$(1)) \
+    $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl FORCE
+	$$(call write_stamp,threads=$(THREADS))
+
+$(views_$(1)) &: $(BUILD)/$(1)/views.stamp | $(BUILD)/$(1)/abstract/$(1).lef
+	$(foreach corner,$(corners),$$(call run_openroad,$(1),views_$(corner),views.tcl,$(corner))
+	)
+	cat $(views_$(1))
+
+.PHONY: views-$(1)
+views-$(1): $(views_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+$(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
+
+# The top is floorplanned on the routed partition views.
+$(BUILD)/edasich_iommu/floorplan.stamp: $(latencies_edasich_iommu)
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+.PHONY: backend
+backend: $(foreach level,$(LEVELS),final-$(level))

@@ -1,0 +1,72 @@
+# ============================================================================
+# cts.tcl : clock tree, timing repair at both corners, legalization
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend.tcl
+read_corner_pair
+read_db $out_dir/place.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# The platform's clock wire estimate is 51 ohm/um, and the tree runs on M5
+# with 19.
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -clock $clock_route_layers -signal $signal_route_layers
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+set sram_clocks [sram_clock_iterms]
+foreach iterm $sram_clocks {
+  $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable
+
+hang_on_tree $sram_clocks [[[ord::get_db_block] findBTerm core_clk] getNet]
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+# The SDC is read again with the tree in place, so that every port budget
+# counts from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+free_scan_enable
+estimate_parasitics -placement
+repair_clock_nets
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+write_clock_report $report_dir/cts_clock_tree.rpt core_clk
+write_timing_summary $report_dir/cts_before_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+write_clock_report $report_dir/cts_clock_tree.rpt core_clk
+write_timing_summary $report_dir/cts_summary.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/cts_hold.rpt
+report_design_area >> $report_dir/cts_summary.rpt
+
+save_stage cts

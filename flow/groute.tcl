@@ -1,0 +1,52 @@
+# ============================================================================
+# groute.tcl : global route, repair on its parasitics, antenna check
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend.tcl
+load_corner_pair $out_dir/cts.odb
+free_scan_enable
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+set_global_routing_layer_adjustment $signal_route_layers $route_adjustment
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/groute_before_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+set_placement_padding -global -left 1 -right 1
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# ASAP7's technology LEF has no antenna rules, so this check must find
+# nothing, and no diode cell exists to repair with.
+check_antennas -report_file $report_dir/groute_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/groute_summary.rpt
+write_clock_report $report_dir/groute_clock_tree.rpt core_clk
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/groute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/groute_hold.rpt
+report_design_area >> $report_dir/groute_summary.rpt
+
+save_stage groute

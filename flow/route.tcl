@@ -1,0 +1,55 @@
+# ============================================================================
+# route.tcl : detailed route, fill, extraction and timing at both corners
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend.tcl
+load_corner_pair $out_dir/groute.odb
+free_scan_enable
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+lassign [split $signal_route_layers -] bottom_layer top_layer
+detailed_route -output_drc $report_dir/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Decap cells placed after routing can break spacing to the wires, so only
+# the plain fillers go in here.
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
+global_connect
+check_placement -verbose
+
+# The router's patches are lost at extraction, so the database and the DEF
+# are written first.
+save_stage final
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+write_timing_summary $report_dir/route_summary.rpt
+write_clock_report $report_dir/route_clock_tree.rpt core_clk
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/route_electrical.rpt
+report_design_area >> $report_dir/route_summary.rpt
