@@ -27,3 +27,6 @@ place-top-5,edasich_iommu,5b56f03,place,29492,74,-77.8,-1043,not timed,not route
 place-slice-7,iotlb_slice,8c6aeef,place,22638,53,-43.0,-1290,not timed,not routed,not run,9159,,flow_throughput.rst
 place-context-5,context_partition,8c6aeef,place,92209,51,-89.4,-3239,not timed,not routed,not run,22123,,flow_throughput.rst
 place-top-6,edasich_iommu,8c6aeef,place,32586,74,-95.7,-1107,not timed,not routed,not run,123135,,flow_throughput.rst
+place-slice-8,iotlb_slice,6022a87,place,22336,53,-31.1,-710,not timed,not routed,not run,9156,,flow_channel_gates.rst
+place-context-6,context_partition,6022a87,place,92067,51,-48.5,-618,not timed,not routed,not run,21986,,flow_channel_gates.rst
+place-top-7,edasich_iommu,6022a87,place,32654,74,29.8,0,not timed,not routed,not run,122897,,flow_channel_gates.rst
