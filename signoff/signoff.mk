@@ -43,9 +43,70 @@ signoff-early: $(foreach level,$(LEVELS),$(EARLY_$(level)))
 # Whole runs
 # ----------------------------------------------------------------------------
 # The partitions run ahead of the top, whose levels check reads their reports.
-.PHONY: signoff
-signoff:
+# Every level is built to GDS first, and each run writes build/signoff/LEVEL.
+.PHONY: signoff signoff-runs
+signoff-runs: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	@failed=""; \
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_CORES) \
 	  || failed="$$failed $(level)";) \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Targets that signoff does not measure. Each line runs even when an earlier
+# one failed, and the target fails at the end if any did.
+CHECK_DIR   := $(BUILD)/checks
+FLAT_CASES  := slow.func fast.func slow.shift fast.shift
+check_env    = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
+
+.PHONY: flat-timing check-targets check-targets-bad
+flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; \
+	$(foreach case,$(FLAT_CASES),$(check_env) CORNER=$(basename $(case)) MODE=$(subst .,,$(suffix $(case))) \
+	  SIGNOFF_DIR=build/signoff REPORT=$(CHECK_DIR)/flat_$(case).rpt \
+	  $(OPENROAD) -exit -no_init scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$(case).log 2>&1 \
+	  || failed="$$failed $(case)"; tail -1 $(CHECK_DIR)/flat_$(case).log;) \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# Starting utilization on the scan database, hold buffers, threshold mix and
+# cell count on the final one, then the cell count over all levels, each
+# slice counted four times.
+check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; \
+	$(foreach level,$(LEVELS),\
+	  $(check_env) LEVEL=$(level) STAGE=start DATABASE=$(BUILD)/$(level)/scan.odb \
+	    $(OPENROAD) -exit -no_init scripts/check_targets.tcl > $(CHECK_DIR)/start_$(level).log 2>&1 \
+	    || failed="$$failed start_$(level)"; \
+	  $(check_env) LEVEL=$(level) STAGE=final DATABASE=$(BUILD)/$(level)/final.odb \
+	    COUNT_FILE=$(CHECK_DIR)/cells_$(level).txt \
+	    $(OPENROAD) -exit -no_init scripts/check_targets.tcl > $(CHECK_DIR)/final_$(level).log 2>&1 \
+	    || failed="$$failed final_$(level)"; \
+	  grep -h -E "^(pass|FAIL|note|cells)" $(CHECK_DIR)/start_$(level).log $(CHECK_DIR)/final_$(level).log || true;) \
+	total=$$(cat $(foreach level,$(LEVELS),$(CHECK_DIR)/cells_$(level).txt) \
+	  | awk '$$1 == "iotlb_slice" {n += 4 * $$2} $$1 != "iotlb_slice" {n += $$2} END {print n + 0}'); \
+	if [ "$$total" -ge 108000 ] && [ "$$total" -le 132000 ]; then \
+	  echo "pass: $$total placed cells over all levels, about 120,000 (within 10%)"; \
+	else \
+	  echo "FAIL: $$total placed cells over all levels, about 120,000 (within 10%)"; failed="$$failed all_levels_cells"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "own targets failed:$$failed"; exit 1; fi
+
+# The check must fail on a slice's database judged as the context partition.
+check-targets-bad: $(BUILD)/iotlb_slice/scan.odb
+	@mkdir -p $(CHECK_DIR)
+	@if $(check_env) LEVEL=context_partition STAGE=start DATABASE=$(BUILD)/iotlb_slice/scan.odb \
+	  $(OPENROAD) -exit -no_init scripts/check_targets.tcl > $(CHECK_DIR)/targets_bad.log 2>&1; then \
+	  echo "check_targets passed a wrong database"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECK_DIR)/targets_bad.log
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in signoff-runs flat-timing check-targets; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
