@@ -21,8 +21,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call run_openroad,$(1),cts,cts.tcl)
 	cat $(BUILD)/$(1)/reports/cts_summary.rpt $(BUILD)/$(1)/reports/cts_clock_tree.rpt
 
-$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(FLOW_DIR)/groute.tcl \
-    $(FLOW_DIR)/route_image.tcl FORCE
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(FLOW_DIR)/groute.tcl FORCE
 	$$(call write_stamp,threads=$(THREADS))
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
@@ -30,6 +29,8 @@ $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
 	grep -A14 "Final congestion report" $(BUILD)/$(1)/logs/groute.log | tail -15 \
 	  > $(BUILD)/$(1)/reports/groute_overflow.rpt
 	cat $(BUILD)/$(1)/reports/groute_summary.rpt $(BUILD)/$(1)/reports/groute_overflow.rpt
+
+$(BUILD)/$(1)/reports/groute.png: $(BUILD)/$(1)/groute.odb $(FLOW_DIR)/route_image.tcl
 	$(image_env) IMAGE_STAGE=groute $(OPENROAD) -no_init -exit \
 	  -log $(BUILD)/$(1)/logs/groute_image.log $(FLOW_DIR)/route_image.tcl > /dev/null 2>&1
 
@@ -41,10 +42,12 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	$$(call run_openroad,$(1),route,route.tcl)
 	grep "DRT-0199" $(BUILD)/$(1)/logs/route.log | tail -1 >> $(BUILD)/$(1)/reports/route_summary.rpt
 	cat $(BUILD)/$(1)/reports/route_summary.rpt $(BUILD)/$(1)/reports/route_clock_tree.rpt
+
+runs/images/$(1)_route.png: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/route_image.tcl
 	$(image_env) IMAGE_STAGE=final $(OPENROAD) -no_init -exit \
 	  -log $(BUILD)/$(1)/logs/route_image.log $(FLOW_DIR)/route_image.tcl > /dev/null 2>&1
 	mkdir -p runs/images
-	cp $(BUILD)/$(1)/reports/final.png runs/images/$(1)_route.png
+	cp $(BUILD)/$(1)/reports/final.png $$@
 
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(PLATFORM) $(FLOW_DIR)/gds.tcl \
     $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/final.gds) FORCE
@@ -57,10 +60,10 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 
 .PHONY: cts-$(1) groute-$(1) route-$(1) gds-$(1) final-$(1)
 cts-$(1):    $(BUILD)/$(1)/cts.odb
-groute-$(1): $(BUILD)/$(1)/groute.odb
-route-$(1):  $(BUILD)/$(1)/final.odb
+groute-$(1): $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/reports/groute.png
+route-$(1):  $(BUILD)/$(1)/final.odb runs/images/$(1)_route.png
 gds-$(1):    $(BUILD)/$(1)/final.gds
-final-$(1):  $(BUILD)/$(1)/final.gds $(views_$(1))
+final-$(1):  $(BUILD)/$(1)/final.gds runs/images/$(1)_route.png $(views_$(1))
 endef
 
 # ----------------------------------------------------------------------------

@@ -170,7 +170,11 @@ proc clock_figures {clock_name} {
     if {![dict exists $arrivals $clock_name]} {
       continue
     }
-    set is_macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master getName] in $::env(BLOCKS)} {
+      continue
+    }
+    set is_macro [$master isBlock]
     dict for {corner time} [dict get $arrivals $clock_name] {
       set time [sta::time_sta_ui $time]
       if {![dict exists $figures $corner]} {
@@ -243,6 +247,167 @@ proc write_timing_summary {file_name} {
       puts $report [format "%-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
         [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  close $report
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock feeds at the top
+# ----------------------------------------------------------------------------
+# The tree builder would put the hardened partitions on a macro tree of their
+# own. They leave the top's tree instead, and each gets a chain of buffers of
+# its own from the clock port, which delivers its clock early by its
+# published latency.
+proc partition_clock_iterms {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+      lappend found [$inst findITerm core_clk]
+    }
+  }
+  return $found
+}
+
+proc published_latency {master corner} {
+  set file [open $::env(BUILD_DIR)/$master/abstract/$master.$corner.latency]
+  set latency [lindex [gets $file] 1]
+  close $file
+  return $latency
+}
+
+proc pin_arrival {pin_name corner} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
+}
+
+proc top_mean {corner} {
+  estimate_parasitics -placement
+  return [dict get [clock_figures core_clk] $corner mean]
+}
+
+# One buffer ahead of the given load pins, placed at the point.
+proc buffer_ahead {cell pins point name} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $point \
+    -buffer_name $name -net_name ${name}_net
+  set driver [[[ord::get_db_block] findITerm [lindex $pins 0]] getNet]
+  $driver setSigType CLOCK
+}
+
+# Buffers every spacing um from the partition pin back to the clock port,
+# along the south strip and then up to the pin.
+proc feed_partition {iterm root_net cell spacing} {
+  set block [ord::get_db_block]
+  set inst_name [[$iterm getInst] getName]
+  set pin_name $inst_name/core_clk
+  $iterm connect $root_net
+
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [$port_box yMax]
+  set strip_y [expr {$port_y + [ord::microns_to_dbu 4.0]}]
+  set corner_y [expr {min($strip_y, $pin_y)}]
+
+  set step   [ord::microns_to_dbu $spacing]
+  set rise   [expr {$pin_y - $corner_y}]
+  set length [expr {$rise + abs($pin_x - $port_x)}]
+  set loads  [list $pin_name]
+  set index 0
+  for {set along [ord::microns_to_dbu 2.0]} {$along < $length - $step / 2} {incr along $step} {
+    if {$along <= $rise} {
+      set point [list $pin_x [expr {$pin_y - $along}]]
+    } else {
+      set sign [expr {$port_x > $pin_x ? 1 : -1}]
+      set point [list [expr {$pin_x + $sign * ($along - $rise)}] $corner_y]
+    }
+    set name clkfeed_${inst_name}_$index
+    buffer_ahead $cell $loads [list [ord::dbu_to_microns [lindex $point 0]] \
+      [ord::dbu_to_microns [lindex $point 1]]] $name
+    set loads [list $name/A]
+    incr index
+  }
+  return $index
+}
+
+# More delay in front of the given loads, one buffer at a time, until the
+# measure reaches the target less half a step.
+proc pad_to {cell loads point prefix target measure} {
+  set count 0
+  set before [{*}$measure]
+  while {$before < $target} {
+    set name ${prefix}_$count
+    buffer_ahead $cell $loads $point $name
+    set loads [list $name/A]
+    set after [{*}$measure]
+    incr count
+    if {$after - $before < 1.0 || $after + ($after - $before) / 2 > $target} {
+      break
+    }
+    set before $after
+  }
+  return $count
+}
+
+proc feed_partitions {iterms root_net cell spacing} {
+  set top_loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend top_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+
+  # feeds at their shortest
+  set needed 0.0
+  foreach iterm $iterms {
+    set inst_name [[$iterm getInst] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    set stages [feed_partition $iterm $root_net $cell $spacing]
+    set arrival [pin_arrival $inst_name/core_clk slow]
+    set needed [expr {max($needed, $arrival + [published_latency $master slow])}]
+    puts [format "clock: %s fed through %d buffers, %.1f ps at its pin" $inst_name $stages $arrival]
+  }
+
+  # the top's own tree later by the root delay
+  lassign [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] getBBox] \
+    found port_x port_y
+  set port_point [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 3.0}]]
+  set mean_before [top_mean slow]
+  set count [pad_to $cell $top_loads $port_point clkroot $needed [list top_mean slow]]
+  puts [format "clock: top registers from %.1f to %.1f ps through %d root buffers, %.1f needed" \
+    $mean_before [top_mean slow] $count $needed]
+
+  # each partition early by its published latency
+  set target [top_mean slow]
+  foreach iterm $iterms {
+    set inst_name [[$iterm getInst] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set point [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 2.0}]]
+    set latency [published_latency $master slow]
+    set count [pad_to $cell [list $inst_name/core_clk] $point clkpad_$inst_name \
+      [expr {$target - $latency}] [list pin_arrival $inst_name/core_clk slow]]
+    puts [format "clock: %s padded by %d buffers, lands at %.1f ps against %.1f" $inst_name $count \
+      [expr {[pin_arrival $inst_name/core_clk slow] + $latency}] $target]
+  }
+}
+
+proc write_partition_report {file_name iterms} {
+  set report [open $file_name w]
+  foreach corner {slow fast} {
+    set mean [top_mean $corner]
+    puts $report [format "%-5s top register mean %6.1f ps" $corner $mean]
+    foreach iterm $iterms {
+      set inst_name [[$iterm getInst] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      set arrival [pin_arrival $inst_name/core_clk $corner]
+      set latency [published_latency $master $corner]
+      puts $report [format "%-5s %-10s pin %6.1f + published %6.1f = %6.1f ps, %+6.1f from the top's mean" \
+        $corner $inst_name $arrival $latency [expr {$arrival + $latency}] \
+        [expr {$arrival + $latency - $mean}]]
     }
   }
   close $report

@@ -21,7 +21,8 @@ set_routing_layers -clock $clock_route_layers -signal $signal_route_layers
 # Register tree
 # ----------------------------------------------------------------------------
 set sram_clocks [sram_clock_iterms]
-foreach iterm $sram_clocks {
+set partition_clocks [partition_clock_iterms]
+foreach iterm [concat $sram_clocks $partition_clocks] {
   $iterm disconnect
 }
 
@@ -29,7 +30,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable
 
-hang_on_tree $sram_clocks [[[ord::get_db_block] findBTerm core_clk] getNet]
+set clock_root [[[ord::get_db_block] findBTerm core_clk] getNet]
+hang_on_tree $sram_clocks $clock_root
 
 # ----------------------------------------------------------------------------
 # Propagated clocks
@@ -40,6 +42,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 free_scan_enable
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partition feeds
+# ----------------------------------------------------------------------------
+if {$partition_clocks ne {}} {
+  feed_partitions $partition_clocks $clock_root BUFx12f_ASAP7_75t_L 60.0
+}
 repair_clock_nets
 
 set_placement_padding -global -left 1 -right 1
@@ -63,6 +72,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 write_clock_report $report_dir/cts_clock_tree.rpt core_clk
 write_timing_summary $report_dir/cts_summary.rpt
+if {$partition_clocks ne {}} {
+  write_partition_report $report_dir/cts_partitions.rpt $partition_clocks
+}
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $report_dir/cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \

@@ -12,7 +12,7 @@ read_db $out_dir/$stage.odb
 set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 set options [list {Nets/Power false} {Nets/Ground false} {Layers/M1 false}]
 if {$stage eq "groute"} {
-  lappend options {Heat Maps/Routing Congestion true}
+  lappend options [list "Heat Maps/Routing Congestion" true]
 }
 set arguments {}
 foreach option $options {
