@@ -80,3 +80,35 @@ scan-flush-bad:
 	grep -qF "FAIL: missing input" $$log || { echo "scan-flush-bad: a missing netlist failed for another reason"; cat $$log; exit 1; }; \
 	echo "scan-flush-bad: scan_missing fails as it must (missing input)"
 
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+FOUR_STATE_RTL := $(RTL_DIR)/edasich_pkg.sv $(sort $(filter-out $(RTL_DIR)/edasich_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+
+four_state = $(PYTHON) scripts/four_state.py --top edasich_iommu $(addprefix --rtl ,$(FOUR_STATE_RTL)) \
+  $(addprefix --model ,$(MODEL_FILES)) --package $(RTL_DIR)/edasich_pkg.sv --bench tb/four_state_tb.sv
+
+.PHONY: four-state
+four-state:
+	@$(four_state) --work $(CHECKS_DIR)/four_state
+
+# Without a core reset every core flop starts unknown, so the run must report
+# unknown control outputs. A missing bench must fail too.
+.PHONY: four-state-bad
+four-state-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/four_state_no_reset.log; \
+	if $(four_state) --plusarg skip_core_reset --work $(CHECKS_DIR)/four_state_no_reset > $$log 2>&1; then \
+	  echo "four-state-bad: a run without core reset passed"; exit 1; \
+	fi; \
+	grep -q "four-state: unknown dev0_req_ready" $$log || \
+	  { echo "four-state-bad: the run without core reset failed for another reason"; cat $$log; exit 1; }; \
+	echo "four-state-bad: the run without core reset fails as it must"; \
+	grep "four-state: unknown" $$log | head -3
+	@log=$(CHECKS_DIR)/four_state_missing.log; \
+	if $(PYTHON) scripts/four_state.py --rtl $(RTL_DIR)/edasich_pkg.sv --bench tb/no_such_bench.sv \
+	     --work $(CHECKS_DIR)/four_state_missing > $$log 2>&1; then \
+	  echo "four-state-bad: a missing bench passed"; exit 1; \
+	fi; \
+	grep -qF "FAIL: missing input" $$log || { echo "four-state-bad: a missing bench failed for another reason"; cat $$log; exit 1; }; \
+	echo "four-state-bad: a missing bench fails as it must"
