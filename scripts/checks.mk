@@ -13,6 +13,7 @@ MODEL_FILES   := $(sort $(wildcard models/*.sv))
 # ----------------------------------------------------------------------------
 # SCAN_FROM=final reads the netlist that the flow writes from the routed
 # database. SCAN_FROM=place writes one from each placed database first.
+# SCAN_NETLIST_<level> names any other netlist of one level.
 SCAN_FROM ?= final
 
 scan_chains_iotlb_slice       := 4
@@ -28,14 +29,14 @@ scan_levels_iotlb_slice       := iotlb_slice
 scan_levels_context_partition := context_partition
 scan_levels_edasich_iommu     := edasich_iommu context_partition iotlb_slice
 
-scan_netlist = $(if $(filter place,$(SCAN_FROM)),$(CHECKS_DIR)/netlist/$(1).place.v,$(BUILD)/$(1)/$(SCAN_FROM).v)
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(if $(filter place,$(SCAN_FROM)),$(CHECKS_DIR)/netlist/$(1).place.v,$(BUILD)/$(1)/$(SCAN_FROM).v))
 
 scan_write_netlist = test -f $(BUILD)/$(1)/place.odb || { echo "scan-flush: FAIL: no $(BUILD)/$(1)/place.odb"; exit 1; }; \
   mkdir -p $(CHECKS_DIR)/netlist; \
   ODB=$(BUILD)/$(1)/place.odb NETLIST=$(call scan_netlist,$(1)) $(OPENROAD) -exit -no_init scripts/scan_netlist.tcl \
     > $(CHECKS_DIR)/netlist/$(1).log 2>&1 || { tail -5 $(CHECKS_DIR)/netlist/$(1).log; exit 1; };
 
-scan_flush = ( $(if $(filter place,$(SCAN_FROM)),$(foreach level,$(scan_levels_$(1)),$(call scan_write_netlist,$(level)))) \
+scan_flush = ( $(if $(filter place,$(SCAN_FROM)),$(foreach level,$(scan_levels_$(1)),$(if $(SCAN_NETLIST_$(level)),,$(call scan_write_netlist,$(level))))) \
   $(PYTHON) scripts/scan_flush.py --level $(1) --top $(1) \
   $(foreach level,$(scan_levels_$(1)),--netlist $(call scan_netlist,$(level))) \
   --chains $(scan_chains_$(1)) $(scan_clocks_$(1)) --kit $(ASAP7_DIR) \
