@@ -63,7 +63,8 @@ cts-$(1):    $(BUILD)/$(1)/cts.odb
 groute-$(1): $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/reports/groute.png
 route-$(1):  $(BUILD)/$(1)/final.odb runs/images/$(1)_route.png
 gds-$(1):    $(BUILD)/$(1)/final.gds
-final-$(1):  $(BUILD)/$(1)/final.gds runs/images/$(1)_route.png $(views_$(1))
+final-$(1):  $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/groute.png runs/images/$(1)_route.png \
+  $(views_$(1))
 endef
 
 # ----------------------------------------------------------------------------

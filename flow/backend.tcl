@@ -29,6 +29,11 @@ proc read_corner_pair {} {
   }
 }
 
+# Setup repair works on the worst fifth of the failing endpoints. On the
+# context partition, with some 7,000 of them after the tree, a full pass had
+# not ended after ten minutes.
+set setup_repair_percent 20
+
 proc load_corner_pair {database} {
   global platform_dir dont_use_cells clock_wire_layer
   read_corner_pair
