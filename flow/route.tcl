@@ -12,9 +12,8 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-lassign [split $signal_route_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
 # Fill
