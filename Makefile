@@ -13,6 +13,7 @@ LEVELS := iotlb_slice context_partition edasich_iommu
 include flow/flow.mk
 include signoff/signoff.mk
 include model/model.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

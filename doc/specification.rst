@@ -874,6 +874,13 @@ interface document (section 8). Clock gates are ICG cells whose test enable is
 In the RTL the partition scan ports are connected to their top-level bits and
 every ``scan_out`` is tied low. The chains are stitched by the scan step of
 the flow, and a shift simulation through every chain runs on the netlist.
+The first stage of every ``sync_2ff`` stays a plain flop, off the chains, so
+that no chain can end on a synchronizer's first stage.
+
+The four-state simulation starts every flop unknown except the epoch
+registers and their reset-edge flops (section 2.4), which no reset clears by
+design. These take arbitrary start values, as silicon does, and no control
+output at the top may then be unknown after both resets.
 
 ==============================
 9. Floorplan

@@ -106,7 +106,7 @@ check-targets-bad: $(BUILD)/iotlb_slice/scan.odb
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in signoff-runs flat-timing check-targets; do \
+	for step in signoff-runs scan-flush four-state flat-timing check-targets; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -192,8 +192,25 @@ module four_state_tb;
     $finish;
   endtask
 
-  // The epoch field of fetch and walk IDs is left out of the data checks. The
-  // epoch has no reset, so it is unknown from power-up in simulation.
+  // The epoch registers and their reset-edge flops are the only state that
+  // no reset clears, by design, so they take an arbitrary start value here as
+  // silicon does. Every other flop starts unknown. The converted top is flat,
+  // so the names are escaped identifiers.
+  initial begin
+    u_dut.\u_context.u_epoch.epoch  = 7'h35;
+    u_dut.\u_context.u_epoch.reset_seen  = 1'b0;
+    u_dut.\u_slice0.epoch  = 7'h00;
+    u_dut.\u_slice0.reset_seen  = 1'b1;
+    u_dut.\u_slice1.epoch  = 7'h7f;
+    u_dut.\u_slice1.reset_seen  = 1'b0;
+    u_dut.\u_slice2.epoch  = 7'h2a;
+    u_dut.\u_slice2.reset_seen  = 1'b1;
+    u_dut.\u_slice3.epoch  = 7'h51;
+    u_dut.\u_slice3.reset_seen  = 1'b0;
+  end
+
+  // The epoch field of fetch and walk IDs is left out of the data checks,
+  // since its value is the start value above.
   fetch_request_t fetch_known;
   walk_request_t  walk_known;
 
