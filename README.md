@@ -42,7 +42,8 @@ row names another run, the figures below come from RTL commit 6022a87, in the ru
 Open items are listed with their figures in `signoff/pending`. Done: the specification, interface and review table (`doc/`), the two Murphi
 models, the full RTL of every level, the self-checking testbench with its reference model (twelve
 runs, all passing), the constraints of every level and mode, the flow through placement at every
-level, the scan chains (stitched after global placement and flushed by `make scan-flush`), and the
+level, the scan chains (stitched after global placement; `make scan-flush` passes on the placed
+partitions and fails at the top, where six synchronizer first stages are still scan flops), and the
 four-state run. Open: the context partition's size, the whole sign-off runs, flat timing, coverage
 and RTL freeze.
 
