@@ -9,23 +9,32 @@ backend_files = $(call load_files,$(1)) $(FLOW_DIR)/backend.tcl
 
 image_env = QT_QPA_PLATFORM=offscreen $(tool_env)
 
+# Setup repair after the tree and at global route works on this share of the
+# failing endpoints. Most of the context partition's are clock-gate enables,
+# which repair cannot mend because each gate is clocked ahead of its
+# registers by its own subtree, and a pass over a fifth of them had not ended
+# after twenty minutes, so it takes the worst endpoint alone.
+setup_repair_iotlb_slice       := 20
+setup_repair_context_partition := 0
+setup_repair_edasich_iommu     := 20
+
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
 define backend_rules
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(call backend_files,$(1)) $(FLOW_DIR)/cts.tcl \
     $(latencies_$(1)) FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(THREADS) setup_repair=$(setup_repair_$(1)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
-	$$(call run_openroad,$(1),cts,cts.tcl)
+	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),cts,cts.tcl)
 	cat $(BUILD)/$(1)/reports/cts_summary.rpt $(BUILD)/$(1)/reports/cts_clock_tree.rpt
 
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(FLOW_DIR)/groute.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(THREADS) setup_repair=$(setup_repair_$(1)))
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
-	$$(call run_openroad,$(1),groute,groute.tcl)
+	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),groute,groute.tcl)
 	grep -A14 "Final congestion report" $(BUILD)/$(1)/logs/groute.log | tail -15 \
 	  > $(BUILD)/$(1)/reports/groute_overflow.rpt
 	cat $(BUILD)/$(1)/reports/groute_summary.rpt $(BUILD)/$(1)/reports/groute_overflow.rpt

@@ -29,10 +29,9 @@ proc read_corner_pair {} {
   }
 }
 
-# Setup repair works on the worst fifth of the failing endpoints. On the
-# context partition, with some 7,000 of them after the tree, a full pass had
-# not ended after ten minutes.
-set setup_repair_percent 20
+# Share of the failing endpoints that setup repair works on, set for each
+# level in backend.mk.
+set setup_repair_percent $::env(SETUP_REPAIR_PERCENT)
 
 proc load_corner_pair {database} {
   global platform_dir dont_use_cells clock_wire_layer
