@@ -44,10 +44,10 @@ module slice_input
     end
   end
 
+  // The data register loads every cycle, so that in_valid, which arrives from
+  // across the top, drives one flop and not the enables of the whole request.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      arrival <= in_data;
-    end
+    arrival <= in_data;
   end
 
   assign arrival_set = set_index(request_key(arrival));
