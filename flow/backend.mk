@@ -10,10 +10,11 @@ backend_files = $(call load_files,$(1)) $(FLOW_DIR)/backend.tcl
 image_env = QT_QPA_PLATFORM=offscreen $(tool_env)
 
 # Setup repair after the tree and at global route works on this share of the
-# failing endpoints. Most of the context partition's are clock-gate enables,
-# which repair cannot mend because each gate is clocked ahead of its
-# registers by its own subtree, and a pass over a fifth of them had not ended
-# after twenty minutes, so it takes the worst endpoint alone.
+# failing endpoints, and 0 leaves it out. Most of the context partition's are
+# clock-gate enables, which repair cannot mend because each gate is clocked
+# ahead of its registers by its own subtree. A pass over a fifth of them had
+# not ended after twenty minutes, and one over the worst endpoint alone after
+# eight, so that level is repaired for hold only.
 setup_repair_iotlb_slice       := 20
 setup_repair_context_partition := 0
 setup_repair_edasich_iommu     := 20

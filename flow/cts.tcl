@@ -60,7 +60,9 @@ write_timing_summary $report_dir/cts_before_repair.rpt
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -repair_tns $setup_repair_percent
+if {$setup_repair_percent > 0} {
+  repair_timing -setup -repair_tns $setup_repair_percent
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,9 @@ write_timing_summary $report_dir/groute_before_repair.rpt
 # ----------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
 repair_design
-repair_timing -setup -repair_tns $setup_repair_percent
+if {$setup_repair_percent > 0} {
+  repair_timing -setup -repair_tns $setup_repair_percent
+}
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
