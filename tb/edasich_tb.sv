@@ -246,6 +246,7 @@ module edasich_tb;
   int       latency_max [PORTS]   = '{default: 0};
   logic [RID_W-1:0] watch_rid    = 16'hffff;
   int       watch_status [8]      = '{default: 0};
+  longint   watch_completed       = -1;
 
   logic [RID_W-1:0]   fresh_rid [PORTS];
   logic [PASID_W-1:0] fresh_pasid = 20'h40000;
@@ -444,6 +445,7 @@ module edasich_tb;
           end
           if (cpl.rid == watch_rid) begin
             watch_status[cpl.status]++;
+            watch_completed = cycle;
           end
           model.complete(p, cpl, cycle);
         end
@@ -498,6 +500,16 @@ module edasich_tb;
       if (fetch_items[i].held) begin
         fetch_items[i].held = 1'b0;
         count--;
+      end
+    end
+  endtask
+
+  task automatic release_held_entry(int entry, output bit released);
+    released = 1'b0;
+    for (int i = 0; i < fetch_items.size() && !released; i++) begin
+      if (fetch_items[i].held && fetch_items[i].request.id[FETCH_ID_W-1:EPOCH_W] == ENTRY_W'(entry)) begin
+        fetch_items[i].held = 1'b0;
+        released = 1'b1;
       end
     end
   endtask
@@ -630,6 +642,7 @@ module edasich_tb;
   typedef struct {
     walk_request_t  request;
     longint         requested;
+    longint         answered;
   } walk_log_t;
 
   walk_item_t walk_items [$];
@@ -682,6 +695,7 @@ module edasich_tb;
         walk_items.push_back(item);
         entry.request   = request;
         entry.requested = cycle;
+        entry.answered  = -1;
         walk_log.push_back(entry);
       end
       walk_req_ready <= #(core_skew) ($urandom_range(99) < walk_ready_rate);
@@ -690,6 +704,12 @@ module edasich_tb;
       taken = walk_rsp_valid && walk_rsp_ready;
       if (taken) begin
         if (trace) $display("%0d walk response id %03h leaf %h", cycle, walk_current.request.id, walk_current.leaf);
+        for (int i = walk_log.size() - 1; i >= 0; i--) begin
+          if (walk_log[i].requested == walk_current.requested && walk_log[i].request.id == walk_current.request.id) begin
+            walk_log[i].answered = cycle;
+            break;
+          end
+        end
         if (walk_current.generation == model.generation) begin
           model.walk_response(walk_current.request.id, walk_current.request.domain, walk_current.request.view,
                               walk_current.request.page, walk_current.request.root,
@@ -1415,6 +1435,9 @@ module edasich_tb;
   // ==========================================================================
   task automatic test_latency();
     int worst;
+    zero_keys();
+    invalidate(make_invalidation(INVAL_GLOBAL, '0, '0, '0, '0, '0));
+    zero_keys();
     build_hit_set(4, 4);
     warm_working_set();
     worst = 0;
@@ -1430,6 +1453,58 @@ module edasich_tb;
       end
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+    hits_during_walks();
+  endtask
+
+  // Each port sends four misses to the slice of one of its warm pages, held
+  // by 300-cycle walks, and then hits that page one at a time. A miss gives
+  // its completion credit back, so the hits still take 13 cycles although
+  // the misses outnumber the port's three credits in that slice.
+  task automatic hits_during_walks();
+    for (int p = 0; p < PORTS; p++) begin
+      request_t          hit;
+      pasid_entry_t      entry;
+      logic [PAGE_W-1:0] page;
+      logic [9:0]        set;
+      int                misses;
+      hit   = working_set[p][0];
+      entry = model.pasid_of(hit.rid, hit.pasid, hit.view);
+      set   = iotlb_hash(hit.page, entry.domain, hit.view);
+      page  = hit.page + 48'h0100_0000;
+      walk_latency = 300;
+      misses = 0;
+      while (misses < 4) begin
+        page = clean_page(page + 1);
+        if (iotlb_hash(page, entry.domain, hit.view) % 4 == set % 4) begin
+          hit.page = page;
+          port_queue[p].push_back(hit);
+          misses++;
+        end
+      end
+      hit = working_set[p][0];
+      wait_cycles(40);
+      for (int i = 0; i < 6; i++) begin
+        port_queue[p].push_back(hit);
+        wait_cycles(20);
+        if (latency_last[p] != 13) begin
+          fail($sformatf("port %0d hit latency %0d cycles while four misses of that slice walk", p, latency_last[p]));
+        end
+      end
+      walk_latency = 48;
+      wait_idle(2000);
+    end
+  endtask
+
+  // Swept and cleared rows are all zero, so requester 0 with PASID 0, view 0
+  // and a domain-0 page 0 meets an invalid row with an equal key in the
+  // device-context bank of every lane, in PASID bank 0 and in set 0 of
+  // slice 0. Each port asks once, so each lane's bank is met cold.
+  task automatic zero_keys();
+    model.set_pasid(16'h0000, 20'h0, 3'd0, pasid_entry(1'b1, 16'h0000, 40'h00_0000_1000));
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(16'h0000, 20'h0, 3'd0, ACCESS_READ, 48'h0));
+      wait_idle(2000);
+    end
   endtask
 
   // ==========================================================================
@@ -1485,8 +1560,10 @@ module edasich_tb;
     window         = 3000;
     start          = cycle;
     fetches_before = fetches_since(0);
+    note_port_shares();
     wait_cycles(window);
     count = fetches_since(0) - fetches_before;
+    check_port_shares("saturated misses");
     stop_traffic();
     wait_idle(20000);
     interval = (count > 0) ? real'(window) / real'(count) : real'(window);
@@ -1594,17 +1671,70 @@ module edasich_tb;
     window          = 3000;
     accepted_before = accepted_sum();
     since           = cycle;
+    note_port_shares();
     for (int i = 0; i < window / 100; i++) begin
       hot_request.pasid = hot_request.pasid + 1;
       hot_request.page  = hot_request.page + 48'h100;
       wait_cycles(100);
     end
     rate = real'(accepted_sum() - accepted_before) / real'(window);
+    check_port_shares("merge-heavy workload");
     stop_traffic();
     wait_idle(5000);
     $display("merge-heavy workload: %0d PASID fetches for %0d new contexts", fetches_since(since), window / 100);
     $display("FIGURE merge_lookups_per_cycle %0.3f", rate);
+
+    merge_against_conversion();
   endtask
+
+  // A request of one requester on another port misses its own lane's
+  // device-context bank and merges onto the requester's CONTEXT entry, timed
+  // in each cycle around the entry's only replay, which misses the
+  // PASID-and-view cache and converts the entry in place. The two requests
+  // name different PASIDs, so a merge counted after the conversion would
+  // replay with the other PASID's copy.
+  task automatic merge_against_conversion();
+    logic [RID_W-1:0] rid;
+    longint           since;
+    fetch_latency = 24;
+    for (int delay = 0; delay < 32; delay++) begin
+      rid   = 16'h7b00 + 16'(delay);
+      since = cycle;
+      port_queue[0].push_back(make_request(rid, 20'h00b01, 3'd0, ACCESS_READ, 48'h0000_7b00_0000));
+      while (count_fetches(FETCH_KIND_CONTEXT, rid, '0, '0, since) == 0 && cycle - since < 200) wait_cycles(1);
+      wait_cycles(delay);
+      port_queue[1 + delay % 3].push_back(make_request(rid, 20'h00b02, 3'd1, ACCESS_READ, 48'h0000_7b00_0001));
+      wait_idle(2000);
+    end
+    fetch_latency = 320;
+  endtask
+
+  // Requests accepted per port over a window of equal offered load. Grants
+  // rotate when reservations run short, so no port may fall below half of
+  // the busiest one.
+  longint share_start [PORTS];
+
+  function automatic void note_port_shares();
+    for (int p = 0; p < PORTS; p++) share_start[p] = accepted_total[p];
+  endfunction
+
+  function automatic void check_port_shares(string what);
+    longint counts [PORTS];
+    longint most;
+    longint least;
+    most  = 0;
+    least = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      counts[p] = accepted_total[p] - share_start[p];
+      if (counts[p] > most) most = counts[p];
+      if (least < 0 || counts[p] < least) least = counts[p];
+    end
+    $display("%s: accepted per port %0d %0d %0d %0d", what, counts[0], counts[1], counts[2], counts[3]);
+    if (2 * least < most) begin
+      fail($sformatf("%s: port acceptance %0d %0d %0d %0d, the least below half of the most", what,
+                     counts[0], counts[1], counts[2], counts[3]));
+    end
+  endfunction
 
   // ==========================================================================
   // Test: IOTLB misses, walks, faults and page requests
@@ -2185,6 +2315,9 @@ module edasich_tb;
 
     // old-root lookups queued in one slice behind the last markers
     stale_walks_against_markers();
+    lookup_before_last_marker();
+    fill_against_last_marker();
+    row_sharing_invalidations();
 
     // domain sweep against fills to the same sets
     test_sweep_against_fills();
@@ -2234,17 +2367,176 @@ module edasich_tb;
     end
   endtask
 
-  // Warm translations of one domain on 64 consecutive sets of every slice,
-  // change them, and sweep the domain while misses of a second domain fill
-  // the same sets in the order of the sweep. Each round moves the fills
-  // against the sweep steps.
-  task automatic test_sweep_against_fills();
-    for (int round = 0; round < 4; round++) begin
-      sweep_against_fills(round * 24);
+  // Two misses to one set walk while a page invalidation of the first page
+  // starts ten cycles after they were accepted, and the walk latency moves
+  // the fills across the cycle in which the slice counts the fourth marker.
+  // A fill takes the slot ahead of a marker, but the second fill waits
+  // behind the first one's row write, so the marker can pass it and find it
+  // pending. Each fill is cancelled or lands ahead of the page step, so the
+  // first page must walk again, and a fill written after the step would also
+  // return the old leaf.
+  task automatic fill_against_last_marker();
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [PAGE_W-1:0]   page;
+    longint              accepted;
+    longint              since;
+    rid    = 16'h5b01;
+    pasid  = 20'h5b;
+    domain = fresh_domain();
+    root   = fresh_root();
+    page   = 48'h0000_5b5b_0000;
+    model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domain, root));
+    warm_every_port(make_request(rid, pasid, 3'd0, ACCESS_READ, 48'h0000_5b00_0000));
+    for (int latency = 1; latency <= 16; latency++) begin
+      page = next_page_in_slice(page, domain, latency % 4);
+      walk_latency = latency;
+      accepted = accepted_total[1];
+      port_queue[0].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page));
+      port_queue[1].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page + 48'h0010_0000));
+      while (accepted_total[1] == accepted) wait_cycles(1);
+      wait_cycles(10);
+      model.set_page(root, page, page_entry(1'b1, 3'b011, 3'(latency), 48'h0000_5b5b_0000 + PAGE_W'(latency)));
+      invalidate(make_invalidation(INVAL_PAGE, '0, '0, 3'd0, domain, page));
+      walk_latency = 48;
+      wait_idle(2000);
+      since = cycle;
+      port_queue[2].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page));
+      port_queue[3].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page + 48'h0010_0000));
+      wait_idle(2000);
+      if (count_walks(domain, 3'd0, page, since) != 1) begin
+        fail($sformatf("page %012h invalidated while its %0d-cycle walk was answered did not walk again", page, latency));
+      end
     end
   endtask
 
-  task automatic sweep_against_fills(int delay);
+  // A context invalidation clears its device-context row whatever requester
+  // the row holds, and a PASID invalidation its PASID-and-view row. The
+  // requester or key that held the row is asked for again on every port,
+  // and may be fetched again or not.
+  task automatic row_sharing_invalidations();
+    logic [RID_W-1:0]   holder;
+    logic [RID_W-1:0]   other;
+    logic [PASID_W-1:0] pasid_a;
+    logic [PASID_W-1:0] pasid_b;
+    longint             since;
+    holder  = 16'h5c12;
+    other   = 16'h125c;
+    pasid_a = 20'h05c00;
+    pasid_b = pasid_a + 1;
+    while (pasid_hash(holder, pasid_b, 3'd0) != pasid_hash(holder, pasid_a, 3'd0)) pasid_b++;
+    warm_every_port(make_request(holder, pasid_a, 3'd0, ACCESS_READ, 48'h0000_5c00_0000));
+
+    since = cycle;
+    invalidate(make_invalidation(INVAL_CONTEXT, other, '0, '0, '0, '0));
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(holder, pasid_a, 3'd0, ACCESS_WRITE, 48'h0000_5c00_0001));
+    end
+    wait_idle(3000);
+    $display("context invalidation of %04h: %0d context fetches of %04h on its row", other,
+             count_fetches(FETCH_KIND_CONTEXT, holder, '0, '0, since), holder);
+
+    since = cycle;
+    invalidate(make_invalidation(INVAL_PASID, holder, pasid_b, 3'd0, '0, '0));
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_request(holder, pasid_a, 3'd0, ACCESS_READ, 48'h0000_5c00_0002));
+    end
+    wait_idle(3000);
+    $display("PASID invalidation of %05h: %0d PASID fetches of %05h on its row", pasid_b,
+             count_fetches(FETCH_KIND_PASID, holder, pasid_a, 3'd0, since), pasid_a);
+  endtask
+
+  // Port 3 alone sends 14 misses to one slice, each slice in turn. The first
+  // eight take every walk entry with walks that return some cycles apart,
+  // and the other six wait in the slice input and in the lane's sub-queue.
+  // The markers of the idle lanes join them, and lane 3's marker follows its
+  // last lookup, so it is the fourth that the slice sees. That lookup waits
+  // for a free entry with the marker right behind it, and takes its walk
+  // entry in the cycle after the marking. Shorter spacings of the walks move
+  // a fill onto the cycle of the fourth marker. A PASID invalidation leaves
+  // the IOTLB alone, so old-root walks answered before the markers may fill,
+  // but every one answered after the invalidation ended must leave its page
+  // to walk again.
+  task automatic lookup_before_last_marker();
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [PAGE_W-1:0]   page;
+    logic [PAGE_W-1:0]   pages [$];
+    longint              since;
+    longint              after;
+    int                  spacings [8];
+
+    rid   = 16'h5d01;
+    page  = 48'h0000_5d5d_0000;
+    spacings = '{24, 24, 24, 24, 3, 4, 5, 6};
+    foreach (spacings[round]) begin
+      pasid  = 20'h5d + 20'(round);
+      domain = fresh_domain();
+      root   = fresh_root();
+      model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domain, root));
+      port_queue[3].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, 48'h0000_5d00_0000));
+      wait_idle(2000);
+
+      pages.delete();
+      since = cycle;
+      for (int i = 0; i < 14; i++) begin
+        page = next_page_in_slice(page, domain, round % 4);
+        pages.push_back(page);
+        port_queue[3].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page));
+      end
+      fork
+        begin
+          while (walks_since(since) < 14 && cycle - since < 3000) begin
+            walk_latency = (walks_since(since) < 8) ? 160 + spacings[round] * walks_since(since) : 48;
+            wait_cycles(1);
+          end
+        end
+        begin
+          wait_cycles(40 + (round % 3) * 20);
+          model.retire_root(root, cycle);
+          model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
+          invalidate(make_invalidation(INVAL_PASID, rid, pasid, 3'd0, '0, '0));
+        end
+      join
+      walk_latency = 48;
+      wait_idle(4000);
+
+      after = cycle;
+      foreach (pages[i]) begin
+        port_queue[i % 4].push_back(make_request(rid, pasid, 3'd0, ACCESS_WRITE, pages[i]));
+      end
+      wait_idle(4000);
+      foreach (walk_log[i]) begin
+        if (walk_log[i].requested >= since && walk_log[i].answered > inval_last_end &&
+            walk_log[i].request.root == root && count_walks(domain, 3'd0, walk_log[i].request.page, after) != 1) begin
+          fail($sformatf("round %0d: page %012h walked with the old root and answered after the invalidation was not walked again",
+                         round, walk_log[i].request.page));
+        end
+      end
+    end
+  endtask
+
+  // Warm translations of one domain on 64 consecutive sets of every slice,
+  // change them, and sweep the domain while misses of a second domain fill
+  // the same sets in the order of the sweep or against it. Each round moves
+  // the fills against the sweep steps.
+  task automatic test_sweep_against_fills();
+    for (int round = 0; round < 4; round++) begin
+      sweep_against_fills(round * 24, 1'b0);
+    end
+
+    // In reverse order the fills of successive sets meet the sweep two
+    // cycles earlier each, and two start offsets of either parity put a fill
+    // on every cycle around the sweep step of its set.
+    sweep_against_fills(30, 1'b1);
+    sweep_against_fills(31, 1'b1);
+  endtask
+
+  task automatic sweep_against_fills(int delay, bit reverse);
     logic [DOMAIN_W-1:0] domain_a;
     logic [DOMAIN_W-1:0] domain_b;
     logic [ROOT_W-1:0]   root_a;
@@ -2284,7 +2576,8 @@ module edasich_tb;
       begin
         wait_cycles(delay);
         foreach (pages_b[i]) begin
-          port_queue[i % 4].push_back(make_request(16'h4a01, pasid_b, 3'd0, ACCESS_READ, pages_b[i]));
+          port_queue[i % 4].push_back(make_request(16'h4a01, pasid_b, 3'd0, ACCESS_READ,
+                                                   pages_b[reverse ? 255 - i : i]));
           if (i % 4 == 3) wait_cycles(1);
         end
       end
@@ -2346,6 +2639,11 @@ module edasich_tb;
     wait_cycles(800);
     stop_traffic();
     wait_idle(6000);
+
+    first_cycle_after_core_reset();
+    last_fill_before_core_reset();
+    core_reset_against_fill();
+    core_reset_across_overflow();
 
     // walks in flight at a reset, answered into reused slots after it
     walk_latency = 400;
@@ -2415,6 +2713,150 @@ module edasich_tb;
         end
       end
     end
+  endtask
+
+  // Requests on every port, a miss whose fetch falls due in the reset and
+  // an invalidation wait through a core reset at the minimum length. Each is
+  // taken in the first cycle that its port is ready, the stale response is
+  // dropped and the rest complete.
+  task automatic first_cycle_after_core_reset();
+    longint ready_at [PORTS];
+    longint taken_at [PORTS];
+    int     late_before;
+    fetch_hold_old = 1'b0;
+    fetch_latency  = 12;
+    late_before    = fetch_late_delivered;
+    for (int round = 0; round < 3; round++) begin
+      longint since;
+      since = cycle;
+      port_queue[round].push_back(make_request(16'h6e01 + 16'(round), 20'h2, 3'd0, ACCESS_READ, 48'h0000_006e_0000));
+      while (count_fetches(FETCH_KIND_CONTEXT, 16'h6e01 + 16'(round), '0, '0, since) == 0 && cycle - since < 200) begin
+        wait_cycles(1);
+      end
+      fork
+        core_reset_pulse(16);
+        begin
+          wait_cycles(3);
+          for (int p = 0; p < PORTS; p++) begin
+            port_queue[p].push_back(make_request(16'h6e10 + 16'(p), 20'h2, 3'($urandom_range(1)), ACCESS_READ,
+                                                 48'h0000_006e_1000 + PAGE_W'(p)));
+          end
+          invalidate_background(make_invalidation(round == 1 ? INVAL_GLOBAL : INVAL_DOMAIN, '0, '0, '0,
+                                                  16'h0101, '0));
+        end
+      join
+      ready_at = '{default: -1};
+      taken_at = '{default: -1};
+      while ((ready_at[0] < 0 || ready_at[1] < 0 || ready_at[2] < 0 || ready_at[3] < 0) && cycle < core_release + 600) begin
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if (ready_at[p] < 0 && req_ready[p]) ready_at[p] = cycle;
+          if (taken_at[p] < 0 && req_ready[p] && req_valid[p]) taken_at[p] = cycle;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (ready_at[p] < 0 || taken_at[p] != ready_at[p]) begin
+          fail($sformatf("port %0d: request waiting through a core reset not taken in the first ready cycle", p));
+        end
+      end
+      wait_idle(3000);
+    end
+    if (fetch_late_delivered == late_before) begin
+      fail("no fetch response was offered across a core reset");
+    end
+    fetch_latency  = 320;
+    fetch_hold_old = 1'b1;
+  endtask
+
+  // The reset sweep writes zero rows, whatever the slice wrote last. One
+  // page is filled last in each slice before a core reset, and each must
+  // walk again after it.
+  task automatic last_fill_before_core_reset();
+    logic [DOMAIN_W-1:0] domain;
+    logic [PAGE_W-1:0]   pages [SLICES];
+    longint              since;
+    fetch_latency = 20;
+    domain = fresh_domain();
+    model.set_pasid(16'h6d01, 20'h4, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
+    pages[0] = 48'h0000_006d_0000;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pages[slice] = next_page_in_slice((slice == 0) ? pages[0] : pages[slice - 1], domain, slice);
+      port_queue[slice].push_back(make_request(16'h6d01, 20'h4, 3'd0, ACCESS_READ, pages[slice]));
+    end
+    wait_idle(2000);
+    core_reset_pulse(16);
+    wait_core_ready();
+    since = cycle;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      port_queue[3 - slice].push_back(make_request(16'h6d01, 20'h4, 3'd0, ACCESS_READ, pages[slice]));
+    end
+    wait_idle(2000);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (count_walks(domain, 3'd0, pages[slice], since) != 1) begin
+        fail($sformatf("slice %0d: page filled last before a core reset walked %0d times after it", slice,
+                       count_walks(domain, 3'd0, pages[slice], since)));
+      end
+    end
+    fetch_latency = 320;
+  endtask
+
+  // A core reset is asserted in each cycle around a fill in slice 0, so one
+  // of them meets the row on its way to the SRAM. The first set that the
+  // sweep clears must still be clean afterwards, which a page with that
+  // fill's tag and an index of set 0 shows.
+  task automatic core_reset_against_fill();
+    logic [DOMAIN_W-1:0] domain;
+    logic [PAGE_W-1:0]   base;
+    logic [PAGE_W-1:0]   filled;
+    logic [PAGE_W-1:0]   alias_page;
+    longint              since;
+    fetch_latency = 20;
+    walk_latency  = 30;
+    domain = fresh_domain();
+    model.set_pasid(16'h6c01, 20'h5, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
+    base = 48'h0000_006c_0000;
+    for (int offset = 0; offset < 10; offset++) begin
+      do begin
+        base       = base + 48'h400;
+        filled     = base | PAGE_W'(iotlb_hash(base, domain, 3'd0) ^ 10'h004);
+        alias_page = base | PAGE_W'(iotlb_hash(base, domain, 3'd0));
+      end while (clean_page(filled) != filled || clean_page(alias_page) != alias_page);
+      port_queue[0].push_back(make_request(16'h6c01, 20'h5, 3'd0, ACCESS_READ, 48'h0000_006c_f000));
+      wait_idle(2000);
+      since = cycle;
+      port_queue[0].push_back(make_request(16'h6c01, 20'h5, 3'd0, ACCESS_READ, filled));
+      while (!walk_answered(domain, filled, since) && cycle - since < 500) wait_cycles(1);
+      wait_cycles(offset);
+      core_reset_pulse(16);
+      wait_core_ready();
+      port_queue[1].push_back(make_request(16'h6c01, 20'h5, 3'd0, ACCESS_READ, alias_page));
+      wait_idle(2000);
+    end
+    fetch_latency = 320;
+    walk_latency  = 48;
+  endtask
+
+  function automatic bit walk_answered(logic [DOMAIN_W-1:0] domain, logic [PAGE_W-1:0] page, longint since);
+    foreach (walk_log[i]) begin
+      if (walk_log[i].requested >= since && walk_log[i].request.domain == domain && walk_log[i].request.page == page &&
+          walk_log[i].answered >= 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic core_reset_across_overflow();
+    fetch_latency = 20;
+    for (int offset = 0; offset < 24; offset++) begin
+      prepare_drop();
+      drop_one();
+      wait_cycles(offset);
+      core_reset_pulse(16);
+      wait_core_ready();
+      overflow_recovers($sformatf("a core reset %0d cycles after a drop", offset));
+    end
+    fetch_latency = 320;
   endtask
 
   task automatic invalidate_background(invalidation_t inv);
@@ -2508,9 +2950,97 @@ module edasich_tb;
       ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, "STATUS after both resets");
       wait_cycles(300);
     end
+
+    // both together in each cycle of a CTRL transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb_write(REG_CTRL, (offset % 2 == 0) ? 32'h0000_0030 : 32'h0000_00c1);
+      repeat (offset) @(posedge fabric_clk);
+      fork
+        core_reset_pulse(16);
+        fabric_reset_pulse(8);
+      join
+      ctrl_value = 32'h0000_00f1;
+      wait_core_ready();
+      ahb_wait_ctrl_idle();
+      ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, $sformatf("CTRL after both resets at offset %0d", offset));
+      ahb_expect(REG_STATUS, 32'h0000_0002, 32'hffff_ffff, $sformatf("STATUS after both resets at offset %0d", offset));
+      for (int p = 0; p < PORTS; p++) begin
+        accepted_before[p] = accepted_total[p];
+      end
+      wait_cycles(100);
+      for (int p = 0; p < PORTS; p++) begin
+        if (accepted_total[p] == accepted_before[p]) begin
+          fail($sformatf("port %0d accepts nothing after both resets at offset %0d", p, offset));
+        end
+      end
+    end
     stop_traffic();
     wait_idle(3000);
     settle_page_requests();
+
+    fabric_reset_across_overflow();
+  endtask
+
+  // ==========================================================================
+  // Resets against the overflow crossing
+  // ==========================================================================
+  // Three permission faults fill one slice's places and the output register
+  // against a stalled sink, and the next one of that slice is dropped.
+  // drop_completed holds the cycle of the dropped fault's completion, which
+  // is one cycle after the drop.
+  logic [RID_W-1:0] drop_rid = 16'h7601;
+  longint           drop_completed = -1;
+
+  task automatic prepare_drop();
+    logic [ROOT_W-1:0] root;
+    root = model.pasid_of(drop_rid, 20'h9, 3'd0).root;
+    model.set_page(root, 48'h0000_0076_0000, page_entry(1'b1, 3'b001, 3'd3, 48'h0000_7676_0000));
+    pagereq_ready_rate = 0;
+    for (int i = 0; i < 3; i++) begin
+      port_queue[0].push_back(make_request(drop_rid, 20'h9, 3'd0, ACCESS_WRITE, 48'h0000_0076_0000));
+      wait_idle(2000);
+    end
+  endtask
+
+  task automatic drop_one();
+    watch_rid       = drop_rid;
+    watch_completed = -1;
+    port_queue[0].push_back(make_request(drop_rid, 20'h9, 3'd0, ACCESS_WRITE, 48'h0000_0076_0000));
+    while (watch_completed < 0) wait_cycles(1);
+    drop_completed = watch_completed;
+    watch_rid      = 16'hffff;
+  endtask
+
+  // After the reset and the end of any crossing, a write of 1 must clear
+  // the bit for good, and a new drop must set it again.
+  task automatic overflow_recovers(string what);
+    pagereq_ready_rate = 100;
+    wait_idle(3000);
+    repeat (40) @(posedge fabric_clk);
+    model.page_requests_settle(1'b1, cycle);
+    ahb_write(REG_STATUS, 32'h1);
+    repeat (20) @(posedge fabric_clk);
+    ahb_expect(REG_STATUS, 32'h0, 32'h1, {"PR_OVERFLOW after a write of 1 following ", what});
+    prepare_drop();
+    drop_one();
+    repeat (17) @(posedge fabric_clk);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1, {"PR_OVERFLOW 16 fabric cycles after a drop following ", what});
+    pagereq_ready_rate = 100;
+    wait_idle(3000);
+    wait_cycles(40);
+    model.page_requests_settle(1'b1, cycle);
+    ahb_write(REG_STATUS, 32'h1);
+  endtask
+
+  task automatic fabric_reset_across_overflow();
+    for (int offset = 0; offset < 14; offset++) begin
+      prepare_drop();
+      drop_one();
+      repeat (offset) @(posedge fabric_clk);
+      fabric_reset_pulse(8);
+      ahb_wait_ctrl_idle();
+      overflow_recovers($sformatf("a fabric reset %0d fabric cycles after a drop", offset));
+    end
   endtask
 
   // ==========================================================================
@@ -2670,6 +3200,9 @@ module edasich_tb;
       overflow_against_clear(rid, round);
     end
 
+    // a second drop while the first one's crossing is still under way
+    overflow_twice_against_clear();
+
     // CORE_READY and CTRL across a core reset
     ahb_write_ctrl(32'h0000_0091);
     core_reset_pulse(16);
@@ -2737,6 +3270,79 @@ module edasich_tb;
     model.page_requests_settle(1'b1, cycle);
   endtask
 
+  // Three permission faults fill one slice's places and the output register
+  // against a stalled sink. Two more faults of that slice, from two ports
+  // and some cycles apart, are then dropped while writes of 1 to PR_OVERFLOW
+  // run back to back until shortly before the second drop. The second drop
+  // follows every write, so the bit must end set, also when it arrives while
+  // the first drop's crossing is still under way.
+  task automatic overflow_twice_against_clear();
+    logic [RID_W-1:0]    rids [2];
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [PAGE_W-1:0]   page;
+    logic [31:0]         status;
+    longint              start;
+    longint              last_clear;
+    int                  checked;
+
+    rids   = '{16'h7501, 16'h7502};
+    domain = fresh_domain();
+    root   = fresh_root();
+    page   = 48'h0000_0075_0000;
+    model.set_page(root, page, page_entry(1'b1, 3'b001, 3'd5, 48'h0000_7575_0000));
+    foreach (rids[r]) begin
+      model.set_pasid(rids[r], 20'h9, 3'd0, pasid_entry(1'b1, domain, root));
+      port_queue[r].push_back(make_request(rids[r], 20'h9, 3'd0, ACCESS_READ, page));
+      wait_idle(1000);
+    end
+
+    checked = 0;
+    for (int gap = 8; gap <= 24; gap++) begin
+      pagereq_ready_rate = 0;
+      for (int i = 0; i < 3; i++) begin
+        port_queue[0].push_back(make_request(rids[0], 20'h9, 3'd0, ACCESS_WRITE, page));
+        wait_idle(1000);
+      end
+      repeat (20) @(posedge fabric_clk);
+      ahb_write(REG_STATUS, 32'h1);
+      ahb_expect(REG_STATUS, 32'h0, 32'h1, "PR_OVERFLOW with a full queue and no drop");
+      watch_rid       = rids[1];
+      watch_completed = -1;
+      start           = cycle;
+      fork
+        begin
+          port_queue[0].push_back(make_request(rids[0], 20'h9, 3'd0, ACCESS_WRITE, page));
+          wait_cycles(gap);
+          port_queue[1].push_back(make_request(rids[1], 20'h9, 3'd0, ACCESS_WRITE, page));
+        end
+        begin
+          while (cycle < start + gap + 5) begin
+            ahb_write(REG_STATUS, 32'h1);
+          end
+          last_clear = cycle;
+        end
+      join
+      wait_idle(1000);
+      repeat (20) @(posedge fabric_clk);
+      ahb_read(REG_STATUS, status);
+      if (last_clear + 2 < watch_completed) begin
+        checked++;
+        if (!status[0]) begin
+          fail($sformatf("PR_OVERFLOW clear after a drop %0d cycles behind another and behind the last write of 1", gap));
+        end
+      end
+      pagereq_ready_rate = 100;
+      wait_cycles(40);
+      model.page_requests_settle(1'b1, cycle);
+      ahb_write(REG_STATUS, 32'h1);
+    end
+    watch_rid = 16'hffff;
+    if (checked < 8) begin
+      fail($sformatf("only %0d of 17 double drops came after the last write of 1", checked));
+    end
+  endtask
+
   // ==========================================================================
   // Test: cold start at full rate
   // ==========================================================================
@@ -2799,10 +3405,14 @@ module edasich_tb;
     stop_traffic();
     wait_idle(20000);
 
+    check_table_depth(16'hb800, "the cold start");
     murphi_full_table_cases();
+    check_table_depth(16'hb900, "the protocol model cases");
     full_table_against_flood();
+    check_table_depth(16'hba00, "the flood against a full table");
     murphi_epoch_case();
     murphi_invalidation_cases();
+    clears_against_fills();
     settle_page_requests();
   endtask
 
@@ -2842,6 +3452,24 @@ module edasich_tb;
     end
     release_held(2);
     wait_cycles(60);
+  endtask
+
+  // The usable miss-table depth, counted with held fetches until a request
+  // finds the table full. An entry left reserved by the age-token cases
+  // would show as one entry fewer than before them.
+  int table_depth = -1;
+
+  task automatic check_table_depth(logic [RID_W-1:0] base, string after);
+    int depth;
+    fill_table_but_one(base, depth);
+    hold_enable = 1'b0;
+    release_held(1000);
+    wait_idle(3000);
+    $display("usable miss-table depth after %s: %0d entries", after, depth);
+    if (depth < 17 || (table_depth >= 0 && depth != table_depth)) begin
+      fail($sformatf("usable miss-table depth %0d after %s, %0d before", depth, after, table_depth));
+    end
+    if (table_depth < 0) table_depth = depth;
   endtask
 
   task automatic murphi_full_table_cases();
@@ -2904,17 +3532,27 @@ module edasich_tb;
   // Every entry holds a held fetch when the first request finds the table
   // full. Entries are then freed one at a time while three ports keep
   // offering new misses, so only the entry kept for the oldest waiter lets it
-  // through.
+  // through. In the first four rounds the flood is queued at once and soon
+  // fills the replay slots. In the last four it arrives one miss every two
+  // cycles while entries free every 12 cycles, so fresh misses are in flight
+  // whenever an entry frees and would take it ahead of the waiter's replay.
+  // There every entry freed is one chosen entry, taken again by a new miss
+  // whenever the waiter does not get it, so that the entry kept for the
+  // waiter is found at several places of the table.
   task automatic full_table_against_flood();
     logic [RID_W-1:0] victim;
     int               released;
+    int               next;
     longint           since;
+    int               first_freed [4];
+
+    first_freed = '{16, 9, 4, 12};
 
     fetch_latency = 80;
     wait_idle(3000);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       hold_enable = 1'b1;
-      hold_low    = 16'h9c00 + 16'(round * 256);
+      hold_low    = (round < 4) ? 16'h9c00 + 16'(round * 256) : 16'hb400 + 16'((round - 4) * 256);
       hold_high   = hold_low + 16'h00ff;
       victim      = 16'h7c00 + 16'(round);
       model.set_context(victim, context_entry(1'b0, 1'b0, 12'h0));
@@ -2929,21 +3567,45 @@ module edasich_tb;
       wait_cycles(60);
       since = cycle;
       port_queue[0].push_back(make_request(victim, 20'h1, 3'd0, ACCESS_READ, 48'h0000_007c_0000));
-      wait_cycles(10 + round * 7);
-      for (int i = 17; i < 120; i++) begin
-        port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
+      wait_cycles(10 + (round % 4) * 7);
+      next = 17;
+      if (round < 4) begin
+        for (int i = 17; i < 120; i++) begin
+          port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
+        end
+      end else begin
+        for (int k = 0; k < 6; k++) begin
+          port_queue[1 + next % 3].push_back(make_request(hold_low + 16'(next), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
+          next++;
+          wait_cycles(2);
+        end
       end
 
       // the oldest waiter takes one of the first entries that free
       released = 0;
-      while (!fetched_since(victim, since) && released < 16) begin
-        release_held(1);
-        released++;
-        wait_cycles(30);
+      for (int step = 0; step < 64 && !fetched_since(victim, since) && released < 16; step++) begin
+        bit freed;
+        freed = 1'b1;
+        if (round >= 4) begin
+          release_held_entry(first_freed[round - 4], freed);
+        end else begin
+          release_held(1);
+        end
+        if (freed) released++;
+        if (round < 4) begin
+          wait_cycles(30);
+        end else begin
+          for (int k = 0; k < 6; k++) begin
+            port_queue[1 + next % 3].push_back(make_request(hold_low + 16'(next), 20'h1, 3'd0, ACCESS_READ,
+                                                            48'h0000_009c_0000));
+            next++;
+            wait_cycles(2);
+          end
+        end
       end
-      if (released > 4) begin
-        fail($sformatf("request that found the miss table full was fetched only after %0d entries freed under new misses",
-                       released));
+      if (released > 4 || !fetched_since(victim, since)) begin
+        fail($sformatf("request that found the miss table full was %s after %0d entries freed under new misses",
+                       fetched_since(victim, since) ? "fetched only" : "not fetched", released));
       end
 
       hold_enable = 1'b0;
@@ -2954,8 +3616,9 @@ module edasich_tb;
   endtask
 
   // A fetch answered after many core resets at the minimum length carries an
-  // old epoch. Each reset needs 16 cycles low and the synchronizer's release,
-  // so 128 of them take more than the 2,048 cycles a response may take.
+  // old epoch. Each reset needs 16 cycles low and 8 high to step the epoch,
+  // so at most 78 fit in the 2,048 cycles a response may take, and 128 never
+  // do. The response is held to the end of the resets, at most 2,040 cycles.
   task automatic murphi_epoch_case();
     logic [RID_W-1:0] rid;
     int               resets;
@@ -2965,16 +3628,17 @@ module edasich_tb;
     hold_enable    = 1'b1;
     hold_low       = rid;
     hold_high      = rid;
-    hold_limit     = 1900;
+    hold_limit     = 2040;
     start = cycle;
     port_queue[0].push_back(make_request(rid, 20'h3, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
     while (count_fetches(FETCH_KIND_CONTEXT, rid, '0, '0, start) == 0 && cycle - start < 500) wait_cycles(1);
-    resets = 64;
+    resets = 78;
     for (int i = 0; i < resets; i++) begin
       core_reset_pulse(16);
       wait_cycles(8);
     end
-    $display("%0d core resets at the minimum length within one fetch; 128 need at least %0d cycles", resets, 128 * 17);
+    $display("%0d core resets at the minimum length in %0d cycles within one fetch; 128 need at least %0d cycles",
+             resets, cycle - start, 128 * 24);
     hold_enable = 1'b0;
     wait_core_ready();
     for (int p = 0; p < PORTS; p++) begin
@@ -3037,6 +3701,48 @@ module edasich_tb;
       end
     end
     watch_rid     = 16'hffff;
+    fetch_latency = 320;
+  endtask
+
+  // A context or PASID-and-view invalidation of one requester is started in
+  // each cycle across the device-context fill and across the PASID-and-view
+  // fill of another requester's misses, so that its row clear meets the fill
+  // write and must wait for the slot. The windows follow the 24-cycle
+  // fetches, which put the clear on the first fill for offsets near 20 and
+  // on the second near 64.
+  task automatic clears_against_fills();
+    logic [RID_W-1:0]   target;
+    logic [RID_W-1:0]   filler;
+    logic [PASID_W-1:0] pasid;
+    longint             since;
+    int                 delays [$];
+    target = 16'h8e80;
+    pasid  = 20'h00f0;
+    fetch_latency = 24;
+    for (int delay = 12; delay <= 30; delay++) delays.push_back(delay);
+    for (int delay = 56; delay <= 74; delay++) delays.push_back(delay);
+    port_queue[1].push_back(make_request(target, pasid, 3'd0, ACCESS_READ, 48'h0000_008e_8000));
+    wait_idle(2000);
+    foreach (delays[i]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        filler = 16'h8e00 + 16'(i * 2 + kind);
+        since  = cycle;
+        port_queue[0].push_back(make_request(filler, pasid, 3'd0, ACCESS_READ, 48'h0000_008e_0000));
+        while (count_fetches(FETCH_KIND_CONTEXT, filler, '0, '0, since) == 0 && cycle - since < 200) wait_cycles(1);
+        wait_cycles(delays[i]);
+        if (kind == 0) begin
+          model.set_context(target, context_entry(i % 4 != 2, 1'b0, 12'(i * 12'h25)));
+          invalidate_background(make_invalidation(INVAL_CONTEXT, target, '0, '0, '0, '0));
+        end else begin
+          model.set_pasid(target, pasid, 3'd0, pasid_entry(i % 4 != 1, fresh_domain(), fresh_root()));
+          invalidate_background(make_invalidation(INVAL_PASID, target, pasid, 3'd0, '0, '0));
+        end
+        wait_idle(2000);
+        port_queue[1].push_back(make_request(target, pasid, 3'd0, ACCESS_READ, 48'h0000_008e_8000));
+        port_queue[2].push_back(make_request(filler, pasid, 3'd0, ACCESS_READ, 48'h0000_008e_0001));
+        wait_idle(2000);
+      end
+    end
     fetch_latency = 320;
   endtask
 
