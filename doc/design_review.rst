@@ -51,9 +51,12 @@ The twelve findings of the first review are listed below.
      - high
      - Every row write is a read-modify-write in one pipeline slot, and the
        next slot to the same set stalls (specification 6.3).
-     - partly: ``invalidate`` sweeps a domain while fills of another domain
-       reach the same sets at four offsets (0 to 72 cycles), and ``iotlb`` fills
-       one set in four consecutive cycles. Not every relative cycle is run
+     - ``invalidate`` sweeps a domain while fills of another domain reach the
+       same sets, in the order of the sweep at four offsets (0 to 72 cycles)
+       and against it at two. The fills then meet the sweep step of their set
+       from 39 cycles before to 39 after, down to the 3-cycle spacing that the
+       same-set stall leaves between two row writes. ``iotlb`` fills one set in
+       four consecutive cycles
    * - 3
      - A fill of a line held for replays waited with ``fetch_rsp_ready`` low.
        A replay that missed the device-context cache needed a fetch queued
@@ -92,7 +95,10 @@ The twelve findings of the first review are listed below.
      - partly: ``core_reset`` applies ten resets in random traffic, one during
        the sweep and one within a fetch, delivers late fetch and walk responses
        into reused IDs and checks every port idle from the first edge in reset.
-       The four-state simulation is not built yet
+       Requests, a fetch response and an invalidation held through a reset are
+       taken in the first cycle that each port is ready, and a reset in each
+       of ten cycles around a slice fill leaves no row behind the sweep. The
+       four-state simulation is a separate run and is not counted here
    * - 6
      - Admission to the replay buffer compared counts that reached the top a
        cycle late, and four misses per cycle met a buffer with one write per
@@ -102,9 +108,10 @@ The twelve findings of the first review are listed below.
      - A counter of replay-slot reservations at the top, taken at admission
        and returned as requests leave the context, and a four-entry park queue
        before the replay buffer (specification 4.2 and 5.3).
-     - partly: ``cold_start`` runs full rate on four ports from reset and after
-       a global invalidation, and every request is checked to complete. The
-       reservation count is not checked against 64
+     - ``cold_start`` runs full rate on four ports from reset and after a
+       global invalidation, and every request is checked to complete. In every
+       run the top's count of free reservations is asserted to stay within 64
+       and the replay buffer to take a miss only into a free slot
    * - 7
      - Sixteen miss-table entries cannot sustain one miss per 20 cycles. An
        entry lives about 333 cycles, so sixteen give one miss per 20.8 cycles.
@@ -190,10 +197,12 @@ architecture as it stood then and is fixed in the specification.
      - Markers on every output lane order the invalidation against the
        requests. Walks started before the markers are marked no-fill, and no
        later request merges onto them (specification 5.6 and 6.4).
-     - partly: ``invalidate`` issues PASID, context and domain invalidations
-       while two walks with the old root are outstanding, then new requests must
-       walk with the new root. A request between its root read and its walk
-       start is met only by chance in the timed rounds
+     - ``invalidate`` issues PASID, context and domain invalidations while two
+       walks with the old root are outstanding, then new requests must walk
+       with the new root. It also holds 14 old-root lookups of one lane in each
+       slice between their root read and their walk start while the markers
+       pass, and every page whose old-root walk is answered after the
+       invalidation must walk again
    * - 14
      - A miss that finds the walk queue full waits in the pipeline, fills
        queue behind it, and the slice deadlocks.
@@ -209,9 +218,11 @@ architecture as it stood then and is fixed in the specification.
      - high
      - A 7-bit epoch and a response bound of 2,048 cycles, shorter than 128
        resets at the minimum length (specification 2.4).
-     - partly: ``cold_start`` applies 64 core resets at the minimum length
-       within one held fetch, whose response must then be dropped, and
-       ``core_reset`` two resets within one fetch. The 127-reset case is not run
+     - ``cold_start`` applies 78 core resets at the minimum length within one
+       held fetch, as many as fit in the 2,048-cycle response bound, and the
+       response must then be dropped. ``core_reset`` applies two resets within
+       one fetch. 127 resets cannot occur within the bound, so that case has
+       no legal stimulus
    * - 16
      - The port budgets had no clock reference, so a port delay could be met
        against one clock arrival and missed against another.
@@ -293,7 +304,9 @@ specification.
        ahead of the invalidation's SRAM slot (specification 5.4).
      - ``cold_start``: context invalidations timed 0 to 2 cycles after the fetch
        request against 1- to 4-cycle fetches, so the apply meets the response
-       capture
+       capture. Context and PASID invalidations of another requester are also
+       started in each of 19 cycles across a device-context fill and across a
+       PASID-and-view fill, so the row clear meets the fill write and waits
    * - 22
      - An entry becomes stale after its fill while its replays are queued with
        ``copy_valid`` set, and a replay then uses the old copy after the
@@ -340,9 +353,11 @@ protocol model changes, are listed below.
      - high
      - A merge written in a cycle counts at that cycle's last-replay and free
        decisions (specification 5.4).
-     - partly: ``merge`` sends requests to one PASID-and-view key every 3 cycles
-       while its response and replays arrive. A merge onto a device-context
-       entry in its conversion cycle is met only by chance in ``cold_start``
+     - ``merge`` sends requests to one PASID-and-view key every 3 cycles while
+       its response and replays arrive. It then times a request of the same
+       requester with another PASID from another port in each of 32 cycles up
+       to and past the replay that converts the requester's device-context
+       entry, so the merge lands before, in and after the conversion cycle
    * - 25
      - The holder of the age token cannot be recognized when its miss returns,
        because the replay and lane formats carry no identity, so the reserved
@@ -360,9 +375,10 @@ protocol model changes, are listed below.
      - medium
      - A miss returns its credit, and a waiting request takes a fresh one when
        it drains (specification 6.2).
-     - partly: the ``merge`` merge-heavy workload mixes misses and hits of each
-       port on every slice, but no run checks that hits keep flowing during a
-       walk
+     - ``merge``: the merge-heavy workload mixes misses and hits of each port on
+       every slice. ``latency``: each port holds four misses to one slice on
+       300-cycle walks, one more than its credits there, while its hits to
+       that slice must still complete in 13 cycles
    * - 27
      - Four-entry slice queues shared by four lanes and three-entry output
        lanes leave about one credit free at 0.75 requests a cycle per slice, so
@@ -395,36 +411,39 @@ protocol model changes, are listed below.
      - low
      - The interface states that other entries sharing the row may also be
        removed (interface 4).
-     - partly: the context targets of ``invalidate`` share device-context row
-       0x50, so a CONTEXT invalidation can clear the previous target's context,
-       but that requester is not asked for again
+     - ``invalidate``: a context invalidation of requester 0x125C and a PASID
+       invalidation of a key that share their rows with a cached requester and
+       key, which are then asked for again on every port
    * - 31
      - The rules for the age-token holder conflicted, and a reservation could
        outlive the holder's allocation of another entry.
      - low
      - The holder's reservation ends as soon as it allocates any entry
        (specification 5.5).
-     - partly: the token holder of the ``cold_start`` starvation sequence
-       allocates its entry, but a reservation left behind is not observed, since
-       the measured table depth is printed and not checked
+     - ``cold_start``: the usable miss-table depth is measured with held fetches
+       before the starvation sequences, after them and after the flood against
+       a full table, and must not fall below 17 or change
    * - 32
      - With fewer free replay slots than waiting ports, a fixed port order
        starves the last port.
      - low
      - Reservations are granted in rotating port order (specification 7).
-     - partly: the ``merge`` merge-heavy workload and the saturated phase of
-       ``context_miss`` leave fewer free replay slots than waiting ports, but no
-       run checks acceptance per port
+     - The ``merge`` merge-heavy workload and the saturated phase of
+       ``context_miss`` leave fewer free replay slots than waiting ports, and
+       no port may accept fewer than half the requests of the busiest one
    * - 33
      - A slice fill judged at response time could write after a PAGE step on
        its set when the fourth marker arrives in the same cycle.
      - low
      - A fill pending when the walks are marked no-fill is cancelled, and only
        a fill that has taken its pipeline slot writes (specification 6.4).
-     - partly: ``invalidate`` returns 4-cycle walks of another domain around the
+     - ``invalidate`` returns 4-cycle walks of another domain around the
        markers of a domain sweep, and lands domain and page invalidations at
-       four points in a target's walk. A stale fill in the cycle of the fourth
-       marker is not directed
+       four points in a target's walk. It also moves two walks to one set
+       across the cycle in which the slice counts the fourth marker of a page
+       invalidation, so that a walk answer arrives in that cycle and the
+       second fill is pending in it, and the invalidated page must then walk
+       again
    * - 34
      - ``CTRL_BUSY`` stays set for the whole of a long core reset, beyond its
        stated 32-cycle bound.
@@ -442,5 +461,7 @@ protocol model changes, are listed below.
      - high
      - An entry allocated in the cycle after the marking is marked no-fill as
        well (specification 6.4).
-     - not covered yet: no directed case at that cycle. The timed rounds of
-       ``invalidate`` meet it only by chance
+     - ``invalidate``: in each slice, the last old-root lookup of lane 3 waits
+       for a walk entry with lane 3's marker, the fourth, right behind it, so
+       it takes its entry in the cycle after the marking. Every page whose
+       old-root walk is answered after the invalidation must walk again
