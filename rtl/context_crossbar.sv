@@ -107,16 +107,19 @@ module context_crossbar
   // --------------------------------------------------------------------------
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     for (genvar s = 0; s < BANK_QUEUE_SIZE; s++) begin : g_slot
+      // At most one lane writes a place, so the lanes' data are ORed under
+      // their selects instead of passing a priority chain.
+      logic [LANES-1:0] take;
+
       always_comb begin
-        write[b][s]      = 1'b0;
-        write_data[b][s] = result[0];
+        write_data[b][s] = '0;
         for (int k = 0; k < LANES; k++) begin
-          if (result_valid[k] && result_bank[k] == 2'(b) && result_slot[k] == BANK_INDEX_W'(s)) begin
-            write[b][s]      = 1'b1;
-            write_data[b][s] = result[k];
-          end
+          take[k]          = result_valid[k] && result_bank[k] == 2'(b) && result_slot[k] == BANK_INDEX_W'(s);
+          write_data[b][s] = write_data[b][s] | ({$bits(device_result_t){take[k]}} & result[k]);
         end
       end
+
+      assign write[b][s] = take != '0;
 
       device_result_t held;
       logic           gated_clk;
@@ -148,8 +151,14 @@ module context_crossbar
     // ------------------------------------------------------------------------
     // Head
     // ------------------------------------------------------------------------
+    always_comb begin
+      head[b] = '0;
+      for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
+        head[b] = head[b] | ({$bits(device_result_t){head_pointer[b] == BANK_INDEX_W'(s)}} & slots[b][s]);
+      end
+    end
+
     assign head_valid[b] = slot_valid[b][head_pointer[b]];
-    assign head[b]       = slots[b][head_pointer[b]];
   end
 
   assign empty = (occupied == '0);
