@@ -80,9 +80,19 @@ module context_copy_port
 
   // Every entry that replays keeps device-context fields. Only a PASID entry
   // also keeps a PASID-and-view entry.
-  assign device_usable = copy_ok[entry];
-  assign device_copy   = device_copies[entry];
-  assign pasid_usable  = pasid_kind[entry] && copy_ok[entry];
-  assign pasid_copy    = pasid_copies[entry];
+  always_comb begin
+    device_usable = 1'b0;
+    device_copy   = '0;
+    pasid_usable  = 1'b0;
+    pasid_copy    = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      logic selected;
+      selected      = entry == ENTRY_W'(e);
+      device_usable = device_usable | (selected && copy_ok[e]);
+      device_copy   = device_copy | ({$bits(device_copy_t){selected}} & device_copies[e]);
+      pasid_usable  = pasid_usable | (selected && pasid_kind[e] && copy_ok[e]);
+      pasid_copy    = pasid_copy | ({$bits(pasid_copy_t){selected}} & pasid_copies[e]);
+    end
+  end
 
 endmodule

@@ -60,7 +60,7 @@ module context_fetch
   logic [31:0]                              pick_one;
   logic [ENTRY_W-1:0]                       pick;
   entry_key_t                               pick_key;
-  logic [ENTRY_W-1:0]                       key_index;
+  logic [DEPTH-1:0]                         key_select;
   entry_key_t                               key_read;
   logic [DIR_W-1:0]                         pick_dir;
   fetch_request_t                           request;
@@ -119,10 +119,18 @@ module context_fetch
   // lowest pending entry first
   assign pick_one = lowest_one(32'(fetch_pending));
   assign pick     = one_hot_index(pick_one);
-  assign key_index = response_valid ? response_entry : pick;
-  assign key_read  = entry_key[key_index];
-  assign pick_key  = key_read;
-  assign pick_dir  = entry_dir[pick];
+
+  always_comb begin
+    key_read = '0;
+    pick_dir = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      key_select[e] = response_valid ? response_entry == ENTRY_W'(e) : pick_one[e];
+      key_read      = key_read | ({$bits(entry_key_t){key_select[e]}} & entry_key[e]);
+      pick_dir      = pick_dir | ({DIR_W{pick_one[e]}} & entry_dir[e]);
+    end
+  end
+
+  assign pick_key = key_read;
 
   assign sent_entry = pick;
 

@@ -54,21 +54,22 @@ module context_park_queue
   end
 
   for (genvar e = 0; e < PARK_QUEUE_SIZE; e++) begin : g_entry
-    logic       write;
-    miss_item_t write_data;
-    miss_item_t held;
-    logic       gated_clk;
+    logic [LANES-1:0] take;
+    logic             write;
+    miss_item_t       write_data;
+    miss_item_t       held;
+    logic             gated_clk;
 
+    // one lane at most writes an entry, so no priority is needed
     always_comb begin
-      write      = 1'b0;
-      write_data = item[0];
+      write_data = '0;
       for (int k = 0; k < LANES; k++) begin
-        if (grant[k] && tail + rank[k] == 2'(e)) begin
-          write      = 1'b1;
-          write_data = item[k];
-        end
+        take[k]    = grant[k] && tail + rank[k] == 2'(e);
+        write_data = write_data | ({$bits(miss_item_t){take[k]}} & item[k]);
       end
     end
+
+    assign write = take != '0;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -102,8 +103,14 @@ module context_park_queue
   // Head to the miss table
   // --------------------------------------------------------------------------
   assign head_valid = (occupied != '0);
-  assign head       = entries[head_pointer];
   assign empty      = (occupied == '0);
+
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < PARK_QUEUE_SIZE; e++) begin
+      head = head | ({$bits(miss_item_t){head_pointer == 2'(e)}} & entries[e]);
+    end
+  end
 
   assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
 
