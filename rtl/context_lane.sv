@@ -52,6 +52,9 @@ module context_lane
   lane_entry_t            oldest;
   lane_entry_t            second;
   logic                   take_second;
+  logic                   choose_input;
+  logic                   choose_oldest;
+  logic                   choose_second;
   logic                   passed;
   lane_entry_t            chosen;
   logic                   input_taken;
@@ -126,9 +129,17 @@ module context_lane
   end
 
   assign take_second  = second_valid && !passed && room[second.bank] > room[oldest.bank];
-  assign chosen       = take_second ? second : oldest;
   assign request      = oldest_valid && !stop && !busy;
-  assign request_bank = chosen.bank;
+  assign request_bank = take_second ? second.bank : oldest.bank;
+
+  // chosen request, from one of three places
+  assign choose_input  = skid_count == 3'd0 || (skid_count == 3'd1 && take_second);
+  assign choose_oldest = skid_count != 3'd0 && !take_second;
+  assign choose_second = skid_count >= 3'd2 && take_second;
+
+  assign chosen = ({$bits(lane_entry_t){choose_input}} & arriving)
+                | ({$bits(lane_entry_t){choose_oldest}} & skid[0])
+                | ({$bits(lane_entry_t){choose_second}} & skid[1]);
 
   assign candidate.port       = PORT;
   assign candidate.req        = chosen.request.req;
@@ -171,11 +182,18 @@ module context_lane
       .gated_clk   (gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (push && kept == 3'(i)) begin
+    // the last place is only ever loaded from the input register
+    if (i < SKID_SIZE - 1) begin : g_move
+      always_ff @(posedge gated_clk) begin
+        if (push && kept == 3'(i)) begin
+          held <= arriving;
+        end else begin
+          held <= skid[i + 1];
+        end
+      end
+    end else begin : g_fill
+      always_ff @(posedge gated_clk) begin
         held <= arriving;
-      end else begin
-        held <= skid[(i + 1) % SKID_SIZE];
       end
     end
 

@@ -115,11 +115,18 @@ module context_output
         .gated_clk   (gated_clk)
       );
 
-      always_ff @(posedge gated_clk) begin
-        if (result_valid[b] && kept == 2'(i)) begin
+      // the last place is only ever loaded from the compare stage
+      if (i < OUT_QUEUE_SIZE - 1) begin : g_move
+        always_ff @(posedge gated_clk) begin
+          if (result_valid[b] && kept == 2'(i)) begin
+            held <= result[b];
+          end else begin
+            held <= slot[i + 1];
+          end
+        end
+      end else begin : g_fill
+        always_ff @(posedge gated_clk) begin
           held <= result[b];
-        end else begin
-          held <= slot[(i + 1) % OUT_QUEUE_SIZE];
         end
       end
 
