@@ -414,6 +414,7 @@ module context_partition
   ) u_replay_buffer (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .append           (append),
     .append_list      (append_list),
     .append_entry     (append_entry),

@@ -10,6 +10,7 @@ module context_replay_buffer
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // one parked request a cycle
   input  logic                 append,
@@ -37,6 +38,8 @@ module context_replay_buffer
   logic [SLOT_W-1:0]           list_tail [DEPTH];
 
   logic [SLOT_W-1:0]           free_head;
+  logic [SLOT_W-1:0]           free_next;
+  logic [SLOT_W-1:0]           replay_next;
   logic [SLOT_W:0]             free_count;
   logic [SLOT_W-1:0]           replay_head;
   logic [SLOT_W-1:0]           replay_tail;
@@ -99,15 +102,34 @@ module context_replay_buffer
   assign read_data = row_read[PARKED_W-1:0];
 
   // --------------------------------------------------------------------------
+  // Next pointers of the two list heads
+  // --------------------------------------------------------------------------
+  always_comb begin
+    replay_next = '0;
+    free_next   = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      replay_next = replay_next | ({SLOT_W{replay_head == SLOT_W'(i)}} & next_slot[i]);
+      free_next   = free_next | ({SLOT_W{free_head == SLOT_W'(i)}} & next_slot[i]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Segments joining the replay list
   // --------------------------------------------------------------------------
   assign to_entry    = append && append_list == LIST_ENTRY;
   assign to_no_entry = append && append_list == LIST_NO_ENTRY;
   assign to_replay   = append && append_list == LIST_REPLAY;
 
-  assign entry_tail   = list_tail[append_entry];
-  assign release_head = list_head[release_index];
-  assign release_tail = list_tail[release_index];
+  always_comb begin
+    entry_tail   = '0;
+    release_head = '0;
+    release_tail = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_tail   = entry_tail | ({SLOT_W{append_entry == ENTRY_W'(e)}} & list_tail[e]);
+      release_head = release_head | ({SLOT_W{release_index == ENTRY_W'(e)}} & list_head[e]);
+      release_tail = release_tail | ({SLOT_W{release_index == ENTRY_W'(e)}} & list_tail[e]);
+    end
+  end
 
   // A request merged in the cycle its list is released goes with the list.
   always_comb begin
@@ -135,7 +157,7 @@ module context_replay_buffer
 
   always_ff @(posedge clk) begin
     if (read && !last) begin
-      replay_head <= next_slot[replay_head];
+      replay_head <= replay_next;
     end else if (base_empty && segment) begin
       replay_head <= segment_head;
     end else if (base_empty && to_replay) begin
@@ -221,18 +243,39 @@ module context_replay_buffer
   // The free list is a stack. A slot freed in the cycle another is taken
   // goes on top of the remainder.
   assign free_write = read;
-  assign free_data  = append ? next_slot[free_head] : free_head;
+  assign free_data  = append ? free_next : free_head;
 
+  // Each pointer has its own clock gate, which also opens in reset, so the
+  // write ports need no hold multiplexer.
   for (genvar i = 0; i < ROWS; i++) begin : g_next
-    always_ff @(posedge clk) begin
+    logic              by_free;
+    logic              by_link;
+    logic              by_append;
+    logic              load;
+    logic              gated_clk;
+    logic [SLOT_W-1:0] write_data;
+
+    assign by_free   = free_write && replay_head == SLOT_W'(i);
+    assign by_link   = !by_free && link_write && link_address == SLOT_W'(i);
+    assign by_append = !by_free && !by_link && append_write && append_address == SLOT_W'(i);
+    assign load      = !rst_n || by_free || by_link || by_append;
+
+    assign write_data = ({SLOT_W{by_free}} & free_data)
+                      | ({SLOT_W{by_link}} & link_data)
+                      | ({SLOT_W{by_append}} & slot);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         next_slot[i] <= SLOT_W'(i + 1);
-      end else if (free_write && replay_head == SLOT_W'(i)) begin
-        next_slot[i] <= free_data;
-      end else if (link_write && link_address == SLOT_W'(i)) begin
-        next_slot[i] <= link_data;
-      end else if (append_write && append_address == SLOT_W'(i)) begin
-        next_slot[i] <= slot;
+      end else begin
+        next_slot[i] <= write_data;
       end
     end
   end
@@ -248,7 +291,7 @@ module context_replay_buffer
       if (read) begin
         free_head <= replay_head;
       end else if (append) begin
-        free_head <= next_slot[free_head];
+        free_head <= free_next;
       end
       free_count <= free_count + (SLOT_W + 1)'(read) - (SLOT_W + 1)'(append);
     end
