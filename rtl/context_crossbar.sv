@@ -15,13 +15,11 @@ module context_crossbar
   input  logic [LANES-1:0]              request,
   input  logic [LANES-1:0][1:0]         request_bank,
   output logic [LANES-1:0]              grant,
-  output logic [LANES-1:0][BANK_INDEX_W-1:0] grant_slot,
-  output logic [BANKS-1:0][BANK_COUNT_W-1:0] room,
+  output logic [LANES-1:0][BANKS-1:0][BANK_COUNT_W-1:0] room,
 
-  // device-context results written into their places
+  // device-context results, each into the sub-queue of its lane and bank
   input  logic [LANES-1:0]              result_valid,
   input  logic [LANES-1:0][1:0]         result_bank,
-  input  logic [LANES-1:0][BANK_INDEX_W-1:0] result_slot,
   input  device_result_t [LANES-1:0]    result,
 
   // queue heads
@@ -33,45 +31,69 @@ module context_crossbar
   output logic                          empty
 );
 
-  device_result_t                            slots      [BANKS][BANK_QUEUE_SIZE];
-  device_result_t                            write_data [BANKS][BANK_QUEUE_SIZE];
-  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]     slot_valid;
-  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0]     write;
-  logic [BANKS-1:0][BANK_INDEX_W-1:0]        head_pointer;
-  logic [BANKS-1:0][BANK_INDEX_W-1:0]        alloc_pointer;
+  localparam int SUB_INDEX_W = $clog2(SUB_QUEUE_SIZE);
+  localparam int SUB_COUNT_W = $clog2(SUB_QUEUE_SIZE + 1);
+
   logic [BANKS-1:0][BANK_COUNT_W-1:0]        used;
   logic [BANKS-1:0][BANK_COUNT_W-1:0]        granted;
   logic [BANKS-1:0][BANK_COUNT_W-1:0]        granted_last;
   logic [BANKS-1:0][BANK_COUNT_W-1:0]        occupied;
-  logic [BANKS-1:0][BANK_INDEX_W-1:0]        tail;
+  logic [BANKS-1:0][BANK_COUNT_W-1:0]        bank_room;
   logic [BANKS-1:0][BANK_COUNT_W-1:0]        free;
   logic [LANES-1:0][1:0]                     rank;
+  logic [LANES-1:0]                          lane_ok;
+
+  logic [LANES-1:0][BANKS-1:0][SUB_COUNT_W-1:0] sub_count;
+  logic [LANES-1:0][BANKS-1:0][SUB_COUNT_W-1:0] sub_used;
+  logic [LANES-1:0][BANKS-1:0]               sub_push;
+  logic [LANES-1:0][BANKS-1:0]               sub_pop;
+  device_result_t                            sub_entry [BANKS][LANES][SUB_QUEUE_SIZE];
+  logic [BANKS-1:0][LANES-1:0][SUB_QUEUE_SIZE-1:0] sub_read;
+
+  logic [1:0]                                turn_last;
+  logic [LANES-1:0][1:0]                     write_rank;
+  logic [BANKS-1:0][BANK_QUEUE_SIZE-1:0][1:0] order_lane;
+  logic [BANKS-1:0][1:0]                     head_lane;
 
   // --------------------------------------------------------------------------
   // Reservation
   // --------------------------------------------------------------------------
 
-  // Grants are counted into the pointers a cycle late, which keeps the adders
-  // off the path from the lane registers through the grant. A place read out
-  // in this cycle can be granted again at once, unless that read waits for
-  // the shared copy port. The lanes choose between their two oldest requests
-  // by the room counted without that read.
+  // Grants are counted into the bank a cycle late, which keeps the adders off
+  // the path from the lane registers through the grant. A place read out in
+  // this cycle can be granted again at once, unless that read waits for the
+  // shared copy port. A lane holds at most SUB_QUEUE_SIZE places of a bank,
+  // and the lanes choose between their two oldest requests by the room
+  // counted without that read.
   for (genvar b = 0; b < BANKS; b++) begin : g_occupied
-    assign occupied[b] = used[b] + granted_last[b];
-    assign tail[b]     = alloc_pointer[b] + BANK_INDEX_W'(granted_last[b]);
-    assign room[b]     = BANK_COUNT_W'(BANK_QUEUE_SIZE) - occupied[b];
-    assign free[b]     = room[b] + BANK_COUNT_W'(pop_early[b]);
+    assign occupied[b]  = used[b] + granted_last[b];
+    assign bank_room[b] = BANK_COUNT_W'(BANK_QUEUE_SIZE) - occupied[b];
+    assign free[b]      = bank_room[b] + BANK_COUNT_W'(pop_early[b]);
   end
 
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_room
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic [SUB_COUNT_W-1:0] sub_room;
+
+      assign sub_used[k][b] = sub_count[k][b] + SUB_COUNT_W'(result_valid[k] && result_bank[k] == 2'(b));
+      assign sub_room       = SUB_COUNT_W'(SUB_QUEUE_SIZE) - sub_used[k][b];
+      assign room[k][b]     = bank_room[b] < BANK_COUNT_W'(sub_room) ? bank_room[b] : BANK_COUNT_W'(sub_room);
+    end
+
+    assign lane_ok[k] = sub_used[k][request_bank[k]] != SUB_COUNT_W'(SUB_QUEUE_SIZE)
+                     || (pop_early[request_bank[k]] && head_lane[request_bank[k]] == 2'(k));
+  end
+
+  // A lane refused by its own sub-queue still takes its rank, so the bank
+  // never grants more than its free places.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [LANES-1:0] same;
       for (int j = 0; j < LANES; j++) begin
         same[j] = request[j] && request_bank[j] == request_bank[k];
       end
-      rank[k]       = lane_rank(same, 2'(k), turn);
-      grant[k]      = request[k] && BANK_COUNT_W'(rank[k]) < free[request_bank[k]];
-      grant_slot[k] = tail[request_bank[k]] + BANK_INDEX_W'(rank[k]);
+      rank[k]  = lane_rank(same, 2'(k), turn);
+      grant[k] = request[k] && BANK_COUNT_W'(rank[k]) < free[request_bank[k]] && lane_ok[k];
     end
   end
 
@@ -86,79 +108,128 @@ module context_crossbar
     end
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_pointer
+  for (genvar b = 0; b < BANKS; b++) begin : g_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        granted_last[b]  <= '0;
-        alloc_pointer[b] <= '0;
-        head_pointer[b]  <= '0;
-        used[b]          <= '0;
+        granted_last[b] <= '0;
+        used[b]         <= '0;
       end else begin
-        granted_last[b]  <= granted[b];
-        alloc_pointer[b] <= tail[b];
-        head_pointer[b]  <= head_pointer[b] + BANK_INDEX_W'(pop[b]);
-        used[b]          <= occupied[b] - BANK_COUNT_W'(pop[b]);
+        granted_last[b] <= granted[b];
+        used[b]         <= occupied[b] - BANK_COUNT_W'(pop[b]);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Queue writes, up to four a cycle
+  // Sub-queues, one writer each
   // --------------------------------------------------------------------------
-  for (genvar b = 0; b < BANKS; b++) begin : g_queue
-    for (genvar s = 0; s < BANK_QUEUE_SIZE; s++) begin : g_slot
-      // At most one lane writes a place, so the lanes' data are ORed under
-      // their selects instead of passing a priority chain.
-      logic [LANES-1:0] take;
 
-      always_comb begin
-        write_data[b][s] = '0;
-        for (int k = 0; k < LANES; k++) begin
-          take[k]          = result_valid[k] && result_bank[k] == 2'(b) && result_slot[k] == BANK_INDEX_W'(s);
-          write_data[b][s] = write_data[b][s] | ({$bits(device_result_t){take[k]}} & result[k]);
+  // Each sub-queue is circular, so an entry is written only from its own
+  // lane and never moves. The bank head reads one entry of the eight.
+  for (genvar k = 0; k < LANES; k++) begin : g_sub_lane
+    for (genvar b = 0; b < BANKS; b++) begin : g_sub_bank
+      logic [SUB_INDEX_W-1:0] write_pointer;
+      logic [SUB_INDEX_W-1:0] read_pointer;
+
+      assign sub_push[k][b] = result_valid[k] && result_bank[k] == 2'(b);
+      assign sub_pop[k][b]  = pop[b] && head_lane[b] == 2'(k);
+
+      for (genvar i = 0; i < SUB_QUEUE_SIZE; i++) begin : g_entry
+        logic           gated_clk;
+        device_result_t held;
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      (sub_push[k][b] && write_pointer == SUB_INDEX_W'(i)),
+          .test_enable (scan_en),
+          .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          held <= result[k];
         end
+
+        assign sub_entry[b][k][i] = held;
+        assign sub_read[b][k][i]  = head_lane[b] == 2'(k) && read_pointer == SUB_INDEX_W'(i);
       end
-
-      assign write[b][s] = take != '0;
-
-      device_result_t held;
-      logic           gated_clk;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (write[b][s]),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        held <= write_data[b][s];
-      end
-
-      assign slots[b][s] = held;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          slot_valid[b][s] <= 1'b0;
-        end else if (write[b][s]) begin
-          slot_valid[b][s] <= 1'b1;
-        end else if (pop[b] && head_pointer[b] == BANK_INDEX_W'(s)) begin
-          slot_valid[b][s] <= 1'b0;
+          sub_count[k][b] <= '0;
+          write_pointer   <= '0;
+          read_pointer    <= '0;
+        end else begin
+          sub_count[k][b] <= sub_count[k][b] + SUB_COUNT_W'(sub_push[k][b]) - SUB_COUNT_W'(sub_pop[k][b]);
+          write_pointer   <= write_pointer + SUB_INDEX_W'(sub_push[k][b]);
+          read_pointer    <= read_pointer + SUB_INDEX_W'(sub_pop[k][b]);
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Order of each bank, as lane numbers
+  // --------------------------------------------------------------------------
+
+  // Results of one cycle take their places in the order in which they were
+  // granted, so the turn of that cycle ranks them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_last <= '0;
+    end else begin
+      turn_last <= turn;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [LANES-1:0] same;
+      for (int j = 0; j < LANES; j++) begin
+        same[j] = result_valid[j] && result_bank[j] == result_bank[k];
+      end
+      write_rank[k] = lane_rank(same, 2'(k), turn_last);
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_order
+    logic [BANK_COUNT_W-1:0]            base;
+    logic [BANK_QUEUE_SIZE-1:0][1:0]    order_next;
+
+    assign base = used[b] - BANK_COUNT_W'(pop[b]);
+
+    always_comb begin
+      for (int i = 0; i < BANK_QUEUE_SIZE; i++) begin
+        if (pop[b] && i < BANK_QUEUE_SIZE - 1) begin
+          order_next[i] = order_lane[b][(i + 1) % BANK_QUEUE_SIZE];
+        end else begin
+          order_next[i] = order_lane[b][i];
+        end
+        for (int k = 0; k < LANES; k++) begin
+          if (sub_push[k][b] && base + BANK_COUNT_W'(write_rank[k]) == BANK_COUNT_W'(i)) begin
+            order_next[i] = 2'(k);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      order_lane[b] <= order_next;
     end
 
     // ------------------------------------------------------------------------
     // Head
     // ------------------------------------------------------------------------
+    assign head_lane[b]  = order_lane[b][0];
+    assign head_valid[b] = used[b] != '0;
+
     always_comb begin
       head[b] = '0;
-      for (int s = 0; s < BANK_QUEUE_SIZE; s++) begin
-        head[b] = head[b] | ({$bits(device_result_t){head_pointer[b] == BANK_INDEX_W'(s)}} & slots[b][s]);
+      for (int k = 0; k < LANES; k++) begin
+        for (int i = 0; i < SUB_QUEUE_SIZE; i++) begin
+          head[b] = head[b] | ({$bits(device_result_t){sub_read[b][k][i]}} & sub_entry[b][k][i]);
+        end
       end
     end
-
-    assign head_valid[b] = slot_valid[b][head_pointer[b]];
   end
 
   assign empty = (occupied == '0);
@@ -169,6 +240,12 @@ module context_crossbar
   for (genvar b = 0; b < BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) !pop[b] || head_valid[b]);
     assert property (@(posedge clk) disable iff (!rst_n) occupied[b] <= BANK_COUNT_W'(BANK_QUEUE_SIZE));
+  end
+  for (genvar k = 0; k < LANES; k++) begin : g_sub_check
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assert property (@(posedge clk) disable iff (!rst_n) sub_used[k][b] <= SUB_COUNT_W'(SUB_QUEUE_SIZE));
+      assert property (@(posedge clk) disable iff (!rst_n) !sub_pop[k][b] || sub_count[k][b] != '0);
+    end
   end
 
 endmodule

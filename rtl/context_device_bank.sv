@@ -14,7 +14,6 @@ module context_device_bank
   input  lane_item_t            candidate,
   input  logic                  issue,
   input  logic [1:0]            issue_bank,
-  input  logic [BANK_INDEX_W-1:0] issue_slot,
 
   // Writes take the SRAM slot ahead of lookups. A fill dropped for a stale
   // entry still holds its slot.
@@ -29,7 +28,6 @@ module context_device_bank
   // into the PASID-and-view bank queues
   output logic                  result_valid,
   output logic [1:0]            result_bank,
-  output logic [BANK_INDEX_W-1:0] result_slot,
   output device_result_t        result
 );
 
@@ -87,7 +85,6 @@ module context_device_bank
   always_ff @(posedge clk) begin
     stage_item  <= candidate;
     result_bank <= issue_bank;
-    result_slot <= issue_slot;
   end
 
   // --------------------------------------------------------------------------

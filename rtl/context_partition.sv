@@ -65,12 +65,10 @@ module context_partition
   logic [LANES-1:0][1:0]               lane_bank;
   lane_item_t [LANES-1:0]              lane_candidate;
   logic [LANES-1:0]                    lane_grant;
-  logic [LANES-1:0][BANK_INDEX_W-1:0]  lane_slot;
-  logic [BANKS-1:0][BANK_COUNT_W-1:0]  bank_room;
+  logic [LANES-1:0][BANKS-1:0][BANK_COUNT_W-1:0] bank_room;
 
   logic [LANES-1:0]                    device_valid;
   logic [LANES-1:0][1:0]               device_bank;
-  logic [LANES-1:0][BANK_INDEX_W-1:0]  device_slot;
   device_result_t [LANES-1:0]          device_result;
 
   logic [BANKS-1:0]                    queue_valid;
@@ -208,7 +206,7 @@ module context_partition
       .transit_age  (transit_age),
       .stop         (stop),
       .busy         (device_busy[k]),
-      .room         (bank_room),
+      .room         (bank_room[k]),
       .request      (lane_request[k]),
       .request_bank (lane_bank[k]),
       .candidate    (lane_candidate[k]),
@@ -222,7 +220,6 @@ module context_partition
       .candidate    (lane_candidate[k]),
       .issue        (lane_grant[k]),
       .issue_bank   (lane_bank[k]),
-      .issue_slot   (lane_slot[k]),
       .fill         (device_fill[k]),
       .busy         (device_busy[k]),
       .fill_row     (fill_row),
@@ -231,7 +228,6 @@ module context_partition
       .clear_row    (device_clear_row),
       .result_valid (device_valid[k]),
       .result_bank  (device_bank[k]),
-      .result_slot  (device_slot[k]),
       .result       (device_result[k])
     );
   end
@@ -247,11 +243,9 @@ module context_partition
     .request      (lane_request),
     .request_bank (lane_bank),
     .grant        (lane_grant),
-    .grant_slot   (lane_slot),
     .room         (bank_room),
     .result_valid (device_valid),
     .result_bank  (device_bank),
-    .result_slot  (device_slot),
     .result       (device_result),
     .head_valid   (queue_valid),
     .head         (queue_head),

@@ -11,6 +11,7 @@ package context_pkg;
   // --------------------------------------------------------------------------
   localparam int LANES           = 4;
   localparam int BANK_QUEUE_SIZE = 8;
+  localparam int SUB_QUEUE_SIZE  = 2;    // places of one lane in a bank, a power of two
   localparam int BANK_INDEX_W    = $clog2(BANK_QUEUE_SIZE);
   localparam int BANK_COUNT_W    = BANK_INDEX_W + 1;
   localparam int OUT_QUEUE_SIZE  = 3;
