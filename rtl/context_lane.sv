@@ -45,7 +45,12 @@ module context_lane
   logic [9:0]             pasid_hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  lane_entry_t            skid [SKID_SIZE];
+  lane_entry_t            place [SKID_SIZE];
+  logic [SKID_SIZE-1:0][1:0] order;
+  logic [SKID_SIZE-1:0][1:0] order_left;
+  logic [1:0]             free_place;
+  lane_entry_t            skid_oldest;
+  lane_entry_t            skid_second;
   logic [2:0]             skid_count;
   logic                   oldest_valid;
   logic                   second_valid;
@@ -114,8 +119,17 @@ module context_lane
   // removes most head-of-line waits. It may not do so twice in a row, so the
   // oldest is never passed for long.
   always_comb begin
-    oldest       = skid[0];
-    second       = skid[1];
+    skid_oldest = '0;
+    skid_second = '0;
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      skid_oldest = skid_oldest | ({$bits(lane_entry_t){order[0] == 2'(e)}} & place[e]);
+      skid_second = skid_second | ({$bits(lane_entry_t){order[1] == 2'(e)}} & place[e]);
+    end
+  end
+
+  always_comb begin
+    oldest       = skid_oldest;
+    second       = skid_second;
     oldest_valid = 1'b1;
     second_valid = 1'b1;
     if (skid_count == 3'd0) begin
@@ -137,9 +151,14 @@ module context_lane
   assign choose_oldest = skid_count != 3'd0 && !take_second;
   assign choose_second = skid_count >= 3'd2 && take_second;
 
-  assign chosen = ({$bits(lane_entry_t){choose_input}} & arriving)
-                | ({$bits(lane_entry_t){choose_oldest}} & skid[0])
-                | ({$bits(lane_entry_t){choose_second}} & skid[1]);
+  always_comb begin
+    chosen = {$bits(lane_entry_t){choose_input}} & arriving;
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      logic picked;
+      picked = (choose_oldest && order[0] == 2'(e)) || (choose_second && order[1] == 2'(e));
+      chosen = chosen | ({$bits(lane_entry_t){picked}} & place[e]);
+    end
+  end
 
   assign candidate.port       = PORT;
   assign candidate.req        = chosen.request.req;
@@ -157,47 +176,47 @@ module context_lane
   assign kept        = skid_count - 3'(remove);
   assign push        = input_valid && !input_taken;
 
-  // Entries behind the removed one move up by one place. Each place has its
-  // own clock gate, which takes the hold path out of its 112 flops.
-  for (genvar i = 0; i < SKID_SIZE; i++) begin : g_skid
-    logic        shift;
-    logic        load;
+  // Requests stay in their places, and a list of place numbers in age order
+  // moves instead. The place of a request that leaves goes to the end of the
+  // list, where the next request is written. Each place has its own clock
+  // gate, which takes the hold path out of its 112 flops.
+  always_comb begin
+    order_left = order;
+    for (int i = 0; i < SKID_SIZE; i++) begin
+      if (remove && i >= int'(removed)) begin
+        order_left[i] = i < SKID_SIZE - 1 ? order[(i + 1) % SKID_SIZE] : order[removed];
+      end
+    end
+  end
+
+  assign free_place = order_left[kept[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SKID_SIZE; i++) begin
+        order[i] <= 2'(i);
+      end
+    end else begin
+      order <= order_left;
+    end
+  end
+
+  for (genvar e = 0; e < SKID_SIZE; e++) begin : g_skid
     logic        gated_clk;
     lane_entry_t held;
 
-    if (i == 0) begin : g_head
-      assign shift = remove && removed == 2'd0;
-    end else if (i < SKID_SIZE - 1) begin : g_middle
-      assign shift = remove;
-    end else begin : g_last
-      assign shift = 1'b0;
-    end
-
-    assign load = (push && kept == 3'(i)) || shift;
-
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (push && free_place == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    // the last place is only ever loaded from the input register
-    if (i < SKID_SIZE - 1) begin : g_move
-      always_ff @(posedge gated_clk) begin
-        if (push && kept == 3'(i)) begin
-          held <= arriving;
-        end else begin
-          held <= skid[i + 1];
-        end
-      end
-    end else begin : g_fill
-      always_ff @(posedge gated_clk) begin
-        held <= arriving;
-      end
+    always_ff @(posedge gated_clk) begin
+      held <= arriving;
     end
 
-    assign skid[i] = held;
+    assign place[e] = held;
   end
 
   always_ff @(posedge clk) begin

@@ -69,68 +69,89 @@ module context_output
   // oldest has no credit for its slice, or no park-queue place for a miss,
   // and the second has one.
   for (genvar b = 0; b < LANES; b++) begin : g_lane
-    output_item_t slot [OUT_QUEUE_SIZE];
-    output_item_t oldest;
-    output_item_t second;
-    logic         oldest_ready;
-    logic         second_ready;
-    logic         take_second;
-    logic [1:0]   kept;
+    output_item_t                       place [OUT_QUEUE_SIZE];
+    logic [OUT_QUEUE_SIZE-1:0][1:0]     order;
+    logic [OUT_QUEUE_SIZE-1:0][1:0]     order_left;
+    logic [1:0]                         free_place;
+    output_item_t                       oldest;
+    output_item_t                       second;
+    logic                               oldest_ready;
+    logic                               second_ready;
+    logic                               take_second;
+    logic [1:0]                         kept;
 
-    assign oldest       = slot[0];
-    assign second       = slot[1];
+    // Items stay in their places, and a list of place numbers in age order
+    // moves instead. The place of an item that leaves goes to the end of
+    // the list, where the next item is written.
+    always_comb begin
+      oldest = '0;
+      second = '0;
+      for (int e = 0; e < OUT_QUEUE_SIZE; e++) begin
+        oldest = oldest | ({$bits(output_item_t){order[0] == 2'(e)}} & place[e]);
+        second = second | ({$bits(output_item_t){order[1] == 2'(e)}} & place[e]);
+      end
+    end
+
     assign oldest_ready = oldest.miss ? park_room : credit_ready[b][oldest.slice];
     assign second_ready = second.miss ? park_room : credit_ready[b][second.slice];
     assign take_second  = queue_count[b] >= 2'd2 && !oldest_ready && second_ready;
 
+    // The control fields take the short way through the oldest and second.
+    always_comb begin
+      candidate[b] = '0;
+      for (int e = 0; e < OUT_QUEUE_SIZE; e++) begin
+        logic picked;
+        picked       = take_second ? order[1] == 2'(e) : order[0] == 2'(e);
+        candidate[b] = candidate[b] | ({$bits(output_item_t){picked}} & place[e]);
+      end
+      candidate[b].miss  = take_second ? second.miss : oldest.miss;
+      candidate[b].slice = take_second ? second.slice : oldest.slice;
+    end
+
     assign candidate_valid[b] = queue_count[b] != '0;
-    assign candidate[b]       = take_second ? second : oldest;
     assign slice_request[b]   = candidate_valid[b] && !candidate[b].miss;
     assign park_request[b]    = candidate_valid[b] && candidate[b].miss;
     assign dispatch[b]        = slice_grant[b] || park_grant[b];
     assign out_space[b]       = reserved[b] < 2'(OUT_QUEUE_SIZE);
     assign kept               = queue_count[b] - 2'(dispatch[b]);
 
-    // entries behind the one that left move up by one place
-    for (genvar i = 0; i < OUT_QUEUE_SIZE; i++) begin : g_slot
-      logic         shift;
-      logic         load;
+    always_comb begin
+      order_left = order;
+      for (int i = 0; i < OUT_QUEUE_SIZE; i++) begin
+        if (dispatch[b] && i >= int'(take_second)) begin
+          order_left[i] = i < OUT_QUEUE_SIZE - 1 ? order[(i + 1) % OUT_QUEUE_SIZE] : order[take_second];
+        end
+      end
+    end
+
+    assign free_place = order_left[kept];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        for (int i = 0; i < OUT_QUEUE_SIZE; i++) begin
+          order[i] <= 2'(i);
+        end
+      end else begin
+        order <= order_left;
+      end
+    end
+
+    for (genvar e = 0; e < OUT_QUEUE_SIZE; e++) begin : g_place
       logic         gated_clk;
       output_item_t held;
 
-      if (i == 0) begin : g_head
-        assign shift = dispatch[b] && !take_second;
-      end else if (i < OUT_QUEUE_SIZE - 1) begin : g_middle
-        assign shift = dispatch[b];
-      end else begin : g_last
-        assign shift = 1'b0;
-      end
-
-      assign load = (result_valid[b] && kept == 2'(i)) || shift;
-
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (result_valid[b] && free_place == 2'(e)),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
-      // the last place is only ever loaded from the compare stage
-      if (i < OUT_QUEUE_SIZE - 1) begin : g_move
-        always_ff @(posedge gated_clk) begin
-          if (result_valid[b] && kept == 2'(i)) begin
-            held <= result[b];
-          end else begin
-            held <= slot[i + 1];
-          end
-        end
-      end else begin : g_fill
-        always_ff @(posedge gated_clk) begin
-          held <= result[b];
-        end
+      always_ff @(posedge gated_clk) begin
+        held <= result[b];
       end
 
-      assign slot[i] = held;
+      assign place[e] = held;
     end
 
     always_ff @(posedge clk) begin
