@@ -77,7 +77,14 @@ module context_crossbar
 
       assign sub_used[k][b] = sub_count[k][b] + SUB_COUNT_W'(result_valid[k] && result_bank[k] == 2'(b));
       assign sub_room       = SUB_COUNT_W'(SUB_QUEUE_SIZE) - sub_used[k][b];
-      assign room[k][b]     = bank_room[b] < BANK_COUNT_W'(sub_room) ? bank_room[b] : BANK_COUNT_W'(sub_room);
+
+      // the smaller of the two rooms, counted as a thermometer to stay shallow
+      always_comb begin
+        room[k][b] = '0;
+        for (int j = 1; j <= SUB_QUEUE_SIZE; j++) begin
+          room[k][b] = room[k][b] + BANK_COUNT_W'(bank_room[b] >= BANK_COUNT_W'(j) && sub_room >= SUB_COUNT_W'(j));
+        end
+      end
     end
 
     assign lane_ok[k] = sub_used[k][request_bank[k]] != SUB_COUNT_W'(SUB_QUEUE_SIZE)

@@ -12,6 +12,7 @@ module context_device_bank
   // lookup from the lane
   input  logic                  read,
   input  lane_item_t            candidate,
+  input  logic [7:0]            read_row,
   input  logic                  issue,
   input  logic [1:0]            issue_bank,
 
@@ -56,7 +57,7 @@ module context_device_bank
     end else if (clear) begin
       sram_address = clear_row;
     end else begin
-      sram_address = context_index(candidate.req.rid);
+      sram_address = read_row;
     end
   end
 

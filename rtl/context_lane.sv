@@ -27,6 +27,7 @@ module context_lane
   output logic                   request,
   output logic [1:0]             request_bank,
   output lane_item_t             candidate,
+  output logic [7:0]             request_row,
   input  logic                   grant
 );
 
@@ -49,17 +50,18 @@ module context_lane
   logic [SKID_SIZE-1:0][1:0] order;
   logic [SKID_SIZE-1:0][1:0] order_left;
   logic [1:0]             free_place;
-  lane_entry_t            skid_oldest;
-  lane_entry_t            skid_second;
+  logic [1:0]             skid_oldest_bank;
+  logic [1:0]             skid_second_bank;
   logic [2:0]             skid_count;
   logic                   oldest_valid;
   logic                   second_valid;
-  lane_entry_t            oldest;
-  lane_entry_t            second;
+  logic [1:0]             oldest_bank;
+  logic [1:0]             second_bank;
   logic                   take_second;
   logic                   choose_input;
   logic                   choose_oldest;
   logic                   choose_second;
+  logic [SKID_SIZE-1:0]   picked;
   logic                   passed;
   lane_entry_t            chosen;
   logic                   input_taken;
@@ -119,32 +121,32 @@ module context_lane
   // removes most head-of-line waits. It may not do so twice in a row, so the
   // oldest is never passed for long.
   always_comb begin
-    skid_oldest = '0;
-    skid_second = '0;
+    skid_oldest_bank = '0;
+    skid_second_bank = '0;
     for (int e = 0; e < SKID_SIZE; e++) begin
-      skid_oldest = skid_oldest | ({$bits(lane_entry_t){order[0] == 2'(e)}} & place[e]);
-      skid_second = skid_second | ({$bits(lane_entry_t){order[1] == 2'(e)}} & place[e]);
+      skid_oldest_bank = skid_oldest_bank | ({2{order[0] == 2'(e)}} & place[e].bank);
+      skid_second_bank = skid_second_bank | ({2{order[1] == 2'(e)}} & place[e].bank);
     end
   end
 
   always_comb begin
-    oldest       = skid_oldest;
-    second       = skid_second;
+    oldest_bank  = skid_oldest_bank;
+    second_bank  = skid_second_bank;
     oldest_valid = 1'b1;
     second_valid = 1'b1;
     if (skid_count == 3'd0) begin
-      oldest       = arriving;
+      oldest_bank  = arriving.bank;
       oldest_valid = input_valid;
       second_valid = 1'b0;
     end else if (skid_count == 3'd1) begin
-      second       = arriving;
+      second_bank  = arriving.bank;
       second_valid = input_valid;
     end
   end
 
-  assign take_second  = second_valid && !passed && room[second.bank] > room[oldest.bank];
+  assign take_second  = second_valid && !passed && room[second_bank] > room[oldest_bank];
   assign request      = oldest_valid && !stop && !busy;
-  assign request_bank = take_second ? second.bank : oldest.bank;
+  assign request_bank = take_second ? second_bank : oldest_bank;
 
   // chosen request, from one of three places
   assign choose_input  = skid_count == 3'd0 || (skid_count == 3'd1 && take_second);
@@ -152,11 +154,24 @@ module context_lane
   assign choose_second = skid_count >= 3'd2 && take_second;
 
   always_comb begin
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      picked[e] = (choose_oldest && order[0] == 2'(e)) || (choose_second && order[1] == 2'(e));
+    end
+  end
+
+  always_comb begin
     chosen = {$bits(lane_entry_t){choose_input}} & arriving;
     for (int e = 0; e < SKID_SIZE; e++) begin
-      logic picked;
-      picked = (choose_oldest && order[0] == 2'(e)) || (choose_second && order[1] == 2'(e));
-      chosen = chosen | ({$bits(lane_entry_t){picked}} & place[e]);
+      chosen = chosen | ({$bits(lane_entry_t){picked[e]}} & place[e]);
+    end
+  end
+
+  // The device-context row is formed in every place before the select,
+  // which keeps the hash off the path from the bank rooms to the SRAM.
+  always_comb begin
+    request_row = {8{choose_input}} & context_index(arriving.request.req.rid);
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      request_row = request_row | ({8{picked[e]}} & context_index(place[e].request.req.rid));
     end
   end
 

@@ -64,6 +64,7 @@ module context_partition
   logic [LANES-1:0]                    lane_request;
   logic [LANES-1:0][1:0]               lane_bank;
   lane_item_t [LANES-1:0]              lane_candidate;
+  logic [LANES-1:0][7:0]               lane_row;
   logic [LANES-1:0]                    lane_grant;
   logic [LANES-1:0][BANKS-1:0][BANK_COUNT_W-1:0] bank_room;
 
@@ -209,6 +210,7 @@ module context_partition
       .room         (bank_room[k]),
       .request      (lane_request[k]),
       .request_bank (lane_bank[k]),
+      .request_row  (lane_row[k]),
       .candidate    (lane_candidate[k]),
       .grant        (lane_grant[k])
     );
@@ -217,6 +219,7 @@ module context_partition
       .clk          (core_clk),
       .rst_n        (rst_n),
       .read         (lane_request[k]),
+      .read_row     (lane_row[k]),
       .candidate    (lane_candidate[k]),
       .issue        (lane_grant[k]),
       .issue_bank   (lane_bank[k]),

@@ -62,8 +62,10 @@ module context_replay_buffer
   logic                        link_write;
   logic [SLOT_W-1:0]           link_address;
   logic [SLOT_W-1:0]           link_data;
-  logic                        append_write;
-  logic [SLOT_W-1:0]           append_address;
+  logic                        entry_link;
+  logic                        no_entry_link;
+  logic                        replay_link;
+  logic [SLOT_W-1:0]           replay_end;
   logic                        free_write;
   logic [SLOT_W-1:0]           free_data;
 
@@ -224,21 +226,13 @@ module context_replay_buffer
   assign link_address = replay_tail;
   assign link_data    = segment_head;
 
-  // link of the appended slot behind the tail of its list
-  always_comb begin
-    append_write   = 1'b0;
-    append_address = entry_tail;
-    if (to_entry) begin
-      append_write   = 1'b1;
-      append_address = entry_tail;
-    end else if (to_no_entry) begin
-      append_write   = !no_entry_empty && !release_no_entry;
-      append_address = no_entry_tail;
-    end else if (to_replay) begin
-      append_write   = segment || !base_empty;
-      append_address = segment ? segment_tail : replay_tail;
-    end
-  end
+  // Link of the appended slot behind the tail of its list. The list is known
+  // late, so each tail is decoded first and the list picks among them. A
+  // released segment never has its tail moved by a replay-list append.
+  assign entry_link    = to_entry;
+  assign no_entry_link = to_no_entry && !no_entry_empty && !release_no_entry;
+  assign replay_link   = to_replay && (segment || !base_empty);
+  assign replay_end    = !segment ? replay_tail : release_entry ? release_tail : no_entry_tail;
 
   // The free list is a stack. A slot freed in the cycle another is taken
   // goes on top of the remainder.
@@ -246,7 +240,8 @@ module context_replay_buffer
   assign free_data  = append ? free_next : free_head;
 
   // Each pointer has its own clock gate, which also opens in reset, so the
-  // write ports need no hold multiplexer.
+  // write ports need no hold multiplexer. No two ports write one pointer in
+  // the same cycle, so their data are simply ORed.
   for (genvar i = 0; i < ROWS; i++) begin : g_next
     logic              by_free;
     logic              by_link;
@@ -254,10 +249,13 @@ module context_replay_buffer
     logic              load;
     logic              gated_clk;
     logic [SLOT_W-1:0] write_data;
+    logic [SLOT_W-1:0] held;
 
     assign by_free   = free_write && replay_head == SLOT_W'(i);
-    assign by_link   = !by_free && link_write && link_address == SLOT_W'(i);
-    assign by_append = !by_free && !by_link && append_write && append_address == SLOT_W'(i);
+    assign by_link   = link_write && link_address == SLOT_W'(i);
+    assign by_append = (entry_link && entry_tail == SLOT_W'(i))
+                    || (no_entry_link && no_entry_tail == SLOT_W'(i))
+                    || (replay_link && replay_end == SLOT_W'(i));
     assign load      = !rst_n || by_free || by_link || by_append;
 
     assign write_data = ({SLOT_W{by_free}} & free_data)
@@ -273,11 +271,13 @@ module context_replay_buffer
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        next_slot[i] <= SLOT_W'(i + 1);
+        held <= SLOT_W'(i + 1);
       end else begin
-        next_slot[i] <= write_data;
+        held <= write_data;
       end
     end
+
+    assign next_slot[i] = held;
   end
 
   // --------------------------------------------------------------------------
@@ -303,11 +303,9 @@ module context_replay_buffer
   assert property (@(posedge clk) disable iff (!rst_n) !append || free_count != '0);
   assert property (@(posedge clk) disable iff (!rst_n) !read || !replay_empty);
   assert property (@(posedge clk) disable iff (!rst_n) !(release_entry && release_no_entry));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(free_write && link_write && replay_head == link_address));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(free_write && append_write && replay_head == append_address));
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(link_write && append_write && link_address == append_address));
+  for (genvar i = 0; i < ROWS; i++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $onehot0({g_next[i].by_free, g_next[i].by_link, g_next[i].by_append}));
+  end
 
 endmodule
