@@ -12,9 +12,9 @@ module context_device_bank
   // lookup from the lane
   input  logic                  read,
   input  lane_item_t            candidate,
+  input  logic [7:0]            read_row,
   input  logic                  issue,
   input  logic [1:0]            issue_bank,
-  input  logic [BANK_INDEX_W-1:0] issue_slot,
 
   // Writes take the SRAM slot ahead of lookups. A fill dropped for a stale
   // entry still holds its slot.
@@ -29,7 +29,6 @@ module context_device_bank
   // into the PASID-and-view bank queues
   output logic                  result_valid,
   output logic [1:0]            result_bank,
-  output logic [BANK_INDEX_W-1:0] result_slot,
   output device_result_t        result
 );
 
@@ -58,7 +57,7 @@ module context_device_bank
     end else if (clear) begin
       sram_address = clear_row;
     end else begin
-      sram_address = context_index(candidate.req.rid);
+      sram_address = read_row;
     end
   end
 
@@ -87,7 +86,6 @@ module context_device_bank
   always_ff @(posedge clk) begin
     stage_item  <= candidate;
     result_bank <= issue_bank;
-    result_slot <= issue_slot;
   end
 
   // --------------------------------------------------------------------------

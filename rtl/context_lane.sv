@@ -27,6 +27,7 @@ module context_lane
   output logic                   request,
   output logic [1:0]             request_bank,
   output lane_item_t             candidate,
+  output logic [7:0]             request_row,
   input  logic                   grant
 );
 
@@ -45,13 +46,22 @@ module context_lane
   logic [9:0]             pasid_hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  lane_entry_t            skid [SKID_SIZE];
+  lane_entry_t            place [SKID_SIZE];
+  logic [SKID_SIZE-1:0][1:0] order;
+  logic [SKID_SIZE-1:0][1:0] order_left;
+  logic [1:0]             free_place;
+  logic [1:0]             skid_oldest_bank;
+  logic [1:0]             skid_second_bank;
   logic [2:0]             skid_count;
   logic                   oldest_valid;
   logic                   second_valid;
-  lane_entry_t            oldest;
-  lane_entry_t            second;
+  logic [1:0]             oldest_bank;
+  logic [1:0]             second_bank;
   logic                   take_second;
+  logic                   choose_input;
+  logic                   choose_oldest;
+  logic                   choose_second;
+  logic [SKID_SIZE-1:0]   picked;
   logic                   passed;
   lane_entry_t            chosen;
   logic                   input_taken;
@@ -111,24 +121,59 @@ module context_lane
   // removes most head-of-line waits. It may not do so twice in a row, so the
   // oldest is never passed for long.
   always_comb begin
-    oldest       = skid[0];
-    second       = skid[1];
+    skid_oldest_bank = '0;
+    skid_second_bank = '0;
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      skid_oldest_bank = skid_oldest_bank | ({2{order[0] == 2'(e)}} & place[e].bank);
+      skid_second_bank = skid_second_bank | ({2{order[1] == 2'(e)}} & place[e].bank);
+    end
+  end
+
+  always_comb begin
+    oldest_bank  = skid_oldest_bank;
+    second_bank  = skid_second_bank;
     oldest_valid = 1'b1;
     second_valid = 1'b1;
     if (skid_count == 3'd0) begin
-      oldest       = arriving;
+      oldest_bank  = arriving.bank;
       oldest_valid = input_valid;
       second_valid = 1'b0;
     end else if (skid_count == 3'd1) begin
-      second       = arriving;
+      second_bank  = arriving.bank;
       second_valid = input_valid;
     end
   end
 
-  assign take_second  = second_valid && !passed && room[second.bank] > room[oldest.bank];
-  assign chosen       = take_second ? second : oldest;
+  assign take_second  = second_valid && !passed && room[second_bank] > room[oldest_bank];
   assign request      = oldest_valid && !stop && !busy;
-  assign request_bank = chosen.bank;
+  assign request_bank = take_second ? second_bank : oldest_bank;
+
+  // chosen request, from one of three places
+  assign choose_input  = skid_count == 3'd0 || (skid_count == 3'd1 && take_second);
+  assign choose_oldest = skid_count != 3'd0 && !take_second;
+  assign choose_second = skid_count >= 3'd2 && take_second;
+
+  always_comb begin
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      picked[e] = (choose_oldest && order[0] == 2'(e)) || (choose_second && order[1] == 2'(e));
+    end
+  end
+
+  always_comb begin
+    chosen = {$bits(lane_entry_t){choose_input}} & arriving;
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      chosen = chosen | ({$bits(lane_entry_t){picked[e]}} & place[e]);
+    end
+  end
+
+  // The device-context row is formed in every place before the select,
+  // which keeps the hash off the path from the bank rooms to the SRAM.
+  always_comb begin
+    request_row = {8{choose_input}} & context_index(arriving.request.req.rid);
+    for (int e = 0; e < SKID_SIZE; e++) begin
+      request_row = request_row | ({8{picked[e]}} & context_index(place[e].request.req.rid));
+    end
+  end
 
   assign candidate.port       = PORT;
   assign candidate.req        = chosen.request.req;
@@ -146,40 +191,47 @@ module context_lane
   assign kept        = skid_count - 3'(remove);
   assign push        = input_valid && !input_taken;
 
-  // Entries behind the removed one move up by one place. Each place has its
-  // own clock gate, which takes the hold path out of its 112 flops.
-  for (genvar i = 0; i < SKID_SIZE; i++) begin : g_skid
-    logic        shift;
-    logic        load;
+  // Requests stay in their places, and a list of place numbers in age order
+  // moves instead. The place of a request that leaves goes to the end of the
+  // list, where the next request is written. Each place has its own clock
+  // gate, which takes the hold path out of its 112 flops.
+  always_comb begin
+    order_left = order;
+    for (int i = 0; i < SKID_SIZE; i++) begin
+      if (remove && i >= int'(removed)) begin
+        order_left[i] = i < SKID_SIZE - 1 ? order[(i + 1) % SKID_SIZE] : order[removed];
+      end
+    end
+  end
+
+  assign free_place = order_left[kept[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SKID_SIZE; i++) begin
+        order[i] <= 2'(i);
+      end
+    end else begin
+      order <= order_left;
+    end
+  end
+
+  for (genvar e = 0; e < SKID_SIZE; e++) begin : g_skid
     logic        gated_clk;
     lane_entry_t held;
 
-    if (i == 0) begin : g_head
-      assign shift = remove && removed == 2'd0;
-    end else if (i < SKID_SIZE - 1) begin : g_middle
-      assign shift = remove;
-    end else begin : g_last
-      assign shift = 1'b0;
-    end
-
-    assign load = (push && kept == 3'(i)) || shift;
-
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (push && free_place == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (push && kept == 3'(i)) begin
-        held <= arriving;
-      end else begin
-        held <= skid[(i + 1) % SKID_SIZE];
-      end
+      held <= arriving;
     end
 
-    assign skid[i] = held;
+    assign place[e] = held;
   end
 
   always_ff @(posedge clk) begin
