@@ -14,13 +14,15 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+save_stage route
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Decap cells placed after routing can break spacing to the wires, so only
-# the plain fillers go in here.
-filler_placement [lsearch -all -inline $fill_cells FILLER*]
+# the plain fillers go in here, in every threshold flavour, since a gap takes
+# a filler of its neighbours' implant.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
