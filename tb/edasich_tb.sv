@@ -3533,12 +3533,13 @@ module edasich_tb;
   // full. Entries are then freed one at a time while three ports keep
   // offering new misses, so only the entry kept for the oldest waiter lets it
   // through. In the first four rounds the flood is queued at once and soon
-  // fills the replay slots. In the last four it arrives one miss every two
+  // fills the replay slots. In the other eight it arrives one miss every two
   // cycles while entries free every 12 cycles, so fresh misses are in flight
   // whenever an entry frees and would take it ahead of the waiter's replay.
-  // There every entry freed is one chosen entry, taken again by a new miss
-  // whenever the waiter does not get it, so that the entry kept for the
-  // waiter is found at several places of the table.
+  // In four of them every entry freed is one chosen entry, taken again by a
+  // new miss whenever the waiter does not get it, and in the last four only
+  // the first freed is chosen and the rest free oldest first, so that the
+  // entry kept for the waiter is found at several places of the table.
   task automatic full_table_against_flood();
     logic [RID_W-1:0] victim;
     int               released;
@@ -3550,9 +3551,10 @@ module edasich_tb;
 
     fetch_latency = 80;
     wait_idle(3000);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       hold_enable = 1'b1;
-      hold_low    = (round < 4) ? 16'h9c00 + 16'(round * 256) : 16'hb400 + 16'((round - 4) * 256);
+      hold_low    = (round < 4) ? 16'h9c00 + 16'(round * 256) :
+                    (round < 8) ? 16'hb400 + 16'((round - 4) * 256) : 16'hbc00 + 16'((round - 8) * 256);
       hold_high   = hold_low + 16'h00ff;
       victim      = 16'h7c00 + 16'(round);
       model.set_context(victim, context_entry(1'b0, 1'b0, 12'h0));
@@ -3586,8 +3588,8 @@ module edasich_tb;
       for (int step = 0; step < 64 && !fetched_since(victim, since) && released < 16; step++) begin
         bit freed;
         freed = 1'b1;
-        if (round >= 4) begin
-          release_held_entry(first_freed[round - 4], freed);
+        if (round >= 4 && (round < 8 || released == 0)) begin
+          release_held_entry(first_freed[round % 4], freed);
         end else begin
           release_held(1);
         end
