@@ -10,7 +10,6 @@ module context_lane
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
 
   input  logic                   lane_valid,
   input  lane_request_t          lane_data,
@@ -216,19 +215,15 @@ module context_lane
     end
   end
 
+  // The write select is decoded from the lane input in this cycle, too late
+  // for a clock gate, which the tree clocks well ahead of its registers.
   for (genvar e = 0; e < SKID_SIZE; e++) begin : g_skid
-    logic        gated_clk;
     lane_entry_t held;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push && free_place == 2'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      held <= arriving;
+    always_ff @(posedge clk) begin
+      if (push && free_place == 2'(e)) begin
+        held <= arriving;
+      end
     end
 
     assign place[e] = held;

@@ -10,7 +10,6 @@ module context_miss_table
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              scan_en,
 
   // park queue head, taken every cycle
   input  logic                              park_valid,
@@ -381,9 +380,6 @@ module context_miss_table
     logic               key_write;
     logic               device_write;
     logic               pasid_write;
-    logic               key_clk;
-    logic               device_clk;
-    logic               pasid_clk;
     entry_key_t         key_held;
     logic [1:0]         port_held;
     device_copy_t       device_held;
@@ -502,59 +498,43 @@ module context_miss_table
     // Key and kept copy, clocked only when written
     // ------------------------------------------------------------------------
 
-    // Each group has its own clock gate, so that no flop needs a hold
-    // multiplexer.
+    // The writes are decided late in the cycle, so each group loads through an
+    // enable multiplexer rather than a clock gate, which the tree clocks well
+    // ahead of its registers.
     assign key_write    = create;
     assign device_write = create || (respond && !stale[e] && key_held.kind == FETCH_KIND_CONTEXT);
     assign pasid_write  = !create && respond && !stale[e] && key_held.kind == FETCH_KIND_PASID;
 
-    clock_gate u_key_gate (
-      .clk         (clk),
-      .enable      (key_write),
-      .test_enable (scan_en),
-      .gated_clk   (key_clk)
-    );
-
-    clock_gate u_device_gate (
-      .clk         (clk),
-      .enable      (device_write),
-      .test_enable (scan_en),
-      .gated_clk   (device_clk)
-    );
-
-    clock_gate u_pasid_gate (
-      .clk         (clk),
-      .enable      (pasid_write),
-      .test_enable (scan_en),
-      .gated_clk   (pasid_clk)
-    );
-
-    always_ff @(posedge key_clk) begin
-      key_held.kind  <= m2_item.kind;
-      key_held.rid   <= m2_item.item.req.rid;
-      key_held.pasid <= m2_item.item.req.pasid;
-      key_held.view  <= m2_item.item.req.view;
-      port_held      <= m2_item.item.port;
+    always_ff @(posedge clk) begin
+      if (key_write) begin
+        key_held.kind  <= m2_item.kind;
+        key_held.rid   <= m2_item.item.req.rid;
+        key_held.pasid <= m2_item.item.req.pasid;
+        key_held.view  <= m2_item.item.req.view;
+        port_held      <= m2_item.item.port;
+      end
     end
 
     // A converted entry keeps its requester ID and takes the device-context
     // fields that its last replay saw.
-    always_ff @(posedge device_clk) begin
+    always_ff @(posedge clk) begin
       if (create) begin
         device_held.present <= 1'b1;
         device_held.fpd     <= m2_item.fpd;
         device_held.dir     <= m2_item.dir;
-      end else begin
+      end else if (device_write) begin
         device_held.present <= response_present;
         device_held.fpd     <= response_fpd;
         device_held.dir     <= response_dir;
       end
     end
 
-    always_ff @(posedge pasid_clk) begin
-      pasid_held.present <= response_present;
-      pasid_held.domain  <= response_domain;
-      pasid_held.root    <= response_root;
+    always_ff @(posedge clk) begin
+      if (pasid_write) begin
+        pasid_held.present <= response_present;
+        pasid_held.domain  <= response_domain;
+        pasid_held.root    <= response_root;
+      end
     end
 
     assign key[e]    = key_held;

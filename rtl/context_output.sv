@@ -8,7 +8,6 @@ module context_output
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           scan_en,
 
   // from the PASID-and-view banks
   input  logic [LANES-1:0]               issue,
@@ -136,19 +135,15 @@ module context_output
       end
     end
 
+    // The place is chosen in the cycle of the result, too late for a clock
+    // gate, which the tree clocks well ahead of its registers.
     for (genvar e = 0; e < OUT_QUEUE_SIZE; e++) begin : g_place
-      logic         gated_clk;
       output_item_t held;
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (result_valid[b] && free_place == 2'(e)),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        held <= result[b];
+      always_ff @(posedge clk) begin
+        if (result_valid[b] && free_place == 2'(e)) begin
+          held <= result[b];
+        end
       end
 
       assign place[e] = held;
@@ -242,7 +237,6 @@ module context_output
     context_output_t marker;
     context_output_t held;
     logic            marker_here;
-    logic            gated_clk;
 
     always_comb begin
       request             = '0;
@@ -260,17 +254,10 @@ module context_output
 
     assign marker_here = marker_ready && marker_lane == 2'(b);
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (slice_grant[b] || marker_here),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk) begin
       if (slice_grant[b]) begin
         held <= request;
-      end else begin
+      end else if (marker_here) begin
         held <= marker;
       end
     end

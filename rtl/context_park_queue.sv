@@ -8,7 +8,6 @@ module context_park_queue
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
   input  logic [1:0]                 turn,
 
   input  logic [LANES-1:0]           request,
@@ -58,7 +57,6 @@ module context_park_queue
     logic             write;
     miss_item_t       write_data;
     miss_item_t       held;
-    logic             gated_clk;
 
     // one lane at most writes an entry, so no priority is needed
     always_comb begin
@@ -71,15 +69,12 @@ module context_park_queue
 
     assign write = take != '0;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      held <= write_data;
+    // the grants arrive late in the cycle, so the entry loads through an
+    // enable multiplexer rather than a clock gate
+    always_ff @(posedge clk) begin
+      if (write) begin
+        held <= write_data;
+      end
     end
 
     assign entries[e] = held;

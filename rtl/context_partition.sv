@@ -199,7 +199,6 @@ module context_partition
     ) u_lane (
       .clk          (core_clk),
       .rst_n        (rst_n),
-      .scan_en      (scan_en),
       .lane_valid   (lane_valid[k]),
       .lane_data    (lane_data[k]),
       .lane_credit  (lane_credit[k]),
@@ -312,7 +311,6 @@ module context_partition
   context_output u_output (
     .clk            (core_clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .issue          (queue_pop),
     .out_space      (out_space),
     .result_valid   (pasid_valid),
@@ -340,7 +338,6 @@ module context_partition
   context_park_queue u_park_queue (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .turn       (turn),
     .request    (park_request),
     .item       (park_item),
@@ -360,7 +357,6 @@ module context_partition
   ) u_miss_table (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .park_valid       (park_valid),
     .park_head        (park_head),
     .park_pop         (park_pop),
@@ -411,7 +407,6 @@ module context_partition
   ) u_replay_buffer (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .append           (append),
     .append_list      (append_list),
     .append_entry     (append_entry),

@@ -10,7 +10,6 @@ module context_replay_buffer
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // one parked request a cycle
   input  logic                 append,
@@ -247,7 +246,6 @@ module context_replay_buffer
     logic              by_link;
     logic              by_append;
     logic              load;
-    logic              gated_clk;
     logic [SLOT_W-1:0] write_data;
     logic [SLOT_W-1:0] held;
 
@@ -256,23 +254,18 @@ module context_replay_buffer
     assign by_append = (entry_link && entry_tail == SLOT_W'(i))
                     || (no_entry_link && no_entry_tail == SLOT_W'(i))
                     || (replay_link && replay_end == SLOT_W'(i));
-    assign load      = !rst_n || by_free || by_link || by_append;
+    assign load      = by_free || by_link || by_append;
 
     assign write_data = ({SLOT_W{by_free}} & free_data)
                       | ({SLOT_W{by_link}} & link_data)
                       | ({SLOT_W{by_append}} & slot);
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+    // The write ports are decoded late in the cycle, so the pointer loads
+    // through an enable multiplexer rather than a clock gate.
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         held <= SLOT_W'(i + 1);
-      end else begin
+      end else if (load) begin
         held <= write_data;
       end
     end
