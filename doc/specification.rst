@@ -398,10 +398,18 @@ Each lane has an input register at the pin and a four-entry skid queue, and
 it offers the crossbar its two oldest requests. The second-oldest goes first
 when its PASID-and-view bank has more room than the bank of the oldest, but
 never twice in a row, so the oldest is passed at most once. A request enters
-the device-context SRAM only with a place in the bank queue of its target bank
-(8 entries, up to 4 writes per cycle). A place is held from its grant until
-its PASID-and-view read, and a place read in a cycle can be granted again in
-that cycle, unless that read waits for the copy port (section 5.4). A request
+the device-context SRAM only with a place in the bank queue of its target bank.
+Each bank queue holds 8 places as four two-entry sub-queues, one for each
+lane and written only by it, and the bank keeps its grant order as a list of
+lane numbers, so the head is read from the eight entries by one-hot selects.
+A lane is granted a bank when its rank among that cycle's requests is below
+the bank's free places and its own sub-queue has room. A refused lane keeps
+its rank, so a lane behind it can be refused while a place of the bank is
+free. A place is held from its grant until its PASID-and-view read, and a
+place read in a cycle can be granted again in that cycle, unless that read
+waits for the copy port (section 5.4). The lane's choice of its second-oldest
+request compares the room of each lane, the smaller of the bank's room and
+its own sub-queue's, counted without the read of the cycle. A request
 enters the PASID-and-view SRAM only with a place in its output lane queue
 (3 entries), held from that read until the item leaves the lane. No stage
 after an SRAM read ever stalls.
@@ -830,10 +838,15 @@ block the fetch port.
 
 The reserved bits of every input format are dropped at the top's inputs and
 are not held in its queues, and every output format drives them as zero.
-Clock gates (``clock_gate``, with ``scan_en`` as test enable) drive every
-queue entry, the completion and page-request pin data, the walk and fetch
-output and response data and the held invalidation descriptor. None drives
-storage that needs a reset value.
+Clock gates (``clock_gate``, with ``scan_en`` as test enable) drive the top's
+queue entries, the completion and page-request pin data, the walk and fetch
+output and response data, the held invalidation descriptor and the context
+partition's bank sub-queues. None drives storage that needs a reset value.
+The tree clocks a gate 110 to 180 ps ahead of the registers behind it, so
+storage whose write is decided late in the cycle loads through an enable
+multiplexer instead: the context partition's lane skid entries, output lane
+places and registers, park queue entries, miss-table keys and copies and the
+replay buffer's next pointers.
 
 7.2 Registers and crossings
 ---------------------------
@@ -1169,8 +1182,8 @@ because the entry is converted in place, and counts as two misses.
 
 At least 3.0 lookups per cycle are required on an all-hit workload whose keys
 are hashed evenly over the banks and slices, against a peak of 4. Each
-PASID-and-view bank is reached through a crossbar that ends in an 8-entry
-queue written up to four times per cycle, and each slice through sixteen
+PASID-and-view bank is reached through a crossbar that ends in an 8-place
+queue made of one two-entry sub-queue per lane, and each slice through sixteen
 2-entry sub-queues, one per output lane and slice. Requests are therefore
 queued at the bank or slice they need and not at their lane. Queueing at the
 lanes alone would be limited by head-of-line blocking to about 0.66 per port,
@@ -1188,7 +1201,11 @@ about two of four buffer), and the slices stalling on completion credits in 5%
 to 6%. Bank queues of 8 entries and four completion credits per slice and port
 give 3.06 lookups per cycle, which meets the requirement. Neither change reaches
 3.0 alone. The deeper bank queues hold more replay-slot reservations, and the
-merge-heavy run falls from 1.65 to 1.56 lookups per cycle.
+merge-heavy run falls from 1.65 to 1.56 lookups per cycle. With the bank
+queues built from one sub-queue per lane (commit 834ad65), which took the
+context partition from 81,972 to 42,177 logic cells, a lane holds at most two
+places of a bank, and the ``workload`` run measures 3.04 lookups per cycle and
+the merge-heavy run 1.62.
 
 ==============================
 14. Protocol models
