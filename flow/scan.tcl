@@ -15,10 +15,13 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # SDFHx1 shares D, CLK and QN with DFFHQNx1 and has the same polarity, so
 # the nets move over unchanged. Until the chains are stitched after global
 # placement, SI takes the flop's own D so that shift mode holds every value.
-# Flops with an asynchronous reset (the reset synchronizers) stay plain.
+# Flops with an asynchronous reset (the reset synchronizers) stay plain, and
+# so does the first stage of every clock-domain synchronizer, so that no chain
+# can end on it.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![string match DFFHQNx1_* [[$inst getMaster] getName]]} continue
+  if {[string match *.first_stage* [$inst getName]]} continue
 
   set name [$inst getName]
   set nets {}

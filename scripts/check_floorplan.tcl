@@ -335,16 +335,17 @@ foreach inst [$block getInsts] {
     lappend plain_flops $inst
   }
 }
-# Only reset synchronizers keep plain flops, and they are the only flops with
-# an asynchronous reset, which no scan flop has.
+# Only reset synchronizers, the only flops with an asynchronous reset, which
+# no scan flop has, and the first stages of the crossing synchronizers keep
+# plain flops.
 set stray {}
 foreach inst $plain_flops {
-  if {![string match DFFASR* [[$inst getMaster] getName]]} {
+  if {![string match DFFASR* [[$inst getMaster] getName]] && ![string match *.first_stage* [$inst getName]]} {
     lappend stray [$inst getName]
   }
 }
 check {[llength $scan_flops] > 0 && $stray eq {}} \
-  "scan: [llength $scan_flops] scan flops, [llength $plain_flops] plain asynchronous-reset flops, [llength $stray] other plain flops"
+  "scan: [llength $scan_flops] scan flops, [llength $plain_flops] plain synchronizer flops, [llength $stray] other plain flops"
 check {$loose_enable == 0} "scan: every scan flop has SE on scan_en ($loose_enable not)"
 
 # Each chain is followed from scan_in through SI and QN to scan_out, across
