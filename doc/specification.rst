@@ -46,7 +46,20 @@ abstract and typical-only, so every timing figure below that rests on them is
 an estimate.
 
 The planned sizes are those of the requirement. The synthesized counts of
-every level are kept in the first synthesis record under ``runs/``. The top's
+every level are kept in the first synthesis record under ``runs/``, and the
+planned sizes are corrected from synthesis as listed below (commit ba0d1ab,
+buffers and ties included, logic cells alone in parentheses). The context
+partition holds most of the design's queues and the whole miss table, and the
+top's queues are the 6,800 flops that the plan's review expected.
+
+===================== ================= ====================
+Level                 Requirement       Corrected (synthesis)
+===================== ================= ====================
+Top                   12,000            32,654
+Context partition     20,000            59,354 (54,571)
+IOTLB slice           22,000 each       22,082 each
+Total                 120,000           180,336
+===================== ================= ==================== The top's
 queues are built as circular banks, each written by one source, with one clock
 gate per entry and a read multiplexer (section 7), because shifting queues
 with several writes per cycle took the top far over its plan.
