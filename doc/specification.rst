@@ -49,8 +49,8 @@ The planned sizes are those of the requirement. The synthesized counts of
 every level are kept in the first synthesis record under ``runs/``, and the
 planned sizes are corrected from synthesis as listed below (commit ba0d1ab,
 buffers and ties included, logic cells alone in parentheses). The context
-partition holds most of the design's queues and the whole miss table, and the
-top's queues are the 6,800 flops that the plan's review expected.
+partition holds the lane, bank and output queues and the whole miss table,
+and the top its port, slice, completion and page-request queues.
 
 ===================== ================= ====================
 Level                 Requirement       Corrected (synthesis)
