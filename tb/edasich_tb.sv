@@ -1454,6 +1454,71 @@ module edasich_tb;
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
     hits_during_walks();
+    fills_to_own_lane();
+  endtask
+
+  // Twelve requesters, three per port and each on its own device-context
+  // row, miss a few cycles apart, so that many miss-table entries wait at
+  // once, and misses of ports 0 to 2 then pass the miss table every other
+  // cycle while the fetches return. A device context is filled into the
+  // bank of the port that fetched it, so asked again on that port no
+  // requester is fetched again.
+  task automatic fills_to_own_lane();
+    longint since;
+    fetch_latency = 40;
+    for (int i = 0; i < 12; i++) begin
+      port_queue[i % 4].push_back(make_request({8'h44, 8'(i)}, 20'h4, 3'd0, ACCESS_READ, 48'h0000_0044_0000));
+      wait_cycles(3);
+    end
+    for (int k = 0; k < 40; k++) begin
+      port_queue[k % 3].push_back(make_request({8'hc6, 8'(k)}, 20'h4, 3'd0, ACCESS_READ, 48'h0000_0046_0000));
+      wait_cycles(2);
+    end
+    wait_idle(3000);
+    since = cycle;
+    for (int i = 0; i < 12; i++) begin
+      port_queue[i % 4].push_back(make_request({8'h44, 8'(i)}, 20'h4, 3'd0, ACCESS_WRITE, 48'h0000_0044_0001));
+    end
+    wait_idle(3000);
+    if (fetches_since(since) != 0) begin
+      fail($sformatf("%0d fetches when twelve device contexts were asked again on the ports that fetched them",
+                     fetches_since(since)));
+    end
+    fetch_latency = 320;
+    copies_through_one_lane();
+  endtask
+
+  // Port 3 alone parks six requests on each of four requesters whose
+  // device context is not present and on four whose context is, with
+  // jittered fetches that return after the last request is accepted, so that
+  // the replays meet the fills of lane 3's bank and wait in the lane's skid
+  // places. Every replay takes its entry's copy, so each requester is
+  // fetched exactly once.
+  task automatic copies_through_one_lane();
+    longint since;
+    fetch_latency = 80;
+    fetch_jitter  = 12;
+    for (int round = 0; round < 3; round++) begin
+      since = cycle;
+      for (int r = 0; r < 8; r++) begin
+        model.set_context({8'h45, 8'(round * 16 + r)}, context_entry(r % 2 == 1, 1'b0, 12'(r * 12'h111 + round)));
+      end
+      for (int i = 0; i < 6; i++) begin
+        for (int r = 0; r < 8; r++) begin
+          port_queue[3].push_back(make_request({8'h45, 8'(round * 16 + r)}, 20'h4, 3'd0, ACCESS_READ,
+                                               48'h0000_0045_0000 + PAGE_W'(i)));
+        end
+      end
+      wait_idle(3000);
+      for (int r = 0; r < 8; r++) begin
+        if (count_fetches(FETCH_KIND_CONTEXT, {8'h45, 8'(round * 16 + r)}, '0, '0, since) != 1) begin
+          fail($sformatf("requester %04h with replays through one lane fetched %0d times", {8'h45, 8'(round * 16 + r)},
+                         count_fetches(FETCH_KIND_CONTEXT, {8'h45, 8'(round * 16 + r)}, '0, '0, since)));
+        end
+      end
+    end
+    fetch_latency = 320;
+    fetch_jitter  = 0;
   endtask
 
   // Each port sends four misses to the slice of one of its warm pages, held
