@@ -30,3 +30,5 @@ place-top-6,edasich_iommu,8c6aeef,place,32586,74,-95.7,-1107,not timed,not route
 place-slice-8,iotlb_slice,6022a87,place,22336,53,-31.1,-710,not timed,not routed,not run,9156,,flow_channel_gates.rst
 place-context-6,context_partition,6022a87,place,92067,51,-48.5,-618,not timed,not routed,not run,21986,,flow_channel_gates.rst
 place-top-7,edasich_iommu,6022a87,place,32654,74,29.8,0,not timed,not routed,not run,122897,,flow_channel_gates.rst
+place-slice-9,iotlb_slice,ba0d1ab,place,22082,53,-17.9,-157,not timed,not routed,not run,9122,,context_area.rst
+place-context-7,context_partition,ba0d1ab,place,59354,52,-41.9,-2302,not timed,not routed,not run,19528,,context_area.rst
