@@ -29,6 +29,7 @@ $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(call backend_files,$(1)) $(FL
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),cts,cts.tcl)
+	grep "Design area" $(BUILD)/$(1)/logs/cts.log | tail -1 >> $(BUILD)/$(1)/reports/cts_summary.rpt
 	cat $(BUILD)/$(1)/reports/cts_summary.rpt $(BUILD)/$(1)/reports/cts_clock_tree.rpt
 
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(FLOW_DIR)/groute.tcl FORCE
@@ -36,6 +37,7 @@ $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(F
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
 	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),groute,groute.tcl)
+	grep "Design area" $(BUILD)/$(1)/logs/groute.log | tail -1 >> $(BUILD)/$(1)/reports/groute_summary.rpt
 	grep -A14 "Final congestion report" $(BUILD)/$(1)/logs/groute.log | tail -15 \
 	  > $(BUILD)/$(1)/reports/groute_overflow.rpt
 	cat $(BUILD)/$(1)/reports/groute_summary.rpt $(BUILD)/$(1)/reports/groute_overflow.rpt
@@ -51,6 +53,7 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
     $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,route.tcl)
 	grep "DRT-0199" $(BUILD)/$(1)/logs/route.log | tail -1 >> $(BUILD)/$(1)/reports/route_summary.rpt
+	grep "Design area" $(BUILD)/$(1)/logs/route.log | tail -1 >> $(BUILD)/$(1)/reports/route_summary.rpt
 	cat $(BUILD)/$(1)/reports/route_summary.rpt $(BUILD)/$(1)/reports/route_clock_tree.rpt
 
 runs/images/$(1)_route.png: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/route_image.tcl

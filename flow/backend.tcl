@@ -280,8 +280,9 @@ proc published_latency {master corner} {
   return $latency
 }
 
+# Parasitics of the nets that insert_buffer makes are estimated as it makes
+# them. A second estimate_parasitics after an insertion stops with EST-0104.
 proc pin_arrival {pin_name corner} {
-  estimate_parasitics -placement
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise 1]
@@ -289,25 +290,28 @@ proc pin_arrival {pin_name corner} {
 }
 
 proc top_mean {corner} {
-  estimate_parasitics -placement
   return [dict get [clock_figures core_clk] $corner mean]
 }
 
-# One buffer ahead of the given load pins, placed at the point.
+# One buffer ahead of the given load pins, placed at the point. The tool
+# appends a number to the name, so the new buffer's input pin is returned.
 proc buffer_ahead {cell pins point name} {
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $point \
-    -buffer_name $name -net_name ${name}_net
-  set driver [[[ord::get_db_block] findITerm [lindex $pins 0]] getNet]
-  $driver setSigType CLOCK
+  set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $point \
+    -buffer_name $name -net_name ${name}_net]
+  set inst_name [get_full_name $inst]
+  set output [[[ord::get_db_block] findInst $inst_name] findITerm Y]
+  [$output getNet] setSigType CLOCK
+  return $inst_name/A
 }
 
 # Buffers every spacing um from the partition pin back to the clock port,
-# along the south strip and then up to the pin.
+# along the south strip and then up to the pin. The pin is already on the
+# port's net: joined there after the estimate, it stops insert_buffer with
+# EST-0104.
 proc feed_partition {iterm root_net cell spacing} {
   set block [ord::get_db_block]
   set inst_name [[$iterm getInst] getName]
   set pin_name $inst_name/core_clk
-  $iterm connect $root_net
 
   lassign [$iterm getAvgXY] found pin_x pin_y
   set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -328,24 +332,24 @@ proc feed_partition {iterm root_net cell spacing} {
       set sign [expr {$port_x > $pin_x ? 1 : -1}]
       set point [list [expr {$pin_x + $sign * ($along - $rise)}] $corner_y]
     }
-    set name clkfeed_${inst_name}_$index
-    buffer_ahead $cell $loads [list [ord::dbu_to_microns [lindex $point 0]] \
-      [ord::dbu_to_microns [lindex $point 1]]] $name
-    set loads [list $name/A]
+    set loads [list [buffer_ahead $cell $loads [list [ord::dbu_to_microns [lindex $point 0]] \
+      [ord::dbu_to_microns [lindex $point 1]]] clkfeed_${inst_name}_$index]]
     incr index
   }
   return $index
 }
 
 # More delay in front of the given loads, one buffer at a time, until the
-# measure reaches the target less half a step.
+# measure reaches the target less half a step. Twenty buffers are some
+# 400 ps at SS, more than any level here needs, so more means a fault.
 proc pad_to {cell loads point prefix target measure} {
   set count 0
   set before [{*}$measure]
   while {$before < $target} {
-    set name ${prefix}_$count
-    buffer_ahead $cell $loads $point $name
-    set loads [list $name/A]
+    if {$count == 20} {
+      error "$prefix: 20 buffers leave [format %.1f $before] ps against [format %.1f $target]"
+    }
+    set loads [list [buffer_ahead $cell $loads $point ${prefix}_$count]]
     set after [{*}$measure]
     incr count
     if {$after - $before < 1.0 || $after + ($after - $before) / 2 > $target} {
@@ -359,7 +363,7 @@ proc pad_to {cell loads point prefix target measure} {
 proc feed_partitions {iterms root_net cell spacing} {
   set top_loads {}
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && $iterm ni $iterms} {
       lappend top_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
   }
@@ -376,9 +380,9 @@ proc feed_partitions {iterms root_net cell spacing} {
   }
 
   # the top's own tree later by the root delay
-  lassign [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] getBBox] \
-    found port_x port_y
-  set port_point [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 3.0}]]
+  set port_box [[lindex [[[ord::get_db_block] findBTerm core_clk] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_point [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns [$port_box yMax]] + 3.0}]]
   set mean_before [top_mean slow]
   set count [pad_to $cell $top_loads $port_point clkroot $needed [list top_mean slow]]
   puts [format "clock: top registers from %.1f to %.1f ps through %d root buffers, %.1f needed" \

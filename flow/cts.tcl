@@ -32,6 +32,9 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 
 set clock_root [[[ord::get_db_block] findBTerm core_clk] getNet]
 hang_on_tree $sram_clocks $clock_root
+foreach iterm $partition_clocks {
+  $iterm connect $clock_root
+}
 
 # ----------------------------------------------------------------------------
 # Propagated clocks
@@ -81,6 +84,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
   -digits 1 > $report_dir/cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $report_dir/cts_hold.rpt
-report_design_area >> $report_dir/cts_summary.rpt
+report_design_area
 
 save_stage cts

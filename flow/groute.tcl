@@ -49,6 +49,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
   -digits 1 > $report_dir/groute_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $report_dir/groute_hold.rpt
-report_design_area >> $report_dir/groute_summary.rpt
+report_design_area
 
 save_stage groute

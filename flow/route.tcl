@@ -53,4 +53,4 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew ca
   -digits 1 > $report_dir/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/route_electrical.rpt
-report_design_area >> $report_dir/route_summary.rpt
+report_design_area
