@@ -14,6 +14,7 @@ include flow/flow.mk
 include signoff/signoff.mk
 include model/model.mk
 include scripts/checks.mk
+include tb/tb.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
