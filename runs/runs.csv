@@ -32,3 +32,8 @@ place-context-6,context_partition,6022a87,place,92067,51,-48.5,-618,not timed,no
 place-top-7,edasich_iommu,6022a87,place,32654,74,29.8,0,not timed,not routed,not run,122897,,flow_channel_gates.rst
 place-slice-9,iotlb_slice,ba0d1ab,place,22082,53,-17.9,-157,not timed,not routed,not run,9122,,context_area.rst
 place-context-7,context_partition,ba0d1ab,place,59354,52,-41.9,-2302,not timed,not routed,not run,19528,,context_area.rst
+cts-slice-1,iotlb_slice,0e0ba5f,cts,,56,-48.3,-8370,-29.1,,,9686,8,slice_first_route.rst
+groute-slice-1,iotlb_slice,0e0ba5f,groute,,57,-58.5,-10438,-31.0,0,,9716,12,slice_first_route.rst
+route-slice-1,iotlb_slice,0e0ba5f,route,,,-57.6,-10245,-27.2,0,1,,45,slice_first_route.rst
+cts-context-1,context_partition,b57d9ed,cts,,56,-320.7,-357592,-64.6,,,23937,20,context_clock_gates.rst
+groute-context-1,context_partition,b57d9ed,groute,,,-1251.5,-1543927,-275.8,0,not run,,10,context_clock_gates.rst
