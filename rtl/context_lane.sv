@@ -46,8 +46,10 @@ module context_lane
   /* verilator lint_on UNUSEDSIGNAL */
 
   lane_entry_t            place [SKID_SIZE];
+  // only the two oldest places are read here
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SKID_SIZE-1:0][1:0] order;
-  logic [SKID_SIZE-1:0][1:0] order_left;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]             free_place;
   logic [1:0]             skid_oldest_bank;
   logic [1:0]             skid_second_bank;
@@ -65,7 +67,6 @@ module context_lane
   lane_entry_t            chosen;
   logic                   input_taken;
   logic                   remove;
-  logic [1:0]             removed;
   logic [2:0]             kept;
   logic                   push;
 
@@ -186,34 +187,22 @@ module context_lane
   // --------------------------------------------------------------------------
   assign input_taken = grant && skid_count == (take_second ? 3'd1 : 3'd0);
   assign remove      = grant && !input_taken;
-  assign removed     = take_second ? 2'd1 : 2'd0;
   assign kept        = skid_count - 3'(remove);
   assign push        = input_valid && !input_taken;
 
   // Requests stay in their places, and a list of place numbers in age order
-  // moves instead. The place of a request that leaves goes to the end of the
-  // list, where the next request is written. Each place has its own clock
-  // gate, which takes the hold path out of its 112 flops.
-  always_comb begin
-    order_left = order;
-    for (int i = 0; i < SKID_SIZE; i++) begin
-      if (remove && i >= int'(removed)) begin
-        order_left[i] = i < SKID_SIZE - 1 ? order[(i + 1) % SKID_SIZE] : order[removed];
-      end
-    end
-  end
-
-  assign free_place = order_left[kept[1:0]];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < SKID_SIZE; i++) begin
-        order[i] <= 2'(i);
-      end
-    end else begin
-      order <= order_left;
-    end
-  end
+  // moves instead.
+  context_place_order #(
+    .SIZE (SKID_SIZE)
+  ) u_order (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .remove     (remove),
+    .second     (take_second),
+    .kept       (kept[1:0]),
+    .order      (order),
+    .free_place (free_place)
+  );
 
   // The write select is decoded from the lane input in this cycle, too late
   // for a clock gate, which the tree clocks well ahead of its registers.

@@ -69,8 +69,10 @@ module context_output
   // and the second has one.
   for (genvar b = 0; b < LANES; b++) begin : g_lane
     output_item_t                       place [OUT_QUEUE_SIZE];
+    // only the two oldest places are read here
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [OUT_QUEUE_SIZE-1:0][1:0]     order;
-    logic [OUT_QUEUE_SIZE-1:0][1:0]     order_left;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]                         free_place;
     output_item_t                       oldest;
     output_item_t                       second;
@@ -80,8 +82,7 @@ module context_output
     logic [1:0]                         kept;
 
     // Items stay in their places, and a list of place numbers in age order
-    // moves instead. The place of an item that leaves goes to the end of
-    // the list, where the next item is written.
+    // moves instead.
     always_comb begin
       oldest = '0;
       second = '0;
@@ -114,26 +115,17 @@ module context_output
     assign out_space[b]       = reserved[b] < 2'(OUT_QUEUE_SIZE);
     assign kept               = queue_count[b] - 2'(dispatch[b]);
 
-    always_comb begin
-      order_left = order;
-      for (int i = 0; i < OUT_QUEUE_SIZE; i++) begin
-        if (dispatch[b] && i >= int'(take_second)) begin
-          order_left[i] = i < OUT_QUEUE_SIZE - 1 ? order[(i + 1) % OUT_QUEUE_SIZE] : order[take_second];
-        end
-      end
-    end
-
-    assign free_place = order_left[kept];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        for (int i = 0; i < OUT_QUEUE_SIZE; i++) begin
-          order[i] <= 2'(i);
-        end
-      end else begin
-        order <= order_left;
-      end
-    end
+    context_place_order #(
+      .SIZE (OUT_QUEUE_SIZE)
+    ) u_order (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .remove     (dispatch[b]),
+      .second     (take_second),
+      .kept       (kept),
+      .order      (order),
+      .free_place (free_place)
+    );
 
     // The place is chosen in the cycle of the result, too late for a clock
     // gate, which the tree clocks well ahead of its registers.
