@@ -179,3 +179,41 @@ The largest clock-network slew at SS is 102.5 ps, at the root buffer's input beh
 clock port's driving cell. Register clock-pin slew at the typical corner was not measured
 here. The layout was streamed to GDS with the kit's cell layouts. The fakeram cells stay
 empty, since the kit ships no layout for them.
+
+7. Sign-off run
+---------------
+
+A whole ``signoff run signoff/iotlb_slice.toml`` on this layout, from a checkout at the same
+RTL, ended in SIGNOFF FAIL with 21 checks passed. Its slack agrees with the flow's own
+extracted figures within 5 ps. The failing checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -52.9 ps (SS), 232 endpoints; output setup -47.1 ps (SS) at ``walk_req_data[19]``;
+       hold -27.1 ps (FF), -23.9 ps (TT), -22.5 ps (SS), in both modes
+     - section 6
+   * - electrical
+     - slew 322 ps against 320 ps at FF on 11 pins (``_36537_/B``)
+     - not repaired after routing
+   * - routing
+     - one M4 short at ``u_data_ram1`` pin ``read_data[46]``
+     - section 5
+   * - structure
+     - 20 constant outputs (``pagereq_data``), 120 unread inputs (``inval_data``)
+     - not listed under ``[[allow]]``
+   * - gatesim
+     - 0 of 24; the context partition's assertion at ``context_inval.sv:212`` fires at 1 ns
+     - not examined here
+   * - mutants
+     - 25 of 30 caught, 83.3% against 85%
+     - bench
+   * - record
+     - no row in ``runs/signoff.csv``
+     - the run was made without ``--record``
+
+Clocks, crossings, equivalence, LVS, DRC, placement, grid, IR drop and power passed.
