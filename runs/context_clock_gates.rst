@@ -124,3 +124,8 @@ estimate must follow the layers that the router gives the leaf nets.
 
 Detailed route, fill, extraction, GDS and the routed views of the context partition were
 not reached. The top's clock feeds therefore have no routed latency for this level.
+
+RTL ba0d1ab, committed while this run was going, loads the late-decided entries through
+enable multiplexers in place of clock gates and cuts the partition to 54,571 logic cells.
+The next context run starts from it. Its output-slot registers along the north edge still
+need the leaf-diameter bound of section 4 if they stay behind clock gates.
