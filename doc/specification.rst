@@ -91,10 +91,14 @@ uncertainty 10 ps.
 
 Each domain has its own reset. ``core_rst_n`` and ``fabric_rst_n`` are
 asserted asynchronously and released through ``reset_sync`` (two stages) in
-their own domain. Each partition takes the top's synchronized core reset on its
-``core_rst_n`` pin and synchronizes it again with its own ``reset_sync``, so a
-partition leaves reset two cycles after the top. The assertion passes both
-synchronizers without waiting for a clock edge.
+their own domain. Each partition takes ``core_rst_n`` from the top's pin on its own
+``core_rst_n`` pin and synchronizes it with its own ``reset_sync``, so the
+partitions and the top leave reset in the same cycle, or one cycle apart
+where a synchronizer resolves late. The assertion reaches every synchronizer
+without waiting for a clock edge. A partition's synchronizer is not chained
+behind the top's, because a chained synchronizer whose input starts low sees
+no falling edge in simulation and keeps its random start value until the
+first clock edge, while the assertions of the first cycle already run.
 
 Functional flops use the synchronized reset synchronously, because no ASAP7
 scan flop has an asynchronous reset. Only the ``reset_sync`` flops have an
@@ -107,12 +111,12 @@ reset value. A gated flop that needs one must have its gate forced open while
 the reset is active.
 
 The channels between the top and the partitions are not gated. Both ends
-belong to the core domain, and a partition's reset is asserted through the
-top's synchronizer without waiting for an edge, so the sending and the
+belong to the core domain, and every synchronizer of the domain is asserted
+from the same pin without waiting for an edge, so the sending and the
 receiving flops are cleared at the same edge, or the receiver one edge later
 with anything that it took. Every partition output is a flop with a reset
-value of 0, so a partition that leaves reset two cycles after the top offers
-nothing to the top in between.
+value of 0, and no port is ready before the reset sweep ends, so a level that
+leaves reset a cycle before the other is offered nothing in between.
 
 The gates at the top's pins are driven by four more ``reset_sync`` copies
 (``u_south_reset_sync``, ``u_north_reset_sync``, ``u_inval_reset_sync`` and
@@ -153,7 +157,7 @@ The core reset is derived in ``core_clk`` cycles (1 ns) as follows.
 
    * - Step
      - Cycles
-   * - Assertion reaches every core flop through both reset synchronizers
+   * - Assertion reaches every core flop through its reset synchronizer
      - 0
    * - A gate forced open in the low phase passes one reset edge to its flops
      - 2

@@ -288,7 +288,7 @@ module edasich_iommu
 
   context_partition u_context (
     .core_clk         (core_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .scan_in          (scan_in[8:5]),
     .scan_out         (scan_out[8:5]),
@@ -360,7 +360,7 @@ module edasich_iommu
 
   iotlb_slice u_slice0 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[12:9]),
     .scan_out        (scan_out[12:9]),
@@ -385,7 +385,7 @@ module edasich_iommu
 
   iotlb_slice u_slice1 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[16:13]),
     .scan_out        (scan_out[16:13]),
@@ -410,7 +410,7 @@ module edasich_iommu
 
   iotlb_slice u_slice2 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[20:17]),
     .scan_out        (scan_out[20:17]),
@@ -435,7 +435,7 @@ module edasich_iommu
 
   iotlb_slice u_slice3 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[24:21]),
     .scan_out        (scan_out[24:21]),
