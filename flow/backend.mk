@@ -10,13 +10,9 @@ backend_files = $(call load_files,$(1)) $(FLOW_DIR)/backend.tcl
 image_env = QT_QPA_PLATFORM=offscreen $(tool_env)
 
 # Setup repair after the tree and at global route works on this share of the
-# failing endpoints, and 0 leaves it out. Most of the context partition's are
-# clock-gate enables, which repair cannot mend because each gate is clocked
-# ahead of its registers by its own subtree. A pass over a fifth of them had
-# not ended after twenty minutes, and one over the worst endpoint alone after
-# eight, so that level is repaired for hold only.
+# failing endpoints, and 0 leaves it out.
 setup_repair_iotlb_slice       := 20
-setup_repair_context_partition := 0
+setup_repair_context_partition := 20
 setup_repair_edasich_iommu     := 20
 
 # ----------------------------------------------------------------------------
@@ -51,7 +47,7 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.odb $(call backend_files,$(1)) $
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
     $(BUILD)/$(1)/route.stamp
-	$$(call run_openroad,$(1),route,route.tcl)
+	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),route,route.tcl)
 	grep "DRT-0199" $(BUILD)/$(1)/logs/route.log | tail -1 >> $(BUILD)/$(1)/reports/route_summary.rpt
 	grep "Design area" $(BUILD)/$(1)/logs/route.log | tail -1 >> $(BUILD)/$(1)/reports/route_summary.rpt
 	cat $(BUILD)/$(1)/reports/route_summary.rpt $(BUILD)/$(1)/reports/route_clock_tree.rpt
