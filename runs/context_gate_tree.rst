@@ -22,9 +22,6 @@ first tree (RTL b57d9ed) as follows.
    * - Figure
      - b57d9ed
      - 4089112
-   * - Clock gates
-     - 85
-     - 32
    * - Register mean insertion at SS (ps)
      - 384.7
      - 322.5
