@@ -89,3 +89,34 @@ The block has 25 scan chains on ``scan_in[24:0]`` and ``scan_out[24:0]``, four
 per partition and five at the top (four in ``core_clk``, one in
 ``fabric_clk``). No chain mixes clocks. Shift runs at 200 MHz on both clocks
 with ``scan_en`` high, and ``scan_en`` must be held low in functional mode.
+
+==============================
+5. Partition latency and budgets
+==============================
+
+Each partition publishes its clock latency, the mean arrival at its
+registers and SRAM clock pins counted from its ``core_clk`` pin, on the
+extracted layout and without a driving cell on that pin, because the top's
+own buffer drives it. The top delivers each partition's clock early by that
+figure. The figures so far are listed below. Only the slice has been routed,
+so the context partition's figures come from its clock tree with placement
+parasitics and the port driver included, and are estimates.
+
+================== ============ ========= ========= ========= ==================================
+Partition          RTL          SS (ps)   TT (ps)   FF (ps)   Source
+================== ============ ========= ========= ========= ==================================
+``iotlb_slice``    0e0ba5f      254.4     198.5     166.4     routed views (``slice_first_route``)
+``context_part.``  4089112      322.5               196.9     clock tree, estimate
+================== ============ ========= ========= ========= ==================================
+
+The plan assumed about 200 ps in a slice and 280 ps in the context
+partition at SS. Both partition trees are LVT, so the top's register tree
+must be built to at least the larger figure plus the top's own feed.
+
+Every path between partitions is budgeted as 150 ps inside the launching
+partition, 530 ps across the top and 150 ps inside the capturing partition,
+counted from the mean clock arrival at each partition's registers. Inside a
+partition these are the ``0.82`` ns input and output delays of its
+constraints (1,000 ps less 150 ps and the 30 ps setup uncertainty). The
+published figures are replaced by those of the routed layouts, and flat
+timing then holds every instance within 25 ps of them.
