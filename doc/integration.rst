@@ -102,12 +102,12 @@ figure. The figures so far are listed below. Only the slice has been routed,
 so the context partition's figures come from its clock tree with placement
 parasitics and the port driver included, and are estimates.
 
-================== ============ ========= ========= ========= ==================================
-Partition          RTL          SS (ps)   TT (ps)   FF (ps)   Source
-================== ============ ========= ========= ========= ==================================
-``iotlb_slice``    0e0ba5f      254.4     198.5     166.4     routed views (``slice_first_route``)
-``context_part.``  4089112      322.5               196.9     clock tree, estimate
-================== ============ ========= ========= ========= ==================================
+===================== ======== ======= ======= ======= ======================================
+Partition             RTL      SS (ps) TT (ps) FF (ps) Source
+===================== ======== ======= ======= ======= ======================================
+``iotlb_slice``       0e0ba5f  254.4   198.5   166.4   routed views (``slice_first_route``)
+``context_partition`` 4089112  322.5           196.9   clock tree, estimate
+===================== ======== ======= ======= ======= ======================================
 
 The plan assumed about 200 ps in a slice and 280 ps in the context
 partition at SS. Both partition trees are LVT, so the top's register tree
