@@ -90,9 +90,9 @@ per partition and five at the top (four in ``core_clk``, one in
 ``fabric_clk``). No chain mixes clocks. Shift runs at 200 MHz on both clocks
 with ``scan_en`` high, and ``scan_en`` must be held low in functional mode.
 
-==============================
+================================
 5. Partition latency and budgets
-==============================
+================================
 
 Each partition publishes its clock latency, the mean arrival at its
 registers and SRAM clock pins counted from its ``core_clk`` pin, on the
