@@ -59,7 +59,9 @@ Top                   12,000            32,654
 Context partition     20,000            59,354 (54,571)
 IOTLB slice           22,000 each       22,082 each
 Total                 120,000           180,336
-===================== ================= ===================== The top's
+===================== ================= =====================
+
+The top's
 queues are built as circular banks, each written by one source, with one clock
 gate per entry and a read multiplexer (section 7), because shifting queues
 with several writes per cycle took the top far over its plan.
