@@ -42,7 +42,7 @@ miss-table depth is 17. The figures below name the RTL commit and the run that m
 | Insertion delay, context (tree) | at most 600 ps | 322.5 ps mean at SS, 85.6 ps spread | `runs/context_gate_tree.rst` |
 | Setup and hold, routed slice | clean at SS and FF | setup -52.9 ps at SS, hold -27.1 ps at FF | sign-off, `runs/slice_first_route.rst` |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| Mutants caught (top's draw) | 85% of 30, 70% of 20 | passed in CI at 4089112 | CI, `signoff --only mutants` |
+| Mutants caught (top's draw) | 85% of 30, 70% of 20 | 90% (27 of 30, one proved equivalent), 90% (18 of 20) | CI at 4089112 |
 | Four-state run after both resets | no unknown control output | 0 unknown of 24,355 values | `make four-state` |
 | Skew across the core domain, flat timing, IR drop at the top | 100 ps, 25 ps, 3% | not measured yet | |
 
