@@ -49,4 +49,9 @@ comes from many endpoints a few picoseconds short: setup repair ran on a fifth
 of the failing endpoints. Hold at FF is 43 ps short on paths from input ports,
 whose minimum input delay is 0.
 
-The routing of this run had not ended when these figures were recorded.
+Global routing of the same run ended with no overflow (M2 38%, M3 51%, M4 24%
+of the resources used, 873,449 um of wire). With global-route parasitics the
+setup WNS at SS read -210.2 ps before the repair of that stage, against -57.7
+ps after the tree with placement parasitics, so the wires along the partition
+cost about 150 ps on the worst paths. The repair and the detailed route had
+not ended when these figures were recorded.

@@ -38,3 +38,4 @@ route-slice-1,iotlb_slice,0e0ba5f,route,,,-57.6,-10245,-27.2,0,1,,45,slice_first
 cts-context-1,context_partition,b57d9ed,cts,,56,-320.7,-357592,-64.6,,,23937,20,context_clock_gates.rst
 groute-context-1,context_partition,b57d9ed,groute,,,-1251.5,-1543927,-275.8,0,not run,,10,context_clock_gates.rst
 cts-context-2,context_partition,4089112,cts,58738,,-57.7,-96802,-43.2 (FF),not routed,not run,,,context_gate_tree.rst
+groute-context-1,context_partition,4089112,groute,58738,,-210.2 (before repair),,,0,not run,,,context_gate_tree.rst
