@@ -65,7 +65,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module and the ASAP7 kit u
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: bench and mutants through `signoff`, the context partition through global placement, `signoff --early` at every level, and the floorplan check |
-| `make flow` | Every level through placement, partitions first |
+| `make flow` | Every level through placement; the top's floorplan reads the partitions' routed views, so the partitions go through the back end first |
 | `make backend` | Every level through clock tree, routing, GDS and the routed partition views |
 | `make STAGE-LEVEL` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `gds`, `final` |
 | `make signoff` | Every level to GDS, a whole `signoff run` at every level, the scan flush, the four-state run, flat timing and the own targets |
