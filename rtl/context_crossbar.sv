@@ -95,11 +95,7 @@ module context_crossbar
   // never grants more than its free places.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic [LANES-1:0] same;
-      for (int j = 0; j < LANES; j++) begin
-        same[j] = request[j] && request_bank[j] == request_bank[k];
-      end
-      rank[k]  = lane_rank(same, 2'(k), turn);
+      rank[k]  = lane_rank(same_bank(request, request_bank, k), 2'(k), turn);
       grant[k] = request[k] && BANK_COUNT_W'(rank[k]) < free[request_bank[k]] && lane_ok[k];
     end
   end
@@ -190,11 +186,7 @@ module context_crossbar
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic [LANES-1:0] same;
-      for (int j = 0; j < LANES; j++) begin
-        same[j] = result_valid[j] && result_bank[j] == result_bank[k];
-      end
-      write_rank[k] = lane_rank(same, 2'(k), turn_last);
+      write_rank[k] = lane_rank(same_bank(result_valid, result_bank, k), 2'(k), turn_last);
     end
   end
 

@@ -179,6 +179,17 @@ package context_pkg;
   // Rotating priority
   // --------------------------------------------------------------------------
 
+  // Lanes whose entry goes to the same bank as lane
+  function automatic logic [LANES-1:0] same_bank(input logic [LANES-1:0]      valid,
+                                                 input logic [LANES-1:0][1:0] bank,
+                                                 input int                    lane);
+    logic [LANES-1:0] same;
+    for (int j = 0; j < LANES; j++) begin
+      same[j] = valid[j] && bank[j] == bank[lane];
+    end
+    return same;
+  endfunction
+
   // Place of a lane among the lanes that want the same resource this cycle,
   // with lane turn first.
   function automatic logic [1:0] lane_rank(input logic [LANES-1:0] same,

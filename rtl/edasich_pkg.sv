@@ -233,4 +233,23 @@ package edasich_pkg;
     return page[9:0] ^ page[19:10] ^ domain[9:0] ^ {1'b0, domain[15:10], view};
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Rotating priority over the slices
+  // --------------------------------------------------------------------------
+
+  // First slice with an entry, counting from slice turn
+  function automatic logic [1:0] slice_pick(input logic [SLICES-1:0] present,
+                                            input logic [1:0]        turn);
+    logic [1:0] slice;
+    logic [1:0] picked;
+    picked = turn;
+    for (int step = SLICES - 1; step >= 0; step--) begin
+      slice = turn + 2'(step);
+      if (present[slice]) begin
+        picked = slice;
+      end
+    end
+    return picked;
+  endfunction
+
 endpackage

@@ -66,19 +66,8 @@ module top_bank_select
   logic [1:0] turn;
   logic       any_waiting;
 
-  always_comb begin
-    logic [1:0] slice;
-
-    picked      = turn;
-    any_waiting = 1'b0;
-    for (int step = SLICES - 1; step >= 0; step--) begin
-      slice = turn + 2'(step);
-      if (present[slice]) begin
-        picked      = slice;
-        any_waiting = 1'b1;
-      end
-    end
-  end
+  assign picked      = slice_pick(present, turn);
+  assign any_waiting = |present;
 
   // ---------------------------------------------------------------------------
   // Output register

@@ -79,19 +79,8 @@ module top_completion_queue
   logic              any_offer;
   logic [SLICES-1:0] taken;
 
-  always_comb begin
-    logic [1:0] slice;
-
-    picked    = turn;
-    any_offer = 1'b0;
-    for (int step = SLICES - 1; step >= 0; step--) begin
-      slice = turn + 2'(step);
-      if (offer_valid[slice]) begin
-        picked    = slice;
-        any_offer = 1'b1;
-      end
-    end
-  end
+  assign picked    = slice_pick(offer_valid, turn);
+  assign any_offer = |offer_valid;
 
   always_comb begin
     taken         = '0;
