@@ -14,9 +14,7 @@ proc read_corner_pair {} {
   foreach file $slow_libs {
     read_liberty -corner slow $file
   }
-  # A second fast RVT SIMPLE library (250407) lacks some arcs of the others
-  # and is not the one that sign-off reads, so it is left out.
-  foreach file [lsearch -all -inline -not $fast_libs *_250407.*] {
+  foreach file $fast_libs {
     read_liberty -corner fast $file
   }
   foreach file $macro_libs {
@@ -49,6 +47,60 @@ proc load_corner_pair {database} {
 # freeing it adds no setup path.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Hold at input ports
+# ----------------------------------------------------------------------------
+# A channel's valid enables wide registers whose data come from the same
+# channel, so a hold buffer at such a register would delay the valid's enable
+# too, and repair leaves it out for lack of setup slack. A buffer behind a data
+# port's own input buffer delays that port alone. Each round gives one more
+# buffer to every port that still misses hold by the margin at the fast
+# corner and has the setup slack for it at the slow one.
+proc delay_input_ports {margin buffer_cell rounds} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports} {
+        continue
+      }
+      set port [get_ports $name]
+      set hold [find_timing_paths -from $port -path_delay min -scenes fast -group_path_count 1]
+      if {$hold eq {} || [get_property [lindex $hold 0] slack] >= $margin} {
+        continue
+      }
+      set setup [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1]
+      if {$setup ne {} && [get_property [lindex $setup 0] slack] < 2 * $margin} {
+        continue
+      }
+      set loads [[$bterm getNet] getITerms]
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set output [[[lindex $loads 0] getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend nets [[$output getNet] getName]
+    }
+    puts "input port delay round $round: [llength $nets] ports"
+    if {$nets eq {}} {
+      break
+    }
+    foreach name $nets {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $name]
+    }
+    estimate_parasitics -placement
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -12,12 +12,15 @@ set lef_dir      $platform_dir/lef
 # LVT comes first because synthesis takes flops and clock buffers from it
 set vt_flavours {L LVT  R RVT  SL SLVT}
 
+# The kit holds two fast RVT SIMPLE views (211120 and 250407). The later one
+# lacks some arcs of the others and is not the one that sign-off reads, so the
+# earliest view of each group is taken.
 proc corner_libs {corner} {
   global lib_dir vt_flavours
   set files {}
   foreach {tag vt} $vt_flavours {
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
     lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_2*.lib]
   }

@@ -32,6 +32,13 @@ hierarchy -check -top $level
 yosys proc
 setattr -set keep 1 {t:$aldff} {t:$adff}
 
+# A register that drives an output port is placed next to its pin. Merged
+# with an internal register of the same input, it would serve both and sit
+# between them, so each one is kept apart.
+flatten
+opt_clean
+setattr -set keep 1 o:* %ci*:+\[Q\] {t:$dff} %i
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
