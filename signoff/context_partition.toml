@@ -89,3 +89,47 @@ name       = ["scan_in*", "scan_out*"]
 modes      = ["shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# ----------------------------------------------------------------------------
+# Reserved and unused bits
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "fetch_rsp_data[83]", "fetch_rsp_data[84]", "fetch_rsp_data[85]", "fetch_rsp_data[86]", "fetch_rsp_data[87]", "fetch_rsp_data[88]",
+  "fetch_rsp_data[89]", "fetch_rsp_data[90]", "fetch_rsp_data[91]", "fetch_rsp_data[92]", "fetch_rsp_data[93]", "fetch_rsp_data[94]",
+  "fetch_rsp_data[95]", "fetch_rsp_data[96]", "fetch_rsp_data[97]", "fetch_rsp_data[98]", "fetch_rsp_data[99]", "fetch_rsp_data[100]",
+  "fetch_rsp_data[101]", "fetch_rsp_data[102]", "fetch_rsp_data[103]", "fetch_rsp_data[104]", "fetch_rsp_data[105]", "fetch_rsp_data[106]",
+  "fetch_rsp_data[107]", "fetch_rsp_data[108]", "fetch_rsp_data[109]", "fetch_rsp_data[110]", "fetch_rsp_data[111]", "fetch_rsp_data[112]",
+  "fetch_rsp_data[113]", "fetch_rsp_data[114]", "fetch_rsp_data[115]", "fetch_rsp_data[116]", "fetch_rsp_data[117]", "fetch_rsp_data[118]",
+  "fetch_rsp_data[119]", "fetch_rsp_data[120]", "fetch_rsp_data[121]", "fetch_rsp_data[122]", "fetch_rsp_data[123]", "fetch_rsp_data[124]",
+  "fetch_rsp_data[125]", "fetch_rsp_data[126]", "fetch_rsp_data[127]",
+]
+reason = "reserved bits of the fetch response"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "inval_data[0]", "inval_data[1]", "inval_data[2]", "inval_data[3]", "inval_data[4]", "inval_data[5]",
+  "inval_data[6]", "inval_data[7]", "inval_data[8]", "inval_data[9]", "inval_data[10]", "inval_data[11]",
+  "inval_data[12]", "inval_data[13]", "inval_data[14]", "inval_data[15]", "inval_data[16]", "inval_data[17]",
+  "inval_data[18]", "inval_data[19]", "inval_data[20]", "inval_data[21]", "inval_data[22]", "inval_data[23]",
+  "inval_data[24]", "inval_data[25]", "inval_data[26]", "inval_data[27]", "inval_data[28]", "inval_data[29]",
+  "inval_data[30]", "inval_data[31]", "inval_data[32]", "inval_data[33]", "inval_data[34]", "inval_data[35]",
+  "inval_data[36]", "inval_data[37]", "inval_data[38]", "inval_data[39]", "inval_data[40]", "inval_data[41]",
+  "inval_data[42]", "inval_data[43]", "inval_data[44]", "inval_data[45]", "inval_data[46]", "inval_data[47]",
+  "inval_data[48]", "inval_data[49]", "inval_data[50]", "inval_data[51]", "inval_data[52]", "inval_data[53]",
+  "inval_data[54]", "inval_data[55]", "inval_data[56]", "inval_data[57]", "inval_data[58]", "inval_data[59]",
+  "inval_data[60]", "inval_data[61]", "inval_data[62]", "inval_data[63]",
+]
+reason = "the domain and page of an invalidation are read by the slices, not here"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "inval_data[106]", "inval_data[107]", "inval_data[108]", "inval_data[109]", "inval_data[110]", "inval_data[111]",
+  "inval_data[112]", "inval_data[113]", "inval_data[114]", "inval_data[115]", "inval_data[116]", "inval_data[117]",
+  "inval_data[118]", "inval_data[119]", "inval_data[120]", "inval_data[121]", "inval_data[122]", "inval_data[123]",
+  "inval_data[124]", "inval_data[125]", "inval_data[126]", "inval_data[127]",
+]
+reason = "reserved bits of the invalidation descriptor"

@@ -151,3 +151,81 @@ name      = ["h*"]
 modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# ----------------------------------------------------------------------------
+# Reserved and unused bits
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = [
+  "hrdata[3]", "hrdata[8]", "hrdata[9]", "hrdata[10]", "hrdata[11]", "hrdata[12]",
+  "hrdata[13]", "hrdata[14]", "hrdata[15]", "hrdata[16]", "hrdata[18]", "hrdata[21]",
+  "hrdata[23]", "hrdata[25]", "hrdata[28]",
+]
+reason = "reserved register bits read as 0"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "pagereq_data[117]", "pagereq_data[118]", "pagereq_data[119]", "pagereq_data[120]", "pagereq_data[121]", "pagereq_data[122]",
+  "pagereq_data[123]", "pagereq_data[124]", "pagereq_data[125]", "pagereq_data[126]", "pagereq_data[127]", "walk_req_data[121]",
+  "walk_req_data[122]", "walk_req_data[123]", "walk_req_data[124]", "walk_req_data[125]", "walk_req_data[126]", "walk_req_data[127]",
+]
+reason = "reserved bits of the page-request descriptor and the walk request, driven 0"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+  "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]",
+  "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]",
+  "haddr[30]", "haddr[31]",
+]
+reason = "the register block decodes a 4 KiB window, address bits 11 to 0"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]",
+  "hprot[3]", "htrans[0]",
+]
+reason = "burst and protection attributes are not used, and htrans bit 1 alone tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[8]", "hwdata[9]", "hwdata[10]",
+  "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]",
+  "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+  "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]",
+  "hwdata[29]", "hwdata[30]", "hwdata[31]",
+]
+reason = "reserved register bits are not stored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "fetch_rsp_data[83]", "fetch_rsp_data[84]", "fetch_rsp_data[85]", "fetch_rsp_data[86]", "fetch_rsp_data[87]", "fetch_rsp_data[88]",
+  "fetch_rsp_data[89]", "fetch_rsp_data[90]", "fetch_rsp_data[91]", "fetch_rsp_data[92]", "fetch_rsp_data[93]", "fetch_rsp_data[94]",
+  "fetch_rsp_data[95]", "fetch_rsp_data[96]", "fetch_rsp_data[97]", "fetch_rsp_data[98]", "fetch_rsp_data[99]", "fetch_rsp_data[100]",
+  "fetch_rsp_data[101]", "fetch_rsp_data[102]", "fetch_rsp_data[103]", "fetch_rsp_data[104]", "fetch_rsp_data[105]", "fetch_rsp_data[106]",
+  "fetch_rsp_data[107]", "fetch_rsp_data[108]", "fetch_rsp_data[109]", "fetch_rsp_data[110]", "fetch_rsp_data[111]", "fetch_rsp_data[112]",
+  "fetch_rsp_data[113]", "fetch_rsp_data[114]", "fetch_rsp_data[115]", "fetch_rsp_data[116]", "fetch_rsp_data[117]", "fetch_rsp_data[118]",
+  "fetch_rsp_data[119]", "fetch_rsp_data[120]", "fetch_rsp_data[121]", "fetch_rsp_data[122]", "fetch_rsp_data[123]", "fetch_rsp_data[124]",
+  "fetch_rsp_data[125]", "fetch_rsp_data[126]", "fetch_rsp_data[127]", "inval_data[106]", "inval_data[107]", "inval_data[108]",
+  "inval_data[109]", "inval_data[110]", "inval_data[111]", "inval_data[112]", "inval_data[113]", "inval_data[114]",
+  "inval_data[115]", "inval_data[116]", "inval_data[117]", "inval_data[118]", "inval_data[119]", "inval_data[120]",
+  "inval_data[121]", "inval_data[122]", "inval_data[123]", "inval_data[124]", "inval_data[125]", "inval_data[126]",
+  "inval_data[127]", "walk_rsp_data[68]", "walk_rsp_data[69]", "walk_rsp_data[70]", "walk_rsp_data[71]", "walk_rsp_data[72]",
+  "walk_rsp_data[73]", "walk_rsp_data[74]", "walk_rsp_data[75]", "walk_rsp_data[76]", "walk_rsp_data[77]", "walk_rsp_data[78]",
+  "walk_rsp_data[79]", "walk_rsp_data[80]", "walk_rsp_data[81]", "walk_rsp_data[82]", "walk_rsp_data[83]", "walk_rsp_data[84]",
+  "walk_rsp_data[85]", "walk_rsp_data[86]", "walk_rsp_data[87]", "walk_rsp_data[88]", "walk_rsp_data[89]", "walk_rsp_data[90]",
+  "walk_rsp_data[91]", "walk_rsp_data[92]", "walk_rsp_data[93]", "walk_rsp_data[94]", "walk_rsp_data[95]", "walk_rsp_data[96]",
+  "walk_rsp_data[97]", "walk_rsp_data[98]", "walk_rsp_data[99]", "walk_rsp_data[100]", "walk_rsp_data[101]", "walk_rsp_data[102]",
+  "walk_rsp_data[103]", "walk_rsp_data[104]", "walk_rsp_data[105]", "walk_rsp_data[106]", "walk_rsp_data[107]", "walk_rsp_data[108]",
+  "walk_rsp_data[109]", "walk_rsp_data[110]", "walk_rsp_data[111]", "walk_rsp_data[112]", "walk_rsp_data[113]", "walk_rsp_data[114]",
+  "walk_rsp_data[115]", "walk_rsp_data[116]", "walk_rsp_data[117]", "walk_rsp_data[118]", "walk_rsp_data[119]", "walk_rsp_data[120]",
+  "walk_rsp_data[121]", "walk_rsp_data[122]", "walk_rsp_data[123]", "walk_rsp_data[124]", "walk_rsp_data[125]", "walk_rsp_data[126]",
+  "walk_rsp_data[127]",
+]
+reason = "reserved bits of the fetch response, the invalidation descriptor and the walk response"

@@ -8,7 +8,8 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 # The top's mutants are drawn from every module, the partitions' included,
 # and one level's draw takes about 18 minutes, so CI runs them at the top only.
-FUNCTION_CHECKS_edasich_iommu ?= lock,design,bench,mutants
+# Coverage of the whole RTL, read at the top, runs in CI since the RTL freeze.
+FUNCTION_CHECKS_edasich_iommu ?= lock,design,bench,mutants,coverage
 
 # CI places the context partition only, so the other levels are judged on
 # their synthesized netlists
