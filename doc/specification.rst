@@ -1146,6 +1146,16 @@ These budgets are published for each partition with its clock latency. Hold
 across partitions is met by the partition output flop, the wire across the top
 and the input flop, and hold buffers are kept under 10% of cell area.
 
+Each partition output register is placed at its pin and drives it through its
+own inverter (the scan flop has an inverted output only), with no port buffer.
+Register, inverter and a port buffer took about 190 ps of the 150 ps at the
+slow corner. Synthesis keeps an output register apart from any internal
+register with the same input, so that it can stand at the pin. An input port
+has a minimum delay of 0 against the mean clock reference, and its register
+can be clocked up to 30 ps after that reference. Where hold at the fast corner
+needs it, delay buffers are added behind the data port's input buffer, which
+leaves the channel's valid, the enable of the wide input registers, undelayed.
+
 ==============================
 12. Power
 ==============================

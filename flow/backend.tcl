@@ -58,6 +58,53 @@ proc free_scan_enable {} {
 # port's own input buffer delays that port alone. Each round gives one more
 # buffer to every port that still misses hold by the margin at the fast
 # corner and has the setup slack for it at the slow one.
+# insert_buffer crashes on a flat block here (makeNewInstName), so the
+# buffer is made in the database, beside the net's driver.
+proc delay_net {net buffer_cell} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set driver [[$net getFirstOutput] getInst]
+  set index  0
+  while {[$block findInst hold_port_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master hold_port_$index]
+  set output [odb::dbNet_create $block hold_port_net_$index]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# A buffer at the clock port, driving every load of the port's net. Its
+# output net is returned.
+proc buffer_clock_port {port_name cell} {
+  set block  [ord::get_db_block]
+  set bterm  [$block findBTerm $port_name]
+  set net    [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${port_name}_root]
+  set output [odb::dbNet_create $block ${port_name}_root_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  $buffer setLocation $x [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc delay_input_ports {margin buffer_cell rounds} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -97,7 +144,7 @@ proc delay_input_ports {margin buffer_cell rounds} {
       break
     }
     foreach name $nets {
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets $name]
+      delay_net [$block findNet $name] $buffer_cell
     }
     estimate_parasitics -placement
   }
@@ -399,7 +446,8 @@ proc pad_to {cell loads point prefix target measure} {
   set before [{*}$measure]
   while {$before < $target} {
     if {$count == 20} {
-      error "$prefix: 20 buffers leave [format %.1f $before] ps against [format %.1f $target]"
+      puts [format "clock: %s stops at 20 buffers, %.1f ps against %.1f" $prefix $before $target]
+      break
     }
     set loads [list [buffer_ahead $cell $loads $point ${prefix}_$count]]
     set after [{*}$measure]

@@ -26,11 +26,23 @@ foreach iterm [concat $sram_clocks $partition_clocks] {
   $iterm disconnect
 }
 
+# At the top the port would drive the wire to the tree's root, in the middle
+# of the die, and the partition feeds along the south strip (245 ps and
+# 370 ps of slew at the slow corner), so a buffer at the port drives them.
+set clock_root [[[ord::get_db_block] findBTerm core_clk] getNet]
+if {$partition_clocks ne {}} {
+  set clock_root [buffer_clock_port core_clk BUFx24_ASAP7_75t_L]
+}
+
+# The tree builder balances the gated branches against the ungated ones with
+# delay buffers, in full unless a level's settings lower that share.
+if {![info exists delay_buffer_derate]} {
+  set delay_buffer_derate 1.0
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable -delay_buffer_derate $delay_buffer_derate
 
-set clock_root [[[ord::get_db_block] findBTerm core_clk] getNet]
 hang_on_tree $sram_clocks $clock_root
 foreach iterm $partition_clocks {
   $iterm connect $clock_root
@@ -46,13 +58,19 @@ read_sdc $::env(SDC)
 free_scan_enable
 estimate_parasitics -placement
 
+# The wire from the clock source to the tree's root, in the middle of the
+# level, is left unbuffered by the tree builder (455 ps at the top's slow
+# corner), so the clock nets are repaired before the partition feeds are
+# matched to the top's registers.
+repair_clock_nets
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Partition feeds
 # ----------------------------------------------------------------------------
 if {$partition_clocks ne {}} {
   feed_partitions $partition_clocks $clock_root BUFx12f_ASAP7_75t_L 60.0
 }
-repair_clock_nets
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -66,6 +84,7 @@ write_timing_summary $report_dir/cts_before_repair.rpt
 if {$setup_repair_percent > 0} {
   repair_timing -setup -repair_tns $setup_repair_percent
 }
+delay_input_ports $hold_margin $hold_buffer 4
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
