@@ -116,17 +116,7 @@ proc delay_input_ports {margin buffer_cell rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set nets {}
     foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports} {
-        continue
-      }
-      set port [get_ports $name]
-      set hold [find_timing_paths -from $port -path_delay min -scenes fast -group_path_count 1]
-      if {$hold eq {} || [get_property [lindex $hold 0] slack] >= $margin} {
-        continue
-      }
-      set setup [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 1]
-      if {$setup ne {} && [get_property [lindex $setup 0] slack] < 2 * $margin} {
+      if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
         continue
       }
       set loads [[$bterm getNet] getITerms]
@@ -135,6 +125,16 @@ proc delay_input_ports {margin buffer_cell rounds} {
       }
       set output [[[lindex $loads 0] getInst] findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      # worst slack through the input buffer, hold over both corners
+      set pin   [get_pins [[$output getInst] getName]/Y]
+      set hold  [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || $hold >= $margin} {
+        continue
+      }
+      if {[string is double -strict $setup] && $setup < 2 * $margin} {
         continue
       }
       lappend nets [[$output getNet] getName]

@@ -34,14 +34,17 @@ if {$partition_clocks ne {}} {
   set clock_root [buffer_clock_port core_clk BUFx24_ASAP7_75t_L]
 }
 
-# The tree builder balances the gated branches against the ungated ones with
-# delay buffers, in full unless a level's settings lower that share.
-if {![info exists delay_buffer_derate]} {
-  set delay_buffer_derate 1.0
+# The tree builder counts a clock gate's own subtree as insertion delay and
+# balances the other branches to it with chains of delay buffers. At the top,
+# with 144 gates, that put the registers' median at 834 ps at the slow
+# corner, and 664 ps without it, so a level's settings may turn it off.
+set tree_options {}
+if {[info exists tree_without_insertion_delay] && $tree_without_insertion_delay} {
+  lappend tree_options -no_insertion_delay
 }
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -delay_buffer_derate $delay_buffer_derate
+  -sink_clustering_enable {*}$tree_options
 
 hang_on_tree $sram_clocks $clock_root
 foreach iterm $partition_clocks {

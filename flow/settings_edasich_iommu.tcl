@@ -31,7 +31,7 @@ set place_density       0.50
 set clock_wire_layer    M5
 set clock_route_layers  M4-M7
 set hold_margin         15
-set delay_buffer_derate 0.0
+set tree_without_insertion_delay 1
 
 # ----------------------------------------------------------------------------
 # Routing and test
