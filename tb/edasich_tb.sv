@@ -2129,6 +2129,8 @@ module edasich_tb;
   task automatic fill_one_set_per_slice(logic [RID_W-1:0] rid, logic [7:0] set);
     logic [DOMAIN_W-1:0] domain;
     logic [PAGE_W-1:0]   base;
+    logic [PAGE_W-1:0]   full;
+    logic [PAGE_W-1:0]   spare;
     longint              since;
     domain = fresh_domain();
     model.set_pasid(rid, 20'h1, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
@@ -2136,6 +2138,7 @@ module edasich_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       base = 48'h0;
       while (iotlb_hash(base, domain, 3'd0) != {set, 2'(slice)} || clean_page(base) != base) base = base + 1;
+      full = base;
       for (int k = 0; k < 4; k++) begin
         port_queue[k].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_READ, base + (PAGE_W'(k + 1) << 20)));
         wait_idle(1000);
@@ -2162,6 +2165,29 @@ module edasich_tb;
       wait_idle(1000);
       if (walks_since(since) != 0) begin
         fail($sformatf("slice %0d: four fills of an empty set in consecutive cycles walked %0d times again", slice,
+                       walks_since(since)));
+      end
+
+      // four victims of the full set in turn, with fills of free ways between them
+      spare = 48'h0;
+      while (iotlb_hash(spare, domain, 3'd0) != {set ^ 8'h5a, 2'(slice)} || clean_page(spare) != spare) begin
+        spare = spare + 1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        port_queue[k].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_READ, full + (PAGE_W'(k + 5) << 20)));
+        wait_idle(1000);
+        if (k < 2) begin
+          port_queue[k].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_READ, spare + (PAGE_W'(k + 1) << 20)));
+          wait_idle(1000);
+        end
+      end
+      since = cycle;
+      for (int k = 0; k < 4; k++) begin
+        port_queue[(k + 3) % 4].push_back(make_request(rid, 20'h1, 3'd0, ACCESS_WRITE, full + (PAGE_W'(k + 5) << 20)));
+      end
+      wait_idle(1000);
+      if (walks_since(since) != 0) begin
+        fail($sformatf("slice %0d: four pages that replaced a full set one by one walked %0d times again", slice,
                        walks_since(since)));
       end
     end
