@@ -2251,7 +2251,9 @@ module edasich_tb;
       rids[p]   = 16'h3f00 + 16'(p);
       pasids[p] = 20'h100;
       while (pasid_hash(rids[p], pasids[p], 3'd0) % 4 != p) pasids[p]++;
-      domain = fresh_domain();
+
+      // the top domain bit is set so that it shows in the descriptors
+      domain = fresh_domain() | 16'h8000;
       root   = fresh_root();
       model.set_pasid(rids[p], pasids[p], 3'd0, pasid_entry(1'b1, domain, root));
       pages[p] = 48'h0000_003f_0000;
