@@ -1486,6 +1486,7 @@ module edasich_tb;
     end
     fetch_latency = 320;
     copies_through_one_lane();
+    copies_behind_one_bank();
   endtask
 
   // Port 3 alone parks six requests on each of four requesters whose
@@ -1515,6 +1516,56 @@ module edasich_tb;
           fail($sformatf("requester %04h with replays through one lane fetched %0d times", {8'h45, 8'(round * 16 + r)},
                          count_fetches(FETCH_KIND_CONTEXT, {8'h45, 8'(round * 16 + r)}, '0, '0, since)));
         end
+      end
+    end
+    fetch_latency = 320;
+    fetch_jitter  = 0;
+  endtask
+
+  // Ports 0 to 2 keep one PASID-and-view bank busy with hits while port 3
+  // sends one request on each of 24 requesters whose device context is not
+  // present, keyed to the same bank. Their replays queue in every skid place
+  // of lane 3, and each is the only replay of its entry, so a replay that
+  // lost its copy would miss again and fetch a second time.
+  task automatic copies_behind_one_bank();
+    logic [RID_W-1:0]   rids [24];
+    logic [PASID_W-1:0] pasids [24];
+    request_t           hits [3];
+    logic [PASID_W-1:0] pasid;
+    longint             since;
+
+    // warm hits of bank 1 on ports 0 to 2
+    for (int p = 0; p < 3; p++) begin
+      pasid = 20'h470;
+      while (pasid_hash(16'h4700 + 16'(p), pasid, 3'd0) % 4 != 1) pasid++;
+      hits[p] = make_request(16'h4700 + 16'(p), pasid, 3'd0, ACCESS_READ, 48'h0000_0047_0000);
+      port_queue[p].push_back(hits[p]);
+    end
+    wait_idle(2000);
+
+    for (int k = 0; k < 24; k++) begin
+      rids[k]   = 16'h4810 + 16'(k);
+      pasids[k] = 20'h480;
+      while (pasid_hash(rids[k], pasids[k], 3'd0) % 4 != 1) pasids[k]++;
+      model.set_context(rids[k], context_entry(1'b0, 1'b0, 12'h0));
+    end
+
+    fetch_latency = 80;
+    fetch_jitter  = 12;
+    since = cycle;
+    for (int i = 0; i < 150; i++) begin
+      for (int p = 0; p < 3; p++) begin
+        port_queue[p].push_back(hits[p]);
+      end
+    end
+    for (int k = 0; k < 24; k++) begin
+      port_queue[3].push_back(make_request(rids[k], pasids[k], 3'd0, ACCESS_READ, 48'h0000_0048_0000));
+    end
+    wait_idle(5000);
+    for (int k = 0; k < 24; k++) begin
+      if (count_fetches(FETCH_KIND_CONTEXT, rids[k], '0, '0, since) != 1) begin
+        fail($sformatf("requester %04h replayed behind a busy bank fetched %0d times", rids[k],
+                       count_fetches(FETCH_KIND_CONTEXT, rids[k], '0, '0, since)));
       end
     end
     fetch_latency = 320;
