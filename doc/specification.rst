@@ -924,24 +924,24 @@ Mutant                                           Reason it is not seen at the po
                                                  A request accepted after the invalidation port is ready
                                                  reaches the SRAM read long after that write, and the
                                                  length of an invalidation is not specified.
-``slice_credits``: bit 2 of ``returned - 1``     The bit is 1 only with 0 or more than 4 credits returned
-stuck at 0                                       at a credit use. A credit is used only while one is left,
+``slice_credits``: ``returned - 1`` bit 2 at 0   The bit is 1 only with 0 or more than 4 credits returned
+                                                 at a credit use. A credit is used only while one is left,
                                                  and the top returns one per completion taken, so the sum
                                                  stays at the completion queue depth of 4.
 ``slice_wait_pool``: place 0 never freed         The lowest-free search falls back to place 0 when no
                                                  other is free, and the place counter admits at most 16
                                                  waiters, so place 0 becomes the last place used. Lists,
                                                  order and contents are unchanged.
-``context_copy_port``: a bank's copy request     The turn advances every cycle, so a skipped request is
-stuck at 0                                       granted within a few cycles. A grant to an idle bank is
+``context_copy_port``: copy request at 0        The turn advances every cycle, so a skipped request is
+                                                 granted within a few cycles. A grant to an idle bank is
                                                  harmless. Only replay timing changes.
-``context_pasid_bank``: bank 1 takes every row   Fills write valid rows and a cleared row is all zero. A
-as valid                                         zero row matches only requester 0, PASID 0, view 0, which
+``context_pasid_bank``: bank 1 rows all valid   Fills write valid rows and a cleared row is all zero. A
+                                                 zero row matches only requester 0, PASID 0, view 0, which
                                                  hashes to bank 0.
 ``context_fetch``: repeat guard of a response    It matters only for a second response to one entry in the
                                                  next cycle, which the fetch agent must never send.
-``slice_issue``: slot register loads every       An idle slot is never used, since the ways and the walk
-cycle                                            queue act on it only through its valid bits.
+``slice_issue``: slot register always loads    An idle slot is never used, since the ways and the walk
+                                                 queue act on it only through its valid bits.
 ================================================ ==========================================================
 
 ==============================
