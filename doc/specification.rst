@@ -917,9 +917,9 @@ output at the top may then be unknown after both resets.
 The mutants that the testbench does not catch are listed below, each with the
 reason that no port can show it. They were read from the RTL, not proved.
 
-================================================ ==========================================================
+================================================ =========================================================
 Mutant                                           Reason it is not seen at the ports
-================================================ ==========================================================
+================================================ =========================================================
 ``slice_sweep``: ``finish_wait`` never set       ``inval_done`` rises one cycle before the last row write.
                                                  A request accepted after the invalidation port is ready
                                                  reaches the SRAM read long after that write, and the
@@ -932,17 +932,17 @@ Mutant                                           Reason it is not seen at the po
                                                  other is free, and the place counter admits at most 16
                                                  waiters, so place 0 becomes the last place used. Lists,
                                                  order and contents are unchanged.
-``context_copy_port``: copy request at 0        The turn advances every cycle, so a skipped request is
+``context_copy_port``: copy request at 0         The turn advances every cycle, so a skipped request is
                                                  granted within a few cycles. A grant to an idle bank is
                                                  harmless. Only replay timing changes.
-``context_pasid_bank``: bank 1 rows all valid   Fills write valid rows and a cleared row is all zero. A
+``context_pasid_bank``: bank 1 rows all valid    Fills write valid rows and a cleared row is all zero. A
                                                  zero row matches only requester 0, PASID 0, view 0, which
                                                  hashes to bank 0.
 ``context_fetch``: repeat guard of a response    It matters only for a second response to one entry in the
                                                  next cycle, which the fetch agent must never send.
-``slice_issue``: slot register always loads    An idle slot is never used, since the ways and the walk
+``slice_issue``: slot register always loads      An idle slot is never used, since the ways and the walk
                                                  queue act on it only through its valid bits.
-================================================ ==========================================================
+================================================ =========================================================
 
 ==============================
 9. Floorplan
