@@ -18,7 +18,8 @@ read_sdc $::env(SDC)
 # stay clear of the ends of the M5 straps, and a little from the others so
 # that the M1 and M2 rails end short of the boundary and make no pins.
 set core_height [snap_up $core_height 2.16]
-set core_width  [core_width_for $target_utilization $core_height]
+core_width_for $target_utilization $core_height
+puts [format "floorplan: outline fixed at %.3f x %.3f um" $core_width $core_height]
 set core_top    [expr {$edge_margin + $core_height}]
 set core_east   [expr {$side_margin + $core_width}]
 initialize_floorplan -site $site_name \

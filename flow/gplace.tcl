@@ -22,30 +22,36 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # Output registers at their pins
 # ----------------------------------------------------------------------------
 # An output port leaves 150 ps of the cycle inside the level, and the
-# register's own input cone a whole cycle, so each register that drives an
-# output port alone is moved next to its pin, with the inverter and any
-# buffers that timing-driven placement put between them. Legalization and
-# repair follow in the next stage.
-proc output_register_cells {bterm} {
+# register's own input cone a whole cycle, so every register that drives an
+# output port stands next to its pin. One that drives the port alone is moved
+# there, with the inverter and any buffers between them. One that is also
+# read inside, if only by its own enable multiplexer, is copied: the copy
+# takes the same clock, data and scan inputs, stands at the pin and drives
+# the port through an inverter of its own, and the original keeps the inside
+# loads. Legalization and repair follow in the next stage.
+
+# Cells from the port back to its register through single-input cells, and
+# whether each net on the way has one load only.
+proc output_register_chain {bterm} {
   set cells {}
+  set alone 1
   set net [$bterm getNet]
   for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
-    # a register that is also read inside stays where the placer put it
     set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       incr loads [$iterm isInputSignal]
     }
     if {$loads != 1} {
-      break
+      set alone 0
     }
     set inst [$driver getInst]
     lappend cells $inst
     if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      return $cells
+      return [list $cells $alone]
     }
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -58,18 +64,24 @@ proc output_register_cells {bterm} {
     }
     set net [[lindex $inputs 0] getNet]
   }
-  return {}
+  return [list {} 0]
+}
+
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 1.0]
 set moved 0
+set copied 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set cells [output_register_cells $bterm]
+  lassign [output_register_chain $bterm] cells alone
   if {$cells eq {}} {
     continue
   }
@@ -78,12 +90,44 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - 2 * $inset)}]
   set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - 2 * $inset)}]
-  foreach inst $cells {
-    $inst setLocation $x $y
+  if {$alone} {
+    foreach inst $cells {
+      place_near $inst $x $y
+    }
+    incr moved
+    continue
   }
-  incr moved
+
+  # copy of the register, with the inverter nearest the port if the way
+  # holds an odd number of them
+  set register [lindex $cells end]
+  set inverters {}
+  foreach inst $cells {
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      lappend inverters $inst
+    }
+  }
+  set copy [odb::dbInst_create $block [$register getMaster] port_copy_$copied]
+  foreach iterm [$register getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block port_copy_q_$copied]
+  [$copy findITerm QN] connect $copy_net
+  place_near $copy $x $y
+  if {[llength $inverters] % 2 == 1} {
+    set inverter [odb::dbInst_create $block [[lindex $inverters 0] getMaster] port_copy_inverter_$copied]
+    [$inverter findITerm A] connect $copy_net
+    set copy_net [odb::dbNet_create $block port_copy_out_$copied]
+    [$inverter findITerm Y] connect $copy_net
+    place_near $inverter $x $y
+  }
+  $bterm disconnect
+  $bterm connect $copy_net
+  incr copied
 }
-puts "output registers moved to their pins: $moved"
+puts "output registers moved to their pins: $moved, copied to their pins: $copied"
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -5,7 +5,9 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_height         222.48
+# Outline fixed at RTL freeze from the starting utilization and a 2:1 top
+set core_height         216.00
+set core_width          173.448
 set edge_margin         2.16
 set side_margin         0.432
 set target_utilization  0.50
