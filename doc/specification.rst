@@ -1180,7 +1180,10 @@ Each partition output register is placed at its pin and drives it through its
 own inverter (the scan flop has an inverted output only), with no port buffer.
 Register, inverter and a port buffer took about 190 ps of the 150 ps at the
 slow corner. Synthesis keeps an output register apart from any internal
-register with the same input, so that it can stand at the pin. An input port
+register with the same input. A register that is also read inside the
+partition, if only by its own enable multiplexer, is copied after global
+placement: the copy shares its clock, data and scan inputs, stands at the pin
+and drives the port, and the original keeps the inside loads. An input port
 has a minimum delay of 0 against the mean clock reference, and its register
 can be clocked up to 30 ps after that reference. Where hold at the fast corner
 needs it, delay buffers are added behind the data port's input buffer, which
