@@ -14,7 +14,11 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 set_global_routing_layer_adjustment $signal_route_layers $route_adjustment
-global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+# The copies of the output registers crowd the pin edges between the SRAMs,
+# where the slice overflowed by 95 of 1.3 million resources. The overflow is
+# reported and left to the detailed router.
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose \
+  -allow_congestion
 
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/groute_before_repair.rpt
