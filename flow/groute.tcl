@@ -35,7 +35,8 @@ repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt \
+  -allow_congestion
 check_placement -verbose
 global_connect
 
