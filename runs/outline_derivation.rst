@@ -88,3 +88,42 @@ netlist and the floorplan derivation are rerun as its RTL changes, and the outli
 at RTL freeze. At RTL commit dfe7f3f the same rule gave a 77.22 um slice core, a 187.54 um
 context core and a 571.1 x 291.6 um top (aspect 1.96), with the height left at 222.48 um, the
 next multiple of 2.16 um above the 220.0 um that the new areas call for.
+
+5. Frozen outlines
+------------------
+
+At the RTL freeze (d293f55) the netlists after the scan swap hold 8,883 um2 of
+cells and macros in a slice and 18,729 um2 in the context partition, as the
+floorplan scripts print them. At 52% and 50% the cores need 17,083 um2 and
+37,458 um2. With the rule of section 3 the 2:1 top needs a core height of
+215.0 um, and the nearest multiple of 2.16 um is 216.00 um (100 rows). The
+heights around it give the aspects below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core height (um)
+     - Slice core width (um)
+     - Context core width (um)
+     - Top die (um)
+     - Aspect
+   * - 213.84
+     - 79.920
+     - 175.176
+     - 571.2 x 283.0
+     - 2.02
+   * - 216.00
+     - 79.110
+     - 173.448
+     - 566.2 x 285.1
+     - 1.99
+   * - 222.48 (earlier outlines)
+     - 76.788
+     - 168.372
+     - 551.8 x 291.6
+     - 1.89
+
+The outlines are fixed at 216.00 um in ``flow/settings_iotlb_slice.tcl`` and
+``flow/settings_context_partition.tcl``, with the widths of that row. The top's
+floorplan on those partitions gives a die of 564.192 x 285.120 um (aspect
+1.98), since each partition's place in the row is rounded down to 0.432 um.

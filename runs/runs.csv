@@ -39,3 +39,9 @@ cts-context-1,context_partition,b57d9ed,cts,,56,-320.7,-357592,-64.6,,,23937,20,
 groute-context-1,context_partition,b57d9ed,groute,,,-1251.5,-1543927,-275.8,0,not run,,10,context_clock_gates.rst
 cts-context-2,context_partition,4089112,cts,58738,,-57.7,-96802,-43.2 (FF),not routed,not run,,,context_gate_tree.rst
 groute-context-1,context_partition,4089112,groute,58738,,-210.2 (before repair),,,0,not run,,,context_gate_tree.rst
+place-slice-s3a,iotlb_slice,d293f55,place,,53,-17.5,-143,not timed,not routed,not run,,8,port_registers.rst
+place-context-s3a,context_partition,d293f55,place,,,-49.6,-18715,not timed,not routed,not run,,20,port_registers.rst
+place-slice-s3b,iotlb_slice,d293f55,place,,,-2.1,-17,not timed,not routed,not run,,8,port_registers.rst
+place-context-s3b,context_partition,d293f55,place,,,-77.1,-5552,not timed,not routed,not run,,20,port_registers.rst
+cts-slice-s3b,iotlb_slice,d293f55,cts,,57,-35.2,-2078,-20.4 (FF),not routed,not run,9731,10,port_registers.rst
+cts-context-s3b,context_partition,d293f55,cts,,57,-52.3,-16201,-31.8 (FF),not routed,not run,21422,60,port_registers.rst

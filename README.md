@@ -10,51 +10,55 @@ has three levels: the top `edasich_iommu`, the context partition `u_context` and
 
 ![Placed top level](runs/images/edasich_iommu_small.png)
 
-The picture shows the placed top, 577 x 292 um, on the partitions' placed abstracts (west to east
-`u_slice0`, `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south strips).
-Larger pictures of each level are in `runs/images/`.
+The picture shows the placed top at 6022a87, 577 x 292 um, on the partitions' placed abstracts
+(west to east `u_slice0`, `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south
+strips), before the outlines were frozen. Larger pictures of each level are in `runs/images/`.
 
 ## Status
 
-The design is not signed off. Every level is synthesized and placed on its floorplan at the slow
-corner with ideal clocks and meets the placed-timing target. The slice has been taken through
-clock tree, routing and GDS, and its first whole sign-off run failed 7 checks and passed 21
-(`runs/slice_first_route.rst`, RTL 0e0ba5f). The context partition has its clock tree at 4089112
-(`runs/context_gate_tree.rst`), and the top has not yet been built on routed partition views. The
-miss-table depth is 17. The figures below name the RTL commit and the run that made them.
+The design is not signed off. The RTL is frozen at d293f55 (see below). This pass takes every
+level from that RTL through the back end with the port-register copies, the input delay buffers
+and the frozen outlines (flow f50dcc1 and later, `runs/port_registers.rst`). The slice and the
+context partition are placed and have their clock trees and global routes at the frozen outlines.
+The top's back-end stages were tried on trial views only (`runs/top_clock_trial.rst`): its clock
+tree lands about 25 ps over the insertion limit, and its strips do not yet route.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit lookups per cycle, all-hit hashed workload | at least 3.0 | 3.03 | bench `+test=workload` at 7ed8738 |
-| Hit latency | at most 13 cycles | 13 | bench `+test=latency` at 7ed8738 |
-| Context miss interval, 320-cycle fetch | at most 20 cycles | 19.87 (depth 17) | bench `+test=context_miss` at 7ed8738 |
-| Placed WNS at SS, slice | no worse than -50 ps | -17.9 ps (ba0d1ab) | `make place-iotlb_slice`, `runs/context_area.rst` |
-| Placed WNS at SS, context partition | no worse than -50 ps | -42.4 ps (4089112) | `make place-context_partition` |
-| Placed WNS at SS, top | no worse than -50 ps | +29.8 ps (6022a87, estimate on abstracts) | `make place-edasich_iommu`, `runs/flow_channel_gates.rst` |
+| Hit lookups per cycle, all-hit hashed workload | at least 3.0 | 3.025 | bench `+test=workload` at d293f55 |
+| Hit latency | at most 13 cycles | 13 | bench `+test=latency` at d293f55 |
+| Context miss interval, 320-cycle fetch | at most 20 cycles | 19.87 (depth 17) | bench `+test=context_miss` at d293f55 |
 | Cells at first synthesis (slice, context, top) | 22,000, 20,000, 12,000 planned | 22,145, 95,521, 58,288 | `runs/first_synthesis.rst` |
-| Synthesized cells, slice | 22,000 planned | 22,082 | `make synth-iotlb_slice` at ba0d1ab |
-| Synthesized cells, context partition | at most 1.5 x 40,000 logic cells | 58,738 (54,571 logic cells at ba0d1ab) | `signoff --only size` |
-| Synthesized cells, top | 12,000 planned | 32,654 | `make synth-edasich_iommu` at 6022a87 |
-| Placed cells over all levels | about 120,000 | 192,760 (missed) | `scripts/check_targets.tcl` on the placements |
-| Starting utilization | 52% slices, 50% context | 52.4% slice, 50.3% context | `make check-targets` (scan database) |
-| SLVT share of cells | at most 32% | 17.9% slice, 14.5% context, 8.1% top (placed) | `scripts/check_targets.tcl` |
-| Insertion delay, slice (routed) | at most 600 ps | 290.9 ps mean at SS, 43.5 ps spread | `runs/slice_first_route.rst` |
-| Insertion delay, context (tree) | at most 600 ps | 322.5 ps mean at SS, 85.6 ps spread | `runs/context_gate_tree.rst` |
-| Setup and hold, routed slice | clean at SS and FF | setup -52.9 ps at SS, hold -27.1 ps at FF | sign-off, `runs/slice_first_route.rst` |
-| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` |
-| Mutants caught (top's draw) | 85% of 30, 70% of 20 | 90% (27 of 30, one proved equivalent), 90% (18 of 20) | CI at 4089112 |
-| Four-state run after both resets | no unknown control output | 0 unknown of 24,355 values | `make four-state` |
-| Skew across the core domain, flat timing, IR drop at the top | 100 ps, 25 ps, 3% | not measured yet | |
+| Synthesized cells (slice, context, top) | planned sizes corrected in the specification, section 1 | 21,982, 59,374, 32,511 | `make synth-LEVEL` at d293f55 |
+| Placed cells over all levels | about 120,000 | 192,760 at 6022a87 (missed) | `scripts/check_targets.tcl` |
+| Starting utilization | 52% slices, 50% context | 52.0% and 50.0% of the frozen cores | floorplan at f50dcc1 |
+| Placed WNS and TNS at SS, ideal clocks | no worse than -50 ps | slice -2.1 ps, -17 ps; context -77.1 ps, -5.55 ns | `runs/port_registers.rst` |
+| Clock tree, slice | insertion at most 600 ps | 318.7 ps mean at SS, 37.8 ps spread (192.5 ps and 29.6 ps at FF) | `make cts-iotlb_slice`, `runs/port_registers.rst` |
+| Clock tree, context partition | insertion at most 600 ps | 322.5 ps mean at SS, 73.9 ps spread (197.5 ps and 67.8 ps at FF) | `make cts-context_partition`, `runs/port_registers.rst` |
+| Clock tree, top | insertion at most 600 ps, skew at most 100 ps | 623 ps mean at SS on trial views (missed) | `runs/top_clock_trial.rst` |
+| Global route, slice | no overflow | 95 of 1.3 million resources over, kept; setup -90.0 ps at SS, hold -0.5 ps at FF | `make groute-iotlb_slice` |
+| Global route, context partition | no overflow | 0; setup -600.1 ps at SS, hold -125.4 ps at FF (missed) | `make groute-context_partition` |
+SLICE_ROUTED
+| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` at d293f55 |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 control | 28 of 30 (one proved equivalent), 18 of 20 | `signoff --only mutants` after the bench sequences of 7a4a1ba |
+| Mutants caught, slice's draw | 85% of 30 | 27 of 30 (90%), control 20 of 20 | `signoff --only mutants` after 7a4a1ba |
+| Four-state run after both resets | no unknown control output | 0 unknown of 24,355 values (7ed8738) | `make four-state` |
+| Skew across the core domain, flat timing, IR drop at the top | 100 ps, 25 ps, 3% | not measured yet: the top is not routed | |
 
-CI (`.ci/run`) passed from a clean clone of 4089112 in 16 minutes. Open items are listed with their
-figures in `signoff/pending`. Done: the specification, interface and review table (`doc/`), the two
-Murphi models, the full RTL of every level, the self-checking testbench with its reference model
-(twelve runs, all passing), the constraints of every level and mode, the flow through placement
-at every level, the back-end stages (clock tree, global and detailed route, fill, GDS, routed
-views), the scan chains with their flush (passing on the placed partitions; the top's fix for its
-synchronizer first stages at 6458967 has not been flushed yet), the four-state run and the own
-target checks. Open: whole sign-off runs of the context partition and the top, flat timing, one
-mutant that survives (lane 3's skid place 1, `copy_valid` inverted), and RTL freeze.
+### RTL freeze
+
+The RTL is frozen at commit d293f55. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit. The outlines were fixed at the same point from the
+starting utilization of the synthesized netlists and a 2:1 top (`flow/settings_*.tcl`,
+`runs/outline_derivation.rst`). The core height of both partitions is 216.00 um, 100 rows.
+
+| Level | Core (um) | Die (um) | Core area (um2) | Measured in |
+|---|---|---|---|---|
+| `iotlb_slice` | 79.110 x 216.000 | 79.974 x 220.320 | 17,088 | floorplan at f50dcc1 |
+| `context_partition` | 173.448 x 216.000 | 174.312 x 220.320 | 37,465 | floorplan at f50dcc1 |
+| `edasich_iommu` | 563.328 x 280.800 | 564.192 x 285.120 (aspect 1.98) | 158,183 | top floorplan on the partitions' outlines of f50dcc1 |
+
+Open items are listed with their figures in `signoff/pending`.
 
 ## Use
 
