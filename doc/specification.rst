@@ -1139,6 +1139,14 @@ published latency at both corners, and cross-partition hold must be clean at
 both corners. ``fabric_clk`` enters on the west edge and drives only the
 register area at the west end of the south strip.
 
+At the top a BUFx24 at the clock port drives the tree's root and the
+partition feeds. The tree is built without balancing the clock gates'
+subtrees by delay chains, and its source wire is buffered before the feeds
+are matched. Each partition clock pin is fed by BUFx12f buffers every 60 um
+along the south strip and then padded at the pin, until the pin's arrival plus
+the partition's published latency meets the mean arrival of the top's
+registers at the slow corner.
+
 ==============================
 11. Port budgets
 ==============================
