@@ -1,5 +1,5 @@
 # ============================================================================
-# gplace.tcl : port buffers and timing-driven global placement
+# gplace.tcl : input buffers, global placement and port registers
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl

@@ -12,9 +12,8 @@ set lef_dir      $platform_dir/lef
 # LVT comes first because synthesis takes flops and clock buffers from it
 set vt_flavours {L LVT  R RVT  SL SLVT}
 
-# The kit holds two fast RVT SIMPLE views (211120 and 250407). The later one
-# lacks some arcs of the others and is not the one that sign-off reads, so the
-# earliest view of each group is taken.
+# The kit holds the fast RVT SIMPLE view twice, under two dates and with the
+# same contents, so each group is read from one file alone.
 proc corner_libs {corner} {
   global lib_dir vt_flavours
   set files {}
