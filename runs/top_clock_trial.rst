@@ -81,3 +81,16 @@ The top's tree settings above are in ``flow/cts.tcl`` and
 ``flow/settings_edasich_iommu.tcl``. The strip congestion needs a floorplan
 change (strip height or the queues' placement) before the top can route, and
 was not addressed here.
+
+5. Placement at the frozen outline
+----------------------------------
+
+The top was placed again at the frozen outline (564.192 x 285.120 um), on the
+slice's placed views of this pass and a LEF of the context partition written
+from its clock-tree database, in a scratch folder. Placed WNS at SS was
++45.9 ps with ideal clocks, an estimate on views without clock latency. The
+standard cells take about 8,300 um2 of the strips and channels, but the placer
+gathered them in the middle 300 um of each strip, which the picture
+(``runs/images/edasich_iommu_place.png``) shows packed solid. That matches the
+strip congestion of section 3. Spreading the queues along the strips, or a
+density target that holds there, comes before the top's next global route.

@@ -10,9 +10,9 @@ has three levels: the top `edasich_iommu`, the context partition `u_context` and
 
 ![Placed top level](runs/images/edasich_iommu_small.png)
 
-The picture shows the placed top at 6022a87, 577 x 292 um, on the partitions' placed abstracts
+The picture shows the placed top at the frozen outline, 564 x 285 um, on trial partition views
 (west to east `u_slice0`, `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south
-strips), before the outlines were frozen. Larger pictures of each level are in `runs/images/`.
+strips, `runs/top_clock_trial.rst`). Larger pictures of each level are in `runs/images/`.
 
 ## Status
 
