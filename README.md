@@ -38,7 +38,7 @@ tree lands about 25 ps over the insertion limit, and its strips do not yet route
 | Clock tree, top | insertion at most 600 ps, skew at most 100 ps | 623 ps mean at SS on trial views (missed) | `runs/top_clock_trial.rst` |
 | Global route, slice | no overflow | 95 of 1.3 million resources over, kept; setup -90.0 ps at SS, hold -0.5 ps at FF | `make groute-iotlb_slice` |
 | Global route, context partition | no overflow | 0; setup -600.1 ps at SS, hold -125.4 ps at FF (missed) | `make groute-context_partition` |
-| Detailed route, slice | no violation | 1 violation left at the 43rd pass when this was written; route still running at the stop | `make route-iotlb_slice` |
+| Detailed route, slice | no violation | 1 violation after 43 passes; the run was stopped before it ended | `make route-iotlb_slice` |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` at d293f55 |
 | Mutants caught, top's draw | 85% of 30, 70% of 20 control | 28 of 30 (one proved equivalent), 18 of 20 | `signoff --only mutants` after the bench sequences of 7a4a1ba |
 | Mutants caught, slice's draw | 85% of 30 | 27 of 30 (90%), control 20 of 20 | `signoff --only mutants` after 7a4a1ba |
@@ -68,7 +68,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module and the ASAP7 kit u
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: bench and mutants through `signoff`, the context partition through global placement, `signoff --early` at every level, and the floorplan check |
+| `make test` | The CI test: bench, mutants and coverage through `signoff`, the context partition through global placement, `signoff --early` at every level, and the floorplan check |
 | `make flow` | Every level through placement; the top's floorplan reads the partitions' routed views, so the partitions go through the back end first |
 | `make backend` | Every level through clock tree, routing, GDS and the routed partition views |
 | `make STAGE-LEVEL` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `gds`, `final` |
