@@ -143,3 +143,30 @@ the hold budget at the partition inputs must come from the top's wire. This
 was not tried here. The slice's global route overflowed by 95 resources at the
 pin edges between the SRAMs, where the copies stand. Global routing now keeps
 such an overflow and leaves it to the detailed router.
+
+7. Global and detailed route
+----------------------------
+
+The slice's global route kept its 95 overflows, and its repair left setup at
+-90.0 ps at SS on ``walk_rsp_data`` to ``u_walk_queue.response``, paths that
+the input delay buffers had already used up, with hold at -0.5 ps at FF. Its
+detailed route fell from 12,270 violations after the first pass to one after
+43 passes, about 15 minutes a pass at first and one to two minutes later. The
+run was stopped before it ended.
+
+The context partition's global route removed all overflow in 14 extra
+iterations, but the detours cost timing. After that stage's repair, setup was
+-600.1 ps at SS with a TNS of -588 ns, against -52.3 ps after the clock tree.
+A BUFx2 from placement now drives 56.5 fF of routed wire:
+
+.. code-block:: text
+
+    28   89.2   61.4   84.0  752.5 v place13707/Y (BUFx5_ASAP7_75t_L)
+    14   56.5  273.0  556.1 1308.6 v place13706/Y (BUFx2_ASAP7_75t_L)
+     1    3.6  218.2  397.7 1706.3 ^ _062737_/Y (OAI22x1_ASAP7_75t_R)
+
+Its detailed route had 37,517 violations after the first pass, which took 40
+minutes, and was stopped. Repair at global route on one fifth of the failing
+endpoints does not reach such nets. The partition needs a global route that
+holds timing (layer adjustment, or repair of all failing endpoints) before it
+is routed again.

@@ -45,3 +45,8 @@ place-slice-s3b,iotlb_slice,d293f55,place,,,-2.1,-17,not timed,not routed,not ru
 place-context-s3b,context_partition,d293f55,place,,,-77.1,-5552,not timed,not routed,not run,,20,port_registers.rst
 cts-slice-s3b,iotlb_slice,d293f55,cts,,57,-35.2,-2078,-20.4 (FF),not routed,not run,9731,10,port_registers.rst
 cts-context-s3b,context_partition,d293f55,cts,,57,-52.3,-16201,-31.8 (FF),not routed,not run,21422,60,port_registers.rst
+groute-slice-s3b,iotlb_slice,d293f55,groute,,57,-90.0,-14223,-0.5 (FF),95 (kept),not run,9801,35,port_registers.rst
+groute-context-s3b,context_partition,d293f55,groute,,58,-600.1,-587742,-125.4 (FF),0,not run,21572,45,port_registers.rst
+route-slice-s3b,iotlb_slice,d293f55,route,,,,,,,1 after 43 passes (stopped),,,port_registers.rst
+route-context-s3b,context_partition,d293f55,route,,,,,,,37517 after the first pass (stopped),,,port_registers.rst
+place-top-trial,edasich_iommu,d293f55,place,32511,,+45.9 (estimate),0,not timed,not routed,not run,117178,4,top_clock_trial.rst
