@@ -8,7 +8,8 @@ All runs here start from RTL d293f55 (the RTL freeze) and place the partitions
 with ``make place-LEVEL`` on four threads, at the slow corner with ideal
 clocks. Port paths have 150 ps inside a partition (section 11 of the
 specification). Before these runs the output paths of the context
-partition at -42 to -58 ps and those of the slice at -47 ps after routing.
+partition missed by 42 to 58 ps, and those of the slice by 47 ps after
+routing.
 
 2. Diagnosis
 ------------
