@@ -52,59 +52,33 @@ proc free_scan_enable {} {
 # ----------------------------------------------------------------------------
 # Hold at input ports
 # ----------------------------------------------------------------------------
+# Buffers behind a net's driver and at the clock port. The tool appends a
+# number to the names given, so each proc finds its buffer by the name that
+# insert_buffer returns.
+proc delay_net {net buffer_cell} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_port -net_name hold_port_net
+}
+
+proc buffer_clock_port {port_name cell} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]
+  set inst [insert_buffer -buffer_cell $cell -net [get_nets $port_name] -location [list $x $y] \
+    -buffer_name ${port_name}_root -net_name ${port_name}_root_net]
+  set output [[[ord::get_db_block] findInst [get_full_name $inst]] findITerm Y]
+  [$output getNet] setSigType CLOCK
+  return [$output getNet]
+}
+
 # A channel's valid enables wide registers whose data come from the same
 # channel, so a hold buffer at such a register would delay the valid's enable
 # too, and repair leaves it out for lack of setup slack. A buffer behind a data
 # port's own input buffer delays that port alone. Each round gives one more
 # buffer to every port that still misses hold by the margin at the fast
 # corner and has the setup slack for it at the slow one.
-# insert_buffer crashes on a flat block here (makeNewInstName), so the
-# buffer is made in the database, beside the net's driver.
-proc delay_net {net buffer_cell} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  set driver [[$net getFirstOutput] getInst]
-  set index  0
-  while {[$block findInst hold_port_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block $master hold_port_$index]
-  set output [odb::dbNet_create $block hold_port_net_$index]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  lassign [$driver getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
-# A buffer at the clock port, driving every load of the port's net. Its
-# output net is returned.
-proc buffer_clock_port {port_name cell} {
-  set block  [ord::get_db_block]
-  set bterm  [$block findBTerm $port_name]
-  set net    [$bterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${port_name}_root]
-  set output [odb::dbNet_create $block ${port_name}_root_net]
-  $output setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  $buffer setLocation $x [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
 proc delay_input_ports {margin buffer_cell rounds} {
   set block [ord::get_db_block]
   set clock_ports {}
