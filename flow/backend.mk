@@ -21,7 +21,7 @@ setup_repair_edasich_iommu     := 20
 define backend_rules
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(call backend_files,$(1)) $(FLOW_DIR)/cts.tcl \
     $(latencies_$(1)) FORCE
-	$$(call write_stamp,threads=$(THREADS) setup_repair=$(setup_repair_$(1)))
+	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(setup_repair_$(1)))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),cts,cts.tcl)
@@ -29,7 +29,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	cat $(BUILD)/$(1)/reports/cts_summary.rpt $(BUILD)/$(1)/reports/cts_clock_tree.rpt
 
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(FLOW_DIR)/groute.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS) setup_repair=$(setup_repair_$(1)))
+	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(setup_repair_$(1)))
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
 	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),groute,groute.tcl)
@@ -43,7 +43,7 @@ $(BUILD)/$(1)/reports/groute.png: $(BUILD)/$(1)/groute.odb $(FLOW_DIR)/route_ima
 	  -log $(BUILD)/$(1)/logs/groute_image.log $(FLOW_DIR)/route_image.tcl > /dev/null 2>&1
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.odb $(call backend_files,$(1)) $(FLOW_DIR)/route.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
     $(BUILD)/$(1)/route.stamp
@@ -60,7 +60,7 @@ runs/images/$(1)_route.png: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/route_image.tcl
 
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(PLATFORM) $(FLOW_DIR)/gds.tcl \
     $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/final.gds) FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 	$(tool_env) PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) $(TCLSH) $(FLOW_DIR)/gds.tcl \
@@ -91,7 +91,7 @@ latencies_edasich_iommu := $(foreach block,$(PARTITIONS),$(views_$(block)))
 define view_rules
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call load_files,$(1)) \
     $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(views_$(1)) &: $(BUILD)/$(1)/views.stamp | $(BUILD)/$(1)/abstract/$(1).lef
 	$(foreach corner,$(corners),$$(call run_openroad,$(1),views_$(corner),views.tcl,$(corner))

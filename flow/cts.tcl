@@ -29,9 +29,11 @@ foreach iterm [concat $sram_clocks $partition_clocks] {
 # At the top the port would drive the wire to the tree's root, in the middle
 # of the die, and the partition feeds along the south strip (245 ps and
 # 370 ps of slew at the slow corner), so a buffer at the port drives them.
+# It is not one of the tree's own buffer cells, since the tree builder skips
+# a net driven by one of those and then built no tree below the port.
 set clock_root [[[ord::get_db_block] findBTerm core_clk] getNet]
 if {$partition_clocks ne {}} {
-  set clock_root [buffer_clock_port core_clk BUFx24_ASAP7_75t_L]
+  set clock_root [buffer_clock_port core_clk BUFx16f_ASAP7_75t_L]
 }
 
 # The tree builder counts a clock gate's own subtree as insertion delay and

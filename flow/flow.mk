@@ -9,6 +9,14 @@ YOSYS      ?= yosys
 OPENROAD   ?= openroad
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Placement and routing repeat exactly only at one thread count, so each
+# level's count is fixed. The context partition's detailed route is the
+# longest step of a build, and the top runs after both partitions, so these
+# two get eight.
+threads_context_partition := 8
+threads_edasich_iommu     := 8
+level_threads = $(or $(threads_$(1)),$(THREADS))
+
 PARTITIONS := iotlb_slice context_partition
 RTL_DIR    ?= rtl
 RTL_FILES  := $(RTL_DIR)/edasich_pkg.sv \
@@ -39,7 +47,7 @@ endef
 FORCE:
 
 tool_env = FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) BUILD_DIR=$(BUILD) \
-  THREADS=$(THREADS) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_DIR)/$(1).func.sdc \
+  THREADS=$(call level_threads,$(1)) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_DIR)/$(1).func.sdc \
   BLOCKS="$(blocks_$(1))" BLACKBOXES="$(blackboxes_$(1))"
 
 run_openroad = mkdir -p $(BUILD)/$(1)/logs && $(tool_env) CORNER=$(or $(4),slow) \
@@ -60,33 +68,33 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(call load_files,$(1)) \
     $(FLOW_DIR)/floorplan_util.tcl $(FLOW_DIR)/floorplan_$(1).tcl $(abstracts_$(1)) FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call run_openroad,$(1),floorplan,floorplan_$(1).tcl)
 
 $(BUILD)/$(1)/scan.stamp: $(BUILD)/$(1)/floorplan.odb $(call load_files,$(1)) $(FLOW_DIR)/scan.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.stamp
 	$$(call run_openroad,$(1),scan,scan.tcl)
 
 $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/scan.odb $(call load_files,$(1)) $(FLOW_DIR)/pdn_$(1).tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	$$(call run_openroad,$(1),pdn,pdn_$(1).tcl)
 
 $(BUILD)/$(1)/gplace.stamp: $(BUILD)/$(1)/pdn.odb $(call load_files,$(1)) $(FLOW_DIR)/gplace.tcl \
     $(FLOW_DIR)/stitch.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/gplace.odb: $(BUILD)/$(1)/gplace.stamp
 	$$(call run_openroad,$(1),gplace,gplace.tcl)
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/gplace.odb $(call load_files,$(1)) $(FLOW_DIR)/place.tcl \
     $(FLOW_DIR)/image.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call run_openroad,$(1),place,place.tcl)
@@ -115,7 +123,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 define abstract_rules
 $(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/place.odb $(call load_files,$(1)) \
     $(FLOW_DIR)/abstract.tcl FORCE
-	$$(call write_stamp,threads=$(THREADS))
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).slow.lib $(BUILD)/$(1)/abstract/$(1).fast.lib \
     $(BUILD)/$(1)/abstract/$(1).typical.lib &: $(BUILD)/$(1)/abstract.stamp

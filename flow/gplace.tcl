@@ -16,7 +16,11 @@ buffer_ports -inputs -buffer_cell $driver_cell
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# The density stands a little above the cells' share of the free area, so
+# that the cells spread over the channels instead of packing the middle,
+# where global routing overflowed and detoured.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Output registers at their pins
