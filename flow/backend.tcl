@@ -377,6 +377,20 @@ proc buffer_ahead {cell pins point name} {
   return $inst_name/A
 }
 
+# The macro under a point, or an empty string.
+proc macro_at {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 # Buffers every spacing um from the partition pin back to the clock port,
 # along the south strip and then up to the pin. The pin is already on the
 # port's net: joined there after the estimate, it stops insert_buffer with
@@ -384,7 +398,7 @@ proc buffer_ahead {cell pins point name} {
 proc feed_partition {iterm root_net cell spacing} {
   set block [ord::get_db_block]
   set inst_name [[$iterm getInst] getName]
-  set pin_name $inst_name/core_clk
+  set pin_name $inst_name/[[$iterm getMTerm] getName]
 
   lassign [$iterm getAvgXY] found pin_x pin_y
   set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -398,6 +412,7 @@ proc feed_partition {iterm root_net cell spacing} {
   set length [expr {$rise + abs($pin_x - $port_x)}]
   set loads  [list $pin_name]
   set index 0
+  set crossed {}
   for {set along [ord::microns_to_dbu 2.0]} {$along < $length - $step / 2} {incr along $step} {
     if {$along <= $rise} {
       set point [list $pin_x [expr {$pin_y - $along}]]
@@ -405,10 +420,29 @@ proc feed_partition {iterm root_net cell spacing} {
       set sign [expr {$port_x > $pin_x ? 1 : -1}]
       set point [list [expr {$pin_x + $sign * ($along - $rise)}] $corner_y]
     }
+    # Over a partition the chain takes one long wire, from a buffer just
+    # below the partition's south edge.
+    set macro [macro_at {*}$point]
+    if {$macro ne ""} {
+      if {$macro in $crossed} {
+        continue
+      }
+      lappend crossed $macro
+      set point [list [lindex $point 0] [expr {[[$macro getBBox] yMin] - [ord::microns_to_dbu 2.0]}]]
+    }
     set loads [list [buffer_ahead $cell $loads [list [ord::dbu_to_microns [lindex $point 0]] \
       [ord::dbu_to_microns [lindex $point 1]]] clkfeed_${inst_name}_$index]]
     incr index
   }
+
+  # The last buffer stands at the port, so that the port's own net, which
+  # every chain shares, stays short. Spread along the strip, it carried
+  # 224 fF and took 175 to 226 ps at the slow corner.
+  set sign [expr {$port_x > $pin_x ? 1 : -1}]
+  set point [list [ord::dbu_to_microns [expr {$port_x - $sign * [ord::microns_to_dbu 2.0]}]] \
+    [ord::dbu_to_microns $corner_y]]
+  buffer_ahead $cell $loads $point clkfeed_${inst_name}_$index
+  incr index
   return $index
 }
 
@@ -493,4 +527,199 @@ proc write_partition_report {file_name iterms} {
     }
   }
   close $report
+}
+
+# ----------------------------------------------------------------------------
+# Strip taps at the top
+# ----------------------------------------------------------------------------
+# The top's registers lie in two long strips around the partition row, where
+# the tree builder's H-tree put the south-east quarter 350 ps after the rest.
+# Each strip is cut into spans, and a tap buffer at the centre of each span
+# takes the span's clock sinks. The tree builder builds a tree below each tap
+# only, and the taps are fed from the port by chains of their own and then
+# padded to the latest.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# insert_buffer took no loads for some spans, so the tap is made in the
+# database directly.
+proc tap_buffer {cell iterms x y name root_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $root_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $name/A
+}
+
+proc make_strip_taps {root_net cell span} {
+  set die [[ord::get_db_block] getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set groups {}
+  foreach iterm [clock_sinks $root_net] {
+    lassign [$iterm getAvgXY] found x y
+    set strip [expr {$y > $middle ? "north" : "south"}]
+    set bin [expr {int([ord::dbu_to_microns $x] / $span)}]
+    dict lappend groups ${strip}_$bin $iterm
+  }
+  set taps {}
+  dict for {name iterms} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set input [tap_buffer $cell $iterms $x $y clktap_$name $root_net]
+    lappend taps $input
+    puts [format "clock: tap %s at (%.1f, %.1f) takes %d sinks" $name \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count]
+  }
+  return $taps
+}
+
+# Nets that the tree builder must build: below each tap, below each clock
+# gate, and every other clock's port net.
+proc tap_tree_nets {taps} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach input $taps {
+    set inst [$block findInst [file dirname $input]]
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [sta::get_name $clock]
+    set bterm [$block findBTerm $name]
+    if {$name ne "core_clk" && $bterm ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set names {}
+  foreach net [lsort -unique $nets] {
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# Register clock pins below a tap, through buffers and clock gates.
+proc tap_registers {input} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [file dirname $input]]
+  set nets [list [[$inst findITerm Y] getNet]]
+  set found {}
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [clock_sinks $net] {
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      set output ""
+      if {[string match "ICG*" $master]} {
+        set output [$sink findITerm GCLK]
+      } elseif {[string match "BUF*" $master]} {
+        set output [$sink findITerm Y]
+      }
+      if {$output ne ""} {
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [$sink getName]/CLK
+      }
+    }
+  }
+  return $found
+}
+
+proc tap_mean {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Chains from the port to each tap as to a partition pin, then every tap
+# padded until its registers' mean reaches the latest tap's. A tap's
+# registers keep their delay behind the tap while it is padded, so the tap's
+# input is measured alone.
+proc feed_taps {taps root_net cell spacing} {
+  set block [ord::get_db_block]
+  set offsets {}
+  set latest 0.0
+  foreach input $taps {
+    set iterm [[$block findInst [file dirname $input]] findITerm A]
+    set stages [feed_partition $iterm $root_net $cell $spacing]
+    set registers [tap_registers $input]
+    set mean [tap_mean $registers slow]
+    set arrival [pin_arrival $input slow]
+    dict set offsets $input [expr {$mean - $arrival}]
+    set latest [expr {max($latest, $mean)}]
+    puts [format "clock: %s fed through %d buffers, tap at %.1f ps, %d registers at %.1f ps" \
+      $input $stages $arrival [llength $registers] $mean]
+  }
+  foreach input $taps {
+    set iterm [[$block findInst [file dirname $input]] findITerm A]
+    lassign [$iterm getAvgXY] found x y
+    set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set name [file dirname $input]
+    set target [expr {$latest - [dict get $offsets $input]}]
+    set count [pad_to $cell [list $input] $point clkpad_$name $target [list pin_arrival $input slow]]
+    puts [format "clock: %s padded by %d buffers, tap at %.1f ps against %.1f" $name $count \
+      [pin_arrival $input slow] $target]
+  }
+}
+
+# Setup repair cloned a tap buffer and left its copy with 1.25 ns of slew,
+# so every cell that drives a clock net is kept from repair once the tree
+# and its feeds are built. global_connect skips a cell so kept, so the cells
+# are connected first and released before each later global_connect.
+proc hold_clock_network {} {
+  global_connect
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "clock: $count clock drivers kept from repair"
+}
+
+proc release_clock_network {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
+  }
 }

@@ -20,6 +20,18 @@ set_routing_layers -clock $clock_route_layers -signal $signal_route_layers
 # ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
+# Synthesis maps every gate to ICGx1, which drove its subtree's root at the
+# top with 190 ps of slew at the slow corner, so a level may name a larger
+# gate.
+if {[info exists clock_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+}
+
 set sram_clocks [sram_clock_iterms]
 set partition_clocks [partition_clock_iterms]
 foreach iterm [concat $sram_clocks $partition_clocks] {
@@ -44,6 +56,11 @@ set tree_options {}
 if {[info exists tree_without_insertion_delay] && $tree_without_insertion_delay} {
   lappend tree_options -no_insertion_delay
 }
+set taps {}
+if {[info exists clock_tap_span]} {
+  set taps [make_strip_taps $clock_root BUFx16f_ASAP7_75t_L $clock_tap_span]
+  lappend tree_options -clk_nets [join [tap_tree_nets $taps] " "]
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable {*}$tree_options
@@ -66,15 +83,22 @@ estimate_parasitics -placement
 # The wire from the clock source to the tree's root, in the middle of the
 # level, is left unbuffered by the tree builder (455 ps at the top's slow
 # corner), so the clock nets are repaired before the partition feeds are
-# matched to the top's registers.
-repair_clock_nets
-estimate_parasitics -placement
+# matched to the top's registers. Taps get chains of their own instead.
+if {$taps ne {}} {
+  feed_taps $taps $clock_root BUFx12f_ASAP7_75t_L 60.0
+} else {
+  repair_clock_nets
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Partition feeds
 # ----------------------------------------------------------------------------
 if {$partition_clocks ne {}} {
   feed_partitions $partition_clocks $clock_root BUFx12f_ASAP7_75t_L 60.0
+}
+if {$taps ne {}} {
+  hold_clock_network
 }
 
 set_placement_padding -global -left 1 -right 1
@@ -90,7 +114,11 @@ if {$setup_repair_percent > 0} {
   repair_timing -setup -repair_tns $setup_repair_percent
 }
 delay_input_ports $hold_margin $hold_buffer 4
-repair_timing -hold -hold_margin $hold_margin
+# At the top the resizer can reach its buffer limit (RSZ-0060) while the
+# tree is still skewed, so the stage goes on and reports what is left.
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -32,6 +32,8 @@ set clock_wire_layer    M5
 set clock_route_layers  M4-M7
 set hold_margin         15
 set tree_without_insertion_delay 1
+set clock_gate_cell     ICGx4_ASAP7_75t_L
+set clock_tap_span      70.0
 
 # ----------------------------------------------------------------------------
 # Routing and test

@@ -50,3 +50,7 @@ groute-context-s3b,context_partition,d293f55,groute,,58,-600.1,-587742,-125.4 (F
 route-slice-s3b,iotlb_slice,d293f55,route,,,,,,,1 after 43 passes (stopped),,,port_registers.rst
 route-context-s3b,context_partition,d293f55,route,,,,,,,37517 after the first pass (stopped),,,port_registers.rst
 place-top-trial,edasich_iommu,d293f55,place,32511,,+45.9 (estimate),0,not timed,not routed,not run,117178,4,top_clock_trial.rst
+route-slice-s4,iotlb_slice,d293f55,route,,57,-44.6,-2292,-24.5 (FF),0,0 after 8 passes,9755,67,routability_placement.rst
+signoff-slice-s4,iotlb_slice,d293f55,signoff,20001,,-34.2,,-25.9 (FF),,drc pass,4074,19,routability_placement.rst
+groute-context-s4,context_partition,d293f55,groute,,57,-103.5,-134649,-71.1 (FF),0,not run,21478,56,routability_placement.rst
+route-context-s4,context_partition,d293f55,route,,57,-98.3,-94069,-59.6 (FF),0,0 after 17 passes,21478,137,routability_placement.rst
