@@ -98,15 +98,15 @@ Each partition publishes its clock latency, the mean arrival at its
 registers and SRAM clock pins counted from its ``core_clk`` pin, on the
 extracted layout and without a driving cell on that pin, because the top's
 own buffer drives it. The top delivers each partition's clock early by that
-figure. The figures so far are listed below. Only the slice has been routed,
-so the context partition's figures come from its clock tree with placement
-parasitics and the port driver included, and are estimates.
+figure. The figures below come from the routed layouts of flow 9b39f44
+(``runs/routability_placement.rst``), each corner's view written in a
+session of its own.
 
 ===================== ======== ======= ======= ======= ======================================
 Partition             RTL      SS (ps) TT (ps) FF (ps) Source
 ===================== ======== ======= ======= ======= ======================================
-``iotlb_slice``       0e0ba5f  254.4   198.5   166.4   routed views (``slice_first_route``)
-``context_partition`` 4089112  322.5           196.9   clock tree, estimate
+``iotlb_slice``       d293f55  251.0   195.2   163.5   routed views (``make views-iotlb_slice``)
+``context_partition`` d293f55  263.4   206.8   174.2   routed views (``make views-context_partition``)
 ===================== ======== ======= ======= ======= ======================================
 
 The plan assumed about 200 ps in a slice and 280 ps in the context

@@ -1139,13 +1139,17 @@ published latency at both corners, and cross-partition hold must be clean at
 both corners. ``fabric_clk`` enters on the west edge and drives only the
 register area at the west end of the south strip.
 
-At the top a BUFx24 at the clock port drives the tree's root and the
-partition feeds. The tree is built without balancing the clock gates'
-subtrees by delay chains, and its source wire is buffered before the feeds
-are matched. Each partition clock pin is fed by BUFx12f buffers every 60 um
-along the south strip and then padded at the pin, until the pin's arrival plus
-the partition's published latency meets the mean arrival of the top's
-registers at the slow corner.
+At the top a BUFx16f at the clock port drives one chain of BUFx12f buffers
+for each tap and for each partition, every chain starting at the port. Each
+strip is cut into 70 um spans, and a tap buffer at the centre of a span takes
+the clock gates and registers of that span. The tree builder builds trees
+only below the taps and below the clock gates, which are ICGx4 cells at the
+top. A chain places a buffer every 60 um along the south strip and up to its
+tap or pin. Where it crosses a partition it is one wire from a buffer just
+below the partition's south edge. Each tap is padded until its registers'
+mean arrival reaches that of the latest tap. Each partition clock pin is then
+padded until the pin's arrival plus the partition's published latency meets
+the mean arrival of the top's registers at the slow corner.
 
 ==============================
 11. Port budgets

@@ -57,6 +57,7 @@ runs/images/$(1)_route.png: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/route_image.tcl
 	  -log $(BUILD)/$(1)/logs/route_image.log $(FLOW_DIR)/route_image.tcl > /dev/null 2>&1
 	mkdir -p runs/images
 	cp $(BUILD)/$(1)/reports/final.png $$@
+	convert $$@ -resize 800x800 runs/images/$(1)_small.png
 
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(PLATFORM) $(FLOW_DIR)/gds.tcl \
     $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/final.gds) FORCE

@@ -103,6 +103,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	QT_QPA_PLATFORM=offscreen $(tool_env) $(OPENROAD) -no_init -exit \
 	  -log $(BUILD)/$(1)/logs/image.log $(FLOW_DIR)/image.tcl > /dev/null 2>&1
 	cp $(BUILD)/$(1)/reports/place.png runs/images/$(1)_place.png
+	convert runs/images/$(1)_place.png -resize 800x800 runs/images/$(1)_small.png
 
 .PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) gplace-$(1) place-$(1)
 synth-$(1):     $(BUILD)/$(1)/synth.v

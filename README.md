@@ -10,18 +10,20 @@ has three levels: the top `edasich_iommu`, the context partition `u_context` and
 
 ![Placed top level](runs/images/edasich_iommu_small.png)
 
-The picture shows the placed top at the frozen outline, 564 x 285 um, on trial partition views
-(west to east `u_slice0`, `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south
-strips, `runs/top_clock_trial.rst`). Larger pictures of each level are in `runs/images/`.
+The picture shows the placed top at the frozen outline, 564 x 285 um (west to east `u_slice0`,
+`u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south strips). Larger pictures
+of each level, routed where a level is routed, are in `runs/images/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at d293f55 (see below). This pass takes every
-level from that RTL through the back end with the port-register copies, the input delay buffers
-and the frozen outlines (flow f50dcc1 and later, `runs/port_registers.rst`). The slice and the
-context partition are placed and have their clock trees and global routes at the frozen outlines.
-The top's back-end stages were tried on trial views only (`runs/top_clock_trial.rst`): its clock
-tree lands about 25 ps over the insertion limit, and its strips do not yet route.
+The design is not signed off. The RTL is frozen at d293f55 (see below). Both partitions are routed
+without violations at their frozen outlines and have had a whole `signoff run` (flow 9b39f44,
+`runs/routability_placement.rst`). The top is being built on their routed views with a clock
+structure of its own (`runs/top_clock_taps.rst`); it is placed and has its clock tree, and its
+routing, its whole sign-off run and flat timing have not been run yet. Every miss stands in
+`signoff/pending` with its figure.
+
+The table gives each target with the measured figure and the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,17 +34,17 @@ tree lands about 25 ps over the insertion limit, and its strips do not yet route
 | Synthesized cells (slice, context, top) | planned sizes corrected in the specification, section 1 | 21,982, 59,374, 32,511 | `make synth-LEVEL` at d293f55 |
 | Placed cells over all levels | about 120,000 | 192,760 at 6022a87 (missed) | `scripts/check_targets.tcl` |
 | Starting utilization | 52% slices, 50% context | 52.0% and 50.0% of the frozen cores | floorplan at f50dcc1 |
-| Placed WNS and TNS at SS, ideal clocks | no worse than -50 ps | slice -2.1 ps, -17 ps; context -77.1 ps, -5.55 ns | `runs/port_registers.rst` |
-| Clock tree, slice | insertion at most 600 ps | 318.7 ps mean at SS, 37.8 ps spread (192.5 ps and 29.6 ps at FF) | `make cts-iotlb_slice`, `runs/port_registers.rst` |
-| Clock tree, context partition | insertion at most 600 ps | 322.5 ps mean at SS, 73.9 ps spread (197.5 ps and 67.8 ps at FF) | `make cts-context_partition`, `runs/port_registers.rst` |
-| Clock tree, top | insertion at most 600 ps, skew at most 100 ps | 623 ps mean at SS on trial views (missed) | `runs/top_clock_trial.rst` |
-| Global route, slice | no overflow | 95 of 1.3 million resources over, kept; setup -90.0 ps at SS, hold -0.5 ps at FF | `make groute-iotlb_slice` |
-| Global route, context partition | no overflow | 0; setup -600.1 ps at SS, hold -125.4 ps at FF (missed) | `make groute-context_partition` |
-| Detailed route, slice | no violation | 1 violation after 43 passes; the run was stopped before it ended | `make route-iotlb_slice` |
+| Slice, routed, whole sign-off run | SIGNOFF PASS | setup -34.2 ps at SS, hold -25.9 ps at FF, slew 382 ps on 12 pins; every other check passes | `signoff run` on the layout of 9b39f44 |
+| Context partition, routed, whole sign-off run | SIGNOFF PASS | setup -75.4 ps at SS, hold -40.4 ps at FF, IR drop 2.47% (limit 1.0%), mutants 23 of 30, RTL check fails (under study) | `signoff run` on the layout of 9b39f44 |
+| Detailed route, slice and context partition | no violation | 0 and 0 (8 and 17 passes) | `make route-LEVEL` at 9b39f44 |
+| Clock tree, slice (routed) | insertion at most 600 ps | 284.4 ps mean at SS, 45.7 ps spread | `make route-iotlb_slice` |
+| Clock tree, context partition (routed) | insertion at most 600 ps | 302.0 ps mean at SS, 60.9 ps spread | `make route-context_partition` |
+| Clock tree, top (placement estimate) | insertion at most 600 ps, skew at most 100 ps | mean 605.3 ps, 461.6 to 669.0 ps at SS; partition pins land within 8 ps of the mean (missed) | `make cts-edasich_iommu` at 2d84ee7 |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` at d293f55 |
 | Mutants caught, top's draw | 85% of 30, 70% of 20 control | 28 of 30 (one proved equivalent), 18 of 20 | `signoff --only mutants` after the bench sequences of 7a4a1ba |
-| Mutants caught, slice's draw | 85% of 30 | 27 of 30 (90%), control 20 of 20 | `signoff --only mutants` after 7a4a1ba |
-| Four-state run after both resets | no unknown control output | 0 unknown of 24,355 values (7ed8738) | `make four-state` |
+| Mutants caught, slice's draw | 85% of 30 | 27 of 30 (90%), control 20 of 20 | slice's whole run on the layout of 9b39f44 |
+| Scan flush of the routed netlists | every chain | slice 4,692 flops and context 15,209 flops on their chains, PASS | `make scan-flush-LEVEL` at 2d84ee7 |
+| Four-state run after both resets | no unknown control output | 0 unknown of 24,355 values | `make four-state` at 2d84ee7 |
 | Skew across the core domain, flat timing, IR drop at the top | 100 ps, 25 ps, 3% | not measured yet: the top is not routed | |
 
 ### RTL freeze
@@ -63,7 +65,7 @@ Open items are listed with their figures in `signoff/pending`.
 ## Use
 
 The project needs the machine's `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout's Python module and the ASAP7 kit under
+OpenROAD, Verilator, Icarus Verilog, KLayout's Python module, ImageMagick (for the small layout pictures) and the ASAP7 kit under
 `$FLOW_HOME/platforms/asap7`. Rumur is needed only for `make model`.
 
 | Command | What it does |
