@@ -676,7 +676,12 @@ proc feed_taps {taps root_net cell spacing} {
     set iterm [[$block findInst [file dirname $input]] findITerm A]
     set stages [feed_partition $iterm $root_net $cell $spacing]
     set registers [tap_registers $input]
-    set mean [tap_mean $registers slow]
+    set step [expr {max(1, [llength $registers] / 200)}]
+    set sample {}
+    for {set index 0} {$index < [llength $registers]} {incr index $step} {
+      lappend sample [lindex $registers $index]
+    }
+    set mean [tap_mean $sample slow]
     set arrival [pin_arrival $input slow]
     dict set offsets $input [expr {$mean - $arrival}]
     set latest [expr {max($latest, $mean)}]
@@ -695,10 +700,9 @@ proc feed_taps {taps root_net cell spacing} {
   }
 }
 
-# Setup repair cloned a tap buffer and left its copy with 1.25 ns of slew,
-# so every cell that drives a clock net is kept from repair once the tree
-# and its feeds are built. global_connect skips a cell so kept, so the cells
-# are connected first and released before each later global_connect.
+# Every cell that drives a clock net is kept from repair once the tree and
+# its feeds are built. global_connect skips a cell so kept, so the cells are
+# connected first and released before each later global_connect.
 proc hold_clock_network {} {
   global_connect
   set count 0

@@ -51,7 +51,9 @@ if {$partition_clocks ne {}} {
 # The tree builder counts a clock gate's own subtree as insertion delay and
 # balances the other branches to it with chains of delay buffers. At the top,
 # with 144 gates, that put the registers' median at 834 ps at the slow
-# corner, and 664 ps without it, so a level's settings may turn it off.
+# corner, and 664 ps without it, so a level's settings may turn it off. Below
+# the top's strip taps the chains are short, and without them the registers
+# on a tap itself were clocked 190 ps before those behind its gates.
 set tree_options {}
 if {[info exists tree_without_insertion_delay] && $tree_without_insertion_delay} {
   lappend tree_options -no_insertion_delay

@@ -31,7 +31,7 @@ set place_density       0.38
 set clock_wire_layer    M5
 set clock_route_layers  M4-M7
 set hold_margin         15
-set tree_without_insertion_delay 1
+set tree_without_insertion_delay 0
 set clock_gate_cell     ICGx4_ASAP7_75t_L
 set clock_tap_span      70.0
 

@@ -54,8 +54,8 @@ Larger tree buffers and an M7 wire estimate made the tree worse, and
 * The last buffer of every chain stands at the port. In the first trial the
   chains began along the strip, and the port buffer drove 224 fF and took
   175 to 226 ps.
-* Setup repair cloned a tap buffer and left the copy with 1.25 ns of slew,
-  so every clock driver is kept from repair once the feeds are built.
+* Every clock driver is marked do-not-touch once the feeds are built, and
+  connected to the supplies first, since ``global_connect`` skips such cells.
 
 4. Results
 ----------
@@ -85,3 +85,70 @@ The table gives the tree-only trials, registers of the top at SS.
      -
      -
      - 551 (highest tap)
+
+The whole clock-tree stage on the routed partition views (``make
+cts-edasich_iommu`` at 2d84ee7, eight threads) gave the figures below, at
+SS with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Top registers, mean
+     - 605.3 ps
+   * - Top registers, earliest and latest
+     - 461.6 ps (``u_invalidation.start_q``), 669.0 ps (``u_walk_arbiter``)
+   * - Partition registers, published latency added at each pin
+     - 595.4 to 608.8 ps
+   * - Setup after repair, SS
+     - -340.3 ps
+   * - Hold after repair, SS and FF
+     - -175.2 ps and -157.4 ps
+   * - Hold buffers
+     - 9,589, when repair stopped at the buffer limit (RSZ-0060)
+
+5. What is left
+---------------
+
+The tree misses both limits: 669 ps of insertion against 600, and 207 ps of
+spread against 100. The worst hold paths show why. Registers that hang
+directly on a tap are clocked up to 190 ps before the registers behind a
+clock gate of the same tap, since the tree builder does not balance gated
+branches against the others when it builds listed nets only:
+
+.. code-block:: text
+
+      312.9  312.9   clock network delay (propagated)     u_fetch_path.rsp_valid_q/CLK
+      505.0  505.0   clock network delay (propagated)     u_walk_arbiter.u_select.out_data_q[29]/CLK
+     -157.4   slack (VIOLATED)                             (scan path, FF)
+
+Most of the hold buffers sit on such scan and data paths between gated and
+ungated registers. The taps' trees must be built with the gates' delay
+balanced (``tree_without_insertion_delay`` off at the top), which was not
+done in this run.
+
+The 1.25 ns of clock slew comes from copies that exist before any repair
+of the stage, while none is in the placed database. Six clock gates of the
+completion queues were copied into the north strip, 240 um from their
+originals in the south strip, and the south taps that fed them were copied
+beside them, with their inputs on the port's net:
+
+.. code-block:: text
+
+   clone_1_clktap_south_6 BUFx16f_ASAP7_75t_L at 463.428 255.42 A=core_clk_root_net23318
+     load clone_1_g_completion[3]...g_entry[1].u_gate.u_icg/CLK at 463.373 255.036
+
+Some registers behind these gates were placed in the north strip, and the
+tree builder appears to copy a gate and its driver towards such sinks. Keeping
+the gates from repair as well (a scratch run) changed nothing, which fits
+that.
+
+A scratch run on the same placement with the taps' trees built with the
+gates' delay balanced (``tree_without_insertion_delay`` off, now the top's
+setting) gave 440.5 to 601.1 ps at SS (mean 564.1 ps, spread 160.6 ps)
+against 461.6 to 669.0 ps, and 287.1 to 479.4 ps at FF (spread 192.3 ps).
+At FF the padded south taps, whose delay is in cells, are early against the
+north taps, whose delay is more in wire. Hold repair still found 15,235
+endpoints within its 15 ps margin, almost every one of the top's 15,659
+registers, and stopped at 9,623 buffers. Which paths they are was not read.
