@@ -54,9 +54,10 @@ foreach level {iotlb_slice context_partition edasich_iommu} {
 }
 link_design edasich_iommu
 
+# sign-off names its parasitics by the kit's corner
 proc spef_of {level} {
   global signoff_dir corner
-  set file $signoff_dir/$level/parasitics/$corner.spef
+  set file $signoff_dir/$level/parasitics/[dict get {slow SS fast FF} $corner].spef
   if {![file exists $file]} {
     error "no parasitics $file"
   }
