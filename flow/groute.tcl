@@ -14,9 +14,8 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 set_global_routing_layer_adjustment $signal_route_layers $route_adjustment
-# The copies of the output registers crowd the pin edges between the SRAMs,
-# where the slice overflowed by 95 of 1.3 million resources. The overflow is
-# reported and left to the detailed router.
+# Overflow that the router's extra iterations leave is reported and left to
+# the detailed router.
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose \
   -allow_congestion
 

@@ -15,7 +15,7 @@ file mkdir $report_dir
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 # The router's last passes spent up to 25 minutes each on a single marker
 # in the slice, so routing stops at pass 40 and what remains is listed in
-# the DRC report for the ECO stage.
+# the DRC report.
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
 save_stage route
 
