@@ -54,3 +54,4 @@ route-slice-s4,iotlb_slice,d293f55,route,,57,-44.6,-2292,-24.5 (FF),0,0 after 8 
 signoff-slice-s4,iotlb_slice,d293f55,signoff,20001,,-34.2,,-25.9 (FF),,drc pass,4074,19,routability_placement.rst
 groute-context-s4,context_partition,d293f55,groute,,57,-103.5,-134649,-71.1 (FF),0,not run,21478,56,routability_placement.rst
 route-context-s4,context_partition,d293f55,route,,57,-98.3,-94069,-59.6 (FF),0,0 after 17 passes,21478,137,routability_placement.rst
+eco-slice-trial,iotlb_slice,d293f55,eco,,,,,,,stopped (DRT-1231),,,slice_eco_trial.rst

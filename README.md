@@ -18,10 +18,9 @@ of each level, routed where a level is routed, are in `runs/images/`.
 
 The design is not signed off. The RTL is frozen at d293f55 (see below). Both partitions are routed
 without violations at their frozen outlines and have had a whole `signoff run` (flow 9b39f44,
-`runs/routability_placement.rst`). The top is being built on their routed views with a clock
-structure of its own (`runs/top_clock_taps.rst`); it is placed and has its clock tree, and its
-routing, its whole sign-off run and flat timing have not been run yet. Every miss stands in
-`signoff/pending` with its figure.
+`runs/routability_placement.rst`). The top is placed on their routed views and has a clock
+structure of its own (`runs/top_clock_taps.rst`). Its routing, its whole sign-off run and flat
+timing have not been completed yet. Every miss stands in `signoff/pending` with its figure.
 
 The table gives each target with the measured figure and the run that produced it.
 
