@@ -84,8 +84,8 @@ The table gives the figures of each stage, setup at SS and hold at FF.
      - not reached
      - 302.0 ps / 60.9 ps
 
-The slice's whole sign-off run on this layout (``signoff run`` at 452cfc2,
-figures in ``runs/signoff.csv``) passed every check but slack and
+The slice's whole sign-off run on this layout (``signoff run --record``,
+figures in ``runs/signoff.csv`` as committed in 452cfc2) passed every check but slack and
 electrical: setup -34.2 ps at SS on ``walk_rsp_valid``, hold -25.9 ps at FF
 on inputs whose minimum input delay is 0, and slew of 382 ps on the data
 inputs of two port-register copies. Its clocks check passed.

@@ -87,7 +87,8 @@ The table gives the tree-only trials, registers of the top at SS.
      - 551 (highest tap)
 
 The whole clock-tree stage on the routed partition views (``make
-cts-edasich_iommu`` at 2d84ee7, eight threads) gave the figures below, at
+cts-edasich_iommu`` on eight threads, with the flow of 2d84ee7 less the
+supply connection of the kept clock cells, which that commit added) gave the figures below, at
 SS with placement parasitics.
 
 .. list-table::
