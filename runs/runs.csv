@@ -55,3 +55,6 @@ signoff-slice-s4,iotlb_slice,d293f55,signoff,20001,,-34.2,,-25.9 (FF),,drc pass,
 groute-context-s4,context_partition,d293f55,groute,,57,-103.5,-134649,-71.1 (FF),0,not run,21478,56,routability_placement.rst
 route-context-s4,context_partition,d293f55,route,,57,-98.3,-94069,-59.6 (FF),0,0 after 17 passes,21478,137,routability_placement.rst
 eco-slice-trial,iotlb_slice,d293f55,eco,,,,,,,stopped (DRT-1231),,,slice_eco_trial.rst
+place-top-s4,edasich_iommu,d293f55,place,41754,,-210.4 (ideal clocks),-1343,not timed,not routed,not run,,3,top_clock_taps.rst
+cts-top-s4,edasich_iommu,d293f55,cts,,75,-340.3,-14748,-157.4 (FF),not routed,not run,119184,48,top_clock_taps.rst
+groute-top-s4,edasich_iommu,d293f55,groute,,,,,,still removing overflow after 41 of 50 extra iterations (stopped),not run,,>100,top_clock_taps.rst

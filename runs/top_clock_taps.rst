@@ -153,3 +153,7 @@ At FF the padded south taps, whose delay is in cells, are early against the
 north taps, whose delay is more in wire. Hold repair still found 15,235
 endpoints within its 15 ps margin, almost every one of the top's 15,659
 registers, and stopped at 9,623 buffers. Which paths they are was not read.
+
+The top's global route on this clock tree was still removing overflow after
+41 of its 50 extra iterations, about seven minutes each, when the session
+ended. Its congestion was not read.
