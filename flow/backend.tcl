@@ -124,6 +124,14 @@ proc delay_input_ports {margin buffer_cell rounds} {
   }
 }
 
+# At the top the resizer can reach its buffer limit (RSZ-0060) while the
+# tree is still skewed, so the stage goes on and reports what is left.
+proc repair_hold {margin} {
+  if {[catch {repair_timing -hold -hold_margin $margin} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
@@ -697,33 +705,5 @@ proc feed_taps {taps root_net cell spacing} {
     set count [pad_to $cell [list $input] $point clkpad_$name $target [list pin_arrival $input slow]]
     puts [format "clock: %s padded by %d buffers, tap at %.1f ps against %.1f" $name $count \
       [pin_arrival $input slow] $target]
-  }
-}
-
-# Every cell that drives a clock net is kept from repair once the tree and
-# its feeds are built. global_connect skips a cell so kept, so the cells are
-# connected first and released before each later global_connect.
-proc hold_clock_network {} {
-  global_connect
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch 1
-        incr count
-      }
-    }
-  }
-  puts "clock: $count clock drivers kept from repair"
-}
-
-proc release_clock_network {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-    }
   }
 }

@@ -99,9 +99,6 @@ if {$taps ne {}} {
 if {$partition_clocks ne {}} {
   feed_partitions $partition_clocks $clock_root BUFx12f_ASAP7_75t_L 60.0
 }
-if {$taps ne {}} {
-  hold_clock_network
-}
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -116,11 +113,7 @@ if {$setup_repair_percent > 0} {
   repair_timing -setup -repair_tns $setup_repair_percent
 }
 delay_input_ports $hold_margin $hold_buffer 4
-# At the top the resizer can reach its buffer limit (RSZ-0060) while the
-# tree is still skewed, so the stage goes on and reports what is left.
-if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -30,18 +30,13 @@ repair_design
 if {$setup_repair_percent > 0} {
   repair_timing -setup -repair_tns $setup_repair_percent
 }
-# At the top the resizer can reach its buffer limit (RSZ-0060) while the
-# tree is still skewed, so the stage goes on and reports what is left.
-if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_hold $hold_margin
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt \
   -allow_congestion
 check_placement -verbose
-release_clock_network
 global_connect
 
 # ASAP7's technology LEF has no antenna rules, so this check must find

@@ -54,8 +54,10 @@ Larger tree buffers and an M7 wire estimate made the tree worse, and
 * The last buffer of every chain stands at the port. In the first trial the
   chains began along the strip, and the port buffer drove 224 fF and took
   175 to 226 ps.
-* Every clock driver is marked do-not-touch once the feeds are built, and
-  connected to the supplies first, since ``global_connect`` skips such cells.
+* The run below also marked every clock driver do-not-touch before repair,
+  against clones of tap buffers. Those clones turned out to exist before any
+  repair (section 5), so the marking served nothing, and it was taken out of
+  the flow again with the step that released it before ``global_connect``.
 
 4. Results
 ----------
