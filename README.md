@@ -20,7 +20,9 @@ The design is not signed off. The RTL is frozen at d293f55 (see below). Both par
 without violations at their frozen outlines and have had a whole `signoff run` (flow 9b39f44,
 `runs/routability_placement.rst`). The top is placed on their routed views and has a clock
 structure of its own (`runs/top_clock_taps.rst`). Its routing, its whole sign-off run and flat
-timing have not been completed yet. Every miss stands in `signoff/pending` with its figure.
+timing have not been completed yet. Open besides these are the top's clock limits (insertion and
+skew), the partitions' slack and slew, and the context partition's IR drop, RTL check,
+equivalence and own mutant draw. Every miss stands in `signoff/pending` with its figure.
 
 The table gives each target with the measured figure and the run that produced it.
 
