@@ -519,6 +519,75 @@ proc feed_partitions {iterms root_net cell spacing} {
   }
 }
 
+# Leaf nets of the register tree below the given nets: nets whose loads are
+# all register clock pins, with the input pin of their driver.
+proc register_leaves {nets} {
+  set leaves {}
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    set registers {}
+    set others 0
+    foreach iterm [clock_sinks $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match "ICG*" $master]} {
+        lappend registers [$inst getName]/CLK
+        continue
+      }
+      incr others
+      set output ""
+      if {[string match "ICG*" $master]} {
+        set output [$inst findITerm GCLK]
+      } elseif {[string match "BUF*" $master]} {
+        set output [$inst findITerm Y]
+      }
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers ne {} && $others == 0 && $driver ne "NULL"} {
+      set input [expr {[string match "ICG*" [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+      lappend leaves [list [[$driver getInst] getName]/$input $registers]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_mean {pins corner} {
+  set step [expr {max(1, [llength $pins] / 4)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set sum [expr {$sum + [pin_arrival [lindex $pins $index] $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# The tree builder balances the registers on a tap against those behind its
+# clock gates only coarsely, and leaves on a tap itself came 150 ps before
+# the gated ones at the slow corner. Every leaf more than the tolerance
+# before the top's mean gets buffers ahead of its driver until it reaches it.
+proc balance_leaves {nets cell tolerance} {
+  set target [expr {[top_mean slow] - $tolerance / 2}]
+  set padded 0
+  set buffers 0
+  foreach leaf [register_leaves $nets] {
+    lassign $leaf input registers
+    if {[leaf_mean $registers slow] > $target - $tolerance / 2} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [file dirname $input]]
+    lassign [$inst getLocation] x y
+    set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr buffers [pad_to $cell [list $input] $point clkleaf_$padded $target \
+      [list leaf_mean $registers slow]]
+    incr padded
+  }
+  puts [format "clock: %d leaves padded with %d buffers towards %.1f ps" $padded $buffers $target]
+}
+
 proc write_partition_report {file_name iterms} {
   set report [open $file_name w]
   foreach corner {slow fast} {
@@ -574,15 +643,82 @@ proc tap_buffer {cell iterms x y name root_net} {
   return $name/A
 }
 
+# The tree builder moves a clock gate to the middle of its registers and
+# copies it where they lie far apart, after the taps have taken their sinks.
+# A gate placed 150 um from its tap took 113 ps at the fast corner, and a
+# copy in the other strip saw 1.25 ns of slew. Each gate is therefore split
+# here by strip and span, and every part stands at the middle of its own
+# registers, so that the tap below it is the nearest one.
+proc span_key {x y middle span} {
+  set strip [expr {$y > $middle ? "north" : "south"}]
+  return ${strip}_[expr {int([ord::dbu_to_microns $x] / $span)}]
+}
+
+proc split_clock_gates {span} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [clock_sinks $output] {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [span_key $x $y $middle $span] $iterm
+    }
+    set largest ""
+    dict for {key iterms} $groups {
+      if {$largest eq "" || [llength $iterms] > [llength [dict get $groups $largest]]} {
+        set largest $key
+      }
+    }
+    dict for {key iterms} $groups {
+      set part $gate
+      if {$key ne $largest} {
+        set name [$gate getName]_$key
+        set part [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+          [$part findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$part findITerm GCLK] connect $net
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $part setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $part setPlacementStatus PLACED
+    }
+  }
+  puts "clock: [llength $gates] gates split into [expr {[llength $gates] + $copies}] by strip and span"
+}
+
 proc make_strip_taps {root_net cell span} {
   set die [[ord::get_db_block] getDieArea]
   set middle [expr {([$die yMin] + [$die yMax]) / 2}]
   set groups {}
   foreach iterm [clock_sinks $root_net] {
     lassign [$iterm getAvgXY] found x y
-    set strip [expr {$y > $middle ? "north" : "south"}]
-    set bin [expr {int([ord::dbu_to_microns $x] / $span)}]
-    dict lappend groups ${strip}_$bin $iterm
+    dict lappend groups [span_key $x $y $middle $span] $iterm
   }
   set taps {}
   dict for {name iterms} $groups {

@@ -58,8 +58,16 @@ set tree_options {}
 if {[info exists tree_without_insertion_delay] && $tree_without_insertion_delay} {
   lappend tree_options -no_insertion_delay
 }
+# The tree's default rule doubles the spacing of its upper nets. In the
+# top's crowded north strip the global router dropped that rule again net by
+# net, with two iterations for each, so a level may name its own.
+if {[info exists clock_ndr]} {
+  lappend tree_options -apply_ndr $clock_ndr
+}
+
 set taps {}
 if {[info exists clock_tap_span]} {
+  split_clock_gates $clock_tap_span
   set taps [make_strip_taps $clock_root BUFx16f_ASAP7_75t_L $clock_tap_span]
   lappend tree_options -clk_nets [join [tap_tree_nets $taps] " "]
 }
@@ -88,6 +96,11 @@ estimate_parasitics -placement
 # matched to the top's registers. Taps get chains of their own instead.
 if {$taps ne {}} {
   feed_taps $taps $clock_root BUFx12f_ASAP7_75t_L 60.0
+  set tap_nets {}
+  foreach input $taps {
+    lappend tap_nets [[[[ord::get_db_block] findInst [file dirname $input]] findITerm Y] getNet]
+  }
+  balance_leaves $tap_nets BUFx4f_ASAP7_75t_L $leaf_tolerance
 } else {
   repair_clock_nets
   estimate_parasitics -placement

@@ -37,10 +37,13 @@ foreach name $partition_order {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The north strip carries the crossbar to the slices, whose horizontal wires
+# overflowed global routing above the context partition with two 30 um
+# strips, so the row stands 4.32 um lower and the north strip is the taller.
 set die_width  [snap_down $row_x 0.432]
-set row_y      [snap_up [expr {$edge_margin + $strip_height}] 2.16]
+set row_y      [snap_up [expr {$edge_margin + $south_strip_height}] 2.16]
 set row_top    [expr {$row_y + $row_height}]
-set core_top   [snap_up [expr {$row_top + $strip_height}] 2.16]
+set core_top   [snap_up [expr {$row_top + $north_strip_height}] 2.16]
 set die_height [expr {$core_top + $edge_margin}]
 # The core is inset from every die edge, so that only the M9 mesh makes
 # supply pins.

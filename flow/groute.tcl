@@ -14,6 +14,11 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 set_global_routing_layer_adjustment $signal_route_layers $route_adjustment
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 # Overflow that the router's extra iterations leave is reported and left to
 # the detailed router.
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose \

@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set strip_height        30.0
+set south_strip_height  25.92
+set north_strip_height  34.56
 set channel_width       12.0
 set edge_margin         2.16
 set side_margin         0.432
@@ -34,6 +35,8 @@ set hold_margin         15
 set tree_without_insertion_delay 0
 set clock_gate_cell     ICGx4_ASAP7_75t_L
 set clock_tap_span      70.0
+set clock_ndr           none
+set leaf_tolerance      30.0
 
 # ----------------------------------------------------------------------------
 # Routing and test
@@ -47,3 +50,7 @@ set scan_chains_by_clock {core_clk {0 1 2 3} fabric_clk {4}}
 # ----------------------------------------------------------------------------
 set signal_route_layers M2-M7
 set route_adjustment    0.25
+# Above the context partition every east-west wire of the north strip runs on
+# M2, M4 or M6, and 910 nets cross its middle. M4 and M6 carry long straight
+# wires there, so they keep more of their tracks.
+set route_layer_adjustments {M4 0.10 M6 0.10}
