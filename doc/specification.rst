@@ -957,7 +957,9 @@ across the middle, each about 200 um tall, from west to east ``u_slice0``,
 ``u_slice1``, ``u_context``, ``u_slice2``, ``u_slice3``, with plain channels
 of at most 12 um between them. The row takes 4 x 86 + 118 + 4 x 12 = 510 um,
 which leaves 5 um at the west and east edges. A strip of about 30 um runs
-along the north and the south edges, so 30 + 200 + 30 = 260 um.
+along the north and the south edges, so 30 + 200 + 30 = 260 um. In the frozen
+outline the north strip is 34.56 um and the south strip 30.24 um tall, because
+the north strip's wires overflowed global routing at 30 um (section 9.6).
 
 Requests flow from the south edge up through the context partition, along the
 north strip to the slices, and down through the slices to the completion
@@ -1092,6 +1094,18 @@ left after the 25% capacity reduction of global routing. The south strip cut
 uses 39%. The north strip is therefore the tightest routing resource of the
 top, and the top's global route must show it without overflow.
 
+The placed top showed more than the cut. Above the context partition every
+context output lane fans out to the sub-queues of all four slices, and 910
+nets of the north strip alone cross its middle, against 755 at its west edge.
+Global routing with two 30 um strips did not converge there. The north strip
+was therefore raised to 34.56 um (720 M4 and 540 M6 tracks), and the die grew
+by 4.32 um to 564.192 x 289.440 um (aspect 1.95). A trial that kept the die
+and cut the south strip to 25.92 um instead spread the completion banks along
+the thinner strip, and the worst placed path from a slice to a completion bank
+went from -210 to -692 ps. The top also reserves only 10% of M4 and
+M6 at global routing, against 25% on the other layers, because these layers
+carry the strips' long straight wires and few pin connections.
+
 9.7 Routing layers
 ------------------
 
@@ -1142,12 +1156,18 @@ register area at the west end of the south strip.
 At the top a BUFx16f at the clock port drives one chain of BUFx12f buffers
 for each tap and for each partition, every chain starting at the port. Each
 strip is cut into 70 um spans, and a tap buffer at the centre of a span takes
-the clock gates and registers of that span. The tree builder builds trees
-only below the taps and below the clock gates, which are ICGx4 cells at the
-top. A chain places a buffer every 60 um along the south strip and up to its
+the clock gates and registers of that span. Ahead of that, a clock gate
+whose registers lie in more than one span is split into one gate per span,
+the copies sharing its enables, and each gate is placed at the middle of its
+own registers. The tree builder builds trees only below the taps and below the
+clock gates, which are ICGx4 cells at the top. A chain places a buffer every 60 um along the south strip and up to its
 tap or pin. Where it crosses a partition it is one wire from a buffer just
 below the partition's south edge. Each tap is padded until its registers'
-mean arrival reaches that of the latest tap. Each partition clock pin is then
+mean arrival reaches that of the latest tap. A leaf of a tap's tree whose
+registers are more than 30 ps early against the mean of the top's registers
+then gets buffers ahead of its driver, because the tree builder balances
+registers on a tap against those behind its gates only coarsely. Each
+partition clock pin is then
 padded until the pin's arrival plus the partition's published latency meets
 the mean arrival of the top's registers at the slow corner.
 

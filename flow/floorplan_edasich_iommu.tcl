@@ -38,8 +38,9 @@ foreach name $partition_order {
 # Outline
 # ----------------------------------------------------------------------------
 # The north strip carries the crossbar to the slices, whose horizontal wires
-# overflowed global routing above the context partition with two 30 um
-# strips, so the row stands 4.32 um lower and the north strip is the taller.
+# overflowed global routing above the context partition at 30 um, so it is
+# the taller. The south strip stays at 30 um, since the completion banks
+# spread along a thinner one and their paths lost 480 ps.
 set die_width  [snap_down $row_x 0.432]
 set row_y      [snap_up [expr {$edge_margin + $south_strip_height}] 2.16]
 set row_top    [expr {$row_y + $row_height}]

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set south_strip_height  25.92
+set south_strip_height  30.0
 set north_strip_height  34.56
 set channel_width       12.0
 set edge_margin         2.16
