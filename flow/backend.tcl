@@ -684,7 +684,8 @@ proc split_clock_gates {span} {
     dict for {key iterms} $groups {
       set part $gate
       if {$key ne $largest} {
-        set name [$gate getName]_$key
+        # names without escaped brackets, which STA then failed to find
+        set name [string map {"\\\[" _ "\\\]" "" "[" _ "]" ""} [$gate getName]]_$key
         set part [odb::dbInst_create $block [$gate getMaster] $name]
         foreach pin {CLK ENA SE} {
           [$part findITerm $pin] connect [[$gate findITerm $pin] getNet]
