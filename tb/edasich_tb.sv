@@ -1455,6 +1455,34 @@ module edasich_tb;
     $display("FIGURE hit_latency_cycles %0d", worst);
     hits_during_walks();
     fills_to_own_lane();
+    roots_in_every_bank();
+  endtask
+
+  // Each PASID-and-view bank holds two keys whose domains and roots take
+  // opposite bit patterns, so every stored bit is used at 1 and at 0, by the
+  // replay that follows the fill and by a hit that walks a new page.
+  task automatic roots_in_every_bank();
+    logic [DOMAIN_W-1:0] domains [2];
+    logic [ROOT_W-1:0]   roots [2];
+    domains = '{16'haaaa, 16'h5555};
+    roots   = '{40'haa_aaaa_aaaa, 40'h55_5555_5555};
+    fetch_latency = 40;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [RID_W-1:0]   rid;
+        logic [PASID_W-1:0] pasid;
+        rid   = 16'h4f10 + 16'(bank * 2 + k);
+        pasid = 20'h4f000;
+        while (pasid_hash(rid, pasid, 3'd0) % 4 != bank) pasid++;
+        model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domains[k], roots[k]));
+        for (int i = 0; i < 2; i++) begin
+          port_queue[bank].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ,
+                                                  clean_page(48'h0000_004f_0000 + PAGE_W'(bank * 64 + k * 16 + i))));
+          wait_idle(2000);
+        end
+      end
+    end
+    fetch_latency = 320;
   endtask
 
   // Twelve requesters, three per port and each on its own device-context
@@ -3990,7 +4018,7 @@ module edasich_tb;
     start_run();
     case (test_name)
       "workload":     begin watchdog_cycles = 40000;  test_workload();     end
-      "latency":      begin watchdog_cycles = 20000;  test_latency();      end
+      "latency":      begin watchdog_cycles = 30000;  test_latency();      end
       "context_miss": begin watchdog_cycles = 60000;  test_context_miss(); end
       "merge":        begin watchdog_cycles = 60000;  test_merge();        end
       "iotlb":        begin watchdog_cycles = 80000;  test_iotlb();        end
