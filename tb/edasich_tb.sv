@@ -242,6 +242,7 @@ module edasich_tb;
   longint   accepted_total [PORTS] = '{default: 0};
   longint   completed_total [PORTS] = '{default: 0};
   longint   accepted_at [PORTS][128];
+  longint   accepted_last [PORTS] = '{default: -1};
   int       latency_last [PORTS]  = '{default: 0};
   int       latency_max [PORTS]   = '{default: 0};
   logic [RID_W-1:0] watch_rid    = 16'hffff;
@@ -406,6 +407,7 @@ module edasich_tb;
           model.accept(p, req_data[p], cycle);
           accepted_total[p]++;
           accepted_at[p][req_data[p].tag] = cycle;
+          accepted_last[p] = cycle;
         end
         if (!req_valid[p] || taken) begin
           if (next_request(p, next)) begin
@@ -1455,7 +1457,82 @@ module edasich_tb;
     $display("FIGURE hit_latency_cycles %0d", worst);
     hits_during_walks();
     fills_to_own_lane();
+    lane_order_per_cycle();
     roots_in_every_bank();
+  endtask
+
+  // Four hits, one per port and all on PASID-and-view bank 0, are accepted in
+  // one cycle and leave for four different slices. The bank reads them in the
+  // crossbar's grant order, so their latencies name the lane that went first.
+  // That lane follows a 2-bit counter, so it must advance by one lane for each
+  // cycle that the acceptance moves.
+  task automatic lane_order_per_cycle();
+    request_t hits [PORTS];
+    bit       used_row [256];
+    int       phase;
+    int       first;
+    int       latency [PORTS];
+    bit       parity_seen [2];
+
+    for (int i = 0; i < 256; i++) used_row[i] = 0;
+    fetch_latency = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [RID_W-1:0]   rid;
+      logic [PASID_W-1:0] pasid;
+      logic [PAGE_W-1:0]  page;
+      pasid_entry_t       entry;
+      rid   = 16'h4e00 + 16'(p);
+      pasid = 20'h004e0;
+      while (pasid_hash(rid, pasid, 3'd0) % 4 != 0 || used_row[pasid_hash(rid, pasid, 3'd0) / 4]) pasid++;
+      used_row[pasid_hash(rid, pasid, 3'd0) / 4] = 1;
+      entry = model.pasid_of(rid, pasid, 3'd0);
+      page  = 48'h0000_004e_0000;
+      while (iotlb_hash(page, entry.domain, 3'd0) % 4 != p || clean_page(page) != page) page++;
+      hits[p] = make_request(rid, pasid, 3'd0, ACCESS_READ, page);
+      port_queue[p].push_back(hits[p]);
+      wait_idle(2000);
+    end
+    fetch_latency = 320;
+
+    phase       = -1;
+    parity_seen = '{default: 0};
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(20 + round % 4);
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(hits[p]);
+      end
+      wait_idle(200);
+      for (int p = 0; p < PORTS; p++) begin
+        latency[p] = latency_last[p];
+      end
+      if (accepted_last[1] != accepted_last[0] || accepted_last[2] != accepted_last[0] ||
+          accepted_last[3] != accepted_last[0]) begin
+        fail($sformatf("four hits offered together were accepted in cycles %0d %0d %0d %0d", accepted_last[0],
+                       accepted_last[1], accepted_last[2], accepted_last[3]));
+        continue;
+      end
+      first = 0;
+      for (int p = 1; p < PORTS; p++) begin
+        if (latency[p] < latency[first]) first = p;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (latency[p] - latency[first] != (p - first + 4) % 4) begin
+          fail($sformatf("four hits to one bank accepted in cycle %0d took %0d %0d %0d %0d cycles, not in rotating order from lane %0d",
+                         accepted_last[0], latency[0], latency[1], latency[2], latency[3], first));
+          break;
+        end
+      end
+      parity_seen[accepted_last[0] % 2] = 1;
+      if (phase < 0) begin
+        phase = int'((longint'(first) - accepted_last[0]) % 4 + 4) % 4;
+      end else if (int'((longint'(first) - accepted_last[0]) % 4 + 4) % 4 != phase) begin
+        fail($sformatf("lane %0d went first for hits accepted in cycle %0d, which does not follow one lane per cycle",
+                       first, accepted_last[0]));
+      end
+    end
+    if (!parity_seen[0] || !parity_seen[1]) begin
+      fail("lane order was not seen for acceptances in both odd and even cycles");
+    end
   endtask
 
   // Each PASID-and-view bank holds two keys whose domains and roots take
