@@ -2890,6 +2890,7 @@ module edasich_tb;
     wait_idle(6000);
 
     first_cycle_after_core_reset();
+    reset_before_release();
     last_fill_before_core_reset();
     core_reset_against_fill();
     core_reset_across_overflow();
@@ -3015,6 +3016,23 @@ module edasich_tb;
     end
     fetch_latency  = 320;
     fetch_hold_old = 1'b1;
+  endtask
+
+  // A second core reset asserted one or two cycles after a release comes
+  // before the two-stage synchronizers let any partition leave reset, so it
+  // shares the first one's epoch step. The fetch after it must carry that
+  // epoch, which the model checks against the fetch before the resets.
+  task automatic reset_before_release();
+    for (int gap = 1; gap <= 2; gap++) begin
+      port_queue[0].push_back(make_request(16'h6b00 + 16'(gap * 2), 20'h6, 3'd0, ACCESS_READ, 48'h0000_006b_0000));
+      wait_idle(2000);
+      core_reset_pulse(16);
+      wait_cycles(gap - 1);
+      core_reset_pulse(16);
+      wait_core_ready();
+      port_queue[1].push_back(make_request(16'h6b01 + 16'(gap * 2), 20'h6, 3'd0, ACCESS_READ, 48'h0000_006b_0000));
+      wait_idle(2000);
+    end
   endtask
 
   // The reset sweep writes zero rows, whatever the slice wrote last. One
