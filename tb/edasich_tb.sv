@@ -3673,6 +3673,7 @@ module edasich_tb;
     wait_idle(20000);
 
     check_table_depth(16'hb800, "the cold start");
+    conversion_in_each_entry();
     murphi_full_table_cases();
     check_table_depth(16'hb900, "the protocol model cases");
     full_table_against_flood();
@@ -3737,6 +3738,60 @@ module edasich_tb;
       fail($sformatf("usable miss-table depth %0d after %s, %0d before", depth, after, table_depth));
     end
     if (table_depth < 0) table_depth = depth;
+  endtask
+
+  // Every miss-table entry but one holds a slow fetch, and no request waits
+  // for the table. A misses on port 0 and takes the free entry, B shares A's
+  // device-context row and finds the table full. A's entry must be converted
+  // in place when A's replay misses the PASID-and-view cache, so A keeps it
+  // and neither requester is fetched twice. Had it freed, the reservation
+  // for B would take it, and B's fill would evict A's device context before
+  // A replayed. Each entry in turn is the free one.
+  task automatic conversion_in_each_entry();
+    logic [RID_W-1:0] rid_a;
+    logic [RID_W-1:0] rid_b;
+    logic [RID_W-1:0] base;
+    bit               released;
+    longint           since;
+    fetch_latency = 80;
+    for (int entry = 0; entry < table_depth; entry++) begin
+      base        = 16'hbb00 + 16'(entry * 8'h20);
+      hold_enable = 1'b1;
+      hold_low    = base;
+      hold_high   = base + 16'h001f;
+      for (int i = 0; i < table_depth; i++) begin
+        model.set_context(base + 16'(i), context_entry(1'b0, 1'b0, 12'h0));
+        port_queue[1 + i % 3].push_back(make_request(base + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_00bb_0000));
+      end
+      wait_cycles(60);
+      release_held_entry(entry, released);
+      if (!released) begin
+        fail($sformatf("no held fetch of miss-table entry %0d to release", entry));
+      end
+      wait_cycles(120);
+
+      rid_a = {8'h2c, 8'(entry)};
+      rid_b = {8'(entry), 8'h2c};
+      since = cycle;
+      port_queue[0].push_back(make_request(rid_a, 20'h1, 3'd0, ACCESS_READ, 48'h0000_00bc_0000));
+      port_queue[0].push_back(make_request(rid_b, 20'h2, 3'd0, ACCESS_READ, 48'h0000_00bd_0000));
+      wait_cycles(4);
+      while ((port_outstanding[0] > 0 || port_queue[0].size() > 0) && cycle - since < 1500) wait_cycles(1);
+      if (port_outstanding[0] > 0) begin
+        fail($sformatf("entry %0d free alone: requests of %04h and %04h not complete: %s", entry, rid_a, rid_b,
+                       model.oldest_pending()));
+      end
+      if (count_fetches(FETCH_KIND_CONTEXT, rid_a, '0, '0, since) != 1 ||
+          count_fetches(FETCH_KIND_CONTEXT, rid_b, '0, '0, since) != 1) begin
+        fail($sformatf("entry %0d free alone: device contexts of %04h and %04h fetched %0d and %0d times", entry,
+                       rid_a, rid_b, count_fetches(FETCH_KIND_CONTEXT, rid_a, '0, '0, since),
+                       count_fetches(FETCH_KIND_CONTEXT, rid_b, '0, '0, since)));
+      end
+      hold_enable = 1'b0;
+      release_held(1000);
+      wait_idle(3000);
+    end
+    fetch_latency = 320;
   endtask
 
   task automatic murphi_full_table_cases();
