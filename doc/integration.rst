@@ -9,8 +9,9 @@ Edasich-IOMMU integration
 Edasich-IOMMU is delivered as one hard block, ``edasich_iommu``, placed once
 per root complex and so four times per die. It contains five hardened
 partitions, which are ``u_context`` (``context_partition``) and ``u_slice0`` to
-``u_slice3`` (``iotlb_slice``). The outline, fixed at the RTL freeze, is
-564.192 x 285.120 um (aspect 1.98), long side east-west, and the block routes
+``u_slice3`` (``iotlb_slice``). The outline, fixed at the RTL freeze and later
+made 4.32 um taller for the north strip's wiring, is
+564.192 x 289.440 um (aspect 1.95), long side east-west, and the block routes
 up to M7 with its power grid on M8 and M9. Ports, formats and registers are specified in the
 interface document.
 

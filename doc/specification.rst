@@ -218,7 +218,10 @@ reset in the context partition and in each slice. It advances once at each
 core reset, detected as a cycle in which the partition's synchronized reset is
 active and was inactive in the previous cycle. The detecting flop has no
 reset either. A fetch or walk response whose epoch differs from the current
-one is accepted and dropped.
+one is accepted and dropped. A core reset asserted again one or two cycles
+after a release takes no epoch step of its own, because the two-stage
+synchronizer lets no partition see its reset inactive before the second edge
+after the release.
 
 The epoch could return to the value of a live ID only after 128 core resets.
 Each reset holds the synchronized reset active for at least 16 cycles and
@@ -443,7 +446,8 @@ slice.
 
 The crossbar into the bank queues, the park queue and the copy port use
 rotating priority. One free-running 2-bit counter names the lane or bank that
-goes first in each cycle. The output lanes need no arbiter for the slices,
+goes first in each cycle. It counts up, so the lane that goes first advances
+by one lane in every cycle, and its phase after reset is not specified. The output lanes need no arbiter for the slices,
 because each lane holds its own credits for every slice. Fills, sweep steps and invalidation clears take one SRAM slot in the
 bank they write, and the lane or bank queue waits for one cycle. A fill goes
 ahead of lookups and clears.
@@ -942,6 +946,19 @@ Mutant                                           Reason it is not seen at the po
                                                  next cycle, which the fetch agent must never send.
 ``slice_issue``: slot register always loads      An idle slot is never used, since the ways and the walk
                                                  queue act on it only through its valid bits.
+``context_copy_port``: holder bit 2 at 1         Bank 2 reads the holder only for a replay that holds a
+                                                 copy in its stage, and that stage is loaded only with the
+                                                 copy grant of bank 2, in the same edge that sets the bit.
+``context_miss_table``: ``closing_stale`` at 0   A closing entry cannot be stale at M2. Its last replay's
+                                                 miss is counted by the drain in every stage from the
+                                                 output lane to M2, and an invalidation marks entries only
+                                                 after a drained cycle.
+``context_miss_table``: reserve ignores          It acts only when the holder leaves with no reservation
+``holder_done``                                  while an entry is free, and then reserves that entry for
+                                                 one cycle. A miss that finds no other entry parks and
+                                                 replays later, so only the timing of a fetch changes,
+                                                 which the specification leaves free. This one is not
+                                                 equivalent and is still counted as a survivor.
 ================================================ =========================================================
 
 ==============================

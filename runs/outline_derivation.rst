@@ -127,3 +127,6 @@ The outlines are fixed at 216.00 um in ``flow/settings_iotlb_slice.tcl`` and
 ``flow/settings_context_partition.tcl``, with the widths of that row. The top's
 floorplan on those partitions gives a die of 564.192 x 285.120 um (aspect
 1.98), since each partition's place in the row is rounded down to 0.432 um.
+The top's north strip was later raised from 30 to 34.56 um, which gives
+564.192 x 289.440 um (aspect 1.95), because its wiring overflowed global
+routing (``runs/top_strip_routing.rst``).
