@@ -385,20 +385,6 @@ proc buffer_ahead {cell pins point name} {
   return $inst_name/A
 }
 
-# The macro under a point, or an empty string.
-proc macro_at {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      return $inst
-    }
-  }
-  return ""
-}
-
 # Buffers every spacing um from the partition pin back to the clock port,
 # along the south strip and then up to the pin. The pin is already on the
 # port's net: joined there after the estimate, it stops insert_buffer with
@@ -415,38 +401,75 @@ proc feed_partition {iterm root_net cell spacing} {
   set strip_y [expr {$port_y + [ord::microns_to_dbu 4.0]}]
   set corner_y [expr {min($strip_y, $pin_y)}]
 
+  # partition row and the channels between its partitions
+  set row_low  ""
+  set row_high ""
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set row_low  [expr {$row_low eq "" ? [$box yMin] : min($row_low, [$box yMin])}]
+      set row_high [expr {$row_high eq "" ? [$box yMax] : max($row_high, [$box yMax])}]
+      lappend edges [list [$box xMin] [$box xMax]]
+    }
+  }
+  set edges [lsort -integer -index 0 $edges]
+
+  # A pin in the north strip is reached through the nearest channel. Over the
+  # context partition the top has no free layer, and a wire straight up over
+  # it detoured at global route and took 479 ps at the slow corner.
+  set waypoints [list [list $pin_x $pin_y]]
+  if {$row_high ne "" && $pin_y > $row_high} {
+    set channel_x ""
+    for {set index 1} {$index < [llength $edges]} {incr index} {
+      set middle [expr {([lindex $edges $index-1 1] + [lindex $edges $index 0]) / 2}]
+      if {$channel_x eq "" || abs($middle - $pin_x) < abs($channel_x - $pin_x)} {
+        set channel_x $middle
+      }
+    }
+    lappend waypoints [list $channel_x $pin_y] [list $channel_x $corner_y]
+  } else {
+    lappend waypoints [list $pin_x $corner_y]
+  }
+  lappend waypoints [list $port_x $corner_y]
+
   set step   [ord::microns_to_dbu $spacing]
-  set rise   [expr {$pin_y - $corner_y}]
-  set length [expr {$rise + abs($pin_x - $port_x)}]
   set loads  [list $pin_name]
   set index 0
-  set crossed {}
-  for {set along [ord::microns_to_dbu 2.0]} {$along < $length - $step / 2} {incr along $step} {
-    if {$along <= $rise} {
-      set point [list $pin_x [expr {$pin_y - $along}]]
-    } else {
-      set sign [expr {$port_x > $pin_x ? 1 : -1}]
-      set point [list [expr {$pin_x + $sign * ($along - $rise)}] $corner_y]
-    }
-    # Over a partition the chain takes one long wire, from a buffer just
-    # below the partition's south edge.
-    set macro [macro_at {*}$point]
-    if {$macro ne ""} {
-      if {$macro in $crossed} {
-        continue
+  set crossed 0
+  set along [ord::microns_to_dbu 2.0]
+  for {set leg 1} {$leg < [llength $waypoints]} {incr leg} {
+    lassign [lindex $waypoints $leg-1] from_x from_y
+    lassign [lindex $waypoints $leg] to_x to_y
+    set leg_length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    for {} {$along < $leg_length} {incr along $step} {
+      if {$leg == [llength $waypoints] - 1 && $along > $leg_length - $step / 2} {
+        break
       }
-      lappend crossed $macro
-      set point [list [lindex $point 0] [expr {[[$macro getBBox] yMin] - [ord::microns_to_dbu 2.0]}]]
+      set fraction [expr {double($along) / $leg_length}]
+      set point [list [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+        [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
+
+      # Across the partition row the chain takes one long wire, from a
+      # buffer just below the row.
+      if {$row_low ne "" && [lindex $point 1] > $row_low && [lindex $point 1] < $row_high} {
+        if {$crossed} {
+          continue
+        }
+        set crossed 1
+        set point [list [lindex $point 0] [expr {$row_low - [ord::microns_to_dbu 2.0]}]]
+      }
+      set loads [list [buffer_ahead $cell $loads [list [ord::dbu_to_microns [lindex $point 0]] \
+        [ord::dbu_to_microns [lindex $point 1]]] clkfeed_${inst_name}_$index]]
+      incr index
     }
-    set loads [list [buffer_ahead $cell $loads [list [ord::dbu_to_microns [lindex $point 0]] \
-      [ord::dbu_to_microns [lindex $point 1]]] clkfeed_${inst_name}_$index]]
-    incr index
+    set along [expr {$along - $leg_length}]
   }
 
   # The last buffer stands at the port, so that the port's own net, which
   # every chain shares, stays short. Spread along the strip, it carried
   # 224 fF and took 175 to 226 ps at the slow corner.
-  set sign [expr {$port_x > $pin_x ? 1 : -1}]
+  set sign [expr {$port_x > [lindex $waypoints end-1 0] ? 1 : -1}]
   set point [list [ord::dbu_to_microns [expr {$port_x - $sign * [ord::microns_to_dbu 2.0]}]] \
     [ord::dbu_to_microns $corner_y]]
   buffer_ahead $cell $loads $point clkfeed_${inst_name}_$index
