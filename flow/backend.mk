@@ -15,6 +15,11 @@ setup_repair_iotlb_slice       := 20
 setup_repair_context_partition := 20
 setup_repair_edasich_iommu     := 20
 
+# Hold repair at global route, 1 or 0.
+groute_hold_iotlb_slice       := 1
+groute_hold_context_partition := 1
+groute_hold_edasich_iommu     := 0
+
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
@@ -29,10 +34,12 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	cat $(BUILD)/$(1)/reports/cts_summary.rpt $(BUILD)/$(1)/reports/cts_clock_tree.rpt
 
 $(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(call backend_files,$(1)) $(FLOW_DIR)/groute.tcl FORCE
-	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(setup_repair_$(1)))
+	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(setup_repair_$(1)) \
+	  hold_repair=$(groute_hold_$(1)))
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
-	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),groute,groute.tcl)
+	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)) GROUTE_HOLD_REPAIR=$(groute_hold_$(1)); \
+	  $$(call run_openroad,$(1),groute,groute.tcl)
 	grep "Design area" $(BUILD)/$(1)/logs/groute.log | tail -1 >> $(BUILD)/$(1)/reports/groute_summary.rpt
 	grep -A14 "Final congestion report" $(BUILD)/$(1)/logs/groute.log | tail -15 \
 	  > $(BUILD)/$(1)/reports/groute_overflow.rpt

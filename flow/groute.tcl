@@ -35,7 +35,12 @@ repair_design
 if {$setup_repair_percent > 0} {
   repair_timing -setup -repair_tns $setup_repair_percent
 }
-repair_hold $hold_margin
+# At the top, hold repair on global-route parasitics ran single-threaded for
+# over 25 minutes without ending its first iteration, so a level may leave
+# hold to the clock-tree stage (backend.mk).
+if {$::env(GROUTE_HOLD_REPAIR)} {
+  repair_hold $hold_margin
+}
 
 global_route -start_incremental
 detailed_placement
