@@ -58,3 +58,9 @@ eco-slice-trial,iotlb_slice,d293f55,eco,,,,,,,stopped (DRT-1231),,,slice_eco_tri
 place-top-s4,edasich_iommu,d293f55,place,41754,,-210.4 (ideal clocks),-1343,not timed,not routed,not run,,3,top_clock_taps.rst
 cts-top-s4,edasich_iommu,d293f55,cts,,75,-340.3,-14748,-157.4 (FF),not routed,not run,119184,48,top_clock_taps.rst
 groute-top-s4,edasich_iommu,d293f55,groute,,,,,,still removing overflow after 41 of 50 extra iterations (stopped),not run,,>100,top_clock_taps.rst
+groute-top-s5-probe,edasich_iommu,d293f55,groute,,,,,,38729 after 30 extra iterations (no tree rule; stopped),not run,,25,top_strip_routing.rst
+place-top-s5a,edasich_iommu,d293f55,place,43079,,-692.2 (ideal clocks),-183259,not timed,not routed,not run,,12,top_strip_routing.rst
+groute-top-s5b,edasich_iommu,d293f55,groute,,74,-1005.8 (before repair),-229482,-442.3 (FF),0,not run,,35,top_strip_routing.rst
+place-top-s5,edasich_iommu,d293f55,place,42084,73,-7.4 (ideal clocks),-83,not timed,not routed,not run,117358,14,top_strip_routing.rst
+cts-top-s5,edasich_iommu,d293f55,cts,,74,-101.1,-14772,-69.2 (FF),not routed,not run,119419,49,top_strip_routing.rst
+groute-top-s5,edasich_iommu,d293f55,groute,,74,-284.6,-38044,-124.5 (FF),0,not run,119498,17,top_strip_routing.rst

@@ -68,6 +68,14 @@ tap copy saw 1.25 ns of slew.
 * After the taps are padded, every leaf of their trees that is more than
   30 ps early against the top's register mean gets buffers ahead of its
   driver.
+* At the first global route of the new floorplan (flow 37eb752) the chain
+  to tap ``north_4`` ran straight up over the context partition, detoured,
+  and took 479 ps at SS with 1.18 ns of slew; the top's registers spread
+  over 448 ps and hold stood at -442 ps. Chains to north-strip taps now run
+  along the strip to the nearest channel and down it (f73426a).
+* Hold repair on global-route parasitics at the top ran single-threaded for
+  over 25 minutes without ending its first iteration (10,825 endpoints,
+  -124.5 ps), so the top leaves hold to the clock-tree stage's repair.
 
 4. Results
 ----------
@@ -98,3 +106,8 @@ before repair.
      - 113.2
      - 562.1
      - 9,762 (limit)
+   * - Build, flow f73426a
+     - 117.4
+     - 100.4
+     - 566.7
+     - 9,771 (limit)
