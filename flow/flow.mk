@@ -11,10 +11,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # Placement and routing repeat exactly only at one thread count, so each
 # level's count is fixed. The context partition's detailed route is the
-# longest step of a build, and the top runs after both partitions, so these
-# two get eight.
-threads_context_partition := 8
-threads_edasich_iommu     := 8
+# longest step of a build and runs beside the slice's four threads, and the
+# top runs after both partitions, so these two take the rest of the 15 cores.
+threads_context_partition := 11
+threads_edasich_iommu     := 12
 level_threads = $(or $(threads_$(1)),$(THREADS))
 
 PARTITIONS := iotlb_slice context_partition
