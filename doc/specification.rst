@@ -1183,7 +1183,9 @@ below the partition's south edge. Each tap is padded until its registers'
 mean arrival reaches that of the latest tap. A leaf of a tap's tree whose
 registers are more than 30 ps early against the mean of the top's registers
 then gets buffers ahead of its driver, because the tree builder balances
-registers on a tap against those behind its gates only coarsely. Each
+registers on a tap against those behind its gates only coarsely. Registers
+that share a net with clock gates or buffers get a buffer of their own
+first, so that the rest of the net keeps its delay. Each
 partition clock pin is then
 padded until the pin's arrival plus the partition's published latency meets
 the mean arrival of the top's registers at the slow corner.

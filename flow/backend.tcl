@@ -364,8 +364,11 @@ proc published_latency {master corner} {
 # Parasitics of the nets that insert_buffer makes are estimated as it makes
 # them. A second estimate_parasitics after an insertion stops with EST-0104.
 proc pin_arrival {pin_name corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  # The arrival query brings arrivals up to date to the pin's level only,
+  # where a worst-slack update took seconds for every buffer at the top.
+  set pin [get_pins $pin_name]
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise 1]
   return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
 }
@@ -377,7 +380,13 @@ proc top_mean {corner} {
 # One buffer ahead of the given load pins, placed at the point. The tool
 # appends a number to the name, so the new buffer's input pin is returned.
 proc buffer_ahead {cell pins point name} {
-  set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $point \
+  # Pins are found one name at a time, since a list of names escapes their
+  # bracket escapes again and STA then finds none of them.
+  set objects {}
+  foreach pin $pins {
+    lappend objects [get_pins $pin]
+  }
+  set inst [insert_buffer -buffer_cell $cell -load_pins $objects -location $point \
     -buffer_name $name -net_name ${name}_net]
   set inst_name [get_full_name $inst]
   set output [[[ord::get_db_block] findInst $inst_name] findITerm Y]
@@ -542,8 +551,11 @@ proc feed_partitions {iterms root_net cell spacing} {
   }
 }
 
-# Leaf nets of the register tree below the given nets: nets whose loads are
-# all register clock pins, with the input pin of their driver.
+# Leaves of the register tree below the given nets, each with the pins that
+# padding goes in front of, its registers and the driver that it is placed
+# at. A net whose loads are all register clock pins is padded ahead of its
+# driver. Registers on a net shared with clock gates or buffers get a buffer
+# of their own, so that the rest of the net keeps its delay.
 proc register_leaves {nets} {
   set leaves {}
   while {$nets ne {}} {
@@ -569,9 +581,16 @@ proc register_leaves {nets} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$registers ne {} && $others == 0 && $driver ne "NULL"} {
-      set input [expr {[string match "ICG*" [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
-      lappend leaves [list [[$driver getInst] getName]/$input $registers]
+    if {$registers eq {} || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$others == 0} {
+      set input [expr {[string match "ICG*" $master] ? "CLK" : "A"}]
+      lappend leaves [list [list [$inst getName]/$input] $registers $inst]
+    } else {
+      lappend leaves [list $registers $registers $inst]
     }
   }
   return $leaves
@@ -591,20 +610,19 @@ proc leaf_mean {pins corner} {
 # The tree builder balances the registers on a tap against those behind its
 # clock gates only coarsely, and leaves on a tap itself came 150 ps before
 # the gated ones at the slow corner. Every leaf more than the tolerance
-# before the top's mean gets buffers ahead of its driver until it reaches it.
+# before the top's mean is padded until it reaches it.
 proc balance_leaves {nets cell tolerance} {
   set target [expr {[top_mean slow] - $tolerance / 2}]
   set padded 0
   set buffers 0
   foreach leaf [register_leaves $nets] {
-    lassign $leaf input registers
+    lassign $leaf loads registers inst
     if {[leaf_mean $registers slow] > $target - $tolerance / 2} {
       continue
     }
-    set inst [[ord::get_db_block] findInst [file dirname $input]]
     lassign [$inst getLocation] x y
     set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr buffers [pad_to $cell [list $input] $point clkleaf_$padded $target \
+    incr buffers [pad_to $cell $loads $point clkleaf_$padded $target \
       [list leaf_mean $registers slow]]
     incr padded
   }
