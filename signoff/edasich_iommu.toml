@@ -77,6 +77,15 @@ reason = "the chains are stitched after placement and the RTL ties scan_out low"
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# The partitions take the raw reset at their pins, as the specification's
+# reset plan gives it, and release it through synchronizers of their own.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_context.core_rst_n", "u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n",
+          "u_slice3.core_rst_n"]
+reason = "each partition releases the reset through its own two-stage synchronizer, whose structure the partition's own sign-off run checks"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
