@@ -8,8 +8,7 @@ set corner      $::env(CORNER)
 set mode        $::env(MODE)
 set signoff_dir $::env(SIGNOFF_DIR)
 set report      $::env(REPORT)
-set_thread_count $::env(THREADS)
-suppress_message STA 1212
+suppress_msg 1212
 
 set failures 0
 set out [open $report w]
@@ -69,6 +68,8 @@ foreach instance $partitions {
   read_spef -path $instance [spef_of [dict get $level_of $instance]]
 }
 
+# Port budgets count from the registers' mean clock arrival, as in sign-off.
+set ::clock_tree_built 1
 read_sdc constraints/edasich_iommu.$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -81,27 +82,61 @@ note "flat timing: corner $corner, mode $mode"
 # clock pin inside it, and must stay within 25 ps of its published figure.
 # The whole core domain must stay within 600 ps of insertion and 100 ps of
 # skew.
-proc sink_pins {pattern} {
-  set pins {}
-  foreach pin [get_pins -hierarchical $pattern -filter "direction==input && is_clock==1"] {
-    if {[get_property $pin clocks] ne {}} {
-      lappend pins $pin
-    }
+
+# Register clock pins and SRAM clock pins of the core domain, by instance.
+# Pins are found by name, since a pin filter over the hierarchy of the linked
+# netlists stopped STA with a segmentation fault.
+proc sinks_by_instance {partitions} {
+  set groups [dict create top {}]
+  foreach instance $partitions {
+    dict set groups $instance {}
   }
-  return $pins
+  set pins [all_registers -clock core_clk -clock_pins]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    lappend pins [get_pins [get_full_name $cell]/clk]
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
+    lappend pins [get_pins [get_full_name $cell]/rclk] [get_pins [get_full_name $cell]/wclk]
+  }
+  foreach pin $pins {
+    set first [lindex [split [get_full_name $pin] /] 0]
+    set group [expr {$first in $partitions ? $first : "top"}]
+    dict lappend groups $group $pin
+  }
+  return $groups
 }
 
-# earliest, latest and mean late arrival over a list of clock pins
+# A hierarchical pin has no arrival of its own, so a partition's clock
+# arrives where the top's driver of its clock net puts it out, a buffer just
+# below the pin.
+proc clock_entry {instance} {
+  set net [get_nets -of_objects [get_pins $instance/core_clk]]
+  foreach pin [get_pins -of_objects $net] {
+    set name [get_full_name $pin]
+    if {[string first / $name] >= 0 && [lindex [split $name /] 0] ni [list $instance]
+        && [get_property $pin direction] eq "output"} {
+      return [midway_arrival $pin]
+    }
+  }
+  error "no driver of the clock net of $instance"
+}
+
+# Earliest, latest and mean arrival over a list of clock pins. Each pin's
+# arrival is taken midway between its early and late arrival, as sign-off and
+# the published latencies take it, so that the derates do not count as skew.
+proc midway_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
 proc arrival_range {pins} {
   set low  1e9
   set high -1e9
   set sum  0.0
   foreach pin $pins {
-    set late  [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    set low   [expr {min($low, $early)}]
-    set high  [expr {max($high, $late)}]
-    set sum   [expr {$sum + $late}]
+    set arrival [midway_arrival $pin]
+    set low     [expr {min($low, $arrival)}]
+    set high    [expr {max($high, $arrival)}]
+    set sum     [expr {$sum + $arrival}]
   }
   return [list $low $high [expr {$sum / [llength $pins]}]]
 }
@@ -109,7 +144,7 @@ proc arrival_range {pins} {
 # A partition publishes its mean register latency from its own routed run.
 proc published_latency {level} {
   global corner
-  set file build/$level/abstract/$level.$corner.latency
+  set file $::env(LATENCY_DIR)/$level/abstract/$level.$corner.latency
   if {![file exists $file]} {
     error "no published latency $file"
   }
@@ -125,15 +160,15 @@ proc published_latency {level} {
 set domain_low  1e9
 set domain_high -1e9
 if {$mode eq "func"} {
+  set groups [sinks_by_instance $partitions]
   foreach instance $partitions {
     set level [dict get $level_of $instance]
-    set pins  [sink_pins $instance/*]
+    set pins  [dict get $groups $instance]
     if {$pins eq {}} {
       check 0 "latency: $instance has no clocked sink"
       continue
     }
-    set clock_pin [get_pins $instance/core_clk]
-    set entry     [get_property $clock_pin arrival_max_rise]
+    set entry [clock_entry $instance]
     lassign [arrival_range $pins] low high mean
     set inside_low  [expr {$low - $entry}]
     set inside_high [expr {$high - $entry}]
@@ -146,13 +181,7 @@ if {$mode eq "func"} {
     set domain_high [expr {max($domain_high, $high)}]
   }
 
-  set top_pins {}
-  foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "direction==input && is_clock==1"] {
-    set name [get_full_name $pin]
-    if {[lsearch -glob $partitions [lindex [split $name /] 0]] < 0} {
-      lappend top_pins $pin
-    }
-  }
+  set top_pins [dict get $groups top]
   lassign [arrival_range $top_pins] low high mean
   note [format "latency: top core_clk sinks %.1f to %.1f ps (%d pins)" $low $high [llength $top_pins]]
   set domain_low  [expr {min($domain_low, $low)}]
@@ -190,8 +219,8 @@ foreach instance $partitions {
 
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report.setup_paths
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report.hold_paths
-note [format "design: worst setup %s ps, worst hold %s ps" \
-  [format %.1f [sta::worst_slack_cmd max]] [format %.1f [sta::worst_slack_cmd min]]]
+note [format "design: worst setup %.1f ps, worst hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 close $out
 if {$failures > 0} {

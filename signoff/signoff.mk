@@ -3,6 +3,7 @@
 # ============================================================================
 
 SIGNOFF         ?= signoff
+STA             ?= sta
 SIGNOFF_CORES   ?= 3
 FUNCTION_CHECKS ?= lock,design,bench
 
@@ -61,15 +62,31 @@ CHECK_DIR   := $(BUILD)/checks
 FLAT_CASES  := slow.func fast.func slow.shift fast.shift
 check_env    = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS)
 
-.PHONY: flat-timing check-targets check-targets-bad
+.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad
 flat-timing:
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; \
 	$(foreach case,$(FLAT_CASES),$(check_env) CORNER=$(basename $(case)) MODE=$(subst .,,$(suffix $(case))) \
-	  SIGNOFF_DIR=build/signoff REPORT=$(CHECK_DIR)/flat_$(case).rpt \
-	  $(OPENROAD) -exit -no_init scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$(case).log 2>&1 \
+	  SIGNOFF_DIR=build/signoff LATENCY_DIR=$(BUILD) REPORT=$(CHECK_DIR)/flat_$(case).rpt \
+	  $(STA) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$(case).log 2>&1 \
 	  || failed="$$failed $(case)"; tail -1 $(CHECK_DIR)/flat_$(case).log;) \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# The check must fail when each partition's published latency is 60 ps later
+# than its own run gave.
+flat-timing-bad:
+	@mkdir -p $(CHECK_DIR)/latency_bad
+	@for level in $(PARTITIONS); do \
+	  mkdir -p $(CHECK_DIR)/latency_bad/$$level/abstract; \
+	  awk '{printf "%s %.1f\n", $$1, $$2 + 60}' $(BUILD)/$$level/abstract/$$level.slow.latency \
+	    > $(CHECK_DIR)/latency_bad/$$level/abstract/$$level.slow.latency; \
+	done
+	@if $(check_env) CORNER=slow MODE=func SIGNOFF_DIR=build/signoff LATENCY_DIR=$(CHECK_DIR)/latency_bad \
+	  REPORT=$(CHECK_DIR)/flat_bad.rpt $(STA) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	  > $(CHECK_DIR)/flat_bad.log 2>&1; then \
+	  echo "flat timing passed latencies 60 ps off"; exit 1; \
+	fi
+	@grep "^FAIL: latency" $(CHECK_DIR)/flat_bad.rpt
 
 # Starting utilization on the scan database, hold buffers, threshold mix and
 # cell count on the final one, then the cell count over all levels, each
