@@ -64,3 +64,10 @@ groute-top-s5b,edasich_iommu,d293f55,groute,,74,-1005.8 (before repair),-229482,
 place-top-s5,edasich_iommu,d293f55,place,42084,73,-7.4 (ideal clocks),-83,not timed,not routed,not run,117358,14,top_strip_routing.rst
 cts-top-s5,edasich_iommu,d293f55,cts,,74,-101.1,-14772,-69.2 (FF),not routed,not run,119419,49,top_strip_routing.rst
 groute-top-s5,edasich_iommu,d293f55,groute,,74,-284.6,-38044,-124.5 (FF),0,not run,119498,17,top_strip_routing.rst
+route-slice-s6,iotlb_slice,d293f55,route,28810,57,-44.6,-2292,-24.5 (FF),0,0 after 8 passes,9755,37,top_first_route.rst
+signoff-slice-s6,iotlb_slice,d293f55,signoff,20001,,-34.2,,-25.9 (FF),,drc pass,4074,32,top_first_route.rst
+route-context-s6,context_partition,d293f55,route,81224,57,-98.3,-94069,-59.6 (FF),0,0 after 17 passes,21478,80,top_first_route.rst
+signoff-context-s6,context_partition,d293f55,signoff,,,-75.4,,-40.4 (FF),,drc pass,,86,top_first_route.rst
+cts-top-s6,edasich_iommu,d293f55,cts,,74,-101.0,-11663,-41.6 (FF),not routed,not run,119439,19,top_first_route.rst
+groute-top-s6,edasich_iommu,d293f55,groute,,74,-106.3,-11842,-73.0 (FF),0,not run,119480,20,top_first_route.rst
+route-top-s6,edasich_iommu,d293f55,route,56040,74,-137.3,-31370,-50.0 (FF),0,0,119480,33,top_first_route.rst

@@ -8,21 +8,21 @@ external table fetch agent and page walker, and faults leave as page-request des
 has three levels: the top `edasich_iommu`, the context partition `u_context` and the four slices
 `u_slice0` to `u_slice3`, with 26 SRAMs in all.
 
-![Placed top level](runs/images/edasich_iommu_small.png)
+![Routed top level](runs/images/edasich_iommu_small.png)
 
-The picture shows the placed top at the frozen outline, 564 x 285 um (west to east `u_slice0`,
+The picture shows the routed top at the frozen outline, 564 x 289 um (west to east `u_slice0`,
 `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south strips). Larger pictures
-of each level, routed where a level is routed, are in `runs/images/`.
+of each level, placed and routed, are in `runs/images/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at d293f55 (see below). Both partitions are routed
-without violations at their frozen outlines and have had a whole `signoff run` (flow 9b39f44,
-`runs/routability_placement.rst`). The top is placed on their routed views and has a clock
-structure of its own (`runs/top_clock_taps.rst`). Its routing, its whole sign-off run and flat
-timing have not been completed yet. Open besides these are the top's clock limits (insertion and
-skew), the partitions' slack and slew, and the context partition's IR drop, RTL check
-and equivalence. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at d293f55 (see below). Every level is routed
+without violations to GDS, and each has had a whole `signoff run` on one clean build (flow b06b5f0,
+`runs/top_first_route.rst`): the slice and the context partition end OPEN, the top fails. Flat
+timing of the three routed levels has run at both corners in both modes. Open are the slack
+and slew of every level, the top's clock skew and port skew, the IR drop of the context partition
+and of the top, the context partition's RTL check and equivalence, and the cell count over all
+levels. Every miss stands in `signoff/pending` with its figure.
 
 The table gives each target with the measured figure and the run that produced it.
 
@@ -33,21 +33,24 @@ The table gives each target with the measured figure and the run that produced i
 | Context miss interval, 320-cycle fetch | at most 20 cycles | 19.87 (depth 17) | bench `+test=context_miss` at d293f55 |
 | Cells at first synthesis (slice, context, top) | 22,000, 20,000, 12,000 planned | 22,145, 95,521, 58,288 | `runs/first_synthesis.rst` |
 | Synthesized cells (slice, context, top) | planned sizes corrected in the specification, section 1 | 21,982, 59,374, 32,511 | `make synth-LEVEL` at d293f55 |
-| Placed cells over all levels | about 120,000 | 192,760 at 6022a87 (missed) | `scripts/check_targets.tcl` |
+| Placed cells over all levels | about 120,000 | 252,504 on the routed databases (slice 28,810 four times, context 81,224, top 56,040; missed) | `make check-targets` on the build of b06b5f0 |
 | Starting utilization | 52% slices, 50% context | 52.0% and 50.0% of the frozen cores | floorplan at f50dcc1 |
-| Slice, routed, whole sign-off run | SIGNOFF PASS | setup -34.2 ps at SS, hold -25.9 ps at FF, slew 382 ps on 12 pins; every other check passes | `signoff run` on the layout of 9b39f44 |
-| Context partition, routed, whole sign-off run | SIGNOFF PASS | setup -75.4 ps at SS, hold -40.4 ps at FF, IR drop 2.47% (limit 1.0%), mutants 23 of 30 (27 of 30 with the bench of 6d7c7dd, below), RTL check fails (under study) | `signoff run` on the layout of 9b39f44 |
-| Detailed route, slice and context partition | no violation | 0 and 0 (8 and 17 passes) | `make route-LEVEL` at 9b39f44 |
+| Slice, routed, whole sign-off run | SIGNOFF PASS | OPEN: setup -34.2 ps at SS, hold -25.9 ps at FF, slew 382 ps on 12 pins; every other check passes | `signoff run` on the clean build of 40f6ef6 |
+| Context partition, routed, whole sign-off run | SIGNOFF PASS | OPEN: setup -75.4 ps at SS, hold -40.4 ps at FF, slew 388 ps on 37 pins, IR drop 2.47% (limit 1.0%), equivalence (8 registers undecided), RTL check (under study); mutants 27 of 30 | `signoff run` on the clean build of 40f6ef6 |
+| Detailed route, every level | no violation | 0 at the slice, the context partition and the top | `make final-edasich_iommu` at b06b5f0 |
 | Clock tree, slice (routed) | insertion at most 600 ps | 284.4 ps mean at SS, 45.7 ps spread | `make route-iotlb_slice` |
 | Clock tree, context partition (routed) | insertion at most 600 ps | 302.0 ps mean at SS, 60.9 ps spread | `make route-context_partition` |
-| Clock tree, top (placement estimate) | insertion at most 600 ps, skew at most 100 ps | mean 605.3 ps, 461.6 to 669.0 ps at SS; partition pins land within 8 ps of the mean (missed) | `make cts-edasich_iommu` at 2d84ee7 |
+| Clock tree, top (routed, flow's extraction) | insertion at most 600 ps, skew at most 100 ps | 478.1 to 598.2 ps at SS (120.2 ps of spread), 310.6 to 378.9 ps at FF; partition pins land within 8.3 ps of the top's mean after the tree | `make final-edasich_iommu` at b06b5f0 |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` at d293f55 |
 | Mutants caught, top's draw | 85% of 30, 70% of 20 control | 28 of 30 (one proved equivalent), 18 of 20 | `signoff --only mutants` after the bench sequences of 7a4a1ba |
 | Mutants caught, context partition's draw | 85% of 30 | 27 of 30 (90%), control 18 of 20; two survivors read as equivalent, one not | `signoff --only mutants` after the bench sequences of 6d7c7dd |
 | Mutants caught, slice's draw | 85% of 30 | 27 of 30 (90%), control 20 of 20 | slice's whole run on the layout of 9b39f44 |
-| Scan flush of the routed netlists | every chain | slice 4,692 flops and context 15,209 flops on their chains, PASS | `make scan-flush-LEVEL` at 2d84ee7 |
+| Scan flush of the routed netlists | every chain | top with both partitions linked: 49,663 flops on 25 chains, PASS; slice 4,692 and context 15,209 flops alone, PASS at 2d84ee7 | `make scan-flush-edasich_iommu` on the build of b06b5f0 |
 | Four-state run after both resets | no unknown control output | 0 unknown of 24,355 values | `make four-state` at 2d84ee7 |
-| Skew across the core domain, flat timing, IR drop at the top | 100 ps, 25 ps, 3% | not measured yet: the top is not routed | |
+| Flat timing, latency of each partition | within 25 ps of the published figure | within 9.0 ps at SS and 5.3 ps at FF | `make flat-timing` on the build of b06b5f0 |
+| Flat timing, core domain | insertion at most 600 ps, skew at most 100 ps | 598.2 ps and 120.2 ps at SS (skew missed), 391.2 ps and 80.6 ps at FF | `make flat-timing` on the build of b06b5f0 |
+| Flat timing, paths through partition pins | no setup or hold miss at SS and FF | setup -124.6 ps at SS, hold -35.8 ps at SS and -25.2 ps at FF (missed) | `make flat-timing` on the build of b06b5f0 |
+| Top, routed, whole sign-off run | SIGNOFF PASS | FAIL: crossings (configuration fixed since), electrical (slew 588 ps on 359 pins), slack (setup -137.3 ps at SS, hold -50.0 ps at FF), IR drop 3.66% and 4.94% (limit 2.0%), port skew 65.6 ps (limit 50 ps) | `signoff run` on the build of b06b5f0 |
 
 ### RTL freeze
 
