@@ -239,6 +239,8 @@ SS, most of it the 5% derates.
      - -25.2 (``u_slice2``)
 
 Every partition lands within 25 ps of its published latency at both corners.
+With each published latency moved 60 ps later (``make flat-timing-bad``) the
+latency items of all five partitions fail, as they must.
 The skew at SS and every cross-partition miss fail. In shift mode setup
 passes at both corners, and hold through the slices' pins misses by up to
 15.8 ps at FF.
