@@ -165,11 +165,15 @@ context partition on three cores each, the top on six.
        equiv (8 registers undecided), rtl; 23 checks pass, drc and mutants
        (27 of 30) among them
    * - ``edasich_iommu``
-     - see below
+     - FAIL
      - crossings, electrical (slew 588 ps on 359 pins at SS, 8 capacitance
        pins), slack (setup -137.3 ps at SS, hold -50.0 ps at FF), ir (3.66%
        on VDD and 4.94% on VSS against 2.0%), clocks (port skew 65.6 ps
-       against 50 ps at SS), routing (a stale pending row only)
+       against 50 ps at SS), routing (a stale pending row only), levels (both
+       partitions OPEN), record (the run was made without ``--record``, so
+       the run table of sign-off has no row for the top); 22 checks pass,
+       drc (331 of 1,653 windows, 99 minutes) and mutants (28 of 30) among
+       them
 
 At the top, crossings failed because the raw reset reaches the partitions'
 reset pins, which are no flip-flops:

@@ -50,7 +50,7 @@ The table gives each target with the measured figure and the run that produced i
 | Flat timing, latency of each partition | within 25 ps of the published figure | within 9.0 ps at SS and 5.3 ps at FF | `make flat-timing` on the build of b06b5f0 |
 | Flat timing, core domain | insertion at most 600 ps, skew at most 100 ps | 598.2 ps and 120.2 ps at SS (skew missed), 391.2 ps and 80.6 ps at FF | `make flat-timing` on the build of b06b5f0 |
 | Flat timing, paths through partition pins | no setup or hold miss at SS and FF | setup -124.6 ps at SS, hold -35.8 ps at SS and -25.2 ps at FF (missed) | `make flat-timing` on the build of b06b5f0 |
-| Top, routed, whole sign-off run | SIGNOFF PASS | FAIL: crossings (configuration fixed since), electrical (slew 588 ps on 359 pins), slack (setup -137.3 ps at SS, hold -50.0 ps at FF), IR drop 3.66% and 4.94% (limit 2.0%), port skew 65.6 ps (limit 50 ps) | `signoff run` on the build of b06b5f0 |
+| Top, routed, whole sign-off run | SIGNOFF PASS | FAIL: crossings (configuration fixed since), electrical (slew 588 ps on 359 pins), slack (setup -137.3 ps at SS, hold -50.0 ps at FF), IR drop 3.66% and 4.94% (limit 2.0%), port skew 65.6 ps (limit 50 ps), record (run without `--record`); drc and mutants (28 of 30) pass | `signoff run` on the build of b06b5f0 |
 
 ### RTL freeze
 
