@@ -81,10 +81,8 @@ note "flat timing: corner $corner, mode $mode"
 # A partition's latency is taken from its clock pin to each flop and SRAM
 # clock pin inside it, and must stay within 25 ps of its published figure.
 # The whole core domain must stay within 600 ps of insertion and 100 ps of
-# skew.
-
-# Register clock pins and SRAM clock pins of the core domain, by instance.
-# Pins are found by name, since a pin filter over the hierarchy of the linked
+# skew. Register clock pins and SRAM clock pins are grouped by instance,
+# found by name, since a pin filter over the hierarchy of the linked
 # netlists stopped STA with a segmentation fault.
 proc sinks_by_instance {partitions} {
   set groups [dict create top {}]
@@ -112,9 +110,8 @@ proc sinks_by_instance {partitions} {
 proc clock_entry {instance} {
   set net [get_nets -of_objects [get_pins $instance/core_clk]]
   foreach pin [get_pins -of_objects $net] {
-    set name [get_full_name $pin]
-    if {[string first / $name] >= 0 && [lindex [split $name /] 0] ni [list $instance]
-        && [get_property $pin direction] eq "output"} {
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    if {$owner ne $instance && [get_property $pin direction] eq "output"} {
       return [midway_arrival $pin]
     }
   }
