@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline, fixed at RTL freeze from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38405

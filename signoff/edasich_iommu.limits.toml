@@ -69,3 +69,14 @@ max = 13
 [[goal]]
 figure = "bench_context_miss_interval_cycles"
 max = 20.0
+
+# Outline, fixed at RTL freeze: a 2:1 rectangle, long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 163300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
