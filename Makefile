@@ -11,6 +11,7 @@ LEVELS := iotlb_slice context_partition edasich_iommu
 
 # flow stages, sign-off runs and protocol models
 include flow/flow.mk
+include flow/handoff.mk
 include signoff/signoff.mk
 include model/model.mk
 include scripts/checks.mk
