@@ -15,4 +15,5 @@ root complex, in ASAP7 at 1.0 GHz. Its documents are listed below.
    specification
    interface
    integration
+   budget
    design_review
