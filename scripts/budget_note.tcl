@@ -14,7 +14,7 @@ set corners    {slow SS typical TT fast FF}
 
 # A neighbour's flops may sit this far from the published latency, the
 # latency tolerance of each end in the specification's port budgets.
-set tolerance 25.0
+set tolerance 25
 
 # ----------------------------------------------------------------------------
 # Interfaces
@@ -433,20 +433,6 @@ foreach partition $partitions {
   lappend rows $row
 }
 append page [table {Partition Instances "SS (ps)" "TT (ps)" "FF (ps)"} $rows]
-append page "\n"
-append page [paragraph "The top's own registers are the reference of its port budgets. Their mean
-  arrival, counted from the block's clock pins in the same way, is listed below. The top delivers
-  each partition's clock early by the partition's latency, so that its registers land near this
-  mean."]
-set rows {}
-foreach clock {core_clk fabric_clk} {
-  set row [list ``$clock``]
-  foreach {corner kit_corner} $corners {
-    lappend row [ps [dict get $top_latency $corner $clock]]
-  }
-  lappend rows $row
-}
-append page [table {Clock "SS (ps)" "TT (ps)" "FF (ps)"} $rows]
 
 # ----------------------------------------------------------------------------
 # 2. Port budgets
@@ -572,7 +558,7 @@ foreach partition $partitions {
 append page [section "3. Requirements on neighbouring logic"]
 append page [paragraph "The block's port budgets count from the mean arrival at the top's
   registers, so the logic at each edge must clock its own flops at that latency, counted from the
-  block's clock pin, within [ps $tolerance] ps at every corner. The latency and the budget left
+  block's clock pin without a driving cell, within $tolerance ps at every corner. The latency and the budget left
   outside the block are listed below."]
 set ports_slow [dict get $top_ports slow]
 set rows {}
