@@ -512,7 +512,12 @@ foreach partition $partitions {
         error "budget note: $partition $channel $direction pins have outside delays $outside"
       }
       set key [dict get {input setup output delay} $direction]
-      set timed [lmap pin $pins {expr {[dict exists $views $pin $key] ? $pin : [continue]}}]
+      set timed {}
+      foreach pin $pins {
+        if {[dict exists $views $pin $key]} {
+          lappend timed $pin
+        }
+      }
       if {![llength $timed]} {
         error "budget note: $partition $channel has no timed $direction pin"
       }
