@@ -10,7 +10,7 @@ set output      $::env(OUTPUT)
 
 set partitions {iotlb_slice context_partition}
 set instances  {iotlb_slice {``u_slice0`` to ``u_slice3``} context_partition ``u_context``}
-set corners    {slow SS typical TT fast FF}
+set corners    {slow typical fast}
 
 # A neighbour's flops may sit this far from the published latency, the
 # latency tolerance of each end in the specification's port budgets.
@@ -372,7 +372,7 @@ foreach partition $partitions {
   set sdc_of($partition,func)  [read_sdc $sdc_dir/$partition.func.sdc]
   set sdc_of($partition,shift) [read_sdc $sdc_dir/$partition.shift.sdc]
   set load [dict get $sdc_of($partition,func) load]
-  foreach {corner kit_corner} $corners {
+  foreach corner $corners {
     dict set latency $partition $corner \
       [dict get [read_latency $build_dir/$partition/abstract/$partition.$corner.latency] core_clk]
     dict set liberty $partition $corner [read_liberty $build_dir/$partition/abstract/$partition.$corner.lib $load]
@@ -380,7 +380,7 @@ foreach partition $partitions {
 }
 
 set top_constraints [read_sdc $sdc_dir/edasich_iommu.func.sdc]
-foreach {corner kit_corner} $corners {
+foreach corner $corners {
   dict set top_latency $corner [read_latency $handoff_dir/edasich_iommu/edasich_iommu.$corner.latency]
   dict set top_ports $corner [read_port_registers $handoff_dir/edasich_iommu/edasich_iommu.$corner.ports]
 }
@@ -427,7 +427,7 @@ append page [paragraph "A partition's latency is the mean ``core_clk`` arrival a
 set rows {}
 foreach partition $partitions {
   set row [list ``$partition`` [dict get $instances $partition]]
-  foreach {corner kit_corner} $corners {
+  foreach corner $corners {
     lappend row [ps [dict get $latency $partition $corner]]
   }
   lappend rows $row
@@ -524,7 +524,7 @@ foreach partition $partitions {
       set count "[llength $timed] of [llength $pins]"
       set row [list $channel $direction $count $outside [expr {$period - $outside - $uncertainty}]]
       set hold_row [list $channel $count]
-      foreach {corner kit_corner} $corners {
+      foreach corner $corners {
         set figures [dict get $liberty $partition $corner]
         set mean [dict get $latency $partition $corner]
         set worst [tcl::mathfunc::max {*}[lmap pin $timed {dict get $figures $pin $key}]]
@@ -586,7 +586,7 @@ foreach {agent patterns edge clock} $agents {
   }
   set row [list $agent [join [lmap pattern $patterns {string cat `` $pattern ``}]] $edge ``$clock`` $outside]
   set register_row [list $agent [llength $names]]
-  foreach {corner kit_corner} $corners {
+  foreach corner $corners {
     set reference [dict get $top_latency $corner $clock]
     lappend row [ps $reference]
     set earliest 1e9
@@ -618,14 +618,14 @@ append page [paragraph "The figures were read from the files below, named here w
   twelve digits of their SHA-256."]
 set rows {}
 foreach partition $partitions {
-  foreach {corner kit_corner} $corners {
+  foreach corner $corners {
     foreach suffix {latency lib} {
       lappend sources $build_dir/$partition/abstract/$partition.$corner.$suffix
     }
   }
   lappend sources $sdc_dir/$partition.func.sdc $sdc_dir/$partition.shift.sdc
 }
-foreach {corner kit_corner} $corners {
+foreach corner $corners {
   foreach suffix {latency ports} {
     lappend sources $handoff_dir/edasich_iommu/edasich_iommu.$corner.$suffix
   }
