@@ -243,6 +243,7 @@ module edasich_tb;
   longint   completed_total [PORTS] = '{default: 0};
   longint   accepted_at [PORTS][128];
   longint   accepted_last [PORTS] = '{default: -1};
+  longint   completed_last [PORTS] = '{default: -1};
   int       latency_last [PORTS]  = '{default: 0};
   int       latency_max [PORTS]   = '{default: 0};
   logic [RID_W-1:0] watch_rid    = 16'hffff;
@@ -440,6 +441,7 @@ module edasich_tb;
           cpl = completion_t'(cpl_data[p]);
           if (model.pending[p][cpl.tag].valid) begin
             latency_last[p] = int'(cycle - accepted_at[p][cpl.tag]);
+            completed_last[p] = cycle;
             if (latency_last[p] > latency_max[p]) latency_max[p] = latency_last[p];
             tag_busy[p][cpl.tag] = 1'b0;
             port_outstanding[p]--;
@@ -481,6 +483,7 @@ module edasich_tb;
   int          fetch_ready_rate = 100;
   bit          fetch_hold_old   = 1'b0;
   int          fetch_late_delivered = 0;
+  longint      fetch_taken_last = -1;
 
   // fetches of rids in the hold range wait for a release, at most 1,900 cycles
   bit               hold_enable = 1'b0;
@@ -597,6 +600,7 @@ module edasich_tb;
           trigger_armed = 1'b0;
         end
         if (trace) $display("%0d fetch response id %03h value %h", cycle, fetch_current.request.id, fetch_current.value);
+        fetch_taken_last = cycle;
         if (fetch_current.generation == model.generation) begin
           model.fetch_response(fetch_current.request.id, fetch_current.request.kind, fetch_current.request.rid,
                                fetch_current.request.pasid, fetch_current.request.view,
@@ -1458,6 +1462,7 @@ module edasich_tb;
     hits_during_walks();
     fills_to_own_lane();
     lane_order_per_cycle();
+    copy_reads_in_each_phase();
     roots_in_every_bank();
   endtask
 
@@ -1533,6 +1538,51 @@ module edasich_tb;
     if (!parity_seen[0] || !parity_seen[1]) begin
       fail("lane order was not seen for acceptances in both odd and even cycles");
     end
+  endtask
+
+  // A replay alone at the copy port is granted in the cycle that it asks,
+  // whichever bank the turn counter puts first. One PASID-and-view miss of a
+  // warm requester and page is answered in each of four consecutive cycle
+  // phases, for a key in each of banks 1 to 3, and the time from the fetch
+  // response to the completion must not change with the phase.
+  task automatic copy_reads_in_each_phase();
+    logic [RID_W-1:0]    rid;
+    logic [PASID_W-1:0]  pasid;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [PAGE_W-1:0]   page;
+    int                  span [4];
+
+    rid    = 16'h4d01;
+    pasid  = 20'h4d000;
+    domain = fresh_domain();
+    root   = fresh_root();
+    page   = 48'h0000_004d_0000;
+    fetch_latency = 40;
+    model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domain, root));
+    port_queue[0].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page));
+    wait_idle(2000);
+
+    for (int bank = 1; bank < BANKS; bank++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        do begin
+          pasid++;
+        end while (pasid_hash(rid, pasid, 3'd0) % 4 != bank);
+        model.set_pasid(rid, pasid, 3'd0, pasid_entry(1'b1, domain, root));
+        while (cycle % 4 != 0) wait_cycles(1);
+        fetch_latency = 40 + phase;
+        port_queue[0].push_back(make_request(rid, pasid, 3'd0, ACCESS_READ, page));
+        wait_idle(1000);
+        span[phase] = int'(completed_last[0] - fetch_taken_last);
+      end
+      $display("lone replays of bank %0d: %0d %0d %0d %0d cycles from fetch response to completion", bank,
+               span[0], span[1], span[2], span[3]);
+      if (span[1] != span[0] || span[2] != span[0] || span[3] != span[0]) begin
+        fail($sformatf("lone replays of bank %0d completed %0d %0d %0d %0d cycles after their fetch responses in four phases",
+                       bank, span[0], span[1], span[2], span[3]));
+      end
+    end
+    fetch_latency = 320;
   endtask
 
   // Each PASID-and-view bank holds two keys whose domains and roots take
@@ -2704,10 +2754,12 @@ module edasich_tb;
   // last lookup, so it is the fourth that the slice sees. That lookup waits
   // for a free entry with the marker right behind it, and takes its walk
   // entry in the cycle after the marking. Shorter spacings of the walks move
-  // a fill onto the cycle of the fourth marker. A PASID invalidation leaves
-  // the IOTLB alone, so old-root walks answered before the markers may fill,
-  // but every one answered after the invalidation ended must leave its page
-  // to walk again.
+  // a fill onto the cycle of the fourth marker. With walks two cycles apart
+  // a fill and a drain issue between the last lookup and the marker, so the
+  // lookup takes its entry one edge before the marking, and the marking must
+  // reach that entry too. A PASID invalidation leaves the IOTLB alone, so
+  // old-root walks answered before the markers may fill, but every one
+  // answered after the invalidation ended must leave its page to walk again.
   task automatic lookup_before_last_marker();
     logic [RID_W-1:0]    rid;
     logic [PASID_W-1:0]  pasid;
@@ -2717,11 +2769,11 @@ module edasich_tb;
     logic [PAGE_W-1:0]   pages [$];
     longint              since;
     longint              after;
-    int                  spacings [8];
+    int                  spacings [12];
 
     rid   = 16'h5d01;
     page  = 48'h0000_5d5d_0000;
-    spacings = '{24, 24, 24, 24, 3, 4, 5, 6};
+    spacings = '{24, 24, 24, 24, 3, 4, 5, 6, 2, 2, 2, 2};
     foreach (spacings[round]) begin
       pasid  = 20'h5d + 20'(round);
       domain = fresh_domain();
@@ -2890,6 +2942,7 @@ module edasich_tb;
     wait_idle(6000);
 
     first_cycle_after_core_reset();
+    core_reset_in_each_stage();
     reset_before_release();
     last_fill_before_core_reset();
     core_reset_against_fill();
@@ -3016,6 +3069,64 @@ module edasich_tb;
     end
     fetch_latency  = 320;
     fetch_hold_old = 1'b1;
+  endtask
+
+  // A core reset lands in each cycle of a hit's pipeline, from the cycle
+  // after its acceptance to beyond its completion, and in each cycle around
+  // a fetch response and a walk response. The tables change during each
+  // reset, so the request must complete before the reset or never. The same
+  // request offered again must fetch and walk afresh, and the responses from
+  // before the reset are held until its new fetch or walk reuses their ID.
+  task automatic core_reset_in_each_stage();
+    request_t          req;
+    longint            accepted;
+    longint            since;
+    int                late_before;
+    fetch_latency  = 24;
+    walk_latency   = 24;
+    late_before    = fetch_late_delivered + walk_late_delivered;
+
+    // a hit in stages 0 to 15, a fetch response in 16 to 23, a walk response in 24 to 31
+    for (int stage = 0; stage < 32; stage++) begin
+      int p;
+      p   = stage % 4;
+      req = make_request(16'h6a01 + 16'(stage), 20'h7, 3'd0, ACCESS_READ, 48'h0000_006a_0000 + PAGE_W'(stage));
+      model.set_context(req.rid, context_entry(1'b1, 1'b0, 12'(stage)));
+      model.set_pasid(req.rid, req.pasid, 3'd0, pasid_entry(1'b1, fresh_domain(), fresh_root()));
+      if (stage < 16) begin
+        port_queue[p].push_back(req);
+        wait_idle(2000);
+      end
+      if (stage >= 24) begin
+        port_queue[p].push_back(req);
+        wait_idle(2000);
+        req.page = req.page + 48'h0000_0100_0000;
+      end
+      since    = cycle;
+      accepted = accepted_total[p];
+      port_queue[p].push_back(req);
+      while (accepted_total[p] == accepted && cycle - since < 200) wait_cycles(1);
+      if (stage < 16) begin
+        wait_cycles(stage);
+      end else if (stage < 24) begin
+        while (fetches_since(since) == 0 && cycle - since < 200) wait_cycles(1);
+        wait_cycles(fetch_latency - 4 + (stage - 16));
+      end else begin
+        while (walks_since(since) == 0 && cycle - since < 200) wait_cycles(1);
+        wait_cycles(walk_latency - 4 + (stage - 24));
+      end
+      core_reset_pulse(16);
+      model.set_context(req.rid, context_entry(1'b1, 1'b0, 12'(stage + 12'h100)));
+      model.set_pasid(req.rid, req.pasid, 3'd0, pasid_entry(1'b1, fresh_domain(), fresh_root()));
+      wait_core_ready();
+      port_queue[(p + 1) % 4].push_back(req);
+      wait_idle(2000);
+    end
+    if (fetch_late_delivered + walk_late_delivered == late_before) begin
+      fail("no fetch or walk response was offered across a core reset in a request's stages");
+    end
+    fetch_latency = 320;
+    walk_latency  = 48;
   endtask
 
   // A second core reset asserted one or two cycles after a release comes
@@ -4173,7 +4284,7 @@ module edasich_tb;
       "merge":        begin watchdog_cycles = 60000;  test_merge();        end
       "iotlb":        begin watchdog_cycles = 80000;  test_iotlb();        end
       "invalidate":   begin watchdog_cycles = 120000; test_invalidate();   end
-      "core_reset":   begin watchdog_cycles = 80000;  test_core_reset();   end
+      "core_reset":   begin watchdog_cycles = 100000; test_core_reset();   end
       "fabric_reset": begin watchdog_cycles = 60000;  test_fabric_reset(); end
       "registers":    begin watchdog_cycles = 60000;  test_registers();    end
       "cold_start":   begin watchdog_cycles = 80000;  test_cold_start();   end
