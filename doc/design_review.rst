@@ -92,13 +92,18 @@ The twelve findings of the first review are listed below.
      - Every valid and ready leaving a domain is gated by the asynchronously
        asserted reset. Fetch and walk IDs carry an epoch, and old responses
        are accepted and dropped (specification 2.2 and 2.4).
-     - partly: ``core_reset`` applies ten resets in random traffic, one during
-       the sweep and one within a fetch, delivers late fetch and walk responses
+     - ``core_reset`` applies ten resets in random traffic, one during the
+       sweep and one within a fetch, delivers late fetch and walk responses
        into reused IDs and checks every port idle from the first edge in reset.
        Requests, a fetch response and an invalidation held through a reset are
        taken in the first cycle that each port is ready, and a reset in each
-       of ten cycles around a slice fill leaves no row behind the sweep. The
-       four-state simulation is a separate run and is not counted here
+       of ten cycles around a slice fill leaves no row behind the sweep. A
+       reset also lands in each of 16 cycles of a hit's pipeline, from the
+       cycle after its acceptance to past its completion, and in each of
+       eight cycles around a fetch response and around a walk response. The
+       tables change during each of these resets, and the same request
+       offered again must fetch and walk afresh. The start from unknown flops
+       is covered by the four-state run (finding 28)
    * - 6
      - Admission to the replay buffer compared counts that reached the top a
        cycle late, and four misses per cycle met a buffer with one write per
@@ -141,7 +146,11 @@ The twelve findings of the first review are listed below.
        above the context partition so that one lane per slice runs out from
        the centre, and descriptors routed through the south strip
        (specification 9.6).
-     - Global route of the top without overflow: not run yet
+     - Global route of the top on the build of b06b5f0, with no overflow
+       (run record "Top level: leaf padding, the first detailed route and
+       sign-off runs", section 4). A 30 um strip had overflowed by 23,983
+       after three extra iterations, so the north strip is 34.56 um (run
+       record "Top level: north strip routing and clock gates")
    * - 10
      - A split of 200, 540 and 200 ps left 60 ps for 30 ps of uncertainty,
        about 40 ps of clock OCV and 50 ps of latency tolerance. A latency
@@ -151,8 +160,13 @@ The twelve findings of the first review are listed below.
      - A split of 150, 530 and 150 ps with 170 ps for uncertainty, OCV,
        tolerance and margin, and latencies published at both corners
        (specification 10 and 11).
-     - Flat timing at both corners with extracted parasitics, and the latency
-       check against the published figures: not run yet
+     - ``make flat-timing`` on the routed build of b06b5f0, at SS and FF with
+       the sign-off parasitics: every partition lands within 9.0 ps of its
+       published latency at SS and 5.3 ps at FF, and the check fails with
+       each latency moved 60 ps (run record "Top level: leaf padding, the
+       first detailed route and sign-off runs", section 6). The core-domain
+       skew (120.2 ps at SS) and hold through partition pins are missed and
+       stay open items
    * - 11
      - IOTLB misses were not merged. A device streaming into a new page takes
        all 8 walk entries for one page and stalls its slice, then every port,
@@ -202,7 +216,10 @@ architecture as it stood then and is fixed in the specification.
        with the new root. It also holds 14 old-root lookups of one lane in each
        slice between their root read and their walk start while the markers
        pass, and every page whose old-root walk is answered after the
-       invalidation must walk again
+       invalidation must walk again. In one round per slice those walks are
+       answered two cycles apart, so a fill and a drain issue between the
+       last old-root lookup and the fourth marker. That lookup then takes its
+       walk entry one edge before the marking, and its walk must not fill
    * - 14
      - A miss that finds the walk queue full waits in the pipeline, fills
        queue behind it, and the slice deadlocks.
@@ -231,7 +248,10 @@ architecture as it stood then and is fixed in the specification.
        the constraints use that reference, and the port flops' latency at
        each corner is published as a requirement on the neighbouring clocks
        (specification 11).
-     - Port-budget and skew check at the port registers in sign-off: not run yet
+     - The top's whole sign-off run on the build of b06b5f0 (run record "Top
+       level: leaf padding, the first detailed route and sign-off runs",
+       section 6). Its clocks check misses the port skew (65.6 ps against
+       50 ps at SS, 23 of 2,134 port registers), which stays an open item
    * - 17
      - The hit pipeline took 14 cycles against the 13 required.
      - high
@@ -396,7 +416,9 @@ protocol model changes, are listed below.
      - Accepted. The epoch must be arbitrary at power-up. The four-state
        simulation gives it a start value, and the two-state bench and gate
        simulations start it at random.
-     - not covered yet: there is no four-state simulation
+     - ``make four-state`` at 2d84ee7: Icarus from both minimum-length resets,
+       with the epoch registers and their reset-edge flops given start
+       values, found no unknown among 24,355 checked control output values
    * - 29
      - The top's queues hold about 9,150 flops, not 6,800, so the top is about
        20,000 to 27,000 cells.
