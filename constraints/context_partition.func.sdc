@@ -44,14 +44,17 @@ set_load         10                                  [all_outputs]
 # across the top and 150 in the capturing one. The other 170 ps hold 30 of
 # uncertainty, 40 of clock variation, 2 x 25 of latency tolerance and 50 of
 # margin. Each port therefore sees 1000 - 30 - 150 = 820 ps outside, counted
-# from the mean clock arrival. Hold is judged in flat timing, so min is 0.
+# from the mean clock arrival. An input changes no earlier than the
+# launching flop's clock-to-output (28 ps at the fast corner) and the top's
+# driver after it, so the partition counts on 40 ps, and the top repairs
+# what flat timing finds under that.
 set core_outside [at_mean_arrival core_clk]
 
 set channel_inputs  [get_ports {lane_valid* lane_data* replay_credit* slice_credit* fetch_req_credit fetch_rsp_* inval_valid inval_data*}]
 set channel_outputs [get_ports {lane_credit* slot_release* replay_valid replay_data* out_valid* out_data* fetch_req_valid fetch_req_data* inval_done ready}]
 
 set_input_delay  {*}$core_outside -max 820 $channel_inputs
-set_input_delay  {*}$core_outside -min 0   $channel_inputs
+set_input_delay  {*}$core_outside -min 40  $channel_inputs
 set_output_delay {*}$core_outside -max 820 $channel_outputs
 set_output_delay {*}$core_outside -min 0   $channel_outputs
 

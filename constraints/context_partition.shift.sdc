@@ -53,12 +53,12 @@ set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
 # Channels to and from the top
 # ----------------------------------------------------------------------------
 # The wiring outside is the same as in functional mode, so the functional
-# budgets of 820 ps stay.
+# budgets stay.
 set channel_inputs  [get_ports {lane_valid* lane_data* replay_credit* slice_credit* fetch_req_credit fetch_rsp_* inval_valid inval_data*}]
 set channel_outputs [get_ports {lane_credit* slot_release* replay_valid replay_data* out_valid* out_data* fetch_req_valid fetch_req_data* inval_done ready}]
 
 set_input_delay  {*}$core_outside -max 820 $channel_inputs
-set_input_delay  {*}$core_outside -min 0   $channel_inputs
+set_input_delay  {*}$core_outside -min 40  $channel_inputs
 set_output_delay {*}$core_outside -max 820 $channel_outputs
 set_output_delay {*}$core_outside -min 0   $channel_outputs
 

@@ -40,14 +40,14 @@ set_load         10                                  [all_outputs]
 # Channels to and from the top
 # ----------------------------------------------------------------------------
 # Every channel port leaves 150 ps inside the partition and 820 ps outside,
-# as derived in context_partition.func.sdc. Hold is judged in flat timing.
+# and every input holds for 40 ps, as derived in context_partition.func.sdc.
 set core_outside [at_mean_arrival core_clk]
 
 set channel_inputs  [get_ports {in_valid in_data* cpl_credit* walk_req_credit walk_rsp_* inval_valid inval_data*}]
 set channel_outputs [get_ports {in_credit cpl_valid cpl_data* walk_req_valid walk_req_data* pagereq_* inval_done ready}]
 
 set_input_delay  {*}$core_outside -max 820 $channel_inputs
-set_input_delay  {*}$core_outside -min 0   $channel_inputs
+set_input_delay  {*}$core_outside -min 40  $channel_inputs
 set_output_delay {*}$core_outside -max 820 $channel_outputs
 set_output_delay {*}$core_outside -min 0   $channel_outputs
 

@@ -52,12 +52,12 @@ set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
 # Channels to and from the top
 # ----------------------------------------------------------------------------
 # The wiring outside is the same as in functional mode, so the functional
-# budgets of 820 ps stay.
+# budgets stay.
 set channel_inputs  [get_ports {in_valid in_data* cpl_credit* walk_req_credit walk_rsp_* inval_valid inval_data*}]
 set channel_outputs [get_ports {in_credit cpl_valid cpl_data* walk_req_valid walk_req_data* pagereq_* inval_done ready}]
 
 set_input_delay  {*}$core_outside -max 820 $channel_inputs
-set_input_delay  {*}$core_outside -min 0   $channel_inputs
+set_input_delay  {*}$core_outside -min 40  $channel_inputs
 set_output_delay {*}$core_outside -max 820 $channel_outputs
 set_output_delay {*}$core_outside -min 0   $channel_outputs
 

@@ -59,14 +59,32 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	grep "Design area" $(BUILD)/$(1)/logs/route.log | tail -1 >> $(BUILD)/$(1)/reports/route_summary.rpt
 	cat $(BUILD)/$(1)/reports/route_summary.rpt $(BUILD)/$(1)/reports/route_clock_tree.rpt
 
-runs/images/$(1)_route.png: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/route_image.tcl
-	$(image_env) IMAGE_STAGE=final $(OPENROAD) -no_init -exit \
+# The ECO stage repairs on the routed extraction and reroutes what it
+# changed. Its layout is the one that every later view and sign-off read, and
+# its timing is reported one corner and mode a session, as sign-off does.
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call backend_files,$(1)) \
+    $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/final_report.tcl FORCE
+	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(setup_repair_$(1)))
+
+$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/eco.spef &: \
+    $(BUILD)/$(1)/eco.stamp
+	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),eco,eco.tcl)
+	$(foreach case,$(report_cases),export STAGE=eco SDC_DIR=$(SDC_DIR) MODE=$(lastword $(subst ., ,$(case))); \
+	  $$(call run_openroad,$(1),report_eco_$(case),final_report.tcl,$(firstword $(subst ., ,$(case))))
+	)
+	{ grep "eco:\|DRT-0199" $(BUILD)/$(1)/logs/eco.log | tail -2; \
+	  cat $(foreach case,$(report_cases),$(BUILD)/$(1)/reports/eco_$(lastword $(subst ., ,$(case))).$(firstword $(subst ., ,$(case))).rpt); \
+	  grep "Design area" $(BUILD)/$(1)/logs/eco.log | tail -1; } > $(BUILD)/$(1)/reports/eco_summary.rpt
+	cat $(BUILD)/$(1)/reports/eco_before.rpt $(BUILD)/$(1)/reports/eco_summary.rpt
+
+runs/images/$(1)_route.png: $(BUILD)/$(1)/eco.odb $(FLOW_DIR)/route_image.tcl
+	$(image_env) IMAGE_STAGE=eco $(OPENROAD) -no_init -exit \
 	  -log $(BUILD)/$(1)/logs/route_image.log $(FLOW_DIR)/route_image.tcl > /dev/null 2>&1
 	mkdir -p runs/images
-	cp $(BUILD)/$(1)/reports/final.png $$@
+	cp $(BUILD)/$(1)/reports/eco.png $$@
 	convert $$@ -resize 800x800 runs/images/$(1)_small.png
 
-$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(PLATFORM) $(FLOW_DIR)/gds.tcl \
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/eco.def $(PLATFORM) $(FLOW_DIR)/gds.tcl \
     $(foreach block,$(blocks_$(1)),$(BUILD)/$(block)/final.gds) FORCE
 	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
@@ -75,10 +93,11 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	grep "ERROR\|WARNING" $(BUILD)/$(1)/logs/gds.log || true
 
-.PHONY: cts-$(1) groute-$(1) route-$(1) gds-$(1) final-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) gds-$(1) final-$(1)
 cts-$(1):    $(BUILD)/$(1)/cts.odb
 groute-$(1): $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/reports/groute.png
-route-$(1):  $(BUILD)/$(1)/final.odb runs/images/$(1)_route.png
+route-$(1):  $(BUILD)/$(1)/final.odb
+eco-$(1):    $(BUILD)/$(1)/eco.odb runs/images/$(1)_route.png
 gds-$(1):    $(BUILD)/$(1)/final.gds
 final-$(1):  $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/groute.png runs/images/$(1)_route.png \
   $(views_$(1))
@@ -91,13 +110,14 @@ endef
 # top and its sign-off read, so they are written after those (order-only).
 # Each corner is written in a session of its own.
 corners := slow fast typical
+report_cases := slow.func fast.func slow.shift fast.shift
 
 $(foreach block,$(PARTITIONS),$(eval views_$(block) := \
   $(foreach corner,$(corners),$(BUILD)/$(block)/abstract/$(block).$(corner).latency)))
 latencies_edasich_iommu := $(foreach block,$(PARTITIONS),$(views_$(block)))
 
 define view_rules
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call load_files,$(1)) \
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $(call load_files,$(1)) \
     $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract.tcl FORCE
 	$$(call write_stamp,threads=$(call level_threads,$(1)))
 

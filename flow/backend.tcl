@@ -31,15 +31,35 @@ proc read_corner_pair {} {
 # level in backend.mk.
 set setup_repair_percent $::env(SETUP_REPAIR_PERCENT)
 
+# The parasitics come ahead of the constraints, since each port budget's
+# reference register is picked when the SDC is read. With no wires yet, the
+# routed slice's reference was 10 ps late at the slow corner and the context
+# partition's 19 ps early at the fast one, against sign-off's pick.
 proc load_corner_pair {database} {
-  global platform_dir dont_use_cells clock_wire_layer
+  global platform_dir clock_wire_layer
   read_corner_pair
   read_db $database
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  use_hold_cells
+}
+
+# The kit's hold cells carry the xp in their names that the platform's
+# dont-use pattern bars. HB4xp67 gives 34 ps at the fast corner for 0.10 um2,
+# where the BUFx2 that hold repair took otherwise gives 13 ps for 0.07 um2.
+# A port's own delay goes in steps of HB1xp67, 12 ps at the fast corner and
+# under 30 ps at the slow one, so that each step fits its setup slack.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set port_delay_cell HB1xp67_ASAP7_75t_R
+set port_delay_room 30
+
+proc use_hold_cells {} {
+  global dont_use_cells hold_cells
   set_dont_use $dont_use_cells
+  unset_dont_use [get_lib_cells $hold_cells]
 }
 
 # Shift paths need hold repair too, and the functional SDC holds scan_en at
@@ -78,8 +98,12 @@ proc buffer_clock_port {port_name cell} {
 # too, and repair leaves it out for lack of setup slack. A buffer behind a data
 # port's own input buffer delays that port alone. Each round gives one more
 # buffer to every port that still misses hold by the margin at the fast
-# corner and has the setup slack for it at the slow one.
-proc delay_input_ports {margin buffer_cell rounds} {
+# corner and has the setup slack for it at the slow one, twice the margin
+# unless a setup room is given.
+proc delay_input_ports {margin buffer_cell rounds {setup_room ""}} {
+  if {$setup_room eq ""} {
+    set setup_room [expr {2 * $margin}]
+  }
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -108,7 +132,7 @@ proc delay_input_ports {margin buffer_cell rounds} {
       if {![string is double -strict $hold] || $hold >= $margin} {
         continue
       }
-      if {[string is double -strict $setup] && $setup < 2 * $margin} {
+      if {[string is double -strict $setup] && $setup < $setup_room} {
         continue
       }
       lappend nets [[$output getNet] getName]

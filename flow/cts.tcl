@@ -8,7 +8,7 @@ read_corner_pair
 read_db $out_dir/place.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+use_hold_cells
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
@@ -71,8 +71,13 @@ if {[info exists clock_tap_span]} {
   set taps [make_strip_taps $clock_root BUFx16f_ASAP7_75t_L $clock_tap_span]
   lappend tree_options -clk_nets [join [tap_tree_nets $taps] " "]
 }
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+if {[info exists clock_tree_options]} {
+  lappend tree_options {*}$clock_tree_options
+}
+if {![info exists clock_buffers]} {
+  set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable {*}$tree_options
 
 hang_on_tree $sram_clocks $clock_root
@@ -85,10 +90,10 @@ foreach iterm $partition_clocks {
 # ----------------------------------------------------------------------------
 # The SDC is read again with the tree in place, so that every port budget
 # counts from the registers' mean clock arrival.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 free_scan_enable
-estimate_parasitics -placement
 
 # The wire from the clock source to the tree's root, in the middle of the
 # level, is left unbuffered by the tree builder (455 ps at the top's slow
@@ -125,7 +130,7 @@ write_timing_summary $report_dir/cts_before_repair.rpt
 if {$setup_repair_percent > 0} {
   repair_timing -setup -repair_tns $setup_repair_percent
 }
-delay_input_ports $hold_margin $hold_buffer 4
+delay_input_ports $hold_margin $port_delay_cell 4 $port_delay_room
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

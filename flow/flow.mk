@@ -50,7 +50,7 @@ tool_env = FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) BUILD_DIR=$(BUI
   THREADS=$(call level_threads,$(1)) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_DIR)/$(1).func.sdc \
   BLOCKS="$(blocks_$(1))" BLACKBOXES="$(blackboxes_$(1))"
 
-run_openroad = mkdir -p $(BUILD)/$(1)/logs && $(tool_env) CORNER=$(or $(4),slow) \
+run_openroad = mkdir -p $(BUILD)/$(1)/logs && $(tool_env) CORNER=$(or $(4),slow) LOG_FILE=$(BUILD)/$(1)/logs/$(2).log \
   $(OPENROAD) -exit -no_init $(FLOW_DIR)/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
 # The kit ships no layout of the fakeram and fakeregfile macros, so their
 # cells stay empty.
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz -rd design_name=$level -rd in_def=$out_dir/final.def \
+exec klayout -zz -rd design_name=$level -rd in_def=$out_dir/eco.def \
   -rd in_files=[join $layouts] -rd seal_file= -rd layer_map= \
   -rd tech_file=$out_dir/final.lyt -rd out_file=$out_dir/final.gds \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

@@ -7,7 +7,7 @@ HANDOFF_THREADS ?= 2
 handoff_modes   := func shift
 
 # The routed stage whose database, netlist and extraction are handed off
-HANDOFF_STAGE ?= final
+HANDOFF_STAGE ?= eco
 
 handoff_env = $(tool_env) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_STAGE=$(HANDOFF_STAGE)
 

@@ -29,7 +29,7 @@ set place_density       0.50
 # ----------------------------------------------------------------------------
 set clock_wire_layer    M5
 set clock_route_layers  M4-M5
-set hold_margin         15
+set hold_margin         5
 
 # ----------------------------------------------------------------------------
 # Routing and test

@@ -4,7 +4,8 @@
 
 source $::env(FLOW_DIR)/load.tcl
 read_views
-read_db $out_dir/final.odb
+read_db $out_dir/eco.odb
+read_spef $out_dir/eco.spef
 set abstract_dir $out_dir/abstract
 file mkdir $abstract_dir
 
@@ -25,8 +26,6 @@ foreach line [split $text "\n"] {
 close $copy
 set ::clock_tree_built 1
 read_sdc $abstract_dir/routed.$corner.sdc
-source $platform_dir/setRC.tcl
-read_spef $out_dir/final.spef
 
 # ----------------------------------------------------------------------------
 # Published latency

@@ -440,7 +440,8 @@ append page [table {Partition Instances "SS (ps)" "TT (ps)" "FF (ps)"} $rows]
 append page [section "2. Partition port budgets"]
 append page [paragraph "Every port delay counts from the mean ``core_clk`` arrival at the level's
   registers (``at_mean_arrival``). The constraints give each partition's port groups the delays
-  below, in each mode. The minimum of 0 leaves hold to flat timing."]
+  below, in each mode. A channel input counts on 40 ps after the reference, which the top meets
+  on every path into the partition and flat timing checks."]
 foreach partition $partitions {
   set rows {}
   set groups {}

@@ -11,10 +11,11 @@ MODEL_FILES   := $(sort $(wildcard models/*.sv))
 # ----------------------------------------------------------------------------
 # Scan flush
 # ----------------------------------------------------------------------------
-# SCAN_FROM=final reads the netlist that the flow writes from the routed
-# database. SCAN_FROM=place writes one from each placed database first.
+# SCAN_FROM=eco reads the netlist that the flow writes from the routed and
+# repaired database. SCAN_FROM=place writes one from each placed database
+# first.
 # SCAN_NETLIST_<level> names any other netlist of one level.
-SCAN_FROM ?= final
+SCAN_FROM ?= eco
 
 scan_chains_iotlb_slice       := 4
 scan_chains_context_partition := 4

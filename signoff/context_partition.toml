@@ -10,7 +10,7 @@ design  = "designs/context_partition.json"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/context_partition/synth.v"
-odb   = "build/context_partition/final.odb"
+odb   = "build/context_partition/eco.odb"
 gds   = "build/context_partition/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -75,7 +75,7 @@ load_ff = 10
 
 [[timing.port]]
 name      = ["lane_*", "slot_release", "replay_*", "out_*", "slice_credit", "fetch_*", "inval_*", "ready"]
-input_ns  = [0.0, 0.82]
+input_ns  = [0.04, 0.82]
 output_ns = [0.0, 0.82]
 
 [[timing.port]]

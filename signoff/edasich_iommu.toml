@@ -11,7 +11,7 @@ patience = 3
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/edasich_iommu/synth.v"
-odb   = "build/edasich_iommu/final.odb"
+odb   = "build/edasich_iommu/eco.odb"
 gds   = "build/edasich_iommu/final.gds"
 
 # ----------------------------------------------------------------------------

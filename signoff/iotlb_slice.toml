@@ -10,7 +10,7 @@ design  = "designs/iotlb_slice.json"
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/iotlb_slice/synth.v"
-odb   = "build/iotlb_slice/final.odb"
+odb   = "build/iotlb_slice/eco.odb"
 gds   = "build/iotlb_slice/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -66,7 +66,7 @@ load_ff = 10
 
 [[timing.port]]
 name      = ["in_*", "cpl_*", "walk_*", "pagereq_*", "inval_*", "ready"]
-input_ns  = [0.0, 0.82]
+input_ns  = [0.04, 0.82]
 output_ns = [0.0, 0.82]
 
 [[timing.port]]

@@ -45,11 +45,12 @@ signoff-early: $(foreach level,$(LEVELS),$(EARLY_$(level)))
 # Whole runs
 # ----------------------------------------------------------------------------
 # The partitions run ahead of the top, whose levels check reads their reports.
-# Every level is built to GDS first, and each run writes build/signoff/LEVEL.
+# Every level is built to GDS first, and each run writes build/signoff/LEVEL
+# and renews the level's figures in runs/signoff.csv.
 .PHONY: signoff signoff-runs
 signoff-runs: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	@failed=""; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_CORES) \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --record -j $(SIGNOFF_CORES) \
 	  || failed="$$failed $(level)";) \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
@@ -91,14 +92,14 @@ flat-timing-bad:
 # Starting utilization on the scan database, hold buffers, threshold mix and
 # cell count on the final one, then the cell count over all levels, each
 # slice counted four times.
-check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; \
 	$(foreach level,$(LEVELS),\
 	  $(check_env) LEVEL=$(level) STAGE=start DATABASE=$(BUILD)/$(level)/scan.odb \
 	    $(OPENROAD) -exit -no_init scripts/check_targets.tcl > $(CHECK_DIR)/start_$(level).log 2>&1 \
 	    || failed="$$failed start_$(level)"; \
-	  $(check_env) LEVEL=$(level) STAGE=final DATABASE=$(BUILD)/$(level)/final.odb \
+	  $(check_env) LEVEL=$(level) STAGE=final DATABASE=$(BUILD)/$(level)/eco.odb \
 	    COUNT_FILE=$(CHECK_DIR)/cells_$(level).txt \
 	    $(OPENROAD) -exit -no_init scripts/check_targets.tcl > $(CHECK_DIR)/final_$(level).log 2>&1 \
 	    || failed="$$failed final_$(level)"; \

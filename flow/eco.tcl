@@ -1,0 +1,168 @@
+# ============================================================================
+# eco.tcl : repair on the routed extraction, incremental reroute
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend.tcl
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Routed database and its extraction
+# ----------------------------------------------------------------------------
+# The routed level's own SPEF, which equals sign-off's extraction, is read
+# before the constraints, as in sign-off.
+read_corner_pair
+read_db $out_dir/final.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+free_scan_enable
+use_hold_cells
+
+write_timing_summary $report_dir/eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/eco_before_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+# Cells that the repair leaves alone keep their place and their wires.
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+remove_fillers
+set before [placed_cells]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set_placement_padding -global -left 1 -right 1
+repair_design
+if {$setup_repair_percent > 0} {
+  repair_timing -setup -repair_tns $setup_repair_percent -skip_last_gasp
+}
+# This stage's slack agrees with sign-off's within a few ps, so the hold
+# margin is smaller than before the route.
+set eco_hold_margin 5
+delay_input_ports $eco_hold_margin $port_delay_cell 6 $port_delay_room
+repair_hold $eco_hold_margin
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Nets to reroute
+# ----------------------------------------------------------------------------
+# Every net on a new, resized or moved cell loses its wires, since the
+# router's pin access for such a cell is stale.
+set changed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set changed [$net getName] $net
+  }
+}
+set cells_changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr cells_changed
+  }
+}
+puts "eco: [dict size $changed] nets rerouted, $cells_changed cells added"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt \
+  -allow_congestion
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+# The router can stop on a pin of an untouched net that it finds without
+# access (DRT-1231), the same scan-enable pin in two slice trials, although
+# a fresh pin access reaches every pin. That net loses its wires too, and the
+# route starts again.
+proc unreachable_pin {} {
+  set log [open $::env(LOG_FILE)]
+  set text [read $log]
+  close $log
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$found eq {}} {
+    return ""
+  }
+  return [lindex $found end]
+}
+
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+    break
+  }
+  set pin [unreachable_pin]
+  if {$attempt == 4 || $pin eq ""} {
+    error "detailed route stopped: $message"
+  }
+  set inst [[ord::get_db_block] findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} [file dirname $pin]]]
+  }
+  set net [[$inst findITerm [file tail $pin]] getNet]
+  puts "eco: rerouting [$net getName] after DRT-1231 on $pin"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def
+write_verilog $out_dir/eco.v
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+report_design_area

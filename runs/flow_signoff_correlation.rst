@@ -1,0 +1,74 @@
+Flow against sign-off: port budget reference and the ECO stage
+==============================================================
+
+1. Runs
+-------
+
+The routed slice and context partition of flow b06b5f0 (build of
+``runs/top_first_route.rst``) were read again in sessions of their own, with
+the sign-off runs of the same build beside them. Each of the following was
+compared between the flow's last report and sign-off's ``timing`` folder:
+the parasitics, the derates, the clock state, the SDC and the port budgets'
+reference register.
+
+2. Diagnosis
+------------
+
+The flow's final report and sign-off disagreed by up to 29 ps:
+
+.. code-block:: text
+
+   level              flow route report          sign-off
+   iotlb_slice        setup -44.6  hold -24.5     setup -34.2  hold -25.9
+   context_partition  setup -98.3  hold -59.6     setup -75.4  hold -40.4
+
+Parasitics, derates and the clock state are not the cause. The flow's
+``final.spef`` equals sign-off's own extraction except for its date line,
+both timers read the same SDC with its 5% derates, and both propagate the
+clocks with the tree built.
+
+The cause is the register that ``at_mean_arrival`` picks as the port
+budgets' reference. It is picked when the SDC is read, and the flow read the
+SDC straight after the database, before any parasitics, so the register
+nearest the mean on bare pins was far from it once the wires were there.
+The same input path in the slice, at SS:
+
+.. code-block:: text
+
+   flow:      316.7  316.7   clock network delay (propagated)
+              820.0 1136.7 v input external delay
+   sign-off:  0.3063 ^ epoch[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+              0.8200    1.1263 v input external delay
+
+In the context partition at FF, the flow's reference arrived at 154.9 ps and
+sign-off's at 174.2 ps, so every input hold path read 19 ps worse in the
+flow and every output setup path 23 ps worse at SS. Repair therefore worked
+on a view that was wrong by as much on every port.
+
+3. Fix
+------
+
+* Each OpenROAD stage that reads a routed or placed database sets the wire
+  model and estimates the parasitics before it reads the SDC, and the clock
+  stage does the same once the tree is built.
+* The final report of a level runs one corner and mode a session, reads the
+  extraction ahead of the SDC and reports setup, hold and the electrical
+  checks (``flow/final_report.tcl``), as sign-off does.
+* A new ECO stage (``flow/eco.tcl``) reads the routed database with the
+  extraction ahead of the SDC, repairs slew, setup and hold on it, legalizes
+  only new and resized cells, destroys the wires of every net on a new,
+  resized or moved cell and reroutes incrementally. Every later view (GDS,
+  partition views, sign-off) reads the ECO stage's layout.
+
+4. Results
+----------
+
+The new final report on the same routed databases, against sign-off:
+
+.. code-block:: text
+
+   level              final report (one corner a session)        sign-off
+   iotlb_slice        setup -34.2 (182)  hold -25.9 (307)        setup -34.2  hold -25.9
+   context_partition  setup -75.4 (3718) hold -40.4 (530)        setup -75.4  hold -40.4
+
+Both levels now agree with sign-off to 0.1 ps, endpoint counts included.
