@@ -992,7 +992,7 @@ North           Slice sub-queues and the round-robin pick into each slice, the w
                 invalidation input register and control sit at the east end, and the
                 broadcast runs west along the strip.
 South           Port queues and arbiters under the context partition, completion banks
-                and pin registers beside their ports, core reset synchronizers and core
+                and pin registers near the completion pins, core reset synchronizers and core
                 control at the centre. Registers and crossings at the west end,
                 page-request banks at the east end. Page-request descriptors from the
                 slices run along it.
@@ -1009,9 +1009,10 @@ The top-level pins are placed by edge as follows.
 ====== ======================================================================= =======
 Edge   Pins                                                                    Count
 ====== ======================================================================= =======
-South  ``dev0`` to ``dev3`` request and completion pins, west to east, each
-       port's pins together, under the context partition. ``core_clk`` and
-       ``core_rst_n`` at the centre, and each partition's scan pins under it.   769
+South  ``core_clk`` and ``core_rst_n`` at the centre. The completion pins of
+       ``dev0`` to ``dev3`` together east of them, west to east, the request
+       pins of ``dev0`` and ``dev1`` west of the centre and those of ``dev2``
+       and ``dev3`` east of the completion pins. The scan pins further west.  769
 North  ``fetch_req_*``, ``fetch_rsp_*``, ``walk_req_*``, ``walk_rsp_*`` above
        the context partition                                                    456
 East   ``inval_*`` level with the north strip, ``pagereq_*`` level with the
@@ -1020,8 +1021,18 @@ West   AHB-Lite, ``fabric_clk`` and ``fabric_rst_n``, level with the south
        strip                                                                    115
 ====== ======================================================================= =======
 
-The 716 device pins fit under the 118 um context partition at a 0.144 um
-pitch (every third M5 track), in 103 um.
+The device pins take M5 at a 0.144 um pitch (every third track). Every port's
+pin registers collect from all four slices, so the 320 completion pins sit
+together in 50 um, about the middle of the slices' completion pins, and the
+farthest slice is about 250 um from every completion pin register. With each
+port's pins together, the port 0 completion banks had been placed under
+``u_slice0`` and ``u_slice1``, 450 um from ``u_slice3``, and those paths missed
+setup by 137 ps at SS (``runs/top_completion_floorplan.rst``). The request pins
+take 36 um for each port.
+
+Each channel between partitions holds a band of rows at the row's mid-height,
+4.32 um tall, with a tap at each end of every row, for the repeaters of wires
+that cross the partition row there, clock feeds included.
 
 9.3 IOTLB slice
 ---------------
@@ -1225,7 +1236,15 @@ Total                                               170
 
 These budgets are published for each partition with its clock latency. Hold
 across partitions is met by the partition output flop, the wire across the top
-and the input flop, and hold buffers are kept under 10% of cell area.
+and the input flop, and hold buffers are kept under 10% of cell area. A
+partition input counts on a minimum delay of 40 ps after the mean clock
+reference, since the earliest change reaching it comes through a launching
+flop's clock-to-output (about 28 ps at the fast corner) and a driver at the
+top. With a minimum of 0, the 5% clock derates on about 175 ps of partition
+latency at the fast corner and 285 ps at the slow one, which the reference
+register does not share with the input register, left some inputs no delay
+that met hold at the fast corner and setup at the slow one. The top meets the
+40 ps on every path into a partition, and flat timing checks it.
 
 Each partition output register is placed at its pin and drives it through its
 own inverter (the scan flop has an inverted output only), with no port buffer.
@@ -1235,8 +1254,8 @@ register with the same input. A register that is also read inside the
 partition, if only by its own enable multiplexer, is copied after global
 placement: the copy shares its clock, data and scan inputs, stands at the pin
 and drives the port, and the original keeps the inside loads. An input port
-has a minimum delay of 0 against the mean clock reference, and its register
-can be clocked up to 30 ps after that reference. Where hold at the fast corner
+has a minimum delay of 40 ps against the mean clock reference, and its
+register can be clocked up to 30 ps after that reference. Where hold at the fast corner
 needs it, delay buffers are added behind the data port's input buffer, which
 leaves the channel's valid, the enable of the wide input registers, undelayed.
 

@@ -483,14 +483,21 @@ proc feed_partition {iterm root_net cell spacing} {
       set point [list [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
         [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
 
-      # Across the partition row the chain takes one long wire, from a
-      # buffer just below the row.
+      # Across the partition row the chain has one buffer on the channel's
+      # repeater island and one just below the row. A single 240 um wire
+      # there took 50 ps at the slow corner after extraction and about 90 ps
+      # in the estimates that the taps were balanced on, so every north tap
+      # came 41 to 57 ps early.
       if {$row_low ne "" && [lindex $point 1] > $row_low && [lindex $point 1] < $row_high} {
-        if {$crossed} {
+        if {$crossed == 2} {
           continue
         }
-        set crossed 1
-        set point [list [lindex $point 0] [expr {$row_low - [ord::microns_to_dbu 2.0]}]]
+        if {$crossed == 0} {
+          set point [list [lindex $point 0] [expr {($row_low + $row_high) / 2}]]
+        } else {
+          set point [list [lindex $point 0] [expr {$row_low - [ord::microns_to_dbu 2.0]}]]
+        }
+        incr crossed
       }
       set loads [list [buffer_ahead $cell $loads [list [ord::dbu_to_microns [lindex $point 0]] \
         [ord::dbu_to_microns [lindex $point 1]]] clkfeed_${inst_name}_$index]]

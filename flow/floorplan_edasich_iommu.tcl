@@ -81,24 +81,31 @@ set channel_halo $channel_width
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Device ports sit on the south edge, dev0 to dev3 west to east, each with its
-# request and completion pins together, around the clock at the middle.
+# The completion pins of all four ports sit together east of the clock pin,
+# centred on the slices' completion pins (about 305 um), dev0 to dev3 west to
+# east. Every port's pin register collects from all four slices, so the
+# farthest slice is then about 250 um away instead of 340. The request pins
+# stand on either side, dev0 and dev1 to the west, dev2 and dev3 to the east.
 set middle [expr {$die_width / 2}]
 set context_west [ord::dbu_to_microns [$context_box xMin]]
 set context_east [ord::dbu_to_microns [$context_box xMax]]
-set port_span  [expr {($context_east - $context_west) / 2 + 40.0}]
-set port_width [expr {$port_span / 2}]
-
-for {set port 0} {$port < 4} {incr port} {
-  set low [expr {$middle - $port_span + $port * $port_width}]
-  if {$port >= 2} {
-    set low [expr {$low + 4.0}]
-  } else {
-    set low [expr {$low - 4.0}]
-  }
-  place_edge_pins south $pin_layer_vertical [list $low [expr {$low + $port_width - 1.0}]] \
-    [list "dev${port}_req_*" "dev${port}_cpl_*"]
+set completion_width 50.0
+set request_width    36.0
+set completion_low   [expr {$middle + 4.0}]
+set completion_high  [expr {$completion_low + $completion_width}]
+place_edge_pins south $pin_layer_vertical [list $completion_low $completion_high] {
+  dev0_cpl_* dev1_cpl_* dev2_cpl_* dev3_cpl_*
 }
+set request_spans [list \
+  0 [expr {$middle - 4.0 - 2 * $request_width}] \
+  1 [expr {$middle - 4.0 - $request_width}] \
+  2 [expr {$completion_high + 2.0}] \
+  3 [expr {$completion_high + 2.0 + $request_width}]]
+foreach {port low} $request_spans {
+  place_edge_pins south $pin_layer_vertical [list $low [expr {$low + $request_width - 1.0}]] \
+    [list "dev${port}_req_*"]
+}
+set port_span [expr {$middle - 4.0 - 2 * $request_width - 10.0}]
 place_edge_pins south $pin_layer_vertical [list [expr {$middle - 2.0}] [expr {$middle + 2.0}]] {
   core_clk core_rst_n
 }
@@ -115,7 +122,7 @@ set partition_chains {}
 for {set chain 5} {$chain < 25} {incr chain} {
   lappend partition_chains {*}[chain_pins $chain]
 }
-place_edge_pins south $pin_layer_vertical [list 20.0 [expr {$middle - $port_span - 10.0}]] \
+place_edge_pins south $pin_layer_vertical [list 20.0 $port_span] \
   [concat scan_en $partition_chains]
 
 # Table fetch and the walker leave from the middle of the north edge, above
@@ -146,6 +153,49 @@ check_pins_placed
 # ----------------------------------------------------------------------------
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $channel_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Repeater islands in the channels
+# ----------------------------------------------------------------------------
+# A wire that crosses the partition row in a channel had no buffer site for
+# about 220 um (588 ps of slew on M3 at the slow corner). Each channel keeps
+# a band of rows at mid-height, with a tap at both ends of each row, since
+# the tap tool leaves rows shorter than 14 um alone.
+set island_height 4.32
+set site [[lindex [$block getRows] 0] getSite]
+set site_width  [$site getWidth]
+set site_height [$site getHeight]
+set tap_master  [[ord::get_db] findMaster $tap_cell]
+set island_y [snap_down [expr {($row_y + $row_top) / 2 - $island_height / 2}] 0.27]
+set island_rows [expr {int(round($island_height / [ord::dbu_to_microns $site_height]))}]
+set edges {}
+foreach {inst x} $partitions {
+  lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+}
+set edges [lsort -integer -index 0 $edges]
+set island 0
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  set core_west [[$block getCoreArea] xMin]
+  set low  [expr {[lindex $edges $index-1 1] + [ord::microns_to_dbu 0.5]}]
+  set low  [expr {$core_west + (($low - $core_west + $site_width - 1) / $site_width) * $site_width}]
+  set high [expr {[lindex $edges $index 0] - [ord::microns_to_dbu 0.5]}]
+  set sites [expr {($high - $low) / $site_width}]
+  for {set row 0} {$row < $island_rows} {incr row} {
+    set y [expr {[ord::microns_to_dbu $island_y] + $row * $site_height}]
+    set parity [expr {(($y - [ord::microns_to_dbu $edge_margin]) / $site_height) % 2}]
+    set orientation [expr {$parity ? "MX" : "R0"}]
+    odb::dbRow_create $block island_${island}_$row $site $low $y $orientation HORIZONTAL \
+      $sites $site_width
+    foreach x [list $low [expr {$low + ($sites * $site_width) - [$tap_master getWidth]}]] {
+      set tap [odb::dbInst_create $block $tap_master island_tap_${island}_${row}_$x]
+      $tap setOrient $orientation
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+    }
+  }
+  incr island
+}
+puts "floorplan: $island channel repeater islands of $island_rows rows at y [format %.2f $island_y] um"
 
 report_design_area
 save_stage floorplan

@@ -19,10 +19,14 @@ if {[info exists route_layer_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+set route_options {}
+if {[info exists critical_nets_percentage]} {
+  lappend route_options -critical_nets_percentage $critical_nets_percentage
+}
 # Overflow that the router's extra iterations leave is reported and left to
 # the detailed router.
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose \
-  -allow_congestion
+  -allow_congestion {*}$route_options
 
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/groute_before_repair.rpt

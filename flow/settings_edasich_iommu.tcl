@@ -24,14 +24,18 @@ set supply_pin_layer    M9
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density       0.38
+# The strips are about 36% full. At 0.38 the placer spread them evenly and
+# pushed each port's completion banks to its own quarter of the south strip
+# (port 0 at 50 to 130 um, port 3 at 390 to 510 um), 450 um from the far
+# slice. A higher target lets them gather between the slices and the pins.
+set place_density       0.60
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_wire_layer    M5
 set clock_route_layers  M4-M7
-set hold_margin         15
+set hold_margin         5
 set tree_without_insertion_delay 0
 set clock_gate_cell     ICGx4_ASAP7_75t_L
 set clock_tap_span      70.0
@@ -54,3 +58,7 @@ set route_adjustment    0.25
 # M2, M4 or M6, and 910 nets cross its middle. M4 and M6 carry long straight
 # wires there, so they keep more of their tracks.
 set route_layer_adjustments {M4 0.10 M6 0.10}
+# The slice-to-completion and broadcast nets are 150 to 300 um long and ran
+# a fifth of their length on M2, so the most critical nets get the upper
+# layers first.
+set critical_nets_percentage 10

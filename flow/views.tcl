@@ -41,6 +41,18 @@ close $latency
 # ----------------------------------------------------------------------------
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/$level.$corner.lib
+
+# The model has no transition limit on its inputs, so the top left up to
+# 966 ps on partition inputs unchecked and unrepaired at the slow corner. The
+# kit's default limit, 320 ps at every corner, goes into the library header.
+set model_file $abstract_dir/$level.$corner.lib
+set model [open $model_file]
+set text [read $model]
+close $model
+regsub {(library \([^)]*\) \{\n)} $text "\\1  default_max_transition : 320;\n" text
+set model [open $model_file w]
+puts -nonewline $model $text
+close $model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 }
