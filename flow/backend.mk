@@ -20,6 +20,15 @@ groute_hold_iotlb_slice       := 1
 groute_hold_context_partition := 1
 groute_hold_edasich_iommu     := 0
 
+# Setup repair in the ECO stage, on this share of the failing endpoints. On
+# the context partition it took 25 minutes, cut the failing endpoints from
+# 3,737 to 955 and left the worst paths (outputs, -77.6 ps) as they were, and
+# the reroute after it peaked at 33 GB, so it stays out until that partition
+# is built again.
+eco_setup_repair_iotlb_slice       := 20
+eco_setup_repair_context_partition := 0
+eco_setup_repair_edasich_iommu     := 20
+
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
@@ -64,11 +73,11 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 # its timing is reported one corner and mode a session, as sign-off does.
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call backend_files,$(1)) \
     $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/final_report.tcl FORCE
-	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(setup_repair_$(1)))
+	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(eco_setup_repair_$(1)))
 
 $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/eco.spef &: \
     $(BUILD)/$(1)/eco.stamp
-	export SETUP_REPAIR_PERCENT=$(setup_repair_$(1)); $$(call run_openroad,$(1),eco,eco.tcl)
+	export SETUP_REPAIR_PERCENT=$(eco_setup_repair_$(1)); $$(call run_openroad,$(1),eco,eco.tcl)
 	$(foreach case,$(report_cases),export STAGE=eco SDC_DIR=$(SDC_DIR) MODE=$(lastword $(subst ., ,$(case))); \
 	  $$(call run_openroad,$(1),report_eco_$(case),final_report.tcl,$(firstword $(subst ., ,$(case))))
 	)

@@ -14,6 +14,34 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Mesh alignment
+# ----------------------------------------------------------------------------
+# Sign-off's IR check feeds each partition pin at its middle. An M8 pair
+# therefore straddles the middle of the partition row, and the M9 pairs
+# straddle pairs of the context partition's M7 pins.
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set core    [$block getCoreArea]
+set context [$block findInst u_context]
+set outline [$context getBBox]
+
+set row_middle [expr {([$outline yMin] + [$outline yMax]) / 2.0 / $dbu}]
+set m8_offset  [expr {fmod($row_middle - 1.6 - [$core yMin] / double($dbu), 10.8)}]
+
+set first_pins {}
+foreach name {VSS VDD} {
+  set centres {}
+  foreach mpin [[[$context getMaster] findMTerm $name] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    }
+  }
+  lappend first_pins [tcl::mathfunc::min {*}$centres]
+}
+set pair_middle [expr {([$outline xMin] + ([lindex $first_pins 0] + [lindex $first_pins 1]) / 2.0) / $dbu}]
+set m9_offset   [expr {fmod($pair_middle - 1.6 - [$core xMin] / double($dbu), 10.8)}]
+
+# ----------------------------------------------------------------------------
 # Mesh and standard-cell grid
 # ----------------------------------------------------------------------------
 # The M8 and M9 mesh covers the whole die and carries the block pins. Below
@@ -27,8 +55,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
