@@ -936,9 +936,6 @@ Mutant                                           Reason it is not seen at the po
                                                  other is free, and the place counter admits at most 16
                                                  waiters, so place 0 becomes the last place used. Lists,
                                                  order and contents are unchanged.
-``context_copy_port``: copy request at 0         The turn advances every cycle, so a skipped request is
-                                                 granted within a few cycles. A grant to an idle bank is
-                                                 harmless. Only replay timing changes.
 ``context_pasid_bank``: bank 1 rows all valid    Fills write valid rows and a cleared row is all zero. A
                                                  zero row matches only requester 0, PASID 0, view 0, which
                                                  hashes to bank 0.

@@ -28,7 +28,9 @@ set supply_pin_layer    M9
 # pushed each port's completion banks to its own quarter of the south strip
 # (port 0 at 50 to 130 um, port 3 at 390 to 510 um), 450 um from the far
 # slice. A higher target lets them gather between the slices and the pins.
-set place_density       0.60
+# At 0.60 global routing ran all 50 of its extra iterations in over two
+# hours, against 26 at 0.38, so the target stays between the two.
+set place_density       0.50
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -1,0 +1,87 @@
+Top level: completion pins, channel islands and the north clock feeds
+====================================================================
+
+1. Runs
+-------
+
+The routed top of b06b5f0 (``runs/top_first_route.rst``) was read with its
+extraction at SS, one corner a session, and its global-route database with
+the estimates that the flow had balanced the tree on. A scratch top then took
+the changes below from floorplan to global route on six threads, on the
+partition views of that build, before the top was built again.
+
+2. Diagnosis
+------------
+
+Setup. Of the 557 endpoints that missed setup at SS, 495 sit in the four
+completion queues: all 320 ``pin_data_q`` bits, 148 bank clock-gate enables
+and 27 pointer and credit registers. The worst path starts at
+``u_slice3/cpl_data[81]`` (x 548 um) and ends at the port 0 pin register
+near x 198 um, by way of the port 0 pick logic at x 62 to 76 um:
+
+.. code-block:: text
+
+   place17146 (x 548) to place17144 (x 360)   229 um   94.7 ps of wire
+   to the decode _39009_ (x 188)              169 um   50.8 ps
+   west to the pick logic (x 62 to 76)        127 um   45.6 ps
+   _45771_ OR3x4 back to the register (x 198) 151 um   53.9 ps, 187 ps slew at D
+
+The top's share of that path was 844 ps against the 530 ps of the
+specification's budget: 272 ps of wire, 251 ps in nine buffers and 321 ps of
+logic over 753 um, against 351 um direct. The placer had spread the south
+strip evenly at a density of 0.38 (36% full), and each port's completion
+banks went to its own quarter of the strip: port 0 at x 50 to 130 um,
+port 3 at x 390 to 510 um, while the slices' completion pins lie between
+x 100 and 550 um.
+
+Slew. 359 pins on 240 nets broke the 320 ps limit at SS. The worst two are
+the core-reset feeds up the channel at x 370 um (588 ps and 463 ps over
+225 um of M3, driven by BUFx16f with no buffer site for 220 um). 143 nets
+are broadcasts to partition pins over about 190 um of M6 from BUFx2 and
+BUFx3, the rest long wires in the strips. The partitions' timing models had
+no transition limit, so 769 partition inputs above 320 ps (966 ps at most)
+were neither checked nor repaired.
+
+Clock. Every north strip tap is fed by one 234 to 248 um M5 wire up a
+channel. Global routing estimated that wire at 0.172 fF/um, the platform's
+figure for dense neighbours, while the isolated channel wire extracts at
+about 0.09 fF/um. After extraction the nine north taps (7,833 registers)
+came 41 to 57 ps earlier than the estimate that they were balanced on, and
+the south taps within 8 ps. Skew grew from 59.2 ps at global route to
+120.2 ps routed, and the early register ``g_slice_queue[2].u_slice_queue.in_count[2]``
+(478.1 ps, 51 ps earlier than at global route) hangs on such a tap, as does
+the port register that missed port skew.
+
+3. Fix
+------
+
+* All completion pins sit together east of the clock pin, dev0 to dev3 west
+  to east, about the middle of the slices' completion pins, with the request
+  pins on either side; the placement density of the top rises from 0.38 to
+  0.60 so that the banks and their pick logic gather between the slices and
+  the pins.
+* Each channel holds a 4.32 um band of rows at the row's mid-height, with a
+  tap at both ends of each row.
+* Each clock feed that crosses the partition row takes one buffer on the
+  channel's island and one just below the row, so that no single clock wire
+  is long enough for the estimate to miss by tens of ps.
+* Global routing routes the most critical tenth of the nets first.
+* The partitions' timing models carry the kit's 320 ps default transition
+  limit.
+
+4. Results
+----------
+
+The scratch top, on the partition views of b06b5f0, after placement and
+after the clock stage, against the build of b06b5f0:
+
+.. code-block:: text
+
+                                 b06b5f0            scratch
+   place, setup at SS (ideal)    -7.4 ps            -3.3 ps
+   clock stage, setup at SS      -101.0 ps          -20.2 ps
+   clock stage, hold at FF       -41.6 ps           +3.2 ps
+   register mean at SS           549.4 ps           522.8 ps
+   skew at SS / FF               50.2 / 56.8 ps     54.0 / 43.8 ps
+   clock slew at SS              336.4 ps           128.4 ps
+   hold buffers                  9,801              2 (and 2,511 HB1xp67 port steps)
