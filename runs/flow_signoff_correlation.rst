@@ -72,3 +72,50 @@ The new final report on the same routed databases, against sign-off:
    context_partition  setup -75.4 (3718) hold -40.4 (530)        setup -75.4  hold -40.4
 
 Both levels now agree with sign-off to 0.1 ps, endpoint counts included.
+
+5. ECO stage
+------------
+
+The stage ran on the slice rebuilt with this flow (floorplan to route at
+b17142e, four threads, then the ECO stage on three) and on the routed context
+partition of b06b5f0 (ECO stage on eight threads, setup repair left out).
+Both use the partition inputs' 40 ps minimum delay of the same commit.
+
+The first slice trial stopped in detailed routing on the pin that had stopped
+the earlier trial (``runs/slice_eco_trial.rst``):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_walk_queue.response\[8\]$_DFFE_PP_/SE does not have access point
+   eco: rerouting net4694 after DRT-1231 on u_walk_queue.response\[8\]$_DFFE_PP_/SE
+
+A fresh pin access on the same database reached every pin
+(``#stdCellPinNoAp = 0``), so the stage now destroys the wires of the failing
+pin's net and routes again, up to three times; the trial then routed past the
+point where it had stopped. Two context ECO runs were killed by the kernel
+when they shared the machine: the detailed route of the context partition
+peaks at 35 GB, as its first route did.
+
+Final reports of the ECO stage, one corner and mode a session:
+
+.. code-block:: text
+
+   level              check                 before ECO            after ECO
+   iotlb_slice        setup SS              -30.7 ps              -34.7 ps (88)
+                      hold FF               -23.4 ps              -14.5 ps (5)
+                      slew at SS            not reported          0 pins
+   context_partition  setup SS              -75.4 ps (3,718)      -75.4 ps (3,721)
+                      hold FF               -40.4 ps (530)        -23.9 ps (7)
+                      slew at SS            388 ps (37 pins)      0 pins
+
+The slice's "before" figures are its route stage's, whose reference was
+still picked on placement estimates; the context partition's are sign-off's
+on the same routed database with a minimum input delay of 0. The slice's
+remaining hold misses are chain heads behind the scan input pins (-14.5 ps
+at FF, four endpoints in shift mode) and one SRAM input (-0.8 ps), and its
+setup misses are ``walk_rsp_valid`` to the 128 response registers that it
+enables (-34.7 ps). The context partition's setup misses are unchanged, since
+its setup repair was left out; they are the output registers' paths to their
+pins (-75.4 ps on ``replay_data[35]``, 217 ps from the clock pin: 87 ps to
+the register's output and three buffers to the port) and the wide enables from ``u_output.credit_in``,
+``u_inval.step`` and the lane input registers.

@@ -63,3 +63,20 @@ Slice clock stage, same placed database, before and after:
    port delay cells       281 (BUFx2)     73 (HB1xp67)
    hold at FF after       -22.2 ps        -11.2 ps
    setup at SS after      -36.7 ps        -49.2 ps
+
+The slice built with this flow, after its ECO stage, against the build of
+b06b5f0 (``make check-targets`` counts, the same trace as above):
+
+.. code-block:: text
+
+                          b06b5f0                 this flow
+   hold buffers           5,357 (9.59% of area)   1,943 (5.03% of area)
+   kinds                  5,074 BUFx2 R, 262 L    1,868 HB4xp67, 75 HB1xp67
+   feeding SI pins        4,708                   1,735
+   placed cells           28,810                  25,398
+   hold at FF (final)     -25.9 ps (307 ends)     -14.5 ps (5 ends)
+
+Most of the slice's hold cells still feed scan hops, one HB4xp67 for about
+every third flop, which reordering the chains by clock leaf would reduce.
+The context partition was not built again and keeps its 12,954 hold buffers
+(7.58% of area); the top's figures are in ``runs/top_completion_floorplan.rst``.

@@ -71,3 +71,11 @@ signoff-context-s6,context_partition,d293f55,signoff,,,-75.4,,-40.4 (FF),,drc pa
 cts-top-s6,edasich_iommu,d293f55,cts,,74,-101.0,-11663,-41.6 (FF),not routed,not run,119439,19,top_first_route.rst
 groute-top-s6,edasich_iommu,d293f55,groute,,74,-106.3,-11842,-73.0 (FF),0,not run,119480,20,top_first_route.rst
 route-top-s6,edasich_iommu,d293f55,route,56040,74,-137.3,-31370,-50.0 (FF),0,0,119480,33,top_first_route.rst
+cts-slice-trial-s7,iotlb_slice,d293f55,cts,,56,-27.8,-990,-47.0 (FF),not routed,not run,9538,9,hold_buffers.rst
+cts-slice-s7,iotlb_slice,d293f55,cts,,56,-49.2,-1084,-11.2 (FF),not routed,not run,9542,5,hold_buffers.rst
+groute-slice-s7,iotlb_slice,d293f55,groute,,56,-36.8,-1563,-21.7 (FF),0,not run,9558,9,hold_buffers.rst
+route-slice-s7,iotlb_slice,d293f55,route,,56,-30.7,-1466,-23.4 (FF),0,0 after 4 passes,9558,52,flow_signoff_correlation.rst
+eco-slice-s7,iotlb_slice,d293f55,eco,25398,56,-34.7,-1661,-14.5 (FF),0,0 after 4 passes,9559,37,flow_signoff_correlation.rst
+eco-context-s7,context_partition,d293f55,eco,81230,57,-75.4,-78864,-23.9 (FF),0,0 after 4 passes,21478,39,flow_signoff_correlation.rst
+cts-top-trial-s7,edasich_iommu,d293f55,cts,,,-20.2,-94,+3.2 (FF),not routed,not run,,13,top_completion_floorplan.rst
+groute-top-trial-s7,edasich_iommu,d293f55,groute,,,,,,still removing overflow after 47 of 50 extra iterations (stopped),not run,,125,top_completion_floorplan.rst

@@ -85,3 +85,54 @@ after the clock stage, against the build of b06b5f0:
    skew at SS / FF               50.2 / 56.8 ps     54.0 / 43.8 ps
    clock slew at SS              336.4 ps           128.4 ps
    hold buffers                  9,801              2 (and 2,511 HB1xp67 port steps)
+
+The scratch top also carried the flow changes of
+``runs/flow_signoff_correlation.rst`` (the reference register picked on
+estimated wires, the kit's hold cells, a 5 ps hold margin), so its clock
+stage figures do not separate the floorplan's share from the flow's.
+
+Its global route at a density of 0.60 ran the router's extra iterations for
+over two hours and was stopped at the 47th of 50, where the build of b06b5f0
+had ended after 26 (29 minutes) with no overflow. The top is therefore built
+at 0.50, between the two, which no run had tried before it.
+
+The top built at 0.50 on the partition views of this session (the slice of
+b17142e and the context partition after its ECO stage), from floorplan to
+global route at 0ab4272, on twelve threads:
+
+.. code-block:: text
+
+                                 b06b5f0            0ab4272 at 0.50
+   place, setup at SS (ideal)    -7.4 ps            -5.1 ps
+   clock stage, setup at SS      -101.0 ps          -26.7 ps
+   clock stage, hold at FF       -41.6 ps           +3.7 ps
+   register mean at SS           549.4 ps           532.3 ps
+   skew at SS / FF               50.2 / 56.8 ps     57.3 / 46.1 ps
+   clock slew at SS              336.4 ps           123.1 ps
+   partition pins at SS          within 8.3 ps      within 4.4 ps of the top's mean
+   hold buffers                  9,801              6,135 (and 2,455 HB1xp67 port steps)
+   global route                  26 extra iterations, 0 overflow
+                                                    50 extra iterations (56 minutes),
+                                                    486 overflows
+
+The clock stage kept its gains with the new partition views. The partitions'
+inputs now count on 40 ps of minimum delay, so the top's clock stage gave
+6,135 hold cells to its side of those paths, where the scratch top, on the
+earlier views, needed 2.
+
+Global routing did not converge. Its congestion report puts 456 of the 465
+reported overflows between x 320 and 340 um in the south strip, on the
+horizontal layers (M2 144, M4 178, M6 147), where the east end of the
+50 um completion pin block (286 to 336 um) meets the dev2 request pins and
+the completion queues of ports 2 and 3 gathered:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   violation type: Horizontal congestion
+   comment: capacity:21 usage:34 overflow:13
+   bbox = (335.1600, 7.4100) - (335.7300, 7.9800)
+
+The top was therefore not routed in this run, and its routed layout and
+sign-off remain those of b06b5f0. The completion pins need a wider span than
+50 um, or the queues a lower density at that end, before the next route.
