@@ -385,12 +385,12 @@ foreach corner $corners {
   dict set top_ports $corner [read_port_registers $handoff_dir/edasich_iommu/edasich_iommu.$corner.ports]
 }
 
-# The runs that made the databases are the last routed run of each level
-# in the run table.
+# The runs that made the databases are the last routed or ECO run of each
+# level in the run table, the ECO stage's layout being the one handed off.
 set run_of {}
 foreach line [lrange [split [string trim [read_text $run_table]] "\n"] 1 end] {
   lassign [split $line ,] run level - stage
-  if {$stage eq "route"} {
+  if {$stage in {route eco}} {
     dict set run_of $level $run
   }
 }
