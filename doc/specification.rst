@@ -1020,8 +1020,10 @@ West   AHB-Lite, ``fabric_clk`` and ``fabric_rst_n``, level with the south
 
 The device pins take M5 at a 0.144 um pitch (every third track). Every port's
 pin registers collect from all four slices, so the 320 completion pins sit
-together in 50 um, about the middle of the slices' completion pins, and the
-farthest slice is about 250 um from every completion pin register. With each
+together in 100 um east of the clock pin, near the middle of the slices'
+completion pins, and the farthest slice is about 260 um from every completion
+pin register. In 50 um they crowded the horizontal layers at the block's east
+end, where global routing left 486 overflows. With each
 port's pins together, the port 0 completion banks had been placed under
 ``u_slice0`` and ``u_slice1``, 450 um from ``u_slice3``, and those paths missed
 setup by 137 ps at SS (``runs/top_completion_floorplan.rst``). The request pins

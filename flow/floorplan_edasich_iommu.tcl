@@ -82,14 +82,16 @@ set channel_halo $channel_width
 # Pins
 # ----------------------------------------------------------------------------
 # The completion pins of all four ports sit together east of the clock pin,
-# centred on the slices' completion pins (about 305 um), dev0 to dev3 west to
-# east. Every port's pin register collects from all four slices, so the
-# farthest slice is then about 250 um away instead of 340. The request pins
-# stand on either side, dev0 and dev1 to the west, dev2 and dev3 to the east.
+# near the middle of the slices' completion pins, dev0 to dev3 west to east.
+# Every port's pin register collects from all four slices, so the farthest
+# slice is then about 260 um away instead of 340. In 50 um the block crowded
+# the horizontal layers at its east end (486 global-route overflows), so it
+# takes 100. The request pins stand on either side, dev0 and dev1 to the
+# west, dev2 and dev3 to the east.
 set middle [expr {$die_width / 2}]
 set context_west [ord::dbu_to_microns [$context_box xMin]]
 set context_east [ord::dbu_to_microns [$context_box xMax]]
-set completion_width 50.0
+set completion_width 100.0
 set request_width    36.0
 set completion_low   [expr {$middle + 4.0}]
 set completion_high  [expr {$completion_low + $completion_width}]

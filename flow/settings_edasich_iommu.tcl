@@ -28,9 +28,10 @@ set supply_pin_layer    M9
 # pushed each port's completion banks to its own quarter of the south strip
 # (port 0 at 50 to 130 um, port 3 at 390 to 510 um), 450 um from the far
 # slice. A higher target lets them gather between the slices and the pins.
-# At 0.60 global routing ran all 50 of its extra iterations in over two
-# hours, against 26 at 0.38, so the target stays between the two.
-set place_density       0.50
+# At 0.60, and at 0.50 with the completion pins in 50 um, global routing
+# ran all 50 of its extra iterations and left 486 overflows where the pin
+# block ended. With the pins over 100 um, 0.45 routed after 15.
+set place_density       0.45
 
 # ----------------------------------------------------------------------------
 # Clock tree

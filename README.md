@@ -16,13 +16,18 @@ of each level, placed and routed, are in `runs/images/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at d293f55 (see below). Every level is routed
-without violations to GDS, and each has had a whole `signoff run` on one clean build (flow b06b5f0,
-`runs/top_first_route.rst`): the slice and the context partition end OPEN, the top fails. Flat
-timing of the three routed levels has run at both corners in both modes. Open are the slack
-and slew of every level, the top's clock skew and port skew, the IR drop of the context partition
-and of the top, the context partition's RTL check and equivalence, and the cell count over all
-levels. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at d293f55 (see below). The flow's final report now
+agrees with sign-off's timing to 0.1 ps, and an ECO stage repairs each level on its routed
+extraction (`runs/flow_signoff_correlation.rst`). The slice was rebuilt with that flow (b17142e, ECO
+stage at a08bc67): its whole `signoff run` passes every check but slack, with 1,943 hold cells
+(5.0% of cell area) against 5,357 before (`runs/hold_buffers.rst`). The context partition is the
+routed layout of b06b5f0 taken through the ECO stage. The top was placed and globally routed again
+with the completion pins at the centre, repeater islands in the channels and a denser M8 and M9
+mesh (`runs/top_completion_floorplan.rst`, `runs/ir_drop.rst`); its global route ended with 486
+overflows at the completion pins, so it was not routed, and the top's last routed layout and
+sign-off run remain those of b06b5f0. A scratch top with the completion pins over 100 um and a
+placement density of 0.45 then routed globally without overflow, and the flow now takes those
+settings. Every miss stands in `signoff/pending` with its figure.
 
 The table gives each target with the measured figure and the run that produced it.
 
@@ -33,16 +38,17 @@ The table gives each target with the measured figure and the run that produced i
 | Context miss interval, 320-cycle fetch | at most 20 cycles | 19.87 (depth 17) | bench `+test=context_miss` at d293f55 |
 | Cells at first synthesis (slice, context, top) | 22,000, 20,000, 12,000 planned | 22,145, 95,521, 58,288 | `runs/first_synthesis.rst` |
 | Synthesized cells (slice, context, top) | planned sizes corrected in the specification, section 1 | 21,982, 59,374, 32,511 | `make synth-LEVEL` at d293f55 |
-| Placed cells over all levels | about 120,000 | 252,504 on the routed databases (slice 28,810 four times, context 81,224, top 56,040; missed) | `make check-targets` on the build of b06b5f0 |
+| Placed cells over all levels | about 120,000 | 238,862 (slice 25,398 four times after its ECO stage, context 81,230 after its ECO stage, top 56,040 of b06b5f0; missed) | `scripts/check_targets.tcl` on eco-slice-s7 and eco-context-s7, `make check-targets` on the build of b06b5f0 |
+| Hold buffers | under 10% of cell area | slice 5.03% (1,943 cells, was 9.59%), context 7.58%, top 8.59% (b06b5f0) | `scripts/check_targets.tcl` on eco-slice-s7 and eco-context-s7 |
 | Starting utilization | 52% slices, 50% context | 52.0% and 50.0% of the frozen cores | floorplan at f50dcc1 |
-| Slice, routed, whole sign-off run | SIGNOFF PASS | OPEN: setup -34.2 ps at SS, hold -25.9 ps at FF, slew 382 ps on 12 pins; every other check passes | `signoff run` on the clean build of 40f6ef6 |
-| Context partition, routed, whole sign-off run | SIGNOFF PASS | OPEN: setup -75.4 ps at SS, hold -40.4 ps at FF, slew 388 ps on 37 pins, IR drop 2.47% (limit 1.0%), equivalence (8 registers undecided), RTL check (under study); mutants 27 of 30 | `signoff run` on the clean build of 40f6ef6 |
+| Slice, routed, whole sign-off run | SIGNOFF PASS | FAIL on a pending row with nothing left under it (electrical, removed since: 0 pins over the slew limit); open: setup -34.7 ps at SS (70 endpoints, `walk_rsp_valid`), output setup -16.5 ps, hold -14.5 ps at FF (5 chain heads); every other check passes, IR drop 0.53% and 0.57% (limit 1.0%), mutants 27 of 30 | `signoff run --record` on eco-slice-s7 (flow b17142e, ECO stage a08bc67) |
+| Context partition, routed, whole sign-off run | SIGNOFF PASS | FAIL on a pending row with nothing left under it (electrical, removed since: 0 pins over the slew limit); open: setup -69.5 ps at SS (3,137 endpoints), output setup -75.4 ps, hold -23.9 ps at FF (7 chain heads), IR drop 2.47% and 2.32% (limit 1.0%), equivalence (8 registers undecided), RTL check (output registers merged with internal ones in synthesis, `runs/context_equivalence.rst`); mutants 27 of 30 | `signoff run --record` on eco-context-s7 (route of b06b5f0, ECO stage a08bc67) |
 | Detailed route, every level | no violation | 0 at the slice, the context partition and the top | `make final-edasich_iommu` at b06b5f0 |
-| Clock tree, slice (routed) | insertion at most 600 ps | 284.4 ps mean at SS, 45.7 ps spread | `make route-iotlb_slice` |
+| Clock tree, slice (routed) | insertion at most 600 ps | 284.8 ps mean at SS, 44.3 ps spread | route-slice-s7 |
 | Clock tree, context partition (routed) | insertion at most 600 ps | 302.0 ps mean at SS, 60.9 ps spread | `make route-context_partition` |
 | Clock tree, top (routed, flow's extraction) | insertion at most 600 ps, skew at most 100 ps | 478.1 to 598.2 ps at SS (120.2 ps of spread), 310.6 to 378.9 ps at FF; partition pins land within 8.3 ps of the top's mean after the tree | `make final-edasich_iommu` at b06b5f0 |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` at d293f55 |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 control | 28 of 30 (one proved equivalent), 18 of 20 | `signoff --only mutants` after the bench sequences of 7a4a1ba |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; the survivor cannot reach a port (specification, section 8) | `signoff --only mutants` after the bench sequences of 4b81791 |
 | Mutants caught, context partition's draw | 85% of 30 | 27 of 30 (90%), control 18 of 20; two survivors read as equivalent, one not | `signoff --only mutants` after the bench sequences of 6d7c7dd |
 | Mutants caught, slice's draw | 85% of 30 | 27 of 30 (90%), control 20 of 20 | slice's whole run on the layout of 9b39f44 |
 | Scan flush of the routed netlists | every chain | top with both partitions linked: 49,663 flops on 25 chains, PASS; slice 4,692 and context 15,209 flops alone, PASS at 2d84ee7 | `make scan-flush-edasich_iommu` on the build of b06b5f0 |
@@ -50,6 +56,8 @@ The table gives each target with the measured figure and the run that produced i
 | Flat timing, latency of each partition | within 25 ps of the published figure | within 9.0 ps at SS and 5.3 ps at FF | `make flat-timing` on the build of b06b5f0 |
 | Flat timing, core domain | insertion at most 600 ps, skew at most 100 ps | 598.2 ps and 120.2 ps at SS (skew missed), 391.2 ps and 80.6 ps at FF | `make flat-timing` on the build of b06b5f0 |
 | Flat timing, paths through partition pins | no setup or hold miss at SS and FF | setup -124.6 ps at SS, hold -35.8 ps at SS and -25.2 ps at FF (missed) | `make flat-timing` on the build of b06b5f0 |
+| Flow's final report against sign-off | within a few ps | equal to 0.1 ps, endpoint counts included, at the slice and the context partition | `flow/final_report.tcl` on the routed databases of b06b5f0 (`runs/flow_signoff_correlation.rst`) |
+| Top, clock stage and global route at 0ab4272 | no overflow | clock stage: setup -26.7 ps at SS, hold +3.7 ps at FF, 532.3 ps mean, 57.3 ps skew at SS; global route: 486 overflows at the completion pins, not routed | `make eco-edasich_iommu`, stopped after global route (`runs/top_completion_floorplan.rst`) |
 | Top, routed, whole sign-off run | SIGNOFF PASS | FAIL: crossings (configuration fixed since), electrical (slew 588 ps on 359 pins), slack (setup -137.3 ps at SS, hold -50.0 ps at FF), IR drop 3.66% and 4.94% (limit 2.0%), port skew 65.6 ps (limit 50 ps), record (run without `--record`); drc and mutants (28 of 30) pass | `signoff run` on the build of b06b5f0 |
 
 ### RTL freeze
@@ -79,8 +87,10 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module, ImageMagick (for t
 |---|---|
 | `make test` | The CI test: bench, mutants and coverage through `signoff`, the context partition through global placement, `signoff --early` at every level, and the floorplan check |
 | `make flow` | Every level through placement; the top's floorplan reads the partitions' routed views, so the partitions go through the back end first |
-| `make backend` | Every level through clock tree, routing, GDS and the routed partition views |
-| `make STAGE-LEVEL` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `gds`, `final` |
+| `make backend` | Every level through clock tree, routing, the ECO stage, GDS and the routed partition views |
+| `make STAGE-LEVEL` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `eco`, `gds`, `final` |
+| `make handoff` | The hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) in `build/handoff/` |
+| `make budget-note` | `doc/budget.rst` from the routed views and the constraints |
 | `make signoff` | Every level to GDS, a whole `signoff run` at every level, the scan flush, the four-state run, flat timing and the own targets |
 | `make scan-flush`, `make four-state`, `make flat-timing`, `make check-targets` | The own checks one at a time (each has a `-bad` target that must fail) |
 | `make coverage` | Line and branch coverage of the bench |
