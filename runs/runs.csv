@@ -79,3 +79,10 @@ eco-slice-s7,iotlb_slice,d293f55,eco,25398,56,-34.7,-1661,-14.5 (FF),0,0 after 4
 eco-context-s7,context_partition,d293f55,eco,81230,57,-75.4,-78864,-23.9 (FF),0,0 after 4 passes,21478,39,flow_signoff_correlation.rst
 cts-top-trial-s7,edasich_iommu,d293f55,cts,,,-20.2,-94,+3.2 (FF),not routed,not run,,13,top_completion_floorplan.rst
 groute-top-trial-s7,edasich_iommu,d293f55,groute,,,,,,still removing overflow after 47 of 50 extra iterations (stopped),not run,,125,top_completion_floorplan.rst
+signoff-slice-s7,iotlb_slice,d293f55,signoff,25398,,-34.7,,-14.5 (FF),,drc pass,,27,flow_signoff_correlation.rst
+signoff-context-s7,context_partition,d293f55,signoff,81230,,-75.4,,-23.9 (FF),,drc pass,,92,flow_signoff_correlation.rst
+place-top-s7,edasich_iommu,d293f55,place,,,-5.1 (ideal clocks),-25,not timed,not routed,not run,,6,top_completion_floorplan.rst
+cts-top-s7,edasich_iommu,d293f55,cts,,74,-26.7,-131,+3.7 (FF),not routed,not run,119201,8,top_completion_floorplan.rst
+groute-top-s7,edasich_iommu,d293f55,groute,,,,,,486 after 50 extra iterations (stopped in repair),not run,,65,top_completion_floorplan.rst
+cts-top-trial2-s7,edasich_iommu,d293f55,cts,,,-71.7,-4562,+3.9 (FF),not routed,not run,,17,top_completion_floorplan.rst
+groute-top-trial2-s7,edasich_iommu,d293f55,groute,,,,,,0 after 15 extra iterations,not run,,,top_completion_floorplan.rst

@@ -136,3 +136,28 @@ the completion queues of ports 2 and 3 gathered:
 The top was therefore not routed in this run, and its routed layout and
 sign-off remain those of b06b5f0. The completion pins need a wider span than
 50 um, or the queues a lower density at that end, before the next route.
+
+A second scratch top then spread the completion pins over 100 um (286 to
+386 um) and placed at 0.45, on the same partition views, on six threads:
+
+.. code-block:: text
+
+                                 0ab4272 at 0.50     100 um pins at 0.45
+   place, setup at SS (ideal)    -5.1 ps             -5.3 ps
+   clock stage, setup at SS      -26.7 ps            -71.7 ps
+   clock stage, hold at FF       +3.7 ps             +3.9 ps
+   register mean at SS           532.3 ps            527.3 ps
+   skew at SS / FF               57.3 / 46.1 ps      49.9 / 48.1 ps
+   global route                  486 overflows       0 overflows, 15 extra iterations
+
+Its global route converged, so the flow takes these settings (7b356cb). Its
+setup after the clock stage is 45 ps worse than with the narrower block,
+which the completion paths' longer spans to the pin registers explain; the
+paths were not read in this run. Its global-route repair was still running
+when this record was written:
+
+.. code-block:: text
+
+   Iter | ... |    WNS   |   StTNS    |   EnTNS    | Viol Endpts
+      0*| ... | -256.193 |  -193365.3 |   -30598.2 |   552
+    423*| ... |  -74.776 |  -192930.6 |    -9826.5 |   552
