@@ -151,10 +151,9 @@ A second scratch top then spread the completion pins over 100 um (286 to
    global route                  486 overflows       0 overflows, 15 extra iterations
 
 Its global route converged, so the flow takes these settings (7b356cb). Its
-setup after the clock stage is 45 ps worse than with the narrower block,
-which the completion paths' longer spans to the pin registers explain; the
-paths were not read in this run. Its global-route repair was still running
-when this record was written:
+setup after the clock stage is 45 ps worse than with the narrower block. The
+worst paths were not read, so the cause of that is open. Its global-route
+repair was still running when this record was written:
 
 .. code-block:: text
 
