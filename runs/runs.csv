@@ -85,4 +85,4 @@ place-top-s7,edasich_iommu,d293f55,place,,,-5.1 (ideal clocks),-25,not timed,not
 cts-top-s7,edasich_iommu,d293f55,cts,,74,-26.7,-131,+3.7 (FF),not routed,not run,119201,8,top_completion_floorplan.rst
 groute-top-s7,edasich_iommu,d293f55,groute,,,,,,486 after 50 extra iterations (stopped in repair),not run,,65,top_completion_floorplan.rst
 cts-top-trial2-s7,edasich_iommu,d293f55,cts,,,-71.7,-4562,+3.9 (FF),not routed,not run,,17,top_completion_floorplan.rst
-groute-top-trial2-s7,edasich_iommu,d293f55,groute,,,,,,0 after 15 extra iterations,not run,,,top_completion_floorplan.rst
+groute-top-trial2-s7,edasich_iommu,d293f55,groute,,74,-365.6,-96582,-26.6 (FF),0 after 15 extra iterations,not run,119333,22,top_completion_floorplan.rst

@@ -151,12 +151,22 @@ A second scratch top then spread the completion pins over 100 um (286 to
    global route                  486 overflows       0 overflows, 15 extra iterations
 
 Its global route converged, so the flow takes these settings (7b356cb). Its
-setup after the clock stage is 45 ps worse than with the narrower block. The
-worst paths were not read, so the cause of that is open. Its global-route
-repair was still running when this record was written:
+setup after the clock stage is 45 ps worse than with the narrower block, and
+after repair on the global-route parasitics it is -365.6 ps at SS, against
+-106.3 ps for the build of b06b5f0 at the same stage:
 
 .. code-block:: text
 
-   Iter | ... |    WNS   |   StTNS    |   EnTNS    | Viol Endpts
-      0*| ... | -256.193 |  -193365.3 |   -30598.2 |   552
-    423*| ... |  -74.776 |  -192930.6 |    -9826.5 |   552
+   slow  setup WNS   -365.6 ps  TNS   -96582.3 ps
+   slow  hold  WNS     -4.8 ps  TNS       -4.8 ps
+   fast  setup WNS    -21.8 ps  TNS      -21.8 ps
+   fast  hold  WNS    -26.6 ps  TNS     -600.3 ps
+   Startpoint: u_slice3   Endpoint: g_completion[0].u_completion_queue.pin_data_q[62]$_DFF_P_   -365.6
+
+The worst paths are again ``u_slice3`` to the port 0 pin registers, whose
+pins now sit at the west end of the 100 um block, about 200 um from
+``u_slice3``'s completion pins. Those paths were not read further, so it is
+open whether the pin order, the density, the hold cells on the paths or the
+repair left them so long. This floorplan routes but times worse than that of
+b06b5f0 at global route, and the completion pin block has to be reworked
+(for example port 0 nearest the western slices) before the top is routed.

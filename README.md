@@ -27,7 +27,8 @@ mesh (`runs/top_completion_floorplan.rst`, `runs/ir_drop.rst`); its global route
 overflows at the completion pins, so it was not routed, and the top's last routed layout and
 sign-off run remain those of b06b5f0. A scratch top with the completion pins over 100 um and a
 placement density of 0.45 then routed globally without overflow, and the flow now takes those
-settings. Every miss stands in `signoff/pending` with its figure.
+settings, but its setup after global-route repair was -365.6 ps at SS (b06b5f0: -106.3 ps), so the
+completion pin block must be reworked before the top is routed. Every miss stands in `signoff/pending` with its figure.
 
 The table gives each target with the measured figure and the run that produced it.
 
