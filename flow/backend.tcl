@@ -64,17 +64,9 @@ proc use_hold_cells {} {
 
 # Shift paths need hold repair too, and the functional SDC holds scan_en at
 # 0, which turns the scan inputs' checks off. scan_en has no input delay, so
-# freeing it adds no setup path. A scan pin's path to its first flop then
-# takes the functional port budget, which no mode times it by (shift has
-# 2,500 ps), and that setup check kept hold repair off the slice's chain
-# heads (-14.3 ps at u_complete.cpl_data[6] SI), so it is cut here, in the
-# flow's sessions only.
+# freeing it adds no setup path.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set scan_inputs [get_ports -quiet scan_in*]
-  if {$scan_inputs ne ""} {
-    set_false_path -setup -from $scan_inputs
-  }
 }
 
 # ----------------------------------------------------------------------------

@@ -107,7 +107,6 @@ foreach {port low} $request_spans {
   place_edge_pins south $pin_layer_vertical [list $low [expr {$low + $request_width - 1.0}]] \
     [list "dev${port}_req_*"]
 }
-set port_span [expr {$middle - 4.0 - 2 * $request_width - 10.0}]
 place_edge_pins south $pin_layer_vertical [list [expr {$middle - 2.0}] [expr {$middle + 2.0}]] {
   core_clk core_rst_n
 }
@@ -124,7 +123,8 @@ set partition_chains {}
 for {set chain 5} {$chain < 25} {incr chain} {
   lappend partition_chains {*}[chain_pins $chain]
 }
-place_edge_pins south $pin_layer_vertical [list 20.0 $port_span] \
+set scan_east [expr {$middle - 4.0 - 2 * $request_width - 10.0}]
+place_edge_pins south $pin_layer_vertical [list 20.0 $scan_east] \
   [concat scan_en $partition_chains]
 
 # Table fetch and the walker leave from the middle of the north edge, above

@@ -80,3 +80,12 @@ Most of the slice's hold cells still feed scan hops, one HB4xp67 for about
 every third flop, which reordering the chains by clock leaf would reduce.
 The context partition was not built again and keeps its 12,954 hold buffers
 (7.58% of area); the top's figures are in ``runs/top_completion_floorplan.rst``.
+
+The slice's last hold misses are the chains' first flops behind the scan
+input pins. Commit 0ab4272 cut the setup check from those pins in the flow's
+sessions, so that repair could delay them. Sign-off's functional mode times
+the same paths for setup at the 820 ps channel budget, and one already
+misses it (``scan_in[0]`` to ``port_copy_82/SI``, -26.0 ps at SS), so the cut
+made the flow's view looser than sign-off's and was taken out again. The top
+built at 0ab4272 carried it. These heads need a functional budget of their
+own for the scan pins, set in the constraints and checked by sign-off.
