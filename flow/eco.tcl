@@ -19,11 +19,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
-# Cells that the repair leaves alone keep their place and their wires.
+# Cells that the repair leaves alone keep their place and their wires. A
+# swap to another threshold voltage keeps the footprint and the pins, so it
+# keeps the wires too.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+  return $name
+}
+
 proc placed_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set cells [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation]]
   }
   return $cells
 }
@@ -31,6 +38,9 @@ proc placed_cells {} {
 remove_fillers
 set before [placed_cells]
 
+# ----------------------------------------------------------------------------
+# Global router settings
+# ----------------------------------------------------------------------------
 # The global router keeps no settings in the database. Without the layers,
 # adjustments and resistance weighting of the global-route stage, the top's
 # ECO of a9f8557 routed the changed nets mostly on M2 and M3 and lost 113 ps
@@ -47,7 +57,23 @@ set route_options {-allow_congestion -resistance_aware}
 if {[info exists critical_nets_percentage]} {
   lappend route_options -critical_nets_percentage $critical_nets_percentage
 }
-global_route -start_incremental {*}$route_options
+
+# ----------------------------------------------------------------------------
+# Parasitics of changed nets
+# ----------------------------------------------------------------------------
+# Nets that the repair changes are estimated from their placement, and
+# every other net keeps the extraction. Without a source, the top's ECO of
+# 7395700 estimated its new nets from wire-load models (EST-0027), and the
+# hold cells sized on them left 350 slew pins. Global routes are no source
+# here: the detailed router trims the guides that the database keeps, so
+# they miss pins (EST-0026 on 1,000 nets of the top), and the repair stops
+# on the first such net (RSZ-0074). A fresh global route of the routed top
+# took 50 minutes on six threads and ended with overflow, and the setup
+# repair on it had not ended 25 minutes later, rerouting each move's nets.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/final.spef
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -72,12 +98,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
     continue
   }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[lindex [dict get $before $name] 0] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
+global_route -start_incremental {*}$route_options
 detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$route_options
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -86,11 +114,14 @@ foreach inst $held {
 # Nets to reroute
 # ----------------------------------------------------------------------------
 # Every net on a new, resized or moved cell loses its wires, since the
-# router's pin access for such a cell is stale.
+# router's pin access for such a cell is stale. Every other net keeps its
+# wires. Routed again from the guides that the detailed router had trimmed,
+# the worst path's nets in the top's ECO of 7395700 came out 28 to 64%
+# longer, on M2, M4 and M7 instead of M6.
 set changed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [footprint [$inst getMaster]] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
@@ -116,21 +147,14 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$route_options
 
-# Every other signal net is routed again from its guide too. Incremental
-# routes stopped on DRT-1231 at pins of untouched nets, away from any
-# changed cell, after 35 to 40 minutes in both partitions, and each restart
-# cost as much again, while routes from the guides never met it. Clock nets
-# keep their wires unless their pins changed.
-set signal_wires 0
+set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr signal_wires
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
   }
 }
-puts "eco: $signal_wires more signal nets routed again from their guides"
+puts "eco: $unrouted signal nets without wires before the detailed route"
 check_placement
 global_connect
 
@@ -152,15 +176,20 @@ proc unreachable_pin {} {
   return [lindex $found end]
 }
 
+# The top's ECO trial of 7395700 stopped on three such pins (two scan
+# enables and a scan input), each in a later pass than the one before, so
+# the route may start eight times. A pin that stops it twice ends the stage.
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+set stopped_pins {}
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
     break
   }
   set pin [unreachable_pin]
-  if {$attempt == 4 || $pin eq ""} {
+  if {$attempt == 8 || $pin eq "" || $pin in $stopped_pins} {
     error "detailed route stopped: $message"
   }
+  lappend stopped_pins $pin
   set inst [[ord::get_db_block] findInst [file dirname $pin]]
   if {$inst eq "NULL"} {
     set inst [[ord::get_db_block] findInst [string map {\\ {}} [file dirname $pin]]]

@@ -37,6 +37,17 @@ proc faster_flavour {inst} {
   return 1
 }
 
+# A swap drops the extraction of some nets around the cell, and the top's
+# trim of 7395700 then read -1,220 ps of setup at SS where the extraction
+# gave -238 ps. The swaps keep every wire, so the extraction is read again
+# after each batch of swaps.
+proc reread_extraction {} {
+  global out_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/eco.spef
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Late output copies
 # ----------------------------------------------------------------------------
@@ -48,6 +59,7 @@ proc faster_flavour {inst} {
 # loaded that net, and the copies left below came 15 ps later.
 set clock_levels 3
 set swapped 0
+set copy_cells {}
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -75,11 +87,13 @@ foreach bterm [$block getBTerms] {
     lappend cells [$buffer getInst]
     set clock [[$buffer getInst] findITerm A]
   }
-  foreach inst $cells {
-    incr swapped [faster_flavour $inst]
-  }
+  lappend copy_cells {*}$cells
+}
+foreach inst [lsort -unique $copy_cells] {
+  incr swapped [faster_flavour $inst]
 }
 puts "trim: $swapped cells on late output copies"
+reread_extraction
 
 proc clock_cell {inst} {
   foreach iterm [$inst getITerms] {
@@ -125,9 +139,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
-  # The paths are read in full first, since every swap or slack query
+  # The paths and the hold slack are read in full first, since every swap
   # invalidates them.
-  set swapped 0
+  set candidates {}
   foreach name [dict keys $cells] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -136,9 +150,14 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$inst eq "NULL" || [clock_cell $inst] || [hold_slack $inst] < $trim_hold_room} {
       continue
     }
+    lappend candidates $inst
+  }
+  set swapped 0
+  foreach inst $candidates {
     incr swapped [faster_flavour $inst]
   }
   puts "trim: round $round, [llength $paths] failing endpoints, $swapped cells swapped"
+  reread_extraction
   if {$swapped == 0} {
     break
   }
