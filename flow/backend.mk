@@ -77,7 +77,8 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 # The ECO stage repairs on the routed extraction and reroutes what it
 # changed. Its layout is the one that every later view and sign-off read, and
 # its timing is reported one corner and mode a session, as sign-off does.
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call backend_files,$(1)) \
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+    $(call backend_files,$(1)) \
     $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_trim.tcl $(FLOW_DIR)/final_report.tcl FORCE
 	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(eco_setup_repair_$(1)))
 

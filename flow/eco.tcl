@@ -19,9 +19,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
-# Cells that the repair leaves alone keep their place and their wires. A
-# swap to another threshold voltage keeps the footprint and the pins, so it
-# keeps the wires too.
+# Cells that the repair leaves alone keep their place. A swap to another
+# threshold voltage keeps the footprint and the pins, so such a cell stays
+# in place too, and a clock net on it keeps its wires.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
   return $name
@@ -59,21 +59,52 @@ if {[info exists critical_nets_percentage]} {
 }
 
 # ----------------------------------------------------------------------------
+# Guides of the global-route stage
+# ----------------------------------------------------------------------------
+# The detailed router trims the guides that it follows and keeps the trimmed
+# ones in the database, where they no longer reach every pin (EST-0026 on
+# 1,000 nets of the top). Nets routed again from them in the top's ECO of
+# 7395700 came out 28 to 64% longer, on M2, M4 and M7 instead of M6. Every
+# net takes the global-route stage's guides again, which the detailed route
+# of the route stage followed.
+set groute_db [odb::dbDatabase_create]
+odb::read_db $groute_db $out_dir/groute.odb
+set tech [[ord::get_db] getTech]
+set block [ord::get_db_block]
+set guided_nets 0
+foreach source [[[$groute_db getChip] getBlock] getNets] {
+  set guides [$source getGuides]
+  if {$guides eq {}} {
+    continue
+  }
+  set net [$block findNet [$source getName]]
+  if {$net eq "NULL"} {
+    error "eco: net [$source getName] of the global route is not in the routed database"
+  }
+  $net clearGuides
+  foreach guide $guides {
+    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+      [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]
+  }
+  incr guided_nets
+}
+odb::dbDatabase_destroy $groute_db
+puts "eco: global-route guides restored on $guided_nets nets"
+
+# ----------------------------------------------------------------------------
 # Parasitics of changed nets
 # ----------------------------------------------------------------------------
 # Nets that the repair changes are estimated from their placement, and
 # every other net keeps the extraction. Without a source, the top's ECO of
 # 7395700 estimated its new nets from wire-load models (EST-0027), and the
-# hold cells sized on them left 350 slew pins. Global routes are no source
-# here: the detailed router trims the guides that the database keeps, so
-# they miss pins (EST-0026 on 1,000 nets of the top), and the repair stops
-# on the first such net (RSZ-0074). A fresh global route of the routed top
-# took 50 minutes on six threads and ended with overflow, and the setup
-# repair on it had not ended 25 minutes later, rerouting each move's nets.
+# hold cells sized on them left 350 slew pins. Estimates from global routes
+# made the setup repair reroute after each move: on a fresh global route of
+# the routed top it had not ended after 25 minutes.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/final.spef
 }
+global_route -start_incremental {*}$route_options
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -103,7 +134,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend held $inst
   }
 }
-global_route -start_incremental {*}$route_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$route_options
 foreach inst $held {
@@ -113,11 +143,11 @@ foreach inst $held {
 # ----------------------------------------------------------------------------
 # Nets to reroute
 # ----------------------------------------------------------------------------
-# Every net on a new, resized or moved cell loses its wires, since the
-# router's pin access for such a cell is stale. Every other net keeps its
-# wires. Routed again from the guides that the detailed router had trimmed,
-# the worst path's nets in the top's ECO of 7395700 came out 28 to 64%
-# longer, on M2, M4 and M7 instead of M6.
+# Every net on a new, resized or moved cell loses its wires, and every other
+# signal net is routed again from its guide too, as in the route stage. A route
+# that kept the other nets' wires stopped on DRT-1231 at scan pins in four
+# starts of the top's ECO trial of 7395700, the last two in the third pass.
+# Clock nets keep their wires unless their pins changed.
 set changed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -148,13 +178,14 @@ dict for {name net} $changed {
   }
 }
 
-set unrouted 0
+set signal_wires 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    incr unrouted
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr signal_wires
   }
 }
-puts "eco: $unrouted signal nets without wires before the detailed route"
+puts "eco: $signal_wires more signal nets routed again from their guides"
 check_placement
 global_connect
 
@@ -176,9 +207,6 @@ proc unreachable_pin {} {
   return [lindex $found end]
 }
 
-# The top's ECO trial of 7395700 stopped on three such pins (two scan
-# enables and a scan input), each in a later pass than the one before, so
-# the route may start eight times. A pin that stops it twice ends the stage.
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 set stopped_pins {}
 for {set attempt 1} {1} {incr attempt} {
@@ -186,7 +214,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pin [unreachable_pin]
-  if {$attempt == 8 || $pin eq "" || $pin in $stopped_pins} {
+  if {$attempt == 4 || $pin eq "" || $pin in $stopped_pins} {
     error "detailed route stopped: $message"
   }
   lappend stopped_pins $pin
