@@ -59,39 +59,6 @@ if {[info exists critical_nets_percentage]} {
 }
 
 # ----------------------------------------------------------------------------
-# Guides of the global-route stage
-# ----------------------------------------------------------------------------
-# The detailed router trims the guides that it follows and keeps the trimmed
-# ones in the database, where they no longer reach every pin (EST-0026 on
-# 1,000 nets of the top). Nets routed again from them in the top's ECO of
-# 7395700 came out 28 to 64% longer, on M2, M4 and M7 instead of M6. Every
-# net takes the global-route stage's guides again, which the detailed route
-# of the route stage followed.
-set groute_db [odb::dbDatabase_create]
-odb::read_db $groute_db $out_dir/groute.odb
-set tech [[ord::get_db] getTech]
-set block [ord::get_db_block]
-set guided_nets 0
-foreach source [[[$groute_db getChip] getBlock] getNets] {
-  set guides [$source getGuides]
-  if {$guides eq {}} {
-    continue
-  }
-  set net [$block findNet [$source getName]]
-  if {$net eq "NULL"} {
-    error "eco: net [$source getName] of the global route is not in the routed database"
-  }
-  $net clearGuides
-  foreach guide $guides {
-    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
-      [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]
-  }
-  incr guided_nets
-}
-odb::dbDatabase_destroy $groute_db
-puts "eco: global-route guides restored on $guided_nets nets"
-
-# ----------------------------------------------------------------------------
 # Parasitics of changed nets
 # ----------------------------------------------------------------------------
 # Nets that the repair changes are estimated from their placement, and
@@ -171,6 +138,56 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco: [dict size $changed] nets rerouted, $cells_changed cells added"
+
+# ----------------------------------------------------------------------------
+# Guides of the global-route stage
+# ----------------------------------------------------------------------------
+# The detailed router trims the guides that it follows and keeps the trimmed
+# ones in the database, where they no longer reach every pin (EST-0026 on
+# 1,000 nets of the top). Nets routed again from them in the top's ECO of
+# 7395700 came out 28 to 64% longer, on M2, M4 and M7 instead of M6. Every
+# net that the repair left alone takes the global-route stage's guides again,
+# which the route stage followed, and changed nets keep the guides of the
+# incremental global route. The guides go back only now: with them in place
+# during the repair, the tool's unbuffering asked the global router for the
+# routes of the merged nets and stopped on GRT-0703 at the top.
+# A net counts as left alone when it joins the same pins as in the global
+# route, none of them on a changed cell.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set groute_db [odb::dbDatabase_create]
+odb::read_db $groute_db $out_dir/groute.odb
+set tech [[ord::get_db] getTech]
+set block [ord::get_db_block]
+set guided_nets 0
+foreach source [[[$groute_db getChip] getBlock] getNets] {
+  set guides [$source getGuides]
+  set net [$block findNet [$source getName]]
+  if {$guides eq {} || $net eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  if {[net_pins $net] ne [net_pins $source]} {
+    continue
+  }
+  $net clearGuides
+  foreach guide $guides {
+    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+      [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]
+  }
+  incr guided_nets
+}
+odb::dbDatabase_destroy $groute_db
+puts "eco: global-route guides restored on $guided_nets nets"
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
