@@ -35,8 +35,31 @@ proc placed_cells {} {
   return $cells
 }
 
+# A net is changed when its cells or its pins are.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_pin_lists {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+
 remove_fillers
 set before [placed_cells]
+set pins_before [net_pin_lists]
 
 # ----------------------------------------------------------------------------
 # Global router settings
@@ -71,7 +94,6 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/final.spef
 }
-global_route -start_incremental {*}$route_options
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -90,6 +112,10 @@ repair_hold $eco_hold_margin
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
+# The incremental global route starts after the repair: started before it,
+# the repair's unbuffering asked the global router for the routes of the
+# merged nets and stopped on GRT-0703 at the top.
+global_route -start_incremental {*}$route_options
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -102,19 +128,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$route_options
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
-# Nets to reroute
+# Changed nets
 # ----------------------------------------------------------------------------
-# Every net on a new, resized or moved cell loses its wires, and every other
-# signal net is routed again from its guide too, as in the route stage. A route
-# that kept the other nets' wires stopped on DRT-1231 at scan pins in four
-# starts of the top's ECO trial of 7395700, the last two in the third pass.
-# Clock nets keep their wires unless their pins changed.
 set changed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -130,6 +150,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set changed [$net getName] $net
   }
 }
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
 
 set cells_changed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -137,7 +166,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr cells_changed
   }
 }
-puts "eco: [dict size $changed] nets rerouted, $cells_changed cells added"
+puts "eco: [dict size $changed] nets changed, $cells_changed cells added"
+
+# The repair ran without the global router, which learns of a changed net
+# only from a connection made while its incremental route is open. One pin
+# of every changed net is connected again for that.
+dict for {name net} $changed {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$route_options
 
 # ----------------------------------------------------------------------------
 # Guides of the global-route stage
@@ -146,24 +187,9 @@ puts "eco: [dict size $changed] nets rerouted, $cells_changed cells added"
 # ones in the database, where they no longer reach every pin (EST-0026 on
 # 1,000 nets of the top). Nets routed again from them in the top's ECO of
 # 7395700 came out 28 to 64% longer, on M2, M4 and M7 instead of M6. Every
-# net that the repair left alone takes the global-route stage's guides again,
-# which the route stage followed, and changed nets keep the guides of the
-# incremental global route. The guides go back only now: with them in place
-# during the repair, the tool's unbuffering asked the global router for the
-# routes of the merged nets and stopped on GRT-0703 at the top.
-# A net counts as left alone when it joins the same pins as in the global
-# route, none of them on a changed cell.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
+# net that the repair left alone takes the global-route stage's guides
+# again, which the route stage followed, and changed nets keep the guides of
+# the incremental global route.
 set groute_db [odb::dbDatabase_create]
 odb::read_db $groute_db $out_dir/groute.odb
 set tech [[ord::get_db] getTech]
@@ -176,7 +202,7 @@ foreach source [[[$groute_db getChip] getBlock] getNets] {
     continue
   }
   if {[net_pins $net] ne [net_pins $source]} {
-    continue
+    error "eco: net [$net getName] joins other pins than in the global route"
   }
   $net clearGuides
   foreach guide $guides {
@@ -188,6 +214,14 @@ foreach source [[[$groute_db getChip] getBlock] getNets] {
 odb::dbDatabase_destroy $groute_db
 puts "eco: global-route guides restored on $guided_nets nets"
 
+# ----------------------------------------------------------------------------
+# Nets to reroute
+# ----------------------------------------------------------------------------
+# Every changed net loses its wires, and every other signal net is routed
+# again from its guide too, as in the route stage. A route that kept the
+# other nets' wires stopped on DRT-1231 at scan pins in four starts of the
+# top's ECO trial of 7395700, the last two in the third pass. Clock nets
+# keep their wires unless they changed.
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
