@@ -214,6 +214,36 @@ foreach source [[[$groute_db getChip] getBlock] getNets] {
 odb::dbDatabase_destroy $groute_db
 puts "eco: global-route guides restored on $guided_nets nets"
 
+# The incremental global route gives no guide to a new net whose pins share
+# one tile, and the detailed router leaves a net without guides unrouted:
+# the slice's ECO of 0ddb1c5 left 67 hold cells' nets open (sign-off's LVS).
+# Such a net gets guides over its cells on the two lowest signal layers.
+set lowest [$tech findLayer [lindex [split $signal_route_layers -] 0]]
+set upper [$tech findRoutingLayer [expr {[$lowest getRoutingLevel] + 1}]]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set local_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getTermCount] < 2 || [$net getGuides] ne {}} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set x_min [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}]
+  set y_min [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}]
+  set x_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}]
+  set y_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
+  foreach layer [list $lowest $upper] {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0
+  }
+  incr local_nets
+}
+puts "eco: guides made for $local_nets nets within one tile"
+
 # ----------------------------------------------------------------------------
 # Nets to reroute
 # ----------------------------------------------------------------------------
@@ -319,6 +349,17 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 40 -verbose 1
 }
+# The detailed router reports no violation for a net that it left unrouted.
+set open_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {$open_nets ne {}} {
+  error "eco: [llength $open_nets] nets left without wires: [lrange $open_nets 0 9]"
+}
+
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
