@@ -29,6 +29,11 @@ top that a gate or a partition's scan output drives a buffer at the
 floorplan stage. That file is read by the top alone, so no partition stage
 repeated.
 
+In the session after that the clone took the reworked ECO stage
+(``runs/eco_reroute.rst``). Its stamp changed at every level, so the
+slice's ECO stage and whole run repeated first, with the context
+partition's ECO stage and every stage of the top after it to follow.
+
 2. Results so far
 -----------------
 
@@ -169,18 +174,19 @@ its nets were rerouted longer and lower:
                2.4    0.7   37.2   12.5  51.1   26.6   130.5   ECO stage
 
 The drivers of net20356 and net18471 kept their cell and place, and that of
-net26442 was resized from BUFx6f to BUFx12f and moved 2.2 um. The stage
-loads the routed database, which keeps no global route, so its
-incremental global route starts by routing every net afresh. Every signal
-net then loses its wires and is routed again from these new guides, so
-nets far from any change take new, longer paths. The worst slew pins are
+net26442 was resized from BUFx6f to BUFx12f and moved 2.2 um. Every
+signal net loses its wires in the stage and is routed again from the guides
+in the routed database, which are the ones that the detailed router had
+trimmed and no longer reach every pin (``runs/eco_reroute.rst``), so nets
+far from any change take new, longer paths. The worst slew pins are
 driven by cells that the stage added (``hold36712/Y``, 857.3 ps), whose
 wires the repair estimated from wire-load models (EST-0027). On
 top-s11-trial the same stage cost 28.8 ps on its worst path, and here
 118.7 ps, while on both partitions it gained (slice -27.6 to -1.4 ps,
 context partition -24.9 to -8.4 ps). The trim's own closing report read
 -1,220.1 ps, which the final reports, read afresh from the database and its
-extraction, do not show. That report was not traced.
+extraction, do not show. Its swaps drop part of the extraction in the
+session (``runs/eco_reroute.rst``).
 
 A sign-off run limited to parasitics, slack, corners, clocks and
 electrical on this database agrees:
@@ -201,15 +207,29 @@ clock slew at TT.
 
 The release top is therefore the ECO stage's database, whose setup is about
 twice the route's. The fix belongs in the ECO stage, which every level
-reads: keep the wires and guides of nets that the repair did not touch, and
-estimate the changed nets from their global routes. It needs a trial on the
-top and then the ECO stage of every level again.
+reads, and needs the ECO stage of every level again. The forms tried and
+the one taken are in ``runs/eco_reroute.rst``.
 
-3. Left
+3. Slice at 0ddb1c5
+-------------------
+
+The slice's ECO stage repeated at 0ddb1c5 (eco-slice-rel1b), and its whole
+``signoff run --record`` ended FAIL on routing, LVS and parasitics, all from
+67 hold cells' nets that the stage left unrouted, and OPEN on slack with
+output setup -0.36 ps at SS on 2 outputs (``runs/eco_reroute.rst``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL iotlb_slice (not signed off): 23 passed; failed: routing, lvs, parasitics, electrical; open: slack
+
+The electrical check fails only on its pending row, since no slew pin is
+left, and the row is removed. Every other check passes.
+
+4. Left
 -------
 
-The top's whole sign-off run was started on the ECO stage's database and
-stopped after 16 minutes, since it would not have ended inside the session. Left: the fix of the ECO stage and the ECO
-stage of every level again, the whole runs of every level (the bench and the
-pending list have changed since the partitions' runs), the scan flush, the
-four-state run, flat timing and the own targets.
+The ECO stage of every level again with the stage's last change, which
+guides the nets that the incremental global route leaves without guides,
+then the whole runs of every level, the top's whole run, the scan flush,
+the four-state run, flat timing and the own targets. The top's stages from
+its floorplan on repeat too, since they read the partitions' views.

@@ -126,3 +126,8 @@ cts-top-rel1,edasich_iommu,73bfdfd,cts,,74,-120.1,-8950.4,-4.1 (FF),not routed,n
 groute-top-rel1,edasich_iommu,73bfdfd,groute,,74,-112.0,-5146.3,-17.5 (FF),0,not run,119383,,release_build.rst
 route-top-rel1,edasich_iommu,73bfdfd,route,,74,-115.1,-12154.8,-13.5 (FF),0,0,119383,,release_build.rst
 eco-top-rel1,edasich_iommu,73bfdfd,eco trim,,75,-233.8,-32748.8,-3.5 (FF),0,0,119689,,release_build.rst
+eco-slice-s13-a,iotlb_slice,73bfdfd,eco trim,,56,-0.5,-0.8,+3.8 (FF),0,0,9584,47,eco_reroute.rst
+eco-top-s13-a,edasich_iommu,73bfdfd,eco (stopped in detailed route on DRT-1231),,,not reached,,,,stopped,,,eco_reroute.rst
+eco-top-s13-b,edasich_iommu,73bfdfd,eco (stopped in setup repair),,,not reached,,,overflow (not counted),not run,,,eco_reroute.rst
+eco-slice-rel1b,iotlb_slice,73bfdfd,eco trim,,56,-0.4,-0.6,+4.0 (FF),0,0 (67 nets unrouted),9584,86,eco_reroute.rst
+eco-top-s13-c,edasich_iommu,73bfdfd,eco (detailed route not finished),,,-107.6 (repair's estimate),-8761.2 (estimate),-3.8 (estimate),,81 in pass 8,,,eco_reroute.rst

@@ -24,29 +24,34 @@ timing to 0.1 ps at both partitions. In shift mode it does not, since OpenSTA pa
 test enable is held at 1, so the flow's shift reports leave the gated registers untimed and pick the
 port budgets' reference among the others (-13.1 ps of hold at FF where sign-off reads -2.4 ps,
 `runs/flow_signoff_correlation.rst`, section 6). The ECO stage repairs each level on its routed
-extraction, routes every signal net again from its guide with the global-route stage's router settings
-(a296f23), and ends with a trim that swaps late cells to SLVT without touching a wire
-(`runs/partition_eco_s10.rst`, `runs/top_eco_s11.rst`).
+extraction, estimating the nets that it changes from placement, routes every signal net again, each
+unchanged net from the guides of the global-route stage, and ends with a trim that swaps late cells to
+SLVT without touching a wire (`runs/eco_reroute.rst`, which also gives the forms tried before). Its
+last change, guides for new nets inside one tile and a check for nets left without wires, has not yet
+been through a detailed route.
 
 A release build is in progress in a clean clone that started with an empty build folder (`make -j2
-signoff`, `runs/release_build.rst`). It was started at a9f8557 and continued at a296f23, c8e2ac4 and
-7395700 with its finished stages kept. Both partitions are complete, with their whole `signoff run
---record`:
+signoff`, `runs/release_build.rst`). It was started at a9f8557 and continued at a296f23, c8e2ac4,
+7395700 and 0ddb1c5 with its finished stages kept. At 7395700 both partitions were complete, with
+their whole `signoff run --record`:
 
-- The slice (eco-slice-rel1) is OPEN on slack and electrical: output setup -1.4 ps at SS on
-  `walk_req_data[50]` and a slew of 321.4 ps against 320 ps on one pin (`port_copy_244/D`). Every other
-  check passes, hold, IR drop (0.68%), equivalence, the RTL check, DRC, LVS and mutants among them.
-- The context partition (eco-context-rel1) is OPEN on slack alone: setup -8.2 ps at SS on 25 fetch
+- The slice (eco-slice-rel1) was OPEN on slack and electrical: output setup -1.4 ps at SS on
+  `walk_req_data[50]` and a slew of 321.4 ps against 320 ps on one pin (`port_copy_244/D`).
+- The context partition (eco-context-rel1) was OPEN on slack alone: setup -8.2 ps at SS on 25 fetch
   response inputs and output setup -8.4 ps on 9 replay outputs. Every other check passes, hold, IR drop
   (0.67% and 0.62%), equivalence, the RTL check, DRC, LVS and mutants among them.
 
-The build's top was routed with no violation at setup -115.1 ps at SS (route-top-rel1, against
--134.5 ps for the trial top-s10-trial) and hold -13.5 ps at FF. Its ECO stage then made it worse:
-setup -233.8 ps at SS (515 endpoints) and 357 pins over the slew limit, against 141 after the route,
-with hold at -3.5 ps at FF (eco-top-rel1). The stage routes every signal net again from a fresh
-global route, and three nets of the worst path came out 28 to 64% longer on lower layers
-(`runs/release_build.rst`). The fix belongs in the ECO stage of every level, so the top's whole run,
-flat timing and the own checks wait for it.
+The top was routed with no violation at setup -115.1 ps at SS (route-top-rel1) and hold -13.5 ps at
+FF. The ECO stage of 7395700 then made it worse, to -233.8 ps at SS and 357 slew pins (eco-top-rel1),
+because it routed every net again from the detailed router's trimmed guides and estimated its new
+nets from wire-load models. The reworked stage (0ddb1c5) was tried on that route (eco-top-s13-c): its
+repair started from the route's -115.1 ps and estimated -107.6 ps, and its detailed route had 81
+violations left in its eighth pass when this README was written, so its routed figures are not known.
+
+At 0ddb1c5 the slice's ECO stage repeated in the release build (eco-slice-rel1b): setup -0.4 ps at SS
+(2 endpoints) and hold met in the flow's reports, but sign-off found 67 hold cells' nets unrouted
+(LVS and routing FAIL), which the stage's last change addresses. The slice's ECO stage, the context
+partition's and every stage of the top after it are to repeat with that change.
 
 The trial top-s11-trial was taken through the same ECO stage on the views of
 eco-slice-s9-trim and eco-context-s10 (`runs/top_eco_s11.rst`). Its setup is -154.4 ps at SS on
@@ -72,6 +77,7 @@ The table gives each target with the measured figure and the run that produced i
 | Placed cells over all levels | about 120,000 | 227,043 (slice 25,420 four times, context 71,430, top 53,933 after its ECO stage; missed) | `scripts/check_targets.tcl` on eco-slice-rel1, eco-context-s10 and top-s11-trial |
 | Hold buffers | under 10% of cell area | slice 5.12% (1,998 cells), context 3.88% (4,653), top 7.14% (8,686) | `scripts/check_targets.tcl` on eco-slice-rel1, eco-context-s10 and top-s11-trial |
 | Starting utilization | 52% slices, 50% context | 52.0% and 50.0% of the frozen cores | floorplan at f50dcc1 |
+| Slice, routed, whole sign-off run, ECO stage of 0ddb1c5 | SIGNOFF PASS | FAIL on routing, LVS and parasitics: 67 hold cells' nets left unrouted by the ECO stage (fixed in the stage since, not rerun); OPEN on slack: output setup -0.36 ps at SS (2 outputs); electrical passes (no slew pin left); every other check passes, hold, IR drop, mutants, equivalence, DRC and the bench among them | `signoff run --record` on eco-slice-rel1b, the release build's slice at 0ddb1c5 (`runs/eco_reroute.rst`) |
 | Slice, routed, whole sign-off run | SIGNOFF PASS | FAIL on electrical: slew 321.4 ps against 320 ps at SS on 1 pin (`port_copy_244/D`, now pending); OPEN on slack: output setup -1.4 ps at SS (1 output, `walk_req_data[50]`); hold met everywhere; every other check passes, IR drop 0.68% (limit 1.0%), mutants 28 of 30, equivalence, RTL check, DRC and LVS | `signoff run --record` on eco-slice-rel1, the release build's slice (flow a296f23, `runs/top_eco_s11.rst`) |
 | Context partition, routed, before the ECO stage | no violation, setup met | 0 detailed-route violations; setup -24.9 ps at SS on output copies, hold -33.0 ps at FF (left to the ECO stage), skew 69.3 ps (global route: -21.2 ps) | route-context-s9 (`runs/partition_rebuild_s9.rst`) |
 | Top, routed, release build | no violation, setup met | route: 0 violations, setup -115.1 ps at SS, hold -13.5 ps at FF, skew 69.0 ps; after the ECO stage: 0 violations, setup -233.8 ps at SS (515 endpoints), hold -3.5 ps at FF, 357 slew pins (missed) | route-top-rel1 and eco-top-rel1, the flow's final reports (`runs/release_build.rst`) |
@@ -111,13 +117,16 @@ wires overflowed global routing (a983a2d, `runs/top_strip_routing.rst`).
 | `context_partition` | 173.448 x 216.000 | 174.312 x 220.320 | 37,465 | floorplan at f50dcc1 |
 | `edasich_iommu` | 563.328 x 285.120 | 564.192 x 289.440 (aspect 1.95) | 160,616 | top floorplan at a983a2d on the partitions' outlines of f50dcc1 |
 
-Closed: the partitions' clocks, IR drop, equivalence, RTL check, DRC, LVS, mutants and bench, the
-top's clocks and port buffers, and, on the trial set, flat timing's latency and skew figures, the scan
-flush and the four-state run. Open: setup at every level (the top's completion crossbar and its ECO
-stage above all), the slice's one slew pin and the top's slew, the top's IR drop and whole run, flat
-timing's paths through partition pins, and the cell count over all levels. Each open item is listed
-with its figure and run in `signoff/pending`. The release build's figures were made in its clone at
-7395700, whose flow and constraints this commit keeps; the bench and the pending list changed since.
+Closed: the partitions' clocks, IR drop, equivalence, RTL check, DRC, mutants and bench, the slice's
+electrical check (eco-slice-rel1b), the top's clocks and port buffers, and, on the trial set, flat
+timing's latency and skew figures, the scan flush and the four-state run. Open: setup at every level
+(the top's completion crossbar above all), the slice's routing, LVS and parasitics on eco-slice-rel1b
+(67 nets that its ECO stage left unrouted), the ECO stage's last change, which no level has been
+routed with yet, the top's slew, IR drop and whole run, flat timing's paths through partition pins, and
+the cell count over all levels. Each open item is listed with its figure and run in `signoff/pending`.
+In the release build's clone, the context partition and the top were made at 7395700, before the ECO
+stage's rework, and the slice at 0ddb1c5, before the stage's last change. The constraints are this
+commit's.
 
 ## Use
 
