@@ -134,11 +134,11 @@ and the detailed router leaves a net without guides unrouted and reports no
 violation for it. The stage now gives such a net guides over its cells on
 the two lowest signal layers, and it stops when any net with two or more
 pins is left without wires after the detailed route. That check's
-condition, evaluated on this layout's database, selects the 67 nets. A detailed route of the layout with the 67 nets
-guided in that way was started on four threads to show that the router
-takes such guides. It had not ended when this record was written (128
-violations left after its second pass), so the change is untried in a
-route of its own.
+condition, evaluated on this layout's database, selects the 67 nets. A
+detailed route of that layout, with the 67 nets guided in that way and
+every other wire kept, ended after 31 minutes on four threads with no
+violation and no net left without wires. The stage as a whole has not
+been run with this change.
 
 Form C at 0ddb1c5 was also run on a copy of the release top's route
 (eco-top-s13-c, ten threads). Its repair, on the route's extraction with

@@ -27,8 +27,9 @@ port budgets' reference among the others (-13.1 ps of hold at FF where sign-off 
 extraction, estimating the nets that it changes from placement, routes every signal net again, each
 unchanged net from the guides of the global-route stage, and ends with a trim that swaps late cells to
 SLVT without touching a wire (`runs/eco_reroute.rst`, which also gives the forms tried before). Its
-last change, guides for new nets inside one tile and a check for nets left without wires, has not yet
-been through a detailed route.
+last change, guides for new nets inside one tile and a check for nets left without wires, was tried in
+one detailed route of the slice's layout, which routed the 67 nets, but no level's ECO stage has run
+with it yet.
 
 A release build is in progress in a clean clone that started with an empty build folder (`make -j2
 signoff`, `runs/release_build.rst`). It was started at a9f8557 and continued at a296f23, c8e2ac4,
@@ -121,8 +122,8 @@ Closed: the partitions' clocks, IR drop, equivalence, RTL check, DRC, mutants an
 electrical check (eco-slice-rel1b), the top's clocks and port buffers, and, on the trial set, flat
 timing's latency and skew figures, the scan flush and the four-state run. Open: setup at every level
 (the top's completion crossbar above all), the slice's routing, LVS and parasitics on eco-slice-rel1b
-(67 nets that its ECO stage left unrouted), the ECO stage's last change, which no level has been
-routed with yet, the top's slew, IR drop and whole run, flat timing's paths through partition pins, and
+(67 nets that its ECO stage left unrouted), the ECO stage's last change, with which no level's ECO
+stage has run yet, the top's slew, IR drop and whole run, flat timing's paths through partition pins, and
 the cell count over all levels. Each open item is listed with its figure and run in `signoff/pending`.
 In the release build's clone, the context partition and the top were made at 7395700, before the ECO
 stage's rework, and the slice at 0ddb1c5, before the stage's last change. The constraints are this
