@@ -93,7 +93,9 @@ foreach inst [lsort -unique $copy_cells] {
   incr swapped [faster_flavour $inst]
 }
 puts "trim: $swapped cells on late output copies"
-reread_extraction
+if {$swapped > 0} {
+  reread_extraction
+}
 
 proc clock_cell {inst} {
   foreach iterm [$inst getITerms] {
@@ -157,10 +159,10 @@ for {set round 1} {$round <= 3} {incr round} {
     incr swapped [faster_flavour $inst]
   }
   puts "trim: round $round, [llength $paths] failing endpoints, $swapped cells swapped"
-  reread_extraction
   if {$swapped == 0} {
     break
   }
+  reread_extraction
 }
 write_timing_summary $report_dir/trim_after.rpt
 report_checks -path_delay max -slack_max 0 -group_path_count 20 -format end
