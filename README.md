@@ -14,7 +14,7 @@ The picture shows the routed top at the frozen outline, 564 x 289 um (west to ea
 `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south strips and three repeater
 bands in each channel), from the release build's top after its ECO stage (eco-top-rel1). Larger
 pictures of each level, placed and routed, are in `runs/images/`: the slice's routed one from
-eco-slice-rel1, the context partition's from eco-context-rel1 and the top's from eco-top-rel1.
+eco-slice-rel1b, the context partition's from eco-context-rel1 and the top's from eco-top-rel1.
 
 ## Status
 
