@@ -21,4 +21,4 @@ include tb/tb.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: test
-test: signoff-function ci-flow signoff-early check-floorplan
+test: signoff-function ci-flow signoff-early check-floorplan signoff-runs-bad

@@ -20,6 +20,8 @@ EARLY_edasich_iommu     ?= build/edasich_iommu/synth.v
 
 # signoff exits 0 for PASS, OPEN and PARTIAL, 1 for FAIL and 2 for ERROR.
 # Every level is run, and the target fails afterwards if any level failed.
+# A whole run signs a level off only with the verdict PASS, so the whole runs
+# are judged by the verdict in their report and not by the exit status.
 
 # ----------------------------------------------------------------------------
 # Bench and design on the RTL
@@ -45,7 +47,7 @@ signoff-early: $(foreach level,$(LEVELS),$(EARLY_$(level)))
 # Whole runs
 # ----------------------------------------------------------------------------
 # Each level's run writes build/signoff/LEVEL, renews the level's figures in
-# runs/signoff.csv and leaves its exit status in LEVEL.status. A run repeats
+# runs/signoff.csv and leaves its verdict in LEVEL.status. A run repeats
 # only when the content of what it reads changes, so that a partition can be
 # signed off while the top is built, and a build that stops keeps the runs
 # that it finished. The top's levels check reads the partitions' reports, so
@@ -66,18 +68,35 @@ $(BUILD)/signoff/$(1).stamp: $(call signoff_inputs,$(1)) $(if $(filter edasich_i
 $(BUILD)/signoff/$(1).status: $(BUILD)/signoff/$(1).stamp
 	status=0; $(SIGNOFF) run signoff/$(1).toml --record -j $(SIGNOFF_CORES) || status=$$$$?; \
 	if [ $$$$status -eq 2 ]; then echo "signoff: ERROR at $(1)"; exit 1; fi; \
-	echo $$$$status > $$@
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	  $(BUILD)/signoff/$(1)/report.json > $$@.new; \
+	mv $$@.new $$@
 
 $(BUILD)/signoff/$(1)/report.json: $(BUILD)/signoff/$(1).status ;
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-.PHONY: signoff signoff-runs
+# every level's verdict PASS, from the status files in folder $(1)
+verdicts_pass = failed=""; \
+  $(foreach level,$(LEVELS),verdict=$$(cat $(1)/$(level).status) || verdict=missing; \
+    [ "$$verdict" = PASS ] || failed="$$failed $(level):$$verdict";) \
+  if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
+
+.PHONY: signoff signoff-runs signoff-runs-bad
 signoff-runs: $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level).status)
-	@failed=""; \
-	$(foreach level,$(LEVELS),[ "$$(cat $(BUILD)/signoff/$(level).status)" = 0 ] || failed="$$failed $(level)";) \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+	@$(call verdicts_pass,$(BUILD)/signoff)
+
+# The judgement must fail on a level that is only SIGNOFF OPEN.
+signoff-runs-bad:
+	@mkdir -p $(BUILD)/checks/verdict_bad
+	@for level in $(LEVELS); do echo PASS > $(BUILD)/checks/verdict_bad/$$level.status; done
+	@echo OPEN > $(BUILD)/checks/verdict_bad/iotlb_slice.status
+	@if ( $(call verdicts_pass,$(BUILD)/checks/verdict_bad) ); then \
+	  echo "signoff-runs passed a level left OPEN"; exit 1; \
+	else \
+	  echo "signoff-runs rejected a level left OPEN, as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -137,13 +137,13 @@ OpenROAD, Verilator, Icarus Verilog, KLayout's Python module, ImageMagick (for t
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: bench, mutants and coverage through `signoff`, the context partition through global placement, `signoff --early` at every level, and the floorplan check |
+| `make test` | The CI test: bench, mutants and coverage through `signoff`, the context partition through global placement, `signoff --early` at every level, the floorplan check, and the check that a level left OPEN fails `make signoff` |
 | `make flow` | Every level through placement; the top's floorplan reads the partitions' routed views, so the partitions go through the back end first |
 | `make backend` | Every level through clock tree, routing, the ECO stage, GDS and the routed partition views |
 | `make STAGE-LEVEL` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `eco`, `gds`, `final` |
 | `make handoff` | The hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) in `build/handoff/` |
 | `make budget-note` | `doc/budget.rst` from the routed views and the constraints |
-| `make signoff` | Every level to GDS, a whole `signoff run` at every level, the scan flush, the four-state run, flat timing and the own targets; a level's run repeats only when what it reads changes, and its exit status stays in `build/signoff/LEVEL.status` (`make build/signoff/LEVEL.status` runs one level) |
+| `make signoff` | Every level to GDS, a whole `signoff run` at every level, the scan flush, the four-state run, flat timing and the own targets; a level's run repeats only when what it reads changes, and its verdict stays in `build/signoff/LEVEL.status` (`make build/signoff/LEVEL.status` runs one level); it fails unless every level's verdict is SIGNOFF PASS |
 | `make scan-flush`, `make four-state`, `make flat-timing`, `make check-targets` | The own checks one at a time (each has a `-bad` target that must fail) |
 | `make coverage` | Line and branch coverage of the bench |
 | `make model` | The Murphi models of the miss-table protocol |
