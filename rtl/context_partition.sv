@@ -5,7 +5,7 @@
 module context_partition
   import edasich_pkg::*;
 #(
-  parameter int MISS_TABLE_DEPTH = 17
+  parameter int MISS_TABLE_DEPTH = 18
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

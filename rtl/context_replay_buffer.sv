@@ -38,10 +38,16 @@ module context_replay_buffer
 
   logic [SLOT_W-1:0]           free_head;
   logic [SLOT_W-1:0]           free_next;
-  logic [SLOT_W-1:0]           replay_next;
   logic [SLOT_W:0]             free_count;
   logic [SLOT_W-1:0]           replay_head;
   logic [SLOT_W-1:0]           replay_tail;
+  logic [SLOT_W-1:0]           replay_next;
+  logic                        replay_none;
+  logic [SLOT_W-1:0]           retry_head;
+  logic [SLOT_W-1:0]           retry_tail;
+  logic [SLOT_W-1:0]           retry_next;
+  logic                        retry_none;
+  logic [1:0]                  retry_passed;
   logic [SLOT_W-1:0]           no_entry_head;
   logic [SLOT_W-1:0]           no_entry_tail;
 
@@ -52,11 +58,14 @@ module context_replay_buffer
   logic [SLOT_W-1:0]           entry_tail;
   logic [SLOT_W-1:0]           release_head;
   logic [SLOT_W-1:0]           release_tail;
-  logic [SLOT_W-1:0]           segment_head;
   logic [SLOT_W-1:0]           segment_tail;
-  logic                        segment;
-  logic                        last;
-  logic                        base_empty;
+  logic                        read_retry;
+  logic                        read_replay;
+  logic [SLOT_W-1:0]           read_slot;
+  logic                        replay_last;
+  logic                        retry_last;
+  logic                        replay_drained;
+  logic                        retry_drained;
 
   logic                        link_write;
   logic [SLOT_W-1:0]           link_address;
@@ -86,7 +95,7 @@ module context_replay_buffer
     .write_address (slot),
     .write_data    (row_write[63:0]),
     .read          (read),
-    .read_address  (replay_head),
+    .read_address  (read_slot),
     .read_data     (row_read[63:0])
   );
 
@@ -96,26 +105,51 @@ module context_replay_buffer
     .write_address (slot),
     .write_data    (row_write[127:64]),
     .read          (read),
-    .read_address  (replay_head),
+    .read_address  (read_slot),
     .read_data     (row_read[127:64])
   );
 
   assign read_data = row_read[PARKED_W-1:0];
 
   // --------------------------------------------------------------------------
-  // Next pointers of the two list heads
+  // Next pointers of the list heads
   // --------------------------------------------------------------------------
   always_comb begin
     replay_next = '0;
+    retry_next  = '0;
     free_next   = '0;
     for (int i = 0; i < ROWS; i++) begin
       replay_next = replay_next | ({SLOT_W{replay_head == SLOT_W'(i)}} & next_slot[i]);
+      retry_next  = retry_next | ({SLOT_W{retry_head == SLOT_W'(i)}} & next_slot[i]);
       free_next   = free_next | ({SLOT_W{free_head == SLOT_W'(i)}} & next_slot[i]);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Segments joining the replay list
+  // Read order
+  // --------------------------------------------------------------------------
+
+  // Replays of entries go ahead of retries from the no-entry list, because an
+  // entry is held until its replays pass and a released no-entry list can be
+  // as long as the buffer. A retry that has waited behind three replays goes
+  // next, so the retry list is never starved.
+  assign replay_empty = replay_none && retry_none;
+  assign read_retry   = read && (replay_none || (!retry_none && retry_passed == 2'd3));
+  assign read_replay  = read && !read_retry;
+  assign read_slot    = (replay_none || (!retry_none && retry_passed == 2'd3)) ? retry_head : replay_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_passed <= '0;
+    end else if (read_retry || retry_none) begin
+      retry_passed <= '0;
+    end else if (read_replay) begin
+      retry_passed <= retry_passed + 2'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Segments joining the read lists
   // --------------------------------------------------------------------------
   assign to_entry    = append && append_list == LIST_ENTRY;
   assign to_no_entry = append && append_list == LIST_NO_ENTRY;
@@ -134,34 +168,34 @@ module context_replay_buffer
 
   // A request merged in the cycle its list is released goes with the list.
   always_comb begin
-    segment      = release_entry || release_no_entry;
-    segment_head = release_entry ? release_head : no_entry_head;
-    segment_tail = release_entry ? release_tail : no_entry_tail;
-    if (release_entry && to_entry && append_entry == release_index) begin
+    segment_tail = release_tail;
+    if (to_entry && append_entry == release_index) begin
       segment_tail = slot;
     end
   end
 
-  assign last       = (replay_head == replay_tail);
-  assign base_empty = replay_empty || (read && last);
+  assign replay_last    = (replay_head == replay_tail);
+  assign retry_last     = (retry_head == retry_tail);
+  assign replay_drained = replay_none || (read_replay && replay_last);
+  assign retry_drained  = retry_none || (read_retry && retry_last);
 
   // --------------------------------------------------------------------------
   // Replay list
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_empty <= 1'b1;
+      replay_none <= 1'b1;
     end else begin
-      replay_empty <= base_empty && !segment && !to_replay;
+      replay_none <= replay_drained && !release_entry && !to_replay;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read && !last) begin
+    if (read_replay && !replay_last) begin
       replay_head <= replay_next;
-    end else if (base_empty && segment) begin
-      replay_head <= segment_head;
-    end else if (base_empty && to_replay) begin
+    end else if (replay_drained && release_entry) begin
+      replay_head <= release_head;
+    end else if (replay_drained && to_replay) begin
       replay_head <= slot;
     end
   end
@@ -169,8 +203,33 @@ module context_replay_buffer
   always_ff @(posedge clk) begin
     if (to_replay) begin
       replay_tail <= slot;
-    end else if (segment) begin
+    end else if (release_entry) begin
       replay_tail <= segment_tail;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Retry list
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_none <= 1'b1;
+    end else begin
+      retry_none <= retry_drained && !release_no_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_retry && !retry_last) begin
+      retry_head <= retry_next;
+    end else if (retry_drained && release_no_entry) begin
+      retry_head <= no_entry_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_no_entry) begin
+      retry_tail <= no_entry_tail;
     end
   end
 
@@ -220,18 +279,18 @@ module context_replay_buffer
   // Next pointers, three write ports
   // --------------------------------------------------------------------------
 
-  // link of a released list behind the replay tail
-  assign link_write   = segment && !base_empty;
-  assign link_address = replay_tail;
-  assign link_data    = segment_head;
+  // link of a released list behind the tail of its read list
+  assign link_write   = (release_entry && !replay_drained) || (release_no_entry && !retry_drained);
+  assign link_address = release_entry ? replay_tail : retry_tail;
+  assign link_data    = release_entry ? release_head : no_entry_head;
 
   // Link of the appended slot behind the tail of its list. The list is known
   // late, so each tail is decoded first and the list picks among them. A
   // released segment never has its tail moved by a replay-list append.
   assign entry_link    = to_entry;
   assign no_entry_link = to_no_entry && !no_entry_empty && !release_no_entry;
-  assign replay_link   = to_replay && (segment || !base_empty);
-  assign replay_end    = !segment ? replay_tail : release_entry ? release_tail : no_entry_tail;
+  assign replay_link   = to_replay && (release_entry || !replay_drained);
+  assign replay_end    = release_entry ? release_tail : replay_tail;
 
   // The free list is a stack. A slot freed in the cycle another is taken
   // goes on top of the remainder.
@@ -249,7 +308,7 @@ module context_replay_buffer
     logic [SLOT_W-1:0] write_data;
     logic [SLOT_W-1:0] held;
 
-    assign by_free   = free_write && replay_head == SLOT_W'(i);
+    assign by_free   = free_write && read_slot == SLOT_W'(i);
     assign by_link   = link_write && link_address == SLOT_W'(i);
     assign by_append = (entry_link && entry_tail == SLOT_W'(i))
                     || (no_entry_link && no_entry_tail == SLOT_W'(i))
@@ -282,7 +341,7 @@ module context_replay_buffer
       free_count <= (SLOT_W + 1)'(ROWS);
     end else begin
       if (read) begin
-        free_head <= replay_head;
+        free_head <= read_slot;
       end else if (append) begin
         free_head <= free_next;
       end

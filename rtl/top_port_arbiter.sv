@@ -119,6 +119,7 @@ module top_port_arbiter
   logic [PORTS-1:0] candidate;
   logic [PORTS-1:0] new_grant;
   logic [1:0]       first_port;
+  logic [1:0]       next_first;
   logic [4:1]       slots_for;
   logic [4:1]       candidates_at_least;
   logic [4:1]       granted_at_least;
@@ -165,11 +166,23 @@ module top_port_arbiter
     end
   end
 
+  // The order restarts after the last port granted, so a refused port comes
+  // first within three grants. Moving on one port per refused cycle instead
+  // lets freed slots that return in a steady rhythm favour one port.
+  always_comb begin
+    next_first = first_port;
+    for (int step = 0; step < PORTS; step++) begin
+      if (new_grant[2'(int'(first_port) + step)]) begin
+        next_first = 2'(int'(first_port) + step + 1);
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       first_port <= 2'd0;
-    end else if (candidate != new_grant) begin
-      first_port <= first_port + 2'd1;
+    end else if (new_grant != '0) begin
+      first_port <= next_first;
     end
   end
 

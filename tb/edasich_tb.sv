@@ -228,6 +228,7 @@ module edasich_tb;
   localparam int GEN_RANDOM = 4;
   localparam int GEN_MERGE  = 5;
   localparam int GEN_FRESH_RID = 6;
+  localparam int GEN_COLD_RID  = 7;
 
   request_t port_queue [PORTS][$];
   request_t working_set [PORTS][$];
@@ -264,6 +265,12 @@ module edasich_tb;
   logic [RID_W-1:0]   fresh_rid_next = 16'hc000;
   int                 fresh_rid_uses [PORTS] = '{default: 0};
   int                 hot_share = 15;
+
+  logic [RID_W-1:0]    cold_rid_next = 16'h1000;
+  logic [VIEW_W-1:0]   cold_view     = 3'd0;
+  logic [PAGE_W-1:0]   cold_page     = 48'h0000_00c7_0000;
+  logic [DOMAIN_W-1:0] cold_domain   = 16'h0e00;
+  logic [ROOT_W-1:0]   cold_root     = 40'h5e_0e00_3000;
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -327,6 +334,11 @@ module edasich_tb;
         fresh_rid_uses[p]--;
         req = make_request(fresh_rid[p], 20'($urandom_range(1)), 3'd0, random_access(),
                            clean_page(48'h0000_00c0_0000 + PAGE_W'($urandom_range(63))));
+      end
+      GEN_COLD_RID: begin
+        req = make_request(cold_rid_next, 20'($urandom), cold_view, random_access(), cold_page);
+        cold_rid_next = cold_rid_next + 1;
+        model.set_pasid(req.rid, req.pasid, req.view, pasid_entry(1'b1, cold_domain, cold_root));
       end
       GEN_STREAM: begin
         req = stream_base[p];
@@ -1899,12 +1911,94 @@ module edasich_tb;
   // ==========================================================================
   // Test: context misses against the 320-cycle fetch agent
   // ==========================================================================
-  task automatic test_context_miss();
+  // Both resets together at their minimum lengths, so that the caches, the
+  // miss table and CTRL start from their reset values. Nothing may be left in
+  // the agents, because no answer from before the reset is expected after it.
+  task automatic cold_reset();
+    if (model.outstanding() != 0 || req_valid != '0 || fetch_items.size() != 0 || walk_items.size() != 0) begin
+      fail($sformatf("cold reset with %0d requests, %0d fetches and %0d walks outstanding",
+                     model.outstanding(), fetch_items.size(), walk_items.size()));
+    end
+    fork
+      core_reset_pulse(16);
+      fabric_reset_pulse(8);
+    join
+  endtask
+
+  // Each request takes a requester ID never used before, so it misses the
+  // device context and then its PASID entry, two fetches on one entry.
+  task automatic cold_miss_run(int ports, string what, output real interval);
+    longint released;
+    longint window_start;
+    longint window_end;
+    longint first;
+    longint last;
+    longint accepted_before [PORTS];
+    int     count;
+    int     contexts;
+    int     idle_offers;
+
+    cold_reset();
+    released     = core_release;
+    window_start = released + 3000;
+    window_end   = released + 15000;
+    model.fetches_in_flight_peak = 0;
+    for (int p = 0; p < ports; p++) begin
+      gen_mode[p] = GEN_COLD_RID;
+      gen_rate[p] = 100;
+    end
+    wait_core_ready();
+    ahb_wait_ctrl_idle();
+    ahb_expect(REG_CTRL, 32'h0000_00f1, 32'hffff_ffff, "CTRL after the cold reset");
+
+    // steady state
+    wait_cycles(int'(window_start - cycle));
+    for (int p = 0; p < PORTS; p++) accepted_before[p] = accepted_total[p];
+    idle_offers = 0;
+    while (cycle <= window_end) begin
+      @(posedge core_clk);
+      for (int p = 0; p < ports; p++) begin
+        if (!req_valid[p]) idle_offers++;
+      end
+    end
+    wait_cycles(4);
+    stop_traffic();
+
+    // fetch requests in the window
+    first    = -1;
+    last     = -1;
+    count    = 0;
+    contexts = 0;
+    foreach (fetch_log[i]) begin
+      if (fetch_log[i].requested < window_start || fetch_log[i].requested > window_end) continue;
+      if (first < 0) first = fetch_log[i].requested;
+      last = fetch_log[i].requested;
+      count++;
+      if (fetch_log[i].request.kind == FETCH_KIND_CONTEXT) contexts++;
+    end
+    interval = (count > 1) ? real'(last - first) / real'(count - 1) : real'(window_end - window_start);
+    $display("%s: %0d fetch requests, %0d of them CONTEXT, from cycle %0d to %0d after the release, one per %0.2f cycles",
+             what, count, contexts, first - released, last - released, interval);
+    $display("%s: accepted per port %0d %0d %0d %0d, at most %0d fetches outstanding", what,
+             accepted_total[0] - accepted_before[0], accepted_total[1] - accepted_before[1],
+             accepted_total[2] - accepted_before[2], accepted_total[3] - accepted_before[3],
+             model.fetches_in_flight_peak);
+
+    // Every port in use offers in every cycle. A port runs out of offers only
+    // when all 128 of its tags are outstanding.
+    if (idle_offers != 0) begin
+      fail($sformatf("%s: %0d port cycles without an offer in the window", what, idle_offers));
+    end
+    wait_idle(20000);
+  endtask
+
+  // One warm requester per port, so that every request misses only its PASID
+  // entry and takes one fetch.
+  task automatic single_fetch_run(output real interval);
     longint start;
     int     fetches_before;
     int     count;
     int     window;
-    real    interval;
 
     // warm one requester per port
     for (int p = 0; p < PORTS; p++) begin
@@ -1939,7 +2033,7 @@ module edasich_tb;
       end
     end
 
-    // every request on an uncached context, all ports offering every cycle
+    // every request on a new PASID, all ports offering every cycle
     model.fetches_in_flight_peak = 0;
     for (int p = 0; p < PORTS; p++) begin
       gen_mode[p] = GEN_FRESH;
@@ -1958,8 +2052,44 @@ module edasich_tb;
     interval = (count > 0) ? real'(window) / real'(count) : real'(window);
     $display("saturated: %0d fetches in %0d cycles, at most %0d fetches outstanding (miss-table depth)",
              count, window, model.fetches_in_flight_peak);
-    $display("FIGURE context_miss_interval_cycles %0.2f", interval);
-    $display("FIGURE miss_table_entries_in_use %0d", model.fetches_in_flight_peak);
+  endtask
+
+  task automatic test_context_miss();
+    real four_ports;
+    real one_port;
+    real single_fetch;
+    real worst;
+    int  entries_in_use;
+
+    // new requesters, four ports then one
+    fetch_latency    = 320;
+    fetch_jitter     = 0;
+    fetch_reorder    = 1'b0;
+    fetch_ready_rate = 100;
+    walk_latency     = 10;
+    cold_miss_run(PORTS, "four ports", four_ports);
+    entries_in_use = model.fetches_in_flight_peak;
+    cold_miss_run(1, "one port", one_port);
+
+    // new PASIDs on warm requesters
+    walk_latency = 48;
+    cold_reset();
+    wait_core_ready();
+    ahb_wait_ctrl_idle();
+    single_fetch_run(single_fetch);
+
+    worst = (four_ports > one_port) ? four_ports : one_port;
+    $display("FIGURE context_miss_interval_cycles %0.2f", worst);
+    $display("FIGURE context_miss_interval_four_ports_cycles %0.2f", four_ports);
+    $display("FIGURE context_miss_interval_one_port_cycles %0.2f", one_port);
+    $display("FIGURE context_miss_single_fetch_interval_cycles %0.2f", single_fetch);
+    $display("FIGURE miss_table_entries_in_use %0d", entries_in_use);
+    if (four_ports > 20.0) begin
+      fail($sformatf("one context miss per %0.2f cycles on four ports, above 20", four_ports));
+    end
+    if (one_port > 20.0) begin
+      fail($sformatf("one context miss per %0.2f cycles on one port, above 20", one_port));
+    end
   endtask
 
   // ==========================================================================
@@ -4528,7 +4658,7 @@ module edasich_tb;
     case (test_name)
       "workload":     begin watchdog_cycles = 40000;  test_workload();     end
       "latency":      begin watchdog_cycles = 30000;  test_latency();      end
-      "context_miss": begin watchdog_cycles = 60000;  test_context_miss(); end
+      "context_miss": begin watchdog_cycles = 80000;  test_context_miss(); end
       "merge":        begin watchdog_cycles = 60000;  test_merge();        end
       "iotlb":        begin watchdog_cycles = 80000;  test_iotlb();        end
       "invalidate":   begin watchdog_cycles = 120000; test_invalidate();   end

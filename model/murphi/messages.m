@@ -114,6 +114,8 @@ var
   park_n     : count_t;
   replay_q   : array [req_t] of req_t;
   replay_n   : count_t;
+  retry_q    : array [req_t] of req_t;
+  retry_n    : count_t;
   noentry    : array [req_t] of req_t;
   noentry_n  : count_t;
 
@@ -169,6 +171,23 @@ begin
   undefine replay_q[replay_n];
 end;
 
+procedure push_retry(r : req_t);
+begin
+  assert retry_n < REQUESTS "retry queue overflow";
+  retry_q[retry_n] := r;
+  retry_n := retry_n + 1;
+  req[r].state := R_REPLAY;
+end;
+
+procedure pop_retry();
+begin
+  for i : req_t do
+    if i < retry_n - 1 then retry_q[i] := retry_q[i+1]; endif;
+  end;
+  retry_n := retry_n - 1;
+  undefine retry_q[retry_n];
+end;
+
 procedure pop_park();
 begin
   for i : req_t do
@@ -194,7 +213,7 @@ begin
   tbl[e].outstanding := 0;
 end;
 
--- A freed entry wakes the whole no-entry list. The contract holds it for the
+-- A freed entry wakes the whole no-entry list onto the retry list. The contract holds it for the
 -- oldest of them until that request's next miss arrives. With the token the
 -- entry is held for the token holder whenever it has no entry of its own.
 procedure free_entry(e : entry_t);
@@ -213,7 +232,7 @@ begin
     for i : req_t do
       if i < noentry_n then
         undefine req[noentry[i]].entry;
-        push_replay(noentry[i]);
+        push_retry(noentry[i]);
       endif;
     end;
     undefine noentry;
@@ -426,15 +445,18 @@ ruleset r : req_t do
     req[r].fulls  := 0;
   end;
 
-  -- The port arbiter takes a replay first.
+  -- The port arbiter takes a replay or a retry first.
   rule "lookup new request"
-    req[r].state = R_PORT & replay_n = 0 & inval = I_IDLE
+    req[r].state = R_PORT & replay_n = 0 & retry_n = 0 & inval = I_IDLE
   ==>
   begin
     lookup(r, false);
   end;
 end;
 
+-- The replay list and the retry list are each read in order. The design
+-- reads replays first and a retry after three replays have passed it; the
+-- model lets either list go next, which covers that order.
 rule "lookup replay"
   replay_n > 0 & inval = I_IDLE
 ==>
@@ -447,6 +469,16 @@ begin
   else
     lookup(r, true);
   endif;
+end;
+
+rule "lookup retry"
+  retry_n > 0 & inval = I_IDLE
+==>
+var r : req_t;
+begin
+  r := retry_q[0];
+  pop_retry();
+  lookup(r, false);
 end;
 
 -- -----------------------------------------------------------------------------
@@ -709,6 +741,7 @@ begin
   for e : entry_t do clear_entry(e); end;
   undefine park_q;   park_n := 0;
   undefine replay_q; replay_n := 0;
+  undefine retry_q;  retry_n := 0;
   undefine noentry;  noentry_n := 0;
   undefine dc_line;  dc_line.valid := false;
   undefine pv_line;  pv_line.valid := false;
@@ -736,6 +769,7 @@ begin
   epoch := 0;
   undefine park_q;   park_n := 0;
   undefine replay_q; replay_n := 0;
+  undefine retry_q;  retry_n := 0;
   undefine noentry;  noentry_n := 0;
   undefine dc_line;  dc_line.valid := false;
   undefine pv_line;  pv_line.valid := false;
