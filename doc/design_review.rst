@@ -123,11 +123,13 @@ The twelve findings of the first review are listed below.
        Keying device-context misses by view also split one context over
        several entries.
      - medium
-     - At least 17 entries, set between 17 and 24 by area, and device-context
-       entries keyed by requester ID alone (specification 13.1).
-     - ``context_miss``: one miss per 20 cycles against 320-cycle fetches, at
-       least 99 fetches in 2,000 cycles, and the saturated interval. ``merge``:
-       one context fetch for one requester under two views
+     - 18 entries from the measured entry life, replays of entries read ahead
+       of retries of the no-entry list, and device-context entries keyed by
+       requester ID alone (specification 5.4 and 13.1).
+     - ``context_miss``: at most 20 cycles per miss with a new requester ID
+       and PASID on every request from four ports and from one, and the
+       single-fetch part. ``merge``: one context fetch for one requester under
+       two views
    * - 8
      - With up to 40 reservations held in the context pipeline, about 24 of
        the 64 replay slots remain, so a burst of merges onto outstanding
@@ -454,7 +456,8 @@ protocol model changes, are listed below.
      - With fewer free replay slots than waiting ports, a fixed port order
        starves the last port.
      - low
-     - Reservations are granted in rotating port order (specification 7).
+     - Reservations are granted in rotating port order that restarts after
+       the last port granted (specification 4.2).
      - The ``merge`` merge-heavy workload and the saturated phase of
        ``context_miss`` leave fewer free replay slots than waiting ports, and
        no port may accept fewer than half the requests of the busiest one
@@ -492,3 +495,76 @@ protocol model changes, are listed below.
        for a walk entry with lane 3's marker, the fourth, right behind it, so
        it takes its entry in the cycle after the marking. Every page whose
        old-root walk is answered after the invalidation must walk again
+
+==============================
+5. Review of the replay order
+==============================
+
+The change that reads entry replays ahead of retries, restarts the grant
+order after the last port granted and sets 18 miss-table entries
+(specification 4.2, 5.4 and 13.1) was reviewed in the same way, by reading
+the requirements and the specification alone. The six findings are listed
+below. None loses, duplicates or misdirects a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 36
+     - The interface promised that a waiting request's fetch is sent before a
+       fifth entry frees. A new request that reaches M2 before the released
+       retries takes each freed entry, and while the previous token holder's
+       private entry lives no entry is reserved, so the oldest waiting request
+       can wait for about 18 frees at depth 18.
+     - medium
+     - The row states the bound that the token gives: the oldest request that
+       has found the table full is given the next entry that frees after the
+       previous holder's entry has freed (interface 9).
+     - ``cold_start``: the starvation rounds with a full table and a flood
+       behind the waiting request
+   * - 37
+     - Under the scaled interval of 20 x 18 / D, depths below 17 would also
+       pass, so the accepted range had no stated basis, and the reading of
+       "scales with depth" was not given.
+     - medium
+     - The reading and the range that the RTL accepts are stated, and the
+       smaller depths are named as not run (specification 13.1).
+     - ``context_miss`` at depths 17, 18 and 24
+       (``runs/context_miss_interval.rst``)
+   * - 38
+     - The models did not say whether they follow the two-list read order. With
+       three requests no retry can wait behind three replays, so the rule that
+       keeps the retry list from starving is unchecked.
+     - medium
+     - The message model lets either list go next. The unchecked rule is
+       listed among what the models leave out (specification 14).
+     - Not covered by a directed case. ``context_miss`` and ``merge`` pass with
+       the rule in place
+   * - 39
+     - The note on port replay rates said that retries do not lengthen an
+       entry's life, but a retry goes ahead of an entry's remaining replays
+       once three replays have passed it.
+     - low
+     - The note is restated (specification 4.1).
+     - ``context_miss``: interval at four ports and one
+   * - 40
+     - A free whose release falls in a cycle with a fetch response could seem
+       to pass with the waiting requests left parked.
+     - low
+     - A free keeps its release pending until it is made, and a response
+       defers it by one cycle (specification 5.4).
+     - ``context_miss``: table full with responses every few cycles
+   * - 41
+     - Retries wait while the head of the replay list waits for its port's
+       replay credit, so a long list of replays for one port slows retries for
+       the other ports.
+     - low
+     - None. The channel holds one read item in list order, and retries for
+       other ports still go one read in four (specification 5.4).
+     - ``merge``: the merge-heavy throughput, 1.587 lookups per cycle at
+       7e55f01 against 1.633 at cbea2c6

@@ -390,10 +390,17 @@ Figure                      Requirement Workload
 Hit throughput              >= 3.0      Four ports offering a request every cycle, all hits,
                                         keys spread evenly over the PASID-and-view banks and
                                         the slices. Accepted requests per cycle in steady state.
-Context miss interval       <= 20       Every request on an uncached context, fetch agent
+Context miss interval       <= 20       Every request on an uncached context (a new
+                                        requester ID and PASID on each), from one port or
+                                        from all four offering every cycle, fetch agent
                                         answering in 320 cycles. Mean cycles between fetch
-                                        requests in steady state.
+                                        requests of either kind in steady state.
 =========================== =========== ==================================================
+
+A request whose device context and PASID entry both miss takes two fetches
+and counts as two misses. The miss interval is given for the delivered
+miss-table depth of 18 entries. ``MISS_TABLE_DEPTH`` is accepted from 17 to
+24, and at depth D the interval is at most 20 x 18 / D cycles.
 
 ==========================
 4. Invalidation
@@ -486,8 +493,8 @@ its ready low. Requests accepted on a port before it was disabled still
 complete.
 
 A dropped descriptor sets ``PR_OVERFLOW`` within 16 ``fabric_clk`` cycles. A
-drop and a write of 1 to ``PR_OVERFLOW`` in the same ``fabric_clk`` cycle
-leave the bit set. ``CORE_READY`` is the core readiness (section 6.3) passed
+write of 1 to ``PR_OVERFLOW`` clears it at the edge that ends its data phase,
+and a drop that sets the bit at that edge leaves it set. ``CORE_READY`` is the core readiness (section 6.3) passed
 through a two-stage synchronizer, so it follows the core by up to three
 ``fabric_clk`` cycles.
 
@@ -537,7 +544,8 @@ requests enabled). While ``fabric_rst_n`` is low, and in the first two
 ``fabric_clk`` cycles after it is sampled high, ``hreadyout`` is high,
 ``hresp`` is OKAY and a transfer is ignored (the read data is not defined). The
 first transfer performed is the one sampled at the third rising edge at which
-``fabric_rst_n`` is high. A descriptor dropped during the fabric reset, or
+``fabric_rst_n`` is high. ``CORE_READY`` restarts at 0 and follows the core
+from the fifth rising edge at which ``fabric_rst_n`` is high. A descriptor dropped during the fabric reset, or
 shortly before it while its crossing is in progress, may set ``PR_OVERFLOW``
 after the reset.
 
@@ -631,9 +639,10 @@ that the order is free.
      - They merge onto one fetch. Both complete with the fetched data. No two
        fetch requests of one kind and key (``rid`` for CONTEXT, ``rid``,
        ``pasid`` and ``view`` for PASID) are outstanding at once, unless an
-       invalidation was accepted or a core reset came between them, or the
-       miss table was full while the first was outstanding or while any request
-       now in flight was in flight. The oldest request that found the table
+       invalidation was in progress at any time between the acceptance of the
+       oldest request that the first one serves and the sending of the second,
+       a core reset came between them, or the miss table was full while the
+       first was outstanding or while any request now in flight was in flight. The oldest request that found the table
        full is given an entry of its own that takes no merges, and that entry
        stays private until the request completes, so it can fetch a key that is
        already being fetched.
@@ -642,15 +651,19 @@ that the order is free.
      - It hits the filled line or merges onto the entry. It completes with the
        fetched data and sends no new fetch.
    * - Miss table full
-     - The request waits without an entry and is replayed, oldest first, when
-       an entry frees. It is never starved: the fetch for the oldest waiting
-       request is sent before a fifth entry has freed after it began to wait.
+     - The request waits without an entry and is replayed when an entry
+       frees, in the order in which the waiting requests found the table full.
+       A new request can take a freed entry first. It is never starved: the
+       oldest request that has found the table full is given the next entry
+       that frees after the entry of the previous such request has freed, and
+       it never merges.
    * - Two IOTLB misses to one (``domain``, ``view``, ``page``)
      - They merge onto one walk and complete with its result, each with its
        own permission check. No two walk requests for one (``domain``,
        ``view``, ``page``) are outstanding at once, unless an invalidation was
-       accepted between them or was in progress when the first was sent, or a
-       core reset came between them.
+       in progress at any time between the acceptance of the oldest request
+       that the first one serves and the sending of the second, or a core reset
+       came between them.
    * - Two fills to one IOTLB set
      - Serialized. A set never holds one tag in two ways.
    * - Fetch responses, walk responses

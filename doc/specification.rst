@@ -358,8 +358,11 @@ Replays to a single port run at one every other cycle, because their channel
 has D = 2. A long list of requests parked on one context therefore replays at
 half rate. This lengthens the life of a miss-table entry by one cycle for each
 parked request beyond the first two, and it is accepted because the miss
-interval of section 13 is measured on unmerged misses. Each port holds one
-four-entry bank per slice, so a bank can never overflow.
+interval of section 13 is measured on unmerged misses. Retries of the no-entry
+list wait behind the replays of entries (section 5.4). A retry can still go
+ahead of an entry's remaining replays once three replays have passed it, and
+retries that miss again take park-queue and M2 slots. Each port holds one four-entry bank per slice, so a bank can
+never overflow.
 
 4.2 Replay-slot reservations
 ----------------------------
@@ -377,8 +380,10 @@ waiting at the top) therefore never exceed 64, and every miss finds a
 replay-buffer slot.
 
 When fewer slots are free than ports ask for, the grants go in rotating port
-order. The first port of that order moves on by one in every cycle in which a
-request was refused, so no port starves.
+order among the ports that offer a new request, have no replay waiting and
+hold a lane credit. The order restarts after the last port granted, so a
+refused port comes first within three grants. An order that moved on by one port in every
+cycle with a refusal let slots that return in a steady rhythm favour one port.
 
 A reservation is held from the arbiter (edge 1) to the output register
 (edge 6), and its return reaches the counter three edges later, about
@@ -431,9 +436,10 @@ free. A place is held from its grant until its PASID-and-view read, and a
 place read in a cycle can be granted again in that cycle, unless that read
 waits for the copy port (section 5.4). The lane's choice of its second-oldest
 request compares the room of each lane, the smaller of the bank's room and
-its own sub-queue's, counted without the read of the cycle. A request
-enters the PASID-and-view SRAM only with a place in its output lane queue
-(3 entries), held from that read until the item leaves the lane. No stage
+its own sub-queue's, counted without the read of the cycle. Output lane b
+takes the results of PASID-and-view bank b. A request enters the
+PASID-and-view SRAM only with a place in its output lane queue (3 entries),
+held from that read until the item leaves the lane. No stage
 after an SRAM read ever stalls.
 
 Each output lane offers its two oldest items as well. The second leaves first
@@ -562,10 +568,26 @@ later. Every entry, stale or not, frees when its parked list is empty and no
 replay of it is still before edge 6. Freeing earlier would let a queued
 replay read the entry after it was allocated again.
 
-The no-entry list is released to the replay list after any entry frees, and
-in any cycle in which a free entry exists. A fetch response that releases its
-own entry's list in the same cycle goes first, and the no-entry list follows
-behind it.
+The replay buffer is read from two lists, each in order. The replay list
+takes the parked list of an entry whose response is taken and every request
+merged onto an entry that is already replaying. The retry list takes the
+no-entry list, which is released after any entry frees and in any cycle in
+which a free entry exists, unless a fetch response releases its own entry's
+list in that cycle. A free that finds the no-entry list empty or a response
+taken keeps its release pending until it is made, and a response defers it
+by one cycle because both releases use one link write. A request parked on the
+no-entry list in the cycle of a release starts a new no-entry list. A request
+merged onto a replaying entry in the cycle of a response goes behind the list
+that the response releases.
+
+The replay list is read first, because an entry is held until its replays
+pass edge 6, and a released no-entry list can fill most of the buffer. Reads
+from the replay list are counted while the retry list is not empty, and after
+three such reads the next read takes the retry list. The count restarts when
+a retry is read or the retry list empties, so the retry list is never starved.
+The replay channel holds one read item, and an item that waits for its port's
+replay credit holds both lists. A list of replays for one port can therefore
+hold retries for the other ports to one read in four while it lasts.
 
 5.5 Conversion and the full table
 ---------------------------------
@@ -616,8 +638,7 @@ Requests without the token that find the table full again are parked again
 without an entry. With conversion and the token, a request finds the table
 full a bounded number of times. The bound is three in the message model of
 section 14, which holds three requests, and it is much larger at full size
-under a sustained overload, where the ``context_miss`` run reports the largest
-count.
+under a sustained overload.
 
 5.6 Invalidation
 ----------------
@@ -707,8 +728,9 @@ always finds a walk entry and a waiting place, and the pipeline never stalls
 after the SRAM read.
 
 Note that with all 8 walk entries or all 16 waiting places in use, the slice
-admits no lookup, hits included, until a walk returns. The workload runs
-report how often this happens.
+admits no lookup, hits included, until a walk returns. Requests to the other
+slices can then wait behind it in the output lanes, so translation on every
+port can wait for that walk. The workload runs report how often this happens.
 
 The pipeline is edge 8 (input register), edge 9 (read of all four RAMs at the
 set), edge 10 (compare and way select) and edge 11 (completion output
@@ -1300,19 +1322,59 @@ resistance.
 13.1 Miss-table depth
 ---------------------
 
-A miss-table entry lives about 333 cycles: the 320-cycle table fetch, about 5
-cycles through the boundary registers and queues on the way out and back, and
-about 8 cycles for its replays to pass edge 6. By Little's law one miss per 20
-cycles needs 333 / 20 = 16.7, so at least 17 entries. Sixteen entries give
-one miss per 20.8 cycles and miss the requirement. The sustained rate scales
-with the depth. The depth is set from the first synthesis and the
-``context_miss`` run. Every accepted depth leaves the partition far above its
-planned 20,000 cells (76,635 at depth 20, ``runs/first_synthesis.rst``), so
-the smallest, 17, is nearest to it. At 17 the ``context_miss`` run measures
-one miss per 19.87 cycles (commit aa8cd12 and later), against 16.85 at 20. A
-request whose
-device context and PASID entry both miss uses its entry for two fetches,
-because the entry is converted in place, and counts as two misses.
+A miss-table entry is held for about 340 cycles per fetch. That is the
+320-cycle table fetch, about 5 cycles through the boundary registers and
+queues on the way out and back, a few cycles before its fetch request leaves,
+about 11 cycles until its replays have passed edge 6, and a few cycles before
+it is allocated again. By Little's law one miss per 20 cycles needs 340 / 20 =
+17 entries with no margin, and 17 entries give 19.7 to 20.2 cycles in the
+``context_miss`` run, so 18 are used. The sustained rate scales with the
+depth: the interval times the depth stays between 336 and 344 cycles at depths
+17, 18 and 24, and at depth D the interval is at most 20 x 18 / D cycles.
+The requirement is read as one miss per 20 cycles at the delivered depth,
+and as the same entry life per fetch at any other depth. The RTL accepts
+``MISS_TABLE_DEPTH`` from 17 to 24; the smaller depths that the requirement
+allows are not run. Every accepted depth leaves
+the partition far above its planned 20,000 cells (76,635 at depth 20,
+``runs/first_synthesis.rst``). A request whose device context and PASID entry
+both miss uses its entry for two fetches, because the entry is converted in
+place, and counts as two misses.
+
+The ``context_miss`` run measures the interval on the workload of the
+interface (section 3.4): both resets, then a new requester ID and a random
+PASID on every request, from all four ports and then from port 0 alone, with
+the fetch agent answering in 320 cycles and the walker in 10. The interval is
+taken from cycle 3,000 to cycle 15,000 after the release, as the cycles from
+the first to the last fetch request in that window divided by their number
+less one, and the figure is the worse of the two. A third part warms one
+requester per port and gives each request a new PASID, so that every request
+takes one fetch. The table gives the intervals in cycles over bench seeds 1
+to 8, at commit 7e55f01 with only the depth changed (``runs/context_miss_interval.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14
+
+   * - Workload
+     - Depth 17
+     - Depth 18
+     - Depth 24
+   * - New requester ID and PASID, four ports
+     - 19.74 to 19.92
+     - 18.65 to 18.94
+     - 13.99 to 14.11
+   * - New requester ID and PASID, port 0 alone
+     - 19.86 to 20.21
+     - 18.75 to 18.87
+     - 14.07 to 14.26
+   * - New PASID on warm requesters, four ports
+     - 19.61 to 19.87
+     - 18.52 to 18.63
+     - 13.95 to 14.08
+   * - Limit, 20 x 18 / D
+     - 21.18
+     - 20.00
+     - 15.00
 
 13.2 Throughput
 ---------------
@@ -1418,6 +1480,10 @@ The models leave the following out:
   in the RTL, and the ``invalidate`` run covers it.
 * Depth 2, more PASIDs and two invalidations in the message model, which did
   not finish within five minutes.
+* The read order of the replay buffer's two lists (section 5.4). The message
+  model lets either list go next, which covers every order for its checks,
+  but with three requests no retry can wait behind three replays, so the rule
+  that keeps the retry list from starving is not checked there.
 
 The RTL differs from the pipeline model in two places that do not weaken its
 checks. It reads the device-context part of the copy at edge 5 with the

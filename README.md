@@ -12,67 +12,45 @@ has three levels: the top `edasich_iommu`, the context partition `u_context` and
 
 The picture shows the routed top at the frozen outline, 564 x 289 um (west to east `u_slice0`,
 `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south strips and three repeater
-bands in each channel), from the release build's top after its ECO stage (eco-top-rel1). Larger
+bands in each channel), from the release build's top after its ECO stage (eco-top-rel1), on the RTL
+before 7e55f01. Larger
 pictures of each level, placed and routed, are in `runs/images/`: the slice's routed one from
 eco-slice-rel1b, the context partition's from eco-context-rel1 and the top's from eco-top-rel1.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at d293f55 with one change since, the walk response
-register of 73bfdfd (see below). In functional mode the flow's final report agreed with sign-off's
-timing to 0.1 ps at both partitions. In shift mode it does not, since OpenSTA passes no edge through a clock gate whose
-test enable is held at 1, so the flow's shift reports leave the gated registers untimed and pick the
-port budgets' reference among the others (-13.1 ps of hold at FF where sign-off reads -2.4 ps,
-`runs/flow_signoff_correlation.rst`, section 6). The ECO stage repairs each level on its routed
-extraction, estimating the nets that it changes from placement, routes every signal net again, each
-unchanged net from the guides of the global-route stage, and ends with a trim that swaps late cells to
-SLVT without touching a wire (`runs/eco_reroute.rst`, which also gives the forms tried before). Its
-last change, guides for new nets inside one tile and a check for nets left without wires, was tried in
-one detailed route of the slice's layout, which routed the 67 nets, but no level's ECO stage has run
-with it yet.
+The design is not signed off. The RTL was frozen at d293f55 and has changed twice since, each time
+for a failing report or test named in its commit: the walk response register of 73bfdfd, and the
+context miss interval of 7e55f01, which reads the replays of miss-table entries ahead of the retries
+of requests that found the table full, uses 18 miss-table entries instead of 17 and restarts the
+top's slot grant order after the last port granted (`runs/context_miss_interval.rst`). The second
+change alters the context partition and the top. Every layout figure of those two levels below
+comes from the RTL before it, and both levels are being laid out again from synthesis in a clean
+clone at 7e55f01. The slice's RTL did not change.
 
-A release build is in progress in a clean clone that started with an empty build folder (`make -j2
-signoff`, `runs/release_build.rst`). It was started at a9f8557 and continued at a296f23, c8e2ac4,
-7395700 and 0ddb1c5 with its finished stages kept. At 7395700 both partitions were complete, with
-their whole `signoff run --record`:
+On the previous RTL the partitions came close to closure. The slice's whole `signoff run --record`
+(eco-slice-rel1b) failed only on 67 hold cells' nets that its ECO stage left unrouted, with output
+setup 0.36 ps short at SS on 2 outputs. The ECO stage has since been changed to guide such nets and
+to stop on any net left without wires, and a detailed route of that layout with the change routed
+all 67 (`runs/eco_reroute.rst`), but no level's ECO stage has run with it yet. The context partition
+(eco-context-rel1) was OPEN on slack alone, 8.4 ps short at SS. The top routed with no violation at
+setup -115.1 ps at SS, on the completion crossbar from `u_slice3` to port 0 and on `dev0_req_valid`
+to port 0's queue-entry clock gates. Its ECO stage of 7395700 made it worse (-233.8 ps), and the
+reworked stage's routed figures on it are not known. No whole run of a routed top has been made since
+b06b5f0.
 
-- The slice (eco-slice-rel1) was OPEN on slack and electrical: output setup -1.4 ps at SS on
-  `walk_req_data[50]` and a slew of 321.4 ps against 320 ps on one pin (`port_copy_244/D`).
-- The context partition (eco-context-rel1) was OPEN on slack alone: setup -8.2 ps at SS on 25 fetch
-  response inputs and output setup -8.4 ps on 9 replay outputs. Every other check passes, hold, IR drop
-  (0.67% and 0.62%), equivalence, the RTL check, DRC, LVS and mutants among them.
-
-The top was routed with no violation at setup -115.1 ps at SS (route-top-rel1) and hold -13.5 ps at
-FF. The ECO stage of 7395700 then made it worse, to -233.8 ps at SS and 357 slew pins (eco-top-rel1),
-because it routed every net again from the detailed router's trimmed guides and estimated its new
-nets from wire-load models. The reworked stage (0ddb1c5) was tried on that route (eco-top-s13-c): its
-repair started from the route's -115.1 ps and estimated -107.6 ps, and its detailed route had 81
-violations left in its eighth pass when this README was written, so its routed figures are not known.
-
-At 0ddb1c5 the slice's ECO stage repeated in the release build (eco-slice-rel1b): setup -0.4 ps at SS
-(2 endpoints) and hold met in the flow's reports, but sign-off found 67 hold cells' nets unrouted
-(LVS and routing FAIL), which the stage's last change addresses. The slice's ECO stage, the context
-partition's and every stage of the top after it are to repeat with that change.
-
-The trial top-s11-trial was taken through the same ECO stage on the views of
-eco-slice-s9-trim and eco-context-s10 (`runs/top_eco_s11.rst`). Its setup is -154.4 ps at SS on
-`u_slice3`'s completions to port 0 (273 endpoints, TNS halved by the ECO stage), hold -2.4 ps at FF (-24.1 ps at SS under the present
-constraints, which derate the partitions' views to match flat timing), and 44 pins are over the slew
-limit.
-Sign-off's clocks check passes on it (skew 65.3 ps, port skew 32.3 ps) and so does the crossings check.
-Flat timing of the three levels meets every latency, insertion and skew figure, and shift mode is
-clean. In functional mode it misses setup by 144.5 ps through `u_slice3`'s pins and hold by 24.6 ps
-at SS and 22.9 ps at FF through `u_context`'s output copies, which the context partition's timing view
-gives 35 ps more delay than flat timing does. No whole run of a routed top has been made since
-b06b5f0. Every miss stands in `signoff/pending` with its figure.
+In functional mode the flow's final report agreed with sign-off's timing to 0.1 ps at both
+partitions. In shift mode it does not, since OpenSTA passes no edge through a clock gate whose test
+enable is held at 1 (`runs/flow_signoff_correlation.rst`, section 6). Every miss stands in
+`signoff/pending` with its figure.
 
 The table gives each target with the measured figure and the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit lookups per cycle, all-hit hashed workload | at least 3.0 | 3.025 | bench `+test=workload` at d293f55 |
-| Hit latency | at most 13 cycles | 13 | bench `+test=latency` at d293f55 |
-| Context miss interval, 320-cycle fetch | at most 20 cycles | 19.87 (depth 17) | bench `+test=context_miss` at d293f55 |
+| Hit lookups per cycle, all-hit hashed workload | at least 3.0 | 3.045 | bench `+test=workload` at 7e55f01 |
+| Hit latency | at most 13 cycles | 13 | bench `+test=latency` at 7e55f01 |
+| Context miss interval, 320-cycle fetch, new requester ID and PASID on every request | at most 20 cycles | 18.79 (depth 18), the worse of four ports (18.68) and one port (18.79); one fetch per request on warm requesters 18.52 | bench `+test=context_miss` at 7e55f01 (`runs/context_miss_interval.rst`) |
 | Cells at first synthesis (slice, context, top) | 22,000, 20,000, 12,000 planned | 22,145, 95,521, 58,288 | `runs/first_synthesis.rst` |
 | Synthesized cells (slice, context, top) | planned sizes corrected in the specification, section 1 | 21,982, 59,374, 32,511 | `make synth-LEVEL` at d293f55 |
 | Placed cells over all levels | about 120,000 | 227,043 (slice 25,420 four times, context 71,430, top 53,933 after its ECO stage; missed) | `scripts/check_targets.tcl` on eco-slice-rel1, eco-context-s10 and top-s11-trial |
@@ -105,8 +83,10 @@ The table gives each target with the measured figure and the run that produced i
 ### RTL freeze
 
 The RTL is frozen at commit d293f55. A later RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit. One change followed: the walk response register
-loads every cycle (73bfdfd), since its enable missed setup by 34.7 ps at SS in eco-slice-s7. The outlines were fixed at the same point from the
+finding or a failing test, named in its commit. Two changes followed: the walk response register
+loads every cycle (73bfdfd), since its enable missed setup by 34.7 ps at SS in eco-slice-s7, and the
+context miss interval's change of 7e55f01, since the `context_miss` run on the interface's workload
+gave 20.29 cycles on four ports and 22.25 on one. The outlines were fixed at the same point from the
 starting utilization of the synthesized netlists and a 2:1 top (`flow/settings_*.tcl`,
 `runs/outline_derivation.rst`). The core height of both partitions is 216.00 um, 100 rows. The top's outline was
 changed once after the freeze: its north strip grew from 30 to 34.56 um because the strip's
@@ -118,16 +98,15 @@ wires overflowed global routing (a983a2d, `runs/top_strip_routing.rst`).
 | `context_partition` | 173.448 x 216.000 | 174.312 x 220.320 | 37,465 | floorplan at f50dcc1 |
 | `edasich_iommu` | 563.328 x 285.120 | 564.192 x 289.440 (aspect 1.95) | 160,616 | top floorplan at a983a2d on the partitions' outlines of f50dcc1 |
 
-Closed: the partitions' clocks, IR drop, equivalence, RTL check, DRC, mutants and bench, the slice's
-electrical check (eco-slice-rel1b), the top's clocks and port buffers, and, on the trial set, flat
-timing's latency and skew figures, the scan flush and the four-state run. Open: setup at every level
-(the top's completion crossbar above all), the slice's routing, LVS and parasitics on eco-slice-rel1b
-(67 nets that its ECO stage left unrouted), the ECO stage's last change, with which no level's ECO
-stage has run yet, the top's slew, IR drop and whole run, flat timing's paths through partition pins, and
-the cell count over all levels. Each open item is listed with its figure and run in `signoff/pending`.
-In the release build's clone, the context partition and the top were made at 7395700, before the ECO
-stage's rework, and the slice at 0ddb1c5, before the stage's last change. The constraints are this
-commit's.
+Closed on the previous RTL: the partitions' clocks, IR drop, equivalence, RTL check, DRC, mutants
+and bench, the slice's electrical check (eco-slice-rel1b), the top's clocks and port buffers, and, on
+the trial set, flat timing's latency and skew figures, the scan flush and the four-state run. Open:
+the layout of the context partition and the top at 7e55f01 and every sign-off run on it, setup at
+every level (the top's completion crossbar above all), the slice's routing, LVS and parasitics on
+eco-slice-rel1b, the ECO stage's last change, with which no level's ECO stage has run yet, the top's
+slew, IR drop and whole run, flat timing's paths through partition pins, and the cell count over all
+levels. Each open item is listed with its figure and run in `signoff/pending`. The constraints are
+this commit's.
 
 ## Use
 
