@@ -8,12 +8,9 @@ package edasich_reference_pkg;
 
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
-  // A miss-table entry holds at least one request in flight, or is stale and
-  // waits for its fetch. While these together stay below the smallest
-  // accepted depth the table cannot be full. A request that once found it
-  // full takes private entries until it completes, and only such an entry
-  // fetches a key that is already being fetched.
-  localparam int TABLE_FULL_REQUESTS = 17;
+  // Accepted miss-table depths
+  localparam int SMALLEST_TABLE_DEPTH = 17;
+  localparam int LARGEST_TABLE_DEPTH  = 24;
 
   // --------------------------------------------------------------------------
   // Table entries held by the fetch agent and the walker
@@ -259,6 +256,15 @@ package edasich_reference_pkg;
     int                     fetches_in_flight_peak;
     longint                 table_full_seen;
 
+    // A miss-table entry holds at least one request in flight, or is stale and
+    // waits for its fetch. While these together stay below the depth the table
+    // cannot be full. A request that once found it full takes private entries
+    // until it completes, and only such an entry fetches a key that is already
+    // being fetched. Until the bench has measured the depth, the smallest and
+    // largest accepted depths stand in for it.
+    int                     table_full_requests;
+    int                     table_entries;
+
     function new();
       generation            = 0;
       pending_count         = 0;
@@ -275,6 +281,8 @@ package edasich_reference_pkg;
       walk_count            = 0;
       fetches_in_flight_peak = 0;
       table_full_seen        = -1;
+      table_full_requests    = SMALLEST_TABLE_DEPTH;
+      table_entries          = LARGEST_TABLE_DEPTH;
       for (int s = 0; s < SLICES; s++) begin
         walk_epoch_known[s] = 0;
         walk_epoch[s]       = '0;
@@ -285,6 +293,11 @@ package edasich_reference_pkg;
           pending[p][t].valid = 0;
         end
       end
+    endfunction
+
+    function void set_table_depth(int depth);
+      table_full_requests = depth;
+      table_entries       = depth;
     endfunction
 
     function void error(string text);
@@ -448,7 +461,7 @@ package edasich_reference_pkg;
           fetches[id].pending_peak = bound;
         end
       end
-      if (bound >= TABLE_FULL_REQUESTS) begin
+      if (bound >= table_full_requests) begin
         table_full_seen = now;
       end
     endfunction
@@ -735,15 +748,15 @@ package edasich_reference_pkg;
       fetch_epoch       = epoch;
       fetch_resets      = 0;
 
-      if (entry >= 24) begin
-        error($sformatf("fetch entry %0d beyond the largest miss table", entry));
+      if (entry >= table_entries) begin
+        error($sformatf("fetch entry %0d beyond a miss table of %0d entries", entry, table_entries));
       end
       if (fetches.exists(f.id)) begin
         error($sformatf("fetch id %03h reused while its response is outstanding", f.id));
       end
       foreach (fetches[id]) begin
         if (fetches[id].kind == f.kind && fetches[id].rid == f.rid && !fetches[id].invalidated &&
-            fetches[id].pending_peak < TABLE_FULL_REQUESTS && oldest_accepted() > table_full_seen &&
+            fetches[id].pending_peak < table_full_requests && oldest_accepted() > table_full_seen &&
             (f.kind == FETCH_KIND_CONTEXT || (fetches[id].pasid == f.pasid && fetches[id].view == f.view))) begin
           error($sformatf("second %s fetch for rid %04h pasid %05h view %0d while id %03h is outstanding (sent %0d, at most %0d entries in use since)",
                           f.kind == FETCH_KIND_CONTEXT ? "context" : "PASID", f.rid, f.pasid, f.view, id,

@@ -4164,6 +4164,7 @@ module edasich_tb;
     murphi_epoch_case();
     murphi_invalidation_cases();
     clears_against_fills();
+    check_table_depth(16'he800, "the core resets");
     settle_page_requests();
   endtask
 
@@ -4207,7 +4208,9 @@ module edasich_tb;
 
   // The usable miss-table depth, counted with held fetches until a request
   // finds the table full. An entry left reserved by the age-token cases
-  // would show as one entry fewer than before them.
+  // would show as one entry fewer than before them. The first count gives
+  // the depth that the full-table cases and the reference model use, so it
+  // must lie in the accepted range, and every later count must equal it.
   int table_depth = -1;
 
   task automatic check_table_depth(logic [RID_W-1:0] base, string after);
@@ -4217,10 +4220,17 @@ module edasich_tb;
     release_held(1000);
     wait_idle(3000);
     $display("usable miss-table depth after %s: %0d entries", after, depth);
-    if (depth < 17 || (table_depth >= 0 && depth != table_depth)) begin
+    if (table_depth < 0 && (depth < SMALLEST_TABLE_DEPTH || depth > LARGEST_TABLE_DEPTH)) begin
+      fail($sformatf("usable miss-table depth %0d after %s, outside the accepted %0d to %0d", depth, after,
+                     SMALLEST_TABLE_DEPTH, LARGEST_TABLE_DEPTH));
+    end
+    if (table_depth >= 0 && depth != table_depth) begin
       fail($sformatf("usable miss-table depth %0d after %s, %0d before", depth, after, table_depth));
     end
-    if (table_depth < 0) table_depth = depth;
+    if (table_depth < 0) begin
+      table_depth = depth;
+      model.set_table_depth(depth);
+    end
   endtask
 
   // Every miss-table entry but one holds a slow fetch, and no request waits
@@ -4334,6 +4344,22 @@ module edasich_tb;
     return 0;
   endfunction
 
+  function automatic longint first_fetch_since(logic [RID_W-1:0] rid, longint since);
+    foreach (fetch_log[i]) begin
+      if (fetch_log[i].requested >= since && fetch_log[i].request.rid == rid) return fetch_log[i].requested;
+    end
+    return -1;
+  endfunction
+
+  function automatic int held_fetches();
+    int count;
+    count = 0;
+    foreach (fetch_items[i]) begin
+      if (fetch_items[i].held) count++;
+    end
+    return count;
+  endfunction
+
   // Every entry holds a held fetch when the first request finds the table
   // full. Entries are then freed one at a time while three ports keep
   // offering new misses, so only the entry kept for the oldest waiter lets it
@@ -4344,19 +4370,21 @@ module edasich_tb;
   // In four of them every entry freed is one chosen entry, taken again by a
   // new miss whenever the waiter does not get it, and in the last four only
   // the first freed is chosen and the rest free oldest first, so that the
-  // entry kept for the waiter is found at several places of the table. The
-  // waiter's key is placed in each PASID-and-view bank in turn. Its replay
-  // misses again and leaves that bank's output lane for the park queue, which
-  // must not end its place in the age order.
+  // entry kept for the waiter is found at several places of the table, the
+  // last entry among them. The waiter's key is placed in each PASID-and-view
+  // bank in turn. Its replay misses again and leaves that bank's output lane
+  // for the park queue, which must not end its place in the age order.
   task automatic full_table_against_flood();
     logic [RID_W-1:0]   victim;
     logic [PASID_W-1:0] pasid;
     int                 released;
     int                 next;
+    int                 held;
     longint             since;
+    longint             first_release;
     int                 first_freed [4];
 
-    first_freed = '{16, 9, 4, 12};
+    first_freed = '{table_depth - 1, 9, 4, 12};
 
     fetch_latency = 80;
     wait_idle(3000);
@@ -4374,16 +4402,20 @@ module edasich_tb;
       end
 
       // table full, then the waiter and the flood behind it
-      for (int i = 0; i < 17; i++) begin
+      for (int i = 0; i < table_depth; i++) begin
         port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
       end
       wait_cycles(60);
+      held = held_fetches();
+      if (held != table_depth) begin
+        fail($sformatf("flood round %0d: %0d fetches held before the waiter, not %0d", round, held, table_depth));
+      end
       since = cycle;
       port_queue[0].push_back(make_request(victim, pasid, 3'd0, ACCESS_READ, 48'h0000_007c_0000));
       wait_cycles(10 + (round % 4) * 7);
-      next = 17;
+      next = table_depth;
       if (round < 4) begin
-        for (int i = 17; i < 120; i++) begin
+        for (int i = table_depth; i < 120; i++) begin
           port_queue[1 + i % 3].push_back(make_request(hold_low + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_009c_0000));
         end
       end else begin
@@ -4395,8 +4427,12 @@ module edasich_tb;
       end
 
       // the oldest waiter takes one of the first entries that free
+      if (fetched_since(victim, since)) begin
+        fail($sformatf("flood round %0d: waiter fetched with all %0d entries held", round, table_depth));
+      end
+      first_release = cycle;
       released = 0;
-      for (int step = 0; step < 64 && !fetched_since(victim, since) && released < 16; step++) begin
+      for (int step = 0; step < 64 && !fetched_since(victim, since) && released < table_depth - 1; step++) begin
         bit freed;
         freed = 1'b1;
         if (round >= 4 && (round < 8 || released == 0)) begin
@@ -4419,6 +4455,10 @@ module edasich_tb;
       if (released > 4 || !fetched_since(victim, since)) begin
         fail($sformatf("request that found the miss table full was %s after %0d entries freed under new misses",
                        fetched_since(victim, since) ? "fetched only" : "not fetched", released));
+      end
+      if (fetched_since(victim, since)) begin
+        $display("flood round %0d: %0d of %0d entries held when the waiter came, fetched %0d cycles after the first release, %0d freed",
+                 round, held, table_depth, first_fetch_since(victim, since) - first_release, released);
       end
 
       hold_enable = 1'b0;

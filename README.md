@@ -52,10 +52,10 @@ The table gives each target with the measured figure and the run that produced i
 | Hit latency | at most 13 cycles | 13 | bench `+test=latency` at 7e55f01 |
 | Context miss interval, 320-cycle fetch, new requester ID and PASID on every request | at most 20 cycles | 18.79 (depth 18), the worse of four ports (18.68) and one port (18.79); one fetch per request on warm requesters 18.52 | bench `+test=context_miss` at 7e55f01 (`runs/context_miss_interval.rst`) |
 | Cells at first synthesis (slice, context, top) | 22,000, 20,000, 12,000 planned | 22,145, 95,521, 58,288 | `runs/first_synthesis.rst` |
-| Synthesized cells (slice, context, top) | planned sizes corrected in the specification, section 1 | 21,982, 59,374, 32,511 | `make synth-LEVEL` at d293f55 |
+| Synthesized cells (slice, context, top) | planned sizes corrected in the specification, section 1 | 21,982, 60,652, 32,511 (context partition at 7e55f01 with 18 miss-table entries, 59,374 with 17 at d293f55) | `make synth-LEVEL` at d293f55 and, for the context partition, 7e55f01 |
 | Placed cells over all levels | about 120,000 | 227,043 (slice 25,420 four times, context 71,430, top 53,933 after its ECO stage; missed) | `scripts/check_targets.tcl` on eco-slice-rel1, eco-context-s10 and top-s11-trial |
 | Hold buffers | under 10% of cell area | slice 5.12% (1,998 cells), context 3.88% (4,653), top 7.14% (8,686) | `scripts/check_targets.tcl` on eco-slice-rel1, eco-context-s10 and top-s11-trial |
-| Starting utilization | 52% slices, 50% context | 52.0% and 50.0% of the frozen cores | floorplan at f50dcc1 |
+| Starting utilization | 52% slices, 50% context | 52.0% (floorplan at f50dcc1) and 50.9% (18 miss-table entries, 60,652 synthesized cells) of the frozen cores | `scripts/check_targets.tcl` on the scan database; context partition at 7e55f01 |
 | Slice, routed, whole sign-off run, ECO stage of 0ddb1c5 | SIGNOFF PASS | FAIL on routing, LVS and parasitics: 67 hold cells' nets left unrouted by the ECO stage (fixed in the stage since, not rerun); OPEN on slack: output setup -0.36 ps at SS (2 outputs); electrical passes (no slew pin left); every other check passes, hold, IR drop, mutants, equivalence, DRC and the bench among them | `signoff run --record` on eco-slice-rel1b, the release build's slice at 0ddb1c5 (`runs/eco_reroute.rst`) |
 | Slice, routed, whole sign-off run | SIGNOFF PASS | FAIL on electrical: slew 321.4 ps against 320 ps at SS on 1 pin (`port_copy_244/D`, now pending); OPEN on slack: output setup -1.4 ps at SS (1 output, `walk_req_data[50]`); hold met everywhere; every other check passes, IR drop 0.68% (limit 1.0%), mutants 28 of 30, equivalence, RTL check, DRC and LVS | `signoff run --record` on eco-slice-rel1, the release build's slice (flow a296f23, `runs/top_eco_s11.rst`) |
 | Context partition, routed, before the ECO stage | no violation, setup met | 0 detailed-route violations; setup -24.9 ps at SS on output copies, hold -33.0 ps at FF (left to the ECO stage), skew 69.3 ps (global route: -21.2 ps) | route-context-s9 (`runs/partition_rebuild_s9.rst`) |
