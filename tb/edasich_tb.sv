@@ -4161,6 +4161,7 @@ module edasich_tb;
     check_table_depth(16'hb900, "the protocol model cases");
     full_table_against_flood();
     check_table_depth(16'hba00, "the flood against a full table");
+    reservation_against_misses();
     murphi_epoch_case();
     murphi_invalidation_cases();
     clears_against_fills();
@@ -4468,6 +4469,87 @@ module edasich_tb;
     fetch_latency = 320;
   endtask
 
+  // Every entry holds a held fetch and one waiter finds the table full, after
+  // a core reset so that the waiter holds age place 0. One entry is then
+  // freed while ports 2 and 3 bring a new miss to the miss table in every
+  // cycle, the cycle of the free included. The entry must be kept for the
+  // waiter, so the next fetch request carries the waiter's requester ID and
+  // that entry. The fillers use port 1 alone, so that the replay that frees
+  // the entry does not queue behind the new misses.
+  task automatic reservation_against_misses();
+    logic [RID_W-1:0] base;
+    logic [RID_W-1:0] waiter;
+    int               freed_entries [3];
+    int               entry;
+    int               held;
+    int               first;
+    bit               released;
+    longint           since;
+
+    freed_entries = '{9, 4, table_depth - 1};
+    fetch_latency = 80;
+    for (int round = 0; round < 3; round++) begin
+      entry  = freed_entries[round];
+      base   = 16'h5100 + 16'(round * 16'h0100);
+      waiter = 16'h5080 + 16'(round);
+      wait_idle(3000);
+      core_reset_pulse(16);
+      wait_core_ready();
+
+      // table full, then the waiter
+      hold_enable = 1'b1;
+      hold_low    = base;
+      hold_high   = base + 16'h001f;
+      model.set_context(waiter, context_entry(1'b0, 1'b0, 12'h0));
+      for (int i = 0; i < 96; i++) begin
+        model.set_context(base + 16'(i), context_entry(1'b0, 1'b0, 12'h0));
+      end
+      for (int i = 0; i < table_depth; i++) begin
+        port_queue[1].push_back(make_request(base + 16'(i), 20'h1, 3'd0, ACCESS_READ, 48'h0000_0051_0000));
+      end
+      wait_cycles(60);
+      held = held_fetches();
+      if (held != table_depth) begin
+        fail($sformatf("reservation round %0d: %0d fetches held before the waiter, not %0d", round, held, table_depth));
+      end
+      port_queue[0].push_back(make_request(waiter, 20'h1, 3'd0, ACCESS_READ, 48'h0000_0050_0000));
+      wait_cycles(40);
+
+      // one entry freed under a new miss in every cycle
+      since = cycle;
+      release_held_entry(entry, released);
+      if (!released) begin
+        fail($sformatf("reservation round %0d: no held fetch of entry %0d to release", round, entry));
+      end
+      for (int i = 0; i < 40; i++) begin
+        port_queue[2 + i % 2].push_back(make_request(base + 16'h0020 + 16'(i), 20'h1, 3'd0, ACCESS_READ,
+                                                     48'h0000_0052_0000));
+      end
+      while (!fetched_since(waiter, since) && cycle - since < 400) wait_cycles(1);
+
+      first = -1;
+      foreach (fetch_log[i]) begin
+        if (first < 0 && fetch_log[i].requested >= since) first = i;
+      end
+      if (first < 0) begin
+        fail($sformatf("reservation round %0d: no fetch request within 400 cycles of freeing entry %0d", round, entry));
+      end else if (fetch_log[first].request.rid != waiter ||
+                   fetch_log[first].request.id[FETCH_ID_W-1:EPOCH_W] != ENTRY_W'(entry)) begin
+        fail($sformatf("reservation round %0d: entry %0d freed for waiter %04h, next fetch is %04h on entry %0d",
+                       round, entry, waiter, fetch_log[first].request.rid,
+                       fetch_log[first].request.id[FETCH_ID_W-1:EPOCH_W]));
+      end else begin
+        $display("reservation round %0d: entry %0d kept for the waiter, fetched %0d cycles after its release", round,
+                 entry, fetch_log[first].requested - since);
+      end
+
+      hold_enable = 1'b0;
+      release_held(1000);
+    end
+    wait_idle(5000);
+    fetch_latency = 320;
+  endtask
+
   // A fetch answered after many core resets at the minimum length carries an
   // old epoch. Each reset needs 16 cycles low and 8 high to step the epoch,
   // so at most 78 fit in the 2,048 cycles a response may take, and 128 never
@@ -4705,7 +4787,7 @@ module edasich_tb;
       "core_reset":   begin watchdog_cycles = 100000; test_core_reset();   end
       "fabric_reset": begin watchdog_cycles = 60000;  test_fabric_reset(); end
       "registers":    begin watchdog_cycles = 60000;  test_registers();    end
-      "cold_start":   begin watchdog_cycles = 80000;  test_cold_start();   end
+      "cold_start":   begin watchdog_cycles = 90000;  test_cold_start();   end
       "random":       begin watchdog_cycles = 80000;  test_random();       end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
