@@ -97,5 +97,27 @@ The bench runs of the design file all pass at 7e55f01 in ``signoff run --only
 lock,design,bench``. The figure ``bench_context_miss_interval_cycles`` is now
 the worse of the four-port and one-port intervals (18.79 in that run).
 
+5. Bench at 18 entries
+----------------------
+
+The unchanged bench passed every run at depth 18, but a trace of its
+``cold_start`` flood rounds showed the waiter fetched on entry 17, the last
+one, before any filler's response: the rounds filled 17 entries, so the waiter
+never found the table full. The bench now measures the depth at the ports (it
+may not read the design's parameter), gives it to the reference model, fills
+the table to that depth in each round and checks that the waiter found it
+full, so the rounds test what they say at any accepted depth. The same runs
+pass at depth 17 (cold_start, merge and random). The other runs still check
+the model's duplicate-fetch exception against the smallest accepted depth,
+17, which is looser at 18.
+
+The top's mutant draw at 7e55f01 left three survivors beyond those listed in
+specification section 8: a bit of the highest-free-entry search, the age
+order's head place read for the holder, and ``single_free`` inverted. A
+``cold_start`` sequence now fills the table, frees entries 9, 4 and 17 one at
+a time under a stream of new misses, and checks that the next fetch is the
+waiting request's on the freed entry. It fails on a hand-made copy of each
+mutant and passes on the design.
+
 Not run: the layout of the changed context partition and top, which the
 release build repeats from synthesis.

@@ -67,8 +67,8 @@ The table gives each target with the measured figure and the run that produced i
 | Clock tree, slice (routed) | insertion at most 600 ps | 284.8 ps mean at SS, 44.3 ps spread | route-slice-s7 |
 | Clock tree, context partition (routed) | insertion at most 600 ps | 302.0 ps mean at SS, 60.9 ps spread | `make route-context_partition` |
 | Clock tree, top (routed) | insertion at most 600 ps, skew at most 100 ps, port skew at most 50 ps | mean 556.0 ps at SS, skew 65.3 ps, port skew 32.3 ps, clock slew 49.1 ps (sign-off's clocks check passes) | `signoff run --only parasitics,slack,corners,clocks,electrical,levels,crossings` on top-s11-trial at 8e95a5d |
-| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` at d293f55 |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; each survivor is listed with the reason that no port shows it (specification, section 8) | `signoff --only mutants` in CI at 3600eb7 |
+| Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage` at 07de70e |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; each survivor is listed with the reason that no port shows it (specification, section 8) | `signoff run --only mutants` at 07de70e |
 | Mutants caught, context partition's draw | 85% of 30, 70% of 20 control | 27 of 30, control 20 of 20; survivors: the copy port's holder bit 2 and the miss table's closing_stale at 0 (cannot reach a port, specification, section 8) and the miss table's reserve guard (not equivalent) | `signoff run --only mutants` at e31f141, whose bench catches the two control survivors of the whole run on eco-context-rel1 (lane 3's passed register inverted, the output's done_aged[3] at 1) |
 | Mutants caught, slice's draw | 85% of 30 | 28 of 30 (93.3%), control 20 of 20; both survivors cannot reach a port (specification, section 8) | the slice's whole run on eco-slice-s9-trim, with the bench sequence of 270a151 (`runs/slice_mutants.rst`) |
 | Scan flush of the routed netlists | every chain | top with both partitions linked: 49,667 flops on 25 chains, PASS; slice 4,692 and context 15,213 flops alone, PASS | `make scan-flush` on top-s11-trial, eco-slice-s9-trim and eco-context-s10 at 523fd84 |
