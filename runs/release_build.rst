@@ -225,11 +225,69 @@ output setup -0.36 ps at SS on 2 outputs (``runs/eco_reroute.rst``):
 The electrical check fails only on its pending row, since no slew pin is
 left, and the row is removed. Every other check passes.
 
-4. Left
+4. Second release build at 7e55f01
+----------------------------------
+
+The context miss interval's change (7e55f01, ``runs/context_miss_interval.rst``)
+altered the context partition and the top, so a second release build was
+started in a clean clone with an empty build folder on a new machine. Its
+slice was started at cbea2c6 with ``make final-iotlb_slice`` (four threads)
+and taken on at 57399fb; the slice's RTL did not change, and its synthesized
+netlist at 7e55f01 is identical to that of cbea2c6, so no slice stage
+repeated. The context partition was started at 7e55f01 with ``make
+final-context_partition`` (eight threads).
+
+The slice's stages, from the flow's reports (route-slice-rel2 and
+eco-slice-rel2):
+
+.. code-block:: text
+
+   stage                 setup at SS   hold at FF   detailed-route violations
+   route                 -27.6 ps      -12.0 ps     0
+   ECO stage and trim    +0.6 ps       +3.7 ps      0 (6 after the first pass)
+
+The ECO stage added 178 cells (174 hold buffers), changed 357 nets, restored
+the global route's guides on 25,552 nets, made guides for 67 nets inside one
+tile and routed every signal net again. It took 66 minutes; the route took 55.
+
+The slice's whole ``signoff run --record`` (``make
+build/signoff/iotlb_slice.status``) gave SIGNOFF PASS, the first level to
+sign off:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS iotlb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +0.59 ps at SS, hold +3.7 ps at FF, clock skew 55.3 ps,
+port skew 17.1 ps, insertion 304.3 ps at SS, clock slew 32.5 ps, IR drop
+0.68%, 25,421 placed cells, 28 of 30 mutants and 20 of 20 of the control
+draw, DRC and router violations 0. A first whole run, made before the
+slice's four pending rows were removed, failed only on those rows (nothing
+failed under them) and was stopped.
+
+The context partition's stages so far, from the flow's reports:
+
+.. code-block:: text
+
+   stage                 setup at SS   hold at FF
+   place (ideal clocks)  -44.4 ps      (not timed)
+   clock stage           -53.2 ps      +3.5 ps
+
+Its synthesized netlist has 60,652 cells (59,374 with 17 entries) and its
+starting utilization after scan insertion is 50.9% of the frozen core, within
+the 1% that ``scripts/check_targets.tcl`` allows. The worst paths at the clock
+stage are the port-budget paths of the replay and fetch outputs and the lane
+inputs, the same class as in the first build. Its global route was running when
+this record was written.
+
+5. Left
 -------
 
-The ECO stage of every level again with the stage's last change, which
-guides the nets that the incremental global route leaves without guides,
-then the whole runs of every level, the top's whole run, the scan flush,
-the four-state run, flat timing and the own targets. The top's stages from
-its floorplan on repeat too, since they read the partitions' views.
+The context partition's route, ECO stage, views and whole run, then every
+stage of the top from its floorplan on, the top's whole run, the scan flush,
+the four-state run, flat timing and the own targets.

@@ -131,3 +131,7 @@ eco-top-s13-a,edasich_iommu,73bfdfd,eco (stopped in detailed route on DRT-1231),
 eco-top-s13-b,edasich_iommu,73bfdfd,eco (stopped in setup repair),,,not reached,,,overflow (not counted),not run,,,eco_reroute.rst
 eco-slice-rel1b,iotlb_slice,73bfdfd,eco trim,,56,-0.4,-0.6,+4.0 (FF),0,0 (67 nets unrouted),9584,86,eco_reroute.rst
 eco-top-s13-c,edasich_iommu,73bfdfd,eco (detailed route not finished),,,-107.6 (repair's estimate),-8761.2 (estimate),-3.8 (estimate),,81 in pass 8,,,eco_reroute.rst
+route-slice-rel2,iotlb_slice,73bfdfd,route,,56,-27.6,-207.3,-12.0 (FF),0,0,9566,55,release_build.rst
+eco-slice-rel2,iotlb_slice,73bfdfd,eco trim (SIGNOFF PASS),25421,56,+0.6,0,+3.7 (FF),0,0,9584,66,release_build.rst
+place-context-rel2,context_partition,7e55f01,place,,,-44.4,-48756.1,not timed,not routed,not run,,,release_build.rst
+cts-context-rel2,context_partition,7e55f01,cts,,56,-53.2,-18810.3,+3.5 (FF),not routed,not run,21035,,release_build.rst

@@ -17,21 +17,24 @@ context_partition,setup_slack_ns,-0.008352
 context_partition,synth_cells,59096
 context_partition,timed_endpoints,64020
 context_partition,wire_length_um,706197
-iotlb_slice,bench_context_miss_interval_cycles,19.87
+iotlb_slice,bench_context_miss_interval_cycles,18.79
+iotlb_slice,bench_context_miss_interval_four_ports_cycles,18.68
+iotlb_slice,bench_context_miss_interval_one_port_cycles,18.79
+iotlb_slice,bench_context_miss_single_fetch_interval_cycles,18.52
 iotlb_slice,bench_hit_latency_cycles,13
-iotlb_slice,bench_hit_lookups_per_cycle,3.025
-iotlb_slice,bench_merge_lookups_per_cycle,1.633
-iotlb_slice,bench_miss_table_entries_in_use,17
+iotlb_slice,bench_hit_lookups_per_cycle,3.045
+iotlb_slice,bench_merge_lookups_per_cycle,1.587
+iotlb_slice,bench_miss_table_entries_in_use,18
 iotlb_slice,cell_area_um2,3903.39
 iotlb_slice,core_area_um2,17087.8
 iotlb_slice,die_area_um2,17619.9
 iotlb_slice,excepted_endpoints,8
 iotlb_slice,exceptions,6
-iotlb_slice,hold_slack_ns,0.004026
+iotlb_slice,hold_slack_ns,0.003692
 iotlb_slice,max_delays_ns,1
 iotlb_slice,period_ns,1
-iotlb_slice,power_mw,37.4901
-iotlb_slice,setup_slack_ns,-0.000359
+iotlb_slice,power_mw,37.5658
+iotlb_slice,setup_slack_ns,0.000593
 iotlb_slice,synth_cells,21971
 iotlb_slice,timed_endpoints,20598
-iotlb_slice,wire_length_um,297719
+iotlb_slice,wire_length_um,297972

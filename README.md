@@ -15,7 +15,7 @@ The picture shows the routed top at the frozen outline, 564 x 289 um (west to ea
 bands in each channel), from the release build's top after its ECO stage (eco-top-rel1), on the RTL
 before 7e55f01. Larger
 pictures of each level, placed and routed, are in `runs/images/`: the slice's routed one from
-eco-slice-rel1b, the context partition's from eco-context-rel1 and the top's from eco-top-rel1.
+eco-slice-rel2, the context partition's from eco-context-rel1 and the top's from eco-top-rel1.
 
 ## Status
 
@@ -28,12 +28,11 @@ change alters the context partition and the top. Every layout figure of those tw
 comes from the RTL before it, and both levels are being laid out again from synthesis in a clean
 clone at 7e55f01. The slice's RTL did not change.
 
-On the previous RTL the partitions came close to closure. The slice's whole `signoff run --record`
-(eco-slice-rel1b) failed only on 67 hold cells' nets that its ECO stage left unrouted, with output
-setup 0.36 ps short at SS on 2 outputs. The ECO stage has since been changed to guide such nets and
-to stop on any net left without wires, and a detailed route of that layout with the change routed
-all 67 (`runs/eco_reroute.rst`), but no level's ECO stage has run with it yet. The context partition
-(eco-context-rel1) was OPEN on slack alone, 8.4 ps short at SS. The top routed with no violation at
+The slice is signed off: its whole `signoff run --record` on the second release build
+(eco-slice-rel2, flow cbea2c6) gave SIGNOFF PASS, with setup +0.59 ps at SS and hold +3.7 ps at FF.
+Its ECO stage guided the 67 hold nets inside one global-route tile that the first release build had
+left unrouted (`runs/eco_reroute.rst`). On the previous RTL the context partition (eco-context-rel1)
+was OPEN on slack alone, 8.4 ps short at SS. The top routed with no violation at
 setup -115.1 ps at SS, on the completion crossbar from `u_slice3` to port 0 and on `dev0_req_valid`
 to port 0's queue-entry clock gates. Its ECO stage of 7395700 made it worse (-233.8 ps), and the
 reworked stage's routed figures on it are not known. No whole run of a routed top has been made since
@@ -56,8 +55,7 @@ The table gives each target with the measured figure and the run that produced i
 | Placed cells over all levels | about 120,000 | 227,043 (slice 25,420 four times, context 71,430, top 53,933 after its ECO stage; missed) | `scripts/check_targets.tcl` on eco-slice-rel1, eco-context-s10 and top-s11-trial |
 | Hold buffers | under 10% of cell area | slice 5.12% (1,998 cells), context 3.88% (4,653), top 7.14% (8,686) | `scripts/check_targets.tcl` on eco-slice-rel1, eco-context-s10 and top-s11-trial |
 | Starting utilization | 52% slices, 50% context | 52.0% (floorplan at f50dcc1) and 50.9% (18 miss-table entries, 60,652 synthesized cells) of the frozen cores | `scripts/check_targets.tcl` on the scan database; context partition at 7e55f01 |
-| Slice, routed, whole sign-off run, ECO stage of 0ddb1c5 | SIGNOFF PASS | FAIL on routing, LVS and parasitics: 67 hold cells' nets left unrouted by the ECO stage (fixed in the stage since, not rerun); OPEN on slack: output setup -0.36 ps at SS (2 outputs); electrical passes (no slew pin left); every other check passes, hold, IR drop, mutants, equivalence, DRC and the bench among them | `signoff run --record` on eco-slice-rel1b, the release build's slice at 0ddb1c5 (`runs/eco_reroute.rst`) |
-| Slice, routed, whole sign-off run | SIGNOFF PASS | FAIL on electrical: slew 321.4 ps against 320 ps at SS on 1 pin (`port_copy_244/D`, now pending); OPEN on slack: output setup -1.4 ps at SS (1 output, `walk_req_data[50]`); hold met everywhere; every other check passes, IR drop 0.68% (limit 1.0%), mutants 28 of 30, equivalence, RTL check, DRC and LVS | `signoff run --record` on eco-slice-rel1, the release build's slice (flow a296f23, `runs/top_eco_s11.rst`) |
+| Slice, routed, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: setup +0.59 ps at SS, hold +3.7 ps at FF, skew 55.3 ps, port skew 17.1 ps, IR drop 0.68%, 25,421 placed cells, mutants 28 of 30 and control 20 of 20, DRC and LVS clean | `make build/signoff/iotlb_slice.status` (`signoff run --record`) on eco-slice-rel2, the second release build's slice (flow cbea2c6, sign-off at 57399fb, `runs/release_build.rst`) |
 | Context partition, routed, before the ECO stage | no violation, setup met | 0 detailed-route violations; setup -24.9 ps at SS on output copies, hold -33.0 ps at FF (left to the ECO stage), skew 69.3 ps (global route: -21.2 ps) | route-context-s9 (`runs/partition_rebuild_s9.rst`) |
 | Top, routed, release build | no violation, setup met | route: 0 violations, setup -115.1 ps at SS, hold -13.5 ps at FF, skew 69.0 ps; after the ECO stage: 0 violations, setup -233.8 ps at SS (515 endpoints), hold -3.5 ps at FF, 357 slew pins (missed) | route-top-rel1 and eco-top-rel1, the flow's final reports (`runs/release_build.rst`) |
 | Top, routed on the partitions' routed views | no violation, setup met | after the ECO stage: 3 detailed-route violations at the context partition's edge, setup -154.4 ps at SS (273 endpoints), hold -2.4 ps at FF (flow's report and sign-off); before it 0 violations and -134.5 ps | top-s11-trial, top-s10-trial's route through the ECO stage of a296f23 (`runs/top_eco_s11.rst`) |
@@ -70,7 +68,7 @@ The table gives each target with the measured figure and the run that produced i
 | Line and branch coverage | 90% | 100% and 100% | `signoff run --only coverage` at 07de70e |
 | Mutants caught, top's draw | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; each survivor is listed with the reason that no port shows it (specification, section 8) | `signoff run --only mutants` at 07de70e |
 | Mutants caught, context partition's draw | 85% of 30, 70% of 20 control | 27 of 30, control 20 of 20; survivors: the copy port's holder bit 2 and the miss table's closing_stale at 0 (cannot reach a port, specification, section 8) and the miss table's reserve guard (not equivalent) | `signoff run --only mutants` at e31f141, whose bench catches the two control survivors of the whole run on eco-context-rel1 (lane 3's passed register inverted, the output's done_aged[3] at 1) |
-| Mutants caught, slice's draw | 85% of 30 | 28 of 30 (93.3%), control 20 of 20; both survivors cannot reach a port (specification, section 8) | the slice's whole run on eco-slice-s9-trim, with the bench sequence of 270a151 (`runs/slice_mutants.rst`) |
+| Mutants caught, slice's draw | 85% of 30 | 28 of 30 (93.3%), control 20 of 20; both survivors cannot reach a port (specification, section 8) | the slice's whole run on eco-slice-rel2 at 57399fb |
 | Scan flush of the routed netlists | every chain | top with both partitions linked: 49,667 flops on 25 chains, PASS; slice 4,692 and context 15,213 flops alone, PASS | `make scan-flush` on top-s11-trial, eco-slice-s9-trim and eco-context-s10 at 523fd84 |
 | Four-state run after both resets | no unknown control output | 0 unknown of 24,355 values | `make four-state` at 523fd84 |
 | Flat timing, latency of each partition | within 25 ps of the published figure | within 9.5 ps at SS and 5.7 ps at FF | `make flat-timing` on top-s11-trial with eco-slice-s9-trim and eco-context-s10 at 58176bd |
@@ -98,14 +96,13 @@ wires overflowed global routing (a983a2d, `runs/top_strip_routing.rst`).
 | `context_partition` | 173.448 x 216.000 | 174.312 x 220.320 | 37,465 | floorplan at f50dcc1 |
 | `edasich_iommu` | 563.328 x 285.120 | 564.192 x 289.440 (aspect 1.95) | 160,616 | top floorplan at a983a2d on the partitions' outlines of f50dcc1 |
 
-Closed on the previous RTL: the partitions' clocks, IR drop, equivalence, RTL check, DRC, mutants
-and bench, the slice's electrical check (eco-slice-rel1b), the top's clocks and port buffers, and, on
-the trial set, flat timing's latency and skew figures, the scan flush and the four-state run. Open:
-the layout of the context partition and the top at 7e55f01 and every sign-off run on it, setup at
-every level (the top's completion crossbar above all), the slice's routing, LVS and parasitics on
-eco-slice-rel1b, the ECO stage's last change, with which no level's ECO stage has run yet, the top's
-slew, IR drop and whole run, flat timing's paths through partition pins, and the cell count over all
-levels. Each open item is listed with its figure and run in `signoff/pending`. The constraints are
+Closed: the slice, with SIGNOFF PASS (eco-slice-rel2). Closed on the previous RTL: the context
+partition's clocks, IR drop, equivalence, RTL check, DRC, mutants and bench, the top's clocks and port
+buffers, and, on the trial set, flat timing's latency and skew figures, the scan flush and the
+four-state run. Open: the layout of the context partition and the top at 7e55f01 and every sign-off
+run on it, setup at the context partition and the top (the top's completion crossbar above all), the
+top's slew, IR drop and whole run, flat timing's paths through partition pins, and the cell count
+over all levels. Each open item is listed with its figure and run in `signoff/pending`. The constraints are
 this commit's.
 
 ## Use
