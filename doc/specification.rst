@@ -1416,17 +1416,17 @@ are a main job of the block. The message model treats any message that a state
 does not expect as an error. The pipeline model follows edges 1 to 6 cycle by
 cycle with their tables and only the stalls and bypasses stated in section 5.
 ``make model`` runs both outside CI and fails on any violation or deadlock.
-The shipped configuration gave the results below on two threads, 3 min 40 s
+The shipped configuration gave the results below on two threads, 3 min 17 s
 in all.
 
 =============== ============================================================ ========= ====== ========
 Model           Size                                                         States    Time   Result
 =============== ============================================================ ========= ====== ========
-``messages.m``  3 requests (A with PASIDs 0 and 1, B with PASID 0) sharing   8.75 M    160 s  no error
+``messages.m``  3 requests (A with PASIDs 0 and 1, B with PASID 0) sharing   9.07 M    146 s  no error
                 one device-context row and one PASID-and-view row, depth 1,
                 1 invalidation (CONTEXT, PASID or GLOBAL), 2 core resets,
                 epoch modulo 2 with at most 1 reset per fetch
-``pipeline.m``  2 requests on one lane, 2 lane slots, bank queue 1, output   0.57 M    29 s   no error
+``pipeline.m``  2 requests on one lane, 2 lane slots, bank queue 1, output   0.57 M    23 s   no error
                 lane queue 3, park queue 1, depth 1, replay buffer 2, top
                 replay queue 2, 2 invalidations
 =============== ============================================================ ========= ====== ========

@@ -10,7 +10,7 @@
 -- Requests 0 and 1 belong to requester A (PASIDs 0 and 1), request 2 to
 -- requester B. A and B share the one device-context row and the one
 -- PASID-and-view row, so every fill evicts the other requester. This size
--- gives 8.8 M states in 160 s on two threads. Three found-full parks is the
+-- gives 9.1 M states in 146 s on two threads. Three found-full parks is the
 -- largest count the fixed design reaches here.
 const
   REQUESTS         : 3;
@@ -154,38 +154,22 @@ end;
 -- Queues
 -- -----------------------------------------------------------------------------
 
-procedure push_replay(r : req_t);
+-- The replay list and the retry list are queues of one kind.
+procedure push_read(var q : array [req_t] of req_t; var n : count_t; r : req_t);
 begin
-  assert replay_n < REQUESTS "replay queue overflow";
-  replay_q[replay_n] := r;
-  replay_n := replay_n + 1;
+  assert n < REQUESTS "read list overflow";
+  q[n] := r;
+  n := n + 1;
   req[r].state := R_REPLAY;
 end;
 
-procedure pop_replay();
+procedure pop_read(var q : array [req_t] of req_t; var n : count_t);
 begin
   for i : req_t do
-    if i < replay_n - 1 then replay_q[i] := replay_q[i+1]; endif;
+    if i < n - 1 then q[i] := q[i+1]; endif;
   end;
-  replay_n := replay_n - 1;
-  undefine replay_q[replay_n];
-end;
-
-procedure push_retry(r : req_t);
-begin
-  assert retry_n < REQUESTS "retry queue overflow";
-  retry_q[retry_n] := r;
-  retry_n := retry_n + 1;
-  req[r].state := R_REPLAY;
-end;
-
-procedure pop_retry();
-begin
-  for i : req_t do
-    if i < retry_n - 1 then retry_q[i] := retry_q[i+1]; endif;
-  end;
-  retry_n := retry_n - 1;
-  undefine retry_q[retry_n];
+  n := n - 1;
+  undefine q[n];
 end;
 
 procedure pop_park();
@@ -232,7 +216,7 @@ begin
     for i : req_t do
       if i < noentry_n then
         undefine req[noentry[i]].entry;
-        push_retry(noentry[i]);
+        push_read(retry_q, retry_n, noentry[i]);
       endif;
     end;
     undefine noentry;
@@ -463,7 +447,7 @@ rule "lookup replay"
 var r : req_t;
 begin
   r := replay_q[0];
-  pop_replay();
+  pop_read(replay_q, replay_n);
   if isundefined(req[r].entry) then
     lookup(r, false);
   else
@@ -477,7 +461,7 @@ rule "lookup retry"
 var r : req_t;
 begin
   r := retry_q[0];
-  pop_retry();
+  pop_read(retry_q, retry_n);
   lookup(r, false);
 end;
 
@@ -587,7 +571,7 @@ ruleset e : entry_t do
     tbl[e].count := tbl[e].count - 1;
     undefine tbl[e].list[tbl[e].count];
     tbl[e].outstanding := tbl[e].outstanding + 1;
-    push_replay(r);
+    push_read(replay_q, replay_n, r);
   end;
 end;
 
