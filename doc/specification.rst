@@ -1341,14 +1341,17 @@ both miss uses its entry for two fetches, because the entry is converted in
 place, and counts as two misses.
 
 The ``context_miss`` run measures the interval on the workload of the
-interface (section 3.4): both resets, then a new requester ID and a random
-PASID on every request, from all four ports and then from port 0 alone, with
-the fetch agent answering in 320 cycles and the walker in 10. The interval is
+interface (section 3.4) in two parts, each after both resets: a new requester
+ID and a random PASID on every request, from all four ports in the first part
+and from port 0 alone in the second, with the fetch agent answering in 320
+cycles and the walker in 10. The interval is
 taken from cycle 3,000 to cycle 15,000 after the release, as the cycles from
 the first to the last fetch request in that window divided by their number
-less one, and the figure is the worse of the two. A third part warms one
-requester per port and gives each request a new PASID, so that every request
-takes one fetch. The table gives the intervals in cycles over bench seeds 1
+less one, and the figure is the worse of the two. A third part, after its own
+resets, warms one requester per port and gives each request a new PASID, so
+that every request takes one fetch. Offered one miss per 20 cycles, it must
+give at least 99 fetches in 2,000 cycles, and its saturated interval is
+reported as an additional figure. The table gives the intervals in cycles over bench seeds 1
 to 8, at commit 7e55f01 with only the depth changed (``runs/context_miss_interval.rst``).
 
 .. list-table::
