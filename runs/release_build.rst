@@ -274,16 +274,20 @@ The context partition's stages so far, from the flow's reports:
 
 .. code-block:: text
 
-   stage                 setup at SS   hold at FF
+   stage                 setup at SS   hold at FF   overflow
    place (ideal clocks)  -44.4 ps      (not timed)
    clock stage           -53.2 ps      +3.5 ps
+   global route          -29.8 ps      -18.5 ps     0
 
 Its synthesized netlist has 60,652 cells (59,374 with 17 entries) and its
 starting utilization after scan insertion is 50.9% of the frozen core, within
 the 1% that ``scripts/check_targets.tcl`` allows. The worst paths at the clock
 stage are the port-budget paths of the replay and fetch outputs and the lane
-inputs, the same class as in the first build. Its global route was running when
-this record was written.
+inputs, the same class as in the first build. After global route the worst
+paths run from lane 0's order register into its skid entries (-29.8 ps), where
+the first build's global route read -21.2 ps and -34.5 ps of hold at FF. The
+global route took 77 minutes, most of it in its setup repair. Its detailed
+route was running when this record was written.
 
 5. Left
 -------

@@ -135,3 +135,4 @@ route-slice-rel2,iotlb_slice,73bfdfd,route,,56,-27.6,-207.3,-12.0 (FF),0,0,9566,
 eco-slice-rel2,iotlb_slice,73bfdfd,eco trim (SIGNOFF PASS),25421,56,+0.6,0,+3.7 (FF),0,0,9584,66,release_build.rst
 place-context-rel2,context_partition,7e55f01,place,,,-44.4,-48756.1,not timed,not routed,not run,,,release_build.rst
 cts-context-rel2,context_partition,7e55f01,cts,,56,-53.2,-18810.3,+3.5 (FF),not routed,not run,21035,,release_build.rst
+groute-context-rel2,context_partition,7e55f01,groute,,56,-29.8,-19743.8,-18.5 (FF),0,not run,21046,77,release_build.rst
