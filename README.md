@@ -14,8 +14,9 @@ The picture shows the routed top at the frozen outline, 564 x 289 um (west to ea
 `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south strips and three repeater
 bands in each channel), from the release build's top after its ECO stage (eco-top-rel1), on the RTL
 before 7e55f01. Larger
-pictures of each level, placed and routed, are in `runs/images/`: the slice's routed one from
-eco-slice-rel2, the context partition's from eco-context-rel1 and the top's from eco-top-rel1.
+pictures of each level, placed and routed, are in `runs/images/`: the slice's from eco-slice-rel2,
+the context partition's placed one from place-context-rel2 (7e55f01) and its routed one from
+eco-context-rel1, and the top's from eco-top-rel1.
 
 ## Status
 
