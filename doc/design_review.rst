@@ -526,7 +526,9 @@ below. None loses, duplicates or misdirects a request.
        has found the table full is given the next entry that frees after the
        previous holder's entry has freed (interface 9).
      - ``cold_start``: the starvation rounds with a full table and a flood
-       behind the waiting request
+       behind the waiting request, and the reservation rounds, in which an
+       entry freed under a stream of new misses must go to the waiting
+       request on the highest free entry
    * - 37
      - Under the scaled interval of 20 x 18 / D, depths below 17 would also
        pass, so the accepted range had no stated basis, and the reading of
