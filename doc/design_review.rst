@@ -545,8 +545,9 @@ below. None loses, duplicates or misdirects a request.
      - medium
      - The message model lets either list go next. The unchecked rule is
        listed among what the models leave out (specification 14).
-     - Not covered by a directed case. ``context_miss`` and ``merge`` pass with
-       the rule in place
+     - ``merge``, its retry rounds: a waiter released onto the retry list behind a
+       36-request replay list of port 0 must be fetched within 13 cycles of
+       its time with no list ahead
    * - 39
      - The note on port replay rates said that retries do not lengthen an
        entry's life, but a retry goes ahead of an entry's remaining replays

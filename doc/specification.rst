@@ -1486,7 +1486,8 @@ The models leave the following out:
 * The read order of the replay buffer's two lists (section 5.4). The message
   model lets either list go next, which covers every order for its checks,
   but with three requests no retry can wait behind three replays, so the rule
-  that keeps the retry list from starving is not checked there.
+  that keeps the retry list from starving is not checked there. The retry
+  rounds of the ``merge`` run check it at the ports.
 
 The RTL differs from the pipeline model in two places that do not weaken its
 checks. It reads the device-context part of the copy at edge 5 with the

@@ -501,6 +501,7 @@ module edasich_tb;
   fetch_item_t fetch_items [$];
   fetch_item_t fetch_current;
   fetch_log_t  fetch_log [$];
+  fetch_log_t  fetch_answer_log [$];   // requested holds the cycle of the answer
   int          fetch_latency    = 320;
   int          fetch_jitter     = 0;
   bit          fetch_reorder    = 1'b0;
@@ -537,6 +538,16 @@ module edasich_tb;
     released = 1'b0;
     for (int i = 0; i < fetch_items.size() && !released; i++) begin
       if (fetch_items[i].held && fetch_items[i].request.id[FETCH_ID_W-1:EPOCH_W] == ENTRY_W'(entry)) begin
+        fetch_items[i].held = 1'b0;
+        released = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic release_held_rid(logic [RID_W-1:0] rid, output bit released);
+    released = 1'b0;
+    for (int i = 0; i < fetch_items.size() && !released; i++) begin
+      if (fetch_items[i].held && fetch_items[i].request.rid == rid) begin
         fetch_items[i].held = 1'b0;
         released = 1'b1;
       end
@@ -625,6 +636,7 @@ module edasich_tb;
         end
         if (trace) $display("%0d fetch response id %03h value %h", cycle, fetch_current.request.id, fetch_current.value);
         fetch_taken_last = cycle;
+        fetch_answer_log.push_back('{request: fetch_current.request, requested: cycle});
         if (fetch_current.generation == model.generation) begin
           model.fetch_response(fetch_current.request.id, fetch_current.request.kind, fetch_current.request.rid,
                                fetch_current.request.pasid, fetch_current.request.view,
@@ -2254,6 +2266,182 @@ module edasich_tb;
                      counts[0], counts[1], counts[2], counts[3]));
     end
   endfunction
+
+  // ==========================================================================
+  // Test: retry list against a long replay list
+  // ==========================================================================
+  function automatic longint answered_since(logic [RID_W-1:0] rid, longint since);
+    foreach (fetch_answer_log[i]) begin
+      if (fetch_answer_log[i].requested >= since && fetch_answer_log[i].request.rid == rid) begin
+        return fetch_answer_log[i].requested;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Every miss-table entry holds a held fetch, one of them the PASID entry
+  // of a list of port 0 requests that hit every cache once it is filled, and
+  // a waiter on port 2 then finds the table full. A filler entry of port 1 is
+  // answered first and the list's entry a gap later, so the waiter joins the
+  // retry list when the filler's entry frees, with most of the list still on
+  // the replay list. A negative gap keeps the list held and times the
+  // waiter with no replay ahead of it.
+  task automatic retry_order_round(int round, int gap, int list_length, output int waited);
+    logic [RID_W-1:0]    base;
+    logic [RID_W-1:0]    filler;
+    logic [RID_W-1:0]    list_rid;
+    logic [RID_W-1:0]    waiter;
+    logic [PASID_W-1:0]  warm_pasid;
+    logic [PASID_W-1:0]  list_pasid;
+    logic [PASID_W-1:0]  waiter_pasid;
+    logic [DOMAIN_W-1:0] domain;
+    logic [ROOT_W-1:0]   root;
+    logic [PAGE_W-1:0]   pages [SLICES];
+    bit                  released;
+    int                  held;
+    int                  overtaken;
+    longint              start;
+    longint              since;
+    longint              completed_before;
+    longint              filler_answered;
+    longint              list_answered;
+    longint              waiter_fetched;
+
+    base         = 16'h6200 + 16'(round * 16'h0100);
+    filler       = base;
+    list_rid     = base + 16'h0080;
+    waiter       = 16'h6100 + 16'(round);
+    list_pasid   = 20'h00e40 + 20'(round);
+    warm_pasid   = list_pasid + 20'h00100;
+    waiter_pasid = 20'h00f00;
+    while (pasid_hash(waiter, waiter_pasid, 3'd0) % 4 == pasid_hash(list_rid, list_pasid, 3'd0) % 4) waiter_pasid++;
+    domain = fresh_domain();
+    root   = fresh_root();
+    for (int s = 0; s < SLICES; s++) begin
+      pages[s] = clean_page(48'h0000_0062_0000 + PAGE_W'(round * 64 + s * 8));
+      while (iotlb_hash(pages[s], domain, 3'd0) % 4 != s) pages[s] = clean_page(pages[s] + 1);
+    end
+
+    // list requester and one translation per slice, warm on port 0
+    model.set_pasid(list_rid, warm_pasid, 3'd0, pasid_entry(1'b1, domain, root));
+    model.set_pasid(list_rid, list_pasid, 3'd0, pasid_entry(1'b1, domain, root));
+    model.set_context(waiter, context_entry(1'b0, 1'b0, 12'h0));
+    for (int s = 0; s < SLICES; s++) begin
+      port_queue[0].push_back(make_request(list_rid, warm_pasid, 3'd0, ACCESS_READ, pages[s]));
+    end
+    wait_idle(3000);
+
+    // table full with the list on one entry
+    start       = cycle;
+    hold_enable = 1'b1;
+    hold_low    = base;
+    hold_high   = base + 16'h00ff;
+    for (int i = 0; i < table_depth - 1; i++) begin
+      model.set_context(base + 16'(i), context_entry(1'b0, 1'b0, 12'h0));
+      port_queue[(i % 2 == 0) ? 1 : 3].push_back(make_request(base + 16'(i), 20'h1, 3'd0, ACCESS_READ,
+                                                               48'h0000_0063_0000));
+    end
+    port_queue[0].push_back(make_request(list_rid, list_pasid, 3'd0, ACCESS_READ, pages[0]));
+    while (!fetched_since(list_rid, start) && cycle - start < 200) wait_cycles(1);
+    for (int i = 1; i < list_length; i++) begin
+      port_queue[0].push_back(make_request(list_rid, list_pasid, 3'd0, ACCESS_READ, pages[i % SLICES]));
+    end
+    wait_cycles(list_length + 40);
+    held = held_fetches();
+    if (held != table_depth) begin
+      fail($sformatf("retry round %0d: %0d fetches held before the waiter, not %0d", round, held, table_depth));
+    end
+
+    // waiter parked without an entry
+    port_queue[2].push_back(make_request(waiter, waiter_pasid, 3'd0, ACCESS_READ, 48'h0000_0064_0000));
+    wait_cycles(40);
+    if (fetched_since(waiter, start)) begin
+      fail($sformatf("retry round %0d: waiter fetched with all %0d entries held", round, table_depth));
+    end
+
+    // filler answered, then the list
+    since = cycle;
+    release_held_rid(filler, released);
+    if (gap >= 0) begin
+      wait_cycles(gap);
+      release_held_rid(list_rid, released);
+    end
+    completed_before = completed_total[0];
+    overtaken        = 0;
+    while (!fetched_since(waiter, since) && cycle - since < 400) begin
+      wait_cycles(1);
+      overtaken = int'(completed_total[0] - completed_before);
+    end
+    filler_answered = answered_since(filler, since);
+    list_answered   = answered_since(list_rid, since);
+    waiter_fetched  = first_fetch_since(waiter, since);
+    waited          = (waiter_fetched >= 0 && filler_answered >= 0) ? int'(waiter_fetched - filler_answered) : 400;
+    if (gap < 0) begin
+      $display("retry round %0d: no list, waiter fetched %0d cycles after the filler's answer", round, waited);
+    end else begin
+      $display("retry round %0d: list of %0d answered %0d cycles after the filler, waiter fetched %0d cycles after the filler's answer, %0d list completions before it",
+               round, list_length, list_answered - filler_answered, waited, overtaken);
+    end
+    if (waiter_fetched < 0) begin
+      fail($sformatf("retry round %0d: waiter not fetched within 400 cycles of the filler's answer", round));
+    end
+    if (gap >= 0 && (filler_answered < 0 || list_answered <= filler_answered)) begin
+      fail($sformatf("retry round %0d: list answered at %0d, not after the filler at %0d", round, list_answered,
+                     filler_answered));
+    end
+
+    hold_enable = 1'b0;
+    release_held(1000);
+    wait_idle(5000);
+    if (count_fetches(FETCH_KIND_PASID, list_rid, list_pasid, 3'd0, start) != 1) begin
+      fail($sformatf("retry round %0d: list key fetched %0d times, expected once", round,
+                     count_fetches(FETCH_KIND_PASID, list_rid, list_pasid, 3'd0, start)));
+    end
+  endtask
+
+  task automatic test_retry_order();
+    int gaps [5];
+    int first_reference;
+    int last_reference;
+    int reference;
+    int waited [5];
+    int worst;
+    int bound;
+
+    fetch_latency = 80;
+    walk_latency  = 10;
+    check_table_depth(16'h6000, "the start");
+
+    // rounds with the list answered 1 to 8 cycles after the filler
+    gaps = '{1, 2, 3, 5, 8};
+    retry_order_round(0, -1, 36, first_reference);
+    foreach (gaps[i]) begin
+      retry_order_round(1 + i, gaps[i], 36, waited[i]);
+    end
+    retry_order_round(1 + $size(gaps), -1, 36, last_reference);
+
+    // The waiter is passed by the replay that holds the channel and three
+    // counted reads, all of port 0, which sends two per 4-cycle credit round
+    // trip with D = 2, so the four leave within three round trips (12 cycles)
+    // including one spent waiting for a credit. A response in the cycle of the
+    // free defers the release by one more cycle.
+    reference = (first_reference > last_reference) ? first_reference : last_reference;
+    bound     = 3 * 4 + 1;
+    worst     = 0;
+    foreach (gaps[i]) begin
+      if (waited[i] - reference > worst) worst = waited[i] - reference;
+      if (waited[i] - reference > bound) begin
+        fail($sformatf("retry round %0d: waiter fetched %0d cycles later than with no list, bound %0d", 1 + i,
+                       waited[i] - reference, bound));
+      end
+    end
+    $display("retry reference %0d and %0d cycles from the filler's answer to the waiter's fetch", first_reference,
+             last_reference);
+    $display("FIGURE retry_wait_cycles %0d", worst);
+    $display("FIGURE retry_wait_bound_cycles %0d", bound);
+    fetch_latency = 320;
+    walk_latency  = 48;
+  endtask
 
   // ==========================================================================
   // Test: IOTLB misses, walks, faults and page requests
@@ -4781,7 +4969,7 @@ module edasich_tb;
       "workload":     begin watchdog_cycles = 40000;  test_workload();     end
       "latency":      begin watchdog_cycles = 30000;  test_latency();      end
       "context_miss": begin watchdog_cycles = 80000;  test_context_miss(); end
-      "merge":        begin watchdog_cycles = 60000;  test_merge();        end
+      "merge":        begin watchdog_cycles = 80000;  test_merge();        wait_idle(20000); test_retry_order(); end
       "iotlb":        begin watchdog_cycles = 80000;  test_iotlb();        end
       "invalidate":   begin watchdog_cycles = 120000; test_invalidate();   end
       "core_reset":   begin watchdog_cycles = 100000; test_core_reset();   end
