@@ -270,24 +270,71 @@ draw, DRC and router violations 0. A first whole run, made before the
 slice's four pending rows were removed, failed only on those rows (nothing
 failed under them) and was stopped.
 
-The context partition's stages so far, from the flow's reports:
+The context partition's stages, from the flow's reports (place-context-rel2
+to eco-context-rel2):
 
 .. code-block:: text
 
-   stage                 setup at SS   hold at FF   overflow
+   stage                 setup at SS   hold at FF   overflow   detailed-route violations
    place (ideal clocks)  -44.4 ps      (not timed)
    clock stage           -53.2 ps      +3.5 ps
    global route          -29.8 ps      -18.5 ps     0
+   route                 -36.3 ps      -20.6 ps                0
+   ECO stage and trim    -22.8 ps      -3.2 ps                 0 (1 after the first pass)
 
 Its synthesized netlist has 60,652 cells (59,374 with 17 entries) and its
 starting utilization after scan insertion is 50.9% of the frozen core, within
 the 1% that ``scripts/check_targets.tcl`` allows. The worst paths at the clock
 stage are the port-budget paths of the replay and fetch outputs and the lane
 inputs, the same class as in the first build. After global route the worst
-paths run from lane 0's order register into its skid entries (-29.8 ps), where
-the first build's global route read -21.2 ps and -34.5 ps of hold at FF. The
-global route took 77 minutes, most of it in its setup repair. Its detailed
-route was running when this record was written.
+paths run from lane 0's order register into its skid entries (-29.8 ps). The
+global route took 77 minutes, most of it in its setup repair, the detailed
+route 59 minutes (peak 31.7 GB) and the ECO stage 80 minutes (peak 34.6 GB).
+The ECO stage's setup repair started at -34.2 ps on 949 endpoints, and its
+trim swapped 560 cells in three rounds.
+
+The whole ``signoff run --record`` (``make
+build/signoff/context_partition.status``, 3 cores, 98 minutes) on
+eco-context-rel2:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst _089769_/A 0.3203 ns (at most 0.32)
+   OPEN  slack        38 of 42 items passed
+           fail setup/func/SS: -0.02276 ns (at least 0), fetch_rsp_data[69] to u_fetch.input_present$_DFF_P_/D; 145 of 31493 endpoints miss, by 0.556 ns in all
+           fail output_setup/func/SS: -0.007066 ns (at least 0), u_replay_channel.replay_data[64]$_DFF_P_/QN to replay_data[64]; 12 of 827 endpoints miss
+           fail hold/func/FF: -0.003246 ns (at least 0), g_bank[0].u_pasid_bank.stage[7]$_DFF_P_/QN to u_crossbar.g_sub_lane[3].g_sub_bank[0].g_entry[1].held[43]$_DFF_P_/SI; 1 of 31493 endpoints miss
+   SIGNOFF FAIL context_partition (not signed off): 26 passed; failed: electrical; open: slack
+
+Every other check passes: clock skew 65.9 ps, port skew 39.4 ps, register
+mean 302.7 ps at SS, clock slew 33.1 ps at TT, IR drop 0.67% on VDD and
+0.72% on VSS, 73,377 placed cells at 56.3%, equivalence, the RTL check,
+DRC, LVS, the bench on the netlist, and 26 of 30 mutants with 20 of 20 of
+the control draw. The survivors are the copy port's holder bit 2, the miss
+table's closing_stale and reserve guard (specification, section 8), and a
+new one in this draw: bit 3 of lane 1's device-context row, for a request
+held in its second skid place.
+
+The worst setup path comes in on ``fetch_rsp_data[69]`` through the input
+buffer and two HB1xp67 cells (71.6 ps) that the input port delay step put
+there for hold, and ends at a flop clocked at 275.8 ps, 49.1 ps before the
+budget's reference of 324.9 ps:
+
+.. code-block:: text
+
+      1    1.7   16.7    4.0 1148.9 ^ fetch_rsp_data[69] (in)
+      1    0.8    9.6   18.1 1167.0 ^ input68/Y (BUFx2_ASAP7_75t_SL)
+      1    0.8   23.7   30.4 1197.3 ^ hold_port18505/Y (HB1xp67_ASAP7_75t_R)
+      1    1.3   35.4   41.2 1238.6 ^ hold_port18176/Y (HB1xp67_ASAP7_75t_R)
+                      275.8 1275.8   clock network delay (propagated)
+                             -22.8   slack (VIOLATED)
+
+The first release build's context partition (eco-context-rel1) missed by
+8.2 ps on the same path. The misses that are left are each a few cells, and
+the fix is a further round on this database (a delay cell fewer where hold
+allows it, a later clock on the early capture flops, one upsized driver and
+one hold cell); it changes the partition's views, so the top must follow it.
 
 5. Left
 -------

@@ -136,3 +136,9 @@ eco-slice-rel2,iotlb_slice,73bfdfd,eco trim (SIGNOFF PASS),25421,56,+0.6,0,+3.7 
 place-context-rel2,context_partition,7e55f01,place,,,-44.4,-48756.1,not timed,not routed,not run,,,release_build.rst
 cts-context-rel2,context_partition,7e55f01,cts,,56,-53.2,-18810.3,+3.5 (FF),not routed,not run,21035,,release_build.rst
 groute-context-rel2,context_partition,7e55f01,groute,,56,-29.8,-19743.8,-18.5 (FF),0,not run,21046,77,release_build.rst
+route-context-rel2,context_partition,7e55f01,route,,56,-36.3,-10513.4,-20.6 (FF),0,0,21046,59,release_build.rst
+eco-context-rel2,context_partition,7e55f01,eco trim (SIGNOFF FAIL: electrical; slack OPEN),73377,56,-22.8,-581.2,-3.2 (FF),0,0,21078,80,release_build.rst
+place-top-rel2,edasich_iommu,7e55f01,place,,73,-4.7,-53.3,not timed,not routed,not run,117531,4,release_build.rst
+cts-top-rel2,edasich_iommu,7e55f01,cts,,74,-39.5,-2084.1,-2.4 (FF),not routed,not run,119393,8,release_build.rst
+groute-top-rel2,edasich_iommu,7e55f01,groute,,74,-96.1,-3235.6,-25.1 (FF),0,not run,119440,31,release_build.rst
+route-top-rel2,edasich_iommu,7e55f01,route,,74,-64.9,-4195.4,-17.8 (FF),0,0,119440,42,release_build.rst

@@ -1,22 +1,25 @@
 name,figure,value
-context_partition,bench_context_miss_interval_cycles,19.87
+context_partition,bench_context_miss_interval_cycles,18.79
+context_partition,bench_context_miss_interval_four_ports_cycles,18.68
+context_partition,bench_context_miss_interval_one_port_cycles,18.79
+context_partition,bench_context_miss_single_fetch_interval_cycles,18.52
 context_partition,bench_hit_latency_cycles,13
-context_partition,bench_hit_lookups_per_cycle,3.025
-context_partition,bench_merge_lookups_per_cycle,1.633
-context_partition,bench_miss_table_entries_in_use,17
-context_partition,cell_area_um2,11794.8
+context_partition,bench_hit_lookups_per_cycle,3.045
+context_partition,bench_merge_lookups_per_cycle,1.587
+context_partition,bench_miss_table_entries_in_use,18
+context_partition,cell_area_um2,12032.5
 context_partition,core_area_um2,37464.8
 context_partition,die_area_um2,38404.4
 context_partition,excepted_endpoints,8
 context_partition,exceptions,6
-context_partition,hold_slack_ns,0.001507
+context_partition,hold_slack_ns,-0.003246
 context_partition,max_delays_ns,1
 context_partition,period_ns,1
-context_partition,power_mw,98.8947
-context_partition,setup_slack_ns,-0.008352
-context_partition,synth_cells,59096
-context_partition,timed_endpoints,64020
-context_partition,wire_length_um,706197
+context_partition,power_mw,99.4884
+context_partition,setup_slack_ns,-0.02276
+context_partition,synth_cells,60642
+context_partition,timed_endpoints,64644
+context_partition,wire_length_um,694109
 iotlb_slice,bench_context_miss_interval_cycles,18.79
 iotlb_slice,bench_context_miss_interval_four_ports_cycles,18.68
 iotlb_slice,bench_context_miss_interval_one_port_cycles,18.79
