@@ -132,14 +132,21 @@ module top_port_arbiter
     end
   end
 
+  // Places in the order are unsigned 2-bit differences from first_port. A
+  // size cast of an int expression stays signed and would order ports 2 and
+  // 3 before 0 and 1.
   for (genvar port = 0; port < PORTS; port++) begin : g_grant
     logic [PORTS-1:0] ahead;
     logic [2:0]       ahead_count;
+    logic [1:0]       port_place;
+    logic [1:0]       other_place;
 
     always_comb begin
+      port_place  = 2'(port) - first_port;
       ahead_count = 3'd0;
       for (int other = 0; other < PORTS; other++) begin
-        ahead[other] = (2'(other - int'(first_port)) < 2'(port - int'(first_port)));
+        other_place  = 2'(other) - first_port;
+        ahead[other] = other_place < port_place;
         ahead_count  = ahead_count + 3'(candidate[other] && ahead[other]);
       end
     end
@@ -169,11 +176,15 @@ module top_port_arbiter
   // The order restarts after the last port granted, so a refused port comes
   // first within three grants. Moving on one port per refused cycle instead
   // lets freed slots that return in a steady rhythm favour one port.
+  logic [1:0] step_port;
+
   always_comb begin
     next_first = first_port;
+    step_port  = first_port;
     for (int step = 0; step < PORTS; step++) begin
-      if (new_grant[2'(int'(first_port) + step)]) begin
-        next_first = 2'(int'(first_port) + step + 1);
+      step_port = first_port + 2'(step);
+      if (new_grant[step_port]) begin
+        next_first = step_port + 2'd1;
       end
     end
   end
