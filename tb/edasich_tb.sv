@@ -1470,6 +1470,131 @@ module edasich_tb;
     $display("hit workload: %0d requests accepted in %0d cycles from cycle %0d", accepted_sum() - accepted_before,
              window, start);
     $display("FIGURE hit_lookups_per_cycle %0.3f", rate);
+    hits_through_full_lanes();
+  endtask
+
+  // Port offers refused while the lanes are backed up
+  bit     stall_count_on = 1'b0;
+  longint stall_cycles [PORTS] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    if (stall_count_on) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (req_valid[p] && !req_ready[p]) stall_cycles[p]++;
+      end
+    end
+  end
+
+  // Eight requesters per port, whose requester IDs take every bit at 0 and
+  // at 1, keep their PASID-and-view keys in banks 0 and 1 only. The two banks
+  // take at most two lookups per cycle against four offered, which backs up
+  // every lane and sends requests to the device-context read from each skid
+  // place. Every key is warm and none can be evicted, because no two share a
+  // cache row and no IOTLB set holds more than four. The phase must therefore
+  // make no fetch and no walk, and a completion as late as one fetch round
+  // trip means that a hit waited for a fetch.
+  task automatic hits_through_full_lanes();
+    logic [7:0] low_bytes [8];
+    bit         used_pasid_row [1024];
+    int         used_set [1024];
+    longint     start;
+    longint     accepted_before;
+    longint     port_before [PORTS];
+    int         window;
+    int         worst;
+
+    low_bytes = '{8'h00, 8'hff, 8'h0f, 8'hf0, 8'h33, 8'hcc, 8'h55, 8'haa};
+    for (int i = 0; i < 1024; i++) begin
+      used_pasid_row[i] = 0;
+      used_set[i]       = 0;
+    end
+
+    // IOTLB sets already holding the workload's translations
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (working_set[p][i]) begin
+        request_t     req;
+        pasid_entry_t entry;
+        req   = working_set[p][i];
+        entry = model.pasid_of(req.rid, req.pasid, req.view);
+        used_set[iotlb_hash(req.page, entry.domain, req.view)]++;
+      end
+      working_set[p].delete();
+    end
+
+    // two keys per requester, two pages per key
+    for (int p = 0; p < PORTS; p++) begin
+      for (int r = 0; r < 8; r++) begin
+        logic [7:0]       high;
+        logic [RID_W-1:0] rid;
+        high = 8'(8'h60 + p);
+        if (r >= 4) high = ~high;
+        rid = {high, low_bytes[r]};
+        for (int q = 0; q < 2; q++) begin
+          logic [PASID_W-1:0] pasid;
+          logic [VIEW_W-1:0]  view;
+          logic [9:0]         hash;
+          pasid_entry_t       entry;
+          view  = 3'(q);
+          pasid = 20'h00600 + 20'(r * 64 + q * 16);
+          do begin
+            pasid = pasid + 1;
+            hash  = pasid_hash(rid, pasid, view);
+          end while (used_pasid_row[hash] || hash[1:0] != 2'((r + q) % 2));
+          used_pasid_row[hash] = 1;
+          entry = model.pasid_of(rid, pasid, view);
+          for (int j = 0; j < 2; j++) begin
+            logic [PAGE_W-1:0] page;
+            logic [9:0]        set;
+            page = clean_page({16'h0, 8'(8'h60 + p), 8'(r * 2 + q), 16'(j * 613)});
+            set  = iotlb_hash(page, entry.domain, view);
+            while (used_set[set] >= 4 || set[1:0] != 2'((p + r + q + j) % 4)) begin
+              page = clean_page(page + 1);
+              set  = iotlb_hash(page, entry.domain, view);
+            end
+            used_set[set]++;
+            working_set[p].push_back(make_request(rid, pasid, view, ACCESS_READ, page));
+          end
+        end
+      end
+    end
+    warm_working_set();
+
+    // full-rate window
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p]     = GEN_SET;
+      gen_rate[p]     = 100;
+      latency_max[p]  = 0;
+      stall_cycles[p] = 0;
+      port_before[p]  = accepted_total[p];
+    end
+    window          = 1500;
+    start           = cycle;
+    accepted_before = accepted_sum();
+    stall_count_on  = 1'b1;
+    wait_cycles(window);
+    stall_count_on  = 1'b0;
+    stop_traffic();
+    wait_idle(2000);
+
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (latency_max[p] > worst) worst = latency_max[p];
+    end
+    $display("hits through full lanes: %0d requests accepted in %0d cycles (port 1: %0d), worst latency %0d cycles",
+             accepted_sum() - accepted_before, window, accepted_total[1] - port_before[1], worst);
+    $display("hits through full lanes: offers held with ready low for %0d %0d %0d %0d cycles on ports 0 to 3",
+             stall_cycles[0], stall_cycles[1], stall_cycles[2], stall_cycles[3]);
+    if (fetches_since(start) != 0 || walks_since(start) != 0) begin
+      fail($sformatf("warm hits through full lanes took %0d fetches and %0d walks", fetches_since(start),
+                     walks_since(start)));
+    end
+    if (worst >= fetch_latency) begin
+      fail($sformatf("a warm hit through full lanes took %0d cycles, as long as a fetch", worst));
+    end
+    if (accepted_total[1] - port_before[1] < longint'(window / 8) || stall_cycles[1] < longint'(window / 4)) begin
+      fail($sformatf("port 1 was not backed up: %0d requests, %0d cycles held", accepted_total[1] - port_before[1],
+                     stall_cycles[1]));
+    end
   endtask
 
   // ==========================================================================
