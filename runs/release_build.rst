@@ -331,10 +331,17 @@ budget's reference of 324.9 ps:
                              -22.8   slack (VIOLATED)
 
 The first release build's context partition (eco-context-rel1) missed by
-8.2 ps on the same path. The misses that are left are each a few cells, and
-the fix is a further round on this database (a delay cell fewer where hold
-allows it, a later clock on the early capture flops, one upsized driver and
-one hold cell); it changes the partition's views, so the top must follow it.
+8.2 ps on the same path. A read of eco-context-rel2 in OpenROAD with its
+extraction at both corners shows that these delay cells are no longer
+needed for hold. The capture flop is clocked 49 ps early at SS but 18.6 ps
+late at FF (206.3 ps against a mean of 187.7 ps), and the path keeps 35.0 ps
+of hold slack at FF with both cells in place. Of the 391 delay cells of the
+input port step, 25 lie on setup misses at SS (-22.4 to -0.6 ps), each with
+27.8 to 35.0 ps of hold slack at FF. The input port step only adds cells, so
+the ECO stage never takes one out. The next round on this database removes
+such cells where the hold slack at FF covers the cell's delay and the
+margin, upsizes the one slow driver and mends the one scan-input hold miss.
+It changes the partition's views, so the top must follow it.
 
 5. Left
 -------
