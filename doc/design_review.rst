@@ -569,5 +569,5 @@ below. None loses, duplicates or misdirects a request.
      - low
      - None. The channel holds one read item in list order, and retries for
        other ports still go one read in four (specification 5.4).
-     - ``merge``: the merge-heavy throughput, 1.587 lookups per cycle at
-       7e55f01 against 1.633 at cbea2c6
+     - ``merge``: the merge-heavy throughput, 1.674 lookups per cycle at
+       a780227 against 1.633 at cbea2c6

@@ -1352,7 +1352,7 @@ resets, warms one requester per port and gives each request a new PASID, so
 that every request takes one fetch. Offered one miss per 20 cycles, it must
 give at least 99 fetches in 2,000 cycles, and its saturated interval is
 reported as an additional figure. The table gives the intervals in cycles over bench seeds 1
-to 8, at commit 7e55f01 with only the depth changed (``runs/context_miss_interval.rst``).
+to 8, at commit a780227 with only the depth changed (``runs/context_miss_interval.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1363,17 +1363,17 @@ to 8, at commit 7e55f01 with only the depth changed (``runs/context_miss_interva
      - Depth 18
      - Depth 24
    * - New requester ID and PASID, four ports
-     - 19.74 to 19.92
-     - 18.65 to 18.94
-     - 13.99 to 14.11
+     - 19.74 to 20.11
+     - 18.66 to 18.97
+     - 13.98 to 14.05
    * - New requester ID and PASID, port 0 alone
-     - 19.86 to 20.21
-     - 18.75 to 18.87
-     - 14.07 to 14.26
+     - 19.81 to 19.99
+     - 18.78 to 19.01
+     - 14.08 to 14.23
    * - New PASID on warm requesters, four ports
      - 19.61 to 19.87
-     - 18.52 to 18.63
-     - 13.95 to 14.08
+     - 18.52 to 18.75
+     - 13.95 to 14.02
    * - Limit, 20 x 18 / D
      - 21.18
      - 20.00

@@ -83,7 +83,8 @@ divided by the depth.
 4. Results
 ----------
 
-Bench seeds as listed, the last row at 7e55f01:
+Bench seeds as listed. The fourth row is 7e55f01, and the last three are
+a780227, whose grant order uses unsigned places (``runs/top_arbiter_order.rst``):
 
 .. code-block:: text
 
@@ -92,10 +93,17 @@ Bench seeds as listed, the last row at 7e55f01:
    two lists, depth 17                    1-6    19.79-19.90    19.89-20.09    19.74-20.00    least 24, most 48
    two lists, depth 18                    1-9    18.66-18.82    18.71-18.90    18.52-18.75    40 57 41 24 on seeds 1 and 4 (fail)
    two lists, depth 18, new grant order   1-8    18.65-18.94    18.75-18.87    18.52-18.63    least 35, most 46
+   a780227, unsigned grant order, 18      1-8    18.66-18.97    18.78-19.01    18.52-18.75    least 36, most 45
+   a780227, depth 17                      1-8    19.74-20.11    19.81-19.99    19.61-19.87    least 33, most 39
+   a780227, depth 24                      1-8    13.98-14.05    14.08-14.23    13.95-14.02    least 49, most 59
 
-The bench runs of the design file all pass at 7e55f01 in ``signoff run --only
-lock,design,bench``. The figure ``bench_context_miss_interval_cycles`` is now
-the worse of the four-port and one-port intervals (18.79 in that run).
+The bench runs of the design file all pass at 7e55f01 and at a780227 in
+``signoff run --only lock,design,bench``. The figure
+``bench_context_miss_interval_cycles`` is now the worse of the four-port and
+one-port intervals (18.79 at 7e55f01 and 18.89 at a780227, seed 1). At depth
+17, seed 6 gives 20.11 cycles on four ports. That is over the run's own check
+of 20 cycles, which holds for the delivered depth of 18, and under the scaled
+limit of 21.18 for 17 entries (specification, section 13.1).
 
 5. Bench at 18 entries
 ----------------------
