@@ -142,3 +142,7 @@ place-top-rel2,edasich_iommu,7e55f01,place,,73,-4.7,-53.3,not timed,not routed,n
 cts-top-rel2,edasich_iommu,7e55f01,cts,,74,-39.5,-2084.1,-2.4 (FF),not routed,not run,119393,8,release_build.rst
 groute-top-rel2,edasich_iommu,7e55f01,groute,,74,-96.1,-3235.6,-25.1 (FF),0,not run,119440,31,release_build.rst
 route-top-rel2,edasich_iommu,7e55f01,route,,74,-64.9,-4195.4,-17.8 (FF),0,0,119440,42,release_build.rst
+eco-top-rel2,edasich_iommu,7e55f01,eco trim,54271,75,-19.9,-333.0,+1.5 (FF),0,0,119739,81,release_build.rst
+place-top-rel3,edasich_iommu,a780227,place,,73,-3.8,-17.3,not timed,not routed,not run,117567,6,release_build.rst
+cts-top-rel3,edasich_iommu,a780227,cts,,74,-35.3,-2118.4,+3.4 (FF),not routed,not run,119364,12,release_build.rst
+groute-top-rel3,edasich_iommu,a780227,groute,,74,-174.2,-5081.4,-16.2 (FF),0,not run,119415,43,release_build.rst
