@@ -313,6 +313,23 @@ module edasich_tb;
     return page;
   endfunction
 
+  // first clean page from start that falls on the slice and finds fewer than
+  // most pages already in its set
+  function automatic logic [PAGE_W-1:0] page_in_set(logic [PAGE_W-1:0] start, logic [DOMAIN_W-1:0] domain,
+                                                    logic [VIEW_W-1:0] view, int slice, int most,
+                                                    ref int used_set [1024]);
+    logic [PAGE_W-1:0] page;
+    logic [9:0]        set;
+    page = clean_page(start);
+    set  = iotlb_hash(page, domain, view);
+    while (used_set[set] >= most || set[1:0] != 2'(slice)) begin
+      page = clean_page(page + 1);
+      set  = iotlb_hash(page, domain, view);
+    end
+    used_set[set]++;
+    return page;
+  endfunction
+
   function automatic request_t generate_request(int p);
     request_t req;
     case (gen_mode[p])
@@ -1373,14 +1390,7 @@ module edasich_tb;
         entry = model.pasid_of(rid, pasid, view);
         for (int j = 0; j < pages_per_key; j++) begin
           logic [PAGE_W-1:0] page;
-          logic [9:0]        set;
-          page = clean_page({16'h0, 8'(p), 8'(k), 16'(j * 977)});
-          set  = iotlb_hash(page, entry.domain, view);
-          while (used_set[set] >= 2 || set[1:0] != 2'((k + j) % 4)) begin
-            page = clean_page(page + 1);
-            set  = iotlb_hash(page, entry.domain, view);
-          end
-          used_set[set]++;
+          page = page_in_set({16'h0, 8'(p), 8'(k), 16'(j * 977)}, entry.domain, view, (k + j) % 4, 2, used_set);
           working_set[p].push_back(make_request(rid, pasid, view, ACCESS_READ, page));
         end
       end
@@ -1544,14 +1554,8 @@ module edasich_tb;
           entry = model.pasid_of(rid, pasid, view);
           for (int j = 0; j < 2; j++) begin
             logic [PAGE_W-1:0] page;
-            logic [9:0]        set;
-            page = clean_page({16'h0, 8'(8'h60 + p), 8'(r * 2 + q), 16'(j * 613)});
-            set  = iotlb_hash(page, entry.domain, view);
-            while (used_set[set] >= 4 || set[1:0] != 2'((p + r + q + j) % 4)) begin
-              page = clean_page(page + 1);
-              set  = iotlb_hash(page, entry.domain, view);
-            end
-            used_set[set]++;
+            page = page_in_set({16'h0, 8'(8'h60 + p), 8'(r * 2 + q), 16'(j * 613)}, entry.domain, view,
+                               (p + r + q + j) % 4, 4, used_set);
             working_set[p].push_back(make_request(rid, pasid, view, ACCESS_READ, page));
           end
         end
