@@ -343,9 +343,108 @@ such cells where the hold slack at FF covers the cell's delay and the
 margin, upsizes the one slow driver and mends the one scan-input hold miss.
 It changes the partition's views, so the top must follow it.
 
-5. Left
+The top was started at fc5e331 with ``make final-edasich_iommu`` (twelve
+threads) on these partitions' views, while the context partition's whole run
+went on. Its stages, from the flow's reports (place-top-rel2 to
+eco-top-rel2), against the first release build:
+
+.. code-block:: text
+
+                                rel1 (73bfdfd)         rel2 (7e55f01)
+   place, setup at SS (ideal)   -71.7 ps               -4.7 ps
+   clock stage, setup at SS     -120.1 ps              -39.5 ps
+   clock stage, hold at FF      -4.1 ps                -2.4 ps
+   global route, setup at SS    -112.0 ps              -96.1 ps (0 overflow)
+   route, setup at SS           -115.1 ps              -64.9 ps (0 violations)
+   route, hold at FF            -13.5 ps               -17.8 ps
+   ECO stage, setup at SS       -233.8 ps              -19.9 ps (47 endpoints)
+   ECO stage, hold at FF        -3.5 ps                +1.5 ps
+
+The clock stage's partition pins arrived within 1.9 ps of the top's register
+mean at SS (533.9 ps) and within 16.2 ps at FF. The worst paths at the clock
+stage are the completion crossbar's, from ``u_slice3`` to port 0's pin
+registers, as before. After global route they were the reset and core-ready
+fan-out from ``u_core_reset_sync`` into the completion banks of port 3
+(-96.1 ps), where the repair had estimated -22.7 ps before its incremental
+route. The global route took 31 minutes and the detailed route 42.
+
+The ECO stage repaired from the extraction of the route: setup -64.9 ps to
+-28.2 ps (estimate), 61 slew nets, 881 hold buffers and 429 input delay
+cells, 3,013 cells in all, on 6,095 changed nets. Its detailed route needed
+16 iterations, nine of them on guide or stubborn tiles, one of which ran
+for 12 minutes on a single thread, and ended with no violation after 69
+minutes. The trim swapped 118 cells. The stage took 81 minutes.
+
+The top's whole run (``make build/signoff/edasich_iommu.status``, 3 cores)
+was started in the release clone at fc5e331 on eco-top-rel2. It was still in
+its DRC check, after 245 windows, when this record was written, and its
+levels and record checks had not started. The checks that had ended:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 28 pins over; worst place20544/A 0.5024 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.019899 ns (at least 0), u_slice3/cpl_valid to g_completion_1.u_completion_queue.g_bank_1.u_bank.g_entry_2.u_gate.u_icg_south_4/ENA; 47 of 33661 endpoints miss
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row edasich_iommu:ir: remove the row
+   PASS  mutants      2 of 2 items passed
+
+IR drop is 0.80% on VDD and 0.81% on VSS (5.6 and 5.7 mV) against the top's
+2.0%, fed at the 52 M9 pin shapes of each supply, where the layout of
+b06b5f0 dropped 3.66% and 4.94%. Its pending row is removed. Lock, design,
+size, structure, equivalence, crossings, placement, the RTL check, bench,
+coverage, grid, LVS, macros, parasitics, corners, power, gatesim,
+exceptions, clocks, constrained, sdc and routing pass, and the mutants
+are 29 of 30 with 18 of 20 in the control draw.
+
+Flat timing (``make flat-timing``) on eco-top-rel2 with eco-slice-rel2 and
+eco-context-rel2, each with its sign-off parasitics, meets every latency
+(within 9.4 ps at SS and 5.6 ps at FF), the core domain's insertion (585.4 ps
+at SS) and skew (85.8 ps at SS, 70.5 ps at FF) and shift mode. In functional
+mode it misses setup through ``u_slice2`` (-33.8 ps) and ``u_slice3``
+(-29.0 ps) at SS, and hold through ``u_context`` (-0.6 ps at SS, -3.2 ps at
+FF) and ``u_slice3`` (-5.8 ps at SS, -1.0 ps at FF). The same check on
+top-s11-trial missed setup by 144.5 ps and hold by 24.6 ps. ``make
+scan-flush`` passed at every level: 4,692, 15,369 and, with both partitions
+linked at the top, 49,823 flops on 25 chains.
+
+The own targets were taken by running ``scripts/check_targets.tcl`` on each
+level's scan and ECO databases: 229,332 placed cells over all levels, hold
+cells 5.12%, 3.80% and 7.45% of cell area, SLVT 13.9%, 13.6% and 8.6%. A
+first attempt through ``make check-targets THREADS=2`` in the release clone
+reran the slice's floorplan to global route at two threads, since the
+thread count is part of each stage's inputs. It was stopped before the
+slice's route wrote anything, and the slice's earlier databases and stamps
+were copied back from an untouched copy of the folder. Its route, ECO
+stage, GDS and views were not touched.
+
+5. Top at a780227
+-----------------
+
+``make four-state`` failed on the RTL of 7e55f01 (``runs/top_arbiter_order.rst``),
+and a780227 changed the top's port arbiter. A third clone took a780227 with
+copies of this build's partition folders, and ``make -j3
+final-edasich_iommu`` synthesized every level again. The partitions'
+netlists were identical, so none of their stages repeated, and the top ran
+from synthesis:
+
+.. code-block:: text
+
+   stage                 setup at SS   hold at FF   overflow   detailed-route violations
+   place (ideal clocks)  -3.8 ps       (not timed)
+   clock stage           -35.3 ps      +3.4 ps
+   global route          -174.2 ps     -16.2 ps     0
+   route                 -100.9 ps     -17.7 ps                0
+
+The global route's worst paths are the core-ready fan-out into the port
+queues' ready registers and the reset fan-out into the slice queues, as at
+7e55f01, and the route's are the completion crossbar from ``u_slice3``. Its
+ECO stage was running when this record was written.
+
+6. Left
 -------
 
-The context partition's route, ECO stage, views and whole run, then every
-stage of the top from its floorplan on, the top's whole run, the scan flush,
-the four-state run, flat timing and the own targets.
+The top's ECO stage and whole run at a780227, the context partition's next
+ECO round (section 4), and flat timing, the scan flush and the own targets
+on that set.

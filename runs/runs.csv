@@ -146,3 +146,4 @@ eco-top-rel2,edasich_iommu,7e55f01,eco trim,54271,75,-19.9,-333.0,+1.5 (FF),0,0,
 place-top-rel3,edasich_iommu,a780227,place,,73,-3.8,-17.3,not timed,not routed,not run,117567,6,release_build.rst
 cts-top-rel3,edasich_iommu,a780227,cts,,74,-35.3,-2118.4,+3.4 (FF),not routed,not run,119364,12,release_build.rst
 groute-top-rel3,edasich_iommu,a780227,groute,,74,-174.2,-5081.4,-16.2 (FF),0,not run,119415,43,release_build.rst
+route-top-rel3,edasich_iommu,a780227,route,,74,-100.9,-10637.2,-17.7 (FF),0,0,119415,55,release_build.rst
