@@ -313,6 +313,21 @@ module edasich_tb;
     return page;
   endfunction
 
+  // next PASID after start whose row is free and lies in the given bank
+  function automatic logic [PASID_W-1:0] pasid_in_bank(logic [RID_W-1:0] rid, logic [PASID_W-1:0] start,
+                                                       logic [VIEW_W-1:0] view, int bank,
+                                                       ref bit used_pasid_row [1024]);
+    logic [PASID_W-1:0] pasid;
+    logic [9:0]         hash;
+    pasid = start;
+    do begin
+      pasid = pasid + 1;
+      hash  = pasid_hash(rid, pasid, view);
+    end while (used_pasid_row[hash] || hash[1:0] != 2'(bank));
+    used_pasid_row[hash] = 1;
+    return pasid;
+  endfunction
+
   // first clean page from start that falls on the slice and finds fewer than
   // most pages already in its set
   function automatic logic [PAGE_W-1:0] page_in_set(logic [PAGE_W-1:0] start, logic [DOMAIN_W-1:0] domain,
@@ -1377,16 +1392,10 @@ module edasich_tb;
         logic [RID_W-1:0]   rid;
         logic [PASID_W-1:0] pasid;
         logic [VIEW_W-1:0]  view;
-        logic [9:0]         hash;
         pasid_entry_t       entry;
         rid   = {8'(8'h20 + p), 8'((k / 4) * 8'h11)};
         view  = 3'(k % 2);
-        pasid = 20'h00100 + 20'(k * 64);
-        do begin
-          pasid = pasid + 1;
-          hash  = pasid_hash(rid, pasid, view);
-        end while (used_pasid_row[hash] || hash[1:0] != 2'((p + k) % 4));
-        used_pasid_row[hash] = 1;
+        pasid = pasid_in_bank(rid, 20'h00100 + 20'(k * 64), view, (p + k) % 4, used_pasid_row);
         entry = model.pasid_of(rid, pasid, view);
         for (int j = 0; j < pages_per_key; j++) begin
           logic [PAGE_W-1:0] page;
@@ -1542,15 +1551,9 @@ module edasich_tb;
         for (int q = 0; q < 2; q++) begin
           logic [PASID_W-1:0] pasid;
           logic [VIEW_W-1:0]  view;
-          logic [9:0]         hash;
           pasid_entry_t       entry;
           view  = 3'(q);
-          pasid = 20'h00600 + 20'(r * 64 + q * 16);
-          do begin
-            pasid = pasid + 1;
-            hash  = pasid_hash(rid, pasid, view);
-          end while (used_pasid_row[hash] || hash[1:0] != 2'((r + q) % 2));
-          used_pasid_row[hash] = 1;
+          pasid = pasid_in_bank(rid, 20'h00600 + 20'(r * 64 + q * 16), view, (r + q) % 2, used_pasid_row);
           entry = model.pasid_of(rid, pasid, view);
           for (int j = 0; j < 2; j++) begin
             logic [PAGE_W-1:0] page;
@@ -2399,15 +2402,6 @@ module edasich_tb;
   // ==========================================================================
   // Test: retry list against a long replay list
   // ==========================================================================
-  function automatic longint answered_since(logic [RID_W-1:0] rid, longint since);
-    foreach (fetch_answer_log[i]) begin
-      if (fetch_answer_log[i].requested >= since && fetch_answer_log[i].request.rid == rid) begin
-        return fetch_answer_log[i].requested;
-      end
-    end
-    return -1;
-  endfunction
-
   // Every miss-table entry holds a held fetch, one of them the PASID entry
   // of a list of port 0 requests that hit every cache once it is filled, and
   // a waiter on port 2 then finds the table full. A filler entry of port 1 is
@@ -4662,11 +4656,20 @@ module edasich_tb;
     return 0;
   endfunction
 
-  function automatic longint first_fetch_since(logic [RID_W-1:0] rid, longint since);
-    foreach (fetch_log[i]) begin
-      if (fetch_log[i].requested >= since && fetch_log[i].request.rid == rid) return fetch_log[i].requested;
+  function automatic longint first_logged_since(const ref fetch_log_t entries [$], logic [RID_W-1:0] rid,
+                                                 longint since);
+    foreach (entries[i]) begin
+      if (entries[i].requested >= since && entries[i].request.rid == rid) return entries[i].requested;
     end
     return -1;
+  endfunction
+
+  function automatic longint first_fetch_since(logic [RID_W-1:0] rid, longint since);
+    return first_logged_since(fetch_log, rid, since);
+  endfunction
+
+  function automatic longint answered_since(logic [RID_W-1:0] rid, longint since);
+    return first_logged_since(fetch_answer_log, rid, since);
   endfunction
 
   function automatic int held_fetches();
