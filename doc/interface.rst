@@ -388,8 +388,10 @@ The throughput figures that the testbench measures are listed below.
 Figure                      Requirement Workload
 =========================== =========== ==================================================
 Hit throughput              >= 3.0      Four ports offering a request every cycle, all hits,
-                                        keys spread evenly over the PASID-and-view banks and
-                                        the slices. Accepted requests per cycle in steady state.
+                                        each port's keys spread evenly over the
+                                        PASID-and-view banks and the slices (the same
+                                        number in each). Accepted requests per cycle in
+                                        steady state.
 Context miss interval       <= 20       Every request on an uncached context (a new
                                         requester ID and PASID on each), from one port or
                                         from all four offering every cycle, fetch agent

@@ -1382,15 +1382,15 @@ to 8, at commit a780227 with only the depth changed (``runs/context_miss_interva
 13.2 Throughput
 ---------------
 
-At least 3.0 lookups per cycle are required on an all-hit workload whose keys
-are hashed evenly over the banks and slices, against a peak of 4. Each
-PASID-and-view bank is reached through a crossbar that ends in an 8-place
-queue made of one two-entry sub-queue per lane, and each slice through sixteen
-2-entry sub-queues, one per output lane and slice. Requests are therefore
-queued at the bank or slice they need and not at their lane. Queueing at the
-lanes alone would be limited by head-of-line blocking to about 0.66 per port,
-or 2.6 per cycle. The lanes and output lanes also offer their two oldest items
-(section 5.1), so one waiting item does not hold up the next.
+At least 3.0 lookups per cycle are required on an all-hit workload in which
+each port's keys are hashed evenly over the banks and slices, against a peak
+of 4. Each PASID-and-view bank is reached through a crossbar that ends in an
+8-place queue made of one two-entry sub-queue per lane, and each slice through
+sixteen 2-entry sub-queues, one per output lane and slice. Requests are
+therefore queued at the bank or slice they need and not at their lane.
+Queueing at the lanes alone would be limited by head-of-line blocking to about
+0.66 per port, or 2.6 per cycle. The lanes and output lanes also offer their
+two oldest items (section 5.1), so one waiting item does not hold up the next.
 
 The ``workload`` run measured 2.12 lookups per cycle with two completion
 credits and 2.54 with three (commit 0b7efbd), both with four-entry slice
