@@ -75,23 +75,29 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	cat $(BUILD)/$(1)/reports/route_summary.rpt $(BUILD)/$(1)/reports/route_clock_tree.rpt
 
 # The ECO stage repairs on the routed extraction and reroutes what it
-# changed. Its layout is the one that every later view and sign-off read, and
-# its timing is reported one corner and mode a session, as sign-off does.
+# changed; a second round on its own extraction takes the last misses and
+# routes only the nets that it changes, and the threshold voltage trim ends
+# the stage. Its layout is the one that every later view and sign-off read,
+# and its timing is reported one corner and mode a session, as sign-off does.
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
     $(call backend_files,$(1)) \
-    $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_trim.tcl $(FLOW_DIR)/final_report.tcl FORCE
+    $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_util.tcl $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_trim.tcl \
+    $(FLOW_DIR)/final_report.tcl FORCE
 	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(eco_setup_repair_$(1)))
 
 $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/eco.spef &: \
     $(BUILD)/$(1)/eco.stamp
 	export SETUP_REPAIR_PERCENT=$(eco_setup_repair_$(1)); $$(call run_openroad,$(1),eco,eco.tcl)
+	export SETUP_REPAIR_PERCENT=$(eco_setup_repair_$(1)); $$(call run_openroad,$(1),eco_fix,eco_fix.tcl)
 	export SETUP_REPAIR_PERCENT=0; $$(call run_openroad,$(1),eco_trim,eco_trim.tcl)
 	$(foreach case,$(report_cases),export STAGE=eco SDC_DIR=$(SDC_DIR) MODE=$(lastword $(subst ., ,$(case))); \
 	  $$(call run_openroad,$(1),report_eco_$(case),final_report.tcl,$(firstword $(subst ., ,$(case))))
 	)
-	{ grep "eco:\|DRT-0199" $(BUILD)/$(1)/logs/eco.log | tail -2; grep "trim: round\|trim: .* cells on" $(BUILD)/$(1)/logs/eco_trim.log; \
+	{ grep "eco:\|DRT-0199" $(BUILD)/$(1)/logs/eco.log | tail -2; grep "^fix: [^r]" $(BUILD)/$(1)/logs/eco_fix.log; \
+	  grep "DRT-0199" $(BUILD)/$(1)/logs/eco_fix.log | tail -1; grep "trim: round\|trim: .* cells on" $(BUILD)/$(1)/logs/eco_trim.log; \
 	  cat $(foreach case,$(report_cases),$(BUILD)/$(1)/reports/eco_$(lastword $(subst ., ,$(case))).$(firstword $(subst ., ,$(case))).rpt); \
-	  grep "Design area" $(BUILD)/$(1)/logs/eco.log | tail -1; } > $(BUILD)/$(1)/reports/eco_summary.rpt
+	  cat $(BUILD)/$(1)/logs/eco.log $(BUILD)/$(1)/logs/eco_fix.log | grep "Design area" | tail -1; } \
+	  > $(BUILD)/$(1)/reports/eco_summary.rpt
 	cat $(BUILD)/$(1)/reports/eco_before.rpt $(BUILD)/$(1)/reports/eco_summary.rpt
 
 runs/images/$(1)_route.png: $(BUILD)/$(1)/eco.odb $(FLOW_DIR)/route_image.tcl

@@ -104,3 +104,6 @@ set route_layer_adjustments {M4 0.10 M6 0.10}
 # a fifth of their length on M2, so the most critical nets get the upper
 # layers first.
 set critical_nets_percentage 10
+# The last-violation round of the ECO stage routes every signal net again:
+# routing only its changed nets left thousands of violations in the strips.
+set eco_fix_route       all
