@@ -439,12 +439,31 @@ from synthesis:
 
 The global route's worst paths are the core-ready fan-out into the port
 queues' ready registers and the reset fan-out into the slice queues, as at
-7e55f01, and the route's are the completion crossbar from ``u_slice3``. Its
-ECO stage was running when this record was written.
+7e55f01, and the route's are the completion crossbar from ``u_slice3``.
+
+Its ECO stage ended with 0 violations in 87 minutes (eco-top-rel3), and the
+trim swapped 333, 70 and 1 cells in its three rounds. The flow's reports:
+
+.. code-block:: text
+
+   slow    func  setup WNS    -66.1 ps  TNS    -1714.3 ps  endpoints    117
+   slow    func  hold  WNS     -4.3 ps  TNS       -5.1 ps  endpoints      2
+   fast    func  hold  WNS     -0.8 ps  TNS       -1.1 ps  endpoints      2
+   slow    shift hold  WNS     -8.0 ps  TNS      -18.4 ps  endpoints      4
+   fast    shift hold  WNS    -14.2 ps  TNS      -89.1 ps  endpoints     11
+
+The worst path runs from ``u_slice3/cpl_data[80]`` (439 ps after the
+slice's clock pin) through twelve cells of the completion queue's pin data
+select, at 1,532.6 ps against 1,466.5 ps. 75 pins miss the slew limit at
+SS, up to 586.5 ps; the worst hang on repair buffer chains in the south
+strip whose nets, 106 um from pin to pin, were routed 197 to 245 um, mostly
+on M2 and M3, and on the context partition's ``out_data`` pins that drive
+eight slice queue entries over 200 um. This layout had no sign-off run.
 
 6. Left
 -------
 
-The top's ECO stage and whole run at a780227, the context partition's next
-ECO round (section 4), and flat timing, the scan flush and the own targets
-on that set.
+The top's whole run at a780227, the context partition's next ECO round
+(section 4, now the ECO stage's last-violation round of
+``runs/eco_fix_trials.rst``), the top on the context partition's new views,
+and flat timing, the scan flush and the own targets on that set.

@@ -147,3 +147,7 @@ place-top-rel3,edasich_iommu,a780227,place,,73,-3.8,-17.3,not timed,not routed,n
 cts-top-rel3,edasich_iommu,a780227,cts,,74,-35.3,-2118.4,+3.4 (FF),not routed,not run,119364,12,release_build.rst
 groute-top-rel3,edasich_iommu,a780227,groute,,74,-174.2,-5081.4,-16.2 (FF),0,not run,119415,43,release_build.rst
 route-top-rel3,edasich_iommu,a780227,route,,74,-100.9,-10637.2,-17.7 (FF),0,0,119415,55,release_build.rst
+eco-top-rel3,edasich_iommu,a780227,eco,,75,-66.1,-1714.3,-0.8 (FF),0,0,119725,87,release_build.rst
+fix-context-t1,context_partition,7e55f01,eco_fix trial,,56,-8.4,-170.6,-2.2 (FF),0,0,21083,62,eco_fix_trials.rst
+fix-top-t3,edasich_iommu,a780227,eco_fix trial (stopped in detailed route),,75,,,,,6478,,51,eco_fix_trials.rst
+fix-context-t4,context_partition,7e55f01,eco_fix trial,,56,-8.6,-30.4,-2.2 (FF),0,0,21095,53,eco_fix_trials.rst

@@ -1,0 +1,187 @@
+ECO stage: a last-violation round on the routed ECO database
+=============================================================
+
+1. Problem
+----------
+
+The context partition's whole sign-off run on eco-context-rel2 (RTL
+7e55f01, flow cbea2c6) failed on one slew pin and left slack open
+(``runs/release_build.rst``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL context_partition (not signed off): 26 passed; failed: electrical; open: slack
+
+- setup -22.8 ps at SS on 145 endpoints, the worst from input ports through
+  delay cells of the input port step, the rest mostly in lane 0's skid;
+- output setup -7.1 ps on 12 outputs;
+- hold -3.2 ps at FF on one scan input (a flop's QN straight to the next
+  flop's SI, with 30 ps of clock skew against it);
+- slew 320.3 ps against 320 ps on ``_089769_/A``.
+
+The ECO stage's own reports gave the same figures (-22.8 ps, -3.2 ps), so
+its session agrees with sign-off on this layout. The stage repairs once on
+the route's extraction, routes every signal net again, and then only swaps
+threshold voltages, which keep every wire. Nothing in it acts on the misses
+that the reroute itself leaves, and the clock-tree and ECO stages only ever
+add input port delay cells.
+
+2. Round added to the stage
+---------------------------
+
+``flow/eco_fix.tcl`` runs between ``flow/eco.tcl`` and the trim, on the
+ECO database and its own extraction. A level without a miss is left as it
+is. The steps, in order:
+
+1. Input port delay cells (``hold_port*``) on setup misses are taken out
+   where their worst hold slack less their own delay leaves 10 ps; of a chain
+   only the first goes.
+2. Late capture: the capture registers of setup misses whose outgoing setup
+   slack has 25 ps and whose data inputs have 15 ps of hold get a
+   ``BUFx4f_ASAP7_75t_L`` ahead of their clock pins, one for each leaf net.
+3. ``repair_design`` with 5% slew and capacitance margins; a slew miss whose
+   driver has no larger size gets a buffer beside the driver.
+4. A port delay cell still on a setup miss becomes a ``BUFx2`` where hold
+   keeps 5 ps.
+5. Hold: the input port step, ``repair_timing -hold`` with a 5 ps margin,
+   and a delay cell at each endpoint still under 2 ps that has 50 ps of
+   setup room.
+6. Legalization of new and resized cells only, an incremental global route
+   of the changed nets, and a detailed route of those nets alone (unchanged
+   nets keep their wires). A level whose settings give ``eco_fix_route`` as
+   ``all`` (the top) routes every signal net again instead.
+
+The snapshot, legalization, reroute and write-out are shared with the ECO
+stage in ``flow/eco_util.tcl``.
+
+3. Trials
+---------
+
+Each trial ran ``flow/eco_fix.tcl`` (eight threads for the context
+partition, six for the top) on a copy of a level's ECO database outside the
+build folder, with the flow's own reports run on the result; the flow then
+ran the trim where noted. The context partition's copy is eco-context-rel2,
+whose ECO database is the same file in the third clone. The top's copy is
+the third clone's top at a780227 after its ECO stage and trim (setup
+-66.1 ps at SS on 117 endpoints, hold -4.3 ps at SS and -0.8 ps at FF, 79
+electrical misses at SS).
+
+Trial 1, context partition (the first version: steps 1, 3 without its slew
+buffers, 5 without its delay cells at the pin, 6, and
+``repair_timing -setup`` on 20% of the failing endpoints): 13 delay cells
+removed, 137 nets changed, 57 cells added, detailed route 353 violations
+after the first iteration and 0 at the end, 62 minutes and 36.3 GB at most.
+The flow's reports on the result:
+
+.. code-block:: text
+
+   slow    func  setup WNS    -10.3 ps  TNS     -298.7 ps  endpoints     94
+   fast    func  hold  WNS     -2.2 ps  TNS       -2.2 ps  endpoints      1
+
+and after the trim (23 and 2 cells swapped):
+
+.. code-block:: text
+
+   slow    func  setup WNS     -8.4 ps  TNS     -170.6 ps  endpoints     61
+   fast    func  hold  WNS     -2.2 ps  TNS       -2.2 ps  endpoints      1
+
+The slew pin was still at 320.31 ps: its driver is the scan flop
+``u_fetch.response_root[1]`` (``SDFHx1``, the only scan flop), whose QN runs
+115 um, mostly on M5, so ``repair_design`` had no size to take. The scan
+input was still at -2.2 ps: ``repair_timing -hold`` left it. Of the 61
+remaining setup endpoints, 55 were lane 0's skid registers behind one lane
+register (``g_lane[1].u_lane.input_data[94]``) through 15 and more cells, at
+up to -6.5 ps; the rest started at ports.
+
+Trial 2, context partition, the repair steps alone with
+``repair_timing -setup`` on every failing endpoint, read before any route on
+the mixed extraction and placement estimates: the resizer's own table went
+from -13.9 ps to -24.2 ps, and the failing endpoints from 145 to 377. Every
+net that it changed took the placement estimate. Setup repair was taken out
+of the round.
+
+Trial 3, top, the round of trial 1 with incremental routing: 1 delay cell
+removed, 57 slew misses found by ``repair_design`` and 44 buffers inserted,
+180 hold buffers, 838 nets changed and 401 cells added. The detailed route
+stopped twice on DRT-1231 (two nets routed again) and then stayed at 6,478
+to 6,483 violations from the 5th to the 40th iteration, 1,547 nets in its
+report. The run was stopped there. The top's settings now route every signal
+net again in this round (``eco_fix_route``), as its ECO stage does, which
+ended with 0 violations on the same layout.
+
+Two of the first versions of the late-capture step stopped OpenSTA on an
+assertion in its edge table (``TableBlock<sta::Edge>``, index out of range):
+the first after ``insert_buffer`` on a clock net, the second while walking
+``find_timing_paths`` objects, after an endpoint on a cell's output pin. The
+step now reads the endpoints from the text of ``report_checks -format end``
+and makes its buffers in the database ahead of the estimates.
+
+
+4. Result
+---------
+
+Trial 4, context partition, the round as committed in d96f294 (flow
+``eco_fix.tcl`` of that commit, eight threads): 13 delay cells removed, 140
+capture registers on 65 leaf nets given a clock buffer, 4 buffers from
+``repair_design`` and one slew buffer (on the scan flop's QN), no port delay
+cell made a plain buffer, 20 hold buffers for 104 endpoints under the 5 ps
+margin, and no endpoint left under the 2 ps floor. 349 nets changed and 170
+cells were added. The detailed route of the changed nets went from 640
+violations after its first iteration to 0 after its sixth; the round took 53
+minutes and 35.5 GB at most. The flow's reports on the result:
+
+.. code-block:: text
+
+   slow    func  setup WNS     -7.0 ps  TNS      -44.0 ps  endpoints     20
+   fast    func  hold  WNS     -2.2 ps  TNS       -2.2 ps  endpoints      1
+
+and after the trim (5 cells on late output copies, then 20 and 0 cells):
+
+.. code-block:: text
+
+   fast    func  setup WNS     56.5 ps  TNS        0.0 ps  endpoints      0
+   fast    func  hold  WNS     -2.2 ps  TNS       -2.2 ps  endpoints      1
+   slow    func  setup WNS     -8.6 ps  TNS      -30.4 ps  endpoints     10
+   slow    func  hold  WNS      4.6 ps  TNS        0.0 ps  endpoints      0
+   fast    shift hold  WNS      0.9 ps  TNS        0.0 ps  endpoints      0
+   slow    shift hold  WNS      5.4 ps  TNS        0.0 ps  endpoints      0
+
+No pin misses its slew or capacitance limit at either corner. The ten
+setup endpoints left:
+
+.. code-block:: text
+
+   -8.6 lane_data[216] -> g_lane[2].u_lane.input_data[10]/D
+   -7.0 u_crossbar.used[5]/QN -> g_lane[0].u_lane.g_skid[0].held[0]/D
+   -6.8 u_crossbar.used[5]/QN -> g_lane[0].u_lane.g_skid[0].held[1]/D
+   -2.6 u_fetch.fetch_req_data[24]/QN -> fetch_req_data[24]
+   -1.8 u_fetch.fetch_req_data[60]/QN -> fetch_req_data[60]
+   -1.7 u_crossbar.used[5]/QN -> g_lane[0].u_lane.g_skid[2].held[1]/D
+   -1.5 u_crossbar.used[5]/QN -> g_lane[0].u_lane.g_skid[2].held[0]/D
+   -0.4 slice_credit[14] -> u_output.credit_in[14]/D
+   -0.0 slice_credit[13] -> u_output.credit_in[13]/D
+   -0.0 u_crossbar.used[5]/QN -> g_lane[0].u_lane.g_skid[2].held[16]/D
+
+The first was met before the trim: the trim's step for late output copies
+swaps clock buffers to SLVT, which moved that register's capture earlier.
+The scan input at -2.2 ps reads the same in a session of the flow on the
+result (-2.17 ps), and the round's own hold step had seen it above its 2 ps
+floor after ``repair_timing -hold``, on nets estimated from placement, so it
+gave it no delay cell. Both are open; the round does not measure again after
+its own route.
+
+The slew pin and 135 of the 145 setup endpoints are closed in this trial,
+against -22.8 ps on 145 endpoints before. The trial is not a sign-off run:
+the figures are the flow's reports, which agreed with sign-off's on the
+ECO database that the trial started from.
+
+5. Open
+-------
+
+The layouts of the release build were made before this round. The context
+partition's and the top's ECO stages run again with it in the next layout
+run, which also rebuilds the top on the context partition's new views. On
+the context partition, trial 4 leaves ten setup endpoints (to -8.6 ps) and
+the scan input's hold (-2.2 ps); the round does not measure again after its
+own route, and its hold floor read the scan input on estimated nets. At the
+top the round with a full reroute has not run.

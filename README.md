@@ -35,12 +35,26 @@ The second release build was made in a clean clone with an empty build folder
   other check passes.
 - Top (eco-top-rel2, RTL 7e55f01, before a780227): its whole run was still in its DRC check when this README was written. Of the checks that had ended, slack is open at -19.9 ps at SS on 47 endpoints (from `u_slice3` to the completion banks' clock-gate enables), electrical is open on 28 slew pins at SS (worst 502.4 ps), and IR drop measures 0.80% and 0.81% against 2.0% but fails on its pending row, which this commit removes. Every other finished check passes, clocks, LVS, equivalence and mutants (29 of 30, control 18 of 20) among them.
 
-The top is being laid out again at a780227. Its global route read setup -174.2 ps at SS on the
-core-ready and reset fan-out into the port and slice queues, with no overflow, and its detailed
-route ended with no violation at -100.9 ps at SS on the completion crossbar (route-top-rel3), where
-the top at 7e55f01 read -64.9 ps. Its ECO stage was running when this README was written. Flat timing on the three routed levels of the
-release build meets every latency and clock figure, and misses by up to 33.8 ps of setup and 5.8 ps
-of hold through partition pins.
+The top was laid out again at a780227 (third clone, on the release build's partition views). Its
+global route read setup -174.2 ps at SS on the core-ready and reset fan-out into the port and slice
+queues, with no overflow, and its detailed route ended with no violation at -100.9 ps at SS on the
+completion crossbar (route-top-rel3), where the top at 7e55f01 read -64.9 ps. After its ECO stage and
+trim (eco-top-rel3) the flow's reports give setup -66.1 ps at SS on 117 endpoints (from `u_slice3`'s
+completion data to the completion queue), hold -4.3 ps at SS and -0.8 ps at FF, hold in shift mode
+-14.2 ps at FF, and 75 slew pins at SS; it has had no sign-off run. Flat timing on the three routed
+levels of the release build meets every latency and clock figure, and misses by up to 33.8 ps of
+setup and 5.8 ps of hold through partition pins.
+
+Since the ECO stage left these last misses, it now has a last-violation round (`flow/eco_fix.tcl`,
+`runs/eco_fix_trials.rst`) between its reroute and its trim: it removes input port delay cells that
+setup misses run through where hold allows, delays the capture clock of setup misses where the
+registers have room, buffers slew misses whose driver has no larger size, gives the hold misses
+that the repair leaves a delay cell at the pin, and routes only what it changed (every signal net
+at the top). The release build's layouts were made before it. On a copy of eco-context-rel2 the round and
+the trim (trial 4) left setup -8.6 ps at SS on 10 endpoints (from 145 at -22.8 ps), no slew
+miss, and the scan input at -2.2 ps at FF, in the flow's reports; at the top its incremental
+route did not converge (6,478 violations), so the top's settings route every signal net again in
+this round, which has not run there yet. No level has been laid out or signed off with it.
 
 In functional mode the flow's final report agreed with sign-off's timing to 0.1 ps at both
 partitions. In shift mode it does not, since OpenSTA passes no edge through a clock gate whose test
@@ -102,7 +116,7 @@ wires overflowed global routing (a983a2d, `runs/top_strip_routing.rst`).
 Closed: the slice, with SIGNOFF PASS (eco-slice-rel2). Closed on the release build at 7e55f01:
 the context partition's clocks, IR drop, equivalence, RTL check, DRC, LVS, mutants and bench, the
 scan flush of every level, and flat timing's latency and clock figures. Open: the context
-partition's electrical and slack rows, the top's whole run at a780227 (its layout is in progress),
+partition's electrical and slack rows, the top's whole run at a780227 (eco-top-rel3 has had none),
 flat timing's paths through partition pins, and the cell count over all levels. Each open item is
 listed with its figure and run in `signoff/pending`. The constraints are this commit's.
 
