@@ -165,10 +165,11 @@ setup endpoints left:
 The first was met before the trim: the trim's step for late output copies
 swaps clock buffers to SLVT, which moved that register's capture earlier.
 The scan input at -2.2 ps reads the same in a session of the flow on the
-result (-2.17 ps), and the round's own hold step had seen it above its 2 ps
-floor after ``repair_timing -hold``, on nets estimated from placement, so it
-gave it no delay cell. Both are open; the round does not measure again after
-its own route.
+result (-2.17 ps). Read again at the end of the round's repairs, before its
+route, it stood at +5.4 ps: the launching flop's QN took 48.4 ps there
+against 42.0 ps after the route, since its net had changed and was estimated
+from placement. The hold step therefore gave it no delay cell. Both are
+open; the round does not measure again after its own route.
 
 The slew pin and 135 of the 145 setup endpoints are closed in this trial,
 against -22.8 ps on 145 endpoints before. The trial is not a sign-off run:
@@ -183,5 +184,6 @@ partition's and the top's ECO stages run again with it in the next layout
 run, which also rebuilds the top on the context partition's new views. On
 the context partition, trial 4 leaves ten setup endpoints (to -8.6 ps) and
 the scan input's hold (-2.2 ps); the round does not measure again after its
-own route, and its hold floor read the scan input on estimated nets. At the
+own route, and its hold step read the scan input 7.6 ps better on
+estimated nets than the route gave. At the
 top the round with a full reroute has not run.
