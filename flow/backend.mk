@@ -76,8 +76,7 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 
 # The ECO stage repairs on the routed extraction and reroutes what it
 # changed; a second round on its own extraction takes the last misses and
-# routes only the nets that it changes, and the threshold voltage trim ends
-# the stage. Its layout is the one that every later view and sign-off read,
+# routes what it changes, and the threshold voltage trim ends the stage. Its layout is the one that every later view and sign-off read,
 # and its timing is reported one corner and mode a session, as sign-off does.
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
     $(call backend_files,$(1)) \

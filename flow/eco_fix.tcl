@@ -3,8 +3,9 @@
 # ============================================================================
 # A second round on the ECO stage's routed database and its own extraction:
 # it removes input port delay cells that setup misses run through where hold
-# allows, repairs the remaining slew, capacitance, setup and hold misses, and
-# routes only the nets that changed. A level without a miss is left as it is.
+# allows, delays the capture clock of setup misses where the registers have
+# room, repairs the remaining slew, capacitance and hold misses, and routes
+# what it changed. A level without a miss is left as it is.
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend.tcl
@@ -41,18 +42,15 @@ set route_options [eco_route_settings]
 # ----------------------------------------------------------------------------
 # Late capture
 # ----------------------------------------------------------------------------
-# The context partition's remaining misses after the first scratch round of
-# this stage were 55 endpoints in one skid behind one lane register, 15 and
-# more cells deep, at up to -6.5 ps, which setup repair and the threshold
-# voltage trim had left. A clock buffer ahead of the capture registers of
-# such misses delays them, where each register's own outgoing setup slack
-# and incoming hold slack have room for it. A scan input is left out of that
-# count: the hold step below gives it a delay cell of its own, which costs no
-# functional path. insert_buffer on a clock net
-# stopped OpenSTA on an assertion (an edge table index) in the first trial,
-# so the buffer is made in the database, ahead of the estimates below, as the
-# delay cells are taken out. The misses are read before any edit: a timing
-# path search after the database edits stopped on the same assertion.
+# The context partition's remaining misses after the first trial of this
+# round (runs/eco_fix_trials.rst) were 55 endpoints in one skid behind one
+# lane register, 15 and more cells deep, at up to -6.5 ps, which setup repair
+# and the threshold voltage trim had left. A clock buffer ahead of the
+# capture registers of such misses delays them, where each register's own
+# outgoing setup slack and incoming hold slack have room for it. A scan
+# input is left out of that count: the hold step below gives it a delay cell
+# of its own, which costs no functional path. The buffers are made in the
+# database ahead of the estimates below, as the delay cells are taken out.
 set skew_buffer_cell BUFx4f_ASAP7_75t_L
 set skew_setup_room 25
 set skew_hold_room 15
@@ -71,22 +69,28 @@ proc register_slack {inst_name direction side} {
   return $slack
 }
 
-# The endpoints are read from the text report: walking the path objects
-# stopped OpenSTA on an assertion (an edge table index) after an endpoint on
-# a cell's output pin.
-proc endpoint_pins {side slack_max file_name} {
-  report_checks -path_delay $side -slack_max $slack_max -group_path_count 1000 -endpoint_path_count 1 \
-    -format end > $file_name
+# Pins named at the start of the report's lines that match the pattern.
+proc report_pins {file_name pattern} {
   set file [open $file_name]
   set text [read $file]
   close $file
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((VIOLATED|MET)\)} $line match name]} {
+    if {[regexp $pattern $line match name]} {
       lappend pins $name
     }
   }
   return [lsort -unique $pins]
+}
+
+# The endpoints are read from the text report: walking find_timing_paths
+# objects stopped OpenSTA on an assertion (an edge table index) after an
+# endpoint on a cell's output pin.
+proc endpoint_pins {side slack_max file_name} {
+  report_checks -path_delay $side -slack_max $slack_max -group_path_count 1000 -endpoint_path_count 1 \
+    -format end > $file_name
+  return [report_pins $file_name \
+    {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((VIOLATED|MET)\)}]
 }
 
 set late_capture [dict create]
@@ -110,6 +114,7 @@ foreach name [endpoint_pins max 0 $report_dir/fix_setup_misses.rpt] {
   }
   dict lappend late_capture [[$clock_iterm getNet] getName] $register
 }
+
 # ----------------------------------------------------------------------------
 # Input port delay cells on setup misses
 # ----------------------------------------------------------------------------
@@ -122,7 +127,7 @@ foreach name [endpoint_pins max 0 $report_dir/fix_setup_misses.rpt] {
 # a chain of such cells only the first goes, since they share their paths.
 set fix_hold_room 10
 
-proc pin_arrival {path pin_name} {
+proc path_pin_arrival {path pin_name} {
   foreach point [get_property $path points] {
     if {[get_full_name [get_property $point pin]] eq $pin_name} {
       return [get_property $point arrival]
@@ -152,8 +157,8 @@ proc removable_port_delays {room} {
       continue
     }
     set path [find_timing_paths -through $output -path_delay min -group_path_count 1]
-    set arrival_in [pin_arrival $path $name/A]
-    set arrival_out [pin_arrival $path $name/Y]
+    set arrival_in [path_pin_arrival $path $name/A]
+    set arrival_out [path_pin_arrival $path $name/Y]
     if {$arrival_in eq "" || $arrival_out eq ""} {
       continue
     }
@@ -234,7 +239,6 @@ dict for {net names} $late_capture {
   puts "fix: late capture on $net for [llength $names] registers"
 }
 
-
 # ----------------------------------------------------------------------------
 # Parasitics of changed nets
 # ----------------------------------------------------------------------------
@@ -266,16 +270,7 @@ proc slew_miss_pins {} {
   global report_dir
   set file_name $report_dir/fix_slew_misses.rpt
   report_check_types -max_slew -violators > $file_name
-  set file [open $file_name]
-  set text [read $file]
-  close $file
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
+  return [report_pins $file_name {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]
 }
 
 set loads_by_net [dict create]
@@ -287,10 +282,7 @@ foreach name [slew_miss_pins] {
   dict lappend loads_by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
 dict for {net loads} $loads_by_net {
-  set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
-  if {$driver eq "NULL"} {
-    set driver [[[ord::get_db_block] findNet [string map {\\ {}} $net]] getFirstOutput]
-  }
+  set driver [[find_net $net] getFirstOutput]
   if {$driver eq "NULL"} {
     continue
   }

@@ -109,13 +109,15 @@ report. The run was stopped there. The top's settings now route every signal
 net again in this round (``eco_fix_route``), as its ECO stage does, which
 ended with 0 violations on the same layout.
 
-Two of the first versions of the late-capture step stopped OpenSTA on an
-assertion in its edge table (``TableBlock<sta::Edge>``, index out of range):
-the first after ``insert_buffer`` on a clock net, the second while walking
-``find_timing_paths`` objects, after an endpoint on a cell's output pin. The
-step now reads the endpoints from the text of ``report_checks -format end``
-and makes its buffers in the database ahead of the estimates.
-
+Three of the first versions of the late-capture step stopped OpenSTA on an
+assertion in its edge table (``TableBlock<sta::Edge>``, index out of range).
+In the first, the step walked ``find_timing_paths`` objects and then called
+``insert_buffer`` on clock nets, and stopped before its first buffer was
+reported, so which of the two stopped it was not found. In the other two it
+stopped while walking the path objects, the last time before any edit, just
+after an endpoint on a cell's output pin. The step now reads the endpoints
+from the text of ``report_checks -format end`` and makes its buffers in the
+database ahead of the estimates.
 
 4. Result
 ---------
