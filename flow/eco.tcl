@@ -84,4 +84,4 @@ global_connect
 # Detailed route, fill and extraction
 # ----------------------------------------------------------------------------
 eco_detailed_route $report_dir/eco_drc.rpt
-write_eco_database
+write_eco_database repair

@@ -1,7 +1,7 @@
 # ============================================================================
 # eco_fix.tcl : last violations of the routed ECO database
 # ============================================================================
-# A second round on the ECO stage's routed database and its own extraction:
+# A round on a routed database of the ECO stage and its own extraction:
 # it removes input port delay cells that setup misses run through where hold
 # allows, delays the capture clock of setup misses where the registers have
 # room, repairs the remaining slew, capacitance and hold misses, and routes
@@ -11,7 +11,11 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/eco_util.tcl
 set report_dir $out_dir/reports
-load_routed_with_reports eco fix
+# The stage that it starts from and the one that it writes, each a database
+# and its extraction.
+set input_stage $::env(FIX_INPUT)
+set output_stage $::env(FIX_OUTPUT)
+load_routed_with_reports $input_stage $output_stage
 
 # ----------------------------------------------------------------------------
 # Misses
@@ -27,7 +31,10 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "fix: setup %.1f ps at SS, hold %.1f ps, %d electrical misses" \
   $setup_worst $hold_worst $electrical]
 if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
-  puts "fix: no miss, the ECO database stays as it is"
+  puts "fix: no miss, the database stays as it is"
+  foreach extension {odb spef} {
+    file copy -force $out_dir/$input_stage.$extension $out_dir/$output_stage.$extension
+  }
   exit
 }
 
@@ -94,7 +101,7 @@ proc endpoint_pins {side slack_max file_name} {
 }
 
 set late_capture [dict create]
-foreach name [endpoint_pins max 0 $report_dir/fix_setup_misses.rpt] {
+foreach name [endpoint_pins max 0 $report_dir/${output_stage}_setup_misses.rpt] {
   if {![string match */D $name]} {
     continue
   }
@@ -231,11 +238,19 @@ proc delay_clock_pins {net_name inst_names cell name} {
   $buffer setPlacementStatus PLACED
 }
 
-set skew_buffers 0
+# A second round on the same database finds the first round's names taken.
+proc free_cell_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}
+
 dict for {net names} $late_capture {
   set names [lsort -unique $names]
-  delay_clock_pins $net $names $skew_buffer_cell skew_fix_$skew_buffers
-  incr skew_buffers
+  delay_clock_pins $net $names $skew_buffer_cell [free_cell_name skew_fix]
   puts "fix: late capture on $net for [llength $names] registers"
 }
 
@@ -267,8 +282,8 @@ repair_design -slew_margin 5 -cap_margin 5
 set slew_buffer_cell BUFx4f_ASAP7_75t_R
 
 proc slew_miss_pins {} {
-  global report_dir
-  set file_name $report_dir/fix_slew_misses.rpt
+  global report_dir output_stage
+  set file_name $report_dir/${output_stage}_slew_misses.rpt
   report_check_types -max_slew -violators > $file_name
   return [report_pins $file_name {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]
 }
@@ -333,7 +348,7 @@ set hold_floor 2
 set hold_pin_setup_room 50
 for {set round 1} {$round <= 2} {incr round} {
   set pins {}
-  foreach name [endpoint_pins min $hold_floor $report_dir/fix_hold_misses.rpt] {
+  foreach name [endpoint_pins min $hold_floor $report_dir/${output_stage}_hold_misses.rpt] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue
@@ -374,7 +389,7 @@ if {$reroute_all} {
   set changed [dict merge [groute_pin_changes] $changed]
 }
 announce_changed_nets $changed
-global_route -end_incremental -congestion_report_file $report_dir/fix_congestion.rpt {*}$route_options
+global_route -end_incremental -congestion_report_file $report_dir/${output_stage}_congestion.rpt {*}$route_options
 if {$reroute_all} {
   restore_groute_guides $changed
 }
@@ -386,5 +401,5 @@ if {$reroute_all} {
 check_placement
 global_connect
 
-eco_detailed_route $report_dir/fix_drc.rpt
-write_eco_database
+eco_detailed_route $report_dir/${output_stage}_drc.rpt
+write_eco_database $output_stage

@@ -10,7 +10,9 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Routed database after the ECO
 # ----------------------------------------------------------------------------
-load_routed eco
+set input_stage $::env(TRIM_INPUT)
+set output_stage $::env(TRIM_OUTPUT)
+load_routed $input_stage
 write_timing_summary $report_dir/trim_before.rpt
 
 # ----------------------------------------------------------------------------
@@ -42,9 +44,9 @@ proc faster_flavour {inst} {
 # gave -238 ps. The swaps keep every wire, so the extraction is read again
 # after each batch of swaps.
 proc reread_extraction {} {
-  global out_dir
+  global out_dir input_stage
   foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco.spef
+    read_spef -corner $corner $out_dir/$input_stage.spef
   }
 }
 
@@ -58,8 +60,8 @@ proc reread_extraction {} {
 # and the budget with it. Moving the copies to the parent clock net instead
 # loaded that net, and the copies left below came 15 ps later.
 set clock_levels 3
-set swapped 0
 set copy_cells {}
+set copy_clock_buffers {}
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -84,17 +86,48 @@ foreach bterm [$block getBTerms] {
     if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
       break
     }
-    lappend cells [$buffer getInst]
+    lappend copy_clock_buffers [$buffer getInst]
     set clock [[$buffer getInst] findITerm A]
   }
   lappend copy_cells {*}$cells
 }
+
+proc setup_worst {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+
+set swapped 0
 foreach inst [lsort -unique $copy_cells] {
   incr swapped [faster_flavour $inst]
 }
-puts "trim: $swapped cells on late output copies"
 if {$swapped > 0} {
   reread_extraction
+}
+
+# A faster clock buffer also moves every other register below it earlier,
+# which takes setup from their incoming paths: on the context partition
+# (runs/eco_fix_trials.rst) an input path went from -7.3 to -8.6 ps. The
+# clock buffers therefore go back when the worst setup slack gets worse.
+set setup_before [setup_worst]
+set clock_masters [dict create]
+foreach inst [lsort -unique $copy_clock_buffers] {
+  set master [[$inst getMaster] getName]
+  if {[faster_flavour $inst]} {
+    dict set clock_masters [$inst getName] $master
+  }
+}
+puts "trim: $swapped cells on late output copies, [dict size $clock_masters] clock buffers above them"
+if {[dict size $clock_masters] > 0} {
+  reread_extraction
+  set setup_after [setup_worst]
+  if {$setup_after < $setup_before} {
+    puts [format "trim: clock buffers restored, worst setup %.1f ps against %.1f ps" \
+      $setup_after $setup_before]
+    dict for {name master} $clock_masters {
+      replace_cell [get_cells $name] $master
+    }
+    reread_extraction
+  }
 }
 
 proc clock_cell {inst} {
@@ -167,6 +200,8 @@ for {set round 1} {$round <= 3} {incr round} {
 write_timing_summary $report_dir/trim_after.rpt
 report_checks -path_delay max -slack_max 0 -group_path_count 20 -format end
 
-write_db $out_dir/eco.odb
-write_def $out_dir/eco.def
-write_verilog $out_dir/eco.v
+# Every wire is kept, so the extraction carries over.
+write_db $out_dir/$output_stage.odb
+write_def $out_dir/$output_stage.def
+write_verilog $out_dir/$output_stage.v
+file copy -force $out_dir/$input_stage.spef $out_dir/$output_stage.spef

@@ -371,17 +371,17 @@ proc eco_detailed_route {drc_report} {
 # ----------------------------------------------------------------------------
 # Fill, write-out and extraction
 # ----------------------------------------------------------------------------
-proc write_eco_database {} {
+proc write_eco_database {stage} {
   global out_dir platform_dir
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement -verbose
 
-  write_db $out_dir/eco.odb
-  write_def $out_dir/eco.def
-  write_verilog $out_dir/eco.v
+  write_db $out_dir/$stage.odb
+  write_def $out_dir/$stage.def
+  write_verilog $out_dir/$stage.v
 
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/eco.spef
+  write_spef $out_dir/$stage.spef
   report_design_area
 }
