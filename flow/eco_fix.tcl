@@ -58,6 +58,8 @@ set route_options [eco_route_settings]
 # input is left out of that count: the hold step below gives it a delay cell
 # of its own, which costs no functional path. The buffers are made in the
 # database ahead of the estimates below, as the delay cells are taken out.
+# A scan input of such a register under the hold room gets its delay cell
+# at once, since the new clock net is only estimated until the route.
 set skew_buffer_cell BUFx4f_ASAP7_75t_L
 set skew_setup_room 25
 set skew_hold_room 15
@@ -100,7 +102,26 @@ proc endpoint_pins {side slack_max file_name} {
     {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((VIOLATED|MET)\)}]
 }
 
+# Hold misses as the route left them. Each such endpoint with setup room
+# gets a delay cell at its pin, whatever the estimates read later: on the
+# context partition they read a scan input at +5.0 ps after the repair,
+# where the route left it at -3.4 ps.
+set routed_hold_room 5
+set hold_pin_setup_room 50
+set routed_hold_pins {}
+foreach name [endpoint_pins min $routed_hold_room $report_dir/${output_stage}_hold_routed.rpt] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {[string is double -strict $setup] && $setup >= $hold_pin_setup_room} {
+    lappend routed_hold_pins $name
+  }
+}
+
 set late_capture [dict create]
+set late_scan_pins {}
 foreach name [endpoint_pins max 0 $report_dir/${output_stage}_setup_misses.rpt] {
   if {![string match */D $name]} {
     continue
@@ -120,6 +141,13 @@ foreach name [endpoint_pins max 0 $report_dir/${output_stage}_setup_misses.rpt] 
     continue
   }
   dict lappend late_capture [[$clock_iterm getNet] getName] $register
+  set scan_pin [get_pins -quiet $register/SI]
+  if {$scan_pin ne ""} {
+    set scan_hold [get_property $scan_pin slack_min]
+    if {[string is double -strict $scan_hold] && $scan_hold < $skew_hold_room} {
+      lappend late_scan_pins [get_full_name $scan_pin]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -264,7 +292,7 @@ dict for {net names} $late_capture {
 # driver's part, and its loads moved in stood at the removed cell.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/eco.spef
+  read_spef -corner $corner $out_dir/$input_stage.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -338,6 +366,20 @@ foreach inst [port_delay_cells] {
 puts "fix: $faster port delay cells made plain buffers"
 
 delay_input_ports $fix_hold_margin $port_delay_cell 6 0 0
+
+proc delay_at_pin {pin} {
+  global port_delay_cell
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell $port_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_pin -net_name hold_pin_net
+}
+
+set delay_pins [lsort -unique [concat $late_scan_pins $routed_hold_pins]]
+foreach name $delay_pins {
+  delay_at_pin [get_pins $name]
+}
+puts "fix: [llength $delay_pins] routed hold misses and scan inputs of late capture registers get a delay cell"
 repair_hold $fix_hold_margin
 
 # repair_timing -hold leaves some endpoints, such as a scan input behind a
@@ -345,7 +387,6 @@ repair_hold $fix_hold_margin
 # FF). Each endpoint still under the floor with setup room gets a delay cell
 # of its own at the pin.
 set hold_floor 2
-set hold_pin_setup_room 50
 for {set round 1} {$round <= 2} {incr round} {
   set pins {}
   foreach name [endpoint_pins min $hold_floor $report_dir/${output_stage}_hold_misses.rpt] {
@@ -363,10 +404,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell $port_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name hold_pin -net_name hold_pin_net
+    delay_at_pin $pin
   }
 }
 
