@@ -324,13 +324,20 @@ foreach name [slew_miss_pins] {
   }
   dict lappend loads_by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
+# The net is taken from its loads: at the top a net named by the timer was
+# not found in the database. The buffer goes to the driver's pin, which on
+# a partition lies far from the instance's origin.
 dict for {net loads} $loads_by_net {
-  set driver [[find_net $net] getFirstOutput]
+  set load [lindex $loads 0]
+  set driver [[[sta::sta_to_db_pin $load] getNet] getFirstOutput]
   if {$driver eq "NULL"} {
     continue
   }
-  lassign [[$driver getInst] getLocation] x y
-  insert_buffer -buffer_cell $slew_buffer_cell -net [get_nets $net] -load_pins $loads \
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  insert_buffer -buffer_cell $slew_buffer_cell -net [get_nets -of_objects $load] -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name slew_fix -net_name slew_fix_net
   puts "fix: slew buffer on $net for [llength $loads] loads"

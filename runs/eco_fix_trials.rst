@@ -45,7 +45,10 @@ is. The steps, in order:
    keeps 5 ps.
 5. Hold: the input port step, ``repair_timing -hold`` with a 5 ps margin,
    and a delay cell at each endpoint still under 2 ps that has 50 ps of
-   setup room.
+   setup room. Since 1314c56 a delay cell also goes, ahead of the repair,
+   at each endpoint under 5 ps on the routed extraction with that setup
+   room and at the scan input of each late capture register under 15 ps
+   (section 5).
 6. Legalization of new and resized cells only, an incremental global route
    of the changed nets, and a detailed route of those nets alone (unchanged
    nets keep their wires). A level whose settings give ``eco_fix_route`` as
@@ -178,7 +181,72 @@ against -22.8 ps on 145 endpoints before. The trial is not a sign-off run:
 the figures are the flow's reports, which agreed with sign-off's on the
 ECO database that the trial started from.
 
-5. Open
+5. Second round and the trim's clock buffers
+-------------------------------------------
+
+Trial 4 left two causes open: the round never measured after its own
+route, and the trim's step for late output copies swapped clock buffers
+that other registers hang from. Three more trials ran on copies of trial
+4's databases, with the flow as in 4fe903b (``FIX_INPUT`` and
+``FIX_OUTPUT`` name the stages).
+
+Trial 5 ran the round again, eight threads, on trial 4's trimmed database
+and its extraction. It read setup -8.3 ps and hold -2.2 ps, removed one
+delay cell (``hold_port18548``, hold 29.0 ps, delay 12.9 ps), gave 5
+registers on 3 leaf nets a late clock, and ``repair_timing -hold`` found 31
+endpoints under its 5 ps margin and added 9 buffers, after which it read
++5.0 ps. 65 nets changed and 32 cells were added; the detailed route went
+from 119 violations to 0, and the round took 47 minutes and 36.1 GB. The
+flow's reports on the result:
+
+.. code-block:: text
+
+   slow    func  setup WNS     -7.9 ps  TNS      -13.2 ps  endpoints      6
+   fast    func  hold  WNS     -3.4 ps  TNS       -3.4 ps  endpoints      1
+
+Setup is left on ``held[1]`` of lane 0's skid (-7.9 ps; its outgoing setup
+slack of 19.0 ps is under the late-capture room), on two table fetch
+outputs (-2.6 and -1.9 ps) and on two paths under 0.5 ps. The hold miss is
+the same scan input as before, now at -3.4 ps, with no cell between the
+launching flop's QN and the SI pin: the repair's estimate had it met. The
+round therefore gives every endpoint under 5 ps of hold on the routed
+extraction, with 50 ps of setup room, a delay cell before its repair (and
+the scan input of a late capture register under the 15 ps hold room as
+well), since only those figures come from the route.
+
+Trial 6 ran the trim alone on trial 4's round database (before its trim).
+The step for late output copies swapped two cells and three clock buffers;
+with the buffers the worst setup read -9.3 ps against -7.3 ps, so the trim
+now puts the buffers back in that case, as it did here. Its rounds then
+swapped 10 cells (20 failing endpoints) and none (15):
+
+.. code-block:: text
+
+                            trim of trial 4    trim with the buffers put back
+   setup at SS, WNS         -8.3 ps            -7.3 ps
+   setup at SS, TNS         -30.4 ps           -43.4 ps
+
+Trial 7 ran the round as in 1314c56 on trial 4's round database, up to its
+reroute (no route, four threads), as the check of the second round's
+code. It found 30 endpoints under 5 ps of hold on the routed extraction
+(26 scan inputs, two flop data inputs and two SRAM write-data pins, the
+worst the scan input at -2.17 ps), gave the 28 with 50 ps of setup room a
+delay cell, and ``repair_timing -hold`` then found no miss on the
+estimates.
+
+A setup repair of only resizing, pin swaps and buffering
+(``repair_timing -setup -sequence sizeup,swap,buffer``) was tried on trial
+4's trimmed database for the fetch outputs and the skid, in a session
+without a route. It stopped on a segmentation fault in
+``grt::GlobalRouter::addDirtyNet`` on its first resize, twice, the second
+time with the global router's layers and adjustments set as in the round,
+so the round still has no setup repair.
+
+The ECO stage now keeps a database after each step (``repair``, ``fix``,
+``refix``, then the trim's ``eco``), and the second round (``refix``) runs
+on the first's extraction; a round without a miss copies its input.
+
+6. Open
 -------
 
 The layouts of the release build were made before this round. The context
