@@ -108,17 +108,25 @@ proc endpoint_pins {side slack_max file_name} {
 # where the route left it at -3.4 ps.
 set routed_hold_room 5
 set hold_pin_setup_room 50
-set routed_hold_pins {}
-foreach name [endpoint_pins min $routed_hold_room $report_dir/${output_stage}_hold_routed.rpt] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    continue
+
+proc hold_pins_with_setup_room {hold_slack file_name} {
+  global hold_pin_setup_room
+  set pins {}
+  foreach name [endpoint_pins min $hold_slack $file_name] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup >= $hold_pin_setup_room} {
+      lappend pins $pin
+    }
   }
-  set setup [get_property $pin slack_max]
-  if {[string is double -strict $setup] && $setup >= $hold_pin_setup_room} {
-    lappend routed_hold_pins $name
-  }
+  return $pins
 }
+
+set routed_hold_pins [lmap pin [hold_pins_with_setup_room $routed_hold_room \
+  $report_dir/${output_stage}_hold_routed.rpt] {get_full_name $pin}]
 
 set late_capture [dict create]
 set late_scan_pins {}
@@ -395,17 +403,7 @@ repair_hold $fix_hold_margin
 # of its own at the pin.
 set hold_floor 2
 for {set round 1} {$round <= 2} {incr round} {
-  set pins {}
-  foreach name [endpoint_pins min $hold_floor $report_dir/${output_stage}_hold_misses.rpt] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup >= $hold_pin_setup_room} {
-      lappend pins $pin
-    }
-  }
+  set pins [hold_pins_with_setup_room $hold_floor $report_dir/${output_stage}_hold_misses.rpt]
   puts "fix: hold round $round, [llength $pins] endpoints get a delay cell"
   if {$pins eq {}} {
     break
