@@ -75,12 +75,13 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	cat $(BUILD)/$(1)/reports/route_summary.rpt $(BUILD)/$(1)/reports/route_clock_tree.rpt
 
 # The ECO stage repairs on the routed extraction and reroutes what it
-# changed (repair). Two more rounds, each on the extraction of the one
-# before, take the last misses and route what they change (fix, refix), and
-# the threshold voltage trim ends the stage. Each step keeps its database,
-# so that a change to a later step starts from the earlier one's. The
-# stage's layout is the one that every later view and sign-off read, and its
-# timing is reported one corner and mode a session, as sign-off does.
+# changed (repair), and the threshold voltage trim, which keeps every wire,
+# takes what setup it can (trim). Two rounds, each on the extraction of the
+# step before, take the last misses and route what they change (fix, then
+# eco); a level that the trim closes skips them. Each step keeps its
+# database, so that a change to a later step starts from the earlier one's.
+# The stage's layout is the one that every later view and sign-off read,
+# and its timing is reported one corner and mode a session, as sign-off does.
 $(BUILD)/$(1)/repair.stamp: $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
     $(call backend_files,$(1)) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_util.tcl FORCE
 	$$(call write_stamp,threads=$(call level_threads,$(1)) setup_repair=$(eco_setup_repair_$(1)))
@@ -88,37 +89,38 @@ $(BUILD)/$(1)/repair.stamp: $(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/final.odb $(B
 $(BUILD)/$(1)/repair.odb $(BUILD)/$(1)/repair.spef &: $(BUILD)/$(1)/repair.stamp
 	export SETUP_REPAIR_PERCENT=$(eco_setup_repair_$(1)); $$(call run_openroad,$(1),eco,eco.tcl)
 
-$(BUILD)/$(1)/fix.stamp: $(BUILD)/$(1)/repair.odb $(BUILD)/$(1)/repair.spef $(BUILD)/$(1)/groute.odb \
+$(BUILD)/$(1)/trim.stamp: $(BUILD)/$(1)/repair.odb $(BUILD)/$(1)/repair.spef $(call backend_files,$(1)) \
+    $(FLOW_DIR)/eco_trim.tcl FORCE
+	$$(call write_stamp,threads=$(call level_threads,$(1)))
+
+$(BUILD)/$(1)/trim.odb $(BUILD)/$(1)/trim.spef &: $(BUILD)/$(1)/trim.stamp
+	export SETUP_REPAIR_PERCENT=0 TRIM_INPUT=repair TRIM_OUTPUT=trim; \
+	  $$(call run_openroad,$(1),eco_trim,eco_trim.tcl)
+
+$(BUILD)/$(1)/fix.stamp: $(BUILD)/$(1)/trim.odb $(BUILD)/$(1)/trim.spef $(BUILD)/$(1)/groute.odb \
     $(call backend_files,$(1)) $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_util.tcl FORCE
 	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/fix.odb $(BUILD)/$(1)/fix.spef &: $(BUILD)/$(1)/fix.stamp
-	export SETUP_REPAIR_PERCENT=0 FIX_INPUT=repair FIX_OUTPUT=fix; \
+	export SETUP_REPAIR_PERCENT=0 FIX_INPUT=trim FIX_OUTPUT=fix FIX_ROUND=fix; \
 	  $$(call run_openroad,$(1),eco_fix,eco_fix.tcl)
 
-$(BUILD)/$(1)/refix.stamp: $(BUILD)/$(1)/fix.odb $(BUILD)/$(1)/fix.spef $(BUILD)/$(1)/groute.odb \
-    $(call backend_files,$(1)) $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_util.tcl FORCE
-	$$(call write_stamp,threads=$(call level_threads,$(1)))
-
-$(BUILD)/$(1)/refix.odb $(BUILD)/$(1)/refix.spef &: $(BUILD)/$(1)/refix.stamp
-	export SETUP_REPAIR_PERCENT=0 FIX_INPUT=fix FIX_OUTPUT=refix; \
-	  $$(call run_openroad,$(1),eco_refix,eco_fix.tcl)
-
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/refix.odb $(BUILD)/$(1)/refix.spef $(call backend_files,$(1)) \
-    $(FLOW_DIR)/eco_trim.tcl $(FLOW_DIR)/final_report.tcl FORCE
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/fix.odb $(BUILD)/$(1)/fix.spef $(BUILD)/$(1)/groute.odb \
+    $(call backend_files,$(1)) $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_util.tcl \
+    $(FLOW_DIR)/final_report.tcl FORCE
 	$$(call write_stamp,threads=$(call level_threads,$(1)))
 
 $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/eco.spef &: \
     $(BUILD)/$(1)/eco.stamp
-	export SETUP_REPAIR_PERCENT=0 TRIM_INPUT=refix TRIM_OUTPUT=eco; \
-	  $$(call run_openroad,$(1),eco_trim,eco_trim.tcl)
+	export SETUP_REPAIR_PERCENT=0 FIX_INPUT=fix FIX_OUTPUT=eco FIX_ROUND=refix; \
+	  $$(call run_openroad,$(1),eco_refix,eco_fix.tcl)
 	$(foreach case,$(report_cases),export STAGE=eco SDC_DIR=$(SDC_DIR) MODE=$(lastword $(subst ., ,$(case))); \
 	  $$(call run_openroad,$(1),report_eco_$(case),final_report.tcl,$(firstword $(subst ., ,$(case))))
 	)
 	{ grep "eco:\|DRT-0199" $(BUILD)/$(1)/logs/eco.log | tail -2; \
+	  grep "trim: round\|trim: .* cells on\|trim: clock" $(BUILD)/$(1)/logs/eco_trim.log; \
 	  for round in fix refix; do grep "^fix: [^r]" $(BUILD)/$(1)/logs/eco_$$$$round.log; \
 	    grep "DRT-0199" $(BUILD)/$(1)/logs/eco_$$$$round.log | tail -1; done; \
-	  grep "trim: round\|trim: .* cells on\|trim: clock" $(BUILD)/$(1)/logs/eco_trim.log; \
 	  cat $(foreach case,$(report_cases),$(BUILD)/$(1)/reports/eco_$(lastword $(subst ., ,$(case))).$(firstword $(subst ., ,$(case))).rpt); \
 	  cat $(BUILD)/$(1)/logs/eco.log $(BUILD)/$(1)/logs/eco_fix.log $(BUILD)/$(1)/logs/eco_refix.log \
 	    | grep "Design area" | tail -1; } \

@@ -12,10 +12,11 @@ source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/eco_util.tcl
 set report_dir $out_dir/reports
 # The stage that it starts from and the one that it writes, each a database
-# and its extraction.
+# and its extraction, and the round's name for its reports.
 set input_stage $::env(FIX_INPUT)
 set output_stage $::env(FIX_OUTPUT)
-load_routed_with_reports $input_stage $output_stage
+set round_name $::env(FIX_ROUND)
+load_routed_with_reports $input_stage $round_name
 
 # ----------------------------------------------------------------------------
 # Misses
@@ -32,8 +33,10 @@ puts [format "fix: setup %.1f ps at SS, hold %.1f ps, %d electrical misses" \
   $setup_worst $hold_worst $electrical]
 if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
   puts "fix: no miss, the database stays as it is"
-  foreach extension {odb spef} {
-    file copy -force $out_dir/$input_stage.$extension $out_dir/$output_stage.$extension
+  foreach extension {odb def v spef} {
+    if {[file exists $out_dir/$input_stage.$extension]} {
+      file copy -force $out_dir/$input_stage.$extension $out_dir/$output_stage.$extension
+    }
   }
   exit
 }
@@ -126,11 +129,11 @@ proc hold_pins_with_setup_room {hold_slack file_name} {
 }
 
 set routed_hold_pins [lmap pin [hold_pins_with_setup_room $routed_hold_room \
-  $report_dir/${output_stage}_hold_routed.rpt] {get_full_name $pin}]
+  $report_dir/${round_name}_hold_routed.rpt] {get_full_name $pin}]
 
 set late_capture [dict create]
 set late_scan_pins {}
-foreach name [endpoint_pins max 0 $report_dir/${output_stage}_setup_misses.rpt] {
+foreach name [endpoint_pins max 0 $report_dir/${round_name}_setup_misses.rpt] {
   if {![string match */D $name]} {
     continue
   }
@@ -168,6 +171,8 @@ foreach name [endpoint_pins max 0 $report_dir/${output_stage}_setup_misses.rpt] 
 # at SS but 18.6 ps late at FF. A cell on a setup miss is removed where its
 # worst hold slack less its own delay on that path keeps the room below. Of
 # a chain of such cells only the first goes, since they share their paths.
+# The delay cells that an earlier round put at hold endpoints are taken the
+# same way.
 set fix_hold_room 10
 
 proc path_pin_arrival {path pin_name} {
@@ -182,7 +187,7 @@ proc path_pin_arrival {path pin_name} {
 proc port_delay_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match hold_port* [$inst getName]]} {
+    if {[string match hold_port* [$inst getName]] || [string match hold_pin* [$inst getName]]} {
       lappend cells $inst
     }
   }
@@ -318,8 +323,8 @@ repair_design -slew_margin 5 -cap_margin 5
 set slew_buffer_cell BUFx4f_ASAP7_75t_R
 
 proc slew_miss_pins {} {
-  global report_dir output_stage
-  set file_name $report_dir/${output_stage}_slew_misses.rpt
+  global report_dir round_name
+  set file_name $report_dir/${round_name}_slew_misses.rpt
   report_check_types -max_slew -violators > $file_name
   return [report_pins $file_name {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)}]
 }
@@ -355,8 +360,9 @@ dict for {net loads} $loads_by_net {
 # on every failing endpoint, on the mixed extraction and placement
 # estimates, moved the worst slack from -13.9 ps to -24.2 ps and the failing
 # endpoints from 145 to 377, since every net that it touched took the
-# estimate. The threshold voltage trim after this round keeps every wire and
-# the extraction.
+# estimate. A resize-only repair stopped on a segmentation fault in the
+# global router's callback. The threshold voltage trim ahead of the rounds
+# keeps every wire and the extraction.
 
 # A port delay cell that still lies on a setup miss becomes a plain buffer,
 # about 20 ps faster at SS and 4 ps at FF, where hold keeps its margin.
@@ -382,9 +388,15 @@ puts "fix: $faster port delay cells made plain buffers"
 
 delay_input_ports $fix_hold_margin $port_delay_cell 6 0 0
 
+# The cell goes to the pin itself: placed at an SRAM's origin, one drove
+# the wire to its write-data pin in 164 ps at SS and left -55.3 ps of setup.
 proc delay_at_pin {pin} {
   global port_delay_cell
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
   insert_buffer -buffer_cell $port_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name hold_pin -net_name hold_pin_net
@@ -403,7 +415,7 @@ repair_hold $fix_hold_margin
 # of its own at the pin.
 set hold_floor 2
 for {set round 1} {$round <= 2} {incr round} {
-  set pins [hold_pins_with_setup_room $hold_floor $report_dir/${output_stage}_hold_misses.rpt]
+  set pins [hold_pins_with_setup_room $hold_floor $report_dir/${round_name}_hold_misses.rpt]
   puts "fix: hold round $round, [llength $pins] endpoints get a delay cell"
   if {$pins eq {}} {
     break
@@ -432,7 +444,7 @@ if {$reroute_all} {
   set changed [dict merge [groute_pin_changes] $changed]
 }
 announce_changed_nets $changed
-global_route -end_incremental -congestion_report_file $report_dir/${output_stage}_congestion.rpt {*}$route_options
+global_route -end_incremental -congestion_report_file $report_dir/${round_name}_congestion.rpt {*}$route_options
 if {$reroute_all} {
   restore_groute_guides $changed
 }
@@ -444,5 +456,5 @@ if {$reroute_all} {
 check_placement
 global_connect
 
-eco_detailed_route $report_dir/${output_stage}_drc.rpt
+eco_detailed_route $report_dir/${round_name}_drc.rpt
 write_eco_database $output_stage

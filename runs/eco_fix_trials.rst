@@ -242,18 +242,79 @@ without a route. It stopped on a segmentation fault in
 time with the global router's layers and adjustments set as in the round,
 so the round still has no setup repair.
 
-The ECO stage now keeps a database after each step (``repair``, ``fix``,
-``refix``, then the trim's ``eco``), and the second round (``refix``) runs
-on the first's extraction; a round without a miss copies its input.
+The ECO stage now keeps a database after each step, and a second round
+runs on the first's extraction; a round without a miss copies its input.
 
-6. Open
+6. Context partition's ECO stage at 6a9917b
+-------------------------------------------
+
+The third clone (release build folder of a780227, with the partitions of
+the second) took 6a9917b, and ``make final-context_partition`` ran the
+context partition's ECO stage in its new steps on eight threads, from the
+route of eco-context-rel2. The repair step (``repair``) ended with no
+route violation after 88 minutes. The first round (``fix``) read the
+repair's extraction:
+
+.. code-block:: text
+
+   fix: setup -23.9 ps at SS, hold -3.2 ps, 1 electrical misses
+   fix: 9 input port delay cells removed
+   fix: slew buffer on _013873_ for 1 loads
+   fix: 89 routed hold misses and scan inputs of late capture registers get a delay cell
+   fix: 423 nets changed, 211 cells added
+
+106 leaf nets got a late-capture buffer. Its detailed route went from 844
+violations to 0 in 58 minutes in all. The flow's reports on its database,
+before the trim (run in a scratch folder on links to it):
+
+.. code-block:: text
+
+   slow    func  setup WNS    -55.3 ps  TNS    -3332.9 ps  endpoints    464
+   fast    func  hold  WNS      1.1 ps  TNS        0.0 ps  endpoints      0
+   slow    shift hold  WNS      4.5 ps  TNS        0.0 ps  endpoints      0
+   fast    shift hold  WNS      3.3 ps  TNS        0.0 ps  endpoints      0
+
+Hold is met in both modes at both corners, and the register endpoints
+that miss setup went from 261 to 25. Of the 464, 433 are outputs, as
+before the round (439), since their copies and drivers take the faster
+threshold voltage only in the trim. The three worst are new: SRAM
+write-data pins of the PASID-and-view banks, where the routed-hold step
+had put its delay cell at the SRAM instance's origin, so that the
+``HB1xp67`` drove the wire to ``wd_in[51]`` in 164 ps with 258 ps of slew.
+The cell now goes to the pin's own position, and a later round treats
+these cells as it treats input port delay cells (removed, or made plain
+buffers, where hold allows). Run as a second round on this database, up
+to its route (four threads), that code removed the three cells (setup
+-55.3, -49.2 and -47.1 ps, hold 70.7, 64.5 and 65.5 ps, delays 56.8, 52.1
+and 48.0 ps) and gave 27 routed hold misses a delay cell at the pin. The
+top's round, run the same way on eco-top-rel3, removed one input port
+delay cell, gave 385 endpoints a delay cell and changed 966 nets with 509
+new cells (966 nets and 509 cells up to its route with the code before
+this change). The ECO stage has not run with this code.
+
+The trim now runs ahead of the rounds: ``repair``, ``trim``, ``fix``, then
+the second round, which writes ``eco``. The trim keeps every wire and
+measures its own swaps exactly, and it closes the slice alone (setup
+-14.3 ps before it and +0.3 ps after it in eco-slice-rel2), which the
+rounds would otherwise have rerouted. On the context partition it takes
+the outputs that the rounds leave, as it did for the 433 here, and the
+rounds then see only what it leaves, as in trial 5.
+
+The second round (``refix``) of 6a9917b started on the first round's
+database and read setup -55.3 ps and hold +2.1 ps. It was still in its
+detailed route when the clone's runs were stopped, so the stage has no
+result at 6a9917b.
+
+7. Open
 -------
 
-The layouts of the release build were made before this round. The context
-partition's and the top's ECO stages run again with it in the next layout
-run, which also rebuilds the top on the context partition's new views. On
-the context partition, trial 4 leaves ten setup endpoints (to -8.6 ps) and
-the scan input's hold (-2.2 ps); the round does not measure again after its
-own route, and its hold step read the scan input 7.6 ps better on
-estimated nets than the route gave. At the
-top the round with a full reroute has not run.
+The context partition's ECO stage runs again from its ``repair`` database
+with the code above (the trim and two rounds, about two hours on eight
+threads), and then its whole sign-off. The top is rebuilt from its
+floorplan on the context partition's new views; its rounds route every
+signal net again and have not run through their detailed route. The
+slice's ECO stage runs again in its new steps; if the trim closes it as
+before, its rounds copy their input. The first round's late capture leaves a register
+whose own outgoing setup slack is under 25 ps (lane 0 skid's
+``held[1]`` at -7.9 ps in trial 5), and nothing in the stage repairs an
+output that the trim leaves.

@@ -151,3 +151,7 @@ eco-top-rel3,edasich_iommu,a780227,eco,,75,-66.1,-1714.3,-0.8 (FF),0,0,119725,87
 fix-context-t1,context_partition,7e55f01,eco_fix trial,,56,-8.4,-170.6,-2.2 (FF),0,0,21083,62,eco_fix_trials.rst
 fix-top-t3,edasich_iommu,a780227,eco_fix trial (stopped in detailed route),,75,,,,,6478,,51,eco_fix_trials.rst
 fix-context-t4,context_partition,7e55f01,eco_fix trial,,56,-8.6,-30.4,-2.2 (FF),0,0,21095,53,eco_fix_trials.rst
+fix-context-t5,context_partition,7e55f01,eco_fix second round trial,,56,-7.9,-13.2,-3.4 (FF),0,0,21098,47,eco_fix_trials.rst
+trim-context-t6,context_partition,7e55f01,eco_trim trial,,56,-7.3,-43.4,-2.2 (FF),0,0 (wires of t4),21095,9,eco_fix_trials.rst
+repair-context-rel3,context_partition,7e55f01,eco repair (before its rounds and trim),,56,-23.9,-4930.5,-3.2 (FF),0,0,21078,88,eco_fix_trials.rst
+fix-context-rel3,context_partition,7e55f01,eco fix (first round; before the trim),,56,-55.3,-3332.9,+1.1 (FF),0,0,21096,58,eco_fix_trials.rst

@@ -45,16 +45,24 @@ completion data to the completion queue), hold -4.3 ps at SS and -0.8 ps at FF, 
 levels of the release build meets every latency and clock figure, and misses by up to 33.8 ps of
 setup and 5.8 ps of hold through partition pins.
 
-Since the ECO stage left these last misses, it now has a last-violation round (`flow/eco_fix.tcl`,
-`runs/eco_fix_trials.rst`) between its reroute and its trim: it removes input port delay cells that
-setup misses run through where hold allows, delays the capture clock of setup misses where the
-registers have room, buffers slew misses whose driver has no larger size, gives the hold misses
-that the repair leaves a delay cell at the pin, and routes only what it changed (every signal net
-at the top). The release build's layouts were made before it. On a copy of eco-context-rel2 the round and
-the trim (trial 4) left setup -8.6 ps at SS on 10 endpoints (from 145 at -22.8 ps), no slew
-miss, and the scan input at -2.2 ps at FF, in the flow's reports; at the top its incremental
-route did not converge (6,478 violations), so the top's settings route every signal net again in
-this round, which has not run there yet. No level has been laid out or signed off with it.
+Since the ECO stage left these last misses, it now runs in steps, each with its own database: the
+repair and reroute (`flow/eco.tcl`), the threshold voltage trim, and two last-violation rounds
+(`flow/eco_fix.tcl`, the second on the first one's extraction; `runs/eco_fix_trials.rst`). A
+round removes input port delay cells and its own earlier delay cells that setup misses run
+through where hold allows, delays the capture clock of setup misses where the registers have room,
+buffers slew misses whose driver has no larger size, gives each endpoint under 5 ps of hold on the
+routed extraction a delay cell at the pin, repairs the rest of hold, and routes only what it
+changed (every signal net at the top). A round with no miss copies its input. The release build's
+layouts were made before these steps. On copies of eco-context-rel2, one round and the trim
+(trial 4) left setup -8.6 ps at SS on 10 endpoints (from 145 at -22.8 ps), no slew miss, and the
+scan input at -2.2 ps at FF, and a second round on that result (trial 5) left -7.9 ps on 6
+endpoints and the scan input at -3.4 ps. The context partition's ECO stage at 6a9917b, with the
+rounds ahead of the trim, reached its second round: after the first (fix-context-rel3) hold was met
+in both modes, the register endpoints missing setup went from 261 to 25, and three SRAM write-data
+pins fell to -55.3 ps behind delay cells placed at the SRAM's origin, which the rounds now place at
+the pin and can remove. That stage did not finish, and the code after it has run at the context
+partition and the top only up to the rounds' routes. No level has been laid out or signed off with
+these steps.
 
 In functional mode the flow's final report agreed with sign-off's timing to 0.1 ps at both
 partitions. In shift mode it does not, since OpenSTA passes no edge through a clock gate whose test
