@@ -337,6 +337,15 @@ foreach name [slew_miss_pins] {
   }
   dict lappend loads_by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
+# A pin's position in microns, or its cell's where it has no shape.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # The net is taken from its loads: at the top a net named by the timer was
 # not found in the database. The buffer goes to the driver's pin, which on
 # a partition lies far from the instance's origin.
@@ -346,13 +355,8 @@ dict for {net loads} $loads_by_net {
   if {$driver eq "NULL"} {
     continue
   }
-  lassign [$driver getAvgXY] found x y
-  if {!$found} {
-    lassign [[$driver getInst] getLocation] x y
-  }
   insert_buffer -buffer_cell $slew_buffer_cell -net [get_nets -of_objects $load] -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name slew_fix -net_name slew_fix_net
+    -location [pin_location $driver] -buffer_name slew_fix -net_name slew_fix_net
   puts "fix: slew buffer on $net for [llength $loads] loads"
 }
 
@@ -392,14 +396,8 @@ delay_input_ports $fix_hold_margin $port_delay_cell 6 0 0
 # the wire to its write-data pin in 164 ps at SS and left -55.3 ps of setup.
 proc delay_at_pin {pin} {
   global port_delay_cell
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
   insert_buffer -buffer_cell $port_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name hold_pin -net_name hold_pin_net
+    -location [pin_location [sta::sta_to_db_pin $pin]] -buffer_name hold_pin -net_name hold_pin_net
 }
 
 set delay_pins [lsort -unique [concat $late_scan_pins $routed_hold_pins]]
