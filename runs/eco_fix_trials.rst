@@ -263,7 +263,7 @@ repair's extraction:
    fix: 89 routed hold misses and scan inputs of late capture registers get a delay cell
    fix: 423 nets changed, 211 cells added
 
-106 leaf nets got a late-capture buffer. Its detailed route went from 844
+105 leaf nets got a late-capture buffer. Its detailed route went from 844
 violations to 0 in 58 minutes in all. The flow's reports on its database,
 before the trim (run in a scratch folder on links to it):
 
