@@ -106,8 +106,9 @@ if {$swapped > 0} {
 
 # A faster clock buffer also moves every other register below it earlier,
 # which takes setup from their incoming paths: on the context partition
-# (runs/eco_fix_trials.rst) an input path went from -7.3 to -8.6 ps. The
-# clock buffers therefore go back when the worst setup slack gets worse.
+# (runs/eco_fix_trials.rst, trial 6) the worst setup went from -7.3 to
+# -9.3 ps on an input path. The clock buffers therefore go back when the
+# worst setup slack gets worse.
 set setup_before [setup_worst]
 set clock_masters [dict create]
 foreach inst [lsort -unique $copy_clock_buffers] {
