@@ -61,7 +61,7 @@ proc reread_extraction {} {
 # loaded that net, and the copies left below came 15 ps later.
 set clock_levels 3
 set copy_cells {}
-set copy_clock_buffers {}
+set copy_clock_buffers [dict create]
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -86,7 +86,7 @@ foreach bterm [$block getBTerms] {
     if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
       break
     }
-    lappend copy_clock_buffers [$buffer getInst]
+    dict lappend copy_clock_buffers $level [$buffer getInst]
     set clock [[$buffer getInst] findITerm A]
   }
   lappend copy_cells {*}$cells
@@ -107,29 +107,39 @@ if {$swapped > 0} {
 # A faster clock buffer also moves every other register below it earlier,
 # which takes setup from their incoming paths: on the context partition
 # (runs/eco_fix_trials.rst, trial 6) the worst setup went from -7.3 to
-# -9.3 ps on an input path. The clock buffers therefore go back when the
-# worst setup slack gets worse.
-set setup_before [setup_worst]
-set clock_masters [dict create]
-foreach inst [lsort -unique $copy_clock_buffers] {
-  set master [[$inst getMaster] getName]
-  if {[faster_flavour $inst]} {
-    dict set clock_masters [$inst getName] $master
+# -9.3 ps on an input path, and on the slice at cfa71d2 from -8.0 to
+# -12.0 ps with all three levels, where the leaves alone gave -1.2 ps. The
+# clock buffers are therefore swapped a level at a time from the leaves, and
+# a level goes back, ending the climb, when the worst setup slack gets worse.
+set clock_swaps 0
+dict for {level buffers} $copy_clock_buffers {
+  set setup_before [setup_worst]
+  set clock_masters [dict create]
+  foreach inst [lsort -unique $buffers] {
+    set master [[$inst getMaster] getName]
+    if {[faster_flavour $inst]} {
+      dict set clock_masters [$inst getName] $master
+    }
   }
-}
-puts "trim: $swapped cells on late output copies, [dict size $clock_masters] clock buffers above them"
-if {[dict size $clock_masters] > 0} {
+  if {[dict size $clock_masters] == 0} {
+    continue
+  }
   reread_extraction
   set setup_after [setup_worst]
   if {$setup_after < $setup_before} {
-    puts [format "trim: clock buffers restored, worst setup %.1f ps against %.1f ps" \
-      $setup_after $setup_before]
+    puts [format "trim: clock level %d restored, worst setup %.1f ps against %.1f ps" \
+      $level $setup_after $setup_before]
     dict for {name master} $clock_masters {
       replace_cell [get_cells $name] $master
     }
     reread_extraction
+    break
   }
+  incr clock_swaps [dict size $clock_masters]
+  puts [format "trim: clock level %d, %d buffers, worst setup %.1f ps" \
+    $level [dict size $clock_masters] $setup_after]
 }
+puts "trim: $swapped cells on late output copies, $clock_swaps clock buffers above them"
 
 proc clock_cell {inst} {
   foreach iterm [$inst getITerms] {
