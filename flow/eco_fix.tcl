@@ -4,7 +4,8 @@
 # A round on a routed database of the ECO stage and its own extraction:
 # it removes input port delay cells that setup misses run through where hold
 # allows, delays the capture clock of setup misses where the registers have
-# room, repairs the remaining slew, capacitance and hold misses, and routes
+# room, sizes the drivers of late outputs, repairs the remaining slew,
+# capacitance and hold misses, and routes
 # what it changed. A level without a miss is left as it is.
 
 source $::env(FLOW_DIR)/load.tcl
@@ -294,6 +295,61 @@ dict for {net names} $late_capture {
   delay_clock_pins $net $names $skew_buffer_cell [free_cell_name skew_fix]
   puts "fix: late capture on $net for [llength $names] registers"
 }
+
+# ----------------------------------------------------------------------------
+# Output port drivers
+# ----------------------------------------------------------------------------
+# An output that still misses setup after the trim ends on an inverter or
+# buffer at its pin, which a round can size, since it routes what it
+# changes. On the slice at 3e751b2 walk_req_data[60] stayed at -1.3 ps
+# behind an INVx3, where an INVx5 reads 3.6 ps better. Every size of the
+# same function and flavour is tried on the routed extraction, and the best
+# is kept where the port's hold keeps its room.
+proc port_driver_sizes {master_name} {
+  if {![regexp {^(INV|BUF)[^_]*_ASAP7_75t_(L|R|SL)$} $master_name -> function flavour]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+    if {![get_property $cell dont_use]} {
+      lappend sizes [get_name $cell]
+    }
+  }
+  return [lsort -unique $sizes]
+}
+
+set resized 0
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  set setup [get_property $port slack_max]
+  if {![string is double -strict $setup] || $setup >= 0} {
+    continue
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_setup $setup
+  foreach size [port_driver_sizes $original] {
+    replace_cell [get_cells [$inst getName]] $size
+    set size_setup [get_property $port slack_max]
+    set size_hold [get_property $port slack_min]
+    if {$size_setup > $best_setup && (![string is double -strict $size_hold] || $size_hold >= $fix_hold_room)} {
+      set best $size
+      set best_setup $size_setup
+    }
+  }
+  replace_cell [get_cells [$inst getName]] $best
+  if {$best ne $original} {
+    incr resized
+    puts [format "fix: %s %s to %s, setup %.1f to %.1f ps" [get_name $port] $original $best \
+      $setup $best_setup]
+  }
+}
+puts "fix: $resized output port drivers resized"
 
 # ----------------------------------------------------------------------------
 # Parasitics of changed nets
