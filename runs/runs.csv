@@ -155,3 +155,12 @@ fix-context-t5,context_partition,7e55f01,eco_fix second round trial,,56,-7.9,-13
 trim-context-t6,context_partition,7e55f01,eco_trim trial,,56,-7.3,-43.4,-2.2 (FF),0,0 (wires of t4),21095,9,eco_fix_trials.rst
 repair-context-rel3,context_partition,7e55f01,eco repair (before its rounds and trim),,56,-23.9,-4930.5,-3.2 (FF),0,0,21078,88,eco_fix_trials.rst
 fix-context-rel3,context_partition,7e55f01,eco fix (first round; before the trim),,56,-55.3,-3332.9,+1.1 (FF),0,0,21096,58,eco_fix_trials.rst
+groute-slice-rel4,iotlb_slice,73bfdfd,groute,,56,-26.1,-84.3,-18.6 (FF),19,not run,9566,4,release_build_4.rst
+route-slice-rel4,iotlb_slice,73bfdfd,route,,56,-27.6,-207.3,-12.0 (FF),,0,9566,47,release_build_4.rst
+repair-slice-rel4,iotlb_slice,73bfdfd,eco repair,,56,-14.3,-26.1,+3.8 (FF),,0,9584,57,release_build_4.rst
+trim-slice-rel4,iotlb_slice,73bfdfd,eco trim,,56,-8.0,-8.6,+3.8 (FF),,0 (wires of repair),9584,1,release_build_4.rst
+eco-slice-rel4,iotlb_slice,73bfdfd,eco second round (flow cfa71d2),,56,-6.8,-7.3,+4.8 (SS),,0,9586,54,release_build_4.rst
+groute-context-rel4,context_partition,7e55f01,groute,,56,-29.8,-19743.8,-18.5 (FF),0,not run,21046,71,release_build_4.rst
+route-context-rel4,context_partition,7e55f01,route,,56,-36.3,-10513.4,-20.6 (FF),,0,21046,62,release_build_4.rst
+repair-context-rel4,context_partition,7e55f01,eco repair,,56,-23.9,-4930.5,-3.2 (FF),,0,21078,79,release_build_4.rst
+trim-context-rel4,context_partition,7e55f01,eco trim (flow 3e751b2),,56,-19.4,-801.6,-3.2 (FF),,0 (wires of repair),21078,11,release_build_4.rst

@@ -19,55 +19,27 @@ and eco-context-rel2, and the top's from place-top-rel3 and eco-top-rel3.
 
 ## Status
 
-The design is not signed off. The RTL was frozen at d293f55 and has changed three times since, each
-time for a failing report or test named in its commit: the walk response register of 73bfdfd, the
-context miss interval of 7e55f01 (`runs/context_miss_interval.rst`), and the slot grant order of
-a780227, whose signed index left every completion valid unknown in the four-state run
-(`runs/top_arbiter_order.rst`). The last change is in the top alone.
+The design is not signed off. The slice is the only level with SIGNOFF PASS, on its layout
+eco-slice-rel2 (flow cbea2c6). The context partition's last finished layout, eco-context-rel2
+(RTL 7e55f01, flow cbea2c6), gave SIGNOFF FAIL in its whole run, and the top's, eco-top-rel3 at
+a780227, has had no sign-off run. The slice was laid out again at cfa71d2 (eco-slice-rel4), with
+no sign-off run, and its flow reports give setup -6.8 ps at SS on two outputs
+(`runs/release_build_4.rst`). The ECO stage's trim and last-violation round changed after that
+layout (3e751b2 and c1a6db0), so no level has been laid out with the flow of this commit.
 
-The second release build was made in a clean clone with an empty build folder
-(`runs/release_build.rst`). Its whole `signoff run --record` of each level gave:
-
-- Slice (eco-slice-rel2, flow cbea2c6): SIGNOFF PASS, setup +0.59 ps at SS, hold +3.7 ps at FF.
-- Context partition (eco-context-rel2, RTL 7e55f01): SIGNOFF FAIL. Electrical fails on one slew pin
-  (320.3 ps against 320 ps), and slack is open with setup -22.8 ps at SS on fetch response inputs
-  and lane 0's skid entries, output setup -7.1 ps and hold -3.2 ps at FF on one scan input. Every
-  other check passes.
-- Top (eco-top-rel2, RTL 7e55f01, before a780227): its whole run was still in its DRC check when this README was written. Of the checks that had ended, slack is open at -19.9 ps at SS on 47 endpoints (from `u_slice3` to the completion banks' clock-gate enables), electrical is open on 28 slew pins at SS (worst 502.4 ps), and IR drop measures 0.80% and 0.81% against 2.0% but fails on its pending row, which this commit removes. Every other finished check passes, clocks, LVS, equivalence and mutants (29 of 30, control 18 of 20) among them.
-
-The top was laid out again at a780227 (third clone, on the release build's partition views). Its
-global route read setup -174.2 ps at SS on the core-ready and reset fan-out into the port and slice
-queues, with no overflow, and its detailed route ended with no violation at -100.9 ps at SS on the
-completion crossbar (route-top-rel3), where the top at 7e55f01 read -64.9 ps. After its ECO stage and
-trim (eco-top-rel3) the flow's reports give setup -66.1 ps at SS on 117 endpoints (from `u_slice3`'s
-completion data to the completion queue), hold -4.3 ps at SS and -0.8 ps at FF, hold in shift mode
--14.2 ps at FF, and 75 slew pins at SS; it has had no sign-off run. Flat timing on the three routed
-levels of the release build meets every latency and clock figure, and misses by up to 33.8 ps of
-setup and 5.8 ps of hold through partition pins.
-
-Since the ECO stage left these last misses, it now runs in steps, each with its own database: the
-repair and reroute (`flow/eco.tcl`), the threshold voltage trim, and two last-violation rounds
-(`flow/eco_fix.tcl`, the second on the first one's extraction; `runs/eco_fix_trials.rst`). A
-round removes input port delay cells and its own earlier delay cells that setup misses run
-through where hold allows, delays the capture clock of setup misses where the registers have room,
-buffers slew misses whose driver has no larger size, gives each endpoint under 5 ps of hold on the
-routed extraction a delay cell at the pin, repairs the rest of hold, and routes only what it
-changed (every signal net at the top). A round with no miss copies its input. The release build's
-layouts were made before these steps. On copies of eco-context-rel2, one round and the trim
-(trial 4) left setup -8.6 ps at SS on 10 endpoints (from 145 at -22.8 ps), no slew miss, and the
-scan input at -2.2 ps at FF, and a second round on that result (trial 5) left -7.9 ps on 6
-endpoints and the scan input at -3.4 ps. The context partition's ECO stage at 6a9917b, with the
-rounds ahead of the trim, reached its second round: after the first (fix-context-rel3) hold was met
-in both modes, the register endpoints missing setup went from 261 to 25, and three SRAM write-data
-pins fell to -55.3 ps behind delay cells placed at the SRAM's origin, which the rounds now place at
-the pin and can remove. That stage did not finish, and the code after it has run at the context
-partition and the top only up to the rounds' routes. No level has been laid out or signed off with
-these steps.
+The ECO stage runs in steps, each with its own database: the repair and reroute
+(`flow/eco.tcl`), the threshold voltage trim (`flow/eco_trim.tcl`), and two last-violation rounds
+(`flow/eco_fix.tcl`, the second on the first one's extraction). A round removes input port delay
+cells that setup misses run through where hold allows, delays the capture clock of setup misses
+where the registers have room, sizes the drivers of late outputs, buffers slew misses whose driver
+has no larger size, gives each endpoint under 5 ps of hold on the routed extraction a delay cell
+at the pin, repairs the rest of hold, and routes only what it changed (every signal net at the
+top). A round with no miss copies its input.
 
 In functional mode the flow's final report agreed with sign-off's timing to 0.1 ps at both
 partitions. In shift mode it does not, since OpenSTA passes no edge through a clock gate whose test
-enable is held at 1 (`runs/flow_signoff_correlation.rst`, section 6). Every miss stands in
-`signoff/pending` with its figure.
+enable is held at 1 (`runs/flow_signoff_correlation.rst`, section 6). Every miss of a whole run
+stands in `signoff/pending` with its figure.
 
 The table gives each target with the measured figure and the run that produced it.
 
@@ -86,8 +58,9 @@ The table gives each target with the measured figure and the run that produced i
 | Context partition, routed, whole sign-off run | SIGNOFF PASS | FAIL on electrical (one slew pin, 320.3 ps against 320 ps) and OPEN on slack (setup -22.8 ps at SS on 145 endpoints, output setup -7.1 ps on 12 outputs, hold -3.2 ps at FF on one scan input); every other check passes: IR drop 0.67% and 0.72% (limit 1.0%), skew 65.9 ps, port skew 39.4 ps, 73,377 placed cells, mutants 26 of 30 and control 20 of 20, equivalence, DRC and LVS | `make build/signoff/context_partition.status` on eco-context-rel2 (RTL 7e55f01, flow cbea2c6) |
 | Top, routed, whole sign-off run | SIGNOFF PASS | not finished: DRC, levels and record were still running. Ended: slack OPEN (setup -19.9 ps at SS, 47 endpoints), electrical OPEN (28 slew pins at SS, worst 502.4 ps), IR drop 0.80% and 0.81% (limit 2.0%), and clocks, LVS, routing, parasitics, equivalence, crossings, bench, gatesim and mutants (29 of 30, 18 of 20) pass | `make build/signoff/edasich_iommu.status` on eco-top-rel2 (RTL 7e55f01, flow cbea2c6) |
 | Detailed route, every level | no violation | 0 at the slice, the context partition and the top, after each ECO stage | eco-slice-rel2, eco-context-rel2, eco-top-rel2 |
-| Context partition, routed, before the ECO stage | setup met | 0 violations; setup -36.3 ps at SS, hold -20.6 ps at FF (left to the ECO stage) | route-context-rel2 |
-| Top, routed, before and after the ECO stage | setup met | route: 0 violations, setup -64.9 ps at SS, hold -17.8 ps at FF; after the ECO stage and trim: setup -19.9 ps at SS (47 endpoints), hold +1.5 ps at FF | route-top-rel2 and eco-top-rel2, the flow's reports |
+| Context partition, routed, before the ECO stage | setup met | 0 violations; setup -36.3 ps at SS, hold -20.6 ps at FF (left to the ECO stage) | route-context-rel2, and the same figures in route-context-rel4 |
+| Slice at cfa71d2, after the ECO stage | setup and hold met | 0 violations; setup -6.8 ps at SS on `walk_req_data[60]` and `[45]`, hold +4.8 ps at SS and +4.9 ps at FF; no sign-off run | eco-slice-rel4, the flow's reports (`runs/release_build_4.rst`) |
+| Top at a780227, routed, before and after the ECO stage | setup met | route: 0 violations, setup -100.9 ps at SS, hold -17.7 ps at FF; after the ECO stage and trim: setup -66.1 ps at SS (117 endpoints), hold -14.2 ps at FF in shift mode, 75 slew pins at SS up to 586.5 ps; no sign-off run | route-top-rel3 and eco-top-rel3, the flow's reports |
 | Top, global route | no overflow | 0 overflow at 7e55f01 (setup -96.1 ps at SS) and at a780227 (-174.2 ps) | groute-top-rel2, groute-top-rel3 |
 | Clock tree, slice (routed) | insertion at most 600 ps | 304.3 ps mean at SS, skew 55.3 ps | eco-slice-rel2, sign-off's clocks check |
 | Clock tree, context partition (routed) | insertion at most 600 ps | 302.7 ps mean at SS, skew 65.9 ps, port skew 39.4 ps | eco-context-rel2, sign-off's clocks check |
