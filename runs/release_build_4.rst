@@ -76,12 +76,35 @@ closed the same outputs.
   -1.7 ps to +1.8 ps on the extraction before legalization. The step has not
   run inside a whole round.
 
-4. Not finished
+4. Context partition's first round
+----------------------------------
+
+The trim left -19.4 ps on 200 or more endpoints (TNS -801.6 ps) and the
+scan input of the earlier builds at -3.2 ps at FF. The first round, on the
+script of cfa71d2, removed 4 input port delay cells, delayed the capture
+clock of registers on 68 leaf nets, buffered one slew miss, gave 139
+endpoints a delay cell and changed 427 nets. Its route ended with no
+violation in 55 minutes, and the second round's session read on it
+(fix-context-rel4):
+
+.. code-block:: text
+
+   slow  setup WNS     -8.8 ps  TNS      -67.0 ps
+   slow  hold  WNS      7.7 ps  TNS        0.0 ps
+   fast  setup WNS     54.1 ps  TNS        0.0 ps
+   fast  hold  WNS      2.9 ps  TNS        0.0 ps
+
+with no slew, capacitance or fanout miss. The worst endpoints are lane 0's
+skid entries ``held[0]`` and ``held[1]`` (-8.8 and -8.6 ps) and outputs
+(``fetch_req_data[24]`` -7.4 ps, ``replay_data[64]`` -6.9 ps,
+``out_data[284]`` -5.8 ps). The second round, on the script of c1a6db0,
+sized ten output drivers (``fetch_req_data[24]`` ``BUFx6f`` to
+``BUFx12f``, -7.3 to -6.2 ps on the extraction before its route).
+
+5. Not finished
 ---------------
 
-The session ended during the context partition's first round. Its trim
-left -19.4 ps on 200 or more endpoints (TNS -801.6 ps) and hold at -3.2 ps
-on the scan input of the earlier builds, and the round started at -18.8 ps
-with one slew miss. The slice's ECO steps repeat on the next build, since
-the trim and the round changed. No level of this build has had a sign-off
-run, and the top was not started.
+The session ended during the context partition's second round. The
+slice's ECO steps repeat on the next build, since the trim and the round
+changed. No level of this build has had a sign-off run, and the top was
+not started.

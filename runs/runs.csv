@@ -164,3 +164,4 @@ groute-context-rel4,context_partition,7e55f01,groute,,56,-29.8,-19743.8,-18.5 (F
 route-context-rel4,context_partition,7e55f01,route,,56,-36.3,-10513.4,-20.6 (FF),,0,21046,62,release_build_4.rst
 repair-context-rel4,context_partition,7e55f01,eco repair,,56,-23.9,-4930.5,-3.2 (FF),,0,21078,79,release_build_4.rst
 trim-context-rel4,context_partition,7e55f01,eco trim (flow 3e751b2),,56,-19.4,-801.6,-3.2 (FF),,0 (wires of repair),21078,11,release_build_4.rst
+fix-context-rel4,context_partition,7e55f01,eco first round (flow cfa71d2),,56,-8.8,-67.0,+2.9 (FF),,0,21094,55,release_build_4.rst
