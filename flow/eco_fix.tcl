@@ -5,8 +5,8 @@
 # it removes input port delay cells that setup misses run through where hold
 # allows, delays the capture clock of setup misses where the registers have
 # room, sizes the drivers of late outputs, repairs the remaining slew,
-# capacitance and hold misses, and routes
-# what it changed. A level without a miss is left as it is.
+# capacitance and hold misses, and routes what it changed. A level without a
+# miss is left as it is.
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend.tcl
@@ -304,7 +304,8 @@ dict for {net names} $late_capture {
 # changes. On the slice at 3e751b2 walk_req_data[60] stayed at -1.3 ps
 # behind an INVx3, where an INVx5 reads 3.6 ps better. Every size of the
 # same function and flavour is tried on the routed extraction, and the best
-# is kept where the port's hold keeps its room.
+# is kept where the port's hold keeps its room and no other load of the
+# driver's input net gets a new or deeper setup miss from the larger pin.
 proc port_driver_sizes {master_name} {
   if {![regexp {^(INV|BUF)[^_]*_ASAP7_75t_(L|R|SL)$} $master_name -> function flavour]} {
     return {}
@@ -316,6 +317,22 @@ proc port_driver_sizes {master_name} {
     }
   }
   return [lsort -unique $sizes]
+}
+
+proc other_loads_setup {inst} {
+  set slack 1e9
+  set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set own [get_full_name $input]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == input"] {
+    if {[get_full_name $pin] eq $own} {
+      continue
+    }
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack]} {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  return $slack
 }
 
 set resized 0
@@ -333,11 +350,13 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
   set original [[$inst getMaster] getName]
   set best $original
   set best_setup $setup
+  set others_floor [expr {min([other_loads_setup $inst], 0)}]
   foreach size [port_driver_sizes $original] {
     replace_cell [get_cells [$inst getName]] $size
     set size_setup [get_property $port slack_max]
     set size_hold [get_property $port slack_min]
-    if {$size_setup > $best_setup && (![string is double -strict $size_hold] || $size_hold >= $fix_hold_room)} {
+    if {$size_setup > $best_setup && [other_loads_setup $inst] >= $others_floor
+        && (![string is double -strict $size_hold] || $size_hold >= $fix_hold_room)} {
       set best $size
       set best_setup $size_setup
     }

@@ -108,7 +108,7 @@ if {$swapped > 0} {
 # which takes setup from their incoming paths: on the context partition
 # (runs/eco_fix_trials.rst, trial 6) the worst setup went from -7.3 to
 # -9.3 ps on an input path, and on the slice at cfa71d2 from -8.0 to
-# -12.0 ps with all three levels, where the leaves alone gave -1.2 ps. The
+# -12.0 ps with all three levels, where the leaves alone gave -1.6 ps. The
 # clock buffers are therefore swapped a level at a time from the leaves, and
 # a level goes back, ending the climb, when the worst setup slack gets worse.
 set clock_swaps 0
