@@ -73,8 +73,10 @@ closed the same outputs.
 - c1a6db0: a round tries every size of the same function and flavour for the
   driver of an output that misses setup, and keeps the best one that leaves
   the port 10 ps of hold. On that trimmed copy it took ``INVx3`` to ``INVx5``,
-  -1.7 ps to +1.8 ps on the extraction before legalization. The step has not
-  run inside a whole round.
+  -1.7 ps to +1.8 ps on the extraction before legalization. dda479c keeps a
+  size only where the other loads of the driver's input net get no new or
+  deeper setup miss. The step with that guard has not run inside a whole
+  round.
 
 4. Context partition's first round
 ----------------------------------

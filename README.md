@@ -25,8 +25,9 @@ eco-slice-rel2 (flow cbea2c6). The context partition's last finished layout, eco
 a780227, has had no sign-off run. The slice was laid out again at cfa71d2 (eco-slice-rel4), with
 no sign-off run, and its flow reports give setup -6.8 ps at SS on two outputs
 (`runs/release_build_4.rst`). The context partition of the same build did not finish its ECO
-stage: after the first last-violation round it read setup -8.8 ps at SS with hold met. The ECO stage's trim and last-violation round changed after that
-layout (3e751b2 and c1a6db0), so no level has been laid out with the flow of this commit.
+stage: after the first last-violation round it read setup -8.8 ps at SS with hold met. The ECO
+stage's trim and last-violation round changed after that layout (3e751b2, c1a6db0 and dda479c), so
+no level has been laid out with the flow of this commit.
 
 The ECO stage runs in steps, each with its own database: the repair and reroute
 (`flow/eco.tcl`), the threshold voltage trim (`flow/eco_trim.tcl`), and two last-violation rounds
