@@ -14,7 +14,7 @@ The picture shows the routed top at the frozen outline, 564 x 289 um (west to ea
 `u_slice1`, `u_context`, `u_slice2`, `u_slice3`, with the north and south strips and three repeater
 bands in each channel), from the top's layout at a780227 after its ECO stage (eco-top-rel3, on the
 release build's partition views). Larger pictures of each level, placed and routed, are in
-`runs/images/`: the slice's from eco-slice-rel2, the context partition's from place-context-rel2
+`runs/images/`: the slice's from eco-slice-rel4, the context partition's from place-context-rel2
 and eco-context-rel2, and the top's from place-top-rel3 and eco-top-rel3.
 
 ## Status
