@@ -98,7 +98,8 @@ The twelve findings of the first review are listed below.
        Requests, a fetch response and an invalidation held through a reset are
        taken in the first cycle that each port is ready, and a reset in each
        of ten cycles around a slice fill leaves no row behind the sweep. A
-       reset also lands in each of 16 cycles of a hit's pipeline, from the
+       reset after a page invalidation in set 254 must still sweep from set 0,
+       so pages filled in each slice before it walk again. A reset also lands in each of 16 cycles of a hit's pipeline, from the
        cycle after its acceptance to past its completion, and in each of
        eight cycles around a fetch response and around a walk response. The
        tables change during each of these resets, and the same request
