@@ -99,12 +99,13 @@ The twelve findings of the first review are listed below.
        taken in the first cycle that each port is ready, and a reset in each
        of ten cycles around a slice fill leaves no row behind the sweep. A
        reset after a page invalidation in set 254 must still sweep from set 0,
-       so pages filled in each slice before it walk again. A reset also lands in each of 16 cycles of a hit's pipeline, from the
-       cycle after its acceptance to past its completion, and in each of
-       eight cycles around a fetch response and around a walk response. The
-       tables change during each of these resets, and the same request
-       offered again must fetch and walk afresh. The start from unknown flops
-       is covered by the four-state run (finding 28)
+       so pages filled in each slice before it walk again. A reset also lands
+       in each of 16 cycles of a hit's pipeline, from the cycle after its
+       acceptance to past its completion, and in each of eight cycles around
+       a fetch response and around a walk response. The tables change during
+       each of these resets, and the same request offered again must fetch
+       and walk afresh. The start from unknown flops is covered by the
+       four-state run (finding 28)
    * - 6
      - Admission to the replay buffer compared counts that reached the top a
        cycle late, and four misses per cycle met a buffer with one write per

@@ -3627,8 +3627,8 @@ module edasich_tb;
     first_cycle_after_core_reset();
     core_reset_in_each_stage();
     reset_before_release();
-    last_fill_before_core_reset();
-    core_reset_after_page_invalidation();
+    filled_pages_after_core_reset(16'h6d01, 1'b0);
+    filled_pages_after_core_reset(16'h6901, 1'b1);
     core_reset_against_fill();
     core_reset_across_overflow();
 
@@ -3832,82 +3832,53 @@ module edasich_tb;
 
   // The reset sweep writes zero rows, whatever the slice wrote last. One
   // page is filled last in each slice before a core reset, and each must
-  // walk again after it.
-  task automatic last_fill_before_core_reset();
+  // walk again after it. A page invalidation between the fills and the reset
+  // leaves the sweep's set counter one past the page's set, and the reset
+  // sweep must still start at set 0. Its page lies in set 254, so a sweep
+  // that went on from there would clear set 255 alone.
+  task automatic filled_pages_after_core_reset(logic [RID_W-1:0] rid, bit page_invalidation);
     logic [DOMAIN_W-1:0] domain;
     logic [PAGE_W-1:0]   pages [SLICES];
-    longint              since;
-    fetch_latency = 20;
-    domain = fresh_domain();
-    model.set_pasid(16'h6d01, 20'h4, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
-    pages[0] = 48'h0000_006d_0000;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      pages[slice] = next_page_in_slice((slice == 0) ? pages[0] : pages[slice - 1], domain, slice);
-      port_queue[slice].push_back(make_request(16'h6d01, 20'h4, 3'd0, ACCESS_READ, pages[slice]));
-    end
-    wait_idle(2000);
-    core_reset_pulse(16);
-    wait_core_ready();
-    since = cycle;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      port_queue[3 - slice].push_back(make_request(16'h6d01, 20'h4, 3'd0, ACCESS_READ, pages[slice]));
-    end
-    wait_idle(2000);
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (count_walks(domain, 3'd0, pages[slice], since) != 1) begin
-        fail($sformatf("slice %0d: page filled last before a core reset walked %0d times after it", slice,
-                       count_walks(domain, 3'd0, pages[slice], since)));
-      end
-    end
-    fetch_latency = 320;
-  endtask
-
-  // A page invalidation leaves the sweep's set counter one past the page's
-  // set. The reset sweep after a core reset must still clear every set from
-  // set 0: pages filled in each slice before the invalidation must walk
-  // again after the reset. The invalidated page lies in set 254, so a sweep
-  // that went on from where the invalidation stopped would clear set 255
-  // alone and leave the filled pages to hit.
-  task automatic core_reset_after_page_invalidation();
-    logic [DOMAIN_W-1:0] domain;
-    logic [PAGE_W-1:0]   pages [2 * SLICES];
     logic [PAGE_W-1:0]   page;
-    logic [PAGE_W-1:0]   invalidated;
     logic [9:0]          hash;
     longint              since;
     fetch_latency = 20;
     domain = fresh_domain();
-    model.set_pasid(16'h6901, 20'h9, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
-    page = 48'h0000_0069_0000;
-    for (int i = 0; i < 2 * SLICES; i++) begin
+    model.set_pasid(rid, 20'h4, 3'd0, pasid_entry(1'b1, domain, fresh_root()));
+    page = 48'h0000_006d_0000;
+    for (int slice = 0; slice < SLICES; slice++) begin
       do begin
-        page = next_page_in_slice(page, domain, i % SLICES);
+        page = next_page_in_slice(page, domain, slice);
         hash = iotlb_hash(page, domain, 3'd0);
       end while (hash[9:2] >= 8'hfe);
-      pages[i] = page;
-      port_queue[i % PORTS].push_back(make_request(16'h6901, 20'h9, 3'd0, ACCESS_READ, pages[i]));
+      pages[slice] = page;
+      port_queue[slice].push_back(make_request(rid, 20'h4, 3'd0, ACCESS_READ, pages[slice]));
     end
     wait_idle(2000);
-    invalidated = 48'h0000_0069_8000;
-    hash        = iotlb_hash(invalidated, domain, 3'd0);
-    while (hash[9:2] != 8'hfe) begin
-      invalidated = invalidated + 1;
-      hash        = iotlb_hash(invalidated, domain, 3'd0);
+
+    if (page_invalidation) begin
+      page = 48'h0000_006d_8000;
+      hash = iotlb_hash(page, domain, 3'd0);
+      while (hash[9:2] != 8'hfe) begin
+        page = page + 1;
+        hash = iotlb_hash(page, domain, 3'd0);
+      end
+      invalidate(make_invalidation(INVAL_PAGE, '0, '0, 3'd0, domain, page));
     end
-    invalidate(make_invalidation(INVAL_PAGE, '0, '0, 3'd0, domain, invalidated));
-    wait_cycles(20);
     core_reset_pulse(16);
     wait_core_ready();
+
     since = cycle;
-    for (int i = 0; i < 2 * SLICES; i++) begin
-      port_queue[(i + 1) % PORTS].push_back(make_request(16'h6901, 20'h9, 3'd0, ACCESS_READ, pages[i]));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      port_queue[3 - slice].push_back(make_request(rid, 20'h4, 3'd0, ACCESS_READ, pages[slice]));
     end
     wait_idle(2000);
-    for (int i = 0; i < 2 * SLICES; i++) begin
-      hash = iotlb_hash(pages[i], domain, 3'd0);
-      if (count_walks(domain, 3'd0, pages[i], since) != 1) begin
-        fail($sformatf("slice %0d set %0d: page walked %0d times after a page invalidation and a core reset",
-                       i % SLICES, hash[9:2], count_walks(domain, 3'd0, pages[i], since)));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      hash = iotlb_hash(pages[slice], domain, 3'd0);
+      if (count_walks(domain, 3'd0, pages[slice], since) != 1) begin
+        fail($sformatf("slice %0d: page in set %0d filled before a core reset%s walked %0d times after it", slice,
+                       hash[9:2], page_invalidation ? " and a page invalidation" : "",
+                       count_walks(domain, 3'd0, pages[slice], since)));
       end
     end
     fetch_latency = 320;
