@@ -165,3 +165,9 @@ route-context-rel4,context_partition,7e55f01,route,,56,-36.3,-10513.4,-20.6 (FF)
 repair-context-rel4,context_partition,7e55f01,eco repair,,56,-23.9,-4930.5,-3.2 (FF),,0,21078,79,release_build_4.rst
 trim-context-rel4,context_partition,7e55f01,eco trim (flow 3e751b2),,56,-19.4,-801.6,-3.2 (FF),,0 (wires of repair),21078,11,release_build_4.rst
 fix-context-rel4,context_partition,7e55f01,eco first round (flow cfa71d2),,56,-8.8,-67.0,+2.9 (FF),,0,21094,55,release_build_4.rst
+groute-slice-rel5,iotlb_slice,73bfdfd,groute,,56,-26.1,-84.3,-18.6 (FF),19,not run,9566,10,release_build_5.rst
+route-slice-rel5,iotlb_slice,73bfdfd,route,,56,-27.6,-207.3,-12.0 (FF),,0,9566,105,release_build_5.rst
+repair-slice-rel5,iotlb_slice,73bfdfd,eco repair,,56,-14.3,-26.1,+3.8 (FF),,0,9584,138,release_build_5.rst
+trim-slice-rel5,iotlb_slice,73bfdfd,eco trim (flow 5b4f24b),,56,-1.3,-1.3,+3.8 (FF),,0 (wires of repair),9584,5,release_build_5.rst
+cts-context-rel5,context_partition,7e55f01,cts,,56,-53.2,-18810.3,+3.5 (FF),,not run,21035,73,release_build_5.rst
+groute-context-rel5,context_partition,7e55f01,groute,,56,-29.8,-19743.8,-18.5 (FF),0,not run,21046,153,release_build_5.rst

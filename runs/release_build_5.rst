@@ -1,0 +1,64 @@
+Fifth release build: the partitions at 5b4f24b
+==============================================
+
+1. Run
+------
+
+``make -j2 final-iotlb_slice final-context_partition`` was started at
+5b4f24b with an empty build folder, the slice on four threads and the
+context partition on eight. The synthesized netlists of all three levels
+and the context partition's databases up to global placement were taken
+from a CI clone of the same commit, whose content stamps matched, so make
+started with the context partition's placement. The slice's RTL is that of
+73bfdfd and the context partition's that of 7e55f01. The flow includes
+3e751b2, c1a6db0 and dda479c, none of which had run in a whole ECO stage
+before.
+
+Every stage that ended gave the same figures as the fourth build, so the
+flow still repeats exactly at these thread counts. The stages took about
+twice as long as in the fourth build on this machine:
+
+.. code-block:: text
+
+   level    stage            setup at SS   hold at FF   overflow   DRT    minutes
+   slice    global route     -26.1 ps      -18.6 ps     19                10
+   slice    route            -27.6 ps      -12.0 ps                0      105
+   slice    ECO repair       -14.3 ps      +3.8 ps                 0      138
+   slice    trim             -1.3 ps       +3.8 ps                 0      5
+   context  clock stage      -53.2 ps      +3.5 ps                        73
+   context  global route     -29.8 ps      -18.5 ps     0                 153
+
+The context partition's detailed route was held for 7 minutes while the
+slice's ECO reroute ended, since both together would have left no memory
+(the route reached 31.5 GB and the slice's round 12.9 GB, of 47.2 GB).
+
+2. Slice trim and first round
+-----------------------------
+
+The trim now swaps the clock buffers a level at a time. The leaves gave
+-1.6 ps, the next level -7.1 ps and went back, and the trim ended at -1.3 ps
+on ``walk_req_data[60]`` alone (``trim_after.rpt``):
+
+.. code-block:: text
+
+   trim: clock level 0, 7 buffers, worst setup -1.6 ps
+   trim: clock level 1 restored, worst setup -7.1 ps against -1.6 ps
+   trim: round 1, 2 failing endpoints, 2 cells swapped
+
+The first round read -1.7 ps on the trimmed extraction and sized the
+output's driver for the first time in a whole round. It gave 17 routed
+hold misses and scan inputs a delay cell and changed 44 nets:
+
+.. code-block:: text
+
+   fix: walk_req_data[60] INVx3_ASAP7_75t_SL to INVx5_ASAP7_75t_SL, setup -1.7 to 1.8 ps
+   fix: 17 routed hold misses and scan inputs of late capture registers get a delay cell
+   fix: 44 nets changed, 21 cells added
+
+3. Not finished
+---------------
+
+The session ended with the slice's first round and the context partition's
+detailed route still running, so neither has a routed ECO result from this
+build, and no level has had a sign-off run. Both repeat from those stages
+on the next build with the same inputs.

@@ -27,7 +27,10 @@ no sign-off run, and its flow reports give setup -6.8 ps at SS on two outputs
 (`runs/release_build_4.rst`). The context partition of the same build did not finish its ECO
 stage: after the first last-violation round it read setup -8.8 ps at SS with hold met. The ECO
 stage's trim and last-violation round changed after that layout (3e751b2, c1a6db0 and dda479c), so
-no level has been laid out with the flow of this commit.
+no level has been laid out with the flow of this commit. A fifth build at this flow repeated the
+fourth's figures up to the slice's ECO repair and the context partition's global route, and its
+new trim took the slice to -1.3 ps at SS on one output. It was stopped during the slice's first
+last-violation round and the context partition's detailed route (`runs/release_build_5.rst`).
 
 The ECO stage runs in steps, each with its own database: the repair and reroute
 (`flow/eco.tcl`), the threshold voltage trim (`flow/eco_trim.tcl`), and two last-violation rounds
