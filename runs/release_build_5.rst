@@ -58,8 +58,8 @@ hold misses and scan inputs a delay cell and changed 44 nets:
 3. Not finished
 ---------------
 
-The build was stopped at 10:10, with the slice's first round in its detailed
-route (88 violations left) and the context partition's detailed route in its
-later iterations. Neither level has a routed ECO result from this build, and
-no level has had a sign-off run. Both repeat from those stages
-on the next build with the same inputs.
+The build was stopped with the slice's first round in its detailed route
+(88 violations left) and the context partition's detailed route in its
+second iteration (3,200 violations after the first). Neither level has a
+routed ECO result from this build, and no level has had a sign-off run.
+Both repeat from those stages on the next build with the same inputs.
