@@ -14,9 +14,10 @@ started with the context partition's placement. The slice's RTL is that of
 3e751b2, c1a6db0 and dda479c, none of which had run in a whole ECO stage
 before.
 
-Every stage that ended gave the same figures as the fourth build, so the
-flow still repeats exactly at these thread counts. The stages took about
-twice as long as in the fourth build on this machine:
+Every stage up to the slice's ECO repair and the context partition's global
+route gave the same figures as the fourth build, so the flow still repeats
+exactly at these thread counts. The trim is the first stage whose script
+changed. The stages took about twice as long as in the fourth build:
 
 .. code-block:: text
 
@@ -28,9 +29,11 @@ twice as long as in the fourth build on this machine:
    context  clock stage      -53.2 ps      +3.5 ps                        73
    context  global route     -29.8 ps      -18.5 ps     0                 153
 
-The context partition's detailed route was held for 7 minutes while the
-slice's ECO reroute ended, since both together would have left no memory
-(the route reached 31.5 GB and the slice's round 12.9 GB, of 47.2 GB).
+The context partition's detailed route was held for about 7 minutes in its
+first iteration, during the slice's ECO reroute, since the two together were
+near the machine's memory. Beside the slice's first round the route later
+held 31,349 MiB and the round 12,932 MiB, and 2,434 MiB of 48,327 MiB were
+free.
 
 2. Slice trim and first round
 -----------------------------
