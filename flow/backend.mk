@@ -117,10 +117,12 @@ $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def $(BUILD)/$(1)/eco.v $(BUILD)/$(1)/ec
 	$(foreach case,$(report_cases),export STAGE=eco SDC_DIR=$(SDC_DIR) MODE=$(lastword $(subst ., ,$(case))); \
 	  $$(call run_openroad,$(1),report_eco_$(case),final_report.tcl,$(firstword $(subst ., ,$(case))))
 	)
+	# A round with no miss copies its input and routes nothing, so its no-miss
+	# line stands in for the router's count.
 	{ grep "eco:\|DRT-0199" $(BUILD)/$(1)/logs/eco.log | tail -2; \
 	  grep "trim: round\|trim: .* cells on\|trim: clock" $(BUILD)/$(1)/logs/eco_trim.log; \
 	  for round in fix refix; do grep "^fix: [^r]" $(BUILD)/$(1)/logs/eco_$$$$round.log; \
-	    grep "DRT-0199" $(BUILD)/$(1)/logs/eco_$$$$round.log | tail -1; done; \
+	    grep "DRT-0199\|^fix: no miss" $(BUILD)/$(1)/logs/eco_$$$$round.log | tail -1; done; \
 	  cat $(foreach case,$(report_cases),$(BUILD)/$(1)/reports/eco_$(lastword $(subst ., ,$(case))).$(firstword $(subst ., ,$(case))).rpt); \
 	  cat $(BUILD)/$(1)/logs/eco.log $(BUILD)/$(1)/logs/eco_fix.log $(BUILD)/$(1)/logs/eco_refix.log \
 	    | grep "Design area" | tail -1; } \
