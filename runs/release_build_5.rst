@@ -28,6 +28,7 @@ changed. The stages took about twice as long as in the fourth build:
    slice    trim             -1.3 ps       +3.8 ps                 0      5
    context  clock stage      -53.2 ps      +3.5 ps                        73
    context  global route     -29.8 ps      -18.5 ps     0                 153
+   context  route            -36.3 ps      -20.6 ps                0      163
 
 The context partition's detailed route was held for about 7 minutes in its
 first iteration, during the slice's ECO reroute, since the two together were
@@ -58,11 +59,29 @@ hold misses and scan inputs a delay cell and changed 44 nets:
    fix: 17 routed hold misses and scan inputs of late capture registers get a delay cell
    fix: 44 nets changed, 21 cells added
 
-3. Not finished
+3. Slice second round and summary
+---------------------------------
+
+The first round routed with no violation, and the second round read the
+first one's extraction with every check met, so it copied its input:
+
+.. code-block:: text
+
+   slow    setup WNS     0.0 ps  TNS     0.0 ps
+   slow    hold  WNS     5.2 ps  TNS     0.0 ps
+   fast    setup WNS    57.8 ps  TNS     0.0 ps
+   fast    hold  WNS     5.0 ps  TNS     0.0 ps
+   fix: no miss, the database stays as it is
+
+The four final reports ran, and then the stage's summary failed. Its grep for
+the router's count found none in a round that routes nothing, and make
+deleted the stage's outputs. The summary now takes the no-miss line in
+that case (flow/backend.mk). When the stage was started again, make also ran the trim again, since the trim's SPEF is a copy of the repair's
+and keeps its older date. The run was stopped there, so the slice has no
+GDS, views or sign-off run from this build.
+
+4. Not finished
 ---------------
 
-The build was stopped with the slice's first round in its detailed route
-(88 violations left) and the context partition's detailed route in its
-second iteration (3,200 violations after the first). Neither level has a
-routed ECO result from this build, and no level has had a sign-off run.
-Both repeat from those stages on the next build with the same inputs.
+The context partition's detailed route ended with no violation and the
+fourth build's figures. Its ECO stage was not started. No level of this build has had a sign-off run.

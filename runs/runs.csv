@@ -171,3 +171,5 @@ repair-slice-rel5,iotlb_slice,73bfdfd,eco repair,,56,-14.3,-26.1,+3.8 (FF),,0,95
 trim-slice-rel5,iotlb_slice,73bfdfd,eco trim (flow 5b4f24b),,56,-1.3,-1.3,+3.8 (FF),,0 (wires of repair),9584,5,release_build_5.rst
 cts-context-rel5,context_partition,7e55f01,cts,,56,-53.2,-18810.3,+3.5 (FF),,not run,21035,73,release_build_5.rst
 groute-context-rel5,context_partition,7e55f01,groute,,56,-29.8,-19743.8,-18.5 (FF),0,not run,21046,153,release_build_5.rst
+route-context-rel5,context_partition,7e55f01,route,,56,-36.3,-10513.4,-20.6 (FF),,0,21046,163,release_build_5.rst
+fix-slice-rel5,iotlb_slice,73bfdfd,eco first round (flow 5b4f24b),,56,0.0,0.0,+5.0 (FF),,0,9586,80,release_build_5.rst

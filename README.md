@@ -29,8 +29,11 @@ stage: after the first last-violation round it read setup -8.8 ps at SS with hol
 stage's trim and last-violation round changed after that layout (3e751b2, c1a6db0 and dda479c), so
 no level has been laid out with the flow of this commit. A fifth build at this flow repeated the
 fourth's figures up to the slice's ECO repair and the context partition's global route, and its
-new trim took the slice to -1.3 ps at SS on one output. It was stopped during the slice's first
-last-violation round and the context partition's detailed route (`runs/release_build_5.rst`).
+new trim took the slice to -1.3 ps at SS on one output. The slice's first last-violation round
+then met setup and hold (0.0 ps at SS, hold +5.0 ps at FF, no routing violation), but the ECO
+stage's summary failed on the second round, which had no miss, so the slice has no GDS or views
+from it. The context partition reached a routed database with no violation, before its ECO stage
+(`runs/release_build_5.rst`).
 
 The ECO stage runs in steps, each with its own database: the repair and reroute
 (`flow/eco.tcl`), the threshold voltage trim (`flow/eco_trim.tcl`), and two last-violation rounds
